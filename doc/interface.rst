@@ -1,0 +1,140 @@
+Interface
+=========
+
+The block has two clock domains that share nothing but the four rate
+buffers. The pixel side takes a 96-bit pixel bus and configuration packets
+from the south edge at 120 MHz, and the link side sends four 16-bit lanes
+north at 125 MHz. This chapter gives what you see at the ports and how the
+block answers every order of events. The coding itself is in *Codec and
+bitstream*.
+
+Ports
+-----
+
+=============  =====  ===  ========  ==============================================
+port           width  dir  clock     function
+=============  =====  ===  ========  ==============================================
+clk_pix        1      in             pixel clock, 120 MHz
+rst_pix_n      1      in   async     pixel-domain reset, active low
+pix_data       96     in   clk_pix   pixel pairs, slice *s* on bits ``24s+23:24s``
+pix_valid      1      in   clk_pix   ``pix_data`` holds a pair or a packet
+pix_line       1      in   clk_pix   first pair of a row
+pix_frame      1      in   clk_pix   high from the first pair of row 0 to the end of the frame
+clk_link       1      in             link clock, 125 MHz
+rst_link_n     1      in   async     link-domain reset, active low
+link_data      64     out  clk_link  lane *s* on bits ``16s+15:16s``
+link_valid     4      out  clk_link  lane *s* presents a word
+link_hold      1      in   clk_link  the receiver takes no word in this cycle
+test_mode      1      in             scan test; 0 in functional use
+scan_en        1      in             scan shift enable
+scan_in        8      in             scan chain inputs
+scan_out       8      out            scan chain outputs
+=============  =====  ===  ========  ==============================================
+
+The scan ports stand in the RTL, where ``scan_out`` is tied low. Scan chains
+are inserted in the layout.
+
+Pixel bus
+---------
+
+A row is 512 consecutive cycles with ``pix_valid`` and ``pix_frame`` high.
+``pix_line`` is high in its first cycle only. A frame starts with the first
+pair of row 0, in the cycle where ``pix_frame`` rises together with
+``pix_valid`` and ``pix_line``. ``pix_frame`` then stays high until the last
+pair of the last row has passed, and falls in the blanking after it.
+
+========================================  ===========================================
+timing rule                               least value
+========================================  ===========================================
+row blanking (``pix_valid`` low)          16 cycles
+vertical blanking (``pix_frame`` low)     64 cycles
+rows per frame                            no limit (2,160 for the sensor)
+========================================  ===========================================
+
+The block accepts a frame start unless a pixel reset or a BIST is in
+progress. A refused frame is ignored up to the next frame start, and the
+next header carries the refusal (H4 bit 6) when BIST refused it. A
+``pix_valid`` cycle with ``pix_frame`` high that does not belong to an
+accepted frame is ignored. The bus never stalls: a row that breaks the row
+rules is coded as if its missing cycles were valid, and its result is not
+specified.
+
+Configuration packets
+---------------------
+
+A configuration packet is one cycle with ``pix_valid`` high, ``pix_frame``
+low and ``pix_data[95:88] = 0xA5``. Bits 87:80 hold the register address and
+bits 31:0 the value. Other valid cycles outside a frame are ignored.
+
+=======  =========  ======  ==========  ================================================
+address  register   bits    reset       function
+=======  =========  ======  ==========  ================================================
+0x00     BUDGET     5:0     24          row budget *Q* in quarter bits per pixel, 16 to 32
+0x01     QTABLE0    31:0    0x43322110  quantizer table entries 0 to 7
+0x02     QTABLE1    31:0    0xDB987654  quantizer table entries 8 to 15
+0x03     ENABLE     3:0     0xF         slice enables
+0x04     BIST       0       0           1 starts a memory BIST
+=======  =========  ======  ==========  ================================================
+
+BUDGET, QTABLE0, QTABLE1 and ENABLE are written to shadow registers and take
+effect at the next accepted frame start, together. Writing 1 to BIST starts
+the memory test as soon as every rate buffer is empty, and the test then
+runs during the vertical blanking. The block refuses a packet, sets H4 bit 10
+of the next header and changes no register, when the address is unknown,
+the budget lies outside 16 to 32, or a BIST is requested or running. Packets
+are taken in order, and a later one wins.
+
+Lanes
+-----
+
+A 16-bit word moves on lane *s* in each ``clk_link`` cycle in which
+``link_valid[s]`` is high and ``link_hold`` is low. While ``link_hold`` is
+high the lanes hold their word and valid. ``link_hold`` may change in any
+cycle, and the block loses no word however it toggles, because the output
+stage holds every word already read from the rate buffer.
+
+The rate buffer of each slice holds 512 words, two rows at 8 bpp. With the
+buffer near empty, ``link_hold`` may stay high for 8 us (1,000 ``clk_link``
+cycles) at any budget without an overflow. When a slice must write a word
+and its rate buffer is full, the slice sets its overflow flag and writes
+nothing more until the next accepted frame start. The lane then carries the
+words written before the overflow, and the next header (H4 bit 7) reports
+it. A receiver finds that header by its sync word and CRC, as it does after
+a reset.
+
+Resets
+------
+
+Hold ``rst_pix_n`` or ``rst_link_n`` low for at least 8 cycles of
+``clk_pix`` (67 ns), which covers the two-flop reset synchronizers of both
+domains, the clock gate's enable and the pipelines that the reset must
+clear. Either reset may come at any time, alone or together with the other.
+
+==============  ==============================================================
+reset           effect
+==============  ==============================================================
+rst_pix_n       Clears the slices, configuration registers, BIST, status and
+                frame count, and both pointers of every rate buffer. Words not
+                yet sent are lost. The next header has H4 bit 8 set.
+rst_link_n      Clears the link side and both pointers of every rate buffer.
+                Every slice stops its frame and resumes at the next accepted
+                frame start, whose header has H4 bit 9 set. Configuration is
+                kept.
+==============  ==============================================================
+
+While a reset or its synchronized copy is active, ``link_valid`` is low and
+the pixel bus is ignored. A packet or frame start in the first two
+``clk_pix`` cycles after ``rst_pix_n`` rises is ignored; one from the fifth
+cycle on is accepted. After any reset the lanes restart with a header, and
+the words received before it are a prefix of the frame that was cut.
+
+Memory BIST
+-----------
+
+The test runs March C- on all 16 memories at the functional clocks: the row
+buffers and the rate buffers' write ports from ``clk_pix``, and the rate
+buffers' read ports from ``clk_link``. It takes at most 20,000 ``clk_pix``
+cycles. A frame start during the test is refused. The result stands in H4
+bits 5:0 of every later header until the next test. Because rows 0 and 1
+use substitute neighbours, the first frame after a test codes exactly as it
+would without one.

@@ -1,0 +1,118 @@
+# Houilles-RAWC limits
+# These are the specification's limits for the one level, rawc. They hold in every
+# mode, corner and run, and the project's signoff/rawc.toml includes this file.
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling, twice the planned 30,000 cells
+cells = 60000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+# Static drop is limited to 2% at 1.25 times the virus power, which is 1.6% at the
+# power that the virus run gives, because the drop scales with the current.
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# The power virus run of the bench gives the activity for power and drop
+[power]
+workload = "test=virus"
+
+# Functional clocks, also used by memory BIST
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func", "bist"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_link"
+modes = ["func", "bist"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+# Scan shift at 25 MHz on both roots
+[[timing.clock]]
+name = "clk_pix"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_link"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.24]
+
+# South edge, from the column readout multiplexer
+[[timing.port]]
+name = "pix_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 45.0]
+driver = "sg13g2_buf_2"
+
+# North edge, the hold back from the lane merger
+[[timing.port]]
+name = "link_hold"
+modes = ["func", "bist"]
+input_pct = [0.0, 65.0]
+driver = "sg13g2_buf_2"
+
+# North edge, compressed lanes to the lane merger across the die
+[[timing.port]]
+name = "link_*"
+modes = ["func", "bist"]
+output_pct = [0.0, 65.0]
+load_ff = 50
+
+# West edge, scan and test control on the 40 ns shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
+# Clock roots
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_8"
+
+# Every other port and mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Throughput, eight pixels per pixel-clock cycle, from the bench's workload run
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 8.0
