@@ -1,0 +1,299 @@
+# Reference model tests
+
+import os
+import random
+
+import pytest
+
+import images
+from rawc_model import (
+    FULLNESS_WITHOUT_PADDING,
+    GROUP_SIZES,
+    HEADER_WORDS,
+    RESERVE_STEP_12,
+    SYNC_WORD,
+    DecodeError,
+    Settings,
+    Status,
+    crc32,
+    decode_lane,
+    decode_row,
+    encode_frame,
+    encode_row,
+    half_step,
+    header_words,
+    join_link_words,
+    link_words,
+    slice_pairs,
+)
+
+ROWS = 4
+BUDGETS = (16, 24, 32)
+ZERO_TABLE = (0,) * 16
+
+IMAGES = {
+    "flat": images.flat_rows(ROWS),
+    "gradient": images.gradient_rows(ROWS),
+    "natural": images.natural_rows(ROWS, seed=7),
+    "noise": images.noise_rows(ROWS, seed=8),
+}
+
+
+def reference_crc(data):
+    # Divide the message, with the initial value folded into its first
+    # 32 bits, by the generator as one long binary number.
+    generator = 0x104C11DB7
+    length = 8 * len(data)
+    remainder = (int.from_bytes(data, "big") ^ (0xFFFFFFFF << (length - 32))) << 32
+    for bit in range(length + 31, 31, -1):
+        if (remainder >> bit) & 1:
+            remainder ^= generator << (bit - 32)
+    return remainder
+
+
+def word_bytes(words):
+    return b"".join(word.to_bytes(4, "big") for word in words)
+
+
+# Round trips
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+@pytest.mark.parametrize("budget", BUDGETS)
+@pytest.mark.parametrize("kind", IMAGES)
+def test_round_trip(kind, budget, group_size):
+    image = IMAGES[kind]
+    settings = Settings(group_size=group_size, budget=budget)
+    status = Status(bist_done=True, pixel_reset=True)
+    lanes = encode_frame(image, settings, 0xF, 0x1234, status)
+
+    for slice_index, words in enumerate(lanes):
+        assert len(words) == HEADER_WORDS + ROWS * 8 * budget
+        assert join_link_words(link_words(words)) == words
+        decoded = decode_lane(words, group_size, original=image)
+        assert decoded.frame_count == 0x1234
+        assert decoded.slice_index == slice_index
+        assert decoded.settings.budget == budget
+        assert decoded.status_word == 0xF120
+    steps = sorted({q for row in decoded.rows for q in row.steps})
+    print(f"{kind} Q={budget} G={group_size}: steps {steps}")
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_any_table_lands_on_budget(group_size):
+    rng = random.Random(group_size)
+    pairs = slice_pairs(IMAGES["noise"][0], 1)
+    for trial in range(12):
+        table = tuple(int(rng.random() * 16) for _ in range(16))
+        budget = 16 + int(rng.random() * 17)
+        settings = Settings(group_size=group_size, budget=budget, table=table)
+        row = encode_row(pairs, None, settings)
+        assert row.length == row.bits, f"table {table} Q={budget}"
+        assert decode_row(row.words, None, settings).reconstructed == row.reconstructed
+
+
+def test_disabled_slices_carry_nothing():
+    lanes = encode_frame(IMAGES["gradient"][:2], Settings(), 0x5, 3, Status())
+    assert [len(words) for words in lanes] == [HEADER_WORDS + 2 * 192, 0, HEADER_WORDS + 2 * 192, 0]
+    assert lanes[2][4] == 0x5000
+
+
+# Header and CRC
+
+def test_reference_crc_check_value():
+    assert reference_crc(b"123456789") == 0x0376E6E7
+
+
+def test_header_crc():
+    rng = random.Random(3)
+    for trial in range(50):
+        status = Status(
+            bist_failures=int(rng.random() * 32),
+            bist_done=rng.random() < 0.5,
+            overflow=int(rng.random() * 16),
+            link_reset=rng.random() < 0.5,
+        )
+        table = tuple(int(rng.random() * 16) for _ in range(16))
+        settings = Settings(group_size=GROUP_SIZES[trial % 3], budget=16 + trial % 17, table=table)
+        slice_index = trial % 4
+        words = header_words(int(rng.random() * 65536), settings, slice_index, status.word(slice_index, 0xF))
+        assert words[0] == SYNC_WORD
+        assert words[5] == reference_crc(word_bytes(words[:5]))
+        assert crc32(words[:5]) == words[5]
+
+
+# Corrupted input
+
+def corrupted(words, index, bit):
+    bad = list(words)
+    bad[index] ^= 1 << bit
+    return bad
+
+
+@pytest.fixture(scope="module")
+def natural_lane():
+    image = IMAGES["natural"]
+    return image, encode_frame(image, Settings(budget=24), 0xF, 1, Status())[2]
+
+
+def test_decoder_accepts_clean_lane(natural_lane):
+    image, words = natural_lane
+    decode_lane(words, 4, original=image)
+
+
+@pytest.mark.parametrize("index,bit", [(0, 0), (1, 16), (3, 31), (4, 8), (5, 0)])
+def test_decoder_rejects_bad_header(natural_lane, index, bit):
+    image, words = natural_lane
+    with pytest.raises(DecodeError):
+        decode_lane(corrupted(words, index, bit), 4, original=image)
+
+
+@pytest.mark.parametrize("index,bit", [(6, 31), (6 + 40, 31), (6 + 191, 0), (6 + 192 + 100, 17)])
+def test_decoder_rejects_bad_row_word(natural_lane, index, bit):
+    image, words = natural_lane
+    with pytest.raises(DecodeError):
+        decode_lane(corrupted(words, index, bit), 4, original=image)
+
+
+def test_decoder_rejects_wrong_length(natural_lane):
+    image, words = natural_lane
+    with pytest.raises(DecodeError):
+        decode_lane(words[:-1], 4)
+    with pytest.raises(DecodeError):
+        decode_lane(words + [0], 4)
+
+
+# Directed rows for the wrong rules
+
+def alternating_pairs():
+    return slice_pairs(images.alternating_rows(1)[0], 0)
+
+
+def flat_then_noise_pairs():
+    return slice_pairs(images.flat_then_noise_rows(1, seed=21)[0], 0)
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_alternating_row_lands_on_budget(group_size):
+    settings = Settings(group_size=group_size, budget=16, table=ZERO_TABLE)
+    row = encode_row(alternating_pairs(), None, settings)
+    assert row.overrun == 0
+    decoded = decode_row(row.words, None, settings)
+    assert decoded.reconstructed == row.reconstructed
+
+
+@pytest.mark.parametrize("group_size", (4, 8))
+def test_alternating_row_overruns_with_reserve_step_12(group_size):
+    settings = Settings(group_size=group_size, budget=16, table=ZERO_TABLE,
+                        wrong_rules=frozenset({RESERVE_STEP_12}))
+    row = encode_row(alternating_pairs(), None, settings)
+    print(f"reserve step 12, alternating row, Q=16 G={group_size}: overrun {row.overrun} bits")
+    assert row.overrun > 0
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_flat_then_noise_row_lands_on_budget(group_size):
+    settings = Settings(group_size=group_size, budget=32)
+    row = encode_row(flat_then_noise_pairs(), None, settings)
+    assert row.overrun == 0
+    decoded = decode_row(row.words, None, settings)
+    assert decoded.reconstructed == row.reconstructed
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_flat_then_noise_row_overruns_without_padding(group_size):
+    settings = Settings(group_size=group_size, budget=32,
+                        wrong_rules=frozenset({FULLNESS_WITHOUT_PADDING}))
+    row = encode_row(flat_then_noise_pairs(), None, settings)
+    print(f"fullness without padding, flat then noise row, Q=32 G={group_size}: overrun {row.overrun} bits")
+    assert row.overrun > 0
+
+
+# Case files
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist")
+
+
+def read_lane(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].startswith("# generated by model/make_cases.py")
+    frames = []
+    index = 1
+    while index < len(lines):
+        mark, count = lines[index].split(" ")
+        assert mark in ("F", "T")
+        count = int(count, 16)
+        words = [int(word, 16) for word in lines[index + 1:index + 1 + count]]
+        assert len(words) == count and all(len(word) == 8 for word in lines[index + 1:index + 1 + count])
+        frames.append((mark, words))
+        index += 1 + count
+    return frames
+
+
+def driven_frames(path):
+    # Collect the rows of every frame start on the bus, accepted or not
+    frames = []
+    frame_high = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].startswith("# generated by model/make_cases.py")
+    for line in lines[1:]:
+        fields = line.split(" ")
+        if fields[0] == "P":
+            assert len(fields) == 3 and len(fields[2]) == 24
+            flags = int(fields[1], 16)
+            data = int(fields[2], 16)
+            if flags == 7 and not frame_high:
+                frames.append([])
+            if flags & 5 == 5 and frames:
+                if flags & 2:
+                    frames[-1].append([])
+                frames[-1][-1].append(data)
+            frame_high = bool(flags & 4)
+        elif fields[0] == "I":
+            assert len(fields) == 3
+            int(fields[1], 16)
+            frame_high = bool(int(fields[2], 16) & 4)
+        elif fields[0] in ("R", "H"):
+            assert len(fields) in (2, 3)
+            [int(field, 16) for field in fields[1:]]
+        elif fields[0] == "D":
+            frame_high = False
+        else:
+            assert fields == ["E"]
+    return frames
+
+
+def matches(decoded, rows, slice_index):
+    whole = [row for row in rows if len(row) == 512]
+    if len(whole) > len(decoded.rows) or not whole:
+        return False
+    pairs_per_group = decoded.settings.group_size // 2
+    for row, pairs in zip(decoded.rows, whole):
+        for k, data in enumerate(pairs):
+            h = half_step(row.steps[k // pairs_per_group])
+            for lane in (0, 1):
+                pixel = (data >> (24 * slice_index + 12 * lane)) & 0xFFF
+                if abs(row.reconstructed[k][lane] - pixel) > h:
+                    return False
+    return True
+
+
+@pytest.mark.parametrize("run", RUNS)
+def test_case_files(run):
+    folder = os.path.join(CASES, run)
+    frames = driven_frames(os.path.join(folder, "drive.txt"))
+    for slice_index in range(4):
+        position = 0
+        for number, (mark, words) in enumerate(read_lane(os.path.join(folder, f"lane{slice_index}.txt"))):
+            decoded = decode_lane(words, 4)
+            assert decoded.slice_index == slice_index
+            while position < len(frames) and not matches(decoded, frames[position], slice_index):
+                position += 1
+            assert position < len(frames), f"lane {slice_index} frame {number} matches no driven frame"
+            whole = sum(1 for row in frames[position] if len(row) == 512)
+            if mark == "F":
+                assert whole == len(decoded.rows)
+            position += 1
+    print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one")
