@@ -48,8 +48,9 @@ With the residual ``e = x - pred`` (-4095 to 4095) and the group's step *q*
 ``v << q`` equals ``e + h`` with its low *q* bits cleared, so the hardware
 needs no shifter in the reconstruct loop. Every reconstructed pixel lies
 within *h* of the original. Step 13 is the zero step: ``e + 4096`` lies in 1
-to 8191, so *v* is 0 for every residual and *r* is the prediction. Steps 0 to
-12 come from the quantizer table, and only rate control selects step 13.
+to 8191, so *v* is 0 for every residual and *r* is the prediction. Rate
+control selects it when the row's reserve binds, and the quantizer table may
+select it too.
 
 Groups and code
 ---------------

@@ -122,11 +122,16 @@ rst_link_n      Clears the link side and both pointers of every rate buffer.
                 kept.
 ==============  ==============================================================
 
-While a reset or its synchronized copy is active, ``link_valid`` is low and
-the pixel bus is ignored. A packet or frame start in the first two
-``clk_pix`` cycles after ``rst_pix_n`` rises is ignored; one from the fifth
-cycle on is accepted. After any reset the lanes restart with a header, and
-the words received before it are a prefix of the frame that was cut.
+While either reset or its synchronized copy is active, ``link_valid`` is
+low and the pixel bus is ignored. A packet or frame start in the first two
+``clk_pix`` cycles after either reset rises is ignored, and one from the
+fifth cycle on is accepted. An ignored packet sets no flag. After any reset
+the lanes restart with a header, and the words received before it are a
+prefix of the frame that was cut.
+
+A pixel reset clears H4 bits 6, 7, 9 and 10, but a link reset that is active
+at the same time still sets bit 9, so the first header after both resets
+together carries bits 8 and 9.
 
 Memory BIST
 -----------

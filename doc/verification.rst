@@ -11,7 +11,8 @@ Case files
 ----------
 
 ``tests/cases/NAME/drive.txt`` holds one command per line. Fields are
-separated by single spaces, and numbers are hexadecimal unless noted.
+separated by single spaces, and numbers are hexadecimal. Lines that start
+with ``#`` are comments, in this file and in the lane files.
 
 ==========================  ===============================================================
 command                     meaning
@@ -34,7 +35,7 @@ command                     meaning
 
 ``tests/cases/NAME/laneS.txt`` (S from 0 to 3) lists the words expected on
 lane S, frame by frame. A line ``F n`` or ``T n`` opens a frame of ``n``
-words, which follow one per line as 8 hexadecimal digits. ``F`` frames must
+words (``n`` in hexadecimal), which follow one per line as 8 hexadecimal digits. ``F`` frames must
 arrive whole. A ``T`` frame may be cut by a reset or an overflow: the words
 that arrive must be a prefix of it, and the next frame's header follows.
 

@@ -1,0 +1,360 @@
+Architecture
+============
+
+The block is four identical slices and a small shared part. Each slice owns
+one 1024-column stripe of the sensor (slice 0 is columns 0 to 1023 and lies
+west) and carries it from the pixel bus to its own lane: prediction,
+quantization, entropy coding, rate control, packing and a rate buffer that
+crosses from the pixel clock to the link clock. The shared part parses
+configuration packets, builds the stream header and runs the memory BIST.
+The coding is defined in *Codec and bitstream* and the ports in *Interface*.
+This chapter tells you how the hardware is divided and timed.
+
+Units
+-----
+
+Every unit is one SystemVerilog module in one file of ``rtl/``. The SRAMs, the
+clock gates and the synchronizers are used only through their wrappers.
+
+=====================  =========  ==========  ===============================================
+module                 instances  clock       job
+=====================  =========  ==========  ===============================================
+rawc                   1          both        top level: ports, slices, shared units and the
+                                              reset synchronizers of both domains
+rawc_slice             4          both        one stripe from the pixel input to the lane
+rawc_pixel_in          4          clk_pix     registers the slice's 24 bits and the marks
+                                              next to the south pins, counts pairs, groups
+                                              and rows
+rawc_row_buffer        4          clk_pix     three row-buffer macros and their rotation,
+                                              read of row y-2, write of row y, neighbour
+                                              alignment
+rawc_predict           4          clk_pix     median edge predictor, residual, quantizer and
+                                              reconstruction of both lanes
+rawc_entropy           4          clk_pix     residual sizes, group size, prefix and code
+                                              length
+rawc_rate_control      4          clk_pix     committed bits, padding and the step of each
+                                              group
+rawc_packer            4          clk_pix     header, prefixes, residual bits and padding
+                                              into 32-bit words
+rawc_rate_buffer       4          both        two-port macro, Gray pointers and their
+                                              synchronizers, link-side reader, skid buffer,
+                                              lane output register
+rawc_config            1          clk_pix     packet parser, shadow and active registers
+rawc_status            1          clk_pix     frame count, sticky flags, header words and
+                                              their CRC
+rawc_mbist             1          clk_pix     March C- controller for all 16 macros
+rawc_mbist_collar      4          both        expands the controller's command for one
+                                              slice's macros and compares read data, and
+                                              its link-side half tests the rate buffer's
+                                              read port
+rawc_sram_1p           12         clk_pix     wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
+rawc_sram_2p           4          both        wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist,
+                                              port A writes on clk_pix, port B reads on clk_link
+rawc_clock_gate        4          clk_pix     wrapper of sg13g2_slgcp_1, one per slice
+rawc_sync              several    either      two-flop synchronizer
+=====================  =========  ==========  ===============================================
+
+The group size is the parameter ``GROUP_SIZE`` (2, 4 or 8, planned 4). It
+changes the entropy coder's area and the rate-control lag, never the
+throughput.
+
+Pipeline
+--------
+
+A slice takes one pair of pixels in every active cycle, an even and an odd
+column of one Bayer row. The two pixels are of two colors, so the slice runs
+two prediction lanes side by side. The same-color left neighbour *a* of a
+pixel is the pixel of the same lane one cycle earlier, and the above and
+above-left neighbours *b* and *c* lie two rows up, in the row buffers.
+
+=========  =====================  ============================================================
+stage      module                 work
+=========  =====================  ============================================================
+0          rawc_pixel_in          registers the slice's 24 bits and the marks
+1          rawc_row_buffer        reads word *k* of row y-2 when pair *k* arrives, registers
+                                  the read data at the macro, delays *x* to meet *b* and
+                                  aligns *c* (*b* one cycle later)
+2          rawc_predict           prediction, residual, quantization and reconstruction of
+                                  both lanes, closed in one cycle
+3          rawc_row_buffer        writes the reconstructed pair and its context byte into the
+                                  buffer of row y
+3 to 6     rawc_entropy           sizes, group size, prefix against the previous group's
+                                  size, code length
+4 to 8     rawc_rate_control      committed bits, budget line, reserve, padding and the step
+                                  of a later group
+7 to 9     rawc_packer            prefix, residual bits and padding into 32-bit words
+10         rawc_rate_buffer       write into the two-port macro and advance the write pointer
+=========  =====================  ============================================================
+
+Because the read of word *k* starts only when pair *k* arrives, the first pairs
+of a row see the row written two rows earlier, never a stale one. The price is
+one cycle of delay on *x*, which costs only registers.
+
+The step of a group is decided from the committed bits of a group that is
+*L* groups older (*Codec and bitstream*, section Rate control). For
+``GROUP_SIZE`` 4 the lag is three groups, or six cycles, and rate control has
+the five cycles after the last pair of the older group leaves the predictor to
+deliver the new step. Rate control counts every committed bit, padding
+included, and computes the padding once for itself and the packer. It never
+looks at the physical rate-buffer level, so the stream does not depend on
+``link_hold`` and a decoder can replay every decision.
+
+Reconstruct loop
+----------------
+
+Each prediction uses the pixel of the same lane reconstructed in the cycle
+before, so prediction, quantization and reconstruction must close in one
+``clk_pix`` cycle. The loop is kept short by two facts:
+
+* The prediction is one of *a*, *b* or *a + (b - c)*. The terms *b - c*,
+  *x - b* and *x - (b - c)* do not depend on *a*, so they are computed a cycle
+  ahead, and only *a* arrives late.
+* The reconstruction ``pred + (v << q)`` equals ``pred`` plus ``e + h`` with its
+  low *q* bits cleared. A mask replaces the shifter.
+
+What remains in the loop is one comparison on *a*, one subtraction, the
+rounding add of *h*, the mask, one add and the clamp to 0 to 4095. The
+quantized residual ``v = (e + h) >> q`` is formed beside the loop for the
+coder. The step changes only at group boundaries, so *q*, *h* and the mask are
+registers when the loop uses them. Step 13, which rate control alone selects,
+has *h* = 4096 and clears every bit of ``e + h``, so it needs no special path.
+
+At the slow corner the loop has about 6.8 ns for its logic. This follows from
+8.333 ns less 0.25 ns of setup uncertainty, 0.34 ns of setup and 0.47 ns of
+clock-to-output of sg13g2_sdfrbpq_1 (scan multiplexer included), and the 5%
+late derate on what is left. The flop figures are from
+``sg13g2_stdcell_slow_1p08V_125C.lib`` at 0.1 ns clock slew and 30 fF.
+
+Memories
+--------
+
+=====================  ================================  =========  ===========  ==============================
+instance               macro                             per slice  clock        accesses per cycle
+=====================  ================================  =========  ===========  ==============================
+row buffers 0 to 2     RM_IHPSG13_1P_512x32_c2_bm_bist   3          clk_pix      one read of row y-2 and one
+                                                                                 write of row y, on two
+                                                                                 different macros
+rate buffer            RM_IHPSG13_2P_512x32_c2_bm_bist   1          A: clk_pix,  one 32-bit word per two cycles
+                                                                    B: clk_link  at 8 bpp on each port
+=====================  ================================  =========  ===========  ==============================
+
+The row buffers rotate by row. Row y is written into buffer y mod 3, while
+buffer (y + 1) mod 3, which holds row y - 2, is read. Rows are counted from 0
+at each accepted frame start. A word holds the two reconstructed pixels of a
+pair (lane 0 in bits 11:0, lane 1 in bits 23:12) and the context byte in bits
+31:24, and every bit is read back two rows later. Rows 0 and 1 and pair 0 use
+the substitute neighbours of *Codec and bitstream*, so nothing coded depends
+on the previous frame, on BIST or on the macros' power-up contents.
+
+The rate buffer holds 512 words (16,384 bits), two slice rows at 8 bpp. Port A
+writes on ``clk_pix`` and port B reads on ``clk_link``. At 8 bpp a lane needs
+1.92 Gb/s during active rows and the link gives 2.00 Gb/s, so the buffer runs
+near empty in normal operation.
+
+The link side reads a word only when the output stage has an entry free for
+it. The output stage is a skid buffer of four words, one for every word that
+can be on its way from a read enable to the pins, so the read enables depend
+on registers only (the registered ``link_hold``) and no word is lost however
+``link_hold`` toggles. The port ``link_hold`` itself reaches only the lane's
+output register, which holds its word while ``link_hold`` is high.
+
+The macros give their read data 6.27 to 6.86 ns after the clock at the slow
+corner and need up to 1.03 ns of input hold there. Every read-data pin is
+therefore registered next to its macro, and every macro input comes straight
+from a register. The macro clock pins are fed ahead of the register tree, by
+about 0.9 ns on the row buffers and 1.0 ns on the rate buffers at the slow
+corner. *Floorplan*, section Early macro clock, derives that lead. In
+functional use ``A_DLY`` and ``B_DLY`` are tied high and the bit masks are tied
+high.
+
+Clocks and the crossing
+-----------------------
+
+==========  =========  =========  ===================  =====================================================
+clock       port       period     uncertainty          domain
+                                  setup / hold
+==========  =========  =========  ===================  =====================================================
+clk_pix     clk_pix    8.333 ns   0.25 / 0.05 ns       slices, configuration, status, BIST controller, rate
+                                                       buffer write side
+clk_link    clk_link   8.0 ns     0.24 / 0.05 ns       rate buffer read side, lane outputs, read-port BIST
+                                                       engines
+==========  =========  =========  ===================  =====================================================
+
+The two clocks are asynchronous. In functional operation the only crossing is
+inside ``rawc_rate_buffer``. Two pointers cross, each as a 10-bit Gray code
+(nine address bits and a wrap bit) through a two-flop synchronizer. The write
+pointer goes to the link side. The sent pointer, which counts the words that
+have left the lane, goes back to the pixel side, so the fill level seen there
+includes the words waiting in the output stage. Both pointer crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of 8.0 ns, the shorter period. A longer
+path would let the bits of one pointer arrive in different destination cycles,
+and the synchronized pointer could then be more than one step off (design
+review R13).
+
+In BIST the start, done and fail of each read-port test cross in the
+collar. Start and done pass through two-flop synchronizers, and the fail flag
+crosses as qualified data, held stable before done changes and sampled when
+the synchronized done arrives (see Memory BIST below). These signals are
+static outside BIST. No other signal crosses between the clocks.
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_link_n`` are asynchronous active-low ports. Each domain
+synchronizes both of them through two-flop synchronizers, and every flip-flop
+uses the result as a synchronous reset. The clocks must therefore run while a
+reset is held.
+
+=========================  ===================================================================
+reset                      what it clears
+=========================  ===================================================================
+``rst_pix_n`` alone        The slices (pipeline, rate control, packer), the configuration
+                           registers (to their reset values), the BIST controller and collars,
+                           the status flags and frame count, and both pointers of every rate
+                           buffer. Words not yet sent are lost.
+``rst_link_n`` alone       The link side (reader, skid buffer, lane output registers) and both
+                           pointers of every rate buffer. Each slice stops its frame and
+                           resumes at the next accepted frame start. The configuration is
+                           kept.
+both together              The union of the two. The next header has H4 bit 8 set, and
+                           bit 9 as well if the synchronized link reset outlasts the pixel
+                           reset.
+=========================  ===================================================================
+
+Either reset clears the pointers on both sides, because a pointer pair cleared
+on one side only would show the other side a false fill level. After any
+reset the slices resume at the next frame start, so a lane always restarts
+with a header. While a reset or its synchronized copy is active,
+``link_valid`` is low and the pixel bus is ignored. *Interface*, section
+Resets, gives the cycles after release in which a packet or frame start is
+ignored or accepted.
+
+The minimum reset length of 8 ``clk_pix`` cycles (67 ns) is the sum of the
+steps that a reset must pass before everything it clears is clear. It is
+counted in cycles of the slower clock, ``clk_pix``, so every step on the link
+side fits as well.
+
+===================================================================  ==========
+step                                                                 clk_pix
+                                                                     cycles
+===================================================================  ==========
+asynchronous edge to the first synchronizer flop, worst sampling     1
+two-flop reset synchronizer                                          2
+clock-gate enable to the first edge of the gated slice clock         1
+reset pipeline register to the slice's flops                         1
+other domain's reset synchronizer, up to one cycle behind            1
+other domain's two-flop pointer synchronizer, showing the cleared    2
+pointer
+total                                                                8
+===================================================================  ==========
+
+Clock gating
+------------
+
+Each slice's pixel-side pipeline, from stage 1 to the packer, sits behind one
+``rawc_clock_gate`` (sg13g2_slgcp_1). The gate's enable is the OR of:
+
+* the slice's busy flag, which is high while any pipeline stage holds a valid
+  pair or the packer holds bits or padding not yet written
+* the synchronized ``rst_pix_n``
+* the synchronized ``rst_link_n`` (its ``clk_pix`` copy)
+* the slice's BIST activity
+
+The gate therefore closes in row and frame blanking once the pipeline and
+packer have drained, and opens for every reset and every BIST. Its test
+enable is tied to ``test_mode``, so the gate is open in scan shift and
+capture.
+
+``rawc_pixel_in``, the rate buffer's write pointer with its Gray register, the
+synchronizers, the BIST collar, the shared units and the whole link side stay
+on ungated branches. The pixel input must stay ungated because the first pair
+of a row arrives without notice while the gate is still closed. Its
+registered valid opens the gate for stage 1.
+
+The enable terms for the resets and BIST are needed because the flops use a
+synchronous reset (design review R3). A reset that arrived in blanking with the gate closed
+would otherwise leave the slice's state uncleared, while the link side
+cleared its read pointer and sent stale words. A collar on a gated branch
+would get no clock at all.
+
+Memory BIST
+-----------
+
+``rawc_mbist`` runs March C- on all 16 macros at the functional clocks through
+their BIST ports. The test is six march elements, with the address going
+up or down::
+
+    any (w0)   up (r0, w1)   up (r1, w0)   down (r0, w1)   down (r1, w0)   any (r0)
+
+That makes 10 operations per address, 5,120 accesses per port of a 512-word
+macro. The pixel-side ports run the march twice, first with a solid
+background and then with a checkerboard (0x55555555 and its inverse by
+address). The controller on ``clk_pix`` sends one compact command to the four
+collars. Each collar expands it for the three row buffers and the rate
+buffer's write port of its slice, and compares the read data locally, so no
+read data travels to the controller. Each macro's BIST clock pin takes the
+same clock as its functional clock pin.
+
+Each rate buffer's read port is tested at ``clk_link`` by a small engine in
+the link-side half of its collar, with a solid background. The controller
+starts the four engines through the start synchronizers and waits for every
+synchronized done. Each engine sets its fail flag three ``clk_link`` cycles
+before it raises done, and the collar takes the synchronized fail only on the
+rising edge of the synchronized done, when it has settled. Taken in any other
+order, a fail and a done could resolve a cycle apart and record a pass for a
+failing port (design review R11).
+
+The pixel-side ports of all 16 macros run together (10,240 ``clk_pix``
+cycles for the two backgrounds), then the four read ports run together
+(5,120 ``clk_link`` cycles, 4,916 ``clk_pix`` cycles). With the guard cycles
+around each change of the macros' BIST enable and the handshakes through the
+synchronizers, the test takes about 15,200 ``clk_pix`` cycles after the rate
+buffers have drained, inside the bound of 20,000 that *Interface* gives. The
+guard cycles are needed because the macros accept no access in the cycle
+before or after their BIST enable changes.
+
+A link reset during a test clears the read-port engines, so the controller
+gives the test up. The headers then keep the result of the last completed
+test.
+
+A BIST starts only in vertical blanking and only after every rate buffer has
+drained. A frame start during the test is refused, and the next header says
+so. The results stand in H4 bits 5:0 of every later header until the next
+test.
+
+Scan
+----
+
+Full scan uses sg13g2_sdfrbpq_1 flip-flops. The RTL holds plain flops and the
+scan ports, with ``scan_out`` tied low. The flow swaps the flops for scan flops
+after the floorplan and stitches the chains by location after global
+placement.
+
+There are 8 chains. No chain mixes clocks, so the chains of each clock are
+counted from that clock's flops, with at least one chain per clock, and
+balanced to within 5% among themselves (design review R10). The flow's scan report lists which
+``scan_in`` and ``scan_out`` bits belong to which clock. Shift runs at 25 MHz
+on both roots, with 16 ns of the 40 ns period budgeted outside the block on
+the west edge.
+
+No chain ends on a synchronizer's first stage. That node may settle slowly in
+functional use, and it must drive nothing beyond its second stage and the
+next scan input placed beside it, never the long wire to a ``scan_out`` pin.
+
+Modes
+-----
+
+======  ======================  ===================  ============================================
+mode    constraints             clocks               case analysis
+======  ======================  ===================  ============================================
+func    constraints/func.sdc    8.333 and 8.0 ns     ``test_mode`` 0, ``scan_en`` 0
+shift   constraints/shift.sdc   40 ns on both roots  ``test_mode`` 1, ``scan_en`` free, so shift
+                                                     and slow capture are both timed
+bist    constraints/bist.sdc    8.333 and 8.0 ns     ``test_mode`` 0, ``scan_en`` 0, the macros'
+                                                     BIST enables 1
+======  ======================  ===================  ============================================
+
+The pointer crossing bound holds in func and bist. In the bist mode the BIST
+start, done and fail paths of the read-port engines take the same 8.0 ns
+bound. The pixel and link ports are budgeted in func and bist, the west ports
+in shift, as *Floorplan*, section Port budgets, shows.

@@ -1,0 +1,146 @@
+Design review
+=============
+
+Before design work the plan was worked through with concrete cases: areas and
+pin counts against the floorplan, timing budgets across the boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding
+below has a failing case that can be shown, and the specification carries its
+fix. Rows R1 to R14 come from the first reading and rows C1 and C2 from a
+second reading of the rate control. No requirement was relaxed.
+
+A serious finding would break a requirement or lose data, and a minor one
+would fail in a corner case or cost a redesign later. Every change to the
+architecture is checked in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The middle band was too thin. 1,345 - 675 - 500 left 170 um, about
+       320,000 um2, for about 365,000 um2 of coders, packers, predictors and
+       shared logic, and the stated outline was 46.9% utilized, not 52%.
+     - serious
+     - Logic spread over the gaps and channels of the macro bands, with a
+       cell-area budget of 65% of each region's free area. Outline from the
+       trial netlist.
+     - Trial placement density map per stripe, floorplan check of the
+       utilization per region
+   * - R2
+     - Row-end padding could not be written. A flat row at 8 bpp left 248 pad
+       words against 66 cycles of row blanking, and the bus cannot stall.
+     - serious
+     - Padding spread through the row by a rule that the decoder replays.
+     - ``test=flatnoise``
+   * - R3
+     - A closed slice clock gate blocked the synchronous reset and BIST. A
+       reset in blanking left the write pointer at 300 while the read pointer
+       cleared, so stale words were sent, and the collar got no clock.
+     - serious
+     - Gate enable includes both synchronized resets and BIST. Write pointer,
+       synchronizers and collar on ungated branches. Gate latency counted in
+       the reset length.
+     - ``test=resets``, four-state reset simulation
+   * - R4
+     - An early macro clock of 0.6 ns missed the macro input hold by 0.09 to
+       0.22 ns at slow and 0.02 ns at fast, which would need 750 to 1,650 delay
+       cells.
+     - serious
+     - Lead derived from the Liberty hold at the tree's slew, the derates and
+       a 0.1 ns margin (*Floorplan*, section Early macro clock). Remaining hold
+       buffers counted and given room.
+     - Clock-tree run with the macro lead and hold slack at slow and fast,
+       timing sign-off
+   * - R5
+     - With 16% of Metal5 per rail the mid-die drop was 13.4 to 15 mV against
+       14.4 mV for clock cells, and local straps recover under 1 mV.
+     - serious
+     - 22 to 24% of Metal5 per rail across the full width. Limits per rail,
+       with the sum reported.
+     - IR run at the virus power with the six taps as sources, clock-cell drop
+       script
+   * - R6
+     - An overflow cut a frame with no mark on the link. With ``link_hold``
+       high from row 1000, a receiver counting words took the next header as
+       row data and never resynchronized.
+     - serious
+     - Header with a sync word and a CRC. Longest hold stated. After an
+       overflow nothing is written until the next frame start.
+     - ``test=hold``
+   * - R7
+     - A legal table whose coarsest step is 8 needs at least 6.25 bpp on
+       noise, so at 4.00 bpp the reserve exceeded the budget.
+     - serious
+     - Reserve at the zero step, which rate control forces whatever the table
+       says when the reserve binds (see C1).
+     - ``test=budgets``
+   * - R8
+     - A row-buffer read launched two cycles ahead gave pairs 0 and 1 a stale
+       *b* and *c*, and the error spread down the rows.
+     - serious
+     - Read of word *k* launched by the arrival of pair *k*, and *x* delayed
+       to meet *b*.
+     - ``test=workload`` and every bench run, each word compared with the
+       model
+   * - R9
+     - The first rows and columns depended on the previous frame, on BIST or
+       on power-up contents.
+     - minor
+     - Substitute neighbours and a zero context (*Codec and bitstream*).
+     - ``test=bist``, ``test=resetsweep``
+   * - R10
+     - Eight chains balanced within 5% conflicted with no clock mixing, unless
+       the link domain held one eighth of the flops.
+     - minor
+     - Chains counted per clock from its flops and balanced within 5% per
+       clock.
+     - Floorplan and scan check, scan shift simulation through every chain
+   * - R11
+     - BIST done and fail through separate synchronizers could resolve a
+       cycle apart and record a pass for a failing read port.
+     - minor
+     - Fail crosses as qualified data, sampled on the synchronized done.
+     - BIST unit test with a faulty read port in ``tests/unit/``,
+       ``test=bist``
+   * - R12
+     - A one-entry output skid lost words when ``link_hold`` rose with up to
+       five half-words in flight.
+     - minor
+     - Skid as deep as the words in flight.
+     - ``test=hold``
+   * - R13
+     - A pointer bound of one destination period let the read pointer take
+       8.333 ns, longer than the 8.0 ns link period.
+     - minor
+     - 8.0 ns bound, the shorter period, on both pointers.
+     - Timing sign-off in func (constrained endpoints and exceptions)
+   * - R14
+     - 520,000 um2 for 30,000 cells is probably low. 570,000 to 620,000 um2 is
+       likely with scan flops.
+     - minor
+     - Cell area taken from the trial synthesis, and the outline fixed at RTL
+       freeze.
+     - Trial synthesis area in the first run record, trial placement density
+       map
+   * - C1
+     - Step 12 does not make every residual zero. At 4 bpp with an all-zero
+       table and lanes alternating 0 and 4095, e = 4095 gives
+       (4095 + 2048) >> 12 = 1, so the reserve does not hold and the row
+       overruns (by 594 bits at ``GROUP_SIZE`` 4 in the model).
+     - serious
+     - Zero step 13 with h = 4096 (*Codec and bitstream*).
+     - ``test=budgets``, the model's ``test_alternating_row_*`` tests
+   * - C2
+     - A fullness that leaves out the padding spends the padded budget twice.
+       At 8 bpp, 256 flat pairs are padded up to the line, rate control still
+       counts that budget as free, and the 256 noise pairs after them overrun
+       the row (by 2,646 bits at ``GROUP_SIZE`` 4 in the model).
+     - serious
+     - Every committed bit, padding included, counts in *W*. The padding is
+       computed once for rate control and the packer.
+     - ``test=budgets``, the model's ``test_flat_then_noise_row_*`` tests

@@ -1,0 +1,356 @@
+Floorplan
+=========
+
+The core is a rectangle of 1.6:1 with its long edges north and south. The
+twelve row buffers fill a band along the south edge, under the stripes that
+they serve, and the four rate buffers stand as a 2 x 2 array at the middle of
+the north edge, next to the lanes that they feed. Pixels enter from the
+south and lanes leave to the north, so each slice's data flows straight up
+through its own stripe. The macros take more than half of the core, so the
+logic lives in the gaps and channels of the two macro bands as well as in the
+middle band between them.
+
+Figures that rest on the typical corner alone, on the SRAM macros' abstract
+Liberty models or on a model of the grid are marked as estimates. Every Liberty file named here is in the PDK under
+``libs.ref/sg13g2_sram/lib`` or ``libs.ref/sg13g2_stdcell/lib``.
+
+Outline
+-------
+
+The placed standard cells fill 52% of the core area left by the macros and
+their 10 um halos. The macro sizes are the SIZE lines of the macros' LEF files,
+and their areas equal the ``area`` attribute of their Liberty files.
+
+===============================  ================  =========  =====  ============  ============
+macro                            size (um)         area       count  total area    with halos
+                                                   (um2)             (um2)         (um2)
+===============================  ================  =========  =====  ============  ============
+RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34   79,720     12     956,639       1,107,354
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   150,650    4      602,601       676,621
+total                                                         16     1,559,240     1,783,980
+===============================  ================  =========  =====  ============  ============
+
+With the placed cell area *C* from the trial synthesis (scan flops
+included), the outline is::
+
+    A_core = 1,783,980 um2 + C / 0.52
+    W      = sqrt(1.6 * A_core)
+    H      = sqrt(A_core / 1.6)
+
+*W* is then rounded up to the 0.48 um site and *H* to the 3.78 um row. *C* is
+not known before the trial synthesis, so you recompute the outline from the
+trial netlist. It is fixed at RTL freeze, when it joins the sign-off limits.
+
+=============  ============  ==================
+C (um2)        A_core (um2)  W x H (um)
+=============  ============  ==================
+520,000        2,783,980     2,110.5 x 1,319.1
+600,000        2,937,826     2,168.1 x 1,355.0
+650,000        3,033,980     2,203.3 x 1,377.0
+=============  ============  ==================
+
+Regions
+-------
+
+The macro bands have fixed heights. The south band holds three tiers of row
+buffers, one column per slice under its stripe. Tier 1 lies at the south edge,
+flipped so that its pins face north. Tier 2 is upright with its pins south,
+facing tier 1 across an 80 um channel. Tier 3 is flipped, back to back with
+tier 2, and its pins face the middle band. The band is 3 x 191.34 + 80 + 20 +
+10 = 684.0 um high, the last two terms being the halos between tiers 2 and 3
+and above tier 3.
+
+The north band holds the rate buffers. Slices 1 and 2 take the northern pair,
+flipped, with their pins facing a 40 um channel at the north edge that holds
+the output stages of lanes 1 and 2. Slices 0 and 3 take the southern pair,
+upright, back to back with the northern pair, with their pins facing the
+middle band. The array is 2 x 685.49 + 40 = 1,411 um wide and the band is
+40 + 2 x 219.77 + 20 + 10 = 509.5 um high. No macro is rotated by 90 degrees,
+because the signal pins of every macro lie on one long edge, on Metal2.
+
+The middle band is what remains, *H* - 1,193.6 um. It has no macros.
+
+===========  ==========================================================================
+region       logic placed there
+===========  ==========================================================================
+south band   pixel input registers, row-buffer control and capture registers, the BIST
+             collars and the predictor lanes, in the gaps between the columns, in the
+             80 um channel and along the top of tier 3
+middle band  entropy coders and rate control of each slice under its stripe, and the
+             configuration, status and BIST controller at the centre
+north band   packers, rate-buffer write and read sides and output stages. Lanes 0 and 3
+             and the packers of slices 0 and 3 use the corners west and east of the
+             array, those of slices 1 and 2 the north channel and the inner corners
+===========  ==========================================================================
+
+The free area of a region is its area less the macros and their halos. Every
+region gets a cell-area budget of at most 65% of its free area (design review
+R1), and the trial placement reports each stripe's density against it before
+the outline freezes.
+
+The free areas follow from the band heights::
+
+    south   W x 684.02 - 4 x 436.64 x 624.02     (the 80 um channel leaves 60 um free)
+    middle  W x (H - 1,193.56)
+    north   W x 509.54 - 2 x 705.49 x 479.54
+
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+C (um2)    middle      free       free       free       budget     budget     budget     budget
+           band (um)   south      middle     north      south      middle     north      sum
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+520,000    125.5       353,760    264,920    398,780    229,940    172,200    259,210    661,350
+600,000    161.5       393,110    350,100    428,100    255,520    227,570    278,260    761,350
+650,000    183.5       417,190    404,250    446,030    271,170    262,760    289,920    823,850
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+
+Areas are in um2 and budgets are 65% of the free area. The free areas add up
+to 17,470 um2 more than the 52% rule counts, because the halos of tier 1 fall
+outside the core.
+
+The budgets add up to 1.27 times *C*, the ratio of 65% to 52%. The middle band
+shrinks fastest when *C* falls, to 125 um at 520,000 um2, so the coders' stripe
+density is the first figure to check in a trial placement.
+
+At 600,000 um2 each stripe is 542 um wide. The row-buffer columns, 436.64 um
+with their halos, leave gaps of 105 um between columns and 53 um at the west
+and east edges. The rate-buffer array leaves corners of 379 um west and east.
+
+Pins and clock roots
+--------------------
+
+The ``pix_*`` pins are spread along the south edge, each slice's 24 bits under
+its stripe. The ``link_*`` pins are spread along the north edge over their
+lanes, and the test, scan and reset ports stand on the west edge. The east
+edge carries only the supply taps. ``clk_pix`` enters at the centre of the
+south edge and ``clk_link`` at the centre of the north edge. Signals route on
+Metal1 to Metal5.
+
+Over a macro only Metal5 is free, and it runs east-west. Every north-south
+bus therefore passes through a gap between macros, on Metal2 and Metal4.
+
+Port budgets
+------------
+
+==============================  =======  ===================  ==================================
+port                            mode     outside the block    left inside at the slow corner
+==============================  =======  ===================  ==================================
+``pix_*``                       func,    input 45%, 3.75 ns   8.333 - 3.75 - 0.25 = 4.33 ns to
+                                bist                          the first register
+``link_hold``                   func,    input 65%, 5.2 ns    8.0 - 5.2 - 0.24 = 2.56 ns to the
+                                bist                          register at the north edge
+``link_data``, ``link_valid``   func,    output 65%, 5.2 ns   8.0 - 5.2 - 0.24 = 2.56 ns from
+                                bist                          the output register
+west ports                      shift    16 ns of 40 ns       40 - 16 - 0.25 = 23.75 ns
+==============================  =======  ===================  ==================================
+
+The north budget is the tight one. The output registers and the ``link_hold``
+register sit at the north pins. ``link_hold`` reaches only those registers
+within the cycle, and the rate-buffer read enables depend on registers only,
+so no path runs from a north pin to a macro in one cycle. The clock's insertion delay to the output registers counts against
+the 2.56 ns, which is why ``clk_link`` enters at the north edge.
+
+The minimum input delay is 0, so an input register sees the clock's insertion
+delay as a hold requirement. The hold buffers that this needs on ``pix_*`` and
+``link_hold`` are counted with the others after the first clock tree.
+
+Early macro clock
+-----------------
+
+The macros need long input hold, and a register placed beside a macro gives
+almost none, so the macro clock pins are fed ahead of the register tree by a
+lead *L* (design review R4). The lead follows from the hold check at a macro
+input, with the 5% derates (0.95 early, 1.05 late), the hold uncertainty of
+0.05 ns and a margin of 0.1 ns::
+
+    0.95 (D_reg + t_cq) >= 1.05 D_mac + t_hold + 0.05 + 0.1,   D_mac = D_reg - L
+
+    L >= (t_hold + 0.15 - 0.95 t_cq + 0.10 D_reg) / 1.05
+
+*D_reg* is the delay of the register branch below the point where the macro
+branch leaves it, so its derate is not removed by path pessimism removal. It
+is taken as 1.0 ns at slow and 0.53 ns at fast until the clock-tree run gives
+it (estimate). The clock slew at the macros is taken as 0.15 ns at slow and
+0.10 ns at fast, and the data slew from a register next to the macro as
+0.06 ns and 0.03 ns (estimates, for the clock-tree run to confirm).
+
+=============================  =============  =============  ===============================================
+quantity                       slow           fast           source
+=============================  =============  =============  ===============================================
+hold, ``A_ADDR`` (both         0.933 ns       0.397 ns       ``hold_rising``, ``rise_constraint``
+macros)
+hold, ``A_DIN`` (1P)           0.904 ns       0.356 ns       ``hold_rising``, ``rise_constraint``
+hold, ``A_DIN``/``B_DIN``      1.032 ns       0.395 ns       ``hold_rising``, ``rise_constraint``
+(2P)
+hold, ``WEN``, ``REN``,        0.46 to        0.22 to        ``hold_rising``, both constraints
+``MEN``                        0.50 ns        0.25 ns
+read data, 1P ``A_DOUT``       6.27 to        2.30 to        ``cell_rise``, ``cell_fall``, whole table
+                               6.69 ns        2.46 ns
+read data, 2P ``B_DOUT``       6.45 to        2.35 to        ``cell_rise``, ``cell_fall``, whole table
+                               6.86 ns        2.51 ns
+t_cq, sg13g2_sdfrbpq_1         0.272 ns       0.118 ns       ``CLK`` to ``Q``, ``cell_rise``, table minimum
+(minimum)
+=============================  =============  =============  ===============================================
+
+The macro figures come from ``RM_IHPSG13_1P_512x32_c2_bm_bist_*.lib`` and
+``RM_IHPSG13_2P_512x32_c2_bm_bist_*.lib`` at ``slow_1p08V_125C`` and
+``fast_1p32V_m55C``, interpolated at the slews above. The flop figure comes
+from ``sg13g2_stdcell_slow_1p08V_125C.lib`` and
+``sg13g2_stdcell_fast_1p32V_m40C.lib``. Note that the kit's fast SRAM models
+are at -55 C while the cells are at -40 C. These macro models are abstract, so
+every figure derived from them is an estimate until the macros' timing is
+confirmed.
+
+=============  ======  ========  ============  ================  ========================
+macro          corner  t_hold    lead needed   lead chosen       lead at fast from the
+                                               at slow           slow lead (x 0.53)
+=============  ======  ========  ============  ================  ========================
+row buffers    slow    0.933 ns  0.88 ns       0.90 ns
+rate buffers   slow    1.032 ns  0.97 ns       1.00 ns
+row buffers    fast    0.397 ns  0.46 ns                         0.48 ns
+rate buffers   fast    0.397 ns  0.46 ns                         0.53 ns
+=============  ======  ========  ============  ================  ========================
+
+A lead built from clock buffers shrinks at the fast corner by the ratio of
+their delays. For sg13g2_buf_8 (``A`` to ``X``, ``cell_rise`` at 0.1 ns and
+30 fF) that is 0.078 / 0.147 = 0.53. The row buffers then keep only 0.02 ns
+above their fast requirement, so the clock-tree run must report the lead and
+the hold slack into every macro pin at both corners. The enables need about
+half the hold of the address and data pins and keep a large margin.
+
+The lead costs the macro inputs little. Their setup slack stays at about
+8.333 - 0.25 - (0.95 L + 0.10 D_reg) - 1.05 x 0.39 - 0.36 = 6.3 ns, with the
+flop's clock-to-output at 10 fF and the macros' enable setup. The lead costs
+the read paths nothing. They launch from the early macro clock and capture on
+the register tree, so they gain 1.05 L - 0.10 D_reg.
+
+==========================  ============  =================  ==============  ================  ==========
+read path (slow)            t_access      T - u - 1.05 t     less 0.34 ns    gain from the     left
+                                                             flop setup      lead
+==========================  ============  =================  ==============  ================  ==========
+row buffer to capture       6.454 ns      8.333 - 0.25 -     0.97 ns         0.85 ns           1.81 ns
+register                                  6.777 = 1.31 ns                    (L = 0.90)
+rate buffer to capture      6.627 ns      8.0 - 0.24 -       0.46 ns         0.95 ns           1.41 ns
+register                                  6.959 = 0.80 ns                    (L = 1.00)
+==========================  ============  =================  ==============  ================  ==========
+
+The access times are at 0.15 ns clock slew and 10 fF, from the same Liberty
+files. At the worst table entries (6.69 and 6.86 ns) the middle column drops to
+1.06 and 0.55 ns. The flop setup is the ``D`` pin's ``setup_rising`` of
+sg13g2_sdfrbpq_1 at the slow corner.
+
+Power grid
+----------
+
+Supply enters at six taps per rail, three on each of the west and east edges
+at 1/6, 1/2 and 5/6 of the core height (226, 678 and 1,129 um at
+*H* = 1,355 um). The taps are TopMetal1 pins where the chip's TopMetal2 trunks
+pass, and the block never draws TopMetal2. On each edge a 20 um TopMetal1
+collector per rail joins the three taps. Current reaches the middle of the
+core east-west on Metal5 straps, which take 22 to 24% of Metal5 per rail
+across the full width. TopMetal1 straps run north-south over the whole core and
+tie the Metal5 straps together. The Metal5 straps also cross the macros and
+connect their Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
+
+The sheet resistances are 0.103 ohm per square for Metal5 and 0.021 for
+TopMetal1, from ``sg13g2_tech.lef``. The drop at mid-die is estimated with
+each rail as a sheet fed from both edges, with an east-west resistance of
+(0.103 / f) x W / H end to end, where *f* is the rail's share of Metal5::
+
+    uniform load I_u:                        V = I_u R / 8
+    load I_c over the central 65% of W:      V = I_c R / 4 x (1 - 0.65 / 2)
+
+The virus load below is taken at 1.2 V. The row buffers and the logic spread
+over the core, and the rate buffers' 38.3 mW sit in the central array.
+
+==============  ========  ===============  =====================  =====================
+Metal5 share    R (ohm)   125 mW uniform   82.6 mW spread and     87.6 mW spread and
+per rail                                   38.3 mW central        38.3 mW central
+==============  ========  ===============  =====================  =====================
+16%             1.030     13.4 mV          14.4 mV                15.0 mV
+22%             0.749     9.8 mV           10.5 mV                10.9 mV
+23%             0.717     9.3 mV           10.0 mV                10.4 mV
+24%             0.687     8.9 mV           9.6 mV                 10.0 mV
+==============  ========  ===============  =====================  =====================
+
+The collector adds about 1.0 mV between taps. Each tap carries a sixth of the
+rail's 105 mA, and half of that flows 226 um each way along 20 um of
+TopMetal1. With 22 to 24% of Metal5 per rail the estimate at mid-die is 11 to
+12 mV, which leaves 2.5 to 3.4 mV below the clock-cell limit for the vias,
+the cell rails and local peaks. With 16% the clock-cell limit is reached by the
+grid alone (design review R5). Most of the drop builds up near the taps, and
+the middle fifth of the width adds only about 4% of it, so local straps at
+mid-die would recover under 1 mV. The IR map of the virus run decides what
+more is needed where. All figures in this section are estimates.
+
+Two rails at 22 to 24% each leave about 54% of Metal5 for signals. Over a
+row-buffer tier that is about 245 of 455 tracks at the 0.42 um pitch, and over
+the rate-buffer array about 590 of 1,094. The shared buses that cross the
+macros (configuration, BIST commands and status) use these tracks, and the
+trial global route confirms that they fit.
+
+Power virus
+-----------
+
+The power virus is the bench run ``test=virus``. It codes uncorrelated noise
+at 8 bpp on every slice with the rate buffers held near full, so that the row
+buffers and the rate-buffer ports run at their highest access rates. Its power
+at the typical corner is estimated below.
+
+============================  =================================================  ===========
+load                          basis                                              power
+============================  =================================================  ===========
+row buffers                   4 x (36.01 + 42.32 pJ) x 120 MHz, one read and     37.6 mW
+                              one write per slice and cycle
+rate buffers                  4 x (42.32 pJ x 120 MHz + 36.01 pJ x 125 MHz),     38.3 mW
+                              both ports every cycle
+clock                         about 5,000 flops, their clock pins 15.6 mW,       about 25 mW
+                              the tree and its wires about 10 mW
+other logic                   estimate until the virus run on the netlist        20 to 25 mW
+macro leakage                 0.20 and 0.32 uW per macro                         negligible
+total                         121 to 126 mW, taken as 125 mW                     about 125 mW
+============================  =================================================  ===========
+
+The macro energies are the ``rise_power`` of the clock pin's
+``internal_power`` in ``RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib``,
+42.3165 pJ for a write (``A_MEN & A_WEN & !A_REN``) and 36.0099 pJ for a read
+(``A_MEN & !A_WEN & A_REN``). The two-port typical file gives the same figures
+on ``A_CLK`` and ``B_CLK``. The flops' clock energy is the ``CLK`` pin's
+``internal_power`` of sg13g2_sdfrbpq_1 in
+``sg13g2_stdcell_typ_1p20V_25C.lib`` (0.0108 pJ rising and 0.0110 pJ falling)
+plus its pin capacitance of 2.94 fF at 1.2 V. All of these rest on the typical
+corner alone, so the total is an estimate.
+
+At 8 bpp the design writes a rate buffer in every other ``clk_pix`` cycle and
+reads it in every other ``clk_link`` cycle, so the virus run makes only half
+the rate-buffer accesses that the virus definition asks for. The IR analysis
+adds the other half to each rate buffer as macro power::
+
+    write  42.3165 pJ x 60.0 MHz = 2.539 mW
+    read   36.0099 pJ x 62.5 MHz = 2.251 mW
+    total                          4.79 mW per rate-buffer instance (19.2 mW for four)
+
+The sign-off configuration therefore adds 4.79 mW to every instance of
+RM_IHPSG13_2P_512x32_c2_bm_bist (estimate, typical corner). The virus run's
+own write rate is a little below one in two because of row blanking (512 of
+528 cycles at the least blanking). That shortfall, 0.08 mW per instance, is
+not added.
+
+IR limits
+---------
+
+The drop scales with the current, so a limit at 1.25 times the virus power is
+divided by 1.25 at the virus power itself. The supply is 1.2 V.
+
+===========================  ===================  ===================  ==========================
+cells                        limit at 1.25 times  limit at the virus   applies to
+                             the virus power      power
+===========================  ===================  ===================  ==========================
+every instance               2% (24 mV)           1.6% (19.2 mV)       each rail, VDD and VSS
+clock buffers and clock      1.5% (18 mV)         1.2% (14.4 mV)       each rail, and the sum of
+gates                                                                  the two rails is reported
+===========================  ===================  ===================  ==========================
+
+The sign-off limits hold the first as ``ir_drop_pct`` = 1.6. The project's
+clock-cell script reads the per-instance IR map of the virus run and checks
+the second. These are the block's own limits. The chip's TopMetal2 trunks add
+their drop on top, as *Integration* notes.
