@@ -120,7 +120,7 @@ The step of group *g* is decided from the state after group ``m = g - L``.
 Groups 0 to ``L - 1`` take table entry 0. For ``g >= L``::
 
     if W(m) + keep(m) <= B:
-        index = clamp(((W(m) - line(m)) >> 5) + (context step of group m two rows up >> 2), 0, 15)
+        index = clamp(((W(m) - line(m)) >> 5) + ((context step of group m two rows up + 2) >> 2), 0, 15)
         q(g)  = min(table[index], 13)
     else:
         q(g)  = 13

@@ -148,7 +148,7 @@ def group_step(g, plan, settings, fullness, above_steps):
         return min(settings.table[0], ZERO_STEP)
     m = g - plan.lag
     if fullness[m] + plan.keep(m) <= plan.bits:
-        index = ((fullness[m] - plan.line(m)) >> 5) + (above_steps[m] >> 2)
+        index = ((fullness[m] - plan.line(m)) >> 5) + ((above_steps[m] + 2) >> 2)
         index = min(max(index, 0), 15)
         return min(settings.table[index], ZERO_STEP)
     if RESERVE_STEP_12 in settings.wrong_rules:

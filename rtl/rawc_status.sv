@@ -1,0 +1,169 @@
+// Stream header and status flags
+
+module rawc_status #(
+  parameter int GROUP_SIZE = 4
+) (
+  input  logic         clk,
+  input  logic         pix_rst,
+  input  logic         pix_link_rst,
+  input  logic         frame_start,
+  input  logic [3:0]   enable,           // in force
+  input  logic [5:0]   budget,           // in force
+  input  logic [63:0]  qtable,           // in force
+  input  logic [3:0]   overflow,
+  input  logic         packet_refused,
+  input  logic         frame_refused,
+  input  logic [19:0]  bist_fail,        // slice s in bits 5s+4:5s
+  input  logic         bist_completed,
+  output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
+  output logic [3:0]   hdr_valid
+);
+
+  localparam logic [31:0] SYNC_WORD = 32'h52415743;
+  localparam logic [31:0] CRC_INIT  = 32'hFFFFFFFF;
+  localparam logic [31:0] CRC_POLY  = 32'h04C11DB7;
+  localparam logic [3:0]  GROUP_FIELD = 4'(GROUP_SIZE);
+
+  // Advance the CRC-32 by one word, most significant bit first
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] state;
+    state = crc;
+    for (int i = 31; i >= 0; i--) begin
+      if (state[31] ^ data[i]) begin
+        state = {state[30:0], 1'b0} ^ CRC_POLY;
+      end else begin
+        state = {state[30:0], 1'b0};
+      end
+    end
+    return state;
+  endfunction
+
+  // Carry a slice number in H1 through H2, H3 and H4 from a zero state
+  function automatic logic [31:0] slice_term(input int slice);
+    logic [31:0] state;
+    state = crc_word(32'd0, 32'(slice));
+    state = crc_word(state, 32'd0);
+    state = crc_word(state, 32'd0);
+    state = crc_word(state, 32'd0);
+    return state;
+  endfunction
+
+  localparam logic [31:0] CRC_AFTER_SYNC = crc_word(CRC_INIT, SYNC_WORD);
+
+  logic        header_busy;
+  logic [2:0]  word_index;
+  logic [2:0]  next_index;
+  logic        header_load;
+  logic        status_carry;
+  logic [15:0] frame_count;
+  logic [31:0] common_word;
+  logic [31:0] crc_q;
+
+  // Step through H0 to H5
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      header_busy <= 1'b0;
+      word_index  <= 3'd0;
+    end else if (frame_start) begin
+      header_busy <= 1'b1;
+      word_index  <= 3'd0;
+    end else if (header_busy && (word_index != 3'd5)) begin
+      word_index <= word_index + 3'd1;
+    end else begin
+      header_busy <= 1'b0;
+    end
+  end
+
+  assign header_load  = frame_start || (header_busy && (word_index != 3'd5));
+  assign next_index   = frame_start ? 3'd0 : word_index + 3'd1;
+  assign status_carry = header_busy && (word_index == 3'd3);
+
+  // Count accepted frames
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      frame_count <= 16'd0;
+    end else if (header_busy && (word_index == 3'd0)) begin
+      frame_count <= frame_count + 16'd1;
+    end
+  end
+
+  // Build the words shared by all slices, slice fields and flags zero
+  always_comb begin
+    case (next_index)
+      3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
+      3'd2:    common_word = qtable[31:0];
+      3'd3:    common_word = qtable[63:32];
+      3'd4:    common_word = {16'd0, enable, 12'd0};
+      default: common_word = SYNC_WORD;
+    endcase
+  end
+
+  // Run the shared CRC over H0 to H4
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      crc_q <= CRC_INIT;
+    end else if (frame_start) begin
+      crc_q <= CRC_AFTER_SYNC;
+    end else if (header_busy && (word_index <= 3'd3)) begin
+      crc_q <= crc_word(crc_q, common_word);
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    localparam logic [31:0] SLICE_TERM = slice_term(s);
+
+    logic        overflow_flag;
+    logic        link_reset_flag;
+    logic        first_flag;
+    logic        packet_flag;
+    logic        refused_flag;
+    logic        carried;
+    logic [10:0] status_bits;
+    logic [31:0] word_q;
+    logic [31:0] word_next;
+
+    // Keep sticky flags until a header carries them
+    assign carried = status_carry && enable[s];
+
+    always_ff @(posedge clk) begin
+      // Let a link reset that overlaps a pixel reset still be reported
+      if (pix_rst) begin
+        overflow_flag   <= 1'b0;
+        link_reset_flag <= pix_link_rst;
+        first_flag      <= 1'b1;
+        packet_flag     <= 1'b0;
+        refused_flag    <= 1'b0;
+      end else begin
+        overflow_flag   <= (overflow_flag && !carried) || overflow[s];
+        link_reset_flag <= (link_reset_flag && !carried) || pix_link_rst;
+        first_flag      <= first_flag && !carried;
+        packet_flag     <= (packet_flag && !carried) || packet_refused;
+        refused_flag    <= (refused_flag && !carried) || frame_refused;
+      end
+    end
+
+    assign status_bits = {packet_flag, link_reset_flag, first_flag, overflow_flag, refused_flag, bist_completed, bist_fail[5*s+4:5*s]};
+
+    // Finish H5 from the shared CRC, the slice number and this slice's H4
+    // The CRC is linear in its input, so each slice adds only the terms of
+    // the bits in which its words differ from the shared ones.
+    always_comb begin
+      case (next_index)
+        3'd1:    word_next = common_word | 32'(s);
+        3'd4:    word_next = common_word | {21'd0, status_bits};
+        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_word(32'd0, {21'd0, word_q[10:0]});
+        default: word_next = common_word;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (header_load) begin
+        word_q <= word_next;
+      end
+    end
+
+    assign hdr_word[32*s+31:32*s] = word_q;
+    assign hdr_valid[s]           = header_busy && enable[s];
+  end
+
+endmodule
