@@ -647,7 +647,7 @@ RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, b
 def main():
     parser = argparse.ArgumentParser(description="Write the bench case files.")
     parser.add_argument("--out", default=DEFAULT_FOLDER, help="folder of the cases (tests/cases)")
-    parser.add_argument("--group-size", type=int, default=4, help="GROUP_SIZE of the RTL")
+    parser.add_argument("--group-size", type=int, default=2, help="GROUP_SIZE of the RTL")
     parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
     arguments = parser.parse_args()
 

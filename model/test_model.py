@@ -28,6 +28,7 @@ from rawc_model import (
 )
 
 ROWS = 4
+CASE_GROUP_SIZE = 2
 BUDGETS = (16, 24, 32)
 ZERO_TABLE = (0,) * 16
 
@@ -287,7 +288,7 @@ def test_case_files(run):
     for slice_index in range(4):
         position = 0
         for number, (mark, words) in enumerate(read_lane(os.path.join(folder, f"lane{slice_index}.txt"))):
-            decoded = decode_lane(words, 4)
+            decoded = decode_lane(words, CASE_GROUP_SIZE)
             assert decoded.slice_index == slice_index
             while position < len(frames) and not matches(decoded, frames[position], slice_index):
                 position += 1

@@ -1,7 +1,7 @@
 // Raw Bayer compressor top
 
 module rawc #(
-  parameter int GROUP_SIZE = 4
+  parameter int GROUP_SIZE = 2
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,

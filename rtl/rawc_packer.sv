@@ -1,7 +1,7 @@
 // Bit packer and rate-buffer writer
 
 module rawc_packer #(
-  parameter int GROUP_SIZE = 4
+  parameter int GROUP_SIZE = 2
 ) (
   input  logic        clk,
   input  logic        rst,

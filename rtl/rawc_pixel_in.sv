@@ -1,7 +1,7 @@
 // Pixel input and row counting
 
 module rawc_pixel_in #(
-  parameter int GROUP_SIZE = 4
+  parameter int GROUP_SIZE = 2
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,7 +1,7 @@
 // Rate control of one slice
 
 module rawc_rate_control #(
-  parameter int GROUP_SIZE = 4
+  parameter int GROUP_SIZE = 2
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,7 +1,7 @@
 // One slice of the compressor
 
 module rawc_slice #(
-  parameter int GROUP_SIZE = 4,
+  parameter int GROUP_SIZE = 2,
   parameter int SLICE      = 0
 ) (
   input  logic        clk_pix,

@@ -1,7 +1,7 @@
 // Stream header and status flags
 
 module rawc_status #(
-  parameter int GROUP_SIZE = 4
+  parameter int GROUP_SIZE = 2
 ) (
   input  logic         clk,
   input  logic         pix_rst,
