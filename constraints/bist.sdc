@@ -1,0 +1,99 @@
+# rawc memory BIST mode
+
+set pix_period 8.333
+set link_period 8.0
+
+# Pixel clock
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
+
+# Link clock
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_link]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_link]
+
+# Hold scan and test control off, as functional use requires
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Time every memory through its BIST port, which the collars select while a
+# test runs, in place of the functional port.
+set_case_analysis 1 [get_pins */A_BIST_EN]
+set_case_analysis 1 [get_pins */B_BIST_EN]
+
+# Neighbour drivers
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_pix clk_link}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {pix_data* pix_valid pix_line pix_frame link_hold}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_pix_n rst_link_n test_mode scan_en scan_in*}]
+
+# Neighbour loads
+set_load 0.050 [get_ports {link_data* link_valid*}]
+set_load 0.010 [get_ports scan_out*]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# South edge, clk_pix
+set pix_outside [at_mean_arrival clk_pix]
+set pix_inputs [get_ports {pix_data* pix_valid pix_line pix_frame}]
+set_input_delay {*}$pix_outside -max [expr {0.45 * $pix_period}] $pix_inputs
+set_input_delay {*}$pix_outside -min 0.0 $pix_inputs
+
+# North edge, clk_link
+set link_outside [at_mean_arrival clk_link]
+set_input_delay {*}$link_outside -max [expr {0.65 * $link_period}] [get_ports link_hold]
+set_input_delay {*}$link_outside -min 0.0 [get_ports link_hold]
+set_output_delay {*}$link_outside -max [expr {0.65 * $link_period}] [get_ports {link_data* link_valid*}]
+set_output_delay {*}$link_outside -min 0.0 [get_ports {link_data* link_valid*}]
+
+# West edge, resets
+# The resets are asynchronous and enter two-flop synchronizers in both
+# domains. The delays below only give their paths a launch clock. Bound them
+# by the shorter period so that the synchronizers see a whole cycle of
+# settling, and leave hold unchecked, since the resets change at any time.
+set resets [get_ports {rst_pix_n rst_link_n}]
+set_input_delay {*}$pix_outside 0.0 $resets
+set_input_delay {*}$link_outside 0.0 -add_delay $resets
+set_max_delay 8.0 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# West edge, scan data
+# The chains carry no data here, since this mode holds scan_en low, but their
+# end flops are timed all the same, at the share of the period that shift mode
+# gives the scan ports. Each chain holds the flops of one clock, chosen in the
+# layout by flop count, so each scan port is timed against the clock of the
+# flop on the net of the port's name, which the layout keeps free of buffers.
+# Before stitching the ports reach no flop and take clk_pix.
+set link_flops [lmap cell [all_registers -clock clk_link -cells] { get_full_name $cell }]
+foreach {ports direction} {scan_in* input scan_out* output} {
+    foreach port [get_ports $ports] {
+        set flops [lmap pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == $direction"] {
+            get_full_name [get_cells -of_objects $pin]
+        }]
+        set clock [expr {[lindex $flops 0] in $link_flops ? "link" : "pix"}]
+        set period [set ${clock}_period]
+        set_${direction}_delay {*}[set ${clock}_outside] -max [expr {0.4 * $period}] $port
+        set_${direction}_delay {*}[set ${clock}_outside] -min 0.0 $port
+    }
+}
+
+# Clock crossings
+# The clocks are asynchronous. Every path between them ends on the first stage
+# of a two-flop synchronizer: the Gray pointers of the rate buffers and the
+# BIST start, done and fail flags of the collars, which this mode exercises.
+# Bound them by the shorter period, 8.0 ns, with clock latency ignored, and
+# drop the hold check, which has no meaning between unrelated edges.
+set pix_launch [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == CLK"]
+set link_launch [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == CLK"]
+set pix_capture [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == D"]
+set link_capture [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == D"]
+set_max_delay 8.0 -ignore_clock_latency -from $pix_launch -to $link_capture
+set_max_delay 8.0 -ignore_clock_latency -from $link_launch -to $pix_capture
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_link]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_pix]
