@@ -30,3 +30,65 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets where the specification gives none: the functional ports keep
+# their share of the period in shift, and the scan ports keep the share of
+# shift (16 of 40 ns) in the functional modes, so that every port is timed in
+# every mode.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "link_hold"
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_pct = [0.0, 40.0]
+
+# Clock crossings: the rate buffers' Gray pointers and the collars' BIST
+# handshakes, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_slice.u_rate_buffer.write_gray", "g_slice[*].u_slice.u_rate_buffer.sent_gray"]
+reason = "10-bit Gray pointers of the rate buffer; one bit changes per word, and each bit enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_slice.u_mbist_collar.link_start_q", "g_slice[*].u_slice.u_mbist_collar.link_done", "g_slice[*].u_slice.u_mbist_collar.link_fail"]
+reason = "BIST start of the rate buffer's read port, and its done and fail flags back; level signals that stay static outside BIST, fail settled before done changes"
+
+# Asynchronous resets, each synchronized in both domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_pix_reset_sync.stage1", "u_link_pix_reset_sync.stage1"]
+reason = "pixel reset port, asynchronous to both clocks, synchronized in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset_sync.stage1", "u_pix_link_reset_sync.stage1"]
+reason = "link reset port, asynchronous to both clocks, synchronized in each domain"
+
+# Supply taps on the TopMetal1 collectors, where the chip's TopMetal2 trunks
+# pass, at 1/6, 1/2 and 5/6 of the height on the west and east edges
+[power]
+sources.VDD = [["TopMetal1", 20.08, 248.85], ["TopMetal1", 20.08, 723.87], ["TopMetal1", 20.08, 1198.89],
+               ["TopMetal1", 2258.48, 248.85], ["TopMetal1", 2258.48, 723.87], ["TopMetal1", 2258.48, 1198.89]]
+sources.VSS = [["TopMetal1", 44.08, 248.85], ["TopMetal1", 44.08, 723.87], ["TopMetal1", 44.08, 1198.89],
+               ["TopMetal1", 2282.48, 248.85], ["TopMetal1", 2282.48, 723.87], ["TopMetal1", 2282.48, 1198.89]]

@@ -1,0 +1,186 @@
+# rawc scan stitching
+
+set block [ord::get_db_block]
+set dbu [dbu]
+
+# Collect the scan flops of each clock
+set flops {}
+foreach clock {clk_pix clk_link} {
+    dict set flops $clock {}
+    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} {
+            error "scan stitch: no instance [get_full_name $cell] in the database"
+        }
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        set location [$inst getLocation]
+        dict lappend flops $clock [list $inst [lindex $location 0] [lindex $location 1]]
+    }
+}
+set total [expr {[llength [dict get $flops clk_pix]] + [llength [dict get $flops clk_link]]}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+if {$total != $scan_flops} {
+    error "scan stitch: $scan_flops scan flops, but only $total of them are clocked by clk_pix or clk_link"
+}
+
+# Share the chains between the clocks for the shortest longest chain
+set pix_flops [llength [dict get $flops clk_pix]]
+set link_flops [llength [dict get $flops clk_link]]
+set longest $total
+for {set count 1} {$count < $scan_chains} {incr count} {
+    set length [expr {max(($pix_flops + $scan_chains - $count - 1) / ($scan_chains - $count), ($link_flops + $count - 1) / $count)}]
+    if {$length < $longest} {
+        set longest $length
+        set link_chains $count
+    }
+}
+set chain_count [dict create clk_pix [expr {$scan_chains - $link_chains}] clk_link $link_chains]
+
+# Order each clock's flops along a serpentine of 100 um vertical strips
+set strip [expr {round(100.0 * $dbu)}]
+proc serpentine {items strip} {
+    set keyed {}
+    foreach item $items {
+        lassign $item object x y
+        set column [expr {$x / $strip}]
+        set rank [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $rank $x $item]
+    }
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+    return [lmap entry $sorted { lindex $entry 3 }]
+}
+
+# Cut the order into chains of equal length, the first ones for clk_pix
+set chains {}
+foreach clock {clk_pix clk_link} {
+    set ordered [lmap item [serpentine [dict get $flops $clock] $strip] { lindex $item 0 }]
+    set count [dict get $chain_count $clock]
+    set length [llength $ordered]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $length / $count}]
+        set last [expr {($index + 1) * $length / $count - 1}]
+        lappend chains [list $clock [lrange $ordered $first $last]]
+    }
+}
+
+# Keep synchronizer first stages off the chain ends
+# The last flop drives scan_out straight; a first stage there would let a
+# metastable value leave the block, so it trades places with the flop before it.
+set stitched {}
+foreach chain $chains {
+    lassign $chain clock members
+    set end [expr {[llength $members] - 1}]
+    while {$end > 0 && [string match $sync_first_stage [[lindex $members $end] getName]]} {
+        set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
+        incr end -1
+    }
+    if {[string match $sync_first_stage [[lindex $members end] getName]]} {
+        error "scan stitch: every flop of a $clock chain is a synchronizer first stage"
+    }
+    lappend stitched [list $clock $members]
+}
+
+# Return the net on an output pin, making one where the pin is open
+proc output_net {block term name} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# Remove cells left driving nothing, such as the ties of the RTL's scan_out
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads [lsearch -all -inline -not [lmap term [$net getITerms] { $term isOutputSignal }] 1]
+        if {[llength $loads]} break
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq "NULL"} break
+        set next "NULL"
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} { set next [$term getNet] }
+        }
+        odb::dbInst_destroy $driver
+        set net $next
+    }
+}
+
+# Buffer scan_en as a tree
+# Functional mode holds scan_en constant, so repair would only chain buffers
+# along its wire. The tree is built here instead: each level groups eight
+# neighbours along the serpentine and drives them from a buffer at their
+# centre, up to the port.
+set sinks {}
+foreach chain $stitched {
+    foreach inst [lindex $chain 1] {
+        set location [$inst getLocation]
+        lappend sinks [list [$inst findITerm SCE] [lindex $location 0] [lindex $location 1]]
+    }
+}
+set level 0
+while {[llength $sinks] > 8} {
+    set master [[ord::get_db] findMaster [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set ordered [serpentine $sinks $strip]
+    set drivers {}
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        set group [lrange $ordered $first [expr {$first + 7}]]
+        set name "scan_enable_${level}_[expr {$first / 8}]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $net
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+        foreach item $group {
+            [lindex $item 0] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    puts "scan enable tree: level $level, [llength $drivers] buffers"
+    set sinks $drivers
+    incr level
+}
+set scan_enable [$block findNet scan_en]
+foreach item $sinks {
+    [lindex $item 0] connect $scan_enable
+}
+
+# Wire each chain from scan_in through Q to SCD to scan_out
+# The nets at the scan ports take the ports' names and stay free of buffers,
+# so that the constraints can find the clock of each chain from the flop on
+# the port's net.
+set report [open $report_dir/scan_chains.txt w]
+puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first and last flop"]
+set chain 0
+foreach item $stitched {
+    lassign $item clock members
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [output_net $block $port_in "scan_in\[$chain\]"]
+    foreach inst $members {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $block [$inst findITerm Q] "[$inst getName]_scan"]
+    }
+    set old [$port_out getNet]
+    $port_out disconnect
+    $port_out connect $net
+    remove_dangling $old
+    $net rename "scan_out\[$chain\]"
+    [$port_in getNet] setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts $report [format "%-6d %-9s %6d  %s %s" $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts "scan chain $chain: $clock, [llength $members] flops"
+    incr chain
+}
+close $report

@@ -1,0 +1,92 @@
+# rawc flow settings
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set netlist build/synth/rawc.v
+set result_dir build/pnr
+set report_dir build/pnr/reports
+set_thread_count 6
+set stage_start [clock seconds]
+
+# Libraries
+# The cells' views come from the flow's platform, whose technology LEF names
+# the via rules that sign-off reads the DEF with.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set row_buffer RM_IHPSG13_1P_512x32_c2_bm_bist
+set rate_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_lefs {}
+set macro_libs {}
+foreach macro [list $row_buffer $rate_buffer] {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$macro.lef
+    lappend macro_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Floorplan
+# Placed cell area of the trial netlist (GROUP_SIZE 2), every flop at its scan
+# twin's area: 637,507 um2 synthesized plus 7,470 flops at 14.5 um2 each gives
+# 745,994 um2. The macros with 10 um halos take 12 x 436.64 x 211.34 plus
+# 4 x 705.49 x 239.77, that is 1,783,976 um2. At 52% of the free area the core
+# is 745,994 / 0.52 + 1,783,976 = 3,218,580 um2, or 2,269.3 x 1,418.3 um at
+# 1.6:1. Snapped to 4,728 sites of 0.48 um and 375 rows of 3.78 um, the core is
+# 2,269.44 x 1,417.50 um (1.601:1), and the cells fill 52.1% of its free area.
+set site CoreSite
+set site_width 0.48
+set row_pitch 3.78
+set core_width 2269.44
+set core_height 1417.50
+set core_margin_x 10.08
+set core_margin_y 11.34
+set placed_area_trial 745994
+set utilization_target 0.52
+
+# Macro bands
+# South band, from the south core edge: a halo, tier 1 flipped with its pins
+# north, an 80 um channel, tier 2 upright with its pins south, two halos, and
+# tier 3 flipped with its pins north. One column per slice, centred in its
+# stripe. North band, from the north core edge: a 40 um channel, slices 1 and 2
+# flipped with their pins north, two halos, slices 0 and 3 upright with their
+# pins south, and a 60 um channel above the middle band.
+set halo 10.0
+set south_channel 80.0
+set north_channel 40.0
+set middle_channel 60.0
+set rate_buffer_gap 40.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+# Each rail gets a 5.2 um Metal5 strap every 22.68 um (six rows), 22.9% of the
+# layer over the whole width. Every strap is centred on a Metal1 rail of its
+# own net, so it clears by 0.87 um the stacks that join the other net's rails
+# to TopMetal1. TopMetal1 straps run north-south and meet the rails and the
+# Metal5 straps. The collectors along the west and east edges carry the six
+# taps of each rail.
+set metal5_width 5.2
+set metal5_pitch 22.68
+set topmetal1_width 8.0
+set topmetal1_pitch 80.0
+set collector_width 20.0
+set collector_spacing 4.0
+set tap_length 20.0
+set tap_heights [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+
+# Placement
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfbbp_1
+    sg13g2_dfrbpq_* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+}
+set place_density 0.62
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# Scan
+set scan_chains 8
+set scan_flop_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stage *_sync.stage1*
