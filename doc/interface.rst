@@ -64,7 +64,9 @@ Configuration packets
 
 A configuration packet is one cycle with ``pix_valid`` high, ``pix_frame``
 low and ``pix_data[95:88] = 0xA5``. Bits 87:80 hold the register address and
-bits 31:0 the value. Other valid cycles outside a frame are ignored.
+bits 31:0 the value. Other valid cycles outside a frame are ignored. A packet
+cannot arrive mid-frame, because the bus carries pixels while ``pix_frame``
+is high.
 
 =======  =========  ======  ==========  ================================================
 address  register   bits    reset       function
@@ -138,8 +140,10 @@ Memory BIST
 
 The test runs March C- on all 16 memories at the functional clocks: the row
 buffers and the rate buffers' write ports from ``clk_pix``, and the rate
-buffers' read ports from ``clk_link``. It takes at most 20,000 ``clk_pix``
-cycles. A frame start during the test is refused. The result stands in H4
-bits 5:0 of every later header until the next test. Because rows 0 and 1
-use substitute neighbours, the first frame after a test codes exactly as it
-would without one.
+buffers' read ports from ``clk_link``. Counted from the packet that starts it
+with every rate buffer empty, the test takes at least 10,240 ``clk_pix``
+cycles (March C- on a solid and a checkerboard background, ten operations on
+each of 512 words) and at most 20,000. A frame start during the test is
+refused. The result stands in H4 bits 5:0 of every later header until the
+next test. Because rows 0 and 1 use substitute neighbours, the first frame
+after a test codes exactly as it would without one.

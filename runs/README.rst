@@ -1,0 +1,19 @@
+Runs
+====
+
+One line per run that reached a stage. Times are in ns at the slow corner,
+setup and hold are the worst of clk_pix and clk_link over the three modes,
+and area is the standard-cell area without the macros. Each run has a record
+beside this file.
+
+==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
+commit      stage           WNS      TNS       hold WNS  hold TNS  overflow   DRC    area (um2)    record
+==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
+8ebcf42     synthesis       -1.47    -165.1    n/a       n/a       n/a        n/a    637,507       synthesis.rst (GROUP_SIZE 2)
+8ebcf42     detailed place  +0.164   0.000     -0.609    -132.6    n/a        n/a    795,743       placement.rst
+==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
+
+The synthesis slack is the synthesis tool's own, with ideal clocks and
+unrepaired wires. The hold misses after placement are all into macro
+inputs, which the early macro clock of the clock-tree stage is there to
+meet.
