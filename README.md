@@ -53,7 +53,7 @@ listed in `tb/pending` and `signoff/pending`.
 ## Running
 
 The test command is `make ci`. It runs the model's tests, the unit benches,
-the sign-off command's lock, design, bench and mutant checks, and the flow
+the sign-off command's lock, design, bench, coverage and mutant checks, and the flow
 from synthesis through detailed placement with equivalence, early sign-off
 and the floorplan check. `make ci-flow` runs the flow part alone.
 
