@@ -66,9 +66,32 @@ test=hold          ``link_hold`` toggling every cycle, at random, and held past 
                    overflow, with the next header found
 test=config        packets at each legal and illegal time, illegal values, slice
                    enables
-test=bist          BIST on all 16 memories with the result in the header, a frame
-                   refused during BIST, and two frames with BIST between them
+test=bist          BIST on all 16 memories with the result in the header, frame
+                   starts refused 101 and 9,900 cycles after the BIST packet, and
+                   two frames with BIST between them
 =================  ================================================================
 
 Every run has a watchdog and ends in ``BENCH PASS``. The runs together take
 under 40 seconds in Verilator.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and
+20 in control logic, and the benches catch 29 and 18 of them. The bist run's
+second refused frame start, 9,900 cycles after the packet, catches a march
+that skips elements. Three survivors remain:
+
+==========================================  ======================================================
+mutant                                      why no test at the ports shows it
+==========================================  ======================================================
+rate control's ``limit_valid`` keeps its    it feeds only the slice's busy flag, which the reset
+value in the first cycle of a pixel reset   already forces, and the reset lasts 8 cycles
+first stage of a collar's start             its input is cleared by the pixel side within 3 cycles
+synchronizer without its reset              of the same reset, well inside the 8-cycle minimum
+write enable of one slice's row-buffer      a good memory then still passes; only a memory with a
+BIST port inverted                          fault shows it, and the bench has no faulty memory
+==========================================  ======================================================
+
+The third one is a missing test, not a proof: a run with a faulty memory
+model at the top level would catch it.

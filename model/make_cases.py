@@ -31,7 +31,7 @@ HOLD_FRACTION = {0: 0.0, 1: 0.5, 2: 0.5, 3: 1.0, 4: 0.15, 5: 0.10}
 RESET_LENGTH = 8
 IGNORED_CYCLES = 2
 RESET_GUARD = 8
-BIST_REFUSED_WITHIN = 200
+BIST_REFUSED_WITHIN = 10000
 BIST_DONE_AFTER = 22000
 VERTICAL_BLANKING = 64
 DELIVERED_MARGIN = 100
@@ -619,11 +619,13 @@ def bist(group_size):
     case.frame(scene.rows(2))
     case.idle(VERTICAL_BLANKING)
 
-    # First BIST with a refused frame start inside it
+    # Refuse frame starts early in the first BIST and just before its shortest end
     case.drain()
     case.packet(BIST, 1)
     case.idle(100)
     case.frame(scene.rows(1, first_row=2))
+    case.idle(BIST_REFUSED_WITHIN - 100 - (case.cycle - case.bist_packet))
+    case.frame(images.noise_rows(1, seed=1001))
     case.idle(BIST_DONE_AFTER - (case.cycle - case.bist_packet))
     case.frame(scene.rows(2, first_row=3))
     case.idle(VERTICAL_BLANKING)
