@@ -142,3 +142,5 @@ clean:
 # Everything that continuous integration runs
 ci:
 	scripts/ci
+
+include scripts/checks.mk

@@ -32,7 +32,10 @@ scan_out       8      out            scan chain outputs
 =============  =====  ===  ========  ==============================================
 
 The scan ports stand in the RTL, where ``scan_out`` is tied low. Scan chains
-are inserted in the layout.
+are inserted in the layout. In functional use each ``scan_out`` bit then shows
+the last flop of its chain, which may be unknown for some cycles after a reset
+(it is not reset by every flop), so you must ignore ``scan_out`` while
+``test_mode`` is low.
 
 Pixel bus
 ---------
