@@ -68,15 +68,32 @@ set_false_path -hold -from $resets
 # end flops are timed all the same, at the share of the period that shift mode
 # gives the scan ports. Each chain holds the flops of one clock, chosen in the
 # layout by flop count, so each scan port is timed against the clock of the
-# flop on the net of the port's name, which the layout keeps free of buffers.
+# flop at the port, found through its port buffer.
 # Before stitching the ports reach no flop and take clk_pix.
+# Find the flop at a scan port, through any port buffer
+# The walk follows nets only, so case analysis on scan_en does not hide it.
+proc scan_port_flop {port direction} {
+    set registers [all_registers -cells]
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set step 0} {$step < 8 && $net ne ""} {incr step} {
+        set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+        if {$pins eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects [lindex $pins 0]]
+        if {[lsearch -exact [lmap register $registers { get_full_name $register }] [get_full_name $cell]] >= 0} {
+            return [get_full_name $cell]
+        }
+        set side [expr {$direction eq "input" ? "output" : "input"}]
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $side"]]
+    }
+    return ""
+}
+
 set link_flops [lmap cell [all_registers -clock clk_link -cells] { get_full_name $cell }]
 foreach {ports direction} {scan_in* input scan_out* output} {
     foreach port [get_ports $ports] {
-        set flops [lmap pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == $direction"] {
-            get_full_name [get_cells -of_objects $pin]
-        }]
-        set clock [expr {[lindex $flops 0] in $link_flops ? "link" : "pix"}]
+        set clock [expr {[scan_port_flop $port $direction] in $link_flops ? "link" : "pix"}]
         set period [set ${clock}_period]
         set_${direction}_delay {*}[set ${clock}_outside] -max [expr {0.4 * $period}] $port
         set_${direction}_delay {*}[set ${clock}_outside] -min 0.0 $port

@@ -58,16 +58,33 @@ set_input_delay {*}$link_outside -min 0.0 -add_delay $west_inputs
 
 # West edge, scan data
 # Each chain holds the flops of one clock, chosen in the layout by flop count,
-# so each scan port is timed against the clock of the flop on the net of the
-# port's name, which the layout keeps free of buffers. Before stitching the
+# so each scan port is timed against the clock of the flop at the port, found
+# through its port buffer. Before stitching the
 # ports reach no flop and take clk_pix.
+# Find the flop at a scan port, through any port buffer
+# The walk follows nets only, so case analysis on scan_en does not hide it.
+proc scan_port_flop {port direction} {
+    set registers [all_registers -cells]
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set step 0} {$step < 8 && $net ne ""} {incr step} {
+        set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+        if {$pins eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects [lindex $pins 0]]
+        if {[lsearch -exact [lmap register $registers { get_full_name $register }] [get_full_name $cell]] >= 0} {
+            return [get_full_name $cell]
+        }
+        set side [expr {$direction eq "input" ? "output" : "input"}]
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $side"]]
+    }
+    return ""
+}
+
 set link_flops [lmap cell [all_registers -clock clk_link -cells] { get_full_name $cell }]
 foreach {ports direction} {scan_in* input scan_out* output} {
     foreach port [get_ports $ports] {
-        set flops [lmap pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == $direction"] {
-            get_full_name [get_cells -of_objects $pin]
-        }]
-        set clock [expr {[lindex $flops 0] in $link_flops ? "link" : "pix"}]
+        set clock [expr {[scan_port_flop $port $direction] in $link_flops ? "link" : "pix"}]
         set_${direction}_delay {*}[set ${clock}_outside] -max 16.0 $port
         set_${direction}_delay {*}[set ${clock}_outside] -min 0.0 $port
     }

@@ -135,7 +135,7 @@ while {[llength $sinks] > 8} {
     for {set first 0} {$first < [llength $ordered]} {incr first 8} {
         set group [lrange $ordered $first [expr {$first + 7}]]
         set name "scan_enable_${level}_[expr {$first / 8}]"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm X] connect $net
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
@@ -157,9 +157,6 @@ foreach item $sinks {
 }
 
 # Wire each chain from scan_in through Q to SCD to scan_out
-# The nets at the scan ports take the ports' names and stay free of buffers,
-# so that the constraints can find the clock of each chain from the flop on
-# the port's net.
 set report [open $report_dir/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first and last flop"]
 set chain 0
@@ -177,8 +174,6 @@ foreach item $stitched {
     $port_out connect $net
     remove_dangling $old
     $net rename "scan_out\[$chain\]"
-    [$port_in getNet] setDoNotTouch 1
-    $net setDoNotTouch 1
     puts $report [format "%-6d %-9s %6d  %s %s" $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
     puts "scan chain $chain: $clock, [llength $members] flops"
     incr chain
