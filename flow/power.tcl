@@ -19,7 +19,10 @@ add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
 
 set collector_span [expr {2 * $collector_width + $collector_spacing}]
 set strap_start [expr {$collector_span + $topmetal1_pitch / 4.0}]
-set strap_count [expr {int(($core_width - 2 * $strap_start) / $topmetal1_pitch) + 1}]
+# Stop the last pair a quarter pitch short of the east collectors, as the
+# first pair starts a quarter pitch past the west ones.
+set strap_last [expr {$core_width - $collector_span - $topmetal1_pitch / 4.0 - $topmetal1_pitch / 2.0}]
+set strap_count [expr {int(($strap_last - $strap_start) / $topmetal1_pitch) + 1}]
 add_pdn_stripe -grid rails -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
     -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}] -offset $strap_start \
     -number_of_straps $strap_count

@@ -24,21 +24,22 @@ foreach macro [list $row_buffer $rate_buffer] {
 }
 
 # Floorplan
-# Placed cell area of the trial netlist (GROUP_SIZE 2), every flop at its scan
-# twin's area: 637,507 um2 synthesized plus 7,470 flops at 14.5 um2 each gives
-# 745,994 um2. The macros with 10 um halos take 12 x 436.64 x 211.34 plus
-# 4 x 705.49 x 239.77, that is 1,783,976 um2. At 52% of the free area the core
-# is 745,994 / 0.52 + 1,783,976 = 3,218,580 um2, or 2,269.3 x 1,418.3 um at
-# 1.6:1. Snapped to 4,728 sites of 0.48 um and 375 rows of 3.78 um, the core is
-# 2,269.44 x 1,417.50 um (1.601:1), and the cells fill 52.1% of its free area.
+# The outline is fixed at RTL freeze from the frozen netlist's placed cell
+# area, scan flops, port buffers, ties and repair included: 797,908 um2 after
+# detailed placement. The macros with 10 um halos take 12 x 436.64 x 211.34
+# plus 4 x 705.49 x 239.77, that is 1,783,976 um2. At 52% of the free area the
+# core is 797,908 / 0.52 + 1,783,976 = 3,318,414 um2, or 2,304.2 x 1,440.1 um
+# at 1.6:1. Snapped to 4,801 sites of 0.48 um and 381 rows of 3.78 um, the
+# core is 2,304.48 x 1,440.18 um (1.600:1), and those cells fill 52.0% of its
+# free area.
 set site CoreSite
 set site_width 0.48
 set row_pitch 3.78
-set core_width 2269.44
-set core_height 1417.50
+set core_width 2304.48
+set core_height 1440.18
 set core_margin_x 10.08
 set core_margin_y 11.34
-set placed_area_trial 745994
+set placed_area_frozen 797908
 set utilization_target 0.52
 
 # Macro bands
