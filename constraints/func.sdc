@@ -66,21 +66,26 @@ set_false_path -hold -from $resets
 # flop at the port, found through its port buffer.
 # Before stitching the ports reach no flop and take clk_pix.
 # Find the flop at a scan port, through any port buffer
-# The walk follows nets only, so case analysis on scan_en does not hide it.
+# The walk follows nets only, so case analysis on scan_en does not hide it,
+# and it passes cells with no output, such as antenna diodes.
 proc scan_port_flop {port direction} {
-    set registers [all_registers -cells]
-    set net [get_nets -quiet [get_full_name $port]]
-    for {set step 0} {$step < 8 && $net ne ""} {incr step} {
-        set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
-        if {$pins eq ""} {
-            return ""
+    set registers [lmap register [all_registers -cells] { get_full_name $register }]
+    set side [expr {$direction eq "input" ? "output" : "input"}]
+    set nets [get_nets -quiet [get_full_name $port]]
+    for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_full_name $cell] in $registers} {
+                    return [get_full_name $cell]
+                }
+                foreach other [get_pins -quiet -of_objects $cell -filter "direction == $side"] {
+                    lappend next {*}[get_nets -quiet -of_objects $other]
+                }
+            }
         }
-        set cell [get_cells -of_objects [lindex $pins 0]]
-        if {[lsearch -exact [lmap register $registers { get_full_name $register }] [get_full_name $cell]] >= 0} {
-            return [get_full_name $cell]
-        }
-        set side [expr {$direction eq "input" ? "output" : "input"}]
-        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $side"]]
+        set nets $next
     }
     return ""
 }

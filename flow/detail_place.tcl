@@ -5,12 +5,6 @@ source flow/procs.tcl
 read_design 5_scan_stitch
 set_dont_use $dont_use_cells
 
-# Buffer the ports
-# Every switching port gets its own buffer beside the pin, so that the
-# neighbour's driver and load meet one known cell. Ports under case analysis
-# (test_mode, scan_en) are left out, and scan_en already drives its tree.
-buffer_ports -inputs -outputs
-
 # Repair slew, load and fanout
 # The margins keep long wires out of the table's far corner, where the slow
 # corner's delays grow fastest.
