@@ -144,3 +144,4 @@ ci:
 	scripts/ci
 
 include scripts/checks.mk
+include flow/backend.mk

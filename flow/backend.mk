@@ -1,0 +1,76 @@
+# rawc back end
+# Included by the Makefile after tools/tools.mk, with its PNR_DIR, MODES and
+# STAMP.
+
+BACK_DIR := build/pnr_back
+BACK_COMMON := flow/settings.tcl flow/procs.tcl flow/scenes.tcl $(MODES:%=constraints/%.sdc)
+FINAL := $(BACK_DIR)/final
+ROUTED_PICTURE := doc/images/rawc_routed.png
+SIGNOFF_THREADS := 8
+
+.PHONY: cts route eco finish signoff
+
+# Content stamps of each back-end stage's inputs
+$(BACK_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
+	@mkdir -p $(@D)
+	@{ cat $<; sha256sum $(BACK_COMMON) flow/cts.tcl; } | $(STAMP) $@
+
+$(BACK_DIR)/route.sha: $(BACK_DIR)/cts.sha FORCE
+	@{ cat $<; sha256sum flow/route.tcl; } | $(STAMP) $@
+
+$(BACK_DIR)/eco.sha: $(BACK_DIR)/route.sha FORCE
+	@{ cat $<; sha256sum flow/eco.tcl; } | $(STAMP) $@
+
+$(BACK_DIR)/finish.sha: $(BACK_DIR)/eco.sha FORCE
+	@{ cat $<; sha256sum flow/finish.tcl flow/gds_merge.py; } | $(STAMP) $@
+
+# Run one back-end stage script and check its log
+define back_stage
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/$(1).tcl > $(BACK_DIR)/$(1).log 2>&1 || { tail -20 $(BACK_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) $$(( $$(date +%s) - start )) s"
+	@$(PNR_LOG_CHECK) $(BACK_DIR)/$(1).log
+endef
+
+# Clock trees, with the early macro clock, and their repair
+cts: $(BACK_DIR)/7_cts.odb
+
+$(BACK_DIR)/7_cts.odb: $(BACK_DIR)/cts.sha $(PLACED).odb
+	$(call back_stage,cts)
+	@grep -E '^(cts_repaired|port window|clock tree)' $(BACK_DIR)/cts.log
+
+# Global route, antennas, fill and detailed route
+route: $(BACK_DIR)/9_route.odb
+
+$(BACK_DIR)/9_route.odb: $(BACK_DIR)/route.sha $(BACK_DIR)/7_cts.odb
+	$(call back_stage,route)
+	@grep -E '^(routing|route )' $(BACK_DIR)/route.log
+
+# Repairs on the routed database
+eco: $(BACK_DIR)/10_eco.odb
+
+$(BACK_DIR)/10_eco.odb: $(BACK_DIR)/eco.sha $(BACK_DIR)/9_route.odb
+	$(call back_stage,eco)
+	@grep -E '^eco' $(BACK_DIR)/eco.log
+
+# Final views, the GDS merged from the kit's cells and macros, and the picture
+finish: $(FINAL).gds
+
+$(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
+	$(call back_stage,finish)
+	@grep -E '^(finish|final )' $(BACK_DIR)/finish.log
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL).def \
+		-rd gds_file=$(FINAL).gds -rd png_file=$(ROUTED_PICTURE) > $(BACK_DIR)/gds_merge.log 2>&1 \
+		|| { tail -20 $(BACK_DIR)/gds_merge.log; exit 1; }; \
+	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
+
+# Whole sign-off of the final layout, then the project's own checks on it
+signoff: $(FINAL).gds
+	@start=$$(date +%s); \
+	status=0; \
+	signoff run signoff/rawc.toml --out $(BACK_DIR)/signoff -j $(SIGNOFF_THREADS) > $(BACK_DIR)/signoff.log 2>&1 || status=$$?; \
+	tail -40 $(BACK_DIR)/signoff.log; \
+	echo "sign-off: $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status

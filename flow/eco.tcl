@@ -1,0 +1,75 @@
+# rawc routed repairs
+
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/scenes.tcl
+read_stage $result_dir/9_route.odb
+follow_tree
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+proc logic_cells {block} {
+    llength [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_fill_*]
+}
+set cells_before [logic_cells $block]
+
+# Time the routed design as sign-off does, from extracted parasitics
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+slack_table eco_start
+
+# Free the rows of fill
+# New and resized cells need room, and the fill comes back in the finish
+# stage.
+remove_fillers
+
+# Buffer the scan ports
+# The scan ports were left bare before routing, since the constraints then
+# took a chain's clock from the flop on the port's net. They now find it
+# through a port buffer, so each scan port gets one here, on the routed
+# database, and the rest of the routes stay as they are.
+global_route -start_incremental
+set buffered 0
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    set net [$block findNet $name]
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 0
+    if {[get_property $port direction] eq "input"} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name scan_port_buffer -net_name scan_port_net
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $port] -buffer_name scan_port_buffer -net_name scan_port_net
+    }
+    incr buffered
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+puts "eco: $buffered scan ports buffered"
+
+# Repair on the routed database
+# Each round routes the changed nets again and is taken back if it loses. The
+# setup margin covers sign-off's maximum RC, 12% above the nominal extraction
+# here, on which one path read 0.21 ns worse than in the flow.
+hold_guard 1
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -extract_args $extraction \
+    -design_args {-slew_margin 15 -cap_margin 15} \
+    -route_args [list -output_drc $report_dir/eco_drc.rpt]
+hold_guard 0
+
+# Check the routes and antennas after the repair
+file delete -force $report_dir/eco_drc.rpt
+detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set violations [llength [lsearch -all [split [read [set file [open $report_dir/eco_drc.rpt]]] \n] "violation type:*"]]
+    close $file
+}
+set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
+puts "eco: [expr {[logic_cells $block] - $cells_before}] cells added, $violations route violations, $antennas antenna violations"
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 10_eco
+
+extract_parasitics {*}$extraction -for_timing
+slack_table eco
