@@ -6,7 +6,7 @@ SCAN_NETLIST ?= build/pnr/6_detail_place.v
 SCAN_CHAINS ?= build/pnr/reports/scan_chains.txt
 XCHECK_NETLIST ?= build/synth/rawc.v
 
-.PHONY: scan-shift reset-xcheck reset-xcheck-netlist
+.PHONY: scan-shift reset-xcheck reset-xcheck-netlist clock-cell-drop final-checks
 
 # Shift through every chain of the stitched netlist
 scan-shift:
@@ -18,3 +18,14 @@ reset-xcheck:
 
 reset-xcheck-netlist:
 	RESET_XCHECK_SIM='$(RESET_XCHECK_NETLIST_SIM)' python3 scripts/reset_xcheck --netlist $(XCHECK_NETLIST) --out build/checks/reset_xcheck_netlist
+
+# Supply drop at the clock buffers and gates, from the sign-off's IR run
+FINAL_DIR ?= build/pnr_back
+clock-cell-drop:
+	python3 scripts/clock_cell_drop --def $(FINAL_DIR)/final.def --ir $(FINAL_DIR)/signoff/ir --map $(FINAL_DIR)/ir_map.csv
+
+# The project's checks on the final layout
+final-checks:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v
+	$(MAKE) --no-print-directory clock-cell-drop
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist

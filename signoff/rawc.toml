@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/rawc.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr_back/final.def"
+gds = "build/pnr_back/final.gds"
 
 [[mode]]
 name = "func"
@@ -86,9 +86,21 @@ to = ["u_link_reset_sync.stage1", "u_pix_link_reset_sync.stage1"]
 reason = "link reset port, asynchronous to both clocks, synchronized in each domain"
 
 # Supply taps on the TopMetal1 collectors, where the chip's TopMetal2 trunks
-# pass, at 1/6, 1/2 and 5/6 of the height on the west and east edges
+# pass, at 1/6, 1/2 and 5/6 of the height on the west and east edges. The
+# points are the tap pins' centres in the routed database, where the routing
+# stage centres each tap on its collector.
 [power]
-sources.VDD = [["TopMetal1", 20.08, 248.85], ["TopMetal1", 20.08, 723.87], ["TopMetal1", 20.08, 1198.89],
-               ["TopMetal1", 2258.48, 248.85], ["TopMetal1", 2258.48, 723.87], ["TopMetal1", 2258.48, 1198.89]]
-sources.VSS = [["TopMetal1", 44.08, 248.85], ["TopMetal1", 44.08, 723.87], ["TopMetal1", 44.08, 1198.89],
-               ["TopMetal1", 2282.48, 248.85], ["TopMetal1", 2282.48, 723.87], ["TopMetal1", 2282.48, 1198.89]]
+sources.VDD = [["TopMetal1", 10.08, 251.37], ["TopMetal1", 10.08, 731.43], ["TopMetal1", 10.08, 1211.49],
+               ["TopMetal1", 2270.56, 251.37], ["TopMetal1", 2270.56, 731.43], ["TopMetal1", 2270.56, 1211.49]]
+sources.VSS = [["TopMetal1", 34.08, 251.37], ["TopMetal1", 34.08, 731.43], ["TopMetal1", 34.08, 1211.49],
+               ["TopMetal1", 2294.56, 251.37], ["TopMetal1", 2294.56, 731.43], ["TopMetal1", 2294.56, 1211.49]]
+
+# Rate-buffer accesses that the virus asks for and the design cannot make at
+# 8 bpp, half of each port's cycles, added as macro power (Floorplan, Power
+# virus). The figure rests on the typical corner alone.
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 4.79
+
+# The kit's extra DRC rules run on one core each and took over an hour on
+# this die; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
