@@ -1,0 +1,21 @@
+# Layout tool hooks
+
+# Options of the tree builder beyond OpenROAD's
+# A negative clock latency on a sink is taken as skew to build, which gives
+# the macros their early clock.
+proc clock_tree_tool_options {} {
+    return {-latency_as_skew}
+}
+
+# Repair setup and hold on the routed database
+# Each round routes the changed nets again and is taken back if it loses.
+proc repair_routed {setup_margin hold_margin extraction design_margin drc_file} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
+        -design_args [list -slew_margin $design_margin -cap_margin $design_margin] \
+        -route_args [list -output_drc $drc_file]
+}
+
+# Check the routes without routing again
+proc check_routes {drc_file} {
+    detailed_route -check_only -output_drc $drc_file
+}
