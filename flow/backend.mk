@@ -3,7 +3,7 @@
 # STAMP.
 
 BACK_DIR := build/pnr_back
-BACK_COMMON := flow/settings.tcl flow/procs.tcl flow/scenes.tcl $(MODES:%=constraints/%.sdc)
+BACK_COMMON := tools/layout_hooks.tcl flow/settings.tcl flow/procs.tcl flow/scenes.tcl $(MODES:%=constraints/%.sdc)
 FINAL := $(BACK_DIR)/final
 ROUTED_PICTURE := doc/images/rawc_routed.png
 SIGNOFF_THREADS := 8

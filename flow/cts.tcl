@@ -63,7 +63,7 @@ set_clock_latency -$rate_lead [get_pins *u_rate_buffer.*u_macro/*CLK]
 set tree_skew 0.15
 set tree_wire 300
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -apply_ndr none \
-    -distance_between_buffers $tree_wire -latency_as_skew
+    -distance_between_buffers $tree_wire {*}[clock_tree_tool_options]
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 puts "clock tree: [llength $gates] slice clock gates kept"
 if {[llength $gates] != 4} {

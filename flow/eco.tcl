@@ -22,18 +22,17 @@ slack_table eco_start
 # stage.
 remove_fillers
 
-# Buffer the scan ports
-# The scan ports were left bare before routing, since the constraints then
-# took a chain's clock from the flop on the port's net. They now find it
-# through a port buffer, so each scan port gets one here, on the routed
-# database, and the rest of the routes stay as they are.
+# Buffer any scan port left bare
+# The clock-tree stage buffers every port, so this finds none unless a
+# repair took a buffer away. A port net may also hold an antenna diode, so
+# any buffer on it counts.
 global_route -start_incremental
 set buffered 0
 foreach port [get_ports {scan_in* scan_out*}] {
     set name [get_full_name $port]
     set net [$block findNet $name]
-    set pins [$net getITerms]
-    if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    set masters [lmap pin [$net getITerms] { [[$pin getInst] getMaster] getName }]
+    if {[lsearch -glob $masters sg13g2_buf_*] >= 0} continue
     $net setDoNotTouch 0
     if {[get_property $port direction] eq "input"} {
         insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name scan_port_buffer -net_name scan_port_net
@@ -48,18 +47,15 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 puts "eco: $buffered scan ports buffered"
 
 # Repair on the routed database
-# Each round routes the changed nets again and is taken back if it loses. The
-# setup margin covers sign-off's maximum RC, 12% above the nominal extraction
+# The setup margin covers sign-off's maximum RC, 12% above the nominal extraction
 # here, on which one path read 0.21 ns worse than in the flow.
 hold_guard 1
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -extract_args $extraction \
-    -design_args {-slew_margin 15 -cap_margin 15} \
-    -route_args [list -output_drc $report_dir/eco_drc.rpt]
+repair_routed 0.3 0.05 $extraction 15 $report_dir/eco_drc.rpt
 hold_guard 0
 
 # Check the routes and antennas after the repair
 file delete -force $report_dir/eco_drc.rpt
-detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
+check_routes $report_dir/eco_drc.rpt
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set violations [llength [lsearch -all [split [read [set file [open $report_dir/eco_drc.rpt]]] \n] "violation type:*"]]

@@ -1,5 +1,7 @@
 # rawc back-end design and scenes
 
+source tools/layout_hooks.tcl
+
 set result_dir build/pnr_back
 set report_dir build/pnr_back/reports
 set placed_dir build/pnr
