@@ -13,7 +13,7 @@ commit      stage           WNS      TNS       hold WNS  hold TNS  overflow   DR
 8ebcf42     detailed place  +0.164   0.000     -0.609    -132.6    n/a        n/a    795,743       placement.rst
 9eae23a     detailed place  +0.099   0.000     -0.644    -140.2    n/a        n/a    792,746       backend.rst (frozen outline)
 9eae23a     routed, ECO     +0.312   0.000     +0.122    0.000     0          0      861,649       backend.rst (frozen outline)
-9eae23a     sign-off        +0.237   0.000     +0.094    0.000     n/a        0      861,649       backend.rst (whole run)
+6f0fb0f     sign-off        +0.237   0.000     +0.094    0.000     n/a        0      861,649       backend.rst (SIGNOFF PASS)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

@@ -249,6 +249,56 @@ the scan shift through all eight chains of the final netlist, the drop at
 the 1,802 clock buffers and gates (4.72 mV on VDD, 5.05 mV on VSS, 9.62 mV
 for both rails at one cell, against 14.4 mV per rail), and the four-state
 reset check on the RTL and the synthesized netlist. The routed repairs ran
-an earlier ``flow/eco.tcl`` that buffered the clk_pix chains' scan ports
-only; the clock-tree stage had already buffered every scan port, so the
-committed version, which buffers any port still bare, makes the same layout.
+an earlier ``flow/eco.tcl`` that buffered only the clk_pix chains' bare scan
+ports and found none. The committed version takes the layout tool's own
+options from ``tools/layout_hooks.tcl`` and counts any buffer on a scan
+port's net; rebuilt from the same placed database, its final DEF is
+identical to the one signed off.
+
+Recorded sign-off
+-----------------
+
+``signoff run signoff/rawc.toml --record`` on the same layout passed every
+check and wrote ``runs/signoff.csv``; its only failure was the pending row
+``rawc:record`` itself, which then had nothing under it and was removed. The
+run after that, with the figures committed and no pending row, is the one
+that the README quotes.
+
+The verdict lines of that run, ``signoff run signoff/rawc.toml --out
+build/pnr_back/signoff_final -j 8``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  bench        13 of 13 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 45 s
+   PASS  placement    3 of 3 items passed, 49 s
+   PASS  antenna      1 of 1 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 162 s
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  crossings    10 of 10 items passed, 201 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  parasitics   3 of 3 items passed, 293 s
+   PASS  electrical   28 of 28 items passed, 295 s
+   PASS  corners      15 of 15 items passed, 298 s
+   PASS  macros       11 of 11 items passed, 305 s
+   PASS  slack        45 of 45 items passed, 305 s
+   PASS  exceptions   3 of 3 items passed, 572 s
+   PASS  constrained  26 of 26 items passed, 574 s
+   PASS  clocks       24 of 24 items passed, 574 s
+   PASS  sdc          30 of 30 items passed, 576 s
+   PASS  gatesim      18 of 18 items passed, 614 s
+   PASS  power        4 of 4 items passed, 703 s
+   PASS  routing      6 of 6 items passed, 951 s
+   PASS  mutants      2 of 2 items passed, 995 s
+   PASS  ir           2 of 2 items passed, 1006 s
+   PASS  rtl          7 of 7 items passed, 1195 s
+   PASS  lvs          11 of 11 items passed, 1450 s
+   PASS  drc          3 of 3 items passed, 1551 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rawc: 30 passed; not applicable: frozen, rebuilt, levels, faults

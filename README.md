@@ -20,9 +20,10 @@ the step that each one runs.
 
 ## Status
 
-The block is laid out to GDS at its frozen outline, and the whole sign-off
-run of that layout passed every check except `record`, which compares the
-figures with `runs/signoff.csv`; that file has not been written yet.
+The block is signed off: the whole run of the sign-off command on the final
+layout ends in `SIGNOFF PASS rawc` (30 checks passed, none open), and the
+project's own checks on it pass. Its verdict lines stand at the end of
+`runs/backend.rst`.
 
 The RTL is frozen as of commit 12fd3c4; a later RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
@@ -36,9 +37,10 @@ outline was fixed at freeze from the frozen netlist's placed cell area
 | VDD taps (TopMetal1, um) | (10.08, 251.37), (10.08, 731.43), (10.08, 1211.49), (2270.56, 251.37), (2270.56, 731.43), (2270.56, 1211.49) |
 | VSS taps (TopMetal1, um) | (34.08, 251.37), (34.08, 731.43), (34.08, 1211.49), (2294.56, 251.37), (2294.56, 731.43), (2294.56, 1211.49) |
 
-The figures below come from a clean rebuild of commit 9eae23a (`make` from
-an empty build folder to GDS, then `make signoff`), recorded in
-`runs/backend.rst`.
+The figures below, from commit 6f0fb0f, come from the whole sign-off run of
+a clean rebuild at the frozen outline (`make` from an empty build folder to GDS, then the sign-off
+command and `make final-checks`), recorded in `runs/backend.rst` and
+`runs/signoff.csv`. The committed flow rebuilds that final DEF byte for byte.
 
 | target | bar | measured |
 |---|---|---|
@@ -59,7 +61,7 @@ an empty build folder to GDS, then `make signoff`), recorded in
 | four-state reset check, RTL and netlist | no unknown control output | pass |
 | placed netlist equal to the RTL | proved | proved |
 
-Open, and written down in `runs/` and `signoff/pending`:
+Open, and written down in `runs/` and `doc/verification.rst`:
 
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`),
   nor the density rules, and no metal fill is drawn.
@@ -69,9 +71,6 @@ Open, and written down in `runs/` and `signoff/pending`:
 - The clock trees are deep (3.96 ns of latency at the slow corner, 30 levels
   on clk_pix), the price of the early macro clock as the tree builder gives
   it.
-- A few layout commands and options of the place-and-route tool stand in
-  `flow/` (the tree builder's latency-as-skew option and the routed repair),
-  not yet behind `tools/`.
 
 ## Running
 
