@@ -29,9 +29,16 @@ ir_drop_pct = 1.6
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# The power virus run of the bench gives the activity for power and drop
+# The power virus run of the bench gives the activity for power and drop. Supply
+# enters at six taps per rail on the TopMetal1 collectors of the west and east
+# edges, at 1/6, 1/2 and 5/6 of the core height, where the chip's TopMetal2
+# trunks pass (outline fixed at RTL freeze).
 [power]
 workload = "test=virus"
+sources.VDD = [["TopMetal1", 10.08, 251.37], ["TopMetal1", 10.08, 731.43], ["TopMetal1", 10.08, 1211.49],
+               ["TopMetal1", 2270.56, 251.37], ["TopMetal1", 2270.56, 731.43], ["TopMetal1", 2270.56, 1211.49]]
+sources.VSS = [["TopMetal1", 34.08, 251.37], ["TopMetal1", 34.08, 731.43], ["TopMetal1", 34.08, 1211.49],
+               ["TopMetal1", 2294.56, 251.37], ["TopMetal1", 2294.56, 731.43], ["TopMetal1", 2294.56, 1211.49]]
 
 # Functional clocks, also used by memory BIST
 [[timing.clock]]
@@ -116,3 +123,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 52% utilization of the core area left by the
+# macros and their halos, 1.6:1, die 2,324.64 x 1,462.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 3398000
+max = 3403000

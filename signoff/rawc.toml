@@ -85,16 +85,9 @@ from = ["rst_link_n"]
 to = ["u_link_reset_sync.stage1", "u_pix_link_reset_sync.stage1"]
 reason = "link reset port, asynchronous to both clocks, synchronized in each domain"
 
-# Supply taps on the TopMetal1 collectors, where the chip's TopMetal2 trunks
-# pass, at 1/6, 1/2 and 5/6 of the height on the west and east edges. The
-# points are the tap pins' centres in the routed database, where the routing
-# stage centres each tap on its collector.
+# The supply taps (power.sources) are the specification's, fixed with the
+# outline at RTL freeze.
 [power]
-sources.VDD = [["TopMetal1", 10.08, 251.37], ["TopMetal1", 10.08, 731.43], ["TopMetal1", 10.08, 1211.49],
-               ["TopMetal1", 2270.56, 251.37], ["TopMetal1", 2270.56, 731.43], ["TopMetal1", 2270.56, 1211.49]]
-sources.VSS = [["TopMetal1", 34.08, 251.37], ["TopMetal1", 34.08, 731.43], ["TopMetal1", 34.08, 1211.49],
-               ["TopMetal1", 2294.56, 251.37], ["TopMetal1", 2294.56, 731.43], ["TopMetal1", 2294.56, 1211.49]]
-
 # Rate-buffer accesses that the virus asks for and the design cannot make at
 # 8 bpp, half of each port's cycles, added as macro power (Floorplan, Power
 # virus). The figure rests on the typical corner alone.
