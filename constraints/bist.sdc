@@ -106,16 +106,20 @@ foreach {ports direction} {scan_in* input scan_out* output} {
 }
 
 # Clock crossings
-# The clocks are asynchronous. Every path between them ends on the first stage
-# of a two-flop synchronizer: the Gray pointers of the rate buffers and the
-# BIST start, done and fail flags of the collars, which this mode exercises.
-# Bound them by the shorter period, 8.0 ns, with clock latency ignored, and
-# drop the hold check, which has no meaning between unrelated edges.
-set pix_launch [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == CLK"]
-set link_launch [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == CLK"]
-set pix_capture [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == D"]
-set link_capture [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == D"]
-set_max_delay 8.0 -ignore_clock_latency -from $pix_launch -to $link_capture
-set_max_delay 8.0 -ignore_clock_latency -from $link_launch -to $pix_capture
-set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_link]
-set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_pix]
+# The clocks are asynchronous but share no clock group, so a path between them
+# that skips a synchronizer is timed as a synchronous path and fails. Only the
+# first stages of the rate buffers' Gray pointer synchronizers and of the
+# collars' BIST start, done and fail synchronizers, which this mode exercises,
+# are bounded, by the shorter period, 8.0 ns, with clock latency ignored and
+# no hold check, which has no meaning between unrelated edges. The stages are
+# found by their instance names, which synthesis and the layout keep.
+set link_first_stages [get_pins -of_objects [get_cells {*.u_write_sync.stage1* *.u_start_sync.stage1*}] -filter "name == D"]
+set pix_first_stages [get_pins -of_objects [get_cells {*.u_sent_sync.stage1* *.u_done_sync.stage1* *.u_fail_sync.stage1*}] -filter "name == D"]
+
+# Bound the write pointers and BIST starts into clk_link
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
+set_false_path -hold -from [get_clocks clk_pix] -to $link_first_stages
+
+# Bound the sent pointers and BIST done and fail flags into clk_pix
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
+set_false_path -hold -from [get_clocks clk_link] -to $pix_first_stages

@@ -56,6 +56,14 @@ set_input_delay {*}$pix_outside -min 0.0 $west_inputs
 set_input_delay {*}$link_outside -max 16.0 -add_delay $west_inputs
 set_input_delay {*}$link_outside -min 0.0 -add_delay $west_inputs
 
+# Drop hold between a west input's delay on one clock and the other clock
+# Each register is held to the delay given against its own clock. The delay
+# against the other clock counts from that clock's mean arrival, which says
+# nothing about an unrelated tree, so its hold check at these registers has
+# no meaning. Setup on those pairs stays timed.
+set_false_path -hold -from [get_clocks clk_link] -through $west_inputs -to [get_clocks clk_pix]
+set_false_path -hold -from [get_clocks clk_pix] -through $west_inputs -to [get_clocks clk_link]
+
 # West edge, scan data
 # Each chain holds the flops of one clock, chosen in the layout by flop count,
 # so each scan port is timed against the clock of the flop at the port, found
@@ -96,17 +104,20 @@ foreach {ports direction} {scan_in* input scan_out* output} {
 }
 
 # Clock crossings
-# The clocks stay asynchronous in test. Capture between shifts still passes
-# the rate buffers' Gray pointers and the collars' BIST flags into two-flop
-# synchronizers, so those paths keep the functional bound of 8.0 ns with clock
-# latency ignored, and no hold check between unrelated edges. The bounds name
-# the flops' own clock and data pins, because each rate buffer has a port on
-# each clock and must keep its ordinary checks.
-set pix_launch [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == CLK"]
-set link_launch [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == CLK"]
-set pix_capture [get_pins -of_objects [all_registers -clock clk_pix -cells] -filter "name == D"]
-set link_capture [get_pins -of_objects [all_registers -clock clk_link -cells] -filter "name == D"]
-set_max_delay 8.0 -ignore_clock_latency -from $pix_launch -to $link_capture
-set_max_delay 8.0 -ignore_clock_latency -from $link_launch -to $pix_capture
-set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_link]
-set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_pix]
+# The clocks stay asynchronous in test, and share no clock group, so a path
+# between them that skips a synchronizer is timed as a synchronous path. The
+# capture between shifts still passes the rate buffers' Gray pointers and the
+# collars' BIST start, done and fail flags into two-flop synchronizers, so only
+# those first stages keep the functional bound of 8.0 ns, with clock latency
+# ignored and no hold check between unrelated edges. The stages are found by
+# their instance names, which synthesis and the layout keep.
+set link_first_stages [get_pins -of_objects [get_cells {*.u_write_sync.stage1* *.u_start_sync.stage1*}] -filter "name == D"]
+set pix_first_stages [get_pins -of_objects [get_cells {*.u_sent_sync.stage1* *.u_done_sync.stage1* *.u_fail_sync.stage1*}] -filter "name == D"]
+
+# Bound the write pointers and BIST starts into clk_link
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
+set_false_path -hold -from [get_clocks clk_pix] -to $link_first_stages
+
+# Bound the sent pointers and BIST done and fail flags into clk_pix
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
+set_false_path -hold -from [get_clocks clk_link] -to $pix_first_stages

@@ -185,17 +185,30 @@ inside ``rawc_rate_buffer``. Two pointers cross, each as a 10-bit Gray code
 (nine address bits and a wrap bit) through a two-flop synchronizer. The write
 pointer goes to the link side. The sent pointer, which counts the words that
 have left the lane, goes back to the pixel side, so the fill level seen there
-includes the words waiting in the output stage. Both pointer crossings are bounded by
-``set_max_delay -ignore_clock_latency`` of 8.0 ns, the shorter period. A longer
-path would let the bits of one pointer arrive in different destination cycles,
-and the synchronized pointer could then be more than one step off (design
-review R13).
+includes the words waiting in the output stage.
 
 In BIST the start, done and fail of each read-port test cross in the
 collar. Start and done pass through two-flop synchronizers, and the fail flag
 crosses as qualified data, held stable before done changes and sampled when
 the synchronized done arrives (see Memory BIST below). These signals are
 static outside BIST. No other signal crosses between the clocks.
+
+The constraints of every mode bound only the first stages of these
+synchronizers: the 40 write-pointer and 4 start flops on ``clk_link``, and the
+40 sent-pointer, 4 done and 4 fail flops on ``clk_pix``, 92 in all. Each path
+into them takes ``set_max_delay -ignore_clock_latency`` of 8.0 ns, the shorter
+functional period, and has no hold check. A longer path would let the bits of
+one pointer arrive in different destination cycles, and the synchronized
+pointer could then be more than one step off (design review R13). The
+constraints find the first stages by their instance names (such as
+``u_write_sync.stage1``), which synthesis and the layout keep. The clocks are
+not declared as clock groups, so every other path between them is timed as a
+synchronous path. A path added later that skips a synchronizer therefore fails
+setup in func and bist, where the periods differ, as well as the crossing
+check. In shift the west inputs are given against both clocks, and each
+register is held only to the delay against its own clock, so hold is not
+checked between a west input's delay on one clock and the registers of the
+other.
 
 Resets
 ------
