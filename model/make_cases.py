@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import sys
+from dataclasses import dataclass
 
 import images
 from rawc_model import (
@@ -58,8 +59,46 @@ FINE_TABLE = (0x22111000, 0x33332222)
 ZERO_TABLE = (0x00000000, 0x00000000)
 
 
+# Memory fault kinds of the M command, the planted value in bit 0
+STUCK_AT_0 = 0
+STUCK_AT_1 = 1
+CLEARED_BY_NEXT = 2
+SET_BY_NEXT = 3
+PORT_A_STUCK_AT_0 = 4
+PORT_A_STUCK_AT_1 = 5
+PORT_B_STUCK_AT_0 = 6
+PORT_B_STUCK_AT_1 = 7
+RATE_BUFFER = 3
+RATE_BUFFER_WRITE_FAILED = 0x08
+RATE_BUFFER_READ_FAILED = 0x10
+
+
 class CaseError(Exception):
     pass
+
+
+@dataclass
+class SliceStatus(Status):
+    # BIST result of every slice, slice s in bits 5s+4:5s in H4 order
+    macro_failures: int = 0
+
+    def word(self, slice_index, enables):
+        word = super().word(slice_index, enables) & ~0x1F
+        return word | ((self.macro_failures >> (5 * slice_index)) & 0x1F)
+
+
+def fault_failures(macro, kind):
+    # H4 bits 4:0 that a fault in one macro sets, placed at its slice
+    memory = macro % 4
+    if memory != RATE_BUFFER:
+        failed = 1 << memory
+    elif kind in (PORT_A_STUCK_AT_0, PORT_A_STUCK_AT_1):
+        failed = RATE_BUFFER_WRITE_FAILED
+    elif kind in (PORT_B_STUCK_AT_0, PORT_B_STUCK_AT_1):
+        failed = RATE_BUFFER_READ_FAILED
+    else:
+        failed = RATE_BUFFER_WRITE_FAILED | RATE_BUFFER_READ_FAILED
+    return failed << (5 * (macro // 4))
 
 
 def reset_registers():
@@ -102,9 +141,11 @@ class Case:
         self.shadow = reset_registers()
         self.active = reset_registers()
         self.frame_count = 0
-        self.status = Status()
+        self.status = SliceStatus()
         self.resets = []
         self.bist_packet = None
+        self.bist_failures = 0
+        self.fault = None
         self.drained = False
 
         # Rate buffer fill, in words, from the mean production and drain
@@ -179,6 +220,7 @@ class Case:
                 raise CaseError(f"{self.name}: access at cycle {self.cycle} may fall inside the BIST")
             self.status.bist_done = True
             self.status.bist_failures = 0
+            self.status.macro_failures = self.bist_failures
             self.bist_packet = None
         return "open"
 
@@ -191,6 +233,22 @@ class Case:
     def set_hold(self, pattern):
         self.command(f"H {pattern:x}")
         self.hold = pattern
+
+    def check_no_bist(self):
+        if self.bist_packet is not None and self.cycle - self.bist_packet < BIST_DONE_AFTER:
+            raise CaseError(f"{self.name}: memory fault changed during a BIST")
+
+    def plant_fault(self, macro, kind, address, bit):
+        self.check_no_bist()
+        if kind >= PORT_A_STUCK_AT_0 and macro % 4 != RATE_BUFFER:
+            raise CaseError(f"{self.name}: port fault on row buffer macro {macro}")
+        self.command(f"M {macro:x} {kind:x} {address:x} {bit:x}")
+        self.fault = (macro, kind, address, bit)
+
+    def remove_fault(self):
+        self.check_no_bist()
+        self.command("M")
+        self.fault = None
 
     def drain(self):
         if self.hold == 3:
@@ -233,6 +291,7 @@ class Case:
                     if not self.drained:
                         raise CaseError(f"{self.name}: BIST requested with words in the rate buffers")
                     self.bist_packet = self.cycle
+                    self.bist_failures = fault_failures(*self.fault[:2]) if self.fault else 0
             elif address == BUDGET:
                 self.shadow[BUDGET] = value & 0x3F
             else:
@@ -261,7 +320,7 @@ class Case:
         self.level = [0.0] * SLICES
         self.sent = list(self.written)
         if kind & PIXEL_RESET:
-            self.status = Status(pixel_reset=True)
+            self.status = SliceStatus(pixel_reset=True)
             self.frame_count = 0
             self.shadow = reset_registers()
             self.active = reset_registers()
@@ -643,7 +702,55 @@ def bist(group_size):
     return case
 
 
-RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist)
+# One fault at a time in each macro: every row buffer gets a stuck cell or a
+# coupling fault, and every rate buffer a coupling fault in its array and a
+# stuck read bit on each port. Addresses and bits cover both ends of the word
+# and of the array.
+def memory_faults():
+    row_kinds = (STUCK_AT_1, STUCK_AT_0, SET_BY_NEXT, CLEARED_BY_NEXT)
+    faults = []
+    for s in range(SLICES):
+        for memory in range(3):
+            kind = row_kinds[(s + memory) % len(row_kinds)]
+            address = (0, 137, 510, 301)[(s + 2 * memory) % 4]
+            bit = (0, 31, 9, 22, 17)[(2 * s + memory) % 5]
+            faults.append((4 * s + memory, kind, address, bit))
+        rate_buffer = 4 * s + RATE_BUFFER
+        faults.append((rate_buffer, (SET_BY_NEXT, CLEARED_BY_NEXT)[s % 2], (64, 447, 0, 510)[s], (3, 28, 15, 0)[s]))
+        faults.append((rate_buffer, (PORT_A_STUCK_AT_1, PORT_A_STUCK_AT_0)[s % 2], 0, (31, 6, 20, 0)[s]))
+        faults.append((rate_buffer, (PORT_B_STUCK_AT_0, PORT_B_STUCK_AT_1)[s % 2], 0, (12, 0, 31, 25)[s]))
+    return faults
+
+
+def memfault(group_size):
+    case = Case("memfault", group_size)
+    case.init()
+    scene = images.Scene(1100)
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(2))
+    case.idle(VERTICAL_BLANKING)
+
+    # Plant each fault for one BIST, then check its result and a clean frame
+    for index, fault in enumerate(memory_faults()):
+        case.drain()
+        case.plant_fault(*fault)
+        case.packet(BIST, 1)
+        case.idle(BIST_DONE_AFTER - 1)
+        case.remove_fault()
+        case.frame(scene.rows(3, first_row=2 + 3 * index))
+        case.idle(VERTICAL_BLANKING)
+
+    # A BIST on good memories clears the last result
+    case.drain()
+    case.packet(BIST, 1)
+    case.idle(BIST_DONE_AFTER - 1)
+    case.frame(scene.rows(3, first_row=0))
+    case.idle(VERTICAL_BLANKING)
+    case.end()
+    return case
+
+
+RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist, memfault)
 
 
 def main():

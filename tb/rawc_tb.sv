@@ -5,6 +5,8 @@ module rawc_tb;
 
   localparam int LANES = 4;
   localparam int HEADER_WORDS = 6;
+  localparam int STATUS_WORD = 4;
+  localparam int MACROS = 16;
   localparam logic [31:0] SYNC_WORD = 32'h52415743;
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C11DB7;
 
@@ -98,6 +100,13 @@ module rawc_tb;
   bit          judging = 0;
   bit          failed = 0;
 
+  // Memory fault that the injector in each macro model plants, macro -1 for none
+  int          fault_macro = -1;
+  int          fault_kind = 0;
+  int          fault_address = 0;
+  int          fault_bit = 0;
+  int          fault_sites = 0;
+
   // Rows played, for the throughput figure
   int          row_frame [$];
   int          row_number [$];
@@ -175,6 +184,8 @@ module rawc_tb;
     field_list_t fields;
     logic [95:0] first;
     logic [95:0] second;
+    logic [95:0] address_field;
+    logic [95:0] bit_field;
     string       kind;
     bit          ok;
     bit          ended;
@@ -195,6 +206,8 @@ module rawc_tb;
       kind = fields[0];
       first = '0;
       second = '0;
+      address_field = '0;
+      bit_field = '0;
       ok = fields.size() == 1;
 
       // Read the fields in separate statements, because Verilator may test an
@@ -203,6 +216,12 @@ module rawc_tb;
         ok = hex_field(fields[1], 8, first);
       if (ok && fields.size() == 3)
         ok = hex_field(fields[2], kind == "P" ? 24 : 8, second);
+      if (ok && kind == "M" && fields.size() == 5)
+        ok = hex_field(fields[2], 1, second);
+      if (ok && kind == "M" && fields.size() == 5)
+        ok = hex_field(fields[3], 3, address_field);
+      if (ok && kind == "M" && fields.size() == 5)
+        ok = hex_field(fields[4], 2, bit_field);
 
       if (ended)
         parse_error(path, line_number, text, "command after E");
@@ -217,13 +236,22 @@ module rawc_tb;
         parse_error(path, line_number, text, "expected H m with m 0 to 5");
       else if ((kind == "D" || kind == "E") && !ok)
         parse_error(path, line_number, text, "D and E take no field");
-      else if (kind != "P" && kind != "I" && kind != "R" && kind != "H" && kind != "D" && kind != "E")
+      else if (kind == "M" && !(ok && (fields.size() == 1 || (fields.size() == 5 && first < MACROS
+                                  && (second < 4 || first % 4 == 3) && address_field <= 511
+                                  && !((second == 2 || second == 3) && address_field == 511) && bit_field <= 31))))
+        parse_error(path, line_number, text, "expected M alone, or M m k a b with m 0 to f, k 0 to 7 (4 to 7 on a rate buffer), a 0 to 1ff (1fe for k 2 and 3) and b 0 to 1f");
+      else if (kind != "P" && kind != "I" && kind != "R" && kind != "H" && kind != "D" && kind != "E" && kind != "M")
         parse_error(path, line_number, text, "unknown command");
 
       command_kind.push_back(kind.len() == 1 ? byte'(kind.getc(0)) : "?");
-      command_first.push_back(int'(first[31:0]));
+      command_first.push_back(kind == "M" && fields.size() == 1 ? -1 : int'(first[31:0]));
       command_second.push_back(int'(second[31:0]));
-      command_data.push_back(kind == "P" ? second : '0);
+      if (kind == "P")
+        command_data.push_back(second);
+      else if (kind == "M")
+        command_data.push_back({address_field[63:0], bit_field[31:0]});
+      else
+        command_data.push_back('0);
       ended = kind == "E";
     end
     $fclose(file);
@@ -283,6 +311,24 @@ module rawc_tb;
            lane_word[lane].size() - frame_first[lane][open_frame]));
   endtask
 
+  // Name a memory fault for the log
+  function automatic string fault_name(input int kind);
+    case (kind)
+      0: return "cell stuck at 0";
+      1: return "cell stuck at 1";
+      2: return "cell cleared when the next word's cell falls";
+      3: return "cell set when the next word's cell rises";
+      4: return "port A read bit stuck at 0";
+      5: return "port A read bit stuck at 1";
+      6: return "port B read bit stuck at 0";
+      default: return "port B read bit stuck at 1";
+    endcase
+  endfunction
+
+  function automatic string macro_name(input int memory);
+    return memory == 3 ? "rate buffer" : $sformatf("row buffer %0d", memory);
+  endfunction
+
   // Compute the header CRC, most significant bit first
   function automatic logic [31:0] header_crc(input int lane, input int frame);
     logic [31:0] crc;
@@ -337,7 +383,7 @@ module rawc_tb;
     if (frame_size[lane][frame] < HEADER_WORDS)
       return "no header";
     info = expected_word(lane, frame, 1);
-    status = expected_word(lane, frame, 4);
+    status = expected_word(lane, frame, STATUS_WORD);
     return $sformatf("count %0d, budget %0d, status %04x", info[31:16], info[15:8], status[15:0]);
   endfunction
 
@@ -418,6 +464,9 @@ module rawc_tb;
     end
     if (frame_may_cut[lane][frame] && find_cut(lane, word))
       return;
+    if (position == STATUS_WORD)
+      $display("lane %0d frame %0d: BIST failures expected %05b, received %05b (H4 bits 4:0)", lane, frame,
+               expected_word(lane, frame, position) & 32'h1F, word & 32'h1F);
     fail($sformatf("lane %0d frame %0d word %0d: expected %08x, received %08x", lane, frame, position,
          expected_word(lane, frame, position), word));
   endfunction
@@ -771,6 +820,24 @@ module rawc_tb;
         end
         "H": begin
           hold_pattern = command_first[i];
+        end
+        "M": begin
+          if (command_first[i] < 0) begin
+            if (fault_macro >= 0)
+              $display("[%0t] drive: memory fault removed at cycle %0d", $realtime, pix_cycles);
+            fault_macro = -1;
+          end else begin
+            if (fault_sites != MACROS)
+              fail($sformatf("a memory fault needs the fault injector in all %0d macro models, %0d are bound", MACROS,
+                   fault_sites));
+            fault_kind = command_second[i];
+            fault_address = int'(command_data[i][63:32]);
+            fault_bit = int'(command_data[i][31:0]);
+            fault_macro = command_first[i];
+            $display("[%0t] drive: %s in slice %0d %s, word %0d bit %0d, at cycle %0d", $realtime,
+                     fault_name(fault_kind), fault_macro / 4, macro_name(fault_macro % 4), fault_address, fault_bit,
+                     pix_cycles);
+          end
         end
         "D": begin
           wait_quiet(1'b0);
