@@ -1,1 +1,26 @@
 # Faults of the project's own checks
+
+# A stuck cell in a row buffer during the bist run, which expects every
+# memory to pass
+[[fault]]
+name = "bist_stuck_cell"
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# The scan inputs of the first flops of chains 0 and 1 exchanged in the final
+# netlist, which the fault's copy of the build holds
+[[fault]]
+name = "swapped_scan_link"
+build = "tclsh tests/faults/swap_scan_link.tcl build/pnr_back/final.v build/pnr/reports/scan_chains.txt"
+command = "make scan-shift SCAN_NETLIST=build/pnr_back/final.v"
+says = "carries the input of chain 1"
+needs = ["build/pnr_back/final.v"]
+
+# A voltage cut short in the IR results of the clock-cell drop. A whole
+# sign-off run empties its own IR folder first, so the check reads stand-in
+# results with no drop, which its command writes where the build has not.
+[[fault]]
+name = "unparsed_ir_line"
+build = "python3 tests/faults/ir_stand_in --unparsed-line"
+command = "python3 tests/faults/ir_stand_in && make clock-cell-drop FINAL_DIR=build/faults/clock_cell_drop"
+says = "cannot parse voltage"
