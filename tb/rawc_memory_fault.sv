@@ -26,7 +26,7 @@ package rawc_memory_fault_sites;
 
 endpackage
 
-// Row buffer: cell faults in the array
+// Row buffer cell faults
 module rawc_memory_fault_1p (
   input logic clk
 );
@@ -57,7 +57,7 @@ module rawc_memory_fault_1p (
 
 endmodule
 
-// Rate buffer: cell faults in the array, and a stuck read bit on either port
+// Rate buffer cell and read data faults
 module rawc_memory_fault_2p (
   input logic clk_a,
   input logic clk_b

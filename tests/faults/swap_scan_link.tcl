@@ -1,7 +1,4 @@
 # Swapped scan chain link
-# Exchanges the scan inputs of the first flops of chains 0 and 1 in the final
-# netlist, so that each chain runs on into the other one. It edits the file in
-# place and is meant for a copy of the build.
 
 set netlist [lindex $argv 0]
 set report [lindex $argv 1]
@@ -37,7 +34,8 @@ foreach flop $firsts {
   lappend places $net
 }
 
-# Swap the two nets, the later one first so that the earlier indices hold
+# Swap the two nets, so that each chain runs on into the other
+# The later net is replaced first, which keeps the earlier one's indices.
 lassign $places first second
 set first_net [string range $text {*}$first]
 set second_net [string range $text {*}$second]
@@ -49,6 +47,7 @@ if {[lindex $first 0] < [lindex $second 0]} {
   set text [string replace $text {*}$second $first_net]
 }
 
+# Write the netlist back in place, which only a copy of the build may take
 set handle [open $netlist w]
 puts -nonewline $handle $text
 close $handle
