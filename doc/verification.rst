@@ -30,6 +30,9 @@ command                     meaning
                             cycles high
 ``D``                       idle the pixel bus until no lane has been valid for 64
                             ``clk_link`` cycles
+``M m k a b``               plant memory fault ``k`` (table below) in macro ``m``, at word
+                            ``a`` and bit ``b``, until the next ``M``
+``M``                       remove the memory fault
 ``E``                       end; wait for the remaining words and finish
 ==========================  ===============================================================
 
@@ -41,6 +44,37 @@ that arrive must be a prefix of it, and the next frame's header follows.
 
 The bench builds 32-bit words from the 16-bit transfers, high half first,
 and drops a half word that a reset cuts.
+
+Memory faults
+-------------
+
+Macro ``m`` is memory ``m % 4`` of slice ``m / 4``, where memories 0 to 2 are
+the row buffers and memory 3 is the rate buffer. The fault acts in the kit's
+behavioral model of that macro alone, and is applied on every falling edge of
+the macro's clocks, so it holds between a write and the next read.
+
+====  =====================================================================  ==========
+kind  fault                                                                  macros
+====  =====================================================================  ==========
+0, 1  cell ``(a, b)`` stuck at 0 or 1                                        all
+2     cell ``(a, b)`` cleared when cell ``(a + 1, b)`` falls                 all
+3     cell ``(a, b)`` set when cell ``(a + 1, b)`` rises                     all
+4, 5  bit ``b`` of port A's read data stuck at 0 or 1                        rate buffer
+6, 7  bit ``b`` of port B's read data stuck at 0 or 1                        rate buffer
+====  =====================================================================  ==========
+
+A cell fault fails the row buffer's BIST bit, or both rate buffer bits (H4
+bits 3 and 4), because both ports test the same array. A read data fault of
+port A (the write port) or port B (the read port) fails its own bit alone.
+Note that a cell fault cannot show in a read that writes the same word,
+because the macro then passes the written data through.
+
+The faults are planted by ``tb/rawc_memory_fault.sv``, which binds a small
+module into every instance of the kit's two SRAM models and finds its macro
+from the instance path. The path is searched for the generate names
+(``g_slice[s]``, ``g_memory[i]``), so the same file works on the RTL and on
+flattened netlists. An ``M`` command fails the run unless all 16 macros have
+bound the module.
 
 Runs
 ----
@@ -69,18 +103,45 @@ test=config        packets at each legal and illegal time, illegal values, slice
 test=bist          BIST on all 16 memories with the result in the header, frame
                    starts refused 101 and 9,900 cycles after the BIST packet, and
                    two frames with BIST between them
+test=memfault      24 BISTs with one memory fault each (a cell fault in every row
+                   buffer and rate buffer, and a stuck read bit on each port of
+                   every rate buffer), each followed by a frame of three rows whose
+                   header names exactly that macro, then a BIST on good memories
+                   that clears the result
 =================  ================================================================
 
-Every run has a watchdog and ends in ``BENCH PASS``. The runs together take
-under 40 seconds in Verilator.
+Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the first
+nine runs take about 3 seconds together and the memfault run about 6.
+
+The memfault run needs the fault injector, which reaches into the kit's
+models. The sign-off command allows no reference inside the design in the
+bench that ``design.json`` names and that runs on the netlists, so the
+memfault run stands in ``signoff/rawc.toml`` as a second bench, built from
+``tb/rawc_tb.sv`` and ``tb/rawc_memory_fault.sv``. The sign-off command runs
+it for coverage and mutants, but not in the netlist simulations, and not for
+the mutant figures of a release. By hand it passes on the final netlist too
+(about 150 seconds in Verilator).
 
 Mutants
 -------
 
 The sign-off command's mutant check draws 30 mutants over all modules and
-20 in control logic, and the benches catch 29 and 18 of them. The bist run's
-second refused frame start, 9,900 cycles after the packet, catches a march
-that skips elements. Three survivors remain:
+20 in control logic. With both benches, ``signoff run signoff/rawc.toml
+--only bench,mutants`` catches 29 and 19 of them, and the bench of
+``design.json`` alone, which is what counts at a release, catches 29 and 18.
+Two runs catch mutants that no other run shows:
+
+==========  ==================================================================
+run         mutant
+==========  ==================================================================
+bist        a march that skips elements, by the second refused frame start,
+            9,900 cycles after the packet
+memfault    the write enable of one slice's row-buffer BIST port inverted; a
+            good memory still passes then, because every read writes its
+            expected word, but a planted cell fault no longer shows
+==========  ==================================================================
+
+Two survivors remain:
 
 ==========================================  ======================================================
 mutant                                      why no test at the ports shows it
@@ -89,9 +150,30 @@ rate control's ``limit_valid`` keeps its    it feeds only the slice's busy flag,
 value in the first cycle of a pixel reset   already forces, and the reset lasts 8 cycles
 first stage of a collar's start             its input is cleared by the pixel side within 3 cycles
 synchronizer without its reset              of the same reset, well inside the 8-cycle minimum
-write enable of one slice's row-buffer      a good memory then still passes; only a memory with a
-BIST port inverted                          fault shows it, and the bench has no faulty memory
 ==========================================  ======================================================
 
-The third one is a missing test, not a proof: a run with a faulty memory
-model at the top level would catch it.
+Faults of the project's checks
+------------------------------
+
+``signoff/rawc.faults.toml`` lists faults that the sign-off command plants
+in a copy of the project and its build, each of which must fail one of the
+project's own checks. Their patches and scripts are in ``tests/faults/``.
+
+==================  ===========================================  ======================================
+fault               damage                                       caught by
+==================  ===========================================  ======================================
+bist_stuck_cell     a stuck-at-1 cell in row buffer 1 of slice   the bist run: H4 of slice 1 shows
+                    1 during the first BIST of the bist run      bit 1 failed
+swapped_scan_link   the scan inputs of the first flops of        ``make scan-shift``: chain 0 carries
+                    chains 0 and 1 exchanged in the final        the input of chain 1
+                    netlist
+unparsed_ir_line    one voltage cut short in the IR results      ``make clock-cell-drop``: cannot
+                                                                 parse voltage
+==================  ===========================================  ======================================
+
+A whole sign-off run empties its own folder first, the IR results among
+them, so the unparsed line goes into stand-in IR results
+(``tests/faults/ir_stand_in``, every instance at its nominal supply) that
+the fault writes in ``build/faults/``. You run the faults alone with
+``signoff run signoff/rawc.toml --only faults --out FOLDER``. They need the
+final netlist and DEF.
