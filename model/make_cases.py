@@ -144,7 +144,7 @@ class Case:
         self.status = SliceStatus()
         self.resets = []
         self.bist_packet = None
-        self.bist_failures = 0
+        self.bist_result = 0
         self.fault = None
         self.drained = False
 
@@ -220,7 +220,7 @@ class Case:
                 raise CaseError(f"{self.name}: access at cycle {self.cycle} may fall inside the BIST")
             self.status.bist_done = True
             self.status.bist_failures = 0
-            self.status.macro_failures = self.bist_failures
+            self.status.macro_failures = self.bist_result
             self.bist_packet = None
         return "open"
 
@@ -291,7 +291,7 @@ class Case:
                     if not self.drained:
                         raise CaseError(f"{self.name}: BIST requested with words in the rate buffers")
                     self.bist_packet = self.cycle
-                    self.bist_failures = fault_failures(*self.fault[:2]) if self.fault else 0
+                    self.bist_result = fault_failures(*self.fault[:2]) if self.fault else 0
             elif address == BUDGET:
                 self.shadow[BUDGET] = value & 0x3F
             else:
@@ -704,8 +704,8 @@ def bist(group_size):
 
 # One fault at a time in each macro: every row buffer gets a stuck cell or a
 # coupling fault, and every rate buffer a coupling fault in its array and a
-# stuck read bit on each port. Addresses and bits cover both ends of the word
-# and of the array.
+# stuck read bit on each port. Addresses and bits vary from fault to fault
+# and include both ends of the word.
 def memory_faults():
     row_kinds = (STUCK_AT_1, STUCK_AT_0, SET_BY_NEXT, CLEARED_BY_NEXT)
     faults = []
