@@ -188,9 +188,9 @@ have left the lane, goes back to the pixel side, so the fill level seen there
 includes the words waiting in the output stage.
 
 In BIST the start, done and fail of each read-port test cross in the
-collar. Start and done pass through two-flop synchronizers, and the fail flag
-crosses as qualified data, held stable before done changes and sampled when
-the synchronized done arrives (see Memory BIST below). These signals are
+collar. Start, done and fail each pass through a two-flop synchronizer, and
+the synchronized fail is taken only when the synchronized done rises (see
+Memory BIST below). These signals are
 static outside BIST. No other signal crosses between the clocks.
 
 The constraints of every mode bound only the first stages of these
@@ -367,7 +367,6 @@ bist    constraints/bist.sdc    8.333 and 8.0 ns     ``test_mode`` 0, ``scan_en`
                                                      BIST enables 1
 ======  ======================  ===================  ============================================
 
-The pointer crossing bound holds in func and bist. In the bist mode the BIST
-start, done and fail paths of the read-port engines take the same 8.0 ns
-bound. The pixel and link ports are budgeted in func and bist, the west ports
+Every mode bounds the same 92 synchronizer first stages at 8.0 ns (see Clocks
+and the crossing). The pixel and link ports are budgeted in func and bist, the west ports
 in shift, as *Floorplan*, section Port budgets, shows.

@@ -212,7 +212,7 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
 # Case files
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
-RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist")
+RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault")
 
 
 def read_lane(path):
@@ -261,6 +261,8 @@ def driven_frames(path):
             [int(field, 16) for field in fields[1:]]
         elif fields[0] == "D":
             frame_high = False
+        elif fields[0] == "M":
+            assert len(fields) in (1, 5)
         else:
             assert fields == ["E"]
     return frames
