@@ -161,9 +161,11 @@ output register, which holds its word while ``link_hold`` is high.
 The macros give their read data 6.27 to 6.86 ns after the clock at the slow
 corner and need up to 1.03 ns of input hold there. Every read-data pin is
 therefore registered next to its macro, and every macro input comes straight
-from a register. The macro clock pins are fed ahead of the register tree, by
-about 0.9 ns on the row buffers and 1.0 ns on the rate buffers at the slow
-corner. *Floorplan*, section Early macro clock, derives that lead. In
+from a register. The macro clock pins hang on short branches that leave above
+a chain of buffers on the registers' side, so they are clocked ahead of the
+registers by at least 0.91 ns on the row buffers and 1.07 ns on the rate
+buffers at the slow corner. *Floorplan*, sections Clock structure and Early
+macro clock, describe the branches and derive that lead. In
 functional use ``A_DLY`` and ``B_DLY`` are tied high and the bit masks are tied
 high.
 

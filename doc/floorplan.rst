@@ -153,6 +153,73 @@ The minimum input delay is 0, so an input register sees the clock's insertion
 delay as a hold requirement. The hold buffers that this needs on ``pix_*`` and
 ``link_hold`` are counted with the others after the first clock tree.
 
+Clock structure
+---------------
+
+Each clock has one tree for its registers and short branches of its own for
+the macro clock pins. The branches leave above the point where the register
+tree starts, and the registers' side carries a chain of buffers, so the macros
+are clocked ahead of the registers by the structure itself. The lead that this
+must give is derived in Early macro clock below.
+
+=====================  ===========================================================================
+part                   structure
+=====================  ===========================================================================
+``clk_pix`` root       The pin at the centre of the south edge drives one sg13g2_buf_16 at the
+                       pin, which is the root of the register tree, and the four rate-buffer
+                       branches.
+``clk_link`` root      The pin at the centre of the north edge drives a chain of six
+                       sg13g2_buf_8 at the pin, which feeds the register tree, and the four
+                       rate-buffer branches.
+slice clock gates      Each sg13g2_slgcp_1 is placed in the south channel of its column, 40 um
+                       from the clock pins of its first two row buffers. The gate drives a chain
+                       of seven sg13g2_buf_8, which feeds the slice's registers, and the branch
+                       to the third row buffer.
+row-buffer branches    The first two tiers of a column hang on one sg13g2_buf_16 after the first
+                       buffer of the slice's chain. The third tier, whose pins face the middle
+                       band, hangs on an sg13g2_buf_16 at the gate output, because its wire runs
+                       round the macros through a gap.
+rate-buffer branches   Each port (``A_CLK`` and ``A_BIST_CLK`` on ``clk_pix``, ``B_CLK`` and
+                       ``B_BIST_CLK`` on ``clk_link``) gets an sg13g2_buf_16 at the clock pin
+                       and an sg13g2_buf_8 beside the macro's pin edge.
+register trees         The tree builder builds the trunk and the leaves below each chain and
+                       below the ``clk_pix`` root. Leaf clusters hold at most eight sinks,
+                       Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
+                       balance the gated branches against the ungated ones.
+layers                 Clock nets route on Metal3 to Metal5 with the default rule.
+=====================  ===========================================================================
+
+The chains and branches are built before the register trees, with the macro
+clock pins taken off, and are kept from change. The macro pins are joined to
+their branches once the trees stand. The tree builder therefore balances the
+registers with the branch buffers' inputs already in place, and the macros add
+nothing to the register side.
+
+==========================  ===============  ===============  ======================================
+figure                      slow             fast             basis
+==========================  ===============  ===============  ======================================
+``clk_pix`` register        about 2.0 ns     about 0.9 ns     chain, gate and a tree of 8 to 12
+latency                                                       levels
+``clk_link`` register       about 1.5 ns     about 0.7 ns     chain and a tree of 5 to 6 levels
+latency
+levels from pin to          20 or fewer      \-               buffers, gates and the root counted
+register
+skew within a clock         0.25 ns or less  0.25 ns or less  the tree's bound and routing
+lead, row buffers           0.91 ns or more  0.47 ns or more  Early macro clock, table below
+lead, rate buffers          1.07 ns or more  0.50 ns or more  Early macro clock, table below
+(``clk_pix``)
+lead, rate buffers          1.02 ns or more  0.48 ns or more  Early macro clock, table below
+(``clk_link``)
+==========================  ===============  ===============  ======================================
+
+The lead of a macro is the mean latency of its clock's registers less the
+latency at the macro's clock pin. A lead at the fast corner of 0.35 ns or more
+is the floor in every case. The chains set the lead: each sg13g2_buf_8 adds
+about 0.1 ns at slow and 0.045 ns at fast. The rate buffers get more lead than
+they need, because a branch from the pin is the shortest way and extra lead
+only moves hold margin to the macros' inputs' setup, of which they have over
+5 ns.
+
 Early macro clock
 -----------------
 
@@ -167,9 +234,12 @@ input, with the 5% derates (0.95 early, 1.05 late), the hold uncertainty of
     L >= (t_hold + 0.15 - 0.95 t_cq + 0.10 D_reg) / 1.05
 
 *D_reg* is the delay of the register branch below the point where the macro
-branch leaves it, so its derate is not removed by path pessimism removal. It
-is taken as 1.0 ns at slow and 0.53 ns at fast until the clock-tree run gives
-it (estimate). The clock slew at the macros is taken as 0.15 ns at slow and
+branch leaves it, so its derate is not removed by path pessimism removal. For
+the row buffers the branch leaves at the gate output, about 1.3 ns above the
+registers at slow and 0.6 ns at fast. For the rate buffers it leaves at the
+clock pin, so *D_reg* is the whole register latency, 2.0 ns and 0.9 ns on
+``clk_pix`` and 1.5 ns and 0.7 ns on ``clk_link`` (figures from the clock-tree
+run, rounded up). The clock slew at the macros is taken as 0.15 ns at slow and
 0.10 ns at fast, and the data slew from a register next to the macro as
 0.06 ns and 0.03 ns (estimates, for the clock-tree run to confirm).
 
@@ -200,20 +270,26 @@ are at -55 C while the cells are at -40 C. These macro models are abstract, so
 every figure derived from them is an estimate until the macros' timing is
 confirmed.
 
-=============  ======  ========  ============  ================  ========================
-macro          corner  t_hold    lead needed   lead chosen       lead at fast from the
-                                               at slow           slow lead (x 0.53)
-=============  ======  ========  ============  ================  ========================
-row buffers    slow    0.933 ns  0.88 ns       0.90 ns
-rate buffers   slow    1.032 ns  0.97 ns       1.00 ns
-row buffers    fast    0.397 ns  0.46 ns                         0.48 ns
-rate buffers   fast    0.397 ns  0.46 ns                         0.53 ns
-=============  ======  ========  ============  ================  ========================
+The lead needed follows from the formula with the hold of the address pins.
+The lead built is the range over the macros in the final layout's clock-tree
+report (run record *Clock structure*).
 
-A lead built from clock buffers shrinks at the fast corner by the ratio of
-their delays. For sg13g2_buf_8 (``A`` to ``X``, ``cell_rise`` at 0.1 ns and
-30 fF) that is 0.078 / 0.147 = 0.53. The row buffers then keep only 0.02 ns
-above their fast requirement, so the clock-tree run must report the lead and
+=========================  ======  ========  ========  ============  ================
+macro                      corner  t_hold    D_reg     lead needed   lead built
+=========================  ======  ========  ========  ============  ================
+row buffers                slow    0.933 ns  1.3 ns    0.91 ns       1.02 to 1.19 ns
+rate buffers, clk_pix      slow    0.933 ns  2.0 ns    0.98 ns       1.54 to 1.64 ns
+rate buffers, clk_link     slow    0.933 ns  1.5 ns    0.93 ns       1.23 to 1.30 ns
+row buffers                fast    0.397 ns  0.6 ns    0.47 ns       0.47 to 0.51 ns
+rate buffers, clk_pix      fast    0.397 ns  0.9 ns    0.50 ns       0.62 to 0.70 ns
+rate buffers, clk_link     fast    0.397 ns  0.7 ns    0.48 ns       0.54 to 0.58 ns
+=========================  ======  ========  ========  ============  ================
+
+The data pins of the two-port macros need 1.032 ns at slow, which raises the
+slow figures for the rate buffers to 1.07 and 1.02 ns. A lead built from
+clock buffers shrinks at the fast corner by the ratio of their delays, about
+0.45 for sg13g2_buf_8 at the loads of the chains. The row buffers are the
+tight case at the fast corner, so the clock-tree run reports the lead and
 the hold slack into every macro pin at both corners. The enables need about
 half the hold of the address and data pins and keep a large margin.
 
