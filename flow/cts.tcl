@@ -44,37 +44,125 @@ foreach port [get_ports *] {
 detailed_placement
 puts "clock tree: $buffered ports buffered"
 
-# Ask for the early macro clock
-# The tree builder takes a negative latency on a macro clock pin as skew to
-# build, so the macros are clocked ahead of the registers by the lead that the
-# floorplan derives from the macros' input hold. The latency is removed once
-# the tree stands.
-set row_lead 1.15
-set rate_lead 1.17
-set_clock_latency -$row_lead [get_pins *u_row_buffer.*u_macro/*CLK]
-set_clock_latency -$rate_lead [get_pins *u_rate_buffer.*u_macro/*CLK]
+# Place the slice clock gates
+# Each gate stands in the south channel of its column, 40 um from the clock
+# pins of its first two row buffers, so that their branch is short.
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set inst [sta::sta_to_db_inst $gate]
+    set slice [string range [$inst getName] 0 [string first .u_clock_gate [$inst getName]]-1]
+    set edges {}
+    foreach macro [$block getInsts] {
+        if {[string first $slice.u_row_buffer [$macro getName]] == 0 && [string match *u_macro [$macro getName]]} {
+            set box [$macro getBBox]
+            set column [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend edges [$box yMin] [$box yMax]
+        }
+    }
+    set edges [lsort -integer $edges]
+    $inst setLocation $column [expr {([lindex $edges 1] + [lindex $edges 2]) / 2}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
 
-# Build both trees through the slice clock gates
+# Take the macro clock pins off the trees
+set macro_clocks {}
+foreach macro [$block getInsts] {
+    if {![string match RM_* [[$macro getMaster] getName]]} continue
+    foreach pin [$macro getITerms] {
+        if {[string match *CLK [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+            dict lappend macro_clocks [list [$macro getName] [[$pin getNet] getName]] [[$pin getMTerm] getName]
+            $pin disconnect
+        }
+    }
+}
+
+# Build the register delay chains
+# The registers' branch below the point where a macro branch leaves carries
+# the lead, so each slice gate and the clk_link pin drive their registers
+# through a chain of buffers. clk_pix gets a single buffer at its pin, which
+# keeps the rate buffers' branches off the tree that the tree builder makes.
+set structure {}
+set gate_splits {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set inst [sta::sta_to_db_inst $gate]
+    set slice [string range [$inst getName] 0 [string first .u_clock_gate [$inst getName]]-1]
+    set chain [clock_chain [[$inst findITerm GCLK] getNet] $gate_delay_buffers $clock_chain_cell \
+        [string map {\\ "" [ _ ] "" . _} $slice]_register_delay {*}[$inst getLocation]]
+    dict set gate_splits $slice [lindex $chain 0]
+    lappend structure {*}$chain
+}
+lappend structure {*}[clock_chain [$block findNet clk_pix] 1 $clock_root_cell clk_pix_register_root {*}[port_point clk_pix]]
+lappend structure {*}[clock_chain [$block findNet clk_link] $link_delay_buffers $clock_chain_cell \
+    clk_link_register_delay {*}[port_point clk_link]]
+
+# Build the macro branches
+# The row buffers hang on their slice gate: the first two tiers on a buffer
+# after the chain's first stage, the far tier on a buffer of its own straight
+# from the gate, since its wire runs round the macros. Each rate-buffer port
+# leaves its clock pin through a buffer there and one beside the macro.
+set branches {}
+set macro_branches {}
+foreach {key pins} $macro_clocks {
+    lassign $key name net
+    set macro [$block findInst $name]
+    set label [string map {\\ "" [ _ ] "" . _} $name]_[lindex [split [lindex $pins 0] _] 0]_clock
+    if {[string match *u_row_buffer* $name]} {
+        set slice [string range $name 0 [string first .u_row_buffer $name]-1]
+        set gate [$block findInst $slice.u_clock_gate.u_cell]
+        lassign [$gate getLocation] x y
+        set box [$macro getBBox]
+        if {abs([$box yMin] - $y) < 150000 || abs([$box yMax] - $y) < 150000} {
+            if {![dict exists $branches $slice]} {
+                set split [[[dict get $gate_splits $slice] findITerm X] getNet]
+                lassign [clock_buffer $clock_root_cell [string map {\\ "" [ _ ] "" . _} $slice]_row_buffer_clock $split $x [expr {$y + 3780}]] buffer branch
+                lappend structure $buffer
+                dict set branches $slice $branch
+            }
+            set branch [dict get $branches $slice]
+        } else {
+            lassign [clock_buffer $clock_root_cell $label [[$gate findITerm GCLK] getNet] $x [expr {$y - 3780}]] buffer branch
+            lappend structure $buffer
+        }
+    } else {
+        set port [expr {$net eq "clk_link" ? "clk_link" : "clk_pix"}]
+        lassign [clock_buffer $clock_root_cell ${label}_root [$block findNet $port] {*}[port_point $port]] root trunk
+        lassign [clock_buffer $clock_chain_cell $label $trunk {*}[pin_edge $macro]] buffer branch
+        lappend structure $root $buffer
+    }
+    lappend macro_branches [list $name $pins [$branch getName]]
+}
+foreach inst $structure {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+puts "clock tree: [llength $structure] structure cells placed"
+
+# Build the register trees
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
 # eight sinks. The skew bound keeps the tree builder from spending skew on
-# timing beyond the macro lead. Tree wires are cut at 300 um, because the early
-# branches to the macros otherwise leave the root unbuffered and detour round
-# the macros once routed, which took 0.9 ns of the lead at the rate buffers.
-set tree_skew 0.15
-set tree_wire 300
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -apply_ndr none \
-    -distance_between_buffers $tree_wire {*}[clock_tree_tool_options]
+# timing.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 puts "clock tree: [llength $gates] slice clock gates kept"
 if {[llength $gates] != 4} {
     error "clock tree: expected 4 slice clock gates, found [llength $gates]"
 }
 
+# Connect the macros to their branches
+foreach item $macro_branches {
+    lassign $item name pins net
+    foreach pin $pins {
+        [[$block findInst $name] findITerm $pin] connect [$block findNet $net]
+    }
+}
+detailed_placement
+
 # Time the ports against the built tree
 follow_tree
 estimate_parasitics -placement
 slack_table cts
 macro_hold cts
+clock_report cts
 
 # Repair setup, then hold, with more hold margin at the macros and inputs
 set hold_margin 0.05
@@ -91,6 +179,7 @@ estimate_parasitics -placement
 hold_guard 0
 slack_table cts_repaired
 macro_hold cts_repaired
+clock_report cts_repaired
 
 # Check the port registers against the clock window
 # Sign-off holds every register on a port path to 3% of the period or 500 ps

@@ -44,3 +44,4 @@ puts "finish: final views written from $routed"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 slack_table final
 macro_hold final
+clock_report final

@@ -43,3 +43,54 @@ proc read_design {stage {mode func}} {
     read_sdc constraints/$mode.sdc
     source $::platform/setRC.tcl
 }
+
+# Create a clock buffer driven by a net, placed at a point in DB units
+proc clock_buffer {cell name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $output]
+}
+
+# Put a chain of buffers between a clock net and all of its loads
+proc clock_chain {net count cell name x y} {
+    set chain {}
+    for {set i 0} {$i < $count} {incr i} {
+        set loads [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
+        lassign [clock_buffer $cell ${name}_$i $net $x $y] buffer output
+        foreach pin $loads {
+            $pin disconnect
+            $pin connect $output
+        }
+        lappend chain $buffer
+        set net $output
+    }
+    return $chain
+}
+
+# Return a point inside the core next to a port pin
+proc port_point {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set margin [expr {10 * [dbu]}]
+    set x [expr {min(max([$box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    return [list $x $y]
+}
+
+# Return a point beside the pin edge of a macro, which faces south unless flipped
+proc pin_edge {macro} {
+    set box [$macro getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {[$box yMin] - 6 * [dbu]}]
+    } else {
+        set y [expr {[$box yMax] + 6 * [dbu]}]
+    }
+    return [list $x $y]
+}

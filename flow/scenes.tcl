@@ -167,3 +167,62 @@ proc hold_guard {on} {
     }
     set_mode func
 }
+
+# Write the clock latency, skew and depth of each tree, and each macro's lead
+# The lead of a macro is its clock's mean register latency less the latency
+# at the macro's clock pin.
+proc clock_report {stage} {
+    set block [ord::get_db_block]
+    set lines [list [format "%-9s %-10s %6s %7s %7s %7s %6s %6s" clock scene levels min mean max skew macros]]
+    set leads {}
+    foreach clock {clk_pix clk_link} {
+        set depth 0
+        set stack [list [list [$block findNet $clock] 0]]
+        while {[llength $stack]} {
+            set stack [lassign $stack item]
+            lassign $item net level
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} continue
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] \
+                        && ![string match *gcp* $master]} {
+                    set depth [expr {max($depth, $level)}]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend stack [list [$output getNet] [expr {$level + 1}]]
+                    }
+                }
+            }
+        }
+        dict for {scene latencies} [::clock_arrival::sinks $clock] {
+            set registers {}
+            set macros {}
+            dict for {pin latency} $latencies {
+                if {[string match *u_macro/* [get_full_name $pin]]} {
+                    dict set macros [get_full_name $pin] $latency
+                } else {
+                    lappend registers $latency
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+            set low [tcl::mathfunc::min {*}$registers]
+            set high [tcl::mathfunc::max {*}$registers]
+            lappend lines [format "%-9s %-10s %6d %7.3f %7.3f %7.3f %6.3f %6d" $clock $scene $depth \
+                $low $mean $high [expr {$high - $low}] [dict size $macros]]
+            dict for {pin latency} $macros {
+                dict set leads $pin $scene [format %.3f [expr {$mean - $latency}]]
+            }
+        }
+    }
+    lappend lines "" [format "%-72s %9s %9s" "macro clock pin" lead_slow lead_fast]
+    dict for {pin scenes} $leads {
+        lappend lines [format "%-72s %9s %9s" $pin [dict get $scenes func_slow] [dict get $scenes func_fast]]
+    }
+    set file [open $::report_dir/clock_tree_$stage.txt w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join [lrange $lines 0 4] \n]
+}

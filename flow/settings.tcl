@@ -91,3 +91,12 @@ set scan_flop_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set sync_first_stage *_sync.stage1*
+
+# Clock trees
+# Seven buffers after each slice gate and six after the clk_link pin give the
+# registers' branches the lead over the macro branches that the floorplan
+# derives (Floorplan, Clock structure).
+set clock_chain_cell sg13g2_buf_8
+set clock_root_cell sg13g2_buf_16
+set gate_delay_buffers 7
+set link_delay_buffers 6
