@@ -1,12 +1,5 @@
 # Layout tool hooks
 
-# Options of the tree builder beyond OpenROAD's
-# A negative clock latency on a sink is taken as skew to build, which gives
-# the macros their early clock.
-proc clock_tree_tool_options {} {
-    return {-latency_as_skew}
-}
-
 # Repair setup and hold on the routed database
 # Each round routes the changed nets again and is taken back if it loses.
 proc repair_routed {setup_margin hold_margin extraction design_margin drc_file} {
