@@ -145,3 +145,4 @@ ci:
 
 include scripts/checks.mk
 include flow/backend.mk
+include flow/handoff.mk

@@ -1,0 +1,104 @@
+# rawc hand-off views
+# Included by the Makefile beside flow/backend.mk, with its FINAL, MODES and
+# PNR_RUN.
+
+HANDOFF_DIR := build/handoff
+HANDOFF_SIGNOFF := $(HANDOFF_DIR)/signoff
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow fast
+IR_PICTURE := doc/images/rawc_ir_drop.png
+COMMITTED_VIEWS := rawc.lef rawc_slow.lib rawc_fast.lib
+
+.PHONY: handoff check-views views
+
+# Keep the views that pattern rules make on the way
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rawc_$(corner).spef \
+	$(HANDOFF_DIR)/rawc_$(corner).raw.lib $(HANDOFF_DIR)/rawc_$(corner).lib)
+
+# Every view, checked against the others and the final database
+handoff: $(HANDOFF_DIR)/checked
+
+$(HANDOFF_DIR)/checked: $(HANDOFF_DIR)/rawc.gds $(HANDOFF_DIR)/rawc.lef $(HANDOFF_DIR)/rawc_ir_map.csv \
+		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/compared_%) $(MODES:%=$(HANDOFF_DIR)/rawc_%.sdc) scripts/check_views
+	@rm -f $@
+	@python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(FINAL).def --gds $(FINAL).gds --signoff $(HANDOFF_SIGNOFF)
+	@touch $@
+
+check-views:
+	python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(FINAL).def --gds $(FINAL).gds --signoff $(HANDOFF_SIGNOFF)
+
+# Copy the abstract and the timing models to views/ for committing
+views: $(HANDOFF_DIR)/checked
+	@mkdir -p views
+	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF_DIR)/$$view views/$$view; done
+	@echo "views: $(COMMITTED_VIEWS) copied to views/"
+
+# Parasitics, power and IR drop of the final layout, from the sign-off checks
+$(HANDOFF_SIGNOFF)/report.json: $(FINAL).def signoff/rawc.toml signoff/rawc.limits.toml design.json tb/rawc_tb.sv
+	@mkdir -p $(HANDOFF_DIR)
+	@start=$$(date +%s); \
+	signoff run signoff/rawc.toml --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j $(HANDOFF_THREADS) \
+		> $(HANDOFF_DIR)/signoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/signoff.log; exit 1; }; \
+	echo "handoff: sign-off extraction, power and IR $$(( $$(date +%s) - start )) s"
+	@grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/signoff.log
+
+$(HANDOFF_DIR)/rawc_%.spef: $(HANDOFF_SIGNOFF)/report.json
+	@corner=$$(ls $(HANDOFF_SIGNOFF)/parasitics/ | grep -E '^$*_.*\.spef$$'); \
+	test -n "$$corner" || { echo "handoff: no $* SPEF in $(HANDOFF_SIGNOFF)/parasitics"; exit 1; }; \
+	cp $(HANDOFF_SIGNOFF)/parasitics/$$corner $@; \
+	echo "handoff: $@ from $$corner"
+
+# GDS, as sign-off reads it
+$(HANDOFF_DIR)/rawc.gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, netlists and mode constraints from the final database
+$(HANDOFF_DIR)/rawc.raw.lef: $(FINAL).odb flow/handoff/views.tcl $(MODES:%=constraints/%.sdc)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/handoff/views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }; \
+	echo "handoff: abstract, netlists and constraints $$(( $$(date +%s) - start )) s"
+	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/views.log
+
+$(HANDOFF_DIR)/rawc.lef: $(HANDOFF_DIR)/rawc.raw.lef flow/handoff/finish_views.py
+	@python3 flow/handoff/finish_views.py lef $< $@
+
+$(HANDOFF_DIR)/rawc_%.sdc: $(HANDOFF_DIR)/rawc.raw.lef flow/handoff/finish_views.py
+	@python3 flow/handoff/finish_views.py sdc $* $(HANDOFF_DIR)/rawc_$*.raw.sdc $@
+
+# Timing models, one session a corner
+# The model reads the functional constraints without their drivers, whose
+# slew would enter every arc.
+$(HANDOFF_DIR)/model_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/rawc_%.raw.lib: $(HANDOFF_DIR)/rawc_%.spef $(HANDOFF_DIR)/model_func.sdc $(HANDOFF_DIR)/rawc_func.sdc \
+		$(FINAL).odb flow/handoff/model.tcl flow/handoff/port_timing.tcl
+	@start=$$(date +%s); \
+	MODEL_CORNER=$* $(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }; \
+	echo "handoff: $* model $$(( $$(date +%s) - start )) s"
+	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/model_$*.log
+
+$(HANDOFF_DIR)/rawc_%.lib: $(HANDOFF_DIR)/rawc_%.raw.lib $(HANDOFF_DIR)/rawc.lef $(HANDOFF_SIGNOFF)/report.json \
+		flow/handoff/finish_views.py
+	@python3 flow/handoff/finish_views.py lib $* $< $@ --leakage $(HANDOFF_DIR)/rawc_$*.leakage \
+		--lef $(HANDOFF_DIR)/rawc.lef --signoff $(HANDOFF_SIGNOFF)
+
+# Each model in place of the block, against the block's own port timing
+$(HANDOFF_DIR)/compared_%: $(HANDOFF_DIR)/rawc_%.lib flow/handoff/compare.tcl flow/handoff/compare_model.py
+	@rm -f $@
+	@MODEL_CORNER=$* $(PNR_RUN) flow/handoff/compare.tcl > $(HANDOFF_DIR)/compare_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/compare_$*.log; exit 1; }
+	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/compare_$*.log
+	@python3 flow/handoff/compare_model.py $(HANDOFF_DIR) $* | tee $(HANDOFF_DIR)/compare_$*.txt
+	@touch $@
+
+# Per-instance IR map at the virus power, and its picture
+$(HANDOFF_DIR)/rawc_ir_map.csv: $(HANDOFF_SIGNOFF)/report.json $(FINAL).def flow/handoff/ir_map.py flow/handoff/ir_picture.py
+	@python3 flow/handoff/ir_map.py --def $(FINAL).def --signoff $(HANDOFF_SIGNOFF) --limits signoff/rawc.limits.toml --out $@
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/handoff/ir_picture.py -rd def_file=$(FINAL).def -rd map_file=$@ \
+		-rd png_file=$(IR_PICTURE) > $(HANDOFF_DIR)/ir_picture.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ir_picture.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/ir_picture.log

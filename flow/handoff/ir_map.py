@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# rawc per-instance IR map
+import argparse
+import csv
+import json
+import re
+import sys
+import tomllib
+
+VDD_TERMINALS = ("VDD", "VDD!", "VDDARRAY!")
+VSS_TERMINALS = ("VSS", "VSS!")
+COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+
+def fail(message):
+    print(f"ir_map: FAILED, {message}")
+    sys.exit(1)
+
+
+def read_components(path):
+    """Master and placement origin in um of every component."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        fail(f"{path} has no UNITS or COMPONENTS section")
+    scale = float(units.group(1))
+    line = re.compile(r"^\s+- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \w+ ;$")
+    components = {}
+    for number, row in enumerate(section.group(2).splitlines(), start=1):
+        match = line.match(row)
+        if not match:
+            fail(f"{path}: cannot parse component line {number}: {row.strip()}")
+        name = match.group(1).replace("\\", "")
+        components[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+    if len(components) != int(section.group(1)):
+        fail(f"{path} declares {section.group(1)} components and holds {len(components)}")
+    return components
+
+
+def read_voltages(path, terminals):
+    """Voltage at each instance's terminals on one rail, keyed by instance."""
+    voltages = {}
+    try:
+        with open(path, newline="") as handle:
+            rows = csv.reader(handle)
+            header = next(rows, None)
+            if header != COLUMNS:
+                fail(f"{path}: unexpected header {header}")
+            for number, row in enumerate(rows, start=2):
+                if len(row) != len(COLUMNS) or row[1] not in terminals:
+                    fail(f"{path}:{number}: cannot parse {row}")
+                try:
+                    voltage = float(row[5])
+                except ValueError:
+                    fail(f"{path}:{number}: cannot parse voltage {row[5]!r}")
+                voltages.setdefault(row[0].replace("\\", ""), []).append(voltage)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return voltages
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Per-instance static drop under the power virus.")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--signoff", required=True, help="output folder of the sign-off IR run")
+    parser.add_argument("--limits", required=True, help="sign-off limits, for the typical corner")
+    parser.add_argument("--out", required=True, help="CSV to write")
+    options = parser.parse_args()
+
+    # Take the corner and power of the run
+    with open(options.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    typical = [corner["name"] for corner in limits.get("corner", []) if corner.get("role") == "typical"]
+    supply = re.match(r"\w+?_(\d+)p(\d+)V_", typical[0]) if typical else None
+    if not supply:
+        fail(f"{options.limits} names no typical corner with its supply")
+    corner = typical[0]
+    supply_v = float(f"{supply.group(1)}.{supply.group(2)}")
+    try:
+        report = json.load(open(f"{options.signoff}/report.json"))
+        power_mw = report["checks"]["power"]["figures"]["power_mw"]["value"]
+        drop_mv = report["checks"]["ir"]["figures"]["ir_drop_mv"]["value"]
+        verdicts = (report["checks"]["power"]["status"], report["checks"]["ir"]["status"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"no power or IR figures in {options.signoff}/report.json: {error!r}")
+    if verdicts != ("pass", "pass"):
+        fail(f"the power and IR checks ended {verdicts}")
+    print(f"ir_map: virus power {power_mw:.2f} mW at {corner}, {supply_v:.2f} V, worst drop {drop_mv:.2f} mV")
+
+    # Join the rails to the placed instances
+    components = read_components(options.def_file)
+    vdd = read_voltages(f"{options.signoff}/ir/VDD.voltage.csv", VDD_TERMINALS)
+    vss = read_voltages(f"{options.signoff}/ir/VSS.voltage.csv", VSS_TERMINALS)
+    for rail, voltages in (("VDD", vdd), ("VSS", vss)):
+        unknown = sorted(set(voltages) - set(components))
+        missing = sorted(set(components) - set(voltages))
+        if unknown or missing:
+            fail(f"{rail} map and DEF differ: {len(unknown)} unknown, {len(missing)} missing instances, "
+                 f"first {(unknown + missing)[0]}")
+    print(f"ir_map: {len(components)} instances on both rails")
+
+    # Write the map, worst terminal of each instance
+    with open(options.out, "w", newline="") as handle:
+        handle.write("# rawc static IR drop per instance under the power virus\n")
+        handle.write("# Generated by flow/handoff/ir_map.py (make handoff) from the final DEF and the sign-off IR analysis.\n")
+        handle.write(f"# virus_power_mw = {power_mw:.3f}\n")
+        handle.write(f"# corner = {corner}, supply_v = {supply_v:.2f}, worst_drop_mv = {drop_mv:.3f}\n")
+        handle.write("# Locations are placement origins in um. Drops are in mV, from the supply on VDD and from 0 V on VSS.\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["instance", "cell", "x_um", "y_um", "vdd_drop_mv", "vss_drop_mv"])
+        worst = 0.0
+        for name in sorted(components):
+            master, x, y = components[name]
+            drop_vdd = (supply_v - min(vdd[name])) * 1000.0
+            drop_vss = max(vss[name]) * 1000.0
+            worst = max(worst, drop_vdd, drop_vss)
+            writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", f"{drop_vdd:.3f}", f"{drop_vss:.3f}"])
+    print(f"ir_map: wrote {options.out}, worst instance drop {worst:.2f} mV")
+    if abs(worst - drop_mv) > 0.01 * drop_mv + 0.01:
+        fail(f"the worst instance drop {worst:.3f} mV is not the run's {drop_mv:.3f} mV")
+
+
+if __name__ == "__main__":
+    main()
