@@ -1,4 +1,4 @@
-include = ["signoff/rawc.limits.toml", "signoff/rawc.faults.toml"]
+include = ["signoff/rawc.limits.toml", "signoff/rawc.faults.toml", "signoff/rawc.rebuilt.toml"]
 design = "design.json"
 patience = 4
 

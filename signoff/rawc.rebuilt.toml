@@ -1,0 +1,14 @@
+# Hand-off views committed beside their generator, against those that make
+# handoff builds from the final database
+
+[[rebuilt]]
+committed = "views/rawc.lef"
+built = "build/handoff/rawc.lef"
+
+[[rebuilt]]
+committed = "views/rawc_slow.lib"
+built = "build/handoff/rawc_slow.lib"
+
+[[rebuilt]]
+committed = "views/rawc_fast.lib"
+built = "build/handoff/rawc_fast.lib"
