@@ -66,7 +66,7 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
 
 # Whole sign-off of the final layout, then the project's own checks on it
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds handoff
 	@start=$$(date +%s); \
 	status=0; \
 	signoff run signoff/rawc.toml --out $(BACK_DIR)/signoff -j $(SIGNOFF_THREADS) > $(BACK_DIR)/signoff.log 2>&1 || status=$$?; \
