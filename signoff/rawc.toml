@@ -101,7 +101,8 @@ reason = "link reset port, asynchronous to both clocks, synchronized in each dom
 # virus). The figure rests on the typical corner alone.
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 4.79
 
-# The kit's extra DRC rules run on one core each and took over an hour on
-# this die; a release of over 10,000 cells leaves them out as well.
+# The kit's extra DRC rules run on one core each for close to an hour on this
+# die, so they run apart through signoff/rawc-extra.toml (runs/drc_extra.rst:
+# 862 rules, no marker); a release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
