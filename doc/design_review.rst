@@ -5,8 +5,10 @@ Before design work the plan was worked through with concrete cases: areas and
 pin counts against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each finding
 below has a failing case that can be shown, and the specification carries its
-fix. Rows R1 to R14 come from the first reading and rows C1 and C2 from a
-second reading of the rate control. No requirement was relaxed.
+fix. Rows R1 to R14 come from the first reading, rows C1 and C2 from a
+second reading of the rate control, and rows K1 to K8 from a reading of the
+clock structure (*Floorplan*, section Clock structure) against the
+requirements alone. No requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -144,3 +146,67 @@ architecture is checked in the same way and added here.
      - Every committed bit, padding included, counts in *W*. The padding is
        computed once for rate control and the packer.
      - ``test=budgets``, the model's ``test_flat_then_noise_row_*`` tests
+   * - K1
+     - The lead is taken against the clock's mean register latency, but a
+       macro input's hold sees the register that launches into it. At fast a
+       row buffer with 0.47 ns of lead, a need of 0.471 ns and a launching
+       register 0.125 ns below the mean keeps -0.02 ns. The clock-tree stage
+       showed the like on the third tier: -0.045 ns at fast on 18 pins of
+       slice 1 before repair.
+     - serious
+     - The per-pin hold report at both corners is the check, with the skew
+       term written into *Floorplan*, section Clock structure. Pins under
+       0.1 ns get hold buffers from the stage's repair. An eighth chain buffer
+       would add 0.045 ns of lead at fast at the cost of a 20th level.
+     - ``macro_hold`` reports of the clock-tree and final stages, timing
+       sign-off
+   * - K2
+     - The plan's floor of 0.35 ns of lead at fast lies under every need
+       derived here: at 0.35 ns a row-buffer address pin keeps -0.027 ns and a
+       ``clk_pix`` rate-buffer pin -0.058 ns.
+     - moderate
+     - The derived need of each kind of macro governs, and the floor is
+       named as the plan's only.
+     - Lead table in *Floorplan*, section Early macro clock
+   * - K3
+     - The section said the chains' latency costs the north ports nothing
+       but did not say why. Counted against the 5.2 ns output budget, the
+       1.5 ns of ``clk_link`` latency would leave about 0.6 ns for the route.
+     - moderate
+     - Stated that port budgets are timed from the clock at the registers
+       and that the chip balances the insertion delay, which the timing
+       models give.
+     - Port budget check of the timing sign-off, insertion delays in the
+       hand-off models
+   * - K4
+     - The section did not say where the BIST clock pins go, and counted the
+       clock pins' loads as nine buffers each, over the fanout limit of 8.
+     - moderate
+     - Each port's functional and BIST clock pins share one branch, so each
+       clock pin drives five loads.
+     - Fanout check of the timing sign-off
+   * - K5
+     - The macros' Liberty measures slew from 30 to 70%, the cells' from 20
+       to 80%. Read at the converted slew, ``A_ADDR`` needs 0.958 ns of hold
+       at slow and 0.416 ns at fast, up to 0.025 ns more than the table.
+     - minor
+     - Convention stated, and the per-pin report named as the figure that
+       counts.
+     - ``macro_hold`` reports
+   * - K6
+     - The read-path table kept the leads and ``D_reg`` of the old tree, so
+       its gain and the margin left were stale (0.85 for 0.815 ns).
+     - minor
+     - Table worked again at the least lead built on each kind.
+     - *Floorplan*, section Early macro clock
+   * - K7
+     - The levels in the table added up to 21 against the bound of 20.
+     - minor
+     - Basis restated. The final layout has 19 levels on ``clk_pix``.
+     - ``clock_report`` of the final stage
+   * - K8
+     - Shift paths between the two roots, unbalanced by the chains, would
+       miss hold if a scan chain crossed them (-0.12 ns at fast).
+     - minor
+     - Stated that each chain stays within one clock, as the stitching does.
+     - Scan shift simulation, timing sign-off in the shift mode

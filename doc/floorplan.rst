@@ -146,8 +146,11 @@ west ports                      shift    16 ns of 40 ns       40 - 16 - 0.25 = 2
 The north budget is the tight one. The output registers and the ``link_hold``
 register sit at the north pins. ``link_hold`` reaches only those registers
 within the cycle, and the rate-buffer read enables depend on registers only,
-so no path runs from a north pin to a macro in one cycle. The clock's insertion delay to the output registers counts against
-the 2.56 ns, which is why ``clk_link`` enters at the north edge.
+so no path runs from a north pin to a macro in one cycle. The budgets are
+timed from the clock as it reaches the block's registers, because the chip
+balances the block's insertion delay against its neighbours. ``clk_link``
+still enters at the north edge, so that its branches to the output registers
+are short and their skew small.
 
 The minimum input delay is 0, so an input register sees the clock's insertion
 delay as a hold requirement. The hold buffers that this needs on ``pix_*`` and
@@ -166,11 +169,11 @@ must give is derived in Early macro clock below.
 part                   structure
 =====================  ===========================================================================
 ``clk_pix`` root       The pin at the centre of the south edge drives one sg13g2_buf_16 at the
-                       pin, which is the root of the register tree, and the four rate-buffer
-                       branches.
+                       pin, which is the root of the register tree, and the roots of the four
+                       rate-buffer branches, five loads in all.
 ``clk_link`` root      The pin at the centre of the north edge drives a chain of six
-                       sg13g2_buf_8 at the pin, which feeds the register tree, and the four
-                       rate-buffer branches.
+                       sg13g2_buf_8 at the pin, which feeds the register tree, and the roots
+                       of the four rate-buffer branches, five loads in all.
 slice clock gates      Each sg13g2_slgcp_1 is placed in the south channel of its column, 40 um
                        from the clock pins of its first two row buffers. The gate drives a chain
                        of seven sg13g2_buf_8, which feeds the slice's registers, and the branch
@@ -181,7 +184,9 @@ row-buffer branches    The first two tiers of a column hang on one sg13g2_buf_16
                        round the macros through a gap.
 rate-buffer branches   Each port (``A_CLK`` and ``A_BIST_CLK`` on ``clk_pix``, ``B_CLK`` and
                        ``B_BIST_CLK`` on ``clk_link``) gets an sg13g2_buf_16 at the clock pin
-                       and an sg13g2_buf_8 beside the macro's pin edge.
+                       and an sg13g2_buf_8 beside the macro's pin edge. A port's functional
+                       and BIST clock pins always share one branch, as do the two pins of a
+                       row buffer.
 register trees         The tree builder builds the trunk and the leaves below each chain and
                        below the ``clk_pix`` root. Leaf clusters hold at most eight sinks,
                        Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
@@ -191,16 +196,19 @@ layers                 Clock nets route on Metal3 to Metal5 with the default rul
 
 The chains and branches are built before the register trees, with the macro
 clock pins taken off, and are kept from change. The macro pins are joined to
-their branches once the trees stand. The tree builder therefore balances the
+their branches once the trees stand, within the clock-tree stage, so no other
+stage sees them unclocked. Each scan chain stays within one clock (chains 0
+to 5 on ``clk_pix``, 6 and 7 on ``clk_link``), so no shift path crosses the
+roots. The tree builder therefore balances the
 registers with the branch buffers' inputs already in place, and the macros add
 nothing to the register side.
 
 ==========================  ===============  ===============  ======================================
 figure                      slow             fast             basis
 ==========================  ===============  ===============  ======================================
-``clk_pix`` register        about 2.0 ns     about 0.9 ns     chain, gate and a tree of 8 to 12
-latency                                                       levels
-``clk_link`` register       about 1.5 ns     about 0.7 ns     chain and a tree of 5 to 6 levels
+``clk_pix`` register        about 2.0 ns     about 0.9 ns     root, gate, chain and the register
+latency                                                       tree
+``clk_link`` register       about 1.5 ns     about 0.7 ns     chain and the register tree
 latency
 levels from pin to          20 or fewer      \-               buffers, gates and the root counted
 register
@@ -213,12 +221,22 @@ lead, rate buffers          1.02 ns or more  0.48 ns or more  Early macro clock,
 ==========================  ===============  ===============  ======================================
 
 The lead of a macro is the mean latency of its clock's registers less the
-latency at the macro's clock pin. A lead at the fast corner of 0.35 ns or more
-is the floor in every case. The chains set the lead: each sg13g2_buf_8 adds
-about 0.1 ns at slow and 0.045 ns at fast. The rate buffers get more lead than
-they need, because a branch from the pin is the shortest way and extra lead
-only moves hold margin to the macros' inputs' setup, of which they have over
-5 ns.
+latency at the macro's clock pin. The hold check itself sees the latency of
+the register that launches into the pin, which lies within the clock's skew
+of the mean, so a launching register *d* below the mean takes 0.95 *d* off the
+pin's hold slack. The needs in the table carry 0.1 ns of margin for that and
+for the models, and the clock-tree stage reports the hold slack of every
+macro input pin at both corners, which is the check. Where a pin still falls
+under 0.1 ns, the stage's hold repair buffers it. The plan's floor of 0.35 ns
+at fast lies below every need derived here. The chains set the lead: each
+sg13g2_buf_8 adds about 0.1 ns at slow and 0.045 ns at fast. The rate buffers
+get more lead than they need, because a branch from the pin is the shortest
+way. Their inputs keep over 5 ns of setup, and their read paths gain.
+
+Port budgets are timed from the clock at the registers (section Port
+budgets), so the chains add nothing to the budget of a port. The insertion
+delay that the chip must balance is given by the timing models
+(*Integration*, section Clocks).
 
 Early macro clock
 -----------------
@@ -241,7 +259,13 @@ clock pin, so *D_reg* is the whole register latency, 2.0 ns and 0.9 ns on
 ``clk_pix`` and 1.5 ns and 0.7 ns on ``clk_link`` (figures from the clock-tree
 run, rounded up). The clock slew at the macros is taken as 0.15 ns at slow and
 0.10 ns at fast, and the data slew from a register next to the macro as
-0.06 ns and 0.03 ns (estimates, for the clock-tree run to confirm).
+0.06 ns and 0.03 ns (estimates, for the clock-tree run to confirm). The slews are
+20 to 80% figures as the cell library gives them. The macros' Liberty files
+measure slew from 30 to 70% with a derate of 0.5, and the timer converts, so
+the hold figures below, read at the converted slews, are up to 0.025 ns
+lower than the timer's (0.958 ns at slow and 0.416 ns at fast for
+``A_ADDR``). The clock-tree run's per-pin hold report is the figure that
+counts.
 
 =============================  =============  =============  ===============================================
 quantity                       slow           fast           source
@@ -297,16 +321,19 @@ The lead costs the macro inputs little. Their setup slack stays at about
 8.333 - 0.25 - (0.95 L + 0.10 D_reg) - 1.05 x 0.39 - 0.36 = 6.3 ns, with the
 flop's clock-to-output at 10 fF and the macros' enable setup. The lead costs
 the read paths nothing. They launch from the early macro clock and capture on
-the register tree, so they gain 1.05 L - 0.10 D_reg.
+the register tree, so they gain 1.05 L - 0.10 D_reg, here at the least lead
+built on each kind.
 
 ==========================  ============  =================  ==============  ================  ==========
 read path (slow)            t_access      T - u - 1.05 t     less 0.34 ns    gain from the     left
                                                              flop setup      lead
 ==========================  ============  =================  ==============  ================  ==========
-row buffer to capture       6.454 ns      8.333 - 0.25 -     0.97 ns         0.85 ns           1.81 ns
-register                                  6.777 = 1.31 ns                    (L = 0.90)
-rate buffer to capture      6.627 ns      8.0 - 0.24 -       0.46 ns         0.95 ns           1.41 ns
-register                                  6.959 = 0.80 ns                    (L = 1.00)
+row buffer to capture       6.454 ns      8.333 - 0.25 -     0.97 ns         0.94 ns           1.91 ns
+register                                  6.777 = 1.31 ns                    (L = 1.02,
+                                                                             D_reg = 1.3)
+rate buffer to capture      6.627 ns      8.0 - 0.24 -       0.46 ns         1.14 ns           1.60 ns
+register                                  6.959 = 0.80 ns                    (L = 1.23,
+                                                                             D_reg = 1.5)
 ==========================  ============  =================  ==============  ================  ==========
 
 The access times are at 0.15 ns clock slew and 10 fF, from the same Liberty
