@@ -14,6 +14,8 @@ commit      stage           WNS      TNS       hold WNS  hold TNS  overflow   DR
 9eae23a     detailed place  +0.099   0.000     -0.644    -140.2    n/a        n/a    792,746       backend.rst (frozen outline)
 9eae23a     routed, ECO     +0.312   0.000     +0.122    0.000     0          0      861,649       backend.rst (frozen outline)
 6f0fb0f     sign-off        +0.237   0.000     +0.094    0.000     n/a        0      861,649       backend.rst (SIGNOFF PASS)
+a986747     clock trees     +1.154   0.000     +0.053    0.000     n/a        n/a    n/a           clock_structure.rst
+aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0      835,160       release.rst (release run)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

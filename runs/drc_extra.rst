@@ -8,21 +8,27 @@ which includes the same limits and sets ``extra_rules = true``::
 
     signoff run signoff/rawc-extra.toml --only drc --out build/drc_extra -j 8
 
-Run on the signed-off layout of commit 6f0fb0f
-----------------------------------------------
+Runs
+----
 
-==========================  ================================================
-figure                      value
-==========================  ================================================
-KLayout rules run           862 (main and extra decks, in tiles)
-markers                     0
-run time                    3,146 s (52 min) on 8 cores
-slowest deck part           194 extra rules, 2,477 s on one core
-==========================  ================================================
+The first run took the signed-off layout of commit 6f0fb0f, the second the
+release layout of commit aa2e8c4, with the clock structure. Both ended the
+same way.
+
+
+==========================  ======================  ======================
+figure                      6f0fb0f                 aa2e8c4
+==========================  ======================  ======================
+KLayout rules run           862                     862
+markers                     0                       0
+run time                    3,146 s, 8 cores        3,146 s, 4 cores
+slowest deck part           194 extra rules,        194 extra rules,
+                            2,477 s on one core     2,458 s on one core
+==========================  ======================  ======================
 
 ::
 
-    PASS  drc          3 of 3 items passed, 3146 s
+    PASS  drc          3 of 3 items passed, 3146 s       (both runs)
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
