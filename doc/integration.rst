@@ -1,37 +1,97 @@
 Integration
 ===========
 
-The block is handed over as one hard macro, ``rawc``, flat, in IHP SG13G2. It
-sits between the column readout multiplexer on its south side and the long
-wires to the lane merger on its north side, and it takes its supply from the
-chip's TopMetal2 trunks at its west and east edges. This chapter tells you
-what you receive and what the chip must provide.
+The block is handed over as one hard macro, ``rawc``, flat, in IHP SG13G2,
+2,324.64 x 1,462.86 um. It sits between the column readout multiplexer on its
+south side and the long wires to the lane merger on its north side, and it
+takes its supply from the chip's TopMetal2 trunks at its west and east edges.
+This chapter tells you what you receive and what the chip must provide.
+Every figure names the run that made it. The release run is the whole
+sign-off with ``--release`` of commit aa2e8c4 (tagged ``v1.0`` with its recorded figures), recorded in
+``runs/release.rst``, and the hand-off build is ``make handoff`` on the same
+database.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+You build every view with ``make handoff``, which reads the final database
+(``build/pnr_back/final.*``) and writes ``build/handoff/``. It takes about nine
+minutes, most of them in the sign-off extraction, power and IR analysis that it
+runs on the final DEF. ``make views`` copies the abstract and the timing models
+to ``views/``, where they are committed, and sign-off fails when the committed
+copies differ from the built ones. ``scripts/check_views`` holds the views to
+one another and to the database.
 
-==================  ==================================================================
-view                contents
-==================  ==================================================================
-GDS                 the full layout, macros merged, Metal1 to TopMetal1
-LEF                 outline, pins, obstructions up to TopMetal1, and the supply taps
-                    as TopMetal1 pins
-Liberty             timing of the block at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``,
-                    with the clock insertion delays of the final database
-netlist             the final Verilog netlist, with the scan chains stitched
-SPEF                parasitics of the final routed database
-SDC                 one file per mode: func, shift and bist
-IR map              static drop of every instance under the power virus, with the
-                    virus power figure, at the typical corner
-==================  ==================================================================
+===================  ==========================  ====================================================
+view                 file                        made from
+===================  ==========================  ====================================================
+GDS                  ``rawc.gds``                the signed-off ``final.gds``, copied
+LEF abstract         ``rawc.lef``                the final database, class BLOCK, with Metal1 to
+                                                 Metal5 and TopMetal1 blocked over the die
+Liberty              ``rawc_slow.lib``,          the routed database with sign-off's parasitics,
+                     ``rawc_fast.lib``           functional mode, one session a corner
+netlist              ``rawc.v``,                 the final database, without and with fill, decap
+                     ``rawc_physical.v``         and antenna cells (the second with supply pins)
+SPEF                 ``rawc_slow.spef``,         sign-off's extraction of the final layout
+                     ``rawc_fast.spef``
+SDC                  ``rawc_func.sdc``,          each mode's clocks, port budgets and case analysis
+                     ``rawc_shift.sdc``,         at the block's ports
+                     ``rawc_bist.sdc``
+IR map               ``rawc_ir_map.csv``         sign-off's static IR analysis at the virus power
+===================  ==========================  ====================================================
 
-TopMetal2 is not used inside the block, so the chip can route it over the
-block.
+The setup and hold checks of the timing models already contain the block's
+5% derates. Their clock-to-output and clock-tree arcs do not, so derate the
+rawc instance as you derate any other cell. With that, the models agree with
+timing of the full block within 1% of the path delays at both corners, and
+the build fails otherwise. There are no models of the shift and BIST modes.
+In the functional models ``scan_en`` and ``test_mode`` carry no arcs, because
+case analysis holds them at 0, and the resets carry setup arcs only.
 
-Edges and neighbours
---------------------
+Pins
+----
+
+Signal pins are 0.2 x 0.72 um on Metal2 on the south and north edges and
+0.72 x 0.2 um on Metal3 on the west edge, centred on the positions below
+(from the final DEF). The LEF gives every pin's exact shape.
+
+=====  =======  ==============================  ==========  =================================
+edge   layer    pins                            count       position (um)
+=====  =======  ==============================  ==========  =================================
+south  Metal2   ``pix_data[23:0]`` (slice 0)    24          x 518.88 to 574.08
+south  Metal2   ``pix_data[47:24]`` (slice 1)   24          x 1,094.88 to 1,150.08
+south  Metal2   ``pix_valid``, ``clk_pix``,     3 and 1     x 1,150.56, 1,162.56, 1,174.56,
+                ``pix_line``, ``pix_frame``                 1,186.56
+south  Metal2   ``pix_data[71:48]`` (slice 2)   24          x 1,670.88 to 1,726.08
+south  Metal2   ``pix_data[95:72]`` (slice 3)   24          x 2,246.88 to 2,302.08
+north  Metal2   ``link_data[15:0]``,            16 and 1    x 214.56 to 252.96
+                ``link_valid[0]``
+north  Metal2   ``link_data[31:16]``,           16 and 1    x 780.48 to 818.88
+                ``link_valid[1]``
+north  Metal2   ``clk_link``, ``link_hold``     2           x 1,162.56 and 1,174.56
+north  Metal2   ``link_data[47:32]``,           16 and 1    x 1,506.24 to 1,544.64
+                ``link_valid[2]``
+north  Metal2   ``link_data[63:48]``,           16 and 1    x 2,072.16 to 2,110.56
+                ``link_valid[3]``
+west   Metal3   ``rst_pix_n``, ``rst_link_n``,  4           y 758.52, 762.30, 766.50, 770.28
+                ``test_mode``, ``scan_en``
+west   Metal3   ``scan_in[7:0]``,               16          y 774.48 to 818.16, in and out
+                ``scan_out[7:0]``                           alternating
+=====  =======  ==============================  ==========  =================================
+
+Keep-outs, fill and density
+---------------------------
+
+The block uses Metal1 to Metal5 and TopMetal1 over its whole area, and the
+LEF blocks all six. TopMetal2 is free, so your trunks and any other
+TopMetal2 route may cross the block. Keep other cells and wires out of the
+die outline on Metal1 to TopMetal1. The block carries no metal fill, and the
+density rules were not run on it. Your chip's fill and its density check
+cover the block, as for any other area of the die. The kit's main and extra
+DRC rules pass on the block without fill (``runs/drc_extra.rst``).
+
+Port budgets and neighbours
+---------------------------
 
 =====  ==============================  ==================================  ================================
 edge   next door                       ports                               budget
@@ -47,36 +107,126 @@ west   chip test control               ``rst_pix_n``, ``rst_link_n``,      16 ns
 east   none                            supply taps only
 =====  ==============================  ==================================  ================================
 
-The south pins lie under the slices that they feed, slice 0 to the west. The
-north pins lie over their lanes. A neighbour that drives a port harder or
-loads it more than the table says must be timed again against the Liberty
-view.
-
-Supply
-------
-
-Each rail, VDD and VSS, has six taps, three on the west edge and three on the
-east edge at 1/6, 1/2 and 5/6 of the core height. The taps are TopMetal1 pins,
-and the chip's TopMetal2 trunks must pass over all twelve and connect to them.
-The block's IR limit (1.6% of the supply per rail at the virus power, see
-*Floorplan*, section IR limits) is measured from the taps. The drop in the
-trunks therefore adds to it, and the chip's own share of its IR budget must
-cover that drop.
+The budgets are timed from the clock as it reaches the block's registers, so
+your clock tree must deliver each clock to the block's pin early by the
+block's insertion delay (section Clocks), as it does for any hard macro. The
+minimum input delay is 0 ns against that clock. A neighbour that drives a
+port harder or loads it more than the table says must be timed again against
+the Liberty view.
 
 Clocks
 ------
 
 ==========  ==================  ==========  ==========  ================
-clock       root                func, bist  shift       driver assumed
+clock       pin                 func, bist  shift       driver assumed
 ==========  ==================  ==========  ==========  ================
 clk_pix     south edge, centre  8.333 ns    40 ns       sg13g2_buf_8
 clk_link    north edge, centre  8.0 ns      40 ns       sg13g2_buf_8
 ==========  ==================  ==========  ==========  ================
 
-The two clocks are asynchronous, and the block holds its only crossing
+The insertion delay from each clock pin to the block's sinks, from the timing
+models of the hand-off build (rising edge, without the chip's derates):
+
+==========  ======================  ======================
+clock       slow, earliest/latest   fast, earliest/latest
+==========  ======================  ======================
+clk_pix     0.44 / 2.32 ns          0.21 / 1.03 ns
+clk_link    0.32 / 1.86 ns          0.15 / 0.87 ns
+==========  ======================  ======================
+
+The earliest sinks are the SRAM clock pins, on their own short branches, and
+the latest are the registers (*Floorplan*, section Clock structure). Balance
+your tree to the registers' latency, which the models give as
+``max_clock_tree_path``. Each clock pin drives five buffer inputs of the
+block.
+
+The two clocks are asynchronous, and the block holds its only crossings
 inside. Both clocks must run during a reset, because every flop uses a
 synchronous reset, and during BIST, which tests the read ports on
 ``clk_link``.
+
+Supply
+------
+
+Each rail, VDD and VSS, has six taps, three on the west edge and three on the
+east edge at 1/6, 1/2 and 5/6 of the core height. The taps are 20 x 20 um
+TopMetal1 pins on the block's edge collectors, centred at these points (um):
+
+====  ==================================================================
+rail  tap centres (x, y)
+====  ==================================================================
+VDD   (10.08, 251.37), (10.08, 731.43), (10.08, 1,211.49),
+      (2,270.56, 251.37), (2,270.56, 731.43), (2,270.56, 1,211.49)
+VSS   (34.08, 251.37), (34.08, 731.43), (34.08, 1,211.49),
+      (2,294.56, 251.37), (2,294.56, 731.43), (2,294.56, 1,211.49)
+====  ==================================================================
+
+Your TopMetal2 trunks must pass over all twelve taps and connect to them. The
+block's drop is measured from the taps, so the drop in your trunks adds to
+it, and the chip's own share of its IR budget must cover that.
+
+Power and drop
+--------------
+
+==================================  ================  ==========================================
+figure                              value             run and basis
+==================================  ================  ==========================================
+power at the power virus            114.8 mW          release run, typical corner, final
+                                                      netlist with its parasitics, 19.2 mW of
+                                                      rate-buffer accesses added (estimate)
+leakage                             71.3 uW slow,     hand-off models (``cell_leakage_power``)
+                                    33.2 uW fast
+worst static drop, VDD / VSS        5.99 / 4.92 mV    release run, virus power, six taps a rail
+                                    (0.50 / 0.41%)
+worst clock-cell drop, VDD / VSS    4.59 / 4.92 mV    clock-cell drop script on the release
+                                                      run's IR results
+==================================  ================  ==========================================
+
+The power with the clocks running and no pixels was not measured. The IR map
+(``build/handoff/rawc_ir_map.csv``) gives every instance with its placement and
+its drop on VDD and on VSS, in mV, under the virus, and its header gives the
+virus power. The picture shows the worst drop per 20 um tile on each rail.
+
+.. image:: images/rawc_ir_drop.png
+
+Scan
+----
+
+Eight chains shift on the functional clocks at the 40 ns shift period with
+``test_mode`` and ``scan_en`` high. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. ``scan_out`` is 0 while ``test_mode`` is low.
+
+=====  ==========  ======  ===================================================
+chain  clock       flops   contents, first to last
+=====  ==========  ======  ===================================================
+0      clk_pix     1,030   slice 0
+1      clk_pix     1,030   slices 0 and 1
+2      clk_pix     1,030   slice 1 and configuration
+3      clk_pix     1,030   configuration and slice 2
+4      clk_pix     1,030   slice 2
+5      clk_pix     1,031   slices 2 and 3
+6      clk_link    644     rate buffers' read sides, slices 0 to 2
+7      clk_link    645     rate buffers' read sides, slices 2 and 3
+=====  ==========  ======  ===================================================
+
+The chains are stitched by location after placement, so their order follows
+the layout. ``build/pnr/reports/scan_chains.txt`` lists each chain's flops in
+order. The project's scan shift simulation shifts a pattern through every
+chain of the final netlist (``make final-checks``).
+
+Memory BIST
+-----------
+
+Writing 1 to the BIST register (*Interface*, section Registers) starts March
+C- on all 16 memories at the functional clocks, the row buffers and the rate
+buffers' write ports from ``clk_pix`` and the read ports from ``clk_link``.
+The test takes 10,240 to 20,000 ``clk_pix`` cycles, and a frame start during
+the test is refused (H4 bit 6). The result stands in H4 of every later
+header of each lane until the next test: bits 2:0 for the slice's three row
+buffers, bit 3 for the rate buffer's write port, bit 4 for its read port and
+bit 5 once a test has completed. The faulty-memory run of the testbench
+(``test=memfault``) shows that a fault in any one macro sets exactly that
+macro's bit.
 
 Link hold
 ---------
@@ -114,9 +264,16 @@ The receiver then reads the budget *Q* from H1 and counts again.
 Resets
 ------
 
-* Hold ``rst_pix_n`` or ``rst_link_n`` low for at least 8 ``clk_pix`` cycles
-  (67 ns), with both clocks running. *Architecture*, section Resets, derives
-  that length.
+==============  ==========================================  ==========================
+reset           clears                                      least length
+==============  ==========================================  ==========================
+``rst_pix_n``   slices, configuration, BIST, status         8 ``clk_pix`` cycles
+``rst_link_n``  link side, both pointers of each rate       8 ``clk_pix`` cycles
+                buffer
+==============  ==========================================  ==========================
+
+* Hold either reset low for at least 8 ``clk_pix`` cycles (67 ns), with both
+  clocks running. *Architecture*, section Resets, derives that length.
 * Either reset may come at any time, alone or with the other.
 * While a reset is active, ``link_valid`` is low and the pixel bus is ignored.
 * A pixel reset returns the configuration registers to their reset values, so
@@ -130,16 +287,13 @@ Resets
 * After any reset each lane restarts with a header, and the words received
   before it are a prefix of the frame that was cut.
 
-Not yet final
--------------
+Models behind the figures
+-------------------------
 
-* The outline, and with it the absolute tap positions, is recomputed from the
-  trial netlist and fixed at RTL freeze. The tap fractions and the edges of
-  every port do not change.
-* The pin positions along each edge come from the first layout.
-* The Liberty views, SPEF and IR map come from the final database. The
-  macro power added for the rate buffers in the IR run (4.79 mW per rate
-  buffer) is an estimate from the typical macro model.
-* ``GROUP_SIZE`` is planned at 4. Its final value follows the trial
-  synthesis, and it changes the header's H1 field, not the ports or the
-  throughput.
+Every timing figure rests on the kit's SRAM Liberty models, which are
+abstract. The kit's fast SRAM models are at -55 C while the fast corner of the
+cells is at -40 C, and the SRAM abstracts carry no antenna figures beyond
+their LEF. The power figures rest on the typical corner alone, and the
+rate-buffer access power that the virus asks for but the design cannot make
+at 8 bpp (4.79 mW per rate buffer) comes from the typical macro model. The
+drop figures rest on the block's own grid with ideal taps.
