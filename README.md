@@ -1,76 +1,81 @@
 # Houilles-RAWC
 
 Houilles-RAWC is the fixed-rate raw Bayer compressor of a 4096 x 2160 image
-sensor, in IHP SG13G2. It takes eight 12-bit pixels per cycle of the 120 MHz
+sensor, in IHP SG13G2, handed over as one hard macro, `rawc`, of
+2,324.64 x 1,462.86 um. It takes eight 12-bit pixels per cycle of the 120 MHz
 pixel clock from the column readout on its south edge, codes them in four
 slices of 1024 columns with a median edge predictor, a power-of-two
 quantizer and a group entropy coder, and sends four 16-bit lanes north on
 the 125 MHz link clock. Every slice row leaves as exactly its budget of 4 to
-8 bits per pixel. The block is flat, one level named `rawc`, with 16 SRAM
-macros and 36,841 synthesized standard cells.
+8 bits per pixel. The block is flat, with 16 SRAM macros and 36,841
+synthesized standard cells.
 
 ![Routed layout](doc/images/rawc_routed.png)
 
-The specification is in `doc/` (start at `doc/index.rst`), the RTL in `rtl/`,
-the testbench in `tb/`, the reference model in `model/`, the constraints in
-`constraints/`, the layout's scripts in `flow/`, and the run records in
-`runs/`. Everything that names the synthesis, layout, simulation and
-equivalence tools stands in `tools/`, whose README gives their versions and
-the step that each one runs.
+## Release 1.0
 
-## Status
+Release 1.0 is commit `v1.0`, whose flow, RTL and sign-off configuration are those of aa2e8c4. From a clean checkout of aa2e8c4 and an empty build folder, `make finish` and `make handoff` rebuilt the final database byte for byte, and `signoff run signoff/rawc.toml --release` ended in `SIGNOFF PASS rawc: 31 passed; not applicable: lock, frozen, levels`; `make final-checks` and the views' check passed on the same database. The run, its
+verdict lines and its times are in `runs/release.rst`.
 
-The block is signed off: the whole run of the sign-off command on the final
-layout ends in `SIGNOFF PASS rawc` (30 checks passed, none open), and the
-project's own checks on it pass. Its verdict lines stand at the end of
-`runs/backend.rst`.
-
-The RTL is frozen as of commit 12fd3c4; a later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The
-outline was fixed at freeze from the frozen netlist's placed cell area
-(797,908 um2) by the 52% rule at 1.6:1:
-
-| figure | value |
-|---|---|
-| die | 2,324.64 x 1,462.86 um, die_area_um2 = 3,400,622.87 |
-| core | 2,304.48 x 1,440.18 um, offset (10.08, 11.34) um |
-| VDD taps (TopMetal1, um) | (10.08, 251.37), (10.08, 731.43), (10.08, 1211.49), (2270.56, 251.37), (2270.56, 731.43), (2270.56, 1211.49) |
-| VSS taps (TopMetal1, um) | (34.08, 251.37), (34.08, 731.43), (34.08, 1211.49), (2294.56, 251.37), (2294.56, 731.43), (2294.56, 1211.49) |
-
-The figures below, from commit 6f0fb0f, come from the whole sign-off run of
-a clean rebuild at the frozen outline (`make` from an empty build folder to GDS, then the sign-off
-command and `make final-checks`), recorded in `runs/backend.rst` and
-`runs/signoff.csv`. The committed flow rebuilds that final DEF byte for byte.
-
-| target | bar | measured |
+| target | bar | measured (release run) |
 |---|---|---|
 | throughput, `test=workload` | 8.0 pixels per cycle | 8.0 |
 | bench runs on the RTL and on both netlists | all pass | 9 of 9, gate-level from four starts |
-| memory BIST on the final netlist | all 16 pass | pass (`test=bist` in gate simulation) |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% |
-| RTL coverage, lines and branches | 90% | 98.0% and 97.3% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,841 at `GROUP_SIZE` 2 |
-| setup slack, every mode, slow corner | 0 or more | +0.237 ns |
-| hold slack, every mode, every corner | 0 or more | +0.094 ns (fast) |
-| static IR drop at the virus power, per rail | 1.6% (19.2 mV) | 0.49% VDD, 0.42% VSS |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.72 mV VDD, 5.05 mV VSS (9.62 mV both rails) |
-| virus power, typical corner | estimate 125 mW | 121.3 mW |
-| early macro clock (R4), mean per macro, slow and fast | 0.9 to 1.0 ns, 0.35 ns or more | 0.84 to 1.00 ns, 0.34 to 0.42 ns; least hold slack into a macro +0.23 ns, no hold buffer into a macro |
+| faulty-memory run (`test=memfault`, 24 BISTs) | each fault reported on its own macro | pass |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% (main bench alone) |
+| RTL coverage, lines and branches | 90% | 97.97% and 97.31% |
+| synthesized cells | 60,000 at most (plan 30,000) | 36,841 |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 |
+| setup slack, every mode, slow corner | 0 or more | +0.231 ns |
+| hold slack, every mode, every corner | 0 or more | +0.107 ns |
+| static IR drop at the virus power, per rail | 1.6% | 0.50% VDD (5.99 mV), 0.41% VSS (4.92 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 mV VDD, 4.92 mV VSS (9.36 mV both rails) |
+| virus power, typical corner | estimate 125 mW | 114.8 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns, 19 / 12 levels |
+| clock skew, worst clock | 0.25 ns or less | 0.234 ns |
+| macro clock lead, slow / fast (R4) | 0.9 to 1.0 ns / 0.35 ns or more | 1.02 to 1.64 ns / 0.47 to 0.70 ns |
 | DRC (main rules), LVS, antennas, routing | clean | clean |
+| DRC, the kit's extra rules | clean | clean, 862 rules, run apart (`runs/drc_extra.rst`) |
+| timing models against the full block | within 1% | 0.28% slow, 0.49% fast (worst arc) |
 | scan shift through all 8 chains, final netlist | pass | pass |
 | four-state reset check, RTL and netlist | no unknown control output | pass |
-| placed netlist equal to the RTL | proved | proved |
 
-Open, and written down in `runs/` and `doc/verification.rst`:
+## Views
 
-- The kit's extra DRC rules were not run (`[decks] extra_rules = false`),
-  nor the density rules, and no metal fill is drawn.
-- One mutant, an inverted write enable of one slice's row-buffer BIST port,
-  survives: only a bench with a faulty memory model at the top level would
-  show it (`doc/verification.rst`, Mutants).
-- The clock trees are deep (3.96 ns of latency at the slow corner, 30 levels
-  on clk_pix), the price of the early macro clock as the tree builder gives
-  it.
+`make handoff` builds every view from the final database into
+`build/handoff/` and checks them against one another and the database: the
+GDS, the LEF abstract, Liberty timing models at the slow and fast corners,
+the final netlist with and without physical cells, SPEF at both corners, the
+SDC of each mode and the per-instance IR map at the virus power. The LEF and
+the two Liberty files are committed in `views/` as generated files, and
+sign-off holds them to the rebuilt ones. `doc/integration.rst` is the chip
+integrator's guide.
+
+## Closed and open
+
+Closed in this release: the outline and the six TopMetal1 taps per rail are
+locked limits; the clock structure is specified, reviewed (design review
+K1 to K8) and built, with the register latency at slow down from 3.96 to
+2.17 ns and the hold cells from 4,134 to 1,138 (`runs/clock_structure.rst`);
+the clock-crossing bounds cover only the 92 synchronizer first stages; the
+kit's extra DRC rules ran whole (`runs/drc_extra.rst`); the faulty-memory run
+catches the last surviving mutant, and the project's own faults stand as
+`[[fault]]` entries.
+
+Open:
+
+- The row buffers' third tier is the tight case at the fast corner: its lead
+  (0.47 ns) only just meets the derived need, and about 50 of its pins get
+  hold buffers from the clock-tree stage's repair (design review K1).
+- The release run read no `../shared/lock` beside its clean checkout, so its
+  lock check had nothing to compare; `signoff lock` and CI's lock check pass
+  on the project.
+- The density rules were not run and no metal fill is drawn; the chip's fill
+  and density check cover the block.
+- The power with the clocks running and no pixels was not measured; the
+  virus power rests on the typical corner alone.
+- The faulty-memory run is an extra bench of the sign-off, so it runs on the
+  RTL only and its catch does not count at a release.
 
 ## Running
 
@@ -78,12 +83,12 @@ The test command is `make ci`. It runs the model's tests, the unit benches,
 the sign-off command's lock, design, bench, coverage and mutant checks, the
 flow from synthesis through detailed placement with equivalence, early
 sign-off and the floorplan check, the scan shift simulation on the placed
-netlist and the four-state reset check. `make` with the targets `cts route eco
-finish` continues to GDS, and `make signoff` runs the whole sign-off and the
-project's own checks on the final layout.
+netlist and the four-state reset check. `make finish` continues to GDS,
+`make handoff` builds the views, and `make signoff` runs the whole sign-off
+and the project's own checks on the final layout (`make final-checks`).
 
 The project needs the sign-off command `signoff`, the four tools listed in
-`tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures and the
-GDS merge), Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`. Keep
-`build/` as a link to a folder outside the checkout, so that every run starts
-from an empty tree.
+`tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures, the
+GDS merge and the hand-off), Python 3 with pytest, and the IHP SG13G2 PDK in
+`$PDK_ROOT`. Keep `build/` as a link to a folder outside the checkout, so
+that every run starts from an empty tree.
