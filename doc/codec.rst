@@ -184,11 +184,18 @@ bits     meaning
 10       a configuration packet was refused since the last header
 11       reserved, 0
 15:12    slice enables in force
-31:16    reserved, 0
+27:16    rows of the accepted frame before this one (release 1.1, 0 in 1.0)
+31:28    reserved, 0
 =======  ==================================================================
 
 Bits 4:0 hold the result of the latest BIST until the next one ends. Bits 6
 to 10 are cleared once a header has carried them.
+
+Bits 27:16 are new in release 1.1, where every enabled slice carries the same
+value. In release 1.0 bits 31:16 are reserved and 0. The CRC in H5 covers the
+field as it covers the rest of H4, so a 1.0 receiver that checks the CRC and
+ignores the reserved bits reads a 1.1 stream unchanged. *Interface* gives the
+rule by which the block counts the rows.
 
 Lane words
 ----------

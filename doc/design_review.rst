@@ -6,9 +6,12 @@ pin counts against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each finding
 below has a failing case that can be shown, and the specification carries its
 fix. Rows R1 to R14 come from the first reading, rows C1 and C2 from a
-second reading of the rate control, and rows K1 to K8 from a reading of the
+second reading of the rate control, rows K1 to K8 from a reading of the
 clock structure (*Floorplan*, section Clock structure) against the
-requirements alone. No requirement was relaxed.
+requirements alone, and rows F1 to F6 from a reading of release 1.1's rows
+field (*Interface*, section Rows of the last frame) against the
+requirements alone. Row F7 was found by the bench while that field was
+tested. No requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -210,3 +213,60 @@ architecture is checked in the same way and added here.
      - minor
      - Stated that each chain stays within one clock, as the stitching does.
      - Scan shift simulation, timing sign-off in the shift mode
+   * - F1
+     - A frame start during a link reset could be read as accepted, because
+       the row count reads the bus during that reset. A start at cycle
+       t0 + 5 of a link reset from t0 to t0 + 8 then gives the next header
+       either that frame's rows or the frame before's.
+     - serious
+     - The pixel bus section lists every reason to refuse a start, the
+       resets and the cycles after them included. Only a frame accepted
+       before a link reset goes on being counted, and where the outcome of
+       a start is free the field follows it.
+     - test=rows (start ignored just after a link reset)
+   * - F2
+     - "First header after a pixel reset: 0" and "a frame with every slice
+       disabled is counted" disagree when the first frame after the reset
+       has every slice disabled and the second is the first to send a
+       header.
+     - serious
+     - The rule is stated by frame: the first frame accepted after a pixel
+       reset carries 0, and every later one the rows of the frame whose H1
+       count is one less.
+     - test=rowlimit (disabled frames before enabled ones)
+   * - F3
+     - The field was said to show frames cut short by a reset, but a link
+       reset or an overflow leaves the sensor's full count in it, and a
+       pixel reset leaves 0.
+     - serious
+     - The field is said to show frames that the sensor ended early, and a
+       cut in the block is shown by H4 bits 7 to 9.
+     - test=rows (link reset mid-frame, pixel reset mid-frame)
+   * - F4
+     - A frame start after an accepted BIST packet but before the test
+       starts (rate buffers not yet empty) was neither refused nor
+       accepted by the text.
+     - moderate
+     - The test counts as requested from the cycle after its accepted
+       packet, and frame starts are refused from then on.
+     - test=rowlimit (frame refused by BIST), test=bist
+   * - F5
+     - "Always in the header of the next accepted frame" fails after a
+       pixel reset in the blanking, or when a disabled frame comes between.
+     - minor
+     - Replaced by the rule of F2, tied to the frame count in H1.
+     - test=rows (pixel reset in blanking)
+   * - F6
+     - "Whose own cycle counts as row 0" can be read as a row index, which
+       gives N - 1 for a frame of N rows and 0 for a frame of one row.
+     - minor
+     - Stated that a frame of N line marks gives N, and that 0 means no
+       count is available.
+     - Model tests of the row counter, test=rows
+   * - F7
+     - A frame whose ``pix_frame`` is high for three cycles or fewer has
+       ended before its own H4 is loaded, and carried its own count.
+     - minor
+     - The status unit holds the count at each frame start for that
+       frame's header.
+     - test=rowlimit (frame of one cycle)

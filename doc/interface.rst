@@ -54,9 +54,12 @@ vertical blanking (``pix_frame`` low)     64 cycles
 rows per frame                            no limit (2,160 for the sensor)
 ========================================  ===========================================
 
-The block accepts a frame start unless a pixel reset or a BIST is in
-progress. A refused frame is ignored up to the next frame start, and the
-next header carries the refusal (H4 bit 6) when BIST refused it. A
+The block accepts a frame start unless a reset is in progress (*Resets*
+gives the cycles around it) or a BIST has been requested and has not ended.
+The test counts as requested from the cycle after its accepted packet,
+also while it waits for the rate buffers to empty. A refused frame is
+ignored up to the next frame start, and the next header carries the
+refusal (H4 bit 6) when BIST refused it. A
 ``pix_valid`` cycle with ``pix_frame`` high that does not belong to an
 accepted frame is ignored. The bus never stalls: a row that breaks the row
 rules is coded as if its missing cycles were valid, and its result is not
@@ -128,15 +131,64 @@ rst_link_n      Clears the link side and both pointers of every rate buffer.
 ==============  ==============================================================
 
 While either reset or its synchronized copy is active, ``link_valid`` is
-low and the pixel bus is ignored. A packet or frame start in the first two
+low and the pixel bus is ignored. The only exception is the row count of
+a frame accepted before a link reset, which goes on during it (*Rows of the
+last frame*). A packet or frame start in the first two
 ``clk_pix`` cycles after either reset rises is ignored, and one from the
 fifth cycle on is accepted. An ignored packet sets no flag. After any reset
 the lanes restart with a header, and the words received before it are a
 prefix of the frame that was cut.
 
-A pixel reset clears H4 bits 6, 7, 9 and 10, but a link reset that is active
+A pixel reset clears H4 bits 6, 7, 9 and 10 and the rows of the last frame
+(bits 27:16, release 1.1), but a link reset that is active
 at the same time still sets bit 9, so the first header after both resets
 together carries bits 8 and 9.
+
+Rows of the last frame
+----------------------
+
+From release 1.1, H4 bits 27:16 of every header carry the number of rows of
+the accepted frame before this one. Release 1.0 sends 0 in those bits. The
+header of the first frame accepted after a pixel reset carries 0, and the
+header of every later frame carries the rows of the frame whose count in H1
+is one less. A value of 0 therefore means that no count is available. With
+the field you can tell a frame that the sensor ended early from a complete
+one without counting rows yourself. A frame that the block cut short is
+shown by H4 bits 7 to 9 instead, because the field counts what the sensor
+sent, not what the lanes delivered.
+
+The block counts the cycles with ``pix_valid``, ``pix_line`` and
+``pix_frame`` high, from the cycle of an accepted frame start to the cycle
+in which ``pix_frame`` falls, both ends included. A frame with *N* line marks
+therefore gives *N* (2,160 for the sensor), and the count saturates at 4,095.
+A line mark counts whether or not its row keeps the row rules, so a mark
+inside a running row counts too. Because a frame start needs ``pix_frame``
+low in the cycle before it, every accepted frame has ended, and its count is
+final, before the next one starts.
+
+Only accepted frame starts open a count. A frame start that a reset, the
+cycles after it or a BIST keep out (*Pixel bus*) is not counted, and the
+next header carries the count of the accepted frame before it. Where the
+*Resets* section leaves the outcome free (a start in the third or fourth
+cycle after a reset rises), the field follows that outcome, together with
+the frame count in H1. Once a frame is accepted, only a pixel reset stops
+its count. The cases are decided as follows:
+
+=====================================  =========================================================
+case                                   field in the next header
+=====================================  =========================================================
+first frame after a pixel reset        0, also when both resets come together
+pixel reset during a frame             0, because the next frame is the first after the reset
+refused frame (BIST)                   the rows of the accepted frame before the refused one
+link reset during a frame              the frame is counted in full, including the rows during
+                                       and after the reset. H4 bit 9 is set, and the lanes
+                                       carry a prefix of the frame.
+rate buffer overflow                   the frame is counted in full. H4 bit 7 is set.
+slice disabled by ENABLE               no header on that lane. A frame with every slice
+                                       disabled is still accepted and counted, so the next
+                                       frame carries its rows.
+BIST in the blanking                   no effect on the count
+=====================================  =========================================================
 
 Memory BIST
 -----------
