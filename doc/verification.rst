@@ -108,10 +108,19 @@ test=memfault      24 BISTs with one memory fault each (a cell fault in every ro
                    every rate buffer), each followed by a frame of three rows whose
                    header names exactly that macro, then a BIST on good memories
                    that clears the result
+test=rows          frames of 3, 1, 4 and 2 rows back to back, a link reset held
+                   across a line mark mid-frame, a pixel reset mid-frame whose
+                   frame goes on, a frame start ignored after a link reset, and a
+                   pixel reset in blanking
+test=rowlimit      marks inside a running row, marks without ``pix_valid`` and a
+                   mark as ``pix_frame`` falls, in a frame with every slice
+                   disabled; a disabled frame of 4,608 marks that saturates the
+                   rows field; a frame refused by BIST between two accepted ones
 =================  ================================================================
 
-Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the first
-nine runs take about 3 seconds together and the memfault run about 6.
+Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the eleven
+runs of ``design.json`` take about 4 seconds together and the memfault run
+about 6.
 
 The memfault run needs the fault injector, which reaches into the kit's
 models. The sign-off command allows no reference inside the design in the
@@ -121,6 +130,35 @@ memfault run stands in ``signoff/rawc.toml`` as a second bench, built from
 it for coverage and mutants, but not in the netlist simulations, and not for
 the mutant figures of a release. By hand it passes on the final netlist too
 (about 150 seconds in Verilator).
+
+Rows of the last frame
+----------------------
+
+The generator follows every cycle of the script with the model's row
+counter, so H4 bits 27:16 of each expected header hold the rule of
+*Interface*, Rows of the last frame, and every run checks the field. The
+rows and rowlimit runs aim at its cases, and the table gives the field of
+the header that follows each case:
+
+========  ==========  ===========================================================
+run       field       case
+========  ==========  ===========================================================
+rows      0, 3, 1, 4  frames of 3, 1, 4 and 2 rows back to back
+rows      4, bit 9    after the link reset held across a line mark
+rows      0, bit 8    after the pixel reset in row 1
+rows      2, bit 9    after a frame start ignored at a link reset, from the frame
+                      before
+rows      0, bit 8    after the pixel reset in blanking
+rowlimit  32          32 marks with ``pix_valid``, 32 without and one as
+                      ``pix_frame`` falls, every slice disabled
+rowlimit  4,095       4,608 marks, every slice disabled
+rowlimit  2, bit 6    after a frame refused by BIST, from the frame before
+========  ==========  ===========================================================
+
+The rowlimit run breaks the row rules only in frames with every slice
+disabled, since such a frame codes nothing. A disabled slice keeps H4 bits 6
+to 10 until its own next header, so the first enabled frame there still
+carries bit 8 of the pixel reset.
 
 Mutants
 -------
@@ -141,7 +179,13 @@ memfault    the write enable of one slice's row-buffer BIST port inverted; a
             expected word, but a planted cell fault no longer shows
 ==========  ==================================================================
 
-Two survivors remain:
+The draw holds no mutant of the row counter or of H4 bits 27:16. Each
+condition, reset and constant of the counter and several bits of the field
+were changed once by hand and played on the eleven runs. The bench caught
+29 of those 34 changes, and the five others change no port
+(``runs/rows_field.rst``).
+
+Two survivors of the draw remain:
 
 ==========================================  ======================================================
 mutant                                      why no test at the ports shows it
