@@ -146,3 +146,4 @@ ci:
 include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco_change.mk

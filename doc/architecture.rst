@@ -352,6 +352,9 @@ balanced to within 5% among themselves (design review R10). The flow's scan repo
 on both roots, with 16 ns of the 40 ns period budgeted outside the block on
 the west edge.
 
+From release 1.1 the 38 registers that its ECO added are not scanned
+(*Floorplan*, section Functional ECO).
+
 No chain ends on a synchronizer's first stage. That node may settle slowly in
 functional use, and it must drive nothing beyond its second stage and the
 next scan input placed beside it, never the long wire to a ``scan_out`` pin.

@@ -457,3 +457,78 @@ The sign-off limits hold the first as ``ir_drop_pct`` = 1.6. The project's
 clock-cell script reads the per-instance IR map of the virus run and checks
 the second. These are the block's own limits. The chip's TopMetal2 trunks add
 their drop on top, as *Integration* notes.
+
+Functional ECO
+--------------
+
+A functional change after release 1.0 is made on the frozen final database,
+not by a new run of the flow, so that every cell outside the change keeps its
+place, its wires and its timing. The sources, constraints and scripts of
+release 1.0 stay as they are and still rebuild that database byte for byte.
+Release 1.1 (the rows of the last frame in H4, *Interface*) is the first such
+change. Its RTL, model and bench changes are the patches in ``eco/rows/``,
+and ``make eco-layout`` runs these steps:
+
+#. The patches are applied to a copy of the sources under
+   ``build/eco_rows/src``, whose bench cases are written by the patched
+   model.
+#. The copy is synthesized with the synthesis script of release 1.0.
+#. The changed registers are found by function, because two syntheses
+   restructure logic far from the change. Both netlists are simulated on the
+   same random values of every register output, macro output and input port,
+   in 3,072 patterns, some of which are mostly ones or mostly zeros so that
+   wide compares are reached. A register whose data pins differ in any
+   pattern has changed, and a register that only the patched netlist has is
+   new.
+#. The fan-in cone of each new and changed register is taken from the
+   patched netlist, back to registers, ports, constants and nets whose values
+   equal a net of the frozen layout's netlist in every pattern. Those nets
+   are reused, unless they are nearly constant (fewer than 64 ones or zeros),
+   since such a net can match another by chance. The equivalence check of
+   the sign-off proves the result against the patched synthesis.
+#. The new cells and registers are created, the changed registers' data pins
+   move to the new cones, each constant gets a tie cell, and the logic that
+   then drives nothing is swept. Registers, macros and clock cells are never
+   swept.
+#. Every frozen cell is locked and kept from resizing, and every net that the
+   change does not touch is kept from buffering, so that placement and repair
+   work on the new logic alone.
+#. Each new cell is placed at the centre of its neighbours' pins, and is then
+   legalized into the free sites nearby.
+#. Each new register joins the nearest leaf buffer of its own tree that has
+   room under the fanout limit of 8. The new registers of release 1.1 are in
+   the shared pixel-side units, which the ``clk_pix`` root clocks, so they
+   take leaves of the root tree and never a slice gate's.
+#. The new logic is repaired from placement estimates, with a setup margin
+   of 0.9 ns, because its routes came out that much slower than estimated in
+   the crowded middle band. The touched nets are routed again, timing is
+   repaired on the extracted routes, the antennas are checked, the rows are
+   filled again, and the final database, DEF, netlist and GDS are written. A
+   database is saved after each step (``11_eco_netlist`` to
+   ``14_eco_repaired``).
+
+The new registers are left out of the scan chains. Joining a chain would
+reroute the chain's routed links and change the chain lengths on which the
+release 1.0 test patterns rest. They are the 38 registers of the row count in
+``u_config`` (``line_q``, ``frame_open``, ``row_count[11:0]``,
+``last_rows[11:0]``) and of ``u_status.rows_q[11:0]``, 0.5% of the 7,527
+registers. Their faults are covered by the functional bench alone, and the
+scan shift check counts the chains of release 1.0.
+
+The ECO's targets are set from the patched synthesis, before the layout run
+of the change, and they stand in the ECO's sign-off configuration:
+
+=============  =======  =====================================================
+figure         bound    basis
+=============  =======  =====================================================
+cells added    1,548    twice the 774 cells of the patch (698 cone cells, 38
+                        registers and 38 ties), for repairs in crowded rows
+cells removed  988      the cells of the changed registers' old cones
+cells moved    0        every frozen cell is locked
+cells resized  0        every frozen cell is kept from resizing
+nets rerouted  3,474    twice the 1,243 nets that the patch touches (774 new
+                        cells, 351 boundary nets, 80 changed registers' old
+                        inputs and 38 clock leaves), for repairs and for the
+                        router's neighbours, and the outputs of the 988 cells
+                        of the old cones, which go with them
+=============  =======  =====================================================

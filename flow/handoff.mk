@@ -1,43 +1,69 @@
 # rawc hand-off views
-# Included by the Makefile beside flow/backend.mk, with its FINAL, MODES and
-# PNR_RUN.
+# Included by the Makefile beside flow/backend.mk and flow/eco_change.mk, with
+# their FINAL, ECO_FINAL, MODES and PNR_RUN. The views of release 1.1 come from
+# the ECO database, those of release 1.0 from the frozen one, each by a call of
+# handoff-views with its own settings.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_SIGNOFF := $(HANDOFF_DIR)/signoff
+HANDOFF_FINAL := $(FINAL)
+HANDOFF_CONFIG := signoff/rawc.toml
+HANDOFF_DESIGN := design.json
+HANDOFF_VIEWS := views/release-1.0
+HANDOFF_FROZEN_LEF :=
+IR_PICTURE := doc/images/release-1.0/rawc_ir_drop.png
+HANDOFF_SIGNOFF = $(HANDOFF_DIR)/signoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow fast
-IR_PICTURE := doc/images/rawc_ir_drop.png
 COMMITTED_VIEWS := rawc.lef rawc_slow.lib rawc_fast.lib
+HANDOFF_ECO = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=$(ECO_CONFIG) \
+	HANDOFF_DESIGN=$(ECO_DIR)/design.json HANDOFF_VIEWS=views HANDOFF_FROZEN_LEF=$(HANDOFF_DIR)/rawc.lef \
+	IR_PICTURE=doc/images/rawc_ir_drop.png
+CHECK_VIEWS = python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(HANDOFF_FINAL).def --gds $(HANDOFF_FINAL).gds \
+	--signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF))
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_FINAL).odb
 
-.PHONY: handoff check-views views
+.PHONY: handoff handoff-1.0 handoff-views check-views views views-1.0
+
+# Views of release 1.1, whose abstract is held to release 1.0's
+handoff: handoff-1.0
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_ECO)
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-views
+
+views: handoff
+	@$(MAKE) --no-print-directory copy-views $(HANDOFF_ECO)
+
+views-1.0: handoff-1.0
+	@$(MAKE) --no-print-directory copy-views
+
+check-views:
+	$(CHECK_VIEWS)
 
 # Keep the views that pattern rules make on the way
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rawc_$(corner).spef \
 	$(HANDOFF_DIR)/rawc_$(corner).raw.lib $(HANDOFF_DIR)/rawc_$(corner).lib)
 
 # Every view, checked against the others and the final database
-handoff: $(HANDOFF_DIR)/checked
+handoff-views: $(HANDOFF_DIR)/checked
 
 $(HANDOFF_DIR)/checked: $(HANDOFF_DIR)/rawc.gds $(HANDOFF_DIR)/rawc.lef $(HANDOFF_DIR)/rawc_ir_map.csv \
 		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/compared_%) $(MODES:%=$(HANDOFF_DIR)/rawc_%.sdc) scripts/check_views
 	@rm -f $@
-	@python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(FINAL).def --gds $(FINAL).gds --signoff $(HANDOFF_SIGNOFF)
+	@$(CHECK_VIEWS)
 	@touch $@
 
-check-views:
-	python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(FINAL).def --gds $(FINAL).gds --signoff $(HANDOFF_SIGNOFF)
-
-# Copy the abstract and the timing models to views/ for committing
-views: $(HANDOFF_DIR)/checked
-	@mkdir -p views
-	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF_DIR)/$$view views/$$view; done
-	@echo "views: $(COMMITTED_VIEWS) copied to views/"
+# Copy the abstract and the timing models for committing
+copy-views: $(HANDOFF_DIR)/checked
+	@mkdir -p $(HANDOFF_VIEWS)
+	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF_DIR)/$$view $(HANDOFF_VIEWS)/$$view; done
+	@echo "views: $(COMMITTED_VIEWS) copied to $(HANDOFF_VIEWS)/"
 
 # Parasitics, power and IR drop of the final layout, from the sign-off checks
-$(HANDOFF_SIGNOFF)/report.json: $(FINAL).def signoff/rawc.toml signoff/rawc.limits.toml design.json tb/rawc_tb.sv
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_FINAL).def $(HANDOFF_CONFIG) signoff/rawc.limits.toml signoff/rawc.common.toml $(HANDOFF_DESIGN)
 	@mkdir -p $(HANDOFF_DIR)
 	@start=$$(date +%s); \
-	signoff run signoff/rawc.toml --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j $(HANDOFF_THREADS) \
+	signoff run $(HANDOFF_CONFIG) --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j $(HANDOFF_THREADS) \
 		> $(HANDOFF_DIR)/signoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/signoff.log; exit 1; }; \
 	echo "handoff: sign-off extraction, power and IR $$(( $$(date +%s) - start )) s"
 	@grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/signoff.log
@@ -49,15 +75,15 @@ $(HANDOFF_DIR)/rawc_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	echo "handoff: $@ from $$corner"
 
 # GDS, as sign-off reads it
-$(HANDOFF_DIR)/rawc.gds: $(FINAL).gds
+$(HANDOFF_DIR)/rawc.gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract, netlists and mode constraints from the final database
-$(HANDOFF_DIR)/rawc.raw.lef: $(FINAL).odb flow/handoff/views.tcl $(MODES:%=constraints/%.sdc)
+$(HANDOFF_DIR)/rawc.raw.lef: $(HANDOFF_FINAL).odb flow/handoff/views.tcl $(MODES:%=constraints/%.sdc)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(PNR_RUN) flow/handoff/views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }; \
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff/views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }; \
 	echo "handoff: abstract, netlists and constraints $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/views.log
 
@@ -75,9 +101,9 @@ $(HANDOFF_DIR)/model_func.sdc: constraints/func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_DIR)/rawc_%.raw.lib: $(HANDOFF_DIR)/rawc_%.spef $(HANDOFF_DIR)/model_func.sdc $(HANDOFF_DIR)/rawc_func.sdc \
-		$(FINAL).odb flow/handoff/model.tcl flow/handoff/port_timing.tcl
+		$(HANDOFF_FINAL).odb flow/handoff/model.tcl flow/handoff/port_timing.tcl
 	@start=$$(date +%s); \
-	MODEL_CORNER=$* $(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	MODEL_CORNER=$* $(HANDOFF_ENV) $(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }; \
 	echo "handoff: $* model $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/model_$*.log
@@ -90,15 +116,16 @@ $(HANDOFF_DIR)/rawc_%.lib: $(HANDOFF_DIR)/rawc_%.raw.lib $(HANDOFF_DIR)/rawc.lef
 # Each model in place of the block, against the block's own port timing
 $(HANDOFF_DIR)/compared_%: $(HANDOFF_DIR)/rawc_%.lib flow/handoff/compare.tcl flow/handoff/compare_model.py
 	@rm -f $@
-	@MODEL_CORNER=$* $(PNR_RUN) flow/handoff/compare.tcl > $(HANDOFF_DIR)/compare_$*.log 2>&1 \
+	@MODEL_CORNER=$* $(HANDOFF_ENV) $(PNR_RUN) flow/handoff/compare.tcl > $(HANDOFF_DIR)/compare_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/compare_$*.log; exit 1; }
 	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/compare_$*.log
 	@python3 flow/handoff/compare_model.py $(HANDOFF_DIR) $* | tee $(HANDOFF_DIR)/compare_$*.txt
 	@touch $@
 
 # Per-instance IR map at the virus power, and its picture
-$(HANDOFF_DIR)/rawc_ir_map.csv: $(HANDOFF_SIGNOFF)/report.json $(FINAL).def flow/handoff/ir_map.py flow/handoff/ir_picture.py
-	@python3 flow/handoff/ir_map.py --def $(FINAL).def --signoff $(HANDOFF_SIGNOFF) --limits signoff/rawc.limits.toml --out $@
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/handoff/ir_picture.py -rd def_file=$(FINAL).def -rd map_file=$@ \
+$(HANDOFF_DIR)/rawc_ir_map.csv: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_FINAL).def flow/handoff/ir_map.py flow/handoff/ir_picture.py
+	@python3 flow/handoff/ir_map.py --def $(HANDOFF_FINAL).def --signoff $(HANDOFF_SIGNOFF) --limits signoff/rawc.limits.toml --out $@
+	@mkdir -p $(dir $(IR_PICTURE))
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/handoff/ir_picture.py -rd def_file=$(HANDOFF_FINAL).def -rd map_file=$@ \
 		-rd png_file=$(IR_PICTURE) > $(HANDOFF_DIR)/ir_picture.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ir_picture.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/ir_picture.log

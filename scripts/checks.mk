@@ -5,6 +5,8 @@ include tools/sim.mk
 SCAN_NETLIST ?= build/pnr/6_detail_place.v
 SCAN_CHAINS ?= build/pnr/reports/scan_chains.txt
 XCHECK_NETLIST ?= build/synth/rawc.v
+XCHECK_RTL ?= rtl
+XCHECK_SCRIPT ?= scripts/reset_xcheck
 
 .PHONY: scan-shift reset-xcheck reset-xcheck-netlist clock-cell-drop final-checks
 
@@ -14,10 +16,10 @@ scan-shift:
 
 # Run both resets from an unknown start, on the RTL and on a netlist
 reset-xcheck:
-	RESET_XCHECK_SIM='$(RESET_XCHECK_SIM)' python3 scripts/reset_xcheck
+	RESET_XCHECK_SIM='$(RESET_XCHECK_SIM)' python3 $(XCHECK_SCRIPT) --rtl $(XCHECK_RTL) --out build/checks/reset_xcheck_$(subst /,_,$(XCHECK_RTL))
 
 reset-xcheck-netlist:
-	RESET_XCHECK_SIM='$(RESET_XCHECK_NETLIST_SIM)' python3 scripts/reset_xcheck --netlist $(XCHECK_NETLIST) --out build/checks/reset_xcheck_netlist
+	RESET_XCHECK_SIM='$(RESET_XCHECK_NETLIST_SIM)' python3 $(XCHECK_SCRIPT) --netlist $(XCHECK_NETLIST) --out build/checks/reset_xcheck_$(subst /,_,$(XCHECK_NETLIST))
 
 # Supply drop at the clock buffers and gates, from the sign-off's IR run
 FINAL_DIR ?= build/pnr_back

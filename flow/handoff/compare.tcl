@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/handoff/port_timing.tcl
 set_thread_count 4
-set handoff_dir build/handoff
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set corner $::env(MODEL_CORNER)
 
 # Read the model with the cells that the constraints name as drivers

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/handoff/port_timing.tcl
 set_thread_count 4
-set handoff_dir build/handoff
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set corner $::env(MODEL_CORNER)
 
 # Read the corner's libraries alone
@@ -25,7 +25,7 @@ if {$corner eq "slow"} {
 foreach lib $libs {
     read_liberty $lib
 }
-read_db build/pnr_back/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/pnr_back/final.odb"}]
 read_spef -name block $handoff_dir/rawc_$corner.spef
 
 # Read the functional constraints on the built tree

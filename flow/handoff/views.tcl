@@ -2,12 +2,12 @@
 
 source flow/settings.tcl
 set_thread_count 4
-set handoff_dir build/handoff
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 read_liberty $cell_lib
 foreach lib $macro_libs {
     read_liberty $lib
 }
-read_db build/pnr_back/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/pnr_back/final.odb"}]
 
 # Block every routing layer that the block uses, over the whole die
 # Only layers up to TopMetal1 carry shapes, so TopMetal2 stays free.

@@ -1,0 +1,93 @@
+# rawc functional ECO on the frozen layout
+# Included by the Makefile after flow/backend.mk, with its FINAL, BACK_DIR,
+# SYNTH_DIR, SYNTH_RUN, PNR_RUN, PLATFORM and STAMP.
+
+ECO := rows
+ECO_DIR := build/eco_$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_FINAL := $(ECO_PNR)/final
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_CONFIG := signoff/rawc-$(ECO).toml
+ECO_PICTURE := doc/images/rawc_eco_$(ECO).png
+ECO_SOURCES := rtl tb model tests/unit tests/faults design.json scripts/reset_xcheck
+ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+ECO_CHECKS = FINAL_DIR=$(ECO_PNR) XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_NETLIST=$(ECO_DIR)/synth/rawc.v \
+	XCHECK_SCRIPT=$(ECO_SRC)/scripts/reset_xcheck
+
+.PHONY: eco-source eco-synth eco-layout eco-signoff eco-checks eco-frozen
+
+# Content stamps of the patched copy and of the ECO stage's inputs
+$(ECO_DIR)/source.sha: FORCE
+	@mkdir -p $(@D)
+	@{ find $(ECO_SOURCES) -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) flow/eco_source.py; } | $(STAMP) $@
+
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/source.sha FORCE
+	@{ cat $<; echo "$(TOOL_VERSIONS) $(SYNTH_THREADS)"; sha256sum tools/synth.tcl constraints/func.sdc; } | $(STAMP) $@
+
+$(ECO_DIR)/layout.sha: $(ECO_DIR)/synth.sha $(BACK_DIR)/finish.sha FORCE
+	@{ cat $(ECO_DIR)/synth.sha $(BACK_DIR)/finish.sha; sha256sum flow/eco_cones.py flow/eco_change.tcl tools/eco_hooks.tcl $(BACK_COMMON) flow/gds_merge.py flow/eco_picture.py; } | $(STAMP) $@
+
+# The patched copy: sources, patches and the bench cases of the changed model
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
+	@python3 flow/eco_source.py --sources $(ECO_SOURCES) --patches $(ECO_PATCHES) --out $(ECO_SRC) --design $@
+
+# Synthesis of the patched copy with the frozen design's script
+eco-synth: $(ECO_DIR)/synth/rawc.v
+
+$(ECO_DIR)/synth/rawc.v: $(ECO_DIR)/synth.sha $(ECO_DIR)/design.json
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(SYNTH_RUN) $(ECO_DIR)/synth default $(SYNTH_THREADS) constraints/func.sdc \
+		$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))") \
+		> $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }; \
+	echo "eco synthesis: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(cells|registers|area) ' $(ECO_DIR)/synth/synth.log
+
+# The ECO stage on the frozen final database
+eco-layout: $(ECO_FINAL).gds
+
+$(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(FINAL).gds
+	@mkdir -p $(ECO_PNR)
+	@python3 flow/eco_cones.py --old $(SYNTH_DIR)/rawc.v --new $(ECO_DIR)/synth/rawc.v --layout $(FINAL).v \
+		$(addprefix --lib ,$(ECO_LIBS)) --prefix eco_$(ECO) --out $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
+	@start=$$(date +%s); \
+	ECO_NAME=eco_$(ECO) ECO_DIR=$(ECO_PNR) ECO_START=$(FINAL).odb ECO_CONES=$(ECO_DIR)/cones.tcl \
+		$(PNR_RUN) flow/eco_change.tcl > $(ECO_PNR)/eco.log 2>&1 || { tail -20 $(ECO_PNR)/eco.log; exit 1; }; \
+	echo "layout: eco $(ECO) $$(( $$(date +%s) - start )) s"
+	@$(PNR_LOG_CHECK) $(ECO_PNR)/eco.log
+	@grep -E '^eco: ' $(ECO_PNR)/eco.log
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_FINAL).def \
+		-rd gds_file=$(ECO_FINAL).gds -rd png_file=$(ECO_PNR)/routed.png > $(ECO_PNR)/gds_merge.log 2>&1 \
+		|| { tail -20 $(ECO_PNR)/gds_merge.log; exit 1; }; \
+	echo "layout: eco gds merge $$(( $$(date +%s) - start )) s"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd start_def=$(FINAL).def -rd def_file=$(ECO_FINAL).def \
+		-rd gds_file=$(ECO_FINAL).gds -rd png_file=$(ECO_PICTURE) > $(ECO_PNR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_PNR)/picture.log; exit 1; }
+	@tail -1 $(ECO_PNR)/picture.log
+
+# Whole sign-off of the ECO layout, then the project's own checks on it
+eco-signoff: $(ECO_FINAL).gds
+	@start=$$(date +%s); \
+	status=0; \
+	signoff run $(ECO_CONFIG) --out $(ECO_PNR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
+	tail -40 $(ECO_DIR)/signoff.log; \
+	echo "eco sign-off: $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# The project's own checks on the ECO layout
+eco-checks:
+	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS)
+
+# The frozen table of the ECO's sign-off, written once from a run of the stage
+# for committing
+eco-frozen: $(ECO_FINAL).gds
+	@python3 flow/eco_frozen.py --start $(FINAL).def --removed $(ECO_PNR)/reports/eco_removed.txt \
+		--cones $(ECO_DIR)/cones.tcl --out signoff/rawc-$(ECO).frozen.toml
