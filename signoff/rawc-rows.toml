@@ -1,6 +1,6 @@
 # Release 1.1: the rows of the last frame in H4, as an ECO on the frozen
 # layout of release 1.0
-include = ["signoff/rawc.limits.toml", "signoff/rawc.common.toml", "signoff/rawc-rows.frozen.toml",
+include = ["signoff/rawc.limits.toml", "signoff/rawc.common.toml", "signoff/rawc-rows.faults.toml", "signoff/rawc-rows.frozen.toml",
            "signoff/rawc-rows.rebuilt.toml"]
 name = "rawc-rows"
 design = "build/eco_rows/design.json"
