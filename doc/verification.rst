@@ -115,7 +115,8 @@ test=rows          frames of 3, 1, 4 and 2 rows back to back, a link reset held
 test=rowlimit      marks inside a running row, marks without ``pix_valid`` and a
                    mark as ``pix_frame`` falls, in a frame with every slice
                    disabled; a disabled frame of 4,608 marks that saturates the
-                   rows field; a frame refused by BIST between two accepted ones
+                   rows field; a frame of one cycle; a frame refused by BIST
+                   between two accepted ones
 =================  ================================================================
 
 Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the eleven
@@ -152,6 +153,8 @@ rows      0, bit 8    after the pixel reset in blanking
 rowlimit  32          32 marks with ``pix_valid``, 32 without and one as
                       ``pix_frame`` falls, every slice disabled
 rowlimit  4,095       4,608 marks, every slice disabled
+rowlimit  2           in the header of a frame whose ``pix_frame`` is high for one
+                      cycle, from the frame before (design review F7)
 rowlimit  2, bit 6    after a frame refused by BIST, from the frame before
 ========  ==========  ===========================================================
 

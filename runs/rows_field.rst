@@ -41,8 +41,9 @@ run         clk_pix        Verilator       rows field checked
 rows        12,131         0.18 s          0, 3, 1, 4 back to back, 4 after a link reset,
                                            0 after a pixel reset mid-frame and in
                                            blanking, 2 after an ignored frame start
-rowlimit    30,214         0.33 s          32 from marks inside a row, 4,095 from 4,608
-                                           marks, 2 after a frame refused by BIST
+rowlimit    30,482         0.33 s          32 from marks inside a row, 4,095 from 4,608
+                                           marks, 2 in the header of a frame of one
+                                           cycle, 2 after a frame refused by BIST
 ==========  =============  ==============  ===============================================
 
 The rowlimit run spends 22,000 of its cycles waiting for the BIST, which a
@@ -102,32 +103,33 @@ start count from ``valid_q`` and        a frame start always has both high in th
 ``line_q`` in place of 1                registered cycle
 ======================================  ==================================================
 
-Open
-----
+Short frames
+------------
 
-A frame whose ``pix_frame`` stays high for 3 cycles or fewer carries its
-own count in its own header, where the rule gives the count of the frame
-before. The H4 word is loaded four cycles after the start, and by then the
-short frame has already ended. With a frame of 2 rows, then a frame with
-``pix_frame`` high for one cycle, then a frame of one row, the second
-header shows::
+A frame whose ``pix_frame`` stays high for 3 cycles or fewer has ended
+before its own H4 is loaded, four cycles after the start, and the first RTL
+of the change showed that frame's own count there. The rule gives the count
+of the frame before. A frame of 2 rows, then a frame with ``pix_frame``
+high for one cycle, then a frame of one row showed::
 
     BENCH FAIL lane 0 frame 1 word 4: expected 0002f000, received 0001f000
 
-With ``pix_frame`` high for 4 cycles or more the header follows the rule.
-Such a frame breaks the row rules, but the rule counts its marks all the
-same. No committed run covers the case until the rule or the RTL settles
-it.
+The status unit now holds the count at each frame start for that frame's
+header (``rows_q``, design review F7), and the rowlimit run has such a
+frame, which the earlier RTL fails::
+
+    fail run/test=rowlimit: BENCH FAIL lane 0 frame 2 word 4: expected 0002f000, received 0001f000
 
 Other checks
 ------------
 
-Synthesis of the release 1.1 RTL took 11 s and gave 36,895 cells, 54 more
-than release 1.0. ``make reset-xcheck`` and ``make reset-xcheck-netlist``
-passed on the RTL and on that netlist, with the row counter's four
-registers added to the list (352 registers, 0 unknown values). The
+Synthesis of the first release 1.1 RTL took 11 s and gave 36,895 cells,
+54 more than release 1.0 (37,036 with ``rows_q``). ``make reset-xcheck``
+and ``make reset-xcheck-netlist`` passed on the RTL and on that netlist,
+with the new registers added to the list (353 registers with ``rows_q``,
+0 unknown values). The
 four-state simulator passed the rows and rowlimit runs on the RTL and on the
 synthesized netlist, in 1 to 2 s each.
 
-Not run: the sign-off command's netlist simulations, which need the final
-netlist, the layout flow and equivalence.
+The netlist simulations, equivalence and the layout are recorded in
+``runs/eco_rows.rst``.

@@ -14,3 +14,18 @@ rawc,setup_slack_ns,0.230602
 rawc,synth_cells,36841
 rawc,timed_endpoints,57378
 rawc,wire_length_um,3.17159e+06
+rawc-rows,bench_cycles,26831
+rawc-rows,bench_pixels_per_cycle,8
+rawc-rows,cell_area_um2,842903
+rawc-rows,core_area_um2,3.31887e+06
+rawc-rows,die_area_um2,3.40062e+06
+rawc-rows,excepted_endpoints,8042
+rawc-rows,exceptions,25
+rawc-rows,hold_slack_ns,0.073637
+rawc-rows,max_delays_ns,8
+rawc-rows,period_ns,8.333
+rawc-rows,power_mw,115.293
+rawc-rows,setup_slack_ns,0.227563
+rawc-rows,synth_cells,37020
+rawc-rows,timed_endpoints,57492
+rawc-rows,wire_length_um,3.26696e+06
