@@ -6,21 +6,32 @@ The block is handed over as one hard macro, ``rawc``, flat, in IHP SG13G2,
 south side and the long wires to the lane merger on its north side, and it
 takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
-Every figure names the run that made it. The release run is the whole
-sign-off with ``--release`` of commit aa2e8c4 (tagged ``v1.0`` with its recorded figures), recorded in
-``runs/release.rst``, and the hand-off build is ``make handoff`` on the same
-database.
+Every figure names the run that made it.
+
+The current release is 1.1, which adds the rows of the last frame to H4
+bits 27:16 (*Interface*, section Rows of the last frame). Its layout is
+release 1.0's with a small change laid in by an ECO (*Floorplan*, section
+Functional ECO): the outline, the pins, the abstract and every cell of 1.0
+stay where they were. The release 1.1 run signed off a clean checkout with
+``--release`` for both releases, recorded in ``runs/release_1_1.rst``.
+Figures of release 1.0 come from its own release run (``runs/release.rst``),
+and the figures of 1.1 below are marked as such.
 
 Views
 -----
 
 You build every view with ``make handoff``, which reads the final database
-(``build/pnr_back/final.*``) and writes ``build/handoff/``. It takes about nine
-minutes, most of them in the sign-off extraction, power and IR analysis that it
-runs on the final DEF. ``make views`` copies the abstract and the timing models
-to ``views/``, where they are committed, and sign-off fails when the committed
-copies differ from the built ones. ``scripts/check_views`` holds the views to
-one another and to the database.
+of each release and writes release 1.1's views to ``build/eco_rows/handoff/``
+and release 1.0's to ``build/handoff/``. Each set takes about nine minutes,
+most of them in the sign-off extraction, power and IR analysis that it runs
+on the final DEF. ``make views`` copies release 1.1's abstract and timing
+models to ``views/`` and ``make views-1.0`` release 1.0's models to
+``views/release-1.0/``, where they are committed, and sign-off fails when the
+committed copies differ from the built ones. ``scripts/check_views`` holds
+the views to one another and to the database, and release 1.1's abstract to
+release 1.0's, which it equals in size, pins and obstructions. You can
+therefore keep the 1.0 abstract in your floorplan and take only the new
+GDS, netlist, SPEF and timing models.
 
 ===================  ==========================  ====================================================
 view                 file                        made from
@@ -134,6 +145,10 @@ clk_pix     0.44 / 2.32 ns          0.21 / 1.03 ns
 clk_link    0.32 / 1.86 ns          0.15 / 0.87 ns
 ==========  ======================  ======================
 
+In release 1.1 the ``clk_pix`` arcs of the models are 0.02 to 0.05 ns later
+than these (release 1.0's models), because its new registers hang on leaves
+of the ``clk_pix`` root tree. The ``clk_link`` arcs did not change.
+
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
 your tree to the registers' latency, which the models give as
@@ -168,22 +183,22 @@ it, and the chip's own share of its IR budget must cover that.
 Power and drop
 --------------
 
-==================================  ================  ==========================================
-figure                              value             run and basis
-==================================  ================  ==========================================
-power at the power virus            114.8 mW          release run, typical corner, final
-                                                      netlist with its parasitics, 19.2 mW of
-                                                      rate-buffer accesses added (estimate)
-leakage                             71.3 uW slow,     hand-off models (``cell_leakage_power``)
-                                    33.2 uW fast
-worst static drop, VDD / VSS        5.99 / 4.92 mV    release run, virus power, six taps a rail
-                                    (0.50 / 0.41%)
-worst clock-cell drop, VDD / VSS    4.59 / 4.92 mV    clock-cell drop script on the release
-                                                      run's IR results
-==================================  ================  ==========================================
+==================================  ===================  ========================================
+figure                              1.0 / 1.1            run and basis
+==================================  ===================  ========================================
+power at the power virus            114.8 / 115.3 mW     release runs, typical corner, final
+                                                         netlist with its parasitics, 19.2 mW of
+                                                         rate-buffer accesses added (estimate)
+leakage                             68.4 / 68.9 uW slow  hand-off models (``cell_leakage_power``)
+                                    32.1 / 32.3 uW fast
+worst static drop, worst rail       5.99 / 6.01 mV       release runs, virus power, six taps a
+                                    (0.50% both)         rail
+worst clock-cell drop, VDD / VSS    4.59 / 4.92 mV,      clock-cell drop script on the release
+                                    4.61 / 4.94 mV       runs' IR results
+==================================  ===================  ========================================
 
 The power with the clocks running and no pixels was not measured. The IR map
-(``build/handoff/rawc_ir_map.csv``) gives every instance with its placement and
+(``build/eco_rows/handoff/rawc_ir_map.csv`` for release 1.1) gives every instance with its placement and
 its drop on VDD and on VSS, in mV, under the virus, and its header gives the
 virus power. The picture shows the worst drop per 20 um tile on each rail.
 
@@ -208,6 +223,9 @@ chain  clock       flops   contents, first to last
 6      clk_link    644     rate buffers' read sides, slices 0 to 2
 7      clk_link    645     rate buffers' read sides, slices 2 and 3
 =====  ==========  ======  ===================================================
+
+The 38 registers that release 1.1 added (its row count) are in no chain,
+and the chains and their lengths are those of release 1.0.
 
 The chains are stitched by location after placement, so their order follows
 the layout. ``build/pnr/reports/scan_chains.txt`` lists each chain's flops in

@@ -17,6 +17,7 @@ commit      stage           WNS      TNS       hold WNS  hold TNS  overflow   DR
 a986747     clock trees     +1.154   0.000     +0.053    0.000     n/a        n/a    n/a           clock_structure.rst
 aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0      835,160       release.rst (release run)
 18dfe1f     ECO sign-off    +0.228   0.000     +0.074    0.000     n/a        0      842,903       eco_rows.rst (release 1.1 ECO)
+93a3cf0     sign-off        +0.228   0.000     +0.074    0.000     n/a        0      842,903       release_1_1.rst (release run)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

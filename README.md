@@ -7,85 +7,124 @@ pixel clock from the column readout on its south edge, codes them in four
 slices of 1024 columns with a median edge predictor, a power-of-two
 quantizer and a group entropy coder, and sends four 16-bit lanes north on
 the 125 MHz link clock. Every slice row leaves as exactly its budget of 4 to
-8 bits per pixel. The block is flat, with 16 SRAM macros and 36,841
-synthesized standard cells.
+8 bits per pixel. The block is flat, with 16 SRAM macros and 37,020
+synthesized standard cells (release 1.1).
 
 ![Routed layout](doc/images/rawc_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `v1.0`, whose flow, RTL and sign-off configuration are those of aa2e8c4. From a clean checkout of aa2e8c4 and an empty build folder, `make finish` and `make handoff` rebuilt the final database byte for byte, and `signoff run signoff/rawc.toml --release` ended in `SIGNOFF PASS rawc: 31 passed; not applicable: lock, frozen, levels`; `make final-checks` and the views' check passed on the same database. The run, its
-verdict lines and its times are in `runs/release.rst`.
+| release | commit | what it is | signed off by |
+|---|---|---|---|
+| 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
+| 1.0 | tag `v1.0` (6c24e47); flow, RTL and sign-off configuration of aa2e8c4 | the block | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` (release 1.1's run), `SIGNOFF PASS rawc: 31 passed` (release 1.0's run) |
 
-| target | bar | measured (release run) |
-|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 9 of 9, gate-level from four starts |
-| faulty-memory run (`test=memfault`, 24 BISTs) | each fault reported on its own macro | pass |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (main bench alone) |
-| RTL coverage, lines and branches | 90% | 97.97% and 97.31% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,841 |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 |
-| setup slack, every mode, slow corner | 0 or more | +0.231 ns |
-| hold slack, every mode, every corner | 0 or more | +0.107 ns |
-| static IR drop at the virus power, per rail | 1.6% | 0.50% VDD (5.99 mV), 0.41% VSS (4.92 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 mV VDD, 4.92 mV VSS (9.36 mV both rails) |
-| virus power, typical corner | estimate 125 mW | 114.8 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns, 19 / 12 levels |
-| clock skew, worst clock | 0.25 ns or less | 0.234 ns |
-| macro clock lead, slow / fast (R4) | 0.9 to 1.0 ns / 0.35 ns or more | 1.02 to 1.64 ns / 0.47 to 0.70 ns |
-| DRC (main rules), LVS, antennas, routing | clean | clean |
-| DRC, the kit's extra rules | clean | clean, 862 rules, run apart (`runs/drc_extra.rst`) |
-| timing models against the full block | within 1% | 0.28% slow, 0.49% fast (worst arc) |
-| scan shift through all 8 chains, final netlist | pass | pass |
-| four-state reset check, RTL and netlist | no unknown control output | pass |
+Release 1.1 keeps every source, constraint and flow script of release 1.0, so
+`make finish` still rebuilds the 1.0 database byte for byte. The change is
+the patches in `eco/rows/`, which make applies to a copy of the sources, and
+a scripted ECO stage on the 1.0 routed database (`make eco-layout`,
+*Floorplan*, section Functional ECO). The release run took a clean checkout
+beside the locked limits into an empty build folder and ran `make finish`,
+`make handoff` and `make signoff SIGNOFF_FLAGS=--release`, which signs off
+both configurations and runs the project's own checks on both layouts
+(`runs/release_1_1.rst`). Release 1.0's part ran on 946d323; the checkout
+then moved to 93a3cf0, which changes only a test of the patched model, and
+release 1.1 was rebuilt and signed off from there. Both final DEFs equal
+those of the working build byte for byte. The commit tagged `v1.1` adds the
+records of that run to 93a3cf0 and changes no source, script or
+configuration.
+
+| target | bar | 1.0 (release 1.0 run) | 1.1 (release 1.1 run) |
+|---|---|---|---|
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% |
+| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% |
+| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same |
+| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns |
+| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns |
+| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV |
+| virus power, typical corner | estimate 125 mW | 114.8 mW | 115.3 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns |
+| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS |
+| ECO: cells added / removed / moved / resized | 1,548 / 988 / 0 / 0 at most | | 1,378 / 634 / 0 / 0 |
+| ECO: nets rerouted | 3,474 at most | | 3,172 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | | pass |
+| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast |
+| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) |
+| four-state reset check, RTL and netlist | no unknown control output | pass | pass |
+
+The 1.1 figures come from the release 1.1 run, and the ECO's record is
+`runs/eco_rows.rst`. The clock skew of 1.1 is over the plan's 0.25 ns,
+which is no sign-off limit; it was not traced to its paths.
+
+![ECO cells of release 1.1 (red) on the 1.0 layout](doc/images/rawc_eco_rows.png)
 
 ## Views
 
-`make handoff` builds every view from the final database into
-`build/handoff/` and checks them against one another and the database: the
-GDS, the LEF abstract, Liberty timing models at the slow and fast corners,
-the final netlist with and without physical cells, SPEF at both corners, the
-SDC of each mode and the per-instance IR map at the virus power. The LEF and
-the two Liberty files are committed in `views/` as generated files, and
-sign-off holds them to the rebuilt ones. `doc/integration.rst` is the chip
-integrator's guide.
+`make handoff` builds the views of both releases and checks each set
+against the others and its own database: the GDS, the LEF abstract, Liberty
+timing models at the slow and fast corners, the final netlist with and
+without physical cells, SPEF at both corners, the SDC of each mode and the
+per-instance IR map at the virus power. Release 1.1's views come from the
+ECO database into `build/eco_rows/handoff/`, and the views' check proves its
+abstract equal to release 1.0's. Release 1.0's come into `build/handoff/`.
+
+| committed view | release |
+|---|---|
+| `views/rawc.lef` | 1.0 and 1.1 (the same abstract) |
+| `views/rawc_slow.lib`, `views/rawc_fast.lib` | 1.1 |
+| `views/release-1.0/rawc_slow.lib`, `views/release-1.0/rawc_fast.lib` | 1.0 |
+| `doc/images/rawc_ir_drop.png` | 1.1 |
+| `doc/images/release-1.0/rawc_ir_drop.png` | 1.0 |
+
+Each configuration's `[[rebuilt]]` entries hold the views that it
+releases. `doc/integration.rst` is the chip integrator's guide.
 
 ## Closed and open
 
-Closed in this release: the outline and the six TopMetal1 taps per rail are
-locked limits; the clock structure is specified, reviewed (design review
-K1 to K8) and built, with the register latency at slow down from 3.96 to
-2.17 ns and the hold cells from 4,134 to 1,138 (`runs/clock_structure.rst`);
-the clock-crossing bounds cover only the 92 synchronizer first stages; the
-kit's extra DRC rules ran whole (`runs/drc_extra.rst`); the faulty-memory run
-catches the last surviving mutant, and the project's own faults stand as
-`[[fault]]` entries.
+Closed in release 1.1: the rows field is specified with every case decided,
+read by a fresh reviewer (design review F1 to F6, and F7 from the bench),
+patched into the model, bench and RTL, tested at the ports by two new bench
+runs, laid in by the ECO stage with the 1.0 layout frozen, and signed off
+with its own configuration. The lock check of the release run compared the
+project with the locked limits.
 
 Open:
 
-- The row buffers' third tier is the tight case at the fast corner: its lead
-  (0.47 ns) only just meets the derived need, and about 50 of its pins get
-  hold buffers from the clock-tree stage's repair (design review K1).
-- The release run read no `../shared/lock` beside its clean checkout, so its
-  lock check had nothing to compare; `signoff lock` and CI's lock check pass
-  on the project.
-- The density rules were not run and no metal fill is drawn; the chip's fill
-  and density check cover the block.
-- The power with the clocks running and no pixels was not measured; the
-  virus power rests on the typical corner alone.
-- The faulty-memory run is an extra bench of the sign-off, so it runs on the
-  RTL only and its catch does not count at a release.
+- The 38 new registers are not in the scan chains, so their faults are
+  covered by the functional bench alone (*Floorplan*, section Functional
+  ECO).
+- The ECO is no quicker than a rebuild of this block (297 s against about
+  300 s); it keeps the 1.0 layout, and 741 untouched nets still had their
+  wires moved by the router.
+- The bound on nets rerouted was raised once, after a trial run, to count
+  the swept cells' nets (`runs/eco_rows.rst`).
+- The sign-off's mutant draw holds no mutant of the new logic; a hand sweep
+  of 34 changes caught 29, and the 5 others change no port
+  (`runs/rows_field.rst`). Saturation is tested with marks in every cycle
+  of a disabled frame, not with a real 4,095-row frame.
+- The kit's extra DRC rules were not run on the 1.1 GDS.
+- From release 1.0: the row buffers' third tier is the tight case at the
+  fast corner (design review K1); the density rules were not run and no
+  metal fill is drawn; the power with the clocks running and no pixels was
+  not measured; the faulty-memory run is an extra bench, so its catch does
+  not count at a release.
 
 ## Running
 
 The test command is `make ci`. It runs the model's tests, the unit benches,
 the sign-off command's lock, design, bench, coverage and mutant checks, the
-flow from synthesis through detailed placement with equivalence, early
-sign-off and the floorplan check, the scan shift simulation on the placed
-netlist and the four-state reset check. `make finish` continues to GDS,
-`make handoff` builds the views, and `make signoff` runs the whole sign-off
-and the project's own checks on the final layout (`make final-checks`).
+patched copy's model tests, design and bench (release 1.1), the flow from
+synthesis through detailed placement with equivalence, early sign-off and
+the floorplan check, the scan shift simulation on the placed netlist and the
+four-state reset check. `make finish` continues to GDS, `make eco-layout`
+lays the ECO in, `make handoff` builds the views, and `make signoff` runs
+both whole sign-offs and the project's own checks on both layouts.
 
 The project needs the sign-off command `signoff`, the four tools listed in
 `tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures, the
