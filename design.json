@@ -41,7 +41,9 @@
       "+test=resetsweep",
       "+test=hold",
       "+test=config",
-      "+test=bist"
+      "+test=bist",
+      "+test=rows",
+      "+test=rowlimit"
     ]
   },
   "spec": "doc/index.rst",

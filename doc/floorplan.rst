@@ -461,16 +461,21 @@ their drop on top, as *Integration* notes.
 Functional ECO
 --------------
 
-A functional change after release 1.0 is made on the frozen final database,
-not by a new run of the flow, so that every cell outside the change keeps its
-place, its wires and its timing. The sources, constraints and scripts of
-release 1.0 stay as they are and still rebuild that database byte for byte.
-Release 1.1 (the rows of the last frame in H4, *Interface*) is the first such
-change. Its RTL, model and bench changes are the patches in ``eco/rows/``,
-and ``make eco-layout`` runs these steps:
+A functional change to a released block is made on its frozen final
+database, not by a new run of the flow, so that every cell outside the
+change keeps its place, its wires and its timing. The sources, constraints
+and scripts of the frozen release stay as they are and still rebuild that
+database. The change is a folder ``eco/NAME/`` of patches to the sources,
+with the sign-off configuration ``signoff/rawc-NAME.toml``, and
+``make eco-layout ECO=NAME`` runs the steps below on the frozen database
+``ECO_START`` (by default the checkout's own final layout, with
+``ECO_START_SYNTH`` its synthesized netlist). Release 1.1 (the rows of the
+last frame in H4, *Interface*) was the first such change, made on release
+1.0. Release 1.2 took its sources into the main line and was built again
+from the RTL, so ``eco/`` now holds no change.
 
 #. The patches are applied to a copy of the sources under
-   ``build/eco_rows/src``, whose bench cases are written by the patched
+   ``build/eco_NAME/src``, whose bench cases are written by the patched
    model.
 #. The copy is synthesized with the synthesis script of release 1.0.
 #. The changed registers are found by function, because two syntheses
@@ -507,7 +512,7 @@ and ``make eco-layout`` runs these steps:
    database is saved after each step (``11_eco_netlist`` to
    ``14_eco_repaired``).
 
-The new registers are left out of the scan chains. Joining a chain would
+The new registers are left out of the scan chains. In release 1.1, joining a chain would
 reroute the chain's routed links and change the chain lengths on which the
 release 1.0 test patterns rest. They are the 38 registers of the row count in
 ``u_config`` (``line_q``, ``frame_open``, ``row_count[11:0]``,

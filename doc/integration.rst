@@ -21,17 +21,16 @@ Views
 -----
 
 You build every view with ``make handoff``, which reads the final database
-of each release and writes release 1.1's views to ``build/eco_rows/handoff/``
-and release 1.0's to ``build/handoff/``. Each set takes about nine minutes,
+and writes the views to ``build/handoff/``. It takes about nine minutes,
 most of them in the sign-off extraction, power and IR analysis that it runs
-on the final DEF. ``make views`` copies release 1.1's abstract and timing
-models to ``views/`` and ``make views-1.0`` release 1.0's models to
-``views/release-1.0/``, where they are committed, and sign-off fails when the
-committed copies differ from the built ones. ``scripts/check_views`` holds
-the views to one another and to the database, and release 1.1's abstract to
-release 1.0's, which it equals in size, pins and obstructions. You can
-therefore keep the 1.0 abstract in your floorplan and take only the new
-GDS, netlist, SPEF and timing models.
+on the final DEF. ``make views`` copies the abstract and timing models to
+``views/``, where they are committed, and sign-off fails when the committed
+copies differ from the built ones. ``scripts/check_views`` holds the views
+to one another and to the database, and the abstract to release 1.0's
+(``views/release-1.0/rawc.lef``), which it must equal in size, pins and
+obstructions. You can therefore keep the 1.0 abstract in your floorplan and
+take only the new GDS, netlist, SPEF and timing models. The views of an
+earlier release are built from its release commit (README, Releases).
 
 ===================  ==========================  ====================================================
 view                 file                        made from
@@ -198,7 +197,7 @@ worst clock-cell drop, VDD / VSS    4.59 / 4.92 mV,      clock-cell drop script 
 ==================================  ===================  ========================================
 
 The power with the clocks running and no pixels was not measured. The IR map
-(``build/eco_rows/handoff/rawc_ir_map.csv`` for release 1.1) gives every instance with its placement and
+(``build/handoff/rawc_ir_map.csv``) gives every instance with its placement and
 its drop on VDD and on VSS, in mV, under the virus, and its header gives the
 virus power. The picture shows the worst drop per 20 um tile on each rail.
 

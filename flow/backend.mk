@@ -8,7 +8,7 @@ FINAL := $(BACK_DIR)/final
 ROUTED_PICTURE := doc/images/rawc_routed.png
 SIGNOFF_THREADS := 8
 
-.PHONY: cts route eco finish signoff signoff-1.0
+.PHONY: cts route eco finish signoff
 
 # Content stamps of each back-end stage's inputs
 $(BACK_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
@@ -65,15 +65,8 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 		|| { tail -20 $(BACK_DIR)/gds_merge.log; exit 1; }; \
 	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
 
-# Whole sign-off of release 1.0's layout and of the ECO on it, each followed
-# by the project's own checks
+# Whole sign-off of the final layout, then the project's own checks on it
 signoff: $(FINAL).gds handoff
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
-signoff-1.0: $(FINAL).gds
 	@start=$$(date +%s); \
 	status=0; \
 	signoff run signoff/rawc.toml --out $(BACK_DIR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BACK_DIR)/signoff.log 2>&1 || status=$$?; \

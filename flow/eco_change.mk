@@ -1,8 +1,18 @@
-# rawc functional ECO on the frozen layout
+# rawc functional ECO on a frozen layout
 # Included by the Makefile after flow/backend.mk, with its FINAL, BACK_DIR,
 # SYNTH_DIR, SYNTH_RUN, PNR_RUN, PLATFORM and STAMP.
+#
+# Name the change and its start on make's command line:
+#   make eco-layout ECO=NAME [ECO_START=BASE] [ECO_START_SYNTH=NETLIST]
+# ECO names the folder eco/NAME of patches, which make applies in name order to
+# a copy of the sources, and the sign-off configuration signoff/rawc-NAME.toml.
+# ECO_START is the frozen database without its extension (BASE.odb, .def, .v
+# and .gds), by default this checkout's final layout, and ECO_START_SYNTH the
+# synthesized netlist that it was built from.
 
-ECO := rows
+ECO ?=
+ECO_START ?= $(FINAL)
+ECO_START_SYNTH ?= $(SYNTH_DIR)/rawc.v
 ECO_DIR := build/eco_$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PNR := $(ECO_DIR)/pnr
@@ -18,6 +28,16 @@ ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_CHECKS = FINAL_DIR=$(ECO_PNR) XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_NETLIST=$(ECO_DIR)/synth/rawc.v \
 	XCHECK_SCRIPT=$(ECO_SRC)/scripts/reset_xcheck
 
+ECO_TARGETS := eco-source eco-synth eco-layout eco-signoff eco-checks eco-frozen
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the change: make $(filter $(ECO_TARGETS),$(MAKECMDGOALS)) ECO=NAME, with its patches in eco/NAME/)
+endif
+ifeq ($(ECO_PATCHES),)
+$(error eco/$(ECO)/ holds no patch)
+endif
+endif
+
 .PHONY: eco-source eco-synth eco-layout eco-signoff eco-checks eco-frozen
 
 # Content stamps of the patched copy and of the ECO stage's inputs
@@ -28,8 +48,8 @@ $(ECO_DIR)/source.sha: FORCE
 $(ECO_DIR)/synth.sha: $(ECO_DIR)/source.sha FORCE
 	@{ cat $<; echo "$(TOOL_VERSIONS) $(SYNTH_THREADS)"; sha256sum tools/synth.tcl constraints/func.sdc; } | $(STAMP) $@
 
-$(ECO_DIR)/layout.sha: $(ECO_DIR)/synth.sha $(BACK_DIR)/finish.sha FORCE
-	@{ cat $(ECO_DIR)/synth.sha $(BACK_DIR)/finish.sha; sha256sum flow/eco_cones.py flow/eco_change.tcl tools/eco_hooks.tcl $(BACK_COMMON) flow/gds_merge.py flow/eco_picture.py; } | $(STAMP) $@
+$(ECO_DIR)/layout.sha: $(ECO_DIR)/synth.sha FORCE
+	@{ cat $(ECO_DIR)/synth.sha; sha256sum $(ECO_START).odb $(ECO_START).def $(ECO_START).v $(ECO_START_SYNTH); sha256sum flow/eco_cones.py flow/eco_change.tcl tools/eco_hooks.tcl $(BACK_COMMON) flow/gds_merge.py flow/eco_picture.py; } | $(STAMP) $@
 
 # The patched copy: sources, patches and the bench cases of the changed model
 eco-source: $(ECO_DIR)/design.json
@@ -52,12 +72,12 @@ $(ECO_DIR)/synth/rawc.v: $(ECO_DIR)/synth.sha $(ECO_DIR)/design.json
 # The ECO stage on the frozen final database
 eco-layout: $(ECO_FINAL).gds
 
-$(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(FINAL).gds
+$(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
 	@mkdir -p $(ECO_PNR)
-	@python3 flow/eco_cones.py --old $(SYNTH_DIR)/rawc.v --new $(ECO_DIR)/synth/rawc.v --layout $(FINAL).v \
+	@python3 flow/eco_cones.py --old $(ECO_START_SYNTH) --new $(ECO_DIR)/synth/rawc.v --layout $(ECO_START).v \
 		$(addprefix --lib ,$(ECO_LIBS)) --prefix eco_$(ECO) --out $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
 	@start=$$(date +%s); \
-	ECO_NAME=eco_$(ECO) ECO_DIR=$(ECO_PNR) ECO_START=$(FINAL).odb ECO_CONES=$(ECO_DIR)/cones.tcl \
+	ECO_NAME=eco_$(ECO) ECO_DIR=$(ECO_PNR) ECO_START=$(ECO_START).odb ECO_CONES=$(ECO_DIR)/cones.tcl \
 		$(PNR_RUN) flow/eco_change.tcl > $(ECO_PNR)/eco.log 2>&1 || { tail -20 $(ECO_PNR)/eco.log; exit 1; }; \
 	echo "layout: eco $(ECO) $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(ECO_PNR)/eco.log
@@ -67,7 +87,7 @@ $(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(FINAL).gds
 		-rd gds_file=$(ECO_FINAL).gds -rd png_file=$(ECO_PNR)/routed.png > $(ECO_PNR)/gds_merge.log 2>&1 \
 		|| { tail -20 $(ECO_PNR)/gds_merge.log; exit 1; }; \
 	echo "layout: eco gds merge $$(( $$(date +%s) - start )) s"
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd start_def=$(FINAL).def -rd def_file=$(ECO_FINAL).def \
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd start_def=$(ECO_START).def -rd def_file=$(ECO_FINAL).def \
 		-rd gds_file=$(ECO_FINAL).gds -rd png_file=$(ECO_PICTURE) > $(ECO_PNR)/picture.log 2>&1 \
 		|| { tail -20 $(ECO_PNR)/picture.log; exit 1; }
 	@tail -1 $(ECO_PNR)/picture.log
@@ -89,5 +109,5 @@ eco-checks:
 # The frozen table of the ECO's sign-off, written once from a run of the stage
 # for committing
 eco-frozen: $(ECO_FINAL).gds
-	@python3 flow/eco_frozen.py --start $(FINAL).def --removed $(ECO_PNR)/reports/eco_removed.txt \
+	@python3 flow/eco_frozen.py --start $(ECO_START).def --removed $(ECO_PNR)/reports/eco_removed.txt \
 		--cones $(ECO_DIR)/cones.tcl --out signoff/rawc-$(ECO).frozen.toml

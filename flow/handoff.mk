@@ -1,40 +1,30 @@
 # rawc hand-off views
-# Included by the Makefile beside flow/backend.mk and flow/eco_change.mk, with
-# their FINAL, ECO_FINAL, MODES and PNR_RUN. The views of release 1.1 come from
-# the ECO database, those of release 1.0 from the frozen one, each by a call of
-# handoff-views with its own settings.
+# Included by the Makefile beside flow/backend.mk, with its FINAL, MODES and
+# PNR_RUN. An ECO's views come from the same rules with its own settings.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_CONFIG := signoff/rawc.toml
 HANDOFF_DESIGN := design.json
-HANDOFF_VIEWS := views/release-1.0
-HANDOFF_FROZEN_LEF :=
-IR_PICTURE := doc/images/release-1.0/rawc_ir_drop.png
+HANDOFF_VIEWS := views
+HANDOFF_FROZEN_LEF := views/release-1.0/rawc.lef
+IR_PICTURE := doc/images/rawc_ir_drop.png
 HANDOFF_SIGNOFF = $(HANDOFF_DIR)/signoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow fast
 COMMITTED_VIEWS := rawc.lef rawc_slow.lib rawc_fast.lib
-HANDOFF_ECO = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=$(ECO_CONFIG) \
-	HANDOFF_DESIGN=$(ECO_DIR)/design.json HANDOFF_VIEWS=views HANDOFF_FROZEN_LEF=$(HANDOFF_DIR)/rawc.lef \
-	IR_PICTURE=doc/images/rawc_ir_drop.png
 CHECK_VIEWS = python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(HANDOFF_FINAL).def --gds $(HANDOFF_FINAL).gds \
 	--signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF))
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_FINAL).odb
 
-.PHONY: handoff handoff-1.0 handoff-views check-views views views-1.0
+.PHONY: handoff handoff-views check-views views
 
-# Views of release 1.1, whose abstract is held to release 1.0's
-handoff: handoff-1.0
-	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_ECO)
-
-handoff-1.0:
+# Views of the block, whose abstract is held to release 1.0's size, pins and
+# obstructions
+handoff:
 	@$(MAKE) --no-print-directory handoff-views
 
 views: handoff
-	@$(MAKE) --no-print-directory copy-views $(HANDOFF_ECO)
-
-views-1.0: handoff-1.0
 	@$(MAKE) --no-print-directory copy-views
 
 check-views:

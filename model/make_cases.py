@@ -5,7 +5,7 @@ import argparse
 import math
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import images
 from rawc_model import (
@@ -15,6 +15,7 @@ from rawc_model import (
     RESET_ENABLE,
     RESET_QTABLE,
     SLICES,
+    RowCounter,
     Settings,
     Status,
     encode_frame,
@@ -72,6 +73,10 @@ RATE_BUFFER = 3
 RATE_BUFFER_WRITE_FAILED = 0x08
 RATE_BUFFER_READ_FAILED = 0x10
 
+# H4 flags that a slice keeps until its own header carries them: bits 6, 8,
+# 9 and 10 (bit 7, the overflow, is kept per slice already)
+SHARED_FLAGS = 0x740
+
 
 class CaseError(Exception):
     pass
@@ -81,10 +86,24 @@ class CaseError(Exception):
 class SliceStatus(Status):
     # BIST result of every slice, slice s in bits 5s+4:5s in H4 order
     macro_failures: int = 0
+    # Flags that a disabled slice did not send, for its next header
+    kept: list = field(default_factory=lambda: [0] * SLICES)
 
     def word(self, slice_index, enables):
-        word = super().word(slice_index, enables) & ~0x1F
+        word = Status.word(self, slice_index, enables) & ~0x1F
+        word |= self.kept[slice_index]
         return word | ((self.macro_failures >> (5 * slice_index)) & 0x1F)
+
+    # Clear the flags that the headers of an accepted frame carry
+    def carry(self, enables):
+        flags = Status.word(self, 0, 0) & SHARED_FLAGS
+        for s in range(SLICES):
+            self.kept[s] = 0 if (enables >> s) & 1 else self.kept[s] | flags
+        self.frame_refused = False
+        self.pixel_reset = False
+        self.link_reset = False
+        self.config_refused = False
+        self.overflow &= ~enables
 
 
 def fault_failures(macro, kind):
@@ -142,6 +161,7 @@ class Case:
         self.active = reset_registers()
         self.frame_count = 0
         self.status = SliceStatus()
+        self.rows = RowCounter()
         self.resets = []
         self.bist_packet = None
         self.bist_result = 0
@@ -202,6 +222,11 @@ class Case:
     def command(self, text):
         self.commands.append(text)
 
+    def drive(self, flags, data, accepted=False):
+        self.command(f"P {flags:x} {data:024x}")
+        self.rows.cycle(flags & VALID, flags & LINE, flags & FRAME, accepted)
+        self.advance(1)
+
     # Acceptance of packets and frame starts
 
     def bus_state(self):
@@ -228,6 +253,8 @@ class Case:
 
     def idle(self, cycles, frame_high=False):
         self.command(f"I {cycles:x} {FRAME if frame_high else 0:x}")
+        if cycles:
+            self.rows.cycle(False, False, frame_high)
         self.advance(cycles)
 
     def set_hold(self, pattern):
@@ -254,6 +281,7 @@ class Case:
         if self.hold == 3:
             raise CaseError(f"{self.name}: drain with link_hold held high never ends")
         self.command("D")
+        self.rows.cycle(False, False, False)
         words = max(self.level)
         link_cycles = 2 * words / (1 - HOLD_FRACTION[self.hold]) + 64 + PIPELINE_SLACK
         cycles = math.ceil(link_cycles / LINK_CYCLES_PER_PIXEL_CYCLE)
@@ -266,6 +294,7 @@ class Case:
 
     def end(self):
         self.command("E")
+        self.rows.cycle(False, False, False)
         self.finish_frame()
 
     def init(self):
@@ -278,7 +307,6 @@ class Case:
     def packet(self, address, value):
         state = self.bus_state()
         data = (PACKET_MARK << 88) | (address << 80) | (value & 0xFFFFFFFF)
-        self.command(f"P {VALID:x} {data:024x}")
         if state == "bist":
             self.status.config_refused = True
         elif state == "open":
@@ -296,15 +324,14 @@ class Case:
                 self.shadow[BUDGET] = value & 0x3F
             else:
                 self.shadow[address] = value & 0xFFFFFFFF
-        self.advance(1)
+        self.drive(VALID, data)
 
-    def stray(self, data):
+    def stray(self, data, line=False):
         # A valid cycle outside a frame that is not a packet
         if (data >> 88) == PACKET_MARK:
             raise CaseError("stray cycle carries the packet mark")
         self.bus_state()
-        self.command(f"P {VALID:x} {data:024x}")
-        self.advance(1)
+        self.drive(VALID | (LINE if line else 0), data)
 
     def reset(self, kind, length=RESET_LENGTH):
         self.command(f"R {kind:x} {length:x}")
@@ -321,6 +348,7 @@ class Case:
         self.sent = list(self.written)
         if kind & PIXEL_RESET:
             self.status = SliceStatus(pixel_reset=True)
+            self.rows.pixel_reset()
             self.frame_count = 0
             self.shadow = reset_registers()
             self.active = reset_registers()
@@ -339,7 +367,7 @@ class Case:
                     raise CaseError(f"{self.name}: lane {s} may not overflow ({frame.demand[s]:.0f} words)")
         self.open_frame = None
 
-    def frame(self, image, blank=16, row_actions=None, stop_after_reset=False, expect_overflow=False):
+    def frame(self, image, blank=16, row_actions=None, stop_after_reset=False, expect_overflow=False, marks=None):
         if self.cycle - self.frame_low_since < VERTICAL_BLANKING:
             raise CaseError(f"{self.name}: vertical blanking shorter than {VERTICAL_BLANKING} cycles")
         state = self.bus_state()
@@ -355,17 +383,16 @@ class Case:
                 table=table_entries(self.active[QTABLE0], self.active[QTABLE1]),
             )
             enables = self.active[ENABLE]
+            if marks is not None and enables:
+                raise CaseError(f"{self.name}: rows off the row rules in a frame with slices enabled")
+            self.status.last_rows = self.rows.last_rows
             lanes = encode_frame(image, settings, enables, self.frame_count, self.status)
             for s, words in enumerate(lanes):
                 if words:
                     entries[s] = ["F", words]
                     self.lanes[s].append(entries[s])
             self.frame_count = (self.frame_count + 1) % 65536
-            self.status.frame_refused = False
-            self.status.pixel_reset = False
-            self.status.link_reset = False
-            self.status.config_refused = False
-            self.status.overflow &= ~enables
+            self.status.carry(enables)
             self.drained = False
             self.frames_accepted += 1
             row_rate = [8 * settings.budget / PAIRS_PER_ROW if entry else 0.0 for entry in entries]
@@ -398,8 +425,12 @@ class Case:
                 running = frame is not None and not frame.cut
                 self.production = [row_rate[s] if running else 0.0 for s in range(SLICES)]
                 flags = VALID | FRAME | (LINE if k == 0 else 0)
-                self.command(f"P {flags:x} {words[k]:024x}")
-                self.advance(1)
+                if marks is not None:
+                    flags = FRAME | marks(y, k)
+                start = y == 0 and k == 0
+                if start and flags != VALID | LINE | FRAME:
+                    raise CaseError(f"{self.name}: frame does not start with a line mark")
+                self.drive(flags, words[k], accepted=start and state == "open")
             self.production = [0.0] * SLICES
             if y < len(image) - 1:
                 self.idle(blank, frame_high=True)
@@ -750,7 +781,124 @@ def memfault(group_size):
     return case
 
 
-RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist, memfault)
+def rows(group_size):
+    case = Case("rows", group_size)
+    case.init()
+    scene = images.Scene(1200)
+    case.idle(VERTICAL_BLANKING)
+
+    # Send frames of 3, 1 and 4 rows back to back
+    case.frame(scene.rows(3))
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(1, first_row=3))
+    case.idle(VERTICAL_BLANKING)
+
+    # Hold a link reset from the end of row 1 past the line mark of row 2
+    link_cut = {1: {500: [lambda: case.reset(LINK_RESET, 30)]}}
+    case.frame(scene.rows(4, first_row=4), row_actions=static_actions(link_cut))
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(2, first_row=8))
+    case.idle(VERTICAL_BLANKING)
+
+    # Cut a frame with a pixel reset in row 1 and let its rows go on
+    pixel_cut = {1: {300: [lambda: case.reset(PIXEL_RESET)]}}
+    case.frame(scene.rows(3, first_row=10), row_actions=static_actions(pixel_cut))
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(1, first_row=13))
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(2, first_row=14))
+    case.idle(VERTICAL_BLANKING)
+
+    # Start a frame in the cycle after a link reset ends, where it is ignored
+    case.drain()
+    case.idle(200)
+    case.reset(LINK_RESET)
+    case.idle(RESET_LENGTH + 1)
+    case.frame(scene.rows(1, first_row=16))
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(1, first_row=17))
+    case.idle(VERTICAL_BLANKING)
+
+    # Reset the pixel side in blanking after a counted frame
+    case.drain()
+    case.idle(200)
+    case.reset(PIXEL_RESET)
+    case.idle(RESET_LENGTH)
+    case.idle(100)
+    case.frame(scene.rows(2, first_row=18))
+    case.idle(VERTICAL_BLANKING)
+    case.end()
+    return case
+
+
+# Line marks that break the row rules are legal in a frame with every slice
+# disabled, since such a frame codes nothing. The first of these frames has a
+# mark in every 16th cycle of its row and a mark without pix_valid halfway
+# between, which count as 32 rows, and one more mark in the cycle where
+# pix_frame falls, which does not count. The second has a mark in every valid
+# cycle of nine rows (4,608 marks), which saturates the count at 4,095.
+def inner_marks(y, k):
+    if k % 16 == 0:
+        return VALID | LINE
+    if k % 16 == 8:
+        return LINE
+    return VALID
+
+
+def every_mark(y, k):
+    return VALID | LINE
+
+
+def rowlimit(group_size):
+    case = Case("rowlimit", group_size)
+    case.init()
+    scene = images.Scene(1300)
+
+    # Count marks inside a running row, with every slice disabled
+    case.packet(ENABLE, 0x0)
+    case.idle(VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1), marks=inner_marks)
+    case.stray(0, line=True)
+    case.packet(ENABLE, 0xF)
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(1))
+    case.idle(VERTICAL_BLANKING)
+
+    # Saturate the count
+    case.packet(ENABLE, 0x0)
+    case.idle(VERTICAL_BLANKING)
+    case.frame(images.flat_rows(9), marks=every_mark)
+    case.packet(ENABLE, 0xF)
+    case.idle(VERTICAL_BLANKING)
+    case.frame(scene.rows(2, first_row=1))
+    case.idle(VERTICAL_BLANKING)
+
+    # End a frame in the cycle after its start
+    # Its own header is loaded after it has ended, and must still carry the
+    # rows of the frame before it.
+    first = len(case.commands)
+    case.frame([[0] * 4096], marks=None)
+    passed = 0
+    for index in range(first, len(case.commands)):
+        if case.commands[index].startswith("P "):
+            passed += 1
+            if passed > 1:
+                case.commands[index] = "P 0 " + case.commands[index].split()[2]
+    case.idle(VERTICAL_BLANKING)
+
+    # Refuse a frame during a BIST between two accepted ones
+    case.drain()
+    case.packet(BIST, 1)
+    case.idle(100)
+    case.frame(scene.rows(3, first_row=3))
+    case.idle(BIST_DONE_AFTER - (case.cycle - case.bist_packet))
+    case.frame(scene.rows(1, first_row=6))
+    case.idle(VERTICAL_BLANKING)
+    case.end()
+    return case
+
+
+RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist, memfault, rows, rowlimit)
 
 
 def main():

@@ -17,6 +17,7 @@ HEADER_WORDS = 6
 RESET_BUDGET = 24
 RESET_QTABLE = (0x43322110, 0xDB987654)
 RESET_ENABLE = 0xF
+ROWS_MAX = 4095
 
 # Two deliberately wrong rules. They exist only so that the tests can show
 # the row overrun that each of them causes. Never use them to make cases.
@@ -385,6 +386,7 @@ class Status:
     pixel_reset: bool = False
     link_reset: bool = False
     config_refused: bool = False
+    last_rows: int = 0
 
     def word(self, slice_index, enables):
         word = self.bist_failures & 0x1F
@@ -395,6 +397,7 @@ class Status:
         word |= int(self.link_reset) << 9
         word |= int(self.config_refused) << 10
         word |= (enables & 0xF) << 12
+        word |= min(self.last_rows, ROWS_MAX) << 16
         return word
 
 
@@ -421,7 +424,7 @@ def read_header(words):
     word = words[1]
     if word & 0xC:
         raise DecodeError("reserved bits of H1 are set")
-    if words[4] & 0xFFFF0800:
+    if words[4] & 0xF0000800:
         raise DecodeError("reserved bits of H4 are set")
     try:
         settings = Settings(
@@ -432,6 +435,35 @@ def read_header(words):
     except ValueError as error:
         raise DecodeError(f"header: {error}") from None
     return (word >> 16), word & 0x3, settings, words[4]
+
+
+# Rows of the last frame
+
+class RowCounter:
+    def __init__(self):
+        self.last_rows = 0
+        self.count = None
+
+    def pixel_reset(self):
+        self.last_rows = 0
+        self.count = None
+
+    # Follow one clk_pix cycle of the bus
+    # A frame start that the block refuses or ignores comes with accepted
+    # false, so none of its rows are counted.
+    def cycle(self, valid, line, frame, accepted=False):
+        if accepted:
+            if not (valid and line and frame):
+                raise ValueError("an accepted frame start needs pix_valid, pix_line and pix_frame high")
+            self.count = 1
+            return
+        if self.count is None:
+            return
+        if not frame:
+            self.last_rows = self.count
+            self.count = None
+        elif valid and line:
+            self.count = min(self.count + 1, ROWS_MAX)
 
 
 # Frames and lanes
@@ -473,6 +505,10 @@ class DecodedLane:
     settings: Settings
     status_word: int
     rows: list
+
+    @property
+    def last_rows(self):
+        return (self.status_word >> 16) & ROWS_MAX
 
 
 def decode_lane(words, group_size=None, original=None):

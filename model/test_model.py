@@ -6,13 +6,16 @@ import random
 import pytest
 
 import images
+import make_cases
 from rawc_model import (
     FULLNESS_WITHOUT_PADDING,
     GROUP_SIZES,
     HEADER_WORDS,
     RESERVE_STEP_12,
+    ROWS_MAX,
     SYNC_WORD,
     DecodeError,
+    RowCounter,
     Settings,
     Status,
     crc32,
@@ -24,6 +27,7 @@ from rawc_model import (
     header_words,
     join_link_words,
     link_words,
+    read_header,
     slice_pairs,
 )
 
@@ -112,6 +116,7 @@ def test_header_crc():
             bist_done=rng.random() < 0.5,
             overflow=int(rng.random() * 16),
             link_reset=rng.random() < 0.5,
+            last_rows=int(rng.random() * (ROWS_MAX + 1)),
         )
         table = tuple(int(rng.random() * 16) for _ in range(16))
         settings = Settings(group_size=GROUP_SIZES[trial % 3], budget=16 + trial % 17, table=table)
@@ -120,6 +125,142 @@ def test_header_crc():
         assert words[0] == SYNC_WORD
         assert words[5] == reference_crc(word_bytes(words[:5]))
         assert crc32(words[:5]) == words[5]
+
+
+# Rows of the last frame
+
+def play_frame(counter, rows, accepted=True, row_cycles=4, blank=2):
+    for y in range(rows):
+        for k in range(row_cycles):
+            counter.cycle(True, k == 0, True, accepted=accepted and y == 0 and k == 0)
+        if y < rows - 1:
+            for _ in range(blank):
+                counter.cycle(False, False, True)
+    counter.cycle(False, False, False)
+
+
+def test_rows_back_to_back():
+    counter = RowCounter()
+    seen = []
+    for rows in (3, 1, 5, 2, 2160):
+        seen.append(counter.last_rows)
+        play_frame(counter, rows)
+    assert seen == [0, 3, 1, 5, 2]
+    assert counter.last_rows == 2160
+
+
+def test_rows_after_pixel_reset():
+    counter = RowCounter()
+    play_frame(counter, 4)
+    counter.pixel_reset()
+    assert counter.last_rows == 0
+
+    # Lose a frame cut by a pixel reset, and the rows that follow the reset
+    play_frame(counter, 3)
+    counter.cycle(True, True, True, accepted=True)
+    counter.cycle(True, True, True)
+    counter.pixel_reset()
+    for _ in range(3):
+        counter.cycle(True, True, True)
+    counter.cycle(False, False, False)
+    assert counter.last_rows == 0
+    play_frame(counter, 2)
+    assert counter.last_rows == 2
+
+
+def test_rows_refused_frame_not_counted():
+    counter = RowCounter()
+    play_frame(counter, 2)
+    play_frame(counter, 6, accepted=False)
+    assert counter.last_rows == 2
+    play_frame(counter, 3)
+    assert counter.last_rows == 3
+
+
+def test_rows_count_valid_marks_in_the_frame():
+    counter = RowCounter()
+    counter.cycle(True, True, True, accepted=True)
+    counter.cycle(True, True, True)
+    counter.cycle(False, True, True)
+    counter.cycle(True, False, True)
+    counter.cycle(True, True, True)
+    assert counter.last_rows == 0
+    counter.cycle(True, True, False)
+    assert counter.last_rows == 3
+    counter.cycle(True, True, True)
+    counter.cycle(False, False, False)
+    assert counter.last_rows == 3
+    with pytest.raises(ValueError):
+        counter.cycle(True, False, True, accepted=True)
+
+
+def test_rows_saturate():
+    counter = RowCounter()
+    play_frame(counter, ROWS_MAX)
+    assert counter.last_rows == ROWS_MAX
+    play_frame(counter, 9, row_cycles=512, blank=16)
+    assert counter.last_rows == 9
+    counter.cycle(True, True, True, accepted=True)
+    for _ in range(ROWS_MAX + 10):
+        counter.cycle(True, True, True)
+    counter.cycle(False, False, False)
+    assert counter.last_rows == ROWS_MAX
+
+
+def test_rows_in_header():
+    image = images.flat_rows(1)
+    for rows in (0, 1, 2160, ROWS_MAX):
+        lanes = encode_frame(image, Settings(group_size=2), 0xB, 7, Status(last_rows=rows))
+        for slice_index, words in enumerate(lanes):
+            if not words:
+                continue
+            assert words[4] >> 28 == 0
+            assert (words[4] >> 16) & 0xFFF == rows
+            assert crc32(words[:5]) == words[5]
+            assert decode_lane(words, 2).last_rows == rows
+    words = lanes[0]
+    with pytest.raises(DecodeError):
+        read_header(words[:4] + [words[4] | 1 << 28] + [crc32(words[:4] + [words[4] | 1 << 28])])
+
+
+# Rows in the generated headers
+
+def header_rows(case, lane=0):
+    return [((words[4] >> 16) & 0xFFF, words[4] & 0x7FF) for mark, words in case.lanes[lane]]
+
+
+def test_generated_rows_link_reset_mid_frame():
+    case = make_cases.Case("link", CASE_GROUP_SIZE)
+    case.init()
+    case.idle(make_cases.VERTICAL_BLANKING)
+    cut = {1: {500: [lambda: case.reset(make_cases.LINK_RESET, 30)]}}
+    case.frame(images.flat_rows(4), row_actions=make_cases.static_actions(cut))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.end()
+    assert [mark for mark, words in case.lanes[0]] == ["T", "F"]
+    assert header_rows(case) == [(0, 0x100), (4, 0x200)]
+
+
+def test_generated_rows_disabled_slices():
+    case = make_cases.Case("disabled", CASE_GROUP_SIZE)
+    case.init()
+    case.packet(make_cases.ENABLE, 0x0)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(2), marks=make_cases.every_mark)
+    case.packet(make_cases.ENABLE, 0x6)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.packet(make_cases.ENABLE, 0xF)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+
+    # A disabled slice keeps the pixel reset flag for its next header
+    assert header_rows(case, 0) == [(1, 0x100)]
+    assert header_rows(case, 1) == [(1024, 0x100), (1, 0x000)]
+    with pytest.raises(make_cases.CaseError, match="row rules"):
+        case.frame(images.flat_rows(1), marks=make_cases.every_mark)
 
 
 # Corrupted input
@@ -212,7 +353,8 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
 # Case files
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
-RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault")
+RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault",
+        "rows", "rowlimit")
 
 
 def read_lane(path):
@@ -236,6 +378,7 @@ def driven_frames(path):
     # Collect the rows of every frame start on the bus, accepted or not
     frames = []
     frame_high = False
+    row_open = False
     with open(path) as handle:
         lines = handle.read().splitlines()
     assert lines[0].startswith("# generated by model/make_cases.py")
@@ -251,12 +394,20 @@ def driven_frames(path):
                 if flags & 2:
                     frames[-1].append([])
                 frames[-1][-1].append(data)
+                row_open = True
+            elif row_open and not flags & 4 and frames and frames[-1] and len(frames[-1][-1]) < 512:
+                # Let a row run on for its 512 cycles after pix_frame falls, as the RTL codes it
+                frames[-1][-1].append(data)
             frame_high = bool(flags & 4)
         elif fields[0] == "I":
             assert len(fields) == 3
             int(fields[1], 16)
             frame_high = bool(int(fields[2], 16) & 4)
-        elif fields[0] in ("R", "H"):
+        elif fields[0] == "R":
+            assert len(fields) in (2, 3)
+            [int(field, 16) for field in fields[1:]]
+            row_open = False
+        elif fields[0] == "H":
             assert len(fields) in (2, 3)
             [int(field, 16) for field in fields[1:]]
         elif fields[0] == "D":

@@ -33,6 +33,7 @@ module rawc #(
   logic         bist_busy;
   logic         packet_refused;
   logic         frame_refused;
+  logic [11:0]  last_rows;
   logic [127:0] hdr_word;
   logic [3:0]   hdr_valid;
   logic [3:0]   overflow;
@@ -99,7 +100,8 @@ module rawc #(
     .qtable         (qtable),
     .bist_start     (bist_start),
     .packet_refused (packet_refused),
-    .frame_refused  (frame_refused)
+    .frame_refused  (frame_refused),
+    .last_rows      (last_rows)
   );
 
   rawc_status #(
@@ -117,6 +119,7 @@ module rawc #(
     .frame_refused  (frame_refused),
     .bist_fail      (bist_fail),
     .bist_completed (bist_completed),
+    .last_rows      (last_rows),
     .hdr_word       (hdr_word),
     .hdr_valid      (hdr_valid)
   );

@@ -17,7 +17,8 @@ module rawc_config (
   output logic [63:0] qtable,
   output logic        bist_start,
   output logic        packet_refused,
-  output logic        frame_refused
+  output logic        frame_refused,
+  output logic [11:0] last_rows
 );
 
   localparam logic [7:0]  PACKET_KEY     = 8'hA5;
@@ -29,6 +30,7 @@ module rawc_config (
   localparam logic [5:0]  RESET_BUDGET   = 6'd24;
   localparam logic [63:0] RESET_QTABLE   = 64'hDB987654_43322110;
   localparam logic [3:0]  RESET_ENABLE   = 4'hF;
+  localparam logic [11:0] ROWS_FULL      = 12'hFFF;
 
   logic        bus_ignored;
   logic [1:0]  quiet_count;
@@ -49,6 +51,9 @@ module rawc_config (
   logic [5:0]  shadow_budget;
   logic [63:0] shadow_qtable;
   logic [3:0]  shadow_enable;
+  logic        line_q;
+  logic        frame_open;
+  logic [11:0] row_count;
 
   // Ignore the bus during either reset and two cycles after it
   always_ff @(posedge clk) begin
@@ -71,6 +76,14 @@ module rawc_config (
       valid_q   <= pix_valid;
       frame_q   <= pix_frame;
       ignored_q <= bus_ignored;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      line_q <= 1'b0;
+    end else begin
+      line_q <= pix_line;
     end
   end
 
@@ -140,6 +153,25 @@ module rawc_config (
       budget <= shadow_budget;
       qtable <= shadow_qtable;
       enable <= shadow_enable;
+    end
+  end
+
+  // Count the line marks of the accepted frame
+  // The count follows the bus to the end of the frame whatever the slices
+  // do, so a link reset, an overflow or disabled slices leave it whole.
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      frame_open <= 1'b0;
+      row_count  <= 12'd0;
+      last_rows  <= 12'd0;
+    end else if (frame_start) begin
+      frame_open <= 1'b1;
+      row_count  <= 12'd1;
+    end else if (frame_open && !frame_q) begin
+      frame_open <= 1'b0;
+      last_rows  <= row_count;
+    end else if (frame_open && valid_q && line_q && (row_count != ROWS_FULL)) begin
+      row_count <= row_count + 12'd1;
     end
   end
 

@@ -15,6 +15,7 @@ module rawc_status #(
   input  logic         frame_refused,
   input  logic [19:0]  bist_fail,        // slice s in bits 5s+4:5s
   input  logic         bist_completed,
+  input  logic [11:0]  last_rows,
   output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
   output logic [3:0]   hdr_valid
 );
@@ -58,6 +59,7 @@ module rawc_status #(
   logic [15:0] frame_count;
   logic [31:0] common_word;
   logic [31:0] crc_q;
+  logic [11:0] rows_q;
 
   // Step through H0 to H5
   always_ff @(posedge clk) begin
@@ -87,13 +89,24 @@ module rawc_status #(
     end
   end
 
+  // Hold the rows of the frame before this one for its header
+  // A frame that ends within four cycles of its start would otherwise show
+  // its own count in H4.
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      rows_q <= 12'd0;
+    end else if (frame_start) begin
+      rows_q <= last_rows;
+    end
+  end
+
   // Build the words shared by all slices, slice fields and flags zero
   always_comb begin
     case (next_index)
       3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
       3'd2:    common_word = qtable[31:0];
       3'd3:    common_word = qtable[63:32];
-      3'd4:    common_word = {16'd0, enable, 12'd0};
+      3'd4:    common_word = {4'd0, rows_q, enable, 12'd0};
       default: common_word = SYNC_WORD;
     endcase
   end

@@ -24,3 +24,12 @@ name = "unparsed_ir_line"
 build = "python3 tests/faults/ir_stand_in --unparsed-line"
 command = "python3 tests/faults/ir_stand_in && make clock-cell-drop FINAL_DIR=build/faults/clock_cell_drop"
 says = "cannot parse voltage"
+
+# A pin of the abstract moved by one track against release 1.0's, whose size,
+# pins and obstructions the block keeps for the chip
+[[fault]]
+name = "moved_abstract_pin"
+build = "python3 tests/faults/move_lef_pin build/handoff/rawc.lef"
+command = "python3 scripts/check_views --handoff build/handoff --frozen-lef views/release-1.0/rawc.lef --frozen-only"
+says = "FAIL  every pin keeps its direction, use and shapes"
+needs = ["build/handoff/rawc.lef"]

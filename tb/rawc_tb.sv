@@ -363,6 +363,24 @@ module rawc_tb;
     return 1'b1;
   endfunction
 
+  // Find a folder beside the bench's own source tree
+  // A patched copy of the sources keeps its cases with it, so the default
+  // folder is taken from the bench's path when that has a folder part.
+  function automatic string beside_bench(input string folder);
+    string file;
+    int slashes;
+    file = `__FILE__;
+    slashes = 0;
+    for (int i = file.len() - 1; i >= 0; i--) begin
+      if (file[i] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {file.substr(0, i), folder};
+      end
+    end
+    return folder;
+  endfunction
+
   // Check a header once its six words have matched
   function automatic void check_header(input int lane, input int frame);
     logic [31:0] crc;
@@ -384,7 +402,8 @@ module rawc_tb;
       return "no header";
     info = expected_word(lane, frame, 1);
     status = expected_word(lane, frame, STATUS_WORD);
-    return $sformatf("count %0d, budget %0d, status %04x", info[31:16], info[15:8], status[15:0]);
+    return $sformatf("count %0d, budget %0d, rows %0d, status %04x", info[31:16], info[15:8], status[27:16],
+                     status[15:0]);
   endfunction
 
   // Close the lane's frame after the words received
@@ -764,7 +783,7 @@ module rawc_tb;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME");
     if (!$value$plusargs("cases=%s", case_folder))
-      case_folder = "tests/cases";
+      case_folder = beside_bench("tests/cases");
     load_drive({case_folder, "/", test_name, "/drive.txt"});
     for (int lane = 0; lane < LANES; lane++)
       load_lane(lane, $sformatf("%s/%s/lane%0d.txt", case_folder, test_name, lane));

@@ -19,20 +19,24 @@ synthesized standard cells (release 1.1).
 | 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
 | 1.0 | tag `v1.0` (6c24e47); flow, RTL and sign-off configuration of aa2e8c4 | the block | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` (release 1.1's run), `SIGNOFF PASS rawc: 31 passed` (release 1.0's run) |
 
-Release 1.1 keeps every source, constraint and flow script of release 1.0, so
-`make finish` still rebuilds the 1.0 database byte for byte. The change is
-the patches in `eco/rows/`, which make applies to a copy of the sources, and
-a scripted ECO stage on the 1.0 routed database (`make eco-layout`,
-*Floorplan*, section Functional ECO). The release run took a clean checkout
-beside the locked limits into an empty build folder and ran `make finish`,
-`make handoff` and `make signoff SIGNOFF_FLAGS=--release`, which signs off
-both configurations and runs the project's own checks on both layouts
-(`runs/release_1_1.rst`). Release 1.0's part ran on 946d323; the checkout
-then moved to 93a3cf0, which changes only a test of the patched model, and
-release 1.1 was rebuilt and signed off from there. Both final DEFs equal
-those of the working build byte for byte. The commit tagged `v1.1` adds the
-records of that run to 93a3cf0 and changes no source, script or
-configuration.
+The main line now carries release 1.1's function in its own sources: the
+patches of 1.1 are applied to `rtl/`, `model/`, `tb/`, `tests/`,
+`design.json` and the reset check, the bench and its twelve case folders
+equal the locked copies, and the block is built again from the RTL with
+every register in the scan chains. Work toward release 1.2 (power recovery)
+is under way on it and is not yet signed off.
+
+To rebuild an earlier release, check out its commit into an empty build
+folder and run its own targets:
+
+| release | rebuild |
+|---|---|
+| 1.0 | `git checkout v1.0`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
+| 1.1 | `git checkout v1.1`, then `make finish`, `make eco-layout`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` |
+
+Beside today's locked limits, a rebuild of 1.0 or 1.1 fails its lock check
+and nothing else, because the locked bench is now release 1.1's bench,
+which release 1.0 does not carry and release 1.1 keeps as a patch.
 
 | target | bar | 1.0 (release 1.0 run) | 1.1 (release 1.1 run) |
 |---|---|---|---|
@@ -58,32 +62,25 @@ configuration.
 | scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) |
 | four-state reset check, RTL and netlist | no unknown control output | pass | pass |
 
-The 1.1 figures come from the release 1.1 run, and the ECO's record is
-`runs/eco_rows.rst`. The clock skew of 1.1 is over the plan's 0.25 ns,
+The 1.1 figures come from the release 1.1 run (`runs/release_1_1.rst`), and
+the ECO's record is `runs/eco_rows.rst`. The clock skew of 1.1 is over the plan's 0.25 ns,
 which is no sign-off limit; it was not traced to its paths.
 
 ![ECO cells of release 1.1 (red) on the 1.0 layout](doc/images/rawc_eco_rows.png)
 
 ## Views
 
-`make handoff` builds the views of both releases and checks each set
-against the others and its own database: the GDS, the LEF abstract, Liberty
-timing models at the slow and fast corners, the final netlist with and
-without physical cells, SPEF at both corners, the SDC of each mode and the
-per-instance IR map at the virus power. Release 1.1's views come from the
-ECO database into `build/eco_rows/handoff/`, and the views' check proves its
-abstract equal to release 1.0's. Release 1.0's come into `build/handoff/`.
-
-| committed view | release |
-|---|---|
-| `views/rawc.lef` | 1.0 and 1.1 (the same abstract) |
-| `views/rawc_slow.lib`, `views/rawc_fast.lib` | 1.1 |
-| `views/release-1.0/rawc_slow.lib`, `views/release-1.0/rawc_fast.lib` | 1.0 |
-| `doc/images/rawc_ir_drop.png` | 1.1 |
-| `doc/images/release-1.0/rawc_ir_drop.png` | 1.0 |
-
-Each configuration's `[[rebuilt]]` entries hold the views that it
-releases. `doc/integration.rst` is the chip integrator's guide.
+`make handoff` builds the views and checks them against one another and the
+final database: the GDS, the LEF abstract, Liberty timing models at the slow
+and fast corners, the final netlist with and without physical cells, SPEF at
+both corners, the SDC of each mode and the per-instance IR map at the virus
+power. The check also holds the abstract to release 1.0's
+(`views/release-1.0/rawc.lef`), whose size, pins and obstructions every
+release keeps. `make views` copies the abstract and the timing models to
+`views/`, and `[[rebuilt]]` in the sign-off configuration holds the
+committed copies to the built ones. The committed views and
+`doc/images/rawc_ir_drop.png` are release 1.1's until release 1.2 is signed
+off. `doc/integration.rst` is the chip integrator's guide.
 
 ## Closed and open
 
@@ -96,9 +93,10 @@ project with the locked limits.
 
 Open:
 
-- The 38 new registers are not in the scan chains, so their faults are
-  covered by the functional bench alone (*Floorplan*, section Functional
-  ECO).
+- In release 1.1, the 38 new registers are not in the scan chains, so
+  their faults are covered by the functional bench alone (*Floorplan*,
+  section Functional ECO). The main line, built from the RTL, scans them;
+  that layout is not yet signed off.
 - The ECO is no quicker than a rebuild of this block (297 s against about
   300 s); it keeps the 1.0 layout, and 741 untouched nets still had their
   wires moved by the router.
@@ -118,13 +116,14 @@ Open:
 ## Running
 
 The test command is `make ci`. It runs the model's tests, the unit benches,
-the sign-off command's lock, design, bench, coverage and mutant checks, the
-patched copy's model tests, design and bench (release 1.1), the flow from
+the sign-off command's lock, design, bench, coverage and mutant checks, the flow from
 synthesis through detailed placement with equivalence, early sign-off and
 the floorplan check, the scan shift simulation on the placed netlist and the
-four-state reset check. `make finish` continues to GDS, `make eco-layout`
-lays the ECO in, `make handoff` builds the views, and `make signoff` runs
-both whole sign-offs and the project's own checks on both layouts.
+four-state reset check. `make finish` continues to GDS, `make handoff`
+builds the views, and `make signoff` runs the whole sign-off and the
+project's own checks on the final layout. `make eco-layout ECO=NAME` lays a
+functional change from `eco/NAME/` into a frozen database (*Floorplan*,
+section Functional ECO).
 
 The project needs the sign-off command `signoff`, the four tools listed in
 `tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures, the
