@@ -73,11 +73,13 @@ set_false_path -hold -from $resets
 # Find the flop at a scan port, through any port buffer
 # The walk follows nets only, so case analysis on scan_en does not hide it,
 # and it passes cells with no output, such as antenna diodes.
+# Hold repair can string several buffers between a port and its flop, so the
+# walk goes up to 64 cells deep.
 proc scan_port_flop {port direction} {
     set registers [lmap register [all_registers -cells] { get_full_name $register }]
     set side [expr {$direction eq "input" ? "output" : "input"}]
     set nets [get_nets -quiet [get_full_name $port]]
-    for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
+    for {set step 0} {$step < 64 && [llength $nets]} {incr step} {
         set next {}
         foreach net $nets {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
