@@ -438,6 +438,32 @@ own write rate is a little below one in two because of row blanking (512 of
 528 cycles at the least blanking). That shortfall, 0.08 mW per instance, is
 not added.
 
+Power targets
+-------------
+
+Release 1.2 takes the block's power down with its function, timing margins
+and sign-off unchanged. Three cases are measured, each by the same method for
+release 1.1 and for release 1.2: activity from a simulation of the final
+netlist, and a power report with extracted parasitics at the typical corner.
+
+========  ===================================================================  ==================================
+case      activity                                                             target
+========  ===================================================================  ==================================
+virus     the bench run ``test=virus``, with the rate-buffer accesses above    ``power_mw`` of sign-off at most
+                                                                               108.0 mW
+workload  the bench run ``test=workload``, the natural image at 6 bpp with     at least 5% below release 1.1's,
+          row blanking                                                         by the project's power script
+idle      both clocks running at their periods, resets released, no frame on  at most half of release 1.1's,
+          the pixel bus and ``link_hold`` low, after the last frame's words    by the project's power script
+          have left and every slice gate has closed, over at least 10 us
+========  ===================================================================  ==================================
+
+The virus target stands as a goal in the sign-off configuration. The other
+two stand in the power script's own check, as bounds derived from release
+1.1's figures by the rules above. The rate-buffer accesses that the sign-off
+configuration adds at the virus stay, since the virus definition asks for
+them, and they are added to the virus case alone.
+
 IR limits
 ---------
 

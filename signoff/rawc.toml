@@ -14,3 +14,8 @@ gds = "build/pnr_back/final.gds"
 top = "rawc_tb"
 files = ["tb/rawc_tb.sv", "tb/rawc_memory_fault.sv"]
 plusargs = ["+test=memfault"]
+
+# Power target of release 1.2 at the virus (Floorplan, Power targets)
+[[goal]]
+figure = "power_mw"
+max = 108.0
