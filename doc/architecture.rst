@@ -280,17 +280,74 @@ packer have drained, and opens for every reset and every BIST. Its test
 enable is tied to ``test_mode``, so the gate is open in scan shift and
 capture.
 
-``rawc_pixel_in``, the rate buffer's write pointer with its Gray register, the
-synchronizers, the BIST collar, the shared units and the whole link side stay
-on ungated branches. The pixel input must stay ungated because the first pair
-of a row arrives without notice while the gate is still closed. Its
-registered valid opens the gate for stage 1.
+Since release 1.2, the units that idle in functional use sit behind gates of
+their own, each a ``rawc_clock_gate`` with its test enable on ``test_mode``.
+Each gate's registers hold their values whenever it is closed, so closing a
+gate never changes what the block does. The terms of each enable follow from
+what its registers load.
+
+====================  ==============================  ==========  ====================================================  ========================================
+gate                  unit                            clock       enable, the OR of                                     registers behind it
+====================  ==============================  ==========  ====================================================  ========================================
+``u_collar_gate``     ``rawc_mbist_collar``           clk_pix     the collar's pixel-side reset (pixel or link reset),  the collar's pixel side: command copies,
+                                                                  the controller's busy flag, and the collar's own      read capture, compare, fail flags, done
+                                                                  ``bist_active``                                       and fail seen
+``u_engine_gate``     ``rawc_mbist_collar``           clk_link    the collar's link-side reset, the synchronized        the port B engine: state, address, port
+                                                                  start, and an engine state other than LINK_IDLE       B registers, capture, fail
+``u_write_gate``      ``rawc_rate_buffer``            clk_pix     the pixel-side reset, the packer's write request,     write pointer, its Gray register, macro
+                                                                  the macro write of the cycle before, and a Gray       write address and data
+                                                                  register that differs from the pointer's code
+``u_read_gate``       ``rawc_rate_buffer``            clk_link    the link-side reset, a synchronized write pointer     read pointer, read pipeline, read data,
+                                                                  ahead of the read pointer, a read, fetch or capture   skid counts, the lane's output
+                                                                  in flight, a word in the skid buffer,                 registers, sent pointer and its Gray
+                                                                  ``link_valid``, a high or low half shown in the       register
+                                                                  cycle before, and a sent Gray register that differs
+                                                                  from the pointer's code
+``u_entry_gate``      ``rawc_rate_buffer``, entry     read gate   a capture into the skid buffer whose write count      that entry of the skid buffer
+                      *i*                                         selects entry *i*
+``u_capture_gate``    ``rawc_row_buffer``, macro *i*  slice gate  bit *i* of the access stage's buffer select           the read data capture of macro *i*
+``u_settings_gate``   ``rawc_config``                 clk_pix     the pixel reset, an accepted configuration packet     shadow and in-force budget, table and
+                                                                  and ``frame_start``                                   enables
+``u_header_gate``     ``rawc_status``                 clk_pix     the pixel reset, ``frame_start`` and the header       header sequence, frame count, rows, CRC
+                                                                  sequence's busy flag                                  and the four slices' header words
+``u_test_gate``       ``rawc_mbist``                  clk_pix     the pixel reset, the link reset's ``clk_pix`` copy,   the controller's state, command and
+                                                                  an accepted BIST packet and the controller's busy     results
+                                                                  flag
+====================  ==============================  ==========  ====================================================  ========================================
+
+The collar, engine, rate-buffer, skid and capture gates are per slice, so
+with the four slice gates there are 51 gates in all. The skid and capture
+gates hang below the read-side gate and the slice gate. A skid entry loads
+only when the write count points at it, one cycle in eight at the full rate.
+A capture register used to take its macro's output in every cycle, but its
+word is read out only in the cycle after the access stage has chosen that
+macro, so the other cycles' loads served nothing.
+
+``rawc_pixel_in``, every synchronizer, the sticky status flags, the packet
+decoder, the row count and ``link_hold_q`` stay on ungated branches.
+The pixel input must stay ungated because the first pair of a row arrives
+without notice while the slice gate is still closed. Its registered valid
+opens the gate for stage 1. The synchronizers stay ungated so that a new
+word, a BIST start or a done flag is seen in the domain that it enters while
+the gate there is closed: the rate buffer's write-pointer synchronizer opens
+the read gate, and the engine's start synchronizer opens the engine gate, in
+the cycle in which their registers must act.
+
+Two registers behind a closed gate hold a value that the ungated design
+would have replaced by one that nothing reads. The rate buffer's read data
+register copies the macro's port B output in every cycle, but is read only
+in the cycle after a fetch, when the read gate is open. The BIST
+controller's command register keeps zero after a link reset where the
+ungated design took the idle address and pattern bits, which no collar acts
+on while the enable bit is low.
 
 The enable terms for the resets and BIST are needed because the flops use a
 synchronous reset (design review R3). A reset that arrived in blanking with the gate closed
 would otherwise leave the slice's state uncleared, while the link side
-cleared its read pointer and sent stale words. A collar on a gated branch
-would get no clock at all.
+cleared its read pointer and sent stale words. The collar cannot share the
+slice gate, which is closed in blanking when a BIST starts, so it has gates
+of its own that the controller's busy flag opens. Every other gate opens for
+the resets of its domain for the same reason.
 
 Memory BIST
 -----------

@@ -85,6 +85,7 @@ module rawc #(
   // Shared units
   rawc_config u_config (
     .clk            (clk_pix),
+    .test_mode      (test_mode),
     .pix_rst        (pix_rst),
     .pix_link_rst   (pix_link_rst),
     .pix_key        (pix_data[95:88]),
@@ -108,6 +109,7 @@ module rawc #(
     .GROUP_SIZE (GROUP_SIZE)
   ) u_status (
     .clk            (clk_pix),
+    .test_mode      (test_mode),
     .pix_rst        (pix_rst),
     .pix_link_rst   (pix_link_rst),
     .frame_start    (frame_start),
@@ -126,6 +128,7 @@ module rawc #(
 
   rawc_mbist u_mbist (
     .clk           (clk_pix),
+    .test_mode     (test_mode),
     .pix_rst       (pix_rst),
     .pix_link_rst  (pix_link_rst),
     .start         (bist_start),
@@ -163,6 +166,7 @@ module rawc #(
       .overflow     (overflow[s]),
       .drained      (drained[s]),
       .bist_cmd     (bist_cmd),
+      .bist_busy    (bist_busy),
       .bist_status  (bist_status[8*s+7:8*s]),
       .link_hold    (link_hold),
       .link_hold_q  (link_hold_q),

@@ -2,6 +2,7 @@
 
 module rawc_config (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        pix_rst,
   input  logic        pix_link_rst,
   input  logic [7:0]  pix_key,        // pix_data[95:88]
@@ -54,6 +55,8 @@ module rawc_config (
   logic        line_q;
   logic        frame_open;
   logic [11:0] row_count;
+  logic        clk_settings;
+  logic        settings_enable;
 
   // Ignore the bus during either reset and two cycles after it
   always_ff @(posedge clk) begin
@@ -101,8 +104,18 @@ module rawc_config (
   assign packet_accept = packet && !packet_refuse;
   assign bist_packet   = packet_accept && (address_q == ADDRESS_BIST) && value_q[0];
 
+  // Gate the settings between packets and frame starts
+  assign settings_enable = pix_rst || packet_accept || frame_start;
+
+  rawc_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (settings_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_settings)
+  );
+
   // Write the shadow registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_settings) begin
     if (pix_rst) begin
       shadow_budget <= RESET_BUDGET;
       shadow_qtable <= RESET_QTABLE;
@@ -144,7 +157,7 @@ module rawc_config (
   end
 
   // Copy the shadow registers in force
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_settings) begin
     if (pix_rst) begin
       budget <= RESET_BUDGET;
       qtable <= RESET_QTABLE;

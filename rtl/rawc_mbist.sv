@@ -2,6 +2,7 @@
 
 module rawc_mbist (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        pix_rst,
   input  logic        pix_link_rst,
   input  logic        start,            // accepted BIST packet
@@ -51,6 +52,8 @@ module rawc_mbist (
   logic        element_last;
   logic [3:0]  link_done;
   logic [15:0] command_next;
+  logic        clk_test;
+  logic        test_enable;
 
   // Decode the March C- element
   // 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 up
@@ -65,8 +68,20 @@ module rawc_mbist (
     assign link_done[s] = collar_status[8*s+STATUS_LINK_DONE];
   end
 
+  // Gate the controller outside a test
+  // When busy falls, every command bit that a collar acts on is already low,
+  // and the results stay in their registers until the next test.
+  assign test_enable = pix_rst || pix_link_rst || start || busy;
+
+  rawc_clock_gate u_test_gate (
+    .clk       (clk),
+    .enable    (test_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_test)
+  );
+
   // Sequence the test
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_test) begin
     if (pix_rst) begin
       state   <= IDLE;
       guard   <= 2'd0;
@@ -159,7 +174,7 @@ module rawc_mbist (
     command_next[CMD_CLEAR]   = state == WAIT_DRAIN;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_test) begin
     if (pix_rst || pix_link_rst) begin
       command <= '0;
     end else begin
@@ -168,7 +183,7 @@ module rawc_mbist (
   end
 
   // Latch the result once every read port has reported
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_test) begin
     if (pix_rst) begin
       fail      <= '0;
       completed <= 1'b0;

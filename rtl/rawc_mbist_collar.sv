@@ -3,9 +3,11 @@
 module rawc_mbist_collar (
   input  logic        clk_pix,
   input  logic        clk_link,
+  input  logic        test_mode,
   input  logic        pix_rst_any,
   input  logic        link_rst_any,
   input  logic [15:0] bist_cmd,
+  input  logic        bist_busy,
   output logic [7:0]  bist_status,
   output logic        bist_active,
   output logic [2:0]  row_bist_en,
@@ -41,6 +43,11 @@ module rawc_mbist_collar (
   localparam int CMD_CLEAR   = 15;
 
   localparam logic [8:0] ADDRESS_LAST = 9'd511;
+
+  logic        clk_collar;
+  logic        clk_engine;
+  logic        collar_enable;
+  logic        engine_enable;
 
   logic        pattern_flip;
   logic        pattern_even;
@@ -79,8 +86,21 @@ module rawc_mbist_collar (
   assign pattern_even = bist_cmd[CMD_CHECKER] ? !pattern_flip : pattern_flip;
   assign pattern_odd  = pattern_flip;
 
+  // Gate the pixel-side collar outside BIST
+  // The controller is busy from the accepted BIST packet until every engine
+  // has dropped done, and bist_active covers the cycle after that, so the
+  // collar's registers hold still whenever the gate is closed.
+  assign collar_enable = pix_rst_any || bist_busy || bist_active;
+
+  rawc_clock_gate u_collar_gate (
+    .clk       (clk_pix),
+    .enable    (collar_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_collar)
+  );
+
   // Drive the macro pins from registers, one set per macro group
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any) begin
       row_enable_q <= 1'b0;
       row_select_q <= 1'b0;
@@ -102,7 +122,7 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     row_address_q <= bist_cmd[8:0];
     row_even_q    <= pattern_even;
     row_odd_q     <= pattern_odd;
@@ -127,7 +147,7 @@ module rawc_mbist_collar (
   // Capture the read data beside the macros, compare a cycle later
   // The macro read data arrive late in the cycle, so nothing but the capture
   // register sits between the macro pins and a flop.
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any) begin
       read_d1 <= 1'b0;
       read_d2 <= 1'b0;
@@ -137,12 +157,12 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     expected_d1 <= {row_odd_q, row_even_q};
     expected_d2 <= expected_d1;
   end
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (read_d1) begin
       row_capture <= row_dout;
       a_capture   <= a_dout;
@@ -151,7 +171,7 @@ module rawc_mbist_collar (
 
   assign expected_word = {16{expected_d2}};
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any || bist_cmd[CMD_CLEAR]) begin
       row_fail <= 3'b000;
       a_fail   <= 1'b0;
@@ -167,7 +187,7 @@ module rawc_mbist_collar (
   // The engine holds its fail flag for three link cycles before done rises,
   // so the synchronized fail has settled whenever the synchronized done is
   // seen rising.
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any) begin
       link_start_q <= 1'b0;
     end else begin
@@ -175,7 +195,7 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any) begin
       link_done_seen <= 1'b0;
       link_fail_seen <= 1'b0;
@@ -189,7 +209,7 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_collar) begin
     if (pix_rst_any) begin
       bist_active <= 1'b0;
     end else begin
@@ -241,6 +261,18 @@ module rawc_mbist_collar (
     .q   (link_start)
   );
 
+  // Gate the port B engine while it idles
+  // The start synchronizer stays on clk_link, so a start opens the gate in
+  // the cycle in which the engine leaves LINK_IDLE.
+  assign engine_enable = link_rst_any || link_start || (link_state != LINK_IDLE);
+
+  rawc_clock_gate u_engine_gate (
+    .clk       (clk_link),
+    .enable    (engine_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_engine)
+  );
+
   // Decode the March C- element, as in the controller
   // 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 up
   assign element_paired = (element != 3'd0) && (element != 3'd5);
@@ -252,7 +284,7 @@ module rawc_mbist_collar (
   assign marching       = link_state == LINK_MARCH;
 
   // Sequence the solid-background March on port B
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     if (link_rst_any) begin
       link_state <= LINK_IDLE;
       link_guard <= 3'd0;
@@ -321,7 +353,7 @@ module rawc_mbist_collar (
   end
 
   // Drive port B from registers
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     if (link_rst_any) begin
       b_enable_q <= 1'b0;
       b_select_q <= 1'b0;
@@ -335,7 +367,7 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     b_address_q <= address;
     b_data_q    <= op_invert;
   end
@@ -348,7 +380,7 @@ module rawc_mbist_collar (
   assign b_bist_din  = {32{b_data_q}};
 
   // Capture and compare the port B read data
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     if (link_rst_any) begin
       b_read_d1 <= 1'b0;
       b_read_d2 <= 1'b0;
@@ -358,18 +390,18 @@ module rawc_mbist_collar (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     b_expected_d1 <= b_data_q;
     b_expected_d2 <= b_expected_d1;
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     if (b_read_d1) begin
       b_capture <= b_dout;
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_engine) begin
     if (link_rst_any || (link_state == LINK_ENTER)) begin
       link_fail <= 1'b0;
     end else if (b_read_d2) begin

@@ -3,6 +3,7 @@
 module rawc_rate_buffer (
   input  logic        clk_pix,
   input  logic        clk_link,
+  input  logic        test_mode,
   input  logic        pix_rst_any,
   input  logic        link_rst_any,
   input  logic        wr_en,
@@ -83,10 +84,28 @@ module rawc_rate_buffer (
   logic [9:0]  sent_pointer;
   logic [9:0]  sent_gray;
 
+  // Gated clocks of the write and read sides
+  logic        clk_write;
+  logic        clk_read;
+  logic        write_side_enable;
+  logic        read_side_enable;
+
   // Accept a word unless full or in reset
   assign write_accept = wr_en && !wr_full && !pix_rst_any;
 
-  always_ff @(posedge clk_pix) begin
+  // Gate the write side between words
+  // The gate stays open for the cycle that writes the macro and for the one
+  // that publishes the pointer, so nothing is left half done when it closes.
+  assign write_side_enable = pix_rst_any || wr_en || write_q || (write_gray != to_gray(write_pointer));
+
+  rawc_clock_gate u_write_gate (
+    .clk       (clk_pix),
+    .enable    (write_side_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     if (pix_rst_any) begin
       write_pointer <= '0;
       write_gray    <= '0;
@@ -103,7 +122,7 @@ module rawc_rate_buffer (
   end
 
   // Register the macro's port A inputs
-  always_ff @(posedge clk_pix) begin
+  always_ff @(posedge clk_write) begin
     if (write_accept) begin
       write_address_q <= write_pointer[8:0];
       write_data_q    <= wr_data;
@@ -179,7 +198,23 @@ module rawc_rate_buffer (
   assign occupied   = skid_count + in_flight;
   assign read_issue = !link_rst_any && (read_pointer != written_count_link) && (occupied < 3'd4);
 
-  always_ff @(posedge clk_link) begin
+  // Gate the read side once the buffer is empty and the lane idles
+  // Every register below then holds its value, apart from the read data
+  // register, which is only read in the cycle after a fetch. The write
+  // pointer's synchronizer stays on clk_link, so a new word opens the gate in
+  // the cycle in which it can be read.
+  assign read_side_enable = link_rst_any || (read_pointer != written_count_link) || read_q || fetch_q || capture_q ||
+                            (skid_write != skid_read) || link_valid || high_shown_q || low_shown_q ||
+                            (sent_gray != to_gray(sent_pointer));
+
+  rawc_clock_gate u_read_gate (
+    .clk       (clk_link),
+    .enable    (read_side_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     if (link_rst_any) begin
       read_pointer <= '0;
       read_q       <= 1'b0;
@@ -195,21 +230,32 @@ module rawc_rate_buffer (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_read) begin
     if (read_issue) begin
       read_address_q <= read_pointer[8:0];
     end
   end
 
   // Capture the read data beside the macro
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_read) begin
     read_data_q <= b_dout;
   end
 
-  // Write the skid buffer
-  always_ff @(posedge clk_link) begin
-    if (capture_q) begin
-      skid[skid_write[1:0]] <= read_data_q;
+  // Write the skid buffer, each entry on its own gate
+  // An entry takes a word in one cycle of eight at the full rate, so its
+  // clock runs only in the cycle that writes it.
+  for (genvar i = 0; i < 4; i++) begin : g_skid
+    logic clk_entry;
+
+    rawc_clock_gate u_entry_gate (
+      .clk       (clk_read),
+      .enable    (capture_q && (skid_write[1:0] == 2'(i))),
+      .test_mode (test_mode),
+      .gclk      (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      skid[i] <= read_data_q;
     end
   end
 
@@ -226,7 +272,7 @@ module rawc_rate_buffer (
   // because a word moves in the cycle in which link_hold is low.
   assign output_free = !link_valid || !link_hold;
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_read) begin
     if (link_rst_any) begin
       link_data  <= '0;
       link_valid <= 1'b0;
@@ -247,7 +293,7 @@ module rawc_rate_buffer (
   end
 
   // Follow each move through link_hold_q
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_read) begin
     if (link_rst_any) begin
       high_shown_q <= 1'b0;
       low_shown_q  <= 1'b0;
@@ -260,7 +306,7 @@ module rawc_rate_buffer (
   assign word_sent = low_shown_q && !link_hold_q;
 
   // Pop the skid and count words sent
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_read) begin
     if (link_rst_any) begin
       skid_write   <= '0;
       skid_read    <= '0;

@@ -2,6 +2,7 @@
 
 module rawc_row_buffer (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        flush,
   input  logic        in_valid,
@@ -63,7 +64,7 @@ module rawc_row_buffer (
 
   // Stage 4, read data captured at the macros
   logic [2:0]       capture_select;
-  logic [2:0][31:0] capture_word;
+  logic [31:0]      capture_word [3];
 
   // Macro inputs, each straight from a register
   logic [2:0][8:0]  memory_address;
@@ -192,9 +193,22 @@ module rawc_row_buffer (
     out_pixels         <= access_pixels;
   end
 
-  // Capture every read data pin beside its macro
-  always_ff @(posedge clk) begin
-    capture_word <= memory_dout;
+  // Capture the read data beside each macro, on a gate of its own
+  // A macro's word is taken only in the cycle after the access stage has
+  // selected it, which is the only cycle in which it can be read out.
+  for (genvar i = 0; i < 3; i++) begin : g_capture
+    logic clk_capture;
+
+    rawc_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (access_select[i]),
+      .test_mode (test_mode),
+      .gclk      (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+      capture_word[i] <= memory_dout[i];
+    end
   end
 
   always_comb begin

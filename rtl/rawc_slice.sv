@@ -24,6 +24,7 @@ module rawc_slice #(
   output logic        overflow,
   output logic        drained,
   input  logic [15:0] bist_cmd,
+  input  logic        bist_busy,
   output logic [7:0]  bist_status,
   input  logic        link_hold,
   input  logic        link_hold_q,
@@ -191,6 +192,7 @@ module rawc_slice #(
 
   rawc_row_buffer u_row_buffer (
     .clk             (clk_slice),
+    .test_mode       (test_mode),
     .rst             (pix_rst),
     .flush           (flush),
     .in_valid        (pair_valid),
@@ -335,6 +337,7 @@ module rawc_slice #(
   rawc_rate_buffer u_rate_buffer (
     .clk_pix      (clk_pix),
     .clk_link     (clk_link),
+    .test_mode    (test_mode),
     .pix_rst_any  (pix_rst_any),
     .link_rst_any (link_rst_any),
     .wr_en        (write_enable),
@@ -364,9 +367,11 @@ module rawc_slice #(
   rawc_mbist_collar u_mbist_collar (
     .clk_pix       (clk_pix),
     .clk_link      (clk_link),
+    .test_mode     (test_mode),
     .pix_rst_any   (pix_rst_any),
     .link_rst_any  (link_rst_any),
     .bist_cmd      (bist_cmd),
+    .bist_busy     (bist_busy),
     .bist_status   (bist_status),
     .bist_active   (bist_active),
     .row_bist_en   (row_bist_en),

@@ -4,6 +4,7 @@ module rawc_status #(
   parameter int GROUP_SIZE = 2
 ) (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         pix_rst,
   input  logic         pix_link_rst,
   input  logic         frame_start,
@@ -60,9 +61,21 @@ module rawc_status #(
   logic [31:0] common_word;
   logic [31:0] crc_q;
   logic [11:0] rows_q;
+  logic        clk_header;
+  logic        header_enable;
+
+  // Gate the header registers between headers
+  assign header_enable = pix_rst || frame_start || header_busy;
+
+  rawc_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_enable),
+    .test_mode (test_mode),
+    .gclk      (clk_header)
+  );
 
   // Step through H0 to H5
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_header) begin
     if (pix_rst) begin
       header_busy <= 1'b0;
       word_index  <= 3'd0;
@@ -81,7 +94,7 @@ module rawc_status #(
   assign status_carry = header_busy && (word_index == 3'd3);
 
   // Count accepted frames
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_header) begin
     if (pix_rst) begin
       frame_count <= 16'd0;
     end else if (header_busy && (word_index == 3'd0)) begin
@@ -92,7 +105,7 @@ module rawc_status #(
   // Hold the rows of the frame before this one for its header
   // A frame that ends within four cycles of its start would otherwise show
   // its own count in H4.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_header) begin
     if (pix_rst) begin
       rows_q <= 12'd0;
     end else if (frame_start) begin
@@ -112,7 +125,7 @@ module rawc_status #(
   end
 
   // Run the shared CRC over H0 to H4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_header) begin
     if (pix_rst) begin
       crc_q <= CRC_INIT;
     end else if (frame_start) begin
@@ -169,7 +182,7 @@ module rawc_status #(
       endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_header) begin
       if (header_load) begin
         word_q <= word_next;
       end

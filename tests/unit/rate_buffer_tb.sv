@@ -93,6 +93,7 @@ module rate_buffer_tb;
   rawc_rate_buffer dut (
     .clk_pix      (clk_pix),
     .clk_link     (clk_link),
+    .test_mode    (1'b0),
     .pix_rst_any  (pix_rst_any),
     .link_rst_any (link_rst_any),
     .wr_en        (wr_en),

@@ -64,6 +64,7 @@ module rawc_mbist_tb;
   // Controller and one collar; every slice reports this collar's status
   rawc_mbist u_mbist (
     .clk           (clk_pix),
+    .test_mode     (1'b0),
     .pix_rst       (pix_rst),
     .pix_link_rst  (pix_link_rst),
     .start         (start),
@@ -78,9 +79,11 @@ module rawc_mbist_tb;
   rawc_mbist_collar u_collar (
     .clk_pix       (clk_pix),
     .clk_link      (clk_link),
+    .test_mode     (1'b0),
     .pix_rst_any   (pix_rst || pix_link_rst),
     .link_rst_any  (link_rst || link_pix_rst),
     .bist_cmd      (bist_cmd),
+    .bist_busy     (busy),
     .bist_status   (bist_status),
     .bist_active   (bist_active),
     .row_bist_en   (row_bist_en),
