@@ -44,10 +44,27 @@ foreach port [get_ports *] {
 detailed_placement
 puts "clock tree: $buffered ports buffered"
 
+# Find the slice clock gates
+# The other gates (BIST collars, rate-buffer sides, settings, header and BIST
+# controller) stay where placement put them, beside their registers.
+set slice_gates {}
+set unit_gates {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    if {[string match *.u_slice.u_clock_gate.u_cell [get_full_name $gate]]} {
+        lappend slice_gates $gate
+    } else {
+        lappend unit_gates $gate
+    }
+}
+puts "clock tree: [llength $slice_gates] slice clock gates, [llength $unit_gates] unit clock gates"
+if {[llength $slice_gates] != 4} {
+    error "clock tree: expected 4 slice clock gates, found [llength $slice_gates]"
+}
+
 # Place the slice clock gates
 # Each gate stands in the south channel of its column, 40 um from the clock
 # pins of its first two row buffers, so that their branch is short.
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+foreach gate $slice_gates {
     set inst [sta::sta_to_db_inst $gate]
     set slice [string range [$inst getName] 0 [string first .u_clock_gate [$inst getName]]-1]
     set edges {}
@@ -83,7 +100,7 @@ foreach macro [$block getInsts] {
 # keeps the rate buffers' branches off the tree that the tree builder makes.
 set structure {}
 set gate_splits {}
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+foreach gate $slice_gates {
     set inst [sta::sta_to_db_inst $gate]
     set slice [string range [$inst getName] 0 [string first .u_clock_gate [$inst getName]]-1]
     set chain [clock_chain [[$inst findITerm GCLK] getNet] $gate_delay_buffers $clock_chain_cell \
@@ -143,9 +160,9 @@ puts "clock tree: [llength $structure] structure cells placed"
 # timing.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
-puts "clock tree: [llength $gates] slice clock gates kept"
-if {[llength $gates] != 4} {
-    error "clock tree: expected 4 slice clock gates, found [llength $gates]"
+puts "clock tree: [llength $gates] clock gates kept"
+if {[llength $gates] != [llength $slice_gates] + [llength $unit_gates]} {
+    error "clock tree: expected [expr {[llength $slice_gates] + [llength $unit_gates]}] clock gates, found [llength $gates]"
 }
 
 # Connect the macros to their branches
