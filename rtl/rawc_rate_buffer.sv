@@ -68,7 +68,7 @@ module rawc_rate_buffer (
   logic [2:0]  occupied;
 
   // Skid buffer and output register, clk_link
-  logic [31:0] skid [4];
+  wire  [3:0][31:0] skid;
   logic [2:0]  skid_write;
   logic [2:0]  skid_read;
   logic [2:0]  skid_count;
@@ -247,6 +247,8 @@ module rawc_rate_buffer (
   for (genvar i = 0; i < 4; i++) begin : g_skid
     logic clk_entry;
 
+    logic [31:0] entry;
+
     rawc_clock_gate u_entry_gate (
       .clk       (clk_read),
       .enable    (capture_q && (skid_write[1:0] == 2'(i))),
@@ -255,8 +257,10 @@ module rawc_rate_buffer (
     );
 
     always_ff @(posedge clk_entry) begin
-      skid[i] <= read_data_q;
+      entry <= read_data_q;
     end
+
+    assign skid[i] = entry;
   end
 
   // Select the next half for the pins

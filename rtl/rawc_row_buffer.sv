@@ -64,7 +64,7 @@ module rawc_row_buffer (
 
   // Stage 4, read data captured at the macros
   logic [2:0]       capture_select;
-  logic [31:0]      capture_word [3];
+  wire  [2:0][31:0] capture_word;
 
   // Macro inputs, each straight from a register
   logic [2:0][8:0]  memory_address;
@@ -197,7 +197,8 @@ module rawc_row_buffer (
   // A macro's word is taken only in the cycle after the access stage has
   // selected it, which is the only cycle in which it can be read out.
   for (genvar i = 0; i < 3; i++) begin : g_capture
-    logic clk_capture;
+    logic        clk_capture;
+    logic [31:0] word;
 
     rawc_clock_gate u_capture_gate (
       .clk       (clk),
@@ -207,8 +208,10 @@ module rawc_row_buffer (
     );
 
     always_ff @(posedge clk_capture) begin
-      capture_word[i] <= memory_dout[i];
+      word <= memory_dout[i];
     end
+
+    assign capture_word[i] = word;
   end
 
   always_comb begin
