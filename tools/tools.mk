@@ -19,6 +19,13 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Layout: one stage script, run to its end
 PNR_RUN = $(PNR) -exit
 
+# Power of one case, in OpenROAD
+# The layout tool counts the flops' internal power about a third lower than the
+# OpenROAD timer that sign-off runs (README.rst, Notes from use), so the power
+# sessions run in OpenROAD and take the layout as DEF. The group session runs
+# in the layout tool.
+POWER_RUN = openroad -no_splash -no_init -exit
+
 # Log checks after each layout step
 PNR_LOG_CHECK = tools/check_log
 
