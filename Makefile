@@ -147,3 +147,4 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco_change.mk
+include flow/power_cases.mk
