@@ -33,3 +33,20 @@ build = "python3 tests/faults/move_lef_pin build/handoff/rawc.lef"
 command = "python3 scripts/check_views --handoff build/handoff --frozen-lef views/release-1.0/rawc.lef --frozen-only"
 says = "FAIL  every pin keeps its direction, use and shapes"
 needs = ["build/handoff/rawc.lef"]
+
+# The idle case of the power script without its activity file, and with the
+# nets of slice 0 missing from it. The helper measures the case once into
+# build/faults/power and leaves a damaged file in place.
+[[fault]]
+name = "missing_power_activity"
+build = "python3 tests/faults/power_activity --remove"
+command = "python3 tests/faults/power_activity && make power-measure POWER_CASES=idle POWER_OUT=build/faults/power POWER_SPEF=build/handoff/rawc_slow.spef"
+says = "no activity file build/faults/power/idle/activity.saif"
+needs = ["build/pnr_back/final.odb", "build/pnr_back/final.v", "build/handoff/rawc_slow.spef"]
+
+[[fault]]
+name = "unannotated_power_pins"
+build = "python3 tests/faults/power_activity --drop 'g_slice[0].'"
+command = "python3 tests/faults/power_activity && make power-measure POWER_CASES=idle POWER_OUT=build/faults/power POWER_SPEF=build/handoff/rawc_slow.spef"
+says = "pins have no activity"
+needs = ["build/pnr_back/final.odb", "build/pnr_back/final.v", "build/handoff/rawc_slow.spef"]
