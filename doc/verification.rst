@@ -206,21 +206,115 @@ Faults of the project's checks
 in a copy of the project and its build, each of which must fail one of the
 project's own checks. Their patches and scripts are in ``tests/faults/``.
 
-==================  ===========================================  ======================================
-fault               damage                                       caught by
-==================  ===========================================  ======================================
-bist_stuck_cell     a stuck-at-1 cell in row buffer 1 of slice   the bist run: H4 of slice 1 shows
-                    1 during the first BIST of the bist run      bit 1 failed
-swapped_scan_link   the scan inputs of the first flops of        ``make scan-shift``: chain 0 carries
-                    chains 0 and 1 exchanged in the final        the input of chain 1
-                    netlist
-unparsed_ir_line    one voltage cut short in the IR results      ``make clock-cell-drop``: cannot
-                                                                 parse voltage
-==================  ===========================================  ======================================
+======================  ===========================================  ======================================
+fault                   damage                                       caught by
+======================  ===========================================  ======================================
+bist_stuck_cell         a stuck-at-1 cell in row buffer 1 of slice   the bist run: H4 of slice 1 shows
+                        1 during the first BIST of the bist run      bit 1 failed
+swapped_scan_link       the scan inputs of the first flops of        ``make scan-shift``: chain 0 carries
+                        chains 0 and 1 exchanged in the final        the input of chain 1
+                        netlist
+unparsed_ir_line        one voltage cut short in the IR results      ``make clock-cell-drop``: cannot
+                                                                     parse voltage
+missing_power_activity  the idle case's activity file removed        ``make power-measure``: no activity
+                                                                     file
+unannotated_power_pins  the nets of slice 0 removed from the idle    ``make power-measure``: pins have no
+                        case's activity file                         activity
+======================  ===========================================  ======================================
 
 A whole sign-off run empties its own folder first, the IR results among
 them, so the unparsed line goes into stand-in IR results
 (``tests/faults/ir_stand_in``, every instance at its nominal supply) that
 the fault writes in ``build/faults/``. You run the faults alone with
 ``signoff run signoff/rawc.toml --only faults --out FOLDER``. They need the
-final netlist and DEF.
+final netlist and DEF. The two power faults also need the final database and
+the hand-off's slow SPEF, because a fault's copy holds no file of a sign-off
+run's own folder. ``tests/faults/power_activity`` measures the idle case once
+into ``build/faults/power`` before it damages the activity, so that the
+damage survives the command's own call.
+
+Power cases
+-----------
+
+The sign-off command measures the power of the virus alone.
+``make power-cases`` measures three cases of the final netlist with the same
+method: a simulation of the netlist gives the activity of every net, each cell
+pin takes its net's activity, and the timer reports the power at the typical
+corner with the extracted parasitics and the port loads and drivers of
+``constraints/func.sdc``. The session that reports power defines no clock, so
+a gated branch counts only the edges that the simulation saw.
+
+=========  ==================================================  ===========================
+case       activity                                            window
+=========  ==================================================  ===========================
+virus      the bench run ``test=virus``                        the whole run
+workload   the bench run ``test=workload``                     the whole run
+idle       ``tests/power/idle_tb.sv``: both resets, a frame    15 to 25 us
+           of two rows, then both clocks at their functional
+           periods with no frame, ``link_hold`` low
+=========  ==================================================  ===========================
+
+The idle case has a bench of its own, so that the top-level bench, its
+cases and the model's case generator stay as they are, and no sign-off
+check that repeats every run (gate simulations, mutants) pays for one more.
+The short bench drives the ports directly and ends the run where the window
+ends. It checks
+that every lane sent its 780 transfers and that no transfer falls in the
+window. The script then checks that both clocks toggle in the window, that
+``link_valid`` stays low, and that no slice gate's output toggles, and it
+fails otherwise.
+
+The virus case adds the macro power of ``power.macro_mw`` in the sign-off
+configuration to every instance of its macro, as sign-off does. The other
+cases add nothing, because only the virus definition asks for those
+accesses. With ``POWER_SIGNOFF`` set to a sign-off ``report.json``, the
+script also fails when the virus total is more than 1% away from its
+``power_mw``.
+
+::
+
+    make power-cases
+    make power-cases POWER_DB=PATH/final.odb POWER_SPEF=PATH/typ_1p20V_25C.spef \
+        POWER_SIGNOFF=PATH/report.json POWER_CASES="virus idle" POWER_OUT=build/power
+
+``POWER_DB`` defaults to ``build/pnr_back/final.odb``, and the DEF
+(``POWER_DEF``) and netlist (``POWER_NETLIST``) are taken beside it.
+``POWER_SPEF`` defaults to the sign-off's typical extraction in
+``build/pnr_back/signoff/parasitics/``. ``make power-measure`` measures again
+from the activity files of the last run. A run of the three cases takes about
+three minutes.
+
+For each case the output folder holds ``power.json``, ``power.txt`` (the
+table that the run prints), ``instances.tsv`` with each instance's power,
+the logs and the activity files. The table gives the total and its split
+into clock network, sequential, combinational and macro power, as the
+sign-off figures of the same names do, and the power of each unit:
+
+==========================  ==================================================================
+unit                        instances
+==========================  ==================================================================
+``g_slice[N]/...``          registers and macros by their names, for pixel input, predictor,
+                            entropy coder, packer, rate control, row-buffer wrappers,
+                            rate-buffer wrapper, BIST collar and slice top
+``g_slice[N]/link side``    the slice's registers on ``clk_link``
+``shared/...``              config, status, BIST controller, synchronizers (every
+                            ``rawc_sync`` of the block), top glue and the shared link side
+``clock tree/...``          the root tree of each clock, and the tree below each slice
+                            gate, the gate included
+``physical/...``            fill, decap, tap cells and antenna diodes
+``unattributed/...``        what none of the rules reaches, with a total line
+==========================  ==================================================================
+
+Cells with generated names take the unit of most of their loads, a slice
+gate's enable counting as the slice top, and cells whose loads give nothing
+take the unit of their drivers. For the virus and idle cases the table also
+lists, by unit, the flops that receive at least 90% of their clock's edges
+and have a load enable, and of those the flops whose output changes at
+fewer than 5% of the edges. It gives the clock cells above each slice gate
+and each BIST collar whole, its link-side half included.
+
+A case fails when its simulation fails, when an activity file is missing or
+holds a line that the script cannot parse, when more than 0.1% of the pins
+have no activity, when a tool stops with an error, or when its total is
+above ``CASE_mw_max`` in ``signoff/rawc.power.toml``. A case with no such
+target is reported without a verdict.
