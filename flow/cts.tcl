@@ -44,6 +44,19 @@ foreach port [get_ports *] {
 detailed_placement
 puts "clock tree: $buffered ports buffered"
 
+# Keep the port buffers at their pins
+# A repair that takes a port buffer away leaves the port driving a long wire
+# to a buffer placed far inside, and the timing model of such a port then
+# differs from the block by more than the hand-off allows.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "clock tree: $kept port buffers kept from repair"
+
 # Find the slice clock gates
 # The other gates (BIST collars, rate-buffer sides, settings, header and BIST
 # controller) stay where placement put them, beside their registers.
