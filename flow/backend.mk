@@ -65,12 +65,22 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 		|| { tail -20 $(BACK_DIR)/gds_merge.log; exit 1; }; \
 	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
 
-# Whole sign-off of the final layout, then the project's own checks on it
+# Whole sign-off of the final layout, the kit's extra DRC rules beside it,
+# then the project's own checks and the power cases
+# The extra rules run on one core a deck part for most of an hour, so they
+# start first and are waited for at the end.
+DRC_EXTRA_DIR := build/drc_extra
+
 signoff: $(FINAL).gds handoff
 	@start=$$(date +%s); \
 	status=0; \
+	signoff run signoff/rawc-extra.toml --only drc --out $(DRC_EXTRA_DIR) -j 4 > $(DRC_EXTRA_DIR).log 2>&1 & extra=$$!; \
 	signoff run signoff/rawc.toml --out $(BACK_DIR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BACK_DIR)/signoff.log 2>&1 || status=$$?; \
 	tail -40 $(BACK_DIR)/signoff.log; \
 	echo "sign-off: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory power-cases POWER_SIGNOFF=$(BACK_DIR)/signoff/report.json || status=1; \
+	wait $$extra || status=1; \
+	tail -8 $(DRC_EXTRA_DIR).log; \
+	echo "extra DRC rules: $$(( $$(date +%s) - start )) s since the sign-off began"; \
 	exit $$status
