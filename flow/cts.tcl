@@ -25,7 +25,9 @@ puts "clock tree: $renamed nets renamed apart from their drivers"
 # Buffer the ports
 # Every signal port gets a buffer of its own between the pin and the logic,
 # except the clocks, which the tree drives. The constraints find a scan
-# port's flop through its buffer.
+# port's flop through its buffer. A buffer that placement's repair put on a
+# port net stands where its loads are, not at the pin, so the port still
+# gets its own.
 set buffered 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -33,7 +35,7 @@ foreach port [get_ports *] {
     if {[string match clk_* $name]} continue
     set net [$block findNet $name]
     set pins [$net getITerms]
-    if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    if {[llength $pins] == 1 && [string match port_buffer* [[[lindex $pins 0] getInst] getName]]} continue
     if {[get_property $port direction] eq "input"} {
         insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name port_buffer -net_name port_net
     } else {
