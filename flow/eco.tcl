@@ -41,6 +41,12 @@ foreach port [get_ports {scan_in* scan_out*}] {
     }
     incr buffered
 }
+
+# Repair slew and capacitance with a margin for sign-off's maximum RC
+# Sign-off reads the capacitance at 1.12 times this extraction, and the
+# routed repair below calls repair_design only where a limit is broken here,
+# which left a net at 309 fF against 300 in sign-off.
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

@@ -115,11 +115,44 @@ proc remove_dangling {net} {
     }
 }
 
-# Buffer scan_en as a tree
-# Functional mode holds scan_en constant, so repair would only chain buffers
-# along its wire. The tree is built here instead: each level groups eight
-# neighbours along the serpentine and drives them from a buffer at their
-# centre, up to the port.
+# Buffer a test control as a tree
+# The functional mode holds scan_en and test_mode constant, so repair would
+# only chain buffers along their wires. The tree is built here instead: each
+# level groups eight neighbours along the serpentine and drives them from a
+# buffer at their centre, up to the port, which drives at most port_loads
+# of the top level's buffers.
+proc control_tree {block port label sinks strip port_loads} {
+    set level 0
+    while {[llength $sinks] > $port_loads} {
+        set master [[ord::get_db] findMaster [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+        set ordered [serpentine $sinks $strip]
+        set drivers {}
+        for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+            set group [lrange $ordered $first [expr {$first + 7}]]
+            set name "${label}_${level}_[expr {$first / 8}]"
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            set net [odb::dbNet_create $block $name]
+            [$buffer findITerm X] connect $net
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend drivers [list [$buffer findITerm A] $x $y]
+        }
+        puts "[string map {_ " "} $label] tree: level $level, [llength $drivers] buffers"
+        set sinks $drivers
+        incr level
+    }
+    set root [$block findNet $port]
+    foreach item $sinks {
+        [lindex $item 0] connect $root
+    }
+}
+
 set sinks {}
 foreach chain $stitched {
     foreach inst [lindex $chain 1] {
@@ -127,33 +160,27 @@ foreach chain $stitched {
         lappend sinks [list [$inst findITerm SCE] [lindex $location 0] [lindex $location 1]]
     }
 }
-set level 0
-while {[llength $sinks] > 8} {
-    set master [[ord::get_db] findMaster [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
-    set ordered [serpentine $sinks $strip]
-    set drivers {}
-    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-        set group [lrange $ordered $first [expr {$first + 7}]]
-        set name "scan_enable_${level}_[expr {$first / 8}]"
-        set buffer [odb::dbInst_create $block $master ${name}_buffer]
-        set net [odb::dbNet_create $block $name]
-        [$buffer findITerm X] connect $net
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
-        foreach item $group {
-            [lindex $item 0] connect $net
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend drivers [list [$buffer findITerm A] $x $y]
-    }
-    puts "scan enable tree: level $level, [llength $drivers] buffers"
-    set sinks $drivers
-    incr level
+control_tree $block scan_en scan_enable $sinks $strip 8
+
+# Buffer test_mode to the clock gates' test enables
+# With a gate in every idle unit, test_mode reaches 51 gates across the die.
+# Timing-driven placement has already strung buffers and inverters along it,
+# which are taken away once every gate hangs on the new tree.
+set sinks {}
+set old_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set pin [$inst findITerm SCE]
+    lappend old_nets [[$pin getNet] getName]
+    set location [$inst getLocation]
+    lappend sinks [list $pin [lindex $location 0] [lindex $location 1]]
 }
-set scan_enable [$block findNet scan_en]
-foreach item $sinks {
-    [lindex $item 0] connect $scan_enable
+control_tree $block test_mode test_mode $sinks $strip 1
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ne "test_mode"} {
+        remove_dangling $net
+    }
 }
 
 # Wire each chain from scan_in through Q to SCD to scan_out
