@@ -50,7 +50,9 @@ rawc_mbist_collar      4          both        expands the controller's command f
 rawc_sram_1p           12         clk_pix     wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
 rawc_sram_2p           4          both        wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist,
                                               port A writes on clk_pix, port B reads on clk_link
-rawc_clock_gate        4          clk_pix     wrapper of sg13g2_slgcp_1, one per slice
+rawc_clock_gate        51         both        wrapper of sg13g2_slgcp_1 and of a register
+                                              that scan reads its enable from; one per
+                                              slice and one per idle unit (Clock gating)
 rawc_sync              several    either      two-flop synchronizer
 =====================  =========  ==========  ===============================================
 

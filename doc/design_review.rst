@@ -11,7 +11,10 @@ clock structure (*Floorplan*, section Clock structure) against the
 requirements alone, and rows F1 to F6 from a reading of release 1.1's rows
 field (*Interface*, section Rows of the last frame) against the
 requirements alone. Row F7 was found by the bench while that field was
-tested. No requirement was relaxed.
+tested. Rows P1 to P7 come from a reading of release 1.2's clock gates
+(*Architecture*, section Clock gating) and of the power analysis that led to
+them (``runs/power.rst``) against the requirements alone, and row P8 from the
+sign-off run of the first gated layout. No requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -49,7 +52,9 @@ architecture is checked in the same way and added here.
      - serious
      - Gate enable includes both synchronized resets and BIST. Write pointer,
        synchronizers and collar on ungated branches. Gate latency counted in
-       the reset length.
+       the reset length. Since release 1.2 the write pointer and the collar
+       have gates of their own, opened by the same resets and by BIST, and
+       only the synchronizers stay ungated (P1 to P7).
      - ``test=resets``, four-state reset simulation
    * - R4
      - An early macro clock of 0.6 ns missed the macro input hold by 0.09 to
@@ -270,3 +275,68 @@ architecture is checked in the same way and added here.
      - The status unit holds the count at each frame start for that
        frame's header.
      - test=rowlimit (frame of one cycle)
+   * - P1
+     - ``test_mode`` reached 51 gates' test enables through a string of
+       buffers and ``sg13g2_inv_1`` that placement had built, and seven test
+       enables saw up to 3.37 ns of slew against the limit of 2.507 ns, in
+       every mode of the electrical check.
+     - serious
+     - ``test_mode`` is buffered as a tree beside the scan enable's, eight
+       gates to a buffer, in the scan stitch step. The routed repairs also
+       keep 15% of margin on capacitance for sign-off's maximum RC.
+     - Sign-off electrical check
+   * - P2
+     - Scan could not see the gate enables. With the test enable on
+       ``test_mode`` every gate is open in shift and capture, and 163 cells
+       fed only gate enables. With slice 0's read-gate enable stuck at 0 the
+       chains still shifted and BIST passed, while the lane sent nothing in
+       functional use.
+     - serious
+     - Each ``rawc_clock_gate`` registers its enable on its own gated clock,
+       and the register joins a scan chain, so a capture reads every enable.
+       The gate cell's own enable pin and latch are still not seen by scan,
+       since the test enable stays on ``test_mode`` as the architecture
+       requires. The register costs nothing while the gate is closed.
+     - Scan shift through all chains, which hold the 51 registers;
+       floorplan check (every scan flop on a chain)
+   * - P3
+     - The units table gave 4 clock gates on ``clk_pix``, and the clock
+       structure table described only the slice gates' placement.
+     - minor
+     - Both tables list the 51 gates and where the unit gates stand.
+     - Reading of *Architecture* and *Floorplan*
+   * - P4
+     - R3's fix still put the write pointer and the collar on ungated
+       branches, which release 1.2 gates.
+     - minor
+     - R3 says which units have gates of their own since release 1.2.
+     - Reading of this table
+   * - P5
+     - The unit benches' commands in their README and in the tool notes
+       failed to build, without the gate wrapper and its cell model.
+     - minor
+     - Both give ``rtl/rawc_clock_gate.sv`` and the cell model
+       ``tests/unit/sg13g2_slgcp_1.sv``, as CI does.
+     - CI's unit bench steps
+   * - P6
+     - *Architecture*, *Integration* and the bench README still said that
+       release 1.1's 38 registers are in no chain, with release 1.0's chain
+       lengths, where the main line scans every register.
+     - minor
+     - The three documents give the chains of the release 1.2 layout.
+     - Scan shift check on the final netlist
+   * - P7
+     - The power script named no root for the 28 gates that hang below
+       another gate.
+     - minor
+     - The walk stops at the gate above and names it.
+     - ``make power-cases`` report
+   * - P8
+     - The first gated RTL wrote the skid entries and capture words as
+       arrays from one process per entry, and the sign-off's RTL reader made
+       a memory of them that no library holds, so the rtl check could not
+       run.
+     - moderate
+     - Each entry is a register in its gate's generate block, joined into a
+       packed net for the read select.
+     - Sign-off rtl check

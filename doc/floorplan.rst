@@ -174,10 +174,14 @@ part                   structure
 ``clk_link`` root      The pin at the centre of the north edge drives a chain of six
                        sg13g2_buf_8 at the pin, which feeds the register tree, and the roots
                        of the four rate-buffer branches, five loads in all.
-slice clock gates      Each sg13g2_slgcp_1 is placed in the south channel of its column, 40 um
+slice clock gates      Each slice gate is placed in the south channel of its column, 40 um
                        from the clock pins of its first two row buffers. The gate drives a chain
                        of seven sg13g2_buf_8, which feeds the slice's registers, and the branch
                        to the third row buffer.
+unit clock gates       The 47 gates of the idle units (*Architecture*, section Clock gating)
+                       stay where placement puts them, beside their registers. The tree builder
+                       gives each a tree of its own below it, and balances it against the
+                       register tree of its clock.
 row-buffer branches    The first two tiers of a column hang on one sg13g2_buf_16 after the first
                        buffer of the slice's chain. The third tier, whose pins face the middle
                        band, hangs on an sg13g2_buf_16 at the gate output, because its wire runs
