@@ -1,4 +1,4 @@
-// Slice clock gate
+// Clock gate with a scan-visible enable
 
 module rawc_clock_gate (
   input  logic clk,
@@ -13,5 +13,16 @@ module rawc_clock_gate (
     .SCE  (test_mode),
     .GCLK (gclk)
   );
+
+  // Register the enable for scan
+  // The test enable holds the gate open through shift and capture, so the
+  // enable logic would otherwise reach no register that scan can read. The
+  // register runs on the gated clock, so it costs nothing while the gate is
+  // closed.
+  (* keep *) logic enable_seen;
+
+  always_ff @(posedge gclk) begin
+    enable_seen <= enable;
+  end
 
 endmodule
