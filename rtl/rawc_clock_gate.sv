@@ -17,11 +17,12 @@ module rawc_clock_gate (
   // Register the enable for scan
   // The test enable holds the gate open through shift and capture, so the
   // enable logic would otherwise reach no register that scan can read. The
-  // register runs on the gated clock, so it costs nothing while the gate is
-  // closed.
+  // register runs on the gate's input clock, beside the registers that drive
+  // the enable, because on the later gated clock it needed hold buffers on
+  // the enable net, which then missed the gate's own setup.
   (* keep *) logic enable_seen;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     enable_seen <= enable;
   end
 
