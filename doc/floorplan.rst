@@ -176,7 +176,7 @@ part                   structure
                        of the four rate-buffer branches, five loads in all.
 slice clock gates      Each slice gate is placed in the south channel of its column, 40 um
                        from the clock pins of its first two row buffers. The gate drives a chain
-                       of seven sg13g2_buf_8, which feeds the slice's registers, and the branch
+                       of eight sg13g2_buf_8, which feeds the slice's registers, and the branch
                        to the third row buffer.
 unit clock gates       The 47 gates of the idle units (*Architecture*, section Clock gating)
                        stay where placement puts them, beside their registers. The tree builder

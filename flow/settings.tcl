@@ -93,10 +93,11 @@ set scan_flop_twins {
 set sync_first_stage *_sync.stage1*
 
 # Clock trees
-# Seven buffers after each slice gate and six after the clk_link pin give the
+# Eight buffers after each slice gate and six after the clk_link pin give the
 # registers' branches the lead over the macro branches that the floorplan
-# derives (Floorplan, Clock structure).
+# derives (Floorplan, Clock structure). The eighth, new in release 1.2, brings
+# the slice pipelines level with the registers behind the unit gates.
 set clock_chain_cell sg13g2_buf_8
 set clock_root_cell sg13g2_buf_16
-set gate_delay_buffers 7
+set gate_delay_buffers 8
 set link_delay_buffers 6
