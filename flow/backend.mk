@@ -8,7 +8,7 @@ FINAL := $(BACK_DIR)/final
 ROUTED_PICTURE := doc/images/rawc_routed.png
 SIGNOFF_THREADS := 8
 
-.PHONY: cts route eco finish signoff
+.PHONY: cts route eco finish signoff clock-branches
 
 # Content stamps of each back-end stage's inputs
 $(BACK_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
@@ -80,7 +80,16 @@ signoff: $(FINAL).gds handoff
 	echo "sign-off: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory power-cases POWER_SIGNOFF=$(BACK_DIR)/signoff/report.json || status=1; \
+	$(MAKE) --no-print-directory clock-branches || status=1; \
 	wait $$extra || status=1; \
 	tail -8 $(DRC_EXTRA_DIR).log; \
 	echo "extra DRC rules: $$(( $$(date +%s) - start )) s since the sign-off began"; \
 	exit $$status
+
+# Clock arrival of the registers by gate branch, at slow with sign-off's
+# parasitics, for tracing the clock skew
+clock-branches:
+	@BRANCH_DB=$(FINAL).odb BRANCH_SPEF=$(BACK_DIR)/signoff/parasitics/slow_1p08V_125C.spef \
+		BRANCH_OUT=$(BACK_DIR)/reports/clock_branches.txt $(PNR_RUN) flow/clock_branches.tcl > $(BACK_DIR)/clock_branches.log 2>&1 \
+		|| { tail -20 $(BACK_DIR)/clock_branches.log; exit 1; }
+	@grep '^clock branches' $(BACK_DIR)/clock_branches.log
