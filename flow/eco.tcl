@@ -54,9 +54,11 @@ puts "eco: $buffered scan ports buffered"
 
 # Repair on the routed database
 # The setup margin covers sign-off's maximum RC, 12% above the nominal extraction
-# here, on which one path read 0.21 ns worse than in the flow.
+# here. On it one path read 0.21 ns worse than in the flow, and in release 1.2
+# a BIST compare in a link-side collar, whose weak inverters drive 180 fF,
+# read 0.30 ns worse.
 hold_guard 1
-repair_routed 0.3 0.05 $extraction 15 $report_dir/eco_drc.rpt
+repair_routed 0.5 0.05 $extraction 15 $report_dir/eco_drc.rpt
 hold_guard 0
 
 # Check the routes and antennas after the repair
