@@ -411,8 +411,9 @@ balanced to within 5% among themselves (design review R10). The flow's scan repo
 on both roots, with 16 ns of the 40 ns period budgeted outside the block on
 the west edge.
 
-From release 1.1 the 38 registers that its ECO added are not scanned
-(*Floorplan*, section Functional ECO).
+Every register is scanned: release 1.1's row count, which its ECO left out
+of the chains, and the register that each clock gate keeps of its enable
+(section Clock gating) are in the chains of release 1.2.
 
 No chain ends on a synchronizer's first stage. That node may settle slowly in
 functional use, and it must drive nothing beyond its second stage and the

@@ -211,20 +211,22 @@ Eight chains shift on the functional clocks at the 40 ns shift period with
 ``scan_out[n]``. ``scan_out`` is 0 while ``test_mode`` is low.
 
 =====  ==========  ======  ===================================================
-chain  clock       flops   contents, first to last
+chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,030   slice 0
-1      clk_pix     1,030   slices 0 and 1
-2      clk_pix     1,030   slice 1 and configuration
-3      clk_pix     1,030   configuration and slice 2
-4      clk_pix     1,030   slice 2
-5      clk_pix     1,031   slices 2 and 3
-6      clk_link    644     rate buffers' read sides, slices 0 to 2
-7      clk_link    645     rate buffers' read sides, slices 2 and 3
+0      clk_pix     1,041   slice 0 BIST collar to slice 0 packer
+1      clk_pix     1,041   slice 0 packer to slice 1 rate control
+2      clk_pix     1,041   slice 1 rate control to slice 1 pixel input
+3      clk_pix     1,041   slice 2 pixel input to slice 3 packer
+4      clk_pix     1,041   slice 2 packer to slice 3 row buffer
+5      clk_pix     1,041   slice 3 BIST collar to slice 3 packer
+6      clk_link    656     slice 1 rate buffer's read side, both ends
+7      clk_link    657     slice 1 to slice 2 rate buffer's read side
 =====  ==========  ======  ===================================================
 
-The 38 registers that release 1.1 added (its row count) are in no chain,
-and the chains and their lengths are those of release 1.0.
+Every register is in a chain, release 1.1's row count and the 51 registers
+that keep the clock gates' enables included (release 1.2). The chains
+serpentine across the die, so a chain between two named units passes
+through the shared units and the slices between them.
 
 The chains are stitched by location after placement, so their order follows
 the layout. ``build/pnr/reports/scan_chains.txt`` lists each chain's flops in

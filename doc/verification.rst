@@ -167,10 +167,10 @@ Mutants
 -------
 
 The sign-off command's mutant check draws 30 mutants over all modules and
-20 in control logic. With both benches, ``signoff run signoff/rawc.toml
---only bench,mutants`` catches 29 and 19 of them, and the bench of
-``design.json`` alone, which is what counts at a release, catches 29 and 18.
-Two runs catch mutants that no other run shows:
+20 in control logic. On release 1.2 the bench of ``design.json`` catches 28
+and 17 of them (93.3% and 85%), which is what counts at a release; the
+draw holds mutants of the new clock gates' enables, and the bench catches
+each. In earlier draws two runs caught mutants that no other run showed:
 
 ==========  ==================================================================
 run         mutant
@@ -182,13 +182,15 @@ memfault    the write enable of one slice's row-buffer BIST port inverted; a
             expected word, but a planted cell fault no longer shows
 ==========  ==================================================================
 
-The draw holds no mutant of the row counter or of H4 bits 27:16. Each
-condition, reset and constant of the counter and several bits of the field
-were changed once by hand and played on the eleven runs. The bench caught
-29 of those 34 changes, and the five others change no port
-(``runs/rows_field.rst``).
+The draw of release 1.1 held no mutant of the row counter or of H4 bits
+27:16. Each condition, reset and constant of the counter and several bits of
+the field were changed once by hand and played on the eleven runs of that
+release. The bench caught 29 of those 34 changes, and the five others
+change no port (``runs/rows_field.rst``).
 
-Two survivors of the draw remain:
+Three survivors of release 1.2's draw remain. No test at the ports can show
+them, because each changes a register only in a cycle in which nothing reads
+it:
 
 ==========================================  ======================================================
 mutant                                      why no test at the ports shows it
@@ -197,6 +199,11 @@ rate control's ``limit_valid`` keeps its    it feeds only the slice's busy flag,
 value in the first cycle of a pixel reset   already forces, and the reset lasts 8 cycles
 first stage of a collar's start             its input is cleared by the pixel side within 3 cycles
 synchronizer without its reset              of the same reset, well inside the 8-cycle minimum
+a rate buffer's ``high_shown_q`` set, not   it pops the skid buffer only with ``link_hold_q`` low,
+cleared, by a link reset                    and the same resets set ``link_hold_q``; in the first
+                                            cycle after the reset the pop is therefore blocked,
+                                            and the register then follows ``link_valid``, which
+                                            the reset cleared
 ==========================================  ======================================================
 
 Faults of the project's checks
