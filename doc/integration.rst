@@ -8,14 +8,14 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current release is 1.1, which adds the rows of the last frame to H4
-bits 27:16 (*Interface*, section Rows of the last frame). Its layout is
-release 1.0's with a small change laid in by an ECO (*Floorplan*, section
-Functional ECO): the outline, the pins, the abstract and every cell of 1.0
-stay where they were. The release 1.1 run signed off a clean checkout with
-``--release`` for both releases, recorded in ``runs/release_1_1.rst``.
-Figures of release 1.0 come from its own release run (``runs/release.rst``),
-and the figures of 1.1 below are marked as such.
+The current release is 1.2. It has release 1.1's function, with the rows of
+the last frame in H4 bits 27:16 (*Interface*, section Rows of the last
+frame), and takes the power down with clock gates in every unit that idles
+(*Architecture*, section Clock gating). It is a new layout from the RTL, but
+the outline, the pins, the taps and the abstract are release 1.0's, which
+the views' check proves, so your floorplan of the block stays as it was.
+The release 1.2 run signed off a clean checkout with ``--release``
+(``runs/release_1_2.rst``). Figures of earlier releases are marked as such.
 
 Views
 -----
@@ -140,13 +140,14 @@ models of the hand-off build (rising edge, without the chip's derates):
 ==========  ======================  ======================
 clock       slow, earliest/latest   fast, earliest/latest
 ==========  ======================  ======================
-clk_pix     0.44 / 2.32 ns          0.21 / 1.03 ns
-clk_link    0.32 / 1.86 ns          0.15 / 0.87 ns
+clk_pix     0.46 / 2.74 ns          0.22 / 1.16 ns
+clk_link    0.31 / 2.08 ns          0.13 / 0.89 ns
 ==========  ======================  ======================
 
-In release 1.1 the ``clk_pix`` arcs of the models are 0.02 to 0.05 ns later
-than these (release 1.0's models), because its new registers hang on leaves
-of the ``clk_pix`` root tree. The ``clk_link`` arcs did not change.
+These are 0.3 to 0.4 ns later at slow than release 1.1's (2.32 and 1.86 ns
+latest), because the unit gates and an eighth buffer in each slice chain
+stand between the pin and the registers. Balance your tree to the new
+figures.
 
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
@@ -182,24 +183,47 @@ it, and the chip's own share of its IR budget must cover that.
 Power and drop
 --------------
 
+Budget the block's supply from this table. All figures are at the typical
+corner, on the final netlist with its extracted parasitics, and rest on the
+SRAMs' typical Liberty alone, so they are estimates.
+
+=====================================  ===========  ===========  ========================================
+case                                   1.1          1.2          what it rests on
+=====================================  ===========  ===========  ========================================
+power virus (sizes the supply and the  115.3 mW     104.9 mW     sign-off's ``power_mw`` on the bench
+IR budget)                                                       run ``test=virus``, with 19.2 mW of
+                                                                 rate-buffer accesses added
+workload                               83.1 mW      71.6 mW      ``make power-cases``, the bench run
+                                                                 ``test=workload``: a natural image at
+                                                                 6 bpp with row blanking
+idle                                   24.7 mW      6.5 mW       ``make power-cases``: both clocks
+                                                                 running, resets released, no frame,
+                                                                 ``link_hold`` low, every gate closed
+4096 x 2160 at 96 fps, frame average   78.0 mW      65.9 mW      workload for 2,160 rows of 528 cycles
+                                                                 (9.504 ms), idle for the rest
+4096 x 2160 at 30 fps, frame average   41.3 mW      25.0 mW      the same, over 33.3 ms
+leakage                                68.9 uW      69.6 uW      hand-off models (``cell_leakage_power``)
+                                       slow         slow         at slow; 32.5 uW at fast (1.2)
+=====================================  ===========  ===========  ========================================
+
+The 1.2 figures come from the release 1.2 run, and the 1.1 workload and
+idle from the same script on release 1.1's rebuilt database
+(``runs/power.rst``). The workload's rows carry 66 cycles of blanking, so
+the frame averages slightly understate a frame at the least blanking.
+
 ==================================  ===================  ========================================
-figure                              1.0 / 1.1            run and basis
+drop                                1.1 / 1.2            run and basis
 ==================================  ===================  ========================================
-power at the power virus            114.8 / 115.3 mW     release runs, typical corner, final
-                                                         netlist with its parasitics, 19.2 mW of
-                                                         rate-buffer accesses added (estimate)
-leakage                             68.4 / 68.9 uW slow  hand-off models (``cell_leakage_power``)
-                                    32.1 / 32.3 uW fast
-worst static drop, worst rail       5.99 / 6.01 mV       release runs, virus power, six taps a
-                                    (0.50% both)         rail
-worst clock-cell drop, VDD / VSS    4.59 / 4.92 mV,      clock-cell drop script on the release
-                                    4.61 / 4.94 mV       runs' IR results
+worst static drop, worst rail       6.01 / 4.66 mV       release runs, virus power, six taps a
+                                    (0.50% / 0.39%)      rail
+worst clock-cell drop, VDD / VSS    4.61 / 4.94 mV,      clock-cell drop script on the release
+                                    4.06 / 4.48 mV        runs' IR results
 ==================================  ===================  ========================================
 
-The power with the clocks running and no pixels was not measured. The IR map
-(``build/handoff/rawc_ir_map.csv``) gives every instance with its placement and
-its drop on VDD and on VSS, in mV, under the virus, and its header gives the
-virus power. The picture shows the worst drop per 20 um tile on each rail.
+The IR map (``build/handoff/rawc_ir_map.csv``) gives every instance with its
+placement and its drop on VDD and on VSS, in mV, under the virus, and its
+header gives the virus power. The picture shows the worst drop per 20 um
+tile on each rail.
 
 .. image:: images/rawc_ir_drop.png
 

@@ -170,7 +170,10 @@ The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. On release 1.2 the bench of ``design.json`` catches 28
 and 17 of them (93.3% and 85%), which is what counts at a release; the
 draw holds mutants of the new clock gates' enables, and the bench catches
-each. In earlier draws two runs caught mutants that no other run showed:
+each. The faulty-memory run catches two more control mutants that only a
+failing memory shows: the port B engine's read enable stuck at 0, and the
+row buffers' BIST write enable set by a pixel reset, while their BIST enable
+is low. In earlier draws two runs caught mutants that no other run showed:
 
 ==========  ==================================================================
 run         mutant
@@ -268,7 +271,7 @@ The short bench drives the ports directly and ends the run where the window
 ends. It checks
 that every lane sent its 780 transfers and that no transfer falls in the
 window. The script then checks that both clocks toggle in the window, that
-``link_valid`` stays low, and that no slice gate's output toggles, and it
+``link_valid`` stays low, and that no clock gate's output toggles, and it
 fails otherwise.
 
 The virus case adds the macro power of ``power.macro_mw`` in the sign-off
@@ -306,8 +309,8 @@ unit                        instances
 ``g_slice[N]/link side``    the slice's registers on ``clk_link``
 ``shared/...``              config, status, BIST controller, synchronizers (every
                             ``rawc_sync`` of the block), top glue and the shared link side
-``clock tree/...``          the root tree of each clock, and the tree below each slice
-                            gate, the gate included
+``clock tree/...``          the root tree of each clock, and the tree below each of the 51
+                            clock gates, the gate included
 ``physical/...``            fill, decap, tap cells and antenna diodes
 ``unattributed/...``        what none of the rules reaches, with a total line
 ==========================  ==================================================================
@@ -317,8 +320,9 @@ gate's enable counting as the slice top, and cells whose loads give nothing
 take the unit of their drivers. For the virus and idle cases the table also
 lists, by unit, the flops that receive at least 90% of their clock's edges
 and have a load enable, and of those the flops whose output changes at
-fewer than 5% of the edges. It gives the clock cells above each slice gate
-and each BIST collar whole, its link-side half included.
+fewer than 5% of the edges. It gives the clock cells above each gate, up
+to its clock pin or the gate above it, and each BIST collar whole, its
+link-side half included.
 
 A case fails when its simulation fails, when an activity file is missing or
 holds a line that the script cannot parse, when more than 0.1% of the pins
