@@ -18,6 +18,9 @@ a986747     clock trees     +1.154   0.000     +0.053    0.000     n/a        n/
 aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0      835,160       release.rst (release run)
 18dfe1f     ECO sign-off    +0.228   0.000     +0.074    0.000     n/a        0      842,903       eco_rows.rst (release 1.1 ECO)
 93a3cf0     sign-off        +0.228   0.000     +0.074    0.000     n/a        0      842,903       release_1_1.rst (release run)
+17ff932     sign-off        +0.258   0.000     +0.072    0.000     n/a        0      850,730       power.rst (electrical failed)
+3d37377     sign-off        +0.014   0.000     +0.085    0.000     n/a        0      841,257       power.rst (setup margin short)
+76ed0f8     sign-off        +0.313   0.000     +0.099    0.000     n/a        0      841,713       power.rst, release_1_2.rst
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

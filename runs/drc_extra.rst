@@ -13,7 +13,9 @@ Runs
 
 The first run took the signed-off layout of commit 6f0fb0f, the second the
 release layout of commit aa2e8c4, with the clock structure. Both ended the
-same way.
+same way. From release 1.2, ``make signoff`` runs the extra rules beside the
+whole sign-off on the same GDS; the release 1.2 run (3e6256b) ended the
+same way too, in 1,577 s on 4 cores, with 0 markers.
 
 
 ==========================  ======================  ======================
