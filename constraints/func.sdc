@@ -61,45 +61,22 @@ set_false_path -hold -from $resets
 # West edge, scan data
 # The chains carry no data here, since this mode holds scan_en low, but their
 # end flops are timed all the same, at the share of the period that shift mode
-# gives the scan ports. Each chain holds the flops of one clock, chosen in the
-# layout by flop count, so each scan port is timed against the clock of the
-# flop at the port, found through its port buffer.
-# Before stitching the ports reach no flop and take clk_pix.
-# Find the flop at a scan port, through any port buffer
-# The walk follows nets only, so case analysis on scan_en does not hide it,
-# and it passes cells with no output, such as antenna diodes.
-# Hold repair can string several buffers between a port and its flop, so the
-# walk goes up to 64 cells deep.
-proc scan_port_flop {port direction} {
-    set registers [lmap register [all_registers -cells] { get_full_name $register }]
-    set side [expr {$direction eq "input" ? "output" : "input"}]
-    set nets [get_nets -quiet [get_full_name $port]]
-    for {set step 0} {$step < 64 && [llength $nets]} {incr step} {
-        set next {}
-        foreach net $nets {
-            foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
-                set cell [get_cells -of_objects $pin]
-                if {[get_full_name $cell] in $registers} {
-                    return [get_full_name $cell]
-                }
-                foreach other [get_pins -quiet -of_objects $cell -filter "direction == $side"] {
-                    lappend next {*}[get_nets -quiet -of_objects $other]
-                }
-            }
-        }
-        set nets $next
+# gives the scan ports.
+# Chains 0 to 5 shift on clk_pix and chains 6 and 7 on clk_link, as the
+# scan architecture fixes before stitching, so each scan port is timed
+# against its chain's clock. A scan port that no chain claims stops the
+# constraints.
+set scan_clocks {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_link clk_link}
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> side chain] || $chain >= [llength $scan_clocks]} {
+        error "scan port $name: no chain claims it"
     }
-    return ""
-}
-
-set link_flops [lmap cell [all_registers -clock clk_link -cells] { get_full_name $cell }]
-foreach {ports direction} {scan_in* input scan_out* output} {
-    foreach port [get_ports $ports] {
-        set clock [expr {[scan_port_flop $port $direction] in $link_flops ? "link" : "pix"}]
-        set period [set ${clock}_period]
-        set_${direction}_delay {*}[set ${clock}_outside] -max [expr {0.4 * $period}] $port
-        set_${direction}_delay {*}[set ${clock}_outside] -min 0.0 $port
-    }
+    set direction [expr {$side eq "in" ? "input" : "output"}]
+    set clock [string range [lindex $scan_clocks $chain] 4 end]
+    set period [set ${clock}_period]
+    set_${direction}_delay {*}[set ${clock}_outside] -max [expr {0.4 * $period}] $port
+    set_${direction}_delay {*}[set ${clock}_outside] -min 0.0 $port
 }
 
 # Clock crossings

@@ -404,10 +404,14 @@ scan ports, with ``scan_out`` tied low. The flow swaps the flops for scan flops
 after the floorplan and stitches the chains by location after global
 placement.
 
-There are 8 chains. No chain mixes clocks, so the chains of each clock are
-counted from that clock's flops, with at least one chain per clock, and
-balanced to within 5% among themselves (design review R10). The flow's scan report lists which
-``scan_in`` and ``scan_out`` bits belong to which clock. Shift runs at 25 MHz
+There are 8 chains, and no chain mixes clocks. Chains 0 to 5 shift on
+``clk_pix`` and chains 6 and 7 on ``clk_link``, which gives the shortest
+longest chain for the 6,246 and 1,313 flops of release 1.2. The chains of
+each clock are balanced to within 5% among themselves (design review R10).
+The split is fixed here, before stitching: the stitch step follows it and
+stops if the constraints give another, and the constraints time each
+``scan_in`` and ``scan_out`` bit against its chain's clock (design review
+P9). The flow's scan report lists each chain's clock and length. Shift runs at 25 MHz
 on both roots, with 16 ns of the 40 ns period budgeted outside the block on
 the west edge.
 

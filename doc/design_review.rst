@@ -14,7 +14,9 @@ requirements alone. Row F7 was found by the bench while that field was
 tested. Rows P1 to P7 come from a reading of release 1.2's clock gates
 (*Architecture*, section Clock gating) and of the power analysis that led to
 them (``runs/power.rst``) against the requirements alone, and row P8 from the
-sign-off run of the first gated layout. No requirement was relaxed.
+sign-off run of the first gated layout. Rows P9 and P10 come from a reading of
+release 1.2's sign-off record (``runs/release_1_2.rst``). No requirement was
+relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -292,11 +294,13 @@ architecture is checked in the same way and added here.
        chains still shifted and BIST passed, while the lane sent nothing in
        functional use.
      - serious
-     - Each ``rawc_clock_gate`` registers its enable on its own gated clock,
-       and the register joins a scan chain, so a capture reads every enable.
-       The gate cell's own enable pin and latch are still not seen by scan,
-       since the test enable stays on ``test_mode`` as the architecture
-       requires. The register costs nothing while the gate is closed.
+     - Each ``rawc_clock_gate`` registers its enable on the gate's input
+       clock, and the register joins a scan chain, so a capture reads every
+       enable. The gate cell's own enable pin and latch are still not seen by
+       scan, since the test enable stays on ``test_mode`` as the architecture
+       requires. The register is clocked in every cycle of its branch, closed
+       or not. The 51 registers take 0.29 mW at the virus, 0.27 mW in the
+       workload and 0.12 mW in idle (``runs/power.rst``).
      - Scan shift through all chains, which hold the 51 registers;
        floorplan check (every scan flop on a chain)
    * - P3
@@ -340,3 +344,23 @@ architecture is checked in the same way and added here.
      - Each entry is a register in its gate's generate block, joined into a
        packed net for the read select.
      - Sign-off rtl check
+   * - P9
+     - Each mode's constraints gave a scan port the clock of the first flop
+       that a walk of up to 64 cells found from the port, and ``clk_pix``
+       when it found none. In the first build of release 1.2 that default
+       timed ``scan_in[7]`` against ``clk_pix`` and setup missed by 6.2 ns.
+     - moderate
+     - The scan architecture fixes each chain's clock before stitching
+       (chains 0 to 5 on ``clk_pix``, 6 and 7 on ``clk_link``). Each mode's
+       constraints time a scan port against its chain's clock and stop with
+       an error on a scan port that no chain claims, and the stitch step
+       stops when its chain clocks differ from the constraints'.
+     - Constraints read with a chain missing from the list (error on
+       ``scan_in[7]``); scan report of the final layout
+   * - P10
+     - Row P2 said that each enable register runs on its gate's own gated
+       clock and costs nothing while the gate is closed. Since 3d37377 it
+       runs on the gate's input clock, and is clocked in every cycle.
+     - minor
+     - Row P2 gives the clock and the 51 registers' power.
+     - Power cases of the 1.2 release run, summed over the 51 registers

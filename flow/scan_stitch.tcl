@@ -28,18 +28,29 @@ if {$total != $scan_flops} {
     error "scan stitch: $scan_flops scan flops, but only $total of them are clocked by clk_pix or clk_link"
 }
 
-# Share the chains between the clocks for the shortest longest chain
-set pix_flops [llength [dict get $flops clk_pix]]
-set link_flops [llength [dict get $flops clk_link]]
-set longest $total
-for {set count 1} {$count < $scan_chains} {incr count} {
-    set length [expr {max(($pix_flops + $scan_chains - $count - 1) / ($scan_chains - $count), ($link_flops + $count - 1) / $count)}]
-    if {$length < $longest} {
-        set longest $length
-        set link_chains $count
+# Take each chain's clock from the scan architecture
+# The constraints time each scan port against the clock that the same list
+# gives its chain, so the two must agree.
+if {[llength $scan_chain_clocks] != $scan_chains} {
+    error "scan stitch: [llength $scan_chain_clocks] chain clocks for $scan_chains chains"
+}
+if {![info exists ::scan_clocks] || $::scan_clocks ne $scan_chain_clocks} {
+    error "scan stitch: the constraints' chain clocks differ from the flow's $scan_chain_clocks"
+}
+set chain_count [dict create clk_pix 0 clk_link 0]
+foreach clock $scan_chain_clocks {
+    if {![dict exists $chain_count $clock]} {
+        error "scan stitch: chain clock $clock is neither clk_pix nor clk_link"
+    }
+    dict incr chain_count $clock
+}
+foreach clock {clk_pix clk_link} {
+    set count [dict get $chain_count $clock]
+    set members [llength [dict get $flops $clock]]
+    if {$count == 0 || $members < $count} {
+        error "scan stitch: $members $clock flops for $count chains"
     }
 }
-set chain_count [dict create clk_pix [expr {$scan_chains - $link_chains}] clk_link $link_chains]
 
 # Order each clock's flops along a serpentine of 100 um vertical strips
 set strip [expr {round(100.0 * $dbu)}]
@@ -55,8 +66,9 @@ proc serpentine {items strip} {
     return [lmap entry $sorted { lindex $entry 3 }]
 }
 
-# Cut the order into chains of equal length, the first ones for clk_pix
-set chains {}
+# Cut each clock's order into chains of equal length, in the architecture's
+# chain order
+set pieces {}
 foreach clock {clk_pix clk_link} {
     set ordered [lmap item [serpentine [dict get $flops $clock] $strip] { lindex $item 0 }]
     set count [dict get $chain_count $clock]
@@ -64,8 +76,14 @@ foreach clock {clk_pix clk_link} {
     for {set index 0} {$index < $count} {incr index} {
         set first [expr {$index * $length / $count}]
         set last [expr {($index + 1) * $length / $count - 1}]
-        lappend chains [list $clock [lrange $ordered $first $last]]
+        dict lappend pieces $clock [lrange $ordered $first $last]
     }
+}
+set chains {}
+set taken [dict create clk_pix 0 clk_link 0]
+foreach clock $scan_chain_clocks {
+    lappend chains [list $clock [lindex [dict get $pieces $clock] [dict get $taken $clock]]]
+    dict incr taken $clock
 }
 
 # Keep synchronizer first stages off the chain ends

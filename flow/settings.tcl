@@ -85,7 +85,10 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
 # Scan
+# Chains 0 to 5 shift on clk_pix and chains 6 and 7 on clk_link, as the
+# constraints time their ports (Architecture, Scan).
 set scan_chains 8
+set scan_chain_clocks {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_link clk_link}
 set scan_flop_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

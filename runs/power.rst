@@ -133,6 +133,13 @@ Each target of *Floorplan*, section Power targets, is met: the virus at
 78.96 (5% below 83.12), and idle at 6.47 mW against at most 12.33 (half of
 24.67).
 
+The 51 enable registers (design review P2) run on their gates' input clocks,
+so they are clocked whether their gate is open or closed. Summed over their
+instances in the power cases of the release run, they take 0.285 mW at the
+virus, 0.266 mW in the workload and 0.120 mW in idle, which is 1.9% of the
+idle figure. Their clock pins' share of the clock wires' switching is in the
+clock figure, with the tree's buffers.
+
 By unit, the four slices summed (mW, release 1.1 and then 1.2):
 
 =================================  ==============  ==============  ============
