@@ -26,6 +26,11 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_pix_n rst_link_n 
 set_load 0.050 [get_ports {link_data* link_valid*}]
 set_load 0.010 [get_ports scan_out*]
 
+# Transition limit
+# Every net is held to 1.0 ns, well inside the 2.507 ns over which the
+# Liberty's tables run (Floorplan, Data transitions).
+set_max_transition 1.0 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

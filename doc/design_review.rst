@@ -14,7 +14,7 @@ requirements alone. Row F7 was found by the bench while that field was
 tested. Rows P1 to P7 come from a reading of release 1.2's clock gates
 (*Architecture*, section Clock gating) and of the power analysis that led to
 them (``runs/power.rst``) against the requirements alone, and row P8 from the
-sign-off run of the first gated layout. Rows P9 and P10 come from a reading of
+sign-off run of the first gated layout. Rows P9 to P11 come from a reading of
 release 1.2's sign-off record (``runs/release_1_2.rst``). No requirement was
 relaxed.
 
@@ -364,3 +364,13 @@ architecture is checked in the same way and added here.
      - minor
      - Row P2 gives the clock and the 51 registers' power.
      - Power cases of the 1.2 release run, summed over the 51 registers
+   * - P11
+     - Data transitions were bounded only by the Liberty's 2.507 ns, and the
+       worst read 2.41 ns at slow. The worst internal ``clk_pix`` path of
+       release 1.2 spent 3.4 ns in three cells driving long wires, an
+       ``sg13g2_a221oi_1`` into 104 fF at 2.07 ns and two small inverters
+       into 136 and 137 fF.
+     - moderate
+     - Every mode's constraints hold every net to 1.0 ns, which *Floorplan*,
+       section Data transitions, derives, and every repair works to it.
+     - Sign-off electrical check at 1.0 ns in every mode

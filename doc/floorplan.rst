@@ -195,6 +195,12 @@ register trees         The tree builder builds the trunk and the leaves below ea
                        below the ``clk_pix`` root. Leaf clusters hold at most eight sinks,
                        Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
                        balance the gated branches against the ungated ones.
+balance buffers        After routing, the clock leaves are timed with sign-off's extraction at the
+                       slow corner. A leaf net of registers whose earliest register lies more
+                       than 0.20 ns before its clock's latest register gets one sg13g2_buf_8
+                       between its driver and its registers for each 0.09 ns of the shortfall.
+                       The tree builder balances the gated branches coarsely, and the flow's own
+                       extraction reads too little of the spread to judge it.
 layers                 Clock nets route on Metal3 to Metal5 with the default rule.
 =====================  ===========================================================================
 
@@ -344,6 +350,45 @@ The access times are at 0.15 ns clock slew and 10 fF, from the same Liberty
 files. At the worst table entries (6.69 and 6.86 ns) the middle column drops to
 1.06 and 0.55 ns. The flop setup is the ``D`` pin's ``setup_rising`` of
 sg13g2_sdfrbpq_1 at the slow corner.
+
+Data transitions
+----------------
+
+The cells' Liberty allows a transition of 2.507 ns at any pin, the last point
+of its delay tables, and release 1.2 reached 2.41 ns at the slow corner
+(design review P11). Every mode's constraints hold every net to 1.0 ns
+instead, for three reasons:
+
+* The period. A slow edge is time that the path cannot use. In the
+  ``sg13g2_inv_1`` table at 108 fF, an input transition of 2.507 ns gives
+  1.58 ns of delay against 0.68 ns at 0.33 ns, so each such stage costs up to
+  0.9 ns, over a tenth of the 8.0 ns ``clk_link`` period.
+* The range of the tables. The delay tables run through 0.64, 1.263 and
+  2.507 ns of input transition, and the flops' setup and hold tables through
+  0.516, 1.263 and 2.507 ns. Above 1.263 ns a delay is interpolated across
+  one step of 1.24 ns, over which the tables bend by 5.7% for the median
+  cell and by 7.2% at most (the middle point against the chord of the outer
+  two, every cell's delay table at the slow corner).
+* The models' accuracy. The timing models are held to 1% of the block's own
+  timing, which is 80 ps of an 8 ns path. One cell interpolated across the
+  last step with a delay of 1.5 ns can be off by more than that.
+
+The limit is therefore the table point of 1.263 ns, less 20% for the
+difference between the flow's estimates of a long wire and the sign-off's
+extraction at maximum RC: 1.0 ns, which is 12% of the ``clk_link`` period.
+Sign-off's electrical check holds it (``max_slew_ns`` of the sign-off
+configuration), and every repair of the flow works to it with its own
+margin. The clock nets stay far below it, since sign-off holds the clock
+pins to 150 ps at the typical corner.
+
+Two kinds of net needed more than repair to meet the limit. Synthesis drives
+every tied pin, most of them the reset pins of flops without a reset, from
+one tie cell per value, and repair had buffered the 8,867 pins of the high
+value into chains of small buffers across the die, with transitions up to
+1.7 ns in sign-off. Each tie now drives at most eight pins within a square
+of 40 um, and the tie nets are kept from repair. The test enables of the
+clock gates lie far apart, so a group of the ``test_mode`` and ``scan_en``
+trees whose loads span more than 300 um gets an sg13g2_buf_16.
 
 Power grid
 ----------

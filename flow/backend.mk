@@ -19,7 +19,7 @@ $(BACK_DIR)/route.sha: $(BACK_DIR)/cts.sha FORCE
 	@{ cat $<; sha256sum flow/route.tcl; } | $(STAMP) $@
 
 $(BACK_DIR)/eco.sha: $(BACK_DIR)/route.sha FORCE
-	@{ cat $<; sha256sum flow/eco.tcl; } | $(STAMP) $@
+	@{ cat $<; sha256sum flow/eco.tcl signoff/rawc-balance.toml signoff/rawc.limits.toml signoff/rawc.common.toml; } | $(STAMP) $@
 
 $(BACK_DIR)/finish.sha: $(BACK_DIR)/eco.sha FORCE
 	@{ cat $<; sha256sum flow/finish.tcl flow/gds_merge.py; } | $(STAMP) $@
@@ -27,7 +27,7 @@ $(BACK_DIR)/finish.sha: $(BACK_DIR)/eco.sha FORCE
 # Run one back-end stage script and check its log
 define back_stage
 	@start=$$(date +%s); \
-	$(PNR_RUN) flow/$(1).tcl > $(BACK_DIR)/$(1).log 2>&1 || { tail -20 $(BACK_DIR)/$(1).log; exit 1; }; \
+	ROUTE_SPEF=$(BACK_DIR)/route_rc/parasitics/slow_1p08V_125C.spef $(PNR_RUN) flow/$(1).tcl > $(BACK_DIR)/$(1).log 2>&1 || { tail -20 $(BACK_DIR)/$(1).log; exit 1; }; \
 	echo "layout: $(1) $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(BACK_DIR)/$(1).log
 endef
@@ -50,6 +50,10 @@ $(BACK_DIR)/9_route.odb: $(BACK_DIR)/route.sha $(BACK_DIR)/7_cts.odb
 eco: $(BACK_DIR)/10_eco.odb
 
 $(BACK_DIR)/10_eco.odb: $(BACK_DIR)/eco.sha $(BACK_DIR)/9_route.odb
+	@start=$$(date +%s); \
+	signoff run signoff/rawc-balance.toml --only parasitics --out $(BACK_DIR)/route_rc -j 4 > $(BACK_DIR)/route_rc.log 2>&1 \
+		|| { tail -5 $(BACK_DIR)/route_rc.log; exit 1; }; \
+	echo "layout: sign-off extraction of the routed design $$(( $$(date +%s) - start )) s"
 	$(call back_stage,eco)
 	@grep -E '^eco' $(BACK_DIR)/eco.log
 

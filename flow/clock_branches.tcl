@@ -1,6 +1,7 @@
 # rawc clock arrival by branch
 
 source flow/settings.tcl
+source flow/procs.tcl
 source flow/scenes.tcl
 set_thread_count 4
 set final [expr {[info exists ::env(BRANCH_DB)] ? $::env(BRANCH_DB) : "build/pnr_back/final.odb"}]
@@ -17,46 +18,15 @@ set_mode func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Find the clock gate or port above a clock pin
-proc branch_of {iterm} {
-    set net [$iterm getNet]
-    for {set step 0} {$step < 64} {incr step} {
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
-            }
-        }
-        if {$driver eq ""} {
-            return [$net getName]
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            return [string map {\\ ""} [string range [$inst getName] 0 end-7]]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            error "clock branches: no input A on [$inst getName]"
-        }
-        set net [$input getNet]
-    }
-    error "clock branches: no gate or port within 64 cells of [[$iterm getInst] getName]"
-}
-
 # Group the register clock pins by branch, macros apart
 set file [open $out w]
 puts $file [format "%-8s %-64s %6s %7s %7s %7s" clock branch sinks min mean max]
 foreach clock {clk_pix clk_link} {
     set groups [dict create]
-    set all {}
-    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] func_slow] {
-        set name [get_full_name $pin]
-        set index [string last / $name]
-        set inst [$block findInst [string range $name 0 $index-1]]
-        if {[[$inst getMaster] isBlock]} continue
-        dict lappend groups [branch_of [$inst findITerm [string range $name $index+1 end]]] $latency
-        lappend all $latency
+    dict for {branch latencies} [clock_branches $clock func_slow] {
+        dict set groups [regsub {\.u_cell$} $branch ""] $latencies
     }
+    set all [concat {*}[dict values $groups]]
     foreach branch [lsort [dict keys $groups]] {
         set values [dict get $groups $branch]
         puts $file [format "%-8s %-64s %6d %7.3f %7.3f %7.3f" $clock $branch [llength $values] \

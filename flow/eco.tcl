@@ -12,6 +12,35 @@ proc logic_cells {block} {
 }
 set cells_before [logic_cells $block]
 
+# Find the early clock leaves
+# The tree builder balances the gated branches against one another only
+# coarsely, and the flow's own extraction reads far less of the spread than
+# sign-off's maximum RC, which weighs the clock trees' vias more. Timed with
+# sign-off's extraction of the routed design, each leaf net of registers whose
+# earliest register lies more than branch_spread before its clock's latest
+# gets a balance buffer for each balance_step of the shortfall.
+read_spef $::env(ROUTE_SPEF)
+set early_leaves {}
+foreach clock {clk_pix clk_link} {
+    set sinks [dict get [::clock_arrival::sinks $clock] func_slow]
+    set leaves [dict create]
+    set latencies {}
+    dict for {pin latency} $sinks {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $latency
+        lappend latencies $latency
+    }
+    set latest [tcl::mathfunc::max {*}$latencies]
+    puts [format "eco: %s registers from %.3f to %.3f ns at slow, in sign-off's extraction" $clock \
+        [tcl::mathfunc::min {*}$latencies] $latest]
+    dict for {name latencies} $leaves {
+        set short [expr {$latest - $branch_spread - [tcl::mathfunc::min {*}$latencies]}]
+        if {$short > 0} {
+            lappend early_leaves $name [expr {int(ceil($short / $balance_step))}] [llength $latencies]
+        }
+    }
+}
+
 # Time the routed design as sign-off does, from extracted parasitics
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
@@ -41,6 +70,31 @@ foreach port [get_ports {scan_in* scan_out*}] {
     }
     incr buffered
 }
+
+# Balance the early clock leaves
+set balance_buffers 0
+set balanced 0
+foreach {name count registers} $early_leaves {
+    set net [$block findNet $name]
+    set loads [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
+    if {[llength $loads] != $registers} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]] / [llength $loads]}]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    for {} {$count > 0} {incr count -1} {
+        lassign [clock_buffer $clock_chain_cell clock_balance_$balance_buffers $net $x $y] buffer net
+        foreach pin $loads {
+            $pin disconnect
+            $pin connect $net
+        }
+        $buffer setDoNotTouch 1
+        incr balance_buffers
+    }
+    incr balanced
+}
+puts "eco: $balanced clock leaves balanced with $balance_buffers buffers"
 
 # Repair slew and capacitance with a margin for sign-off's maximum RC
 # Sign-off reads the capacitance at 1.12 times this extraction, and the

@@ -94,3 +94,43 @@ proc pin_edge {macro} {
     }
     return [list $x $y]
 }
+
+# Return the clock gate or clock port above a register clock pin
+proc branch_of {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 64} {incr step} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [string map {\\ ""} [$inst getName]]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            error "clock branches: no input A on [$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    error "clock branches: no gate or port within 64 cells of [[$iterm getInst] getName]"
+}
+
+# Return the register clock latencies of a clock in a scene, by branch
+proc clock_branches {clock scene} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $scene] {
+        set name [get_full_name $pin]
+        set index [string last / $name]
+        set inst [$block findInst [string range $name 0 $index-1]]
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend groups [branch_of [$inst findITerm [string range $name $index+1 end]]] $latency
+    }
+    return $groups
+}

@@ -71,14 +71,17 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 slack_table groute
 macro_hold groute
-if {$worst_setup < 0 || $worst_hold < 0} {
+# The incremental route after hold repair can reroute a net round the
+# congestion and break the transition limit on it, so a second round follows.
+for {set round 1} {$round <= 2 && ($worst_setup < 0 || $worst_hold < 0)} {incr round} {
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -start_incremental
     global_route -end_incremental
     estimate_parasitics -global_routing
-    slack_table groute_repaired
+    slack_table groute_repaired_$round
 }
 hold_guard 0
 if {$worst_setup < -0.1 || $worst_hold < -0.05} {

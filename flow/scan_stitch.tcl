@@ -122,11 +122,18 @@ proc remove_dangling {net} {
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
         if {$driver eq "NULL"} break
         set next "NULL"
         foreach term [$driver getITerms] {
-            if {[$term isInputSignal]} { set next [$term getNet] }
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set next [$term getNet]
+                set kept [$next isDoNotTouch]
+                $next setDoNotTouch 0
+                $term disconnect
+                $next setDoNotTouch $kept
+            }
         }
         odb::dbInst_destroy $driver
         set net $next
@@ -138,21 +145,29 @@ proc remove_dangling {net} {
 # only chain buffers along their wires. The tree is built here instead: each
 # level groups eight neighbours along the serpentine and drives them from a
 # buffer at their centre, up to the port, which drives at most port_loads
-# of the top level's buffers.
+# of the top level's buffers. A group whose loads lie far apart, such as the
+# clock gates' test enables, gets the strongest buffer, to keep its wires
+# within the transition limit.
 proc control_tree {block port label sinks strip port_loads} {
     set level 0
+    set wide [expr {round(300.0 * [dbu])}]
     while {[llength $sinks] > $port_loads} {
-        set master [[ord::get_db] findMaster [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
         set ordered [serpentine $sinks $strip]
         set drivers {}
         for {set first 0} {$first < [llength $ordered]} {incr first 8} {
             set group [lrange $ordered $first [expr {$first + 7}]]
             set name "${label}_${level}_[expr {$first / 8}]"
-            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            set xs [lmap item $group { lindex $item 1 }]
+            set ys [lmap item $group { lindex $item 2 }]
+            set cell [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+            if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $wide} {
+                set cell sg13g2_buf_16
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             [$buffer findITerm X] connect $net
-            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $group]))}]
             foreach item $group {
                 [lindex $item 0] disconnect
                 [lindex $item 0] connect $net

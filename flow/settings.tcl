@@ -81,6 +81,8 @@ set dont_use_cells {
     sg13g2_dfrbpq_* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
 }
 set place_density 0.62
+# Each tie cell drives at most this many pins, Liberty's fanout limit.
+set tie_loads 8
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
@@ -104,3 +106,9 @@ set clock_chain_cell sg13g2_buf_8
 set clock_root_cell sg13g2_buf_16
 set gate_delay_buffers 8
 set link_delay_buffers 6
+# Clock leaves whose earliest register lies further than branch_spread before
+# the latest, in sign-off's extraction of the routed design, get a balance
+# buffer for each balance_step of the shortfall. The spread keeps 0.05 ns of
+# the plan's 0.25 ns for the routed repairs that follow.
+set branch_spread 0.20
+set balance_step 0.09

@@ -1,5 +1,9 @@
 # Settings that the frozen design and its ECOs share
 
+# Transition limit of every mode's constraints (Floorplan, Data transitions)
+[timing]
+max_slew_ns = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
