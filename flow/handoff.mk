@@ -12,12 +12,14 @@ IR_PICTURE := doc/images/rawc_ir_drop.png
 HANDOFF_SIGNOFF = $(HANDOFF_DIR)/signoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow fast
-COMMITTED_VIEWS := rawc.lef rawc_slow.lib rawc_fast.lib
+HANDOFF_MODELS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
+HANDOFF_COMPARISONS := $(HANDOFF_MODELS) $(HANDOFF_CORNERS:%=bist_%)
+COMMITTED_VIEWS := rawc.lef $(HANDOFF_MODELS:%=rawc_%.lib)
 CHECK_VIEWS = python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(HANDOFF_FINAL).def --gds $(HANDOFF_FINAL).gds \
 	--signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF))
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_FINAL).odb
 
-.PHONY: handoff handoff-views check-views views
+.PHONY: handoff handoff-views check-views views compare-model
 
 # Views of the block, whose abstract is held to release 1.0's size, pins and
 # obstructions
@@ -31,14 +33,14 @@ check-views:
 	$(CHECK_VIEWS)
 
 # Keep the views that pattern rules make on the way
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rawc_$(corner).spef \
-	$(HANDOFF_DIR)/rawc_$(corner).raw.lib $(HANDOFF_DIR)/rawc_$(corner).lib)
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rawc_%.spef) $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/rawc_%.raw.lib) \
+	$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/rawc_%.lib)
 
 # Every view, checked against the others and the final database
 handoff-views: $(HANDOFF_DIR)/checked
 
 $(HANDOFF_DIR)/checked: $(HANDOFF_DIR)/rawc.gds $(HANDOFF_DIR)/rawc.lef $(HANDOFF_DIR)/rawc_ir_map.csv \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/compared_%) $(MODES:%=$(HANDOFF_DIR)/rawc_%.sdc) scripts/check_views
+		$(HANDOFF_COMPARISONS:%=$(HANDOFF_DIR)/compared_%) $(MODES:%=$(HANDOFF_DIR)/rawc_%.sdc) scripts/check_views
 	@rm -f $@
 	@$(CHECK_VIEWS)
 	@touch $@
@@ -83,34 +85,71 @@ $(HANDOFF_DIR)/rawc.lef: $(HANDOFF_DIR)/rawc.raw.lef flow/handoff/finish_views.p
 $(HANDOFF_DIR)/rawc_%.sdc: $(HANDOFF_DIR)/rawc.raw.lef flow/handoff/finish_views.py
 	@python3 flow/handoff/finish_views.py sdc $* $(HANDOFF_DIR)/rawc_$*.raw.sdc $@
 
-# Timing models, one session a corner
-# The model reads the functional constraints without their drivers, whose
-# slew would enter every arc.
-$(HANDOFF_DIR)/model_func.sdc: constraints/func.sdc
+# Timing models, one session a mode and corner
+# A model reads its mode's constraints without their drivers, whose slew
+# would enter every arc.
+$(HANDOFF_DIR)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/rawc_%.raw.lib: $(HANDOFF_DIR)/rawc_%.spef $(HANDOFF_DIR)/model_func.sdc $(HANDOFF_DIR)/rawc_func.sdc \
-		$(HANDOFF_FINAL).odb flow/handoff/model.tcl flow/handoff/port_timing.tcl
+# Write one model: mode, corner, model name
+define model_session
 	@start=$$(date +%s); \
-	MODEL_CORNER=$* $(HANDOFF_ENV) $(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }; \
-	echo "handoff: $* model $$(( $$(date +%s) - start )) s"
-	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/model_$*.log
+	MODEL_MODE=$(1) MODEL_CORNER=$(2) $(HANDOFF_ENV) $(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$(3).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/model_$(3).log; exit 1; }; \
+	echo "handoff: $(3) model $$(( $$(date +%s) - start )) s"
+	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/model_$(3).log
+endef
+MODEL_SCRIPTS := $(HANDOFF_FINAL).odb flow/handoff/model.tcl flow/handoff/port_timing.tcl
+
+# Functional models, which also time the block's ports in BIST mode
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rawc_%.raw.lib): $(HANDOFF_DIR)/rawc_%.raw.lib: $(HANDOFF_DIR)/rawc_%.spef \
+		$(HANDOFF_DIR)/model_func.sdc $(HANDOFF_DIR)/rawc_func.sdc $(HANDOFF_DIR)/rawc_bist.sdc $(MODEL_SCRIPTS)
+	$(call model_session,func,$*,$*)
+
+# Shift models, with test_mode at 1 and scan_en free as in the shift constraints
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rawc_shift_%.raw.lib): $(HANDOFF_DIR)/rawc_shift_%.raw.lib: $(HANDOFF_DIR)/rawc_%.spef \
+		$(HANDOFF_DIR)/model_shift.sdc $(HANDOFF_DIR)/rawc_shift.sdc $(MODEL_SCRIPTS)
+	$(call model_session,shift,$*,shift_$*)
 
 $(HANDOFF_DIR)/rawc_%.lib: $(HANDOFF_DIR)/rawc_%.raw.lib $(HANDOFF_DIR)/rawc.lef $(HANDOFF_SIGNOFF)/report.json \
 		flow/handoff/finish_views.py
 	@python3 flow/handoff/finish_views.py lib $* $< $@ --leakage $(HANDOFF_DIR)/rawc_$*.leakage \
 		--lef $(HANDOFF_DIR)/rawc.lef --signoff $(HANDOFF_SIGNOFF)
 
-# Each model in place of the block, against the block's own port timing
-$(HANDOFF_DIR)/compared_%: $(HANDOFF_DIR)/rawc_%.lib flow/handoff/compare.tcl flow/handoff/compare_model.py
+# Time the ports around one model, and hold them to the block's own
+# A comparison is named by its corner, with the mode in front where it is not
+# the functional one. BIST has no model of its own, so its comparisons take
+# the functional models.
+comparison_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+comparison_corner = $(lastword $(subst _, ,$(1)))
+define compare_model
+	@MODEL_MODE=$(call comparison_mode,$(1)) MODEL_CORNER=$(call comparison_corner,$(1)) $(HANDOFF_ENV) \
+		$(PNR_RUN) flow/handoff/compare.tcl > $(HANDOFF_DIR)/compare_$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/compare_$(1).log; exit 1; }
+	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/compare_$(1).log
+	@python3 flow/handoff/compare_model.py $(HANDOFF_DIR) $(1) | tee $(HANDOFF_DIR)/compare_$(1).txt
+endef
+COMPARE_SCRIPTS := flow/handoff/compare.tcl flow/handoff/port_timing.tcl flow/handoff/compare_model.py
+
+# Each model in place of the block in its own mode
+$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/compared_%): $(HANDOFF_DIR)/compared_%: $(HANDOFF_DIR)/rawc_%.lib $(COMPARE_SCRIPTS)
 	@rm -f $@
-	@MODEL_CORNER=$* $(HANDOFF_ENV) $(PNR_RUN) flow/handoff/compare.tcl > $(HANDOFF_DIR)/compare_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/compare_$*.log; exit 1; }
-	@$(PNR_LOG_CHECK) $(HANDOFF_DIR)/compare_$*.log
-	@python3 flow/handoff/compare_model.py $(HANDOFF_DIR) $* | tee $(HANDOFF_DIR)/compare_$*.txt
+	$(call compare_model,$*)
 	@touch $@
+
+# The functional models in place of the block in BIST mode
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/compared_bist_%): $(HANDOFF_DIR)/compared_bist_%: $(HANDOFF_DIR)/rawc_%.lib \
+		$(HANDOFF_DIR)/rawc_bist.sdc $(COMPARE_SCRIPTS)
+	@rm -f $@
+	$(call compare_model,bist_$*)
+	@touch $@
+
+# One comparison on the views as they stand, without remaking them
+# (make compare-model COMPARISON=shift_slow)
+compare-model:
+	@test -n "$(COMPARISON)" || { echo "compare-model: give COMPARISON, such as shift_slow"; exit 1; }
+	$(call compare_model,$(COMPARISON))
 
 # Per-instance IR map at the virus power, and its picture
 $(HANDOFF_DIR)/rawc_ir_map.csv: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_FINAL).def flow/handoff/ir_map.py flow/handoff/ir_picture.py

@@ -42,9 +42,11 @@ def read_table(path, columns):
 def main():
     parser = argparse.ArgumentParser(description="Compare the timing model's port arcs with the block's timing.")
     parser.add_argument("folder", help="hand-off build folder")
-    parser.add_argument("corner", choices=("slow", "fast"))
+    parser.add_argument("comparison", help="corner, with the mode in front where it is not func (shift_slow, bist_fast)")
     options = parser.parse_args()
-    stem = f"{options.folder}/%s_{options.corner}_%s.txt"
+    if not re.fullmatch(r"((shift|bist)_)?(slow|fast)", options.comparison):
+        fail(f"no comparison is named {options.comparison}")
+    stem = f"{options.folder}/%s_{options.comparison}_%s.txt"
 
     # Compare every port check, as the arc that the model stands for
     block = read_table(stem % ("ports", "block"), ["port", "check", "clock", "slack", "arc", "span"])
@@ -65,7 +67,7 @@ def main():
             print(f"FAIL  {' '.join(key)}: model {model[key][1]:.4f} ns, block {arc_block:.4f} ns, "
                   f"{difference * 1000:+.1f} ps of a {span:.3f} ns span")
     ports = len({key[0] for key in block})
-    print(f"compare_model: {options.corner}: {len(block)} checks on {ports} ports, "
+    print(f"compare_model: {options.comparison}: {len(block)} checks on {ports} ports, "
           f"worst {worst[0] * 100:.2f}% ({' '.join(worst[1])}, {worst[2] * 1000:+.1f} ps)")
 
     # Compare the clock insertion delay, earliest and latest sink
@@ -86,7 +88,7 @@ def main():
 
     if failed:
         fail(f"{failed} figures differ by more than {LIMIT * 100:.0f}%")
-    print(f"compare_model: {options.corner}: passed")
+    print(f"compare_model: {options.comparison}: passed")
 
 
 if __name__ == "__main__":

@@ -2,9 +2,11 @@
 
 # Read the hand-off constraints without the bound on the resets
 # The bound ignores clock latency, which the model's setup arcs hold, so the
-# resets are compared on their plain setup checks instead. The clocks are
-# kept apart, so that a reset is checked against each clock on its own.
-proc read_port_constraints {sdc copy args} {
+# resets are compared on their plain setup checks instead. Shift mode times
+# the resets as ordinary inputs and has no bound, so the caller gives the
+# number of bounds that the mode has. The clocks are kept apart, so that a
+# reset is checked against each clock on its own.
+proc read_port_constraints {sdc copy bounds args} {
     set in [open $sdc]
     set out [open $copy w]
     set dropped 0
@@ -18,8 +20,8 @@ proc read_port_constraints {sdc copy args} {
     puts $out "set_clock_groups -asynchronous -group clk_pix -group clk_link"
     close $in
     close $out
-    if {$dropped != 1} {
-        error "expected one bound on the resets in $sdc, found $dropped"
+    if {$dropped != $bounds} {
+        error "expected $bounds bounds on the resets in $sdc, found $dropped"
     }
     read_sdc {*}$args $copy
 }
