@@ -226,6 +226,9 @@ swapped_scan_link       the scan inputs of the first flops of        ``make scan
                         netlist
 unparsed_ir_line        one voltage cut short in the IR results      ``make clock-cell-drop``: cannot
                                                                      parse voltage
+scaled_shift_model_arc  one output arc of ``scan_out[7]`` in the     ``make compare-model`` on the slow
+                        slow shift model 2% slower                   shift model: figures differ by more
+                                                                     than 1%
 missing_power_activity  the idle case's activity file removed        ``make power-measure``: no activity
                                                                      file
 unannotated_power_pins  the nets of slice 0 removed from the idle    ``make power-measure``: pins have no

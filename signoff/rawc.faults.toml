@@ -34,6 +34,17 @@ command = "python3 scripts/check_views --handoff build/handoff --frozen-lef view
 says = "FAIL  every pin keeps its direction, use and shapes"
 needs = ["build/handoff/rawc.lef"]
 
+# One output arc of the slow shift model made 2% slower, which the comparison
+# with the block's own port timing must catch. The comparison runs on the
+# views as they stand, so nothing is remade.
+[[fault]]
+name = "scaled_shift_model_arc"
+build = "python3 tests/faults/scale_model_arc build/handoff/rawc_shift_slow.lib 'scan_out[7]' 1.02"
+command = "make compare-model COMPARISON=shift_slow"
+says = "figures differ by more than 1%"
+needs = ["build/handoff/rawc_shift_slow.lib", "build/handoff/rawc_shift.sdc", "build/handoff/ports_shift_slow_block.txt",
+         "build/handoff/latency_shift_slow_block.txt"]
+
 # The idle case of the power script without its activity file, and with the
 # nets of slice 0 missing from it. The helper measures the case once into
 # build/faults/power and leaves a damaged file in place.
