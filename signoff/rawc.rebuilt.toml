@@ -12,3 +12,11 @@ built = "build/handoff/rawc_slow.lib"
 [[rebuilt]]
 committed = "views/rawc_fast.lib"
 built = "build/handoff/rawc_fast.lib"
+
+[[rebuilt]]
+committed = "views/rawc_shift_slow.lib"
+built = "build/handoff/rawc_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/rawc_shift_fast.lib"
+built = "build/handoff/rawc_shift_fast.lib"
