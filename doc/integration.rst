@@ -39,7 +39,9 @@ GDS                  ``rawc.gds``                the signed-off ``final.gds``, c
 LEF abstract         ``rawc.lef``                the final database, class BLOCK, with Metal1 to
                                                  Metal5 and TopMetal1 blocked over the die
 Liberty              ``rawc_slow.lib``,          the routed database with sign-off's parasitics,
-                     ``rawc_fast.lib``           functional mode, one session a corner
+                     ``rawc_fast.lib``,          one session a mode and corner (section Timing
+                     ``rawc_shift_slow.lib``,    models by mode)
+                     ``rawc_shift_fast.lib``
 netlist              ``rawc.v``,                 the final database, without and with fill, decap
                      ``rawc_physical.v``         and antenna cells (the second with supply pins)
 SPEF                 ``rawc_slow.spef``,         sign-off's extraction of the final layout
@@ -52,11 +54,79 @@ IR map               ``rawc_ir_map.csv``         sign-off's static IR analysis a
 
 The setup and hold checks of the timing models already contain the block's
 5% derates. Their clock-to-output and clock-tree arcs do not, so derate the
-rawc instance as you derate any other cell. With that, the models agree with
-timing of the full block within 1% of the path delays at both corners, and
-the build fails otherwise. There are no models of the shift and BIST modes.
-In the functional models ``scan_en`` and ``test_mode`` carry no arcs, because
-case analysis holds them at 0, and the resets carry setup arcs only.
+rawc instance as you derate any other cell. With that, every model agrees
+with timing of the full block in its mode within 1% of the path delays at
+both corners, and the build fails otherwise.
+
+Timing models by mode
+---------------------
+
+Time each mode with its own SDC and the models in this table, one corner
+per analysis. All models have the cell name ``rawc`` and the same pins, so
+you swap the library and keep the netlist.
+
+=====  ===================================  =========================  ==================
+mode   case values                          models                     SDC
+=====  ===================================  =========================  ==================
+func   ``test_mode`` 0, ``scan_en`` 0       ``rawc_slow.lib``,         ``rawc_func.sdc``
+                                            ``rawc_fast.lib``
+shift  ``test_mode`` 1, ``scan_en`` free    ``rawc_shift_slow.lib``,   ``rawc_shift.sdc``
+                                            ``rawc_shift_fast.lib``
+bist   ``test_mode`` 0, ``scan_en`` 0,      ``rawc_slow.lib``,         ``rawc_bist.sdc``
+       BIST ports selected inside           ``rawc_fast.lib``
+=====  ===================================  =========================  ==================
+
+In the shift models ``scan_en`` is left free, as the shift SDC leaves it,
+so that one model times both the shift and the capture between shifts.
+``scan_en`` then carries setup and hold arcs against both clocks, which you
+need to time the chip's scan enable into the block. Its setup arcs are the
+longest of any input, because ``scan_en`` fans out to every scan flop
+through its own buffer tree: 8.22 ns before ``clk_link`` and 7.63 ns before
+``clk_pix`` at the pin at slow (3.06 and 2.85 ns at fast). For the shift
+alone, set ``scan_en`` to 1 in your SDC. The other arcs do not depend on
+it: timed with ``scan_en`` held at 1, the block gave every other port check
+within 0.1 ps of the free case, and ``scan_en`` lost its arcs.
+
+The shift models also give the resets hold arcs, because the shift SDC
+times the resets as ordinary inputs against both clocks, where the
+functional SDC bounds them as asynchronous inputs and checks setup only.
+All other arcs equal the functional models' within 0.4 ps, the insertion
+delays included. ``test_mode`` carries no arc in any model, because every
+mode holds it constant, and ``scan_en`` carries none in the functional
+models.
+
+Memory BIST runs at the functional clocks with ``test_mode`` and
+``scan_en`` at 0, so it has no models of its own. The BIST enables that
+select the memories' BIST ports act inside the block, on no path that
+reaches a port. The build times the block's ports in BIST mode with those
+ports selected and holds the functional models to that timing, as it holds
+every model to its own mode. The block's port timing in BIST mode equals its
+functional port timing on all 372 checks at both corners, so the functional
+models cover BIST with the same figures as the functional mode.
+
+The comparisons of release 1.2's final database give these figures
+(``runs/shift_models.rst``). A port figure is the difference between the
+model's arc and the block's, as a share of the delays that the arc combines.
+An insertion figure is a share of the clock's latest insertion delay.
+
+=====  ========================  ==================  ====================================  =================
+mode   model                     checks              worst port difference                 worst insertion
+=====  ========================  ==================  ====================================  =================
+func   ``rawc_slow.lib``         372 on 186 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
+func   ``rawc_fast.lib``         372 on 186 ports    0.44% (``link_data[50]``, +5.1 ps)    0.61%
+shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
+shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.44% (``link_data[55]``, +5.2 ps)    0.61%
+bist   ``rawc_slow.lib``         372 on 186 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
+bist   ``rawc_fast.lib``         372 on 186 ports    0.44% (``link_data[50]``, +5.1 ps)    0.61%
+=====  ========================  ==================  ====================================  =================
+
+On the scan ports of the shift models the worst differences are 0.16% at
+slow and 0.36% at fast (``scan_in``, ``scan_out`` and ``scan_en``).
+
+Every model gives the die as its area, the block's leakage at its corner
+and the virus power of section Power and drop, so the shift models carry
+the same figures as the functional ones. The power of the block while it
+shifts has not been measured.
 
 Pins
 ----
@@ -232,7 +302,9 @@ Scan
 
 Eight chains shift on the functional clocks at the 40 ns shift period with
 ``test_mode`` and ``scan_en`` high. Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``. ``scan_out`` is 0 while ``test_mode`` is low.
+``scan_out[n]``. ``scan_out`` is 0 while ``test_mode`` is low. Time the
+chains with the shift models and ``rawc_shift.sdc`` (section Timing models
+by mode).
 
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop

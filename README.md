@@ -80,15 +80,18 @@ The 1.1 ECO's record is `runs/eco_rows.rst`. The skew of 1.1 is traced in
 ## Views
 
 `make handoff` builds the views and checks them against one another and the
-final database: the GDS, the LEF abstract, Liberty timing models at the slow
-and fast corners, the final netlist with and without physical cells, SPEF at
-both corners, the SDC of each mode and the per-instance IR map at the virus
-power. The check also holds the abstract to release 1.0's
-(`views/release-1.0/rawc.lef`), whose size, pins and obstructions every
-release keeps. `make views` copies the abstract and the timing models to
-`views/`, and `[[rebuilt]]` in the sign-off configuration holds the
-committed copies to the built ones. The committed views and
-`doc/images/rawc_ir_drop.png` are release 1.2's. `doc/integration.rst` is
+final database: the GDS, the LEF abstract, Liberty timing models of the
+functional and shift modes at the slow and fast corners, the final netlist
+with and without physical cells, SPEF at both corners, the SDC of each mode
+and the per-instance IR map at the virus power. The check also holds the
+abstract to release 1.0's (`views/release-1.0/rawc.lef`), whose size, pins
+and obstructions every release keeps. `make views` copies the abstract and
+the timing models to `views/`, and `[[rebuilt]]` in the sign-off
+configuration holds the committed copies to the built ones. Every model is
+held to the full block's port timing in its own mode, and the functional
+models also to the block in BIST mode. The committed views and
+`doc/images/rawc_ir_drop.png` are release 1.2's, and the shift models were
+added from its database (`runs/shift_models.rst`). `doc/integration.rst` is
 the chip integrator's guide, with the power budget.
 
 ## Closed and open
