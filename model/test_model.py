@@ -354,7 +354,7 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault",
-        "rows", "rowlimit")
+        "rows", "rowlimit", "longidle")
 
 
 def read_lane(path):
@@ -451,3 +451,93 @@ def test_case_files(run):
                 assert whole == len(decoded.rows)
             position += 1
     print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one")
+
+
+# Long idles
+
+def frame_gaps(lines):
+    # List the idles between frames: their cycles, link_hold patterns and resets
+    gaps = []
+    cycle = 0
+    frame_high = False
+    ended = None
+    hold = 0
+    holds = set()
+    resets = []
+    for line in lines:
+        fields = line.split(" ")
+        if fields[0] == "H":
+            hold = int(fields[1], 16)
+            continue
+        if fields[0] == "R":
+            resets.append(int(fields[1], 16))
+            continue
+        if fields[0] == "D":
+            ended = None
+            continue
+        if fields[0] == "P":
+            cycles, high = 1, bool(int(fields[1], 16) & 4)
+        elif fields[0] == "I":
+            cycles, high = int(fields[1], 16), bool(int(fields[2], 16) & 4)
+        else:
+            continue
+        if high and not frame_high and ended is not None:
+            gaps.append((cycle - ended, holds, resets))
+        if frame_high and not high:
+            ended = cycle
+            holds = set()
+            resets = []
+        if not high and cycles:
+            holds.add(hold)
+        cycle += cycles
+        frame_high = high
+    return gaps
+
+
+def long_idle_faults(lines):
+    gaps = frame_gaps(lines)
+    faults = []
+    if len(gaps) < 4:
+        faults.append(f"{len(gaps)} idles between frames")
+    for index, (cycles, holds, resets) in enumerate(gaps):
+        if cycles * make_cases.PIX_PERIOD_NS < 10000:
+            faults.append(f"idle {index} lasts {cycles} cycles")
+    if not any({0, 3} <= holds for cycles, holds, resets in gaps):
+        faults.append("no idle holds link_hold both low and high")
+    resets = sorted(kind for cycles, holds, kinds in gaps for kind in kinds)
+    if resets != [make_cases.PIXEL_RESET, make_cases.LINK_RESET]:
+        faults.append(f"resets {resets} in the idles")
+    return faults
+
+
+def drive_lines(run):
+    with open(os.path.join(CASES, run, "drive.txt")) as handle:
+        return handle.read().splitlines()[1:]
+
+
+def test_long_idles():
+    lines = drive_lines("longidle")
+    for cycles, holds, resets in frame_gaps(lines):
+        print(f"longidle: idle of {cycles} cycles, link_hold patterns {sorted(holds)}, resets {resets}")
+    assert long_idle_faults(lines) == []
+
+
+def test_long_idle_faults_found():
+    lines = drive_lines("longidle")
+    short = [line.replace("I 2bc 0", "I 100 0") for line in lines]
+    assert any("lasts" in fault for fault in long_idle_faults(short))
+    unheld = [line for line in lines if line != "H 3"]
+    assert "no idle holds link_hold both low and high" in long_idle_faults(unheld)
+    no_reset = [line for line in lines if line != "R 2 8"]
+    assert any(fault.startswith("resets") for fault in long_idle_faults(no_reset))
+    assert long_idle_faults(drive_lines("workload")) != []
+
+
+def test_long_idle_too_short():
+    case = make_cases.Case("short", CASE_GROUP_SIZE)
+    case.init()
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.LONG_IDLE_CYCLES - 1)
+    with pytest.raises(make_cases.CaseError, match="shorter than"):
+        case.frame(images.flat_rows(1), idle_before=make_cases.LONG_IDLE_CYCLES)
