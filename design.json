@@ -43,7 +43,8 @@
       "+test=config",
       "+test=bist",
       "+test=rows",
-      "+test=rowlimit"
+      "+test=rowlimit",
+      "+test=longidle"
     ]
   },
   "spec": "doc/index.rst",

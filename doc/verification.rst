@@ -117,9 +117,15 @@ test=rowlimit      marks inside a running row, marks without ``pix_valid`` and a
                    disabled; a disabled frame of 4,608 marks that saturates the
                    rows field; a frame of one cycle; a frame refused by BIST
                    between two accepted ones
+test=longidle      five frames of two rows, each after the first following an idle
+                   of 11 us (1,320 cycles) with both clocks running, in which every
+                   clock gate closes; the idles keep ``link_hold`` low, raise it on
+                   quiet lanes until 240 cycles into the next frame, toggle it after
+                   a pixel reset, and hold it high across a link reset; the first
+                   pair of each frame lies far from the substitutes of row 0
 =================  ================================================================
 
-Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the eleven
+Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the twelve
 runs of ``design.json`` take about 4 seconds together and the memfault run
 about 6.
 
