@@ -17,6 +17,9 @@ SCAN_SHIFT_SIM = $(SIM) sim $(SIM_OPTIONS) -notimingchecks -sdf {sdf} --top {top
 RESET_XCHECK_SIM = $(SIM) sim $(SIM_OPTIONS) --top {top}
 RESET_XCHECK_NETLIST_SIM = $(SIM) sim $(SIM_OPTIONS) -nospecify --top {top}
 
+# Clock gate probe on a bench run, on the RTL or a netlist with untimed cells
+GATE_IDLE_SIM = $(SIM) sim $(SIM_OPTIONS) -nospecify --seed 1 --top {top}
+
 # Activity of a bench run on the final netlist, for power
 # The script fills in {top}, {activity}, {scope} and {from_ps} and appends the
 # sources and plusargs. The file is SAIF of the nets in the scope, from
