@@ -138,6 +138,29 @@ it for coverage and mutants, but not in the netlist simulations, and not for
 the mutant figures of a release. By hand it passes on the final netlist too
 (about 150 seconds in Verilator).
 
+Clock gates in long idles
+-------------------------
+
+Every one of the 51 clock gates of *Architecture*, section Clock gating,
+must close once the lanes have drained and the resets have passed, and open
+again for the next frame. The longidle run keeps each idle long enough for
+that, and its resets come 700 cycles into an idle, after every gate has
+closed. The bench sees only the ports, so ``make gate-idle`` shows the
+closing in a separate simulation of the same run. It adds
+``tests/gates/rawc_gate_probe.sv``, which binds a probe into every instance
+of the kit's clock gate cell and prints each run of gated clock pulses. The
+script ``scripts/gate_idle`` finds the idles of 10 us or more in the drive
+script and cuts each at its resets. It fails when the run does not pass,
+when other than 51 gates hold the probe, or when any gate pulses in the
+last 256 ``clk_pix`` cycles of an idle part, and it prints for each part the
+cycle from which every gate stayed closed::
+
+    make gate-idle
+    make gate-idle-netlist GATE_IDLE_NETLIST=PATH/final.v
+
+The probe binds to the cell, so the same files serve the RTL and the
+netlists, and a run takes a few seconds.
+
 Rows of the last frame
 ----------------------
 

@@ -7,8 +7,10 @@ SCAN_CHAINS ?= build/pnr/reports/scan_chains.txt
 XCHECK_NETLIST ?= build/synth/rawc.v
 XCHECK_RTL ?= rtl
 XCHECK_SCRIPT ?= scripts/reset_xcheck
+GATE_IDLE_CASE ?= longidle
+GATE_IDLE_NETLIST ?= build/synth/rawc.v
 
-.PHONY: scan-shift reset-xcheck reset-xcheck-netlist clock-cell-drop final-checks
+.PHONY: scan-shift reset-xcheck reset-xcheck-netlist gate-idle gate-idle-netlist clock-cell-drop final-checks
 
 # Shift through every chain of the stitched netlist
 scan-shift:
@@ -20,6 +22,13 @@ reset-xcheck:
 
 reset-xcheck-netlist:
 	RESET_XCHECK_SIM='$(RESET_XCHECK_NETLIST_SIM)' python3 $(XCHECK_SCRIPT) --netlist $(XCHECK_NETLIST) --out build/checks/reset_xcheck_$(subst /,_,$(XCHECK_NETLIST))
+
+# Watch every clock gate through the long idles of a bench run
+gate-idle:
+	GATE_IDLE_SIM='$(GATE_IDLE_SIM)' python3 scripts/gate_idle --case $(GATE_IDLE_CASE) --out build/checks/gate_idle_$(GATE_IDLE_CASE)
+
+gate-idle-netlist:
+	GATE_IDLE_SIM='$(GATE_IDLE_SIM)' python3 scripts/gate_idle --case $(GATE_IDLE_CASE) --netlist $(GATE_IDLE_NETLIST) --out build/checks/gate_idle_$(GATE_IDLE_CASE)_$(subst /,_,$(GATE_IDLE_NETLIST))
 
 # Supply drop at the clock buffers and gates, from the sign-off's IR run
 FINAL_DIR ?= build/pnr_back
