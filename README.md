@@ -115,9 +115,6 @@ Open:
   in a cycle in which nothing reads it (*Verification*, section Mutants).
 - The `clk_pix` latency is 2.57 ns at slow, 0.07 ns over the plan's "about
   2.5 ns", from the eighth chain buffer that brought the skew within 0.25.
-- The idle case is a bench of the power script's own, so the bench's twelve
-  runs do not hold a long idle between frames; the review's lock-step runs
-  did, outside the project.
 - The frame averages rest on the workload run's 66-cycle row blanking.
 - From release 1.0: the density rules were not run and no metal fill is
   drawn; the faulty-memory run is an extra bench, so its catch does not
@@ -128,9 +125,10 @@ Open:
 The test command is `make ci`. It runs the model's tests, the unit benches,
 the sign-off command's lock, design, bench, coverage and mutant checks, the flow from
 synthesis through detailed placement with equivalence, early sign-off and
-the floorplan check, the scan shift simulation on the placed netlist and the
-four-state reset check. `make finish` continues to GDS, `make handoff`
-builds the views, and `make signoff` runs the whole sign-off with the kit's
+the floorplan check, the scan shift simulation on the placed netlist, the
+four-state reset check and the probe that shows every clock gate closed in
+the long idles of the longidle run (`make gate-idle`). `make finish`
+continues to GDS, `make handoff` builds the views, and `make signoff` runs the whole sign-off with the kit's
 extra DRC rules beside it, the project's own checks on the final layout, the
 three power cases (`make power-cases`) and the clock arrival by gate branch
 (`make clock-branches`). `make eco-layout ECO=NAME` lays a
