@@ -159,7 +159,8 @@ cycle from which every gate stayed closed::
     make gate-idle-netlist GATE_IDLE_NETLIST=PATH/final.v
 
 The probe binds to the cell, so the same files serve the RTL and the
-netlists, and a run takes a few seconds.
+netlists, and a run takes a few seconds. CI runs ``make gate-idle`` on the
+RTL.
 
 Rows of the last frame
 ----------------------
@@ -199,10 +200,11 @@ The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. On release 1.2 the bench of ``design.json`` catches 28
 and 17 of them (93.3% and 85%), which is what counts at a release; the
 draw holds mutants of the new clock gates' enables, and the bench catches
-each. The faulty-memory run catches two more control mutants that only a
-failing memory shows: the port B engine's read enable stuck at 0, and the
-row buffers' BIST write enable set by a pixel reset, while their BIST enable
-is low. In earlier draws two runs caught mutants that no other run showed:
+each. The longidle run of release 1.3 leaves the draw and every verdict
+as they were. The faulty-memory run catches two more control mutants that
+only a failing memory shows: the port B engine's read enable stuck at 0,
+and the row buffers' BIST write enable set by a pixel reset, while their
+BIST enable is low. In earlier draws two runs caught mutants that no other run showed:
 
 ==========  ==================================================================
 run         mutant
