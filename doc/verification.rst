@@ -117,9 +117,15 @@ test=rowlimit      marks inside a running row, marks without ``pix_valid`` and a
                    disabled; a disabled frame of 4,608 marks that saturates the
                    rows field; a frame of one cycle; a frame refused by BIST
                    between two accepted ones
+test=longidle      five frames of two rows, each after the first following an idle
+                   of 11 us (1,320 cycles) with both clocks running, in which every
+                   clock gate closes; the idles keep ``link_hold`` low, raise it on
+                   quiet lanes until 240 cycles into the next frame, toggle it after
+                   a pixel reset, and hold it high across a link reset; the first
+                   pair of each frame lies far from the substitutes of row 0
 =================  ================================================================
 
-Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the eleven
+Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the twelve
 runs of ``design.json`` take about 4 seconds together and the memfault run
 about 6.
 
@@ -131,6 +137,30 @@ memfault run stands in ``signoff/rawc.toml`` as a second bench, built from
 it for coverage and mutants, but not in the netlist simulations, and not for
 the mutant figures of a release. By hand it passes on the final netlist too
 (about 150 seconds in Verilator).
+
+Clock gates in long idles
+-------------------------
+
+Every one of the 51 clock gates of *Architecture*, section Clock gating,
+must close once the lanes have drained and the resets have passed, and open
+again for the next frame. The longidle run keeps each idle long enough for
+that, and its resets come 700 cycles into an idle, after every gate has
+closed. The bench sees only the ports, so ``make gate-idle`` shows the
+closing in a separate simulation of the same run. It adds
+``tests/gates/rawc_gate_probe.sv``, which binds a probe into every instance
+of the kit's clock gate cell and prints each run of gated clock pulses. The
+script ``scripts/gate_idle`` finds the idles of 10 us or more in the drive
+script and cuts each at its resets. It fails when the run does not pass,
+when other than 51 gates hold the probe, or when any gate pulses in the
+last 256 ``clk_pix`` cycles of an idle part, and it prints for each part the
+cycle from which every gate stayed closed::
+
+    make gate-idle
+    make gate-idle-netlist GATE_IDLE_NETLIST=PATH/final.v
+
+The probe binds to the cell, so the same files serve the RTL and the
+netlists, and a run takes a few seconds. CI runs ``make gate-idle`` on the
+RTL.
 
 Rows of the last frame
 ----------------------
@@ -170,10 +200,11 @@ The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. On release 1.2 the bench of ``design.json`` catches 28
 and 17 of them (93.3% and 85%), which is what counts at a release; the
 draw holds mutants of the new clock gates' enables, and the bench catches
-each. The faulty-memory run catches two more control mutants that only a
-failing memory shows: the port B engine's read enable stuck at 0, and the
-row buffers' BIST write enable set by a pixel reset, while their BIST enable
-is low. In earlier draws two runs caught mutants that no other run showed:
+each. The longidle run of release 1.3 leaves the draw and every verdict
+as they were. The faulty-memory run catches two more control mutants that
+only a failing memory shows: the port B engine's read enable stuck at 0,
+and the row buffers' BIST write enable set by a pixel reset, while their
+BIST enable is low. In earlier draws two runs caught mutants that no other run showed:
 
 ==========  ==================================================================
 run         mutant
