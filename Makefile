@@ -23,7 +23,7 @@ EQ_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/procs.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/procs.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/procs.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 PLACED := $(PNR_DIR)/6_detail_place
 
 .PHONY: all synth synth-trials floorplan place timing picture equivalence early check-floorplan ci-flow ci clean FORCE

@@ -84,6 +84,35 @@ set place_density 0.62
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
+# Spare cells
+# Every group holds each kind in the count given, so a slice's two groups
+# hold 64 gates and 16 flops (Floorplan, Spare cells). A spare is named
+# spare_<group>_<kind>_<n> and a tie spare_<group>_tie_hi_<n> or
+# spare_<group>_tie_lo_<n>, with n counting from 0 within the group. The flow
+# and the metal-only ECO stage both read the set from here.
+set spare_kinds {
+    inv      sg13g2_inv_2      6
+    buf      sg13g2_buf_4      4
+    nand2    sg13g2_nand2_1    5
+    nor2     sg13g2_nor2_1     5
+    a21oi    sg13g2_a21oi_1    3
+    o21ai    sg13g2_o21ai_1    3
+    mux2     sg13g2_mux2_1     2
+    xor2     sg13g2_xor2_1     2
+    xnor2    sg13g2_xnor2_1    2
+    sdfrbpq  sg13g2_sdfrbpq_1  8
+}
+set spare_groups {
+    s0_pipe s1_pipe s2_pipe s3_pipe
+    s0_rate s1_rate s2_rate s3_rate
+    shared_south shared_middle
+    link_0 link_1 link_2 link_3
+}
+set spare_tie_fanout 8
+set spare_rows 6
+set spare_reach 500.0
+set spare_spread 60.0
+
 # Scan
 set scan_chains 8
 set scan_flop_twins {
