@@ -50,3 +50,12 @@ build = "python3 tests/faults/power_activity --drop 'g_slice[0].'"
 command = "python3 tests/faults/power_activity && make power-measure POWER_CASES=idle POWER_OUT=build/faults/power POWER_SPEF=build/handoff/rawc_slow.spef"
 says = "pins have no activity"
 needs = ["build/pnr_back/final.odb", "build/pnr_back/final.v", "build/handoff/rawc_slow.spef"]
+
+# One spare group taken out of the placed DEF, which the floorplan check must
+# miss by name, by reach and on the chains
+[[fault]]
+name = "missing_spare_group"
+build = "python3 tests/faults/drop_spare_group build/pnr/6_detail_place.def link_1"
+command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
+says = "FAIL  spare group link_1: 0 spares"
+needs = ["build/pnr/6_detail_place.def"]
