@@ -26,7 +26,7 @@ FLOOR_SCRIPTS := flow/settings.tcl flow/procs.tcl flow/floorplan.tcl flow/scan_s
 PLACE_SCRIPTS := flow/settings.tcl flow/procs.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 PLACED := $(PNR_DIR)/6_detail_place
 
-.PHONY: all synth synth-trials floorplan place timing picture equivalence early check-floorplan ci-flow ci clean FORCE
+.PHONY: all synth synth-trials floorplan place timing picture spare-picture equivalence early check-floorplan ci-flow ci clean FORCE
 
 all: ci-flow
 
@@ -133,6 +133,11 @@ check-floorplan: $(PLACED).odb
 # Layout picture, in the open tools
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# Placement picture with the spare groups framed
+spare-picture: $(PLACED).odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_picture.py -rd def_file=$(PLACED).def \
+		-rd png_file=doc/images/rawc_spares.png > $(PNR_DIR)/spare_picture.log 2>&1
 
 ci-flow: synth floorplan place equivalence early check-floorplan
 
