@@ -413,7 +413,9 @@ the west edge.
 
 Every register is scanned: release 1.1's row count, which its ECO left out
 of the chains, and the register that each clock gate keeps of its enable
-(section Clock gating) are in the chains of release 1.2.
+(section Clock gating) are in the chains of release 1.2. Since release 1.3
+the chains also hold the 112 spare flops that the layout adds for fixes after
+tapeout (*Floorplan*, section Spare cells).
 
 No chain ends on a synchronizer's first stage. That node may settle slowly in
 functional use, and it must drive nothing beyond its second stage and the

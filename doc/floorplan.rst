@@ -488,6 +488,153 @@ clock-cell script reads the per-instance IR map of the virus run and checks
 the second. These are the block's own limits. The chip's TopMetal2 trunks add
 their drop on top, as *Integration* notes.
 
+Spare cells
+-----------
+
+A fault found after tapeout is fixed in the metal layers alone, with cells
+that are already placed. The block therefore carries spare cells in 14
+groups spread along the data flow. Every group holds each kind of cell that
+such a fix needs, with its inputs on tie cells, so no spare switches. To use a
+spare, an ECO cuts the wire from the tie and joins the spare's pins to the
+logic that it serves.
+
+The set is sized for a fix of a few tens of gates and up to 16 registers in
+any one slice, in the shared units or on the link side. Each slice has two
+groups, one by its pipeline and one by its rate control, which hold 64 gates
+and 16 flops between them. The shared units have two groups and the link side
+has four, one per lane, so each of them holds at least as much. The gates are
+more than such a fix needs on its own, because its wires can run up to the
+reach below, and the inverters and buffers that drive them come from the same
+groups.
+
+=========  ================  =========  ======  ==========  ===============================================
+kind       cell              per group  in all  area (um2)  use
+=========  ================  =========  ======  ==========  ===============================================
+inv        sg13g2_inv_2      6          84      610         polarity, and driving a wire to the fix
+buf        sg13g2_buf_4      4          56      813         driving a wire from a distant group
+nand2      sg13g2_nand2_1    5          70      508         gating a term, with the inverters any AND or OR
+nor2       sg13g2_nor2_1     5          70      508         gating a term
+a21oi      sg13g2_a21oi_1    3          42      381         a condition merged into an existing term
+o21ai      sg13g2_o21ai_1    3          42      381         a condition merged into an existing term
+mux2       sg13g2_mux2_1     2          28      508         a select or a bypass
+xor2       sg13g2_xor2_1     2          28      406         a compare, a parity or CRC bit
+xnor2      sg13g2_xnor2_1    2          28      406         a compare
+sdfrbpq    sg13g2_sdfrbpq_1  8          112     7,112       a register, as scanned as the design's own
+tie_lo     sg13g2_tielo      9          126     915         every input but the flops' reset
+tie_hi     sg13g2_tiehi      1          14      102         the flops' ``RESET_B``
+total                        50         700     12,650
+=========  ================  =========  ======  ==========  ===============================================
+
+The 560 spares and 140 ties are 1.9% of the 35,981 synthesized cells and
+1.5% of the cell area of release 1.2 (841,713 um2).
+
+Groups
+~~~~~~
+
+The flow finds the macros by query after global placement and places each
+group from their edges. The points below are where it centres each group,
+from the die's origin.
+
+=============  ================================================  ===================  ==============
+group          place                                             centre (um)          flops' clock
+=============  ================================================  ===================  ==============
+s0_pipe        gap west of the slice 0 column, at mid-height     45, 360              slice 0 gate
+               of the south band
+s1_pipe        gap between the slice 0 and slice 1 columns       587, 360             slice 1 gate
+s2_pipe        gap between the slice 2 and slice 3 columns       1,739, 360           slice 2 gate
+s3_pipe        gap east of the slice 3 column                    2,280, 360           slice 3 gate
+shared_south   gap between the slice 1 and slice 2 columns,      1,163, 360           ``clk_pix``
+               by the configuration parser and the clock pin
+s0_rate to     middle band under the slice's column, halfway     299, 875, 1,451      slice gate
+s3_rate        between the row buffers' and the rate buffers'    and 2,027; 823
+               halos
+shared_middle  middle band at the centre, by the status unit     1,162, 823           ``clk_pix``
+               and the BIST controller
+link_0         north band west of the rate-buffer array, at      229, 1,175           ``clk_link``
+               the array's mid-height, by lane 0
+link_1,        north channel over the rate buffers of slices 1   800 and 1,525;       ``clk_link``
+link_2         and 2, by the output stages of lanes 1 and 2      1,436
+link_3         north band east of the array, by lane 3           2,096, 1,175         ``clk_link``
+=============  ================================================  ===================  ==============
+
+The pipeline groups stand in the gaps rather than under their columns,
+because placement puts each slice's predictor lanes there, slices 0 and 3 at
+the west and east edges and slices 1 and 2 in the gaps next to the centre.
+
+Every standard cell has a spare of each kind within 500 um, counted as x plus
+y, the length of a route between them. The groups stand 576 um apart along
+the south and middle bands, which are 463 um apart, so half the cells are
+within 200 um of a group and 83% within 300 um. The farthest places are the strip between the two columns of rate
+buffers, which has ``link_1`` 362 um to the west and ``shared_middle``
+below it, so that a cell near 1,310 um height is 487 um from both, and the
+west and east ends of the middle band, about 450 um from ``link_0`` or
+``link_3``. On the placed design the farthest cell is 482 to 486 um from a
+spare of each gate kind and 474 um from a spare flop.
+
+Each group is packed into six rows at most, with the widest row no longer
+than the group's cell width divided by six plus its widest cell. A group
+takes 56 x 19 um. The spares are placed by the flow on legal sites and held
+there (FIRM), so legalization moves the design's cells around them and never
+a spare.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and every flop's ``D`` is tied low, and every flop's
+``RESET_B`` is tied high, so every spare output is constant and the flops are
+out of reset. A tie drives at most eight inputs, the fanout limit of the cell
+library, so each group has nine low ties and one high tie, placed among the
+spares that they feed. The gates, the ties and the tie nets are dont_touch,
+so that repair and resizing leave them alone. The flops are not dont_touch,
+because the clock tree builder stops at a dont_touch register when it joins
+its clock pin.
+
+The spare flops are clocked, each on a leaf of its region's tree: the groups
+of a slice on the slice's gated clock, the shared groups on the ``clk_pix``
+root and the link groups on the ``clk_link`` root. A metal-only fix cannot
+add a clock branch, and a register hung on a built tree would miss its skew.
+A clocked spare has its latency balanced by the tree builder, so it can take
+the place of a register of its region. Its cost is the power of its clock pin,
+which the run record gives. The 64 flops behind the slice gates stop with
+their slices in blanking.
+
+The spare flops are on the scan chains. The flow makes them before the chains
+are stitched, so they join the chains of their clock by location, 80 on
+``clk_pix`` and 32 on ``clk_link``. Scan then tests them, so that no fix uses a
+faulty spare, and a fix that uses one leaves its chain as it is, since only
+``D`` and the loads of ``Q`` change. The chains are 1,054 or 1,055 flops on
+``clk_pix`` and 672 or 673 on ``clk_link``. The scan shift check names each
+spare flop with its chain and place.
+
+Names and checks
+~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_<group>_<kind>_<n>`` and every tie
+``spare_<group>_tie_hi_<n>`` or ``spare_<group>_tie_lo_<n>``, where *n*
+counts from 0 within the group. The tie nets are ``spare_<group>_low_<n>``
+and ``spare_<group>_high_<n>``. The set (groups, kinds, cells and counts)
+stands in ``flow/settings.tcl`` as ``spare_groups`` and ``spare_kinds``,
+where the flow and the metal-only ECO stage both read it.
+
+The 52% rule sizes the outline for the design's own cells, so the floorplan
+check holds the placed cells without the spares to it. The spares come on
+top, and every band stays within its budget of 65% with them.
+
+===========================  ===========  ===============
+placed cells                 area (um2)   of the free area
+===========================  ===========  ===============
+without spares               790,630      51.5%
+spares and their ties        12,650       0.8%
+with spares                  803,280      52.3%
+===========================  ===========  ===============
+
+``make check-floorplan`` checks the spares on the placed design: each group
+holds every kind in its count and cell, every input but ``CLK``, ``SCD`` and
+``SCE`` is on a tie of its own group with at most eight loads, each group
+lies within 60 um each way, every cell has a spare of each kind within
+500 um, the flops are clocked from ``clk_link`` in the link groups and from
+``clk_pix`` elsewhere, and every spare flop is on a chain.
+
 Functional ECO
 --------------
 

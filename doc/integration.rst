@@ -237,18 +237,21 @@ Eight chains shift on the functional clocks at the 40 ns shift period with
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,041   slice 0 BIST collar to slice 0 packer
-1      clk_pix     1,041   slice 0 packer to slice 1 rate control
-2      clk_pix     1,041   slice 1 rate control to slice 1 pixel input
-3      clk_pix     1,041   slice 2 pixel input to slice 3 packer
-4      clk_pix     1,041   slice 2 packer to slice 3 row buffer
-5      clk_pix     1,041   slice 3 BIST collar to slice 3 packer
-6      clk_link    656     slice 1 rate buffer's read side, both ends
-7      clk_link    657     slice 1 to slice 2 rate buffer's read side
+0      clk_pix     1,054   slice 0 BIST collar to slice 0 packer
+1      clk_pix     1,054   slice 0 packer to slice 1 rate control
+2      clk_pix     1,055   slice 1 predictor to slice 1 pixel input
+3      clk_pix     1,054   slice 2 pixel input to slice 2 rate control
+4      clk_pix     1,054   slice 2 BIST collar to slice 3 BIST collar
+5      clk_pix     1,055   slice 3 row buffer to slice 3 packer
+6      clk_link    672     slice 1 rate buffer's read side, both ends
+7      clk_link    673     slice 1 rate buffer's read side to a spare flop of
+                           lane 3 (``spare_link_3_sdfrbpq_2``)
 =====  ==========  ======  ===================================================
 
 Every register is in a chain, release 1.1's row count and the 51 registers
-that keep the clock gates' enables included (release 1.2). The chains
+that keep the clock gates' enables included (release 1.2), and so are the 112
+spare flops of release 1.3 (*Floorplan*, section Spare cells). A spare flop's
+``D`` is tied low, so it shifts like any other flop and captures 0. The chains
 serpentine across the die, so a chain between two named units passes
 through the shared units and the slices between them.
 

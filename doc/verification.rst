@@ -230,6 +230,9 @@ missing_power_activity  the idle case's activity file removed        ``make powe
                                                                      file
 unannotated_power_pins  the nets of slice 0 removed from the idle    ``make power-measure``: pins have no
                         case's activity file                         activity
+missing_spare_group     the cells of spare group ``link_1`` removed  the floorplan check: group link_1 has
+                        from the placed DEF                          no spares, cells beyond reach of each
+                                                                     kind, a clk_link chain cut short
 ======================  ===========================================  ======================================
 
 A whole sign-off run empties its own folder first, the IR results among
