@@ -519,7 +519,7 @@ o21ai      sg13g2_o21ai_1    3          42      381         a condition merged i
 mux2       sg13g2_mux2_1     2          28      508         a select or a bypass
 xor2       sg13g2_xor2_1     2          28      406         a compare, a parity or CRC bit
 xnor2      sg13g2_xnor2_1    2          28      406         a compare
-sdfrbpq    sg13g2_sdfrbpq_1  8          112     7,112       a register, as scanned as the design's own
+sdfrbpq    sg13g2_sdfrbpq_1  8          112     7,112       a register, scanned like the design's own
 tie_lo     sg13g2_tielo      9          126     915         every input but the flops' reset
 tie_hi     sg13g2_tiehi      1          14      102         the flops' ``RESET_B``
 total                        50         700     12,650
@@ -559,14 +559,16 @@ link_3         north band east of the array, by lane 3           2,096, 1,175   
 
 The pipeline groups stand in the gaps rather than under their columns,
 because placement puts each slice's predictor lanes there, slices 0 and 3 at
-the west and east edges and slices 1 and 2 in the gaps next to the centre.
+the west and east edges and slices 1 and 2 between the outer and inner
+columns.
 
 Every standard cell has a spare of each kind within 500 um, counted as x plus
 y, the length of a route between them. The groups stand 576 um apart along
 the south and middle bands, which are 463 um apart, so half the cells are
-within 200 um of a group and 83% within 300 um. The farthest places are the strip between the two columns of rate
-buffers, which has ``link_1`` 362 um to the west and ``shared_middle``
-below it, so that a cell near 1,310 um height is 487 um from both, and the
+within 200 um of a group and 83% within 300 um. The farthest places are the
+strip between the two columns of rate buffers, which has ``link_1`` 362 um
+to the west and ``shared_middle`` below it, so that a cell near 1,310 um
+height is 487 um from both, and the
 west and east ends of the middle band, about 450 um from ``link_0`` or
 ``link_3``. On the placed design the farthest cell is 482 to 486 um from a
 spare of each gate kind and 474 um from a spare flop.
