@@ -214,8 +214,8 @@ figure                      slow             fast             basis
 latency                                                       tree
 ``clk_link`` register       about 1.5 ns     about 0.7 ns     chain and the register tree
 latency
-levels from pin to          20 or fewer      \-               buffers, gates and the root counted
-register
+levels from pin to          24 or fewer      \-               buffers, inverters, gates and the root
+register                                                      counted
 skew within a clock         0.25 ns or less  0.25 ns or less  the tree's bound and routing
 lead, row buffers           0.91 ns or more  0.47 ns or more  Early macro clock, table below
 lead, rate buffers          1.07 ns or more  0.50 ns or more  Early macro clock, table below

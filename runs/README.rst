@@ -21,6 +21,9 @@ aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0 
 17ff932     sign-off        +0.258   0.000     +0.072    0.000     n/a        0      850,730       power.rst (electrical failed)
 3d37377     sign-off        +0.014   0.000     +0.085    0.000     n/a        0      841,257       power.rst (setup margin short)
 76ed0f8     sign-off        +0.313   0.000     +0.099    0.000     n/a        0      841,713       power.rst, release_1_2.rst
+8f67197     detailed place  +0.084   0.000     -0.613    -139.3    n/a        n/a    803,280       spares.rst (spare cells)
+5fb0560     sign-off        +0.040   0.000     +0.085    0.000     n/a        0      855,613       spares.rst (setup margin short)
+24719d0     sign-off        +0.264   0.000     +0.064    0.000     n/a        0      860,374       spares.rst (record not renewed)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and
