@@ -98,6 +98,9 @@ global_connect
 puts [format "constants: %d ties after placement, widest run %.1f um" $count [expr {double($spread) / [dbu]}]]
 save_stage 4_global_place
 
+# Add the spare cells in their groups, ahead of the chains that take their flops
+source flow/spares.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 save_stage 5_scan_stitch
