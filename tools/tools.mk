@@ -34,3 +34,6 @@ EQ_REFERENCE = $(SYNTH) ref --top rawc $(addprefix --lib ,$(EQ_LIBS)) --remove-p
 EQ_JOB_SCRIPT := tools/eqcheck_job.py
 EQ_JOB = python3 $(EQ_JOB_SCRIPT)
 EQ_RUN = $(EQCHECK) --config job.yaml
+
+# Mapping of a metal-only ECO's cones onto spare cells: OUT MODULE MASTERS THREADS
+ECO_MAP_RUN = $(SYNTH) tools/eco_map.tcl
