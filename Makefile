@@ -147,4 +147,5 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco_change.mk
+include flow/eco_metal.mk
 include flow/power_cases.mk
