@@ -83,23 +83,31 @@ def cone_module(cones, library, path):
                                 lambda name: wire(cell["pins"][name.group(1)]), expression)
             body.append(f"  assign {wire(cell['pins'][pin])} = {expression};")
             driven.add(cell["pins"][pin])
+    # The data pins of the registers are the outputs, unless a boundary net
+    # feeds them straight. The new registers' outputs join the boundary.
     targets = []
+    sources = dict(cones["boundary"])
     for register in cones["changed_registers"] + cones["new_registers"]:
-        for net in register["pins"].values():
-            if net not in targets:
+        master = register.get("master")
+        for pin, net in register["pins"].items():
+            if master and pin in library[master]["outputs"]:
+                sources[net] = ["register", register["name"]]
+            elif net not in cones["boundary"] and net not in targets:
                 targets.append(net)
     inputs = []
     header = []
-    for net, key in cones["boundary"].items():
+    for net, key in sources.items():
         if net in driven:
             fail(f"boundary net {net} is driven inside the cones")
+        if net not in identifiers:
+            continue
         if key[0] == "constant":
             header.append(f"  assign {wire(net)} = 1'b{key[1]};")
-        elif net in identifiers or net in targets:
+        else:
             inputs.append(net)
             header.append(f"  assign {wire(net)} = i{len(inputs) - 1};")
     for net in targets:
-        if net not in driven and net not in cones["boundary"]:
+        if net not in driven:
             fail(f"target net {net} has no driver in the cones")
     ports = [f"i{index}" for index in range(len(inputs))] + [f"o{index}" for index in range(len(targets))]
     lines = [f"module eco_cone({', '.join(ports)});"]
@@ -173,7 +181,7 @@ def main():
         if result.returncode or not os.path.isfile(mapped):
             if shortage:
                 break
-            fail(f"mapping failed, see {log}")
+            fail(f"the cones cannot be mapped onto {' '.join(allowed)}, see {log}")
         instances, assigns = read_mapped(mapped)
         need = Counter(master for master, pins in instances.values() if master not in TIE_CELLS)
         shortage = {master: count for master, count in need.items() if count > free_count.get(master, 0)}
@@ -236,7 +244,7 @@ def main():
     lines.append("}")
     lines.append("set eco_changed_registers {")
     for register in cones["changed_registers"]:
-        pins = {pin: resolved[net] for pin, net in register["pins"].items()}
+        pins = {pin: resolved.get(net, net) for pin, net in register["pins"].items()}
         lines.append(f"    {{{{{register['name']}}} {{{pin_words(pins)}}}}}")
     lines.append("}")
     lines.append("set eco_new_registers {")

@@ -300,6 +300,9 @@ proc attach {term key} {
     } elseif {[dict exists $net_of $key]} {
         set net [dict get $net_of $key]
     } else {
+        if {[$block findNet [db_name $key]] ne "NULL"} {
+            error "eco metal: new net $key is already in the start database"
+        }
         set net [odb::dbNet_create $block [db_name $key]]
         dict set net_of $key $net
     }
@@ -458,6 +461,18 @@ if {[file exists $report_dir/eco_metal_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $report_dir/eco_metal_antenna.rpt]
 puts "eco metal: [dict size $touched] nets routed again, $violations route violations, $antennas antenna violations"
+
+# Check the routes of the whole block
+# The router judges only the region that it routed again, and the moved
+# neighbours of a touched net can lie outside it.
+file delete -force $report_dir/eco_metal_check_drc.rpt
+check_routes $report_dir/eco_metal_check_drc.rpt
+set violations 0
+if {[file exists $report_dir/eco_metal_check_drc.rpt]} {
+    set violations [llength [lsearch -all [split [read [set file [open $report_dir/eco_metal_check_drc.rpt]]] \n] "violation type:*"]]
+    close $file
+}
+puts "eco metal: $violations route violations in the whole block"
 set file [open $report_dir/eco_metal_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
