@@ -40,6 +40,12 @@ source $::env(ECO_SPARES)
 puts "eco metal: [llength $eco_spare_cells] spare cells, [llength $eco_new_registers] new and\
     [llength $eco_changed_registers] changed registers, [llength $eco_free_spares] free spares"
 
+# Count the spare set of the settings against the free spares
+if {[info exists spare_kinds]} {
+    set listed [expr {[llength $spare_groups] * [tcl::mathop::+ {*}[lmap {kind master count} $spare_kinds { set count }]]}]
+    puts "eco metal: [llength $eco_free_spares] of the $listed spares of the spare set are free"
+}
+
 # Index the frozen registers by their RTL name
 # The database escapes the brackets of names, which the netlists do not.
 proc plain_name {name} {
