@@ -567,3 +567,117 @@ nets rerouted  3,474    twice the 1,243 nets that the patch touches (774 new
                         router's neighbours, and the outputs of the 988 cells
                         of the old cones, which go with them
 =============  =======  =====================================================
+
+Metal-only ECO
+--------------
+
+A change that comes after the base layers have gone to mask is made in the
+metal and via layers alone, with the spare cells that the layout already
+holds (section Spare cells). No cell is added, removed, moved, resized or
+swapped, and the fill stays, so every layer below Metal1 stays as it was.
+The change is the same folder ``eco/NAME/`` of patches as for a functional
+ECO, and you run it with::
+
+    make eco-metal ECO=NAME [ECO_START=BASE] [ECO_START_SYNTH=NETLIST]
+
+``ECO_START`` is the frozen database without its extension, by default the
+checkout's own final layout, and it must hold spares. ``ECO_START_SYNTH`` is
+the synthesized netlist that it was built from. The results stand in
+``build/eco_NAME/metal``.
+
+Steps
+~~~~~
+
+#. The patched copy of the sources is made and synthesized, and the new and
+   changed registers and their new cones are found, all as in steps 1 to 4
+   of the functional ECO.
+#. The free spares are found in the start's netlist by their names
+   (``spare_<group>_<kind>_<n>``). A gate is free when every input is on a
+   tie net and its output drives nothing, and a flop is free when its ``D``
+   is on a tie net. A spare that an earlier ECO used is therefore never
+   taken twice.
+#. The new cones are written as one module of plain logic and synthesized
+   with only the masters that have free spares. A master that the result
+   needs more often than it is free is barred, and the cones are mapped
+   again. Each new register takes a free spare flop.
+#. Each mapped cell gets an estimated place at the centre of what it joins:
+   the drivers of its boundary nets, the registers that it feeds and the
+   other mapped cells. It then takes the nearest free spare of its master,
+   the shortest pairs first. A second round measures each cell again from
+   the spares that its neighbours took.
+#. The spares' pins leave their tie nets and join the change's nets, the
+   changed registers' ``D`` pins move to their new cones, and a constant is
+   taken from the nearest spare tie net of its level. A spare's output that
+   already has a net keeps it, because a spare flop's ``Q`` continues its
+   scan chain.
+#. A new register is clocked like a frozen register that shares its clock
+   in the patched netlist. A spare flop already on a leaf under the same
+   root stays there. Otherwise its ``CLK`` moves to the nearest leaf buffer
+   under that root that drives fewer than 8 registers.
+#. Every touched net loses its wires and is routed again (incremental
+   global route, then detailed route). The routes of the whole block and
+   the antennas are then checked.
+#. The stage compares the name, master, location and orientation of every
+   cell, fill included, with the start database, and fails on any
+   difference. It then writes the final database, DEF and netlist, and the
+   GDS is merged.
+#. The base layers of the GDS are compared with the start's GDS (below).
+
+The changed registers' old cones stay where they are and drive nothing,
+because no cell may be removed. The stage cannot repair timing either, so
+you judge its slack tables (``slack_eco_metal_start.txt`` and
+``slack_eco_metal_final.txt``). A path that misses must be laid out again
+from other spares or wait for a functional ECO. A spare flop stays on its
+scan chain, so the chains keep their lengths, and the new register is
+scanned from the first.
+
+The stage refuses a change that it cannot lay in, and says why. A master
+that is short of spares after every mapping is named with the count
+needed and the count free (for example ``7 sg13g2_nand2_1 (nand2), 1
+free``). Too few free spare flops, a new register whose clock no frozen
+register shares, and a leaf tree with no room left also stop it.
+
+Base-layer check
+~~~~~~~~~~~~~~~~
+
+``scripts/check_base_layers`` compares every layer that the PDK's layer map
+(``libs.tech/klayout/tech/sg13g2.lyp``) lists before Metal1: Substrate (40),
+Activ (1), GatPoly (5), PolyRes (128), NWell (31), nBuLay (32), PWell (46),
+pSD (14), nSD (7), SalBlock (28), ThickGateOx (44) and Cont (6). Every data
+type of these layers that either GDS draws is flattened in both and XORed,
+in tiles of 200 um on 4 threads. The check fails on any difference, on a
+layer that one file draws and the other does not, on a layer that the
+kit's standard cells draw but a file lacks, and on a file that is missing
+or cannot be read. The layouts of this block draw Activ, GatPoly, Cont, pSD
+and NWell. An XOR of each layer takes about 5 to 20 s, and the check
+about a minute in all.
+
+``make eco-metal`` runs the check after the GDS merge, and you can run it
+alone with ``make eco-metal-base``. ``make eco-metal-fault`` moves the
+first spare that the ECO took by one site in a copy of its DEF and runs the
+check on that copy's GDS. It passes only when the check fails there. A shift
+inside a row leaves the merged NWell as it was, so that layer passes and
+the others fail.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-metal-equivalence ECO=NAME`` proves the ECO's netlist equal to
+the patched RTL, in the same way as the flow's own equivalence check, with
+the hints of the start's synthesis. The unused spares and the old cones
+drive nothing that the proof compares.
+
+====================================  ==================================================
+file in ``build/eco_NAME/metal``      content
+====================================  ==================================================
+``spares.txt``                        needed and free spares of each master
+``reports/eco_metal_spares.txt``      the spares taken, their role, place and distance
+                                      from their estimate
+``reports/eco_metal_clock.txt``       the leaf of each new register
+``reports/eco_metal_nets.txt``        the nets routed again
+``reports/eco_metal_cells.txt``       the differences of the cell list, empty when it
+                                      is unchanged
+``base_layers.txt``                   the base-layer check, written when it passes
+``final.odb``, ``.def``, ``.v``,      the ECO's layout
+``.gds``
+====================================  ==================================================

@@ -135,7 +135,8 @@ extra DRC rules beside it, the project's own checks on the final layout, the
 three power cases (`make power-cases`) and the clock arrival by gate branch
 (`make clock-branches`). `make eco-layout ECO=NAME` lays a
 functional change from `eco/NAME/` into a frozen database (*Floorplan*,
-section Functional ECO).
+section Functional ECO), and `make eco-metal ECO=NAME` lays it with the
+layout's spare cells in metal alone (section Metal-only ECO).
 
 The project needs the sign-off command `signoff`, the four tools listed in
 `tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures, the
