@@ -267,12 +267,14 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     need = Counter(master for name, master, kind, pins in cells)
+    if cones["new_registers"]:
+        need[free[flops[0]][0]] += len(cones["new_registers"])
     report = [f"{'kind':<8} {'master':<20} {'needed':>6} {'free':>6}"]
     for master in sorted(set(need) | set(free_count)):
         report.append(f"{kind_of.get(master, '-'):<8} {master:<20} {need.get(master, 0):>6} {free_count.get(master, 0):>6}")
     report.append("")
     report.append(f"cone cells before mapping  {len(cones['cells'])}")
-    report.append(f"spare cells after mapping  {len(cells)}")
+    report.append(f"spare gates after mapping  {len(cells)}")
     report.append(f"spare flops for new registers  {len(cones['new_registers'])}")
     report.append(f"mapping attempts  {attempt}")
     with open(arguments.report, "w") as handle:
