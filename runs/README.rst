@@ -21,6 +21,7 @@ aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0 
 17ff932     sign-off        +0.258   0.000     +0.072    0.000     n/a        0      850,730       power.rst (electrical failed)
 3d37377     sign-off        +0.014   0.000     +0.085    0.000     n/a        0      841,257       power.rst (setup margin short)
 76ed0f8     sign-off        +0.313   0.000     +0.099    0.000     n/a        0      841,713       power.rst, release_1_2.rst
+f74e25a     metal ECO       +0.382   0.000     +0.106    0.000     n/a        0      849,224       eco_metal.rst (trial, spares)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and
