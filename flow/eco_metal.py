@@ -226,13 +226,12 @@ def main():
         resolved[net] = key[port]
 
     # Find a register of the same clock for each new one
-    new_ports, new_instances = read_netlist(arguments.changed)
+    _, new_instances = read_netlist(arguments.changed)
     clock_loads = defaultdict(list)
     for name, (master, pins) in new_instances.items():
         if "CLK" in pins:
             clock_loads[pins["CLK"]].append(register_name(name))
-    new_names = {register["name"] for register in cones["new_registers"]}
-    new_plain = {register_name(name) for name in new_names}
+    new_plain = {register_name(register["name"]) for register in cones["new_registers"]}
 
     def pin_words(pins):
         return " ".join(f"{pin} {{{net}}}" for pin, net in sorted(pins.items()))
