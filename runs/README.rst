@@ -24,6 +24,7 @@ aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0 
 8f67197     detailed place  +0.084   0.000     -0.613    -139.3    n/a        n/a    803,280       spares.rst (spare cells)
 5fb0560     sign-off        +0.040   0.000     +0.085    0.000     n/a        0      855,613       spares.rst (setup margin short)
 24719d0     sign-off        +0.264   0.000     +0.064    0.000     n/a        0      860,374       spares.rst (record not renewed)
+f74e25a     metal ECO       +0.382   0.000     +0.106    0.000     n/a        0      849,224       eco_metal.rst (trial, spares)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and
