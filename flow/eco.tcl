@@ -99,12 +99,13 @@ puts "eco: $balanced clock leaves balanced with $balance_buffers buffers"
 # Repair slew and capacitance with a margin for sign-off's maximum RC
 # Sign-off reads the capacitance at 1.12 times this extraction, and the
 # routed repair below calls repair_design only where a limit is broken here,
-# which left a net at 309 fF against 300 in sign-off. The slew margin of 60%
-# holds every net to about 1 ns, because a slower edge makes its path grow
-# fast with the wire's capacitance. In release 1.3 the BIST compare of slice
-# 1's link-side collar, whose single-drive gates gave edges of 0.9 to 1.2 ns
-# on up to 176 fF, read 0.53 ns worse at sign-off than here.
-repair_design -slew_margin 60 -cap_margin 15
+# which left a net at 309 fF against 300 in sign-off. The slew margin of 20%
+# holds every net to 0.8 ns here, under the constraints' 1.0 ns, because a
+# slower edge makes its path grow fast with the wire's capacitance. In
+# release 1.3 the BIST compare of slice 1's link-side collar, whose
+# single-drive gates gave edges of 0.9 to 1.2 ns on up to 176 fF, read 0.53 ns
+# worse at sign-off than here.
+repair_design -slew_margin 20 -cap_margin 15
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
