@@ -37,7 +37,14 @@ foreach port [get_ports *] {
     set pins [$net getITerms]
     if {[llength $pins] == 1 && [string match port_buffer* [[[lindex $pins 0] getInst] getName]]} continue
     if {[get_property $port direction] eq "input"} {
+        set kept [lmap pin $pins { expr {[[$pin getInst] isDoNotTouch] ? [$pin getInst] : [continue]} }]
+        foreach inst $kept {
+            $inst setDoNotTouch 0
+        }
         insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name port_buffer -net_name port_net
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
     } else {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $port] -buffer_name port_buffer -net_name port_net
     }

@@ -143,20 +143,22 @@ proc remove_dangling {net} {
 # Buffer a test control as a tree
 # The functional mode holds scan_en and test_mode constant, so repair would
 # only chain buffers along their wires. The tree is built here instead: each
-# level groups eight neighbours along the serpentine and drives them from a
+# level groups group_size neighbours along the serpentine and drives them from a
 # buffer at their centre, up to the port, which drives at most port_loads
 # of the top level's buffers. A group whose loads lie far apart, such as the
 # clock gates' test enables, gets the strongest buffer, to keep its wires
-# within the transition limit.
-proc control_tree {block port label sinks strip port_loads} {
+# within the transition limit. The tree is kept from repair, which sees a
+# constant net and would size its buffers down.
+proc control_tree {block port label sinks strip port_loads group_size} {
     set level 0
     set wide [expr {round(300.0 * [dbu])}]
+    set buffers {}
     while {[llength $sinks] > $port_loads} {
         set ordered [serpentine $sinks $strip]
         set drivers {}
-        for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-            set group [lrange $ordered $first [expr {$first + 7}]]
-            set name "${label}_${level}_[expr {$first / 8}]"
+        for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+            set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+            set name "${label}_${level}_[expr {$first / $group_size}]"
             set xs [lmap item $group { lindex $item 1 }]
             set ys [lmap item $group { lindex $item 2 }]
             set cell [expr {$level < 2 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
@@ -174,6 +176,7 @@ proc control_tree {block port label sinks strip port_loads} {
             }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
+            lappend buffers $buffer
             lappend drivers [list [$buffer findITerm A] $x $y]
         }
         puts "[string map {_ " "} $label] tree: level $level, [llength $drivers] buffers"
@@ -184,6 +187,25 @@ proc control_tree {block port label sinks strip port_loads} {
     foreach item $sinks {
         [lindex $item 0] connect $root
     }
+
+    # Drive a single top buffer from a strong buffer beside the port, so that
+    # the port's own small buffer drives no long wire
+    if {[llength $sinks] == 1} {
+        set top [lindex $sinks 0 0]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${label}_port_buffer]
+        set net [odb::dbNet_create $block ${label}_port]
+        $top disconnect
+        $top connect $net
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $root
+        lassign [port_point $port] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+    }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+    }
 }
 
 set sinks {}
@@ -193,7 +215,7 @@ foreach chain $stitched {
         lappend sinks [list [$inst findITerm SCE] [lindex $location 0] [lindex $location 1]]
     }
 }
-control_tree $block scan_en scan_enable $sinks $strip 8
+control_tree $block scan_en scan_enable $sinks $strip 8 8
 
 # Buffer test_mode to the clock gates' test enables
 # With a gate in every idle unit, test_mode reaches 51 gates across the die.
@@ -208,7 +230,7 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     lappend sinks [list $pin [lindex $location 0] [lindex $location 1]]
 }
-control_tree $block test_mode test_mode $sinks $strip 1
+control_tree $block test_mode test_mode $sinks $strip 1 4
 foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && $name ne "test_mode"} {
