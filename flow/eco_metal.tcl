@@ -141,16 +141,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Find the clock gate or root port above a clock net
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [lindex [lmap port [$net getBTerms] { $port getName }] 0]
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Collect the objects to lay in: mapped cells and new registers
-# Each is a name, its pins and keys, and the masters that may take it.
+# Each is a name, its pins and keys, the masters that may take it, and for a
+# register the branch of its clock. A spare flop keeps its clock, so it can
+# only serve a register of the gate or root that already clocks it.
 set objects {}
 foreach entry $eco_spare_cells {
     lassign $entry name master pins
-    dict set objects $name [list $pins $master]
+    dict set objects $name [list $pins $master {}]
 }
 foreach entry $eco_new_registers {
     lassign $entry name pins sibling
-    dict set objects $name [list $pins sg13g2_sdfrbpq_*]
+    set clock [[[dict get $registers $sibling] findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        error "eco metal: frozen register $sibling, clocked like $name, has no clock net"
+    }
+    dict set objects $name [list $pins sg13g2_sdfrbpq_* [tree_root $clock]]
 }
 set fixed_points {}
 foreach entry $eco_changed_registers {
@@ -226,17 +252,23 @@ foreach entry $eco_free_spares {
     if {$inst eq "NULL"} {
         error "eco metal: free spare $name is not in the start database"
     }
-    dict set free $name [list $master {*}[centre $inst]]
+    set branch {}
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        set branch [tree_root [$clock getNet]]
+    }
+    dict set free $name [list $master {*}[centre $inst] $branch]
 }
 proc take_spares {points} {
     global objects free
     set pairs {}
     dict for {name object} $objects {
         lassign [dict get $points $name] x y
-        set pattern [lindex $object 1]
+        lassign $object pins pattern branch
         dict for {spare entry} $free {
-            lassign $entry master spare_x spare_y
+            lassign $entry master spare_x spare_y spare_branch
             if {![string match $pattern $master]} continue
+            if {$branch ne "" && $spare_branch ne $branch} continue
             lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $name $spare]
         }
     }
@@ -249,9 +281,11 @@ proc take_spares {points} {
         dict set used $spare $name
     }
     dict for {name object} $objects {
-        if {![dict exists $taken $name]} {
-            error "eco metal: no free spare of [lindex $object 1] is left for $name"
+        if {[dict exists $taken $name]} continue
+        if {[lindex $object 2] ne ""} {
+            error "eco metal: no free spare flop on [lindex $object 2] for $name"
         }
+        error "eco metal: no free spare of [lindex $object 1] is left for $name"
     }
     return $taken
 }
@@ -265,6 +299,18 @@ dict for {name object} $objects {
     dict set refined $name [target_point $name $positions]
 }
 set taken [take_spares $refined]
+
+# Refuse a spare beyond the reach of the spare set
+# The floorplan places a spare of every kind within this distance of every
+# cell, so a longer one means the change sits where the spares ran out.
+set reach [expr {round($spare_reach * [dbu])}]
+dict for {name entry} $taken {
+    lassign $entry spare distance
+    if {$distance > $reach} {
+        error [format "eco metal: spare %s for %s is %.1f um from its place, beyond the reach of %g um" \
+            $spare $name [expr {$distance / double([dbu])}] $spare_reach]
+    }
+}
 
 # Free the spares, registers and nets that change
 # Spares are kept from change in the start database, and the database
@@ -372,28 +418,9 @@ foreach entry $eco_changed_registers {
     }
 }
 
-# Clock each new register from a leaf of its neighbour's tree
-# The leaf is the nearest buffer under the same root as the clock of a frozen
-# register that shares the new register's clock, with room under the fanout
-# limit of 8. A spare flop already on such a leaf stays there.
-proc tree_root {net} {
-    while {1} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return [lindex [lmap port [$net getBTerms] { $port getName }] 0]
-        }
-        set master [[$driver getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-            return [$driver getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
+# Record the clock of each new register
+# The spare flop was chosen on the register's own branch and keeps its leaf,
+# so its place on the scan chain stays as it was.
 proc clock_sinks {net} {
     llength [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
 }
@@ -401,42 +428,9 @@ set clock_lines {}
 foreach entry $eco_new_registers {
     lassign $entry name pins sibling
     set inst [$block findInst [lindex [dict get $taken $name] 0]]
-    set root [tree_root [[[dict get $registers $sibling] findITerm CLK] getNet]]
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL" && [$clock getSigType] eq "CLOCK" && [tree_root $clock] eq $root} {
-        lappend clock_lines [format "%-36s %-40s kept" [$inst getName] [$clock getName]]
-        continue
-    }
-    lassign [centre $inst] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf [$block getInsts] {
-        set master [[$leaf getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
-        set output [[$leaf findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-        set loads [lmap term [$output getITerms] { if {[$term isOutputSignal]} continue; set term }]
-        if {![llength $loads] || [llength $loads] >= 8} continue
-        if {[lsearch [lmap term $loads { expr {[[$term getMTerm] getName] eq "CLK"} }] 0] >= 0} continue
-        lassign [centre $leaf] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance >= $best_distance} continue
-        if {[tree_root [[$leaf findITerm A] getNet]] ne $root} continue
-        set best $output
-        set best_distance $distance
-    }
-    if {$best eq ""} {
-        error "eco metal: no leaf under $root has room for [$inst getName]"
-    }
-    set term [$inst findITerm CLK]
-    if {$clock ne "NULL"} {
-        touch $clock
-        $term disconnect
-    }
-    touch $best
-    $term connect $best
-    lappend clock_lines [format "%-36s %-40s %3d %8.1f" [$inst getName] [$best getName] [clock_sinks $best] \
-        [expr {$best_distance / double([dbu])}]]
+    lappend clock_lines [format "%-36s %-36s %-40s %3d" [$inst getName] [lindex [dict get $objects $name] 2] \
+        [$clock getName] [clock_sinks $clock]]
 }
 set file [open $report_dir/eco_metal_clock.txt w]
 puts $file [join $clock_lines \n]
@@ -460,13 +454,13 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_metal_drc.rpt -verbose 1
-set violations 0
+set route_violations 0
 if {[file exists $report_dir/eco_metal_drc.rpt]} {
-    set violations [llength [lsearch -all [split [read [set file [open $report_dir/eco_metal_drc.rpt]]] \n] "violation type:*"]]
+    set route_violations [llength [lsearch -all [split [read [set file [open $report_dir/eco_metal_drc.rpt]]] \n] "violation type:*"]]
     close $file
 }
 set antennas [check_antennas -report_file $report_dir/eco_metal_antenna.rpt]
-puts "eco metal: [dict size $touched] nets routed again, $violations route violations, $antennas antenna violations"
+puts "eco metal: [dict size $touched] nets routed again, $route_violations route violations, $antennas antenna violations"
 
 # Check the routes of the whole block
 # The router judges only the region that it routed again, and the moved
@@ -482,6 +476,15 @@ puts "eco metal: $violations route violations in the whole block"
 set file [open $report_dir/eco_metal_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
+
+# Stop on any route or antenna violation
+# Spares carry no antenna diodes of their own and nothing may be added, so
+# a violation must be mended by another choice of spares or layers.
+if {$route_violations || $violations || $antennas} {
+    write_def $result_dir/failed.def
+    error "eco metal: $route_violations route violations in the rerouted region, $violations in the whole block and\
+        $antennas antenna violations, see $report_dir"
+}
 
 # Restore the settings of the freed objects
 dict for {object setting} $held {
