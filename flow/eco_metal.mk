@@ -32,10 +32,10 @@ endif
 $(ECO_METAL_DIR)/layout.sha: $(ECO_DIR)/synth.sha FORCE
 	@mkdir -p $(@D)
 	@{ cat $(ECO_DIR)/synth.sha; sha256sum $(ECO_START).odb $(ECO_START).v $(ECO_START_SYNTH); \
-		sha256sum flow/eco_cones.py flow/eco_metal.py flow/eco_metal.tcl tools/eco_map.tcl $(BACK_COMMON) flow/gds_merge.py; } | $(STAMP) $@
+		sha256sum flow/eco_cones.py flow/eco_metal.py flow/eco_metal.tcl scripts/check_floorplan tools/eco_map.tcl $(BACK_COMMON) flow/gds_merge.py; } | $(STAMP) $@
 
-# The stage: cones, spare mapping, reconnection and routing, GDS and the
-# base-layer check against the start
+# The stage: cones, spare mapping, reconnection and routing, the scan chains,
+# GDS and the base-layer check against the start
 eco-metal: $(ECO_METAL_DIR)/base_layers.txt
 
 $(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
@@ -52,6 +52,9 @@ $(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(EC
 	echo "layout: metal-only eco $(ECO) $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(ECO_METAL_DIR)/eco.log
 	@grep -E '^eco metal: ' $(ECO_METAL_DIR)/eco.log
+	@python3 scripts/check_floorplan --chains-only $(ECO_METAL_FINAL).def flow/settings.tcl > $(ECO_METAL_DIR)/chains.log 2>&1 \
+		|| { grep -E '^FAIL' $(ECO_METAL_DIR)/chains.log; tail -1 $(ECO_METAL_DIR)/chains.log; exit 1; }
+	@echo "scan chains: $$(grep -c '^PASS' $(ECO_METAL_DIR)/chains.log) checks passed on the ECO's layout"
 	@start=$$(date +%s); \
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_METAL_FINAL).def \
 		-rd gds_file=$(ECO_METAL_FINAL).gds -rd png_file=$(ECO_METAL_DIR)/routed.png > $(ECO_METAL_DIR)/gds_merge.log 2>&1 \
