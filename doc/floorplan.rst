@@ -548,15 +548,16 @@ any one slice, in the shared units or on the link side. Each slice has two
 groups, one by its pipeline and one by its rate control, which hold 64 gates
 and 16 flops between them. The shared units have two groups and the link side
 has four, one per lane, so each of them holds at least as much. The gates are
-more than such a fix needs on its own, because its wires can run up to the
-reach below, and the inverters and buffers that drive them come from the same
-groups.
+more than such a fix needs on its own, so a second fix can still find each
+kind. The metal-only ECO stage maps logic onto the inverters and buffers like
+any other kind, but it never inserts one as a driver of a long wire. Such a
+driver must be added to the change by hand.
 
 =========  ================  =========  ======  ==========  ===============================================
 kind       cell              per group  in all  area (um2)  use
 =========  ================  =========  ======  ==========  ===============================================
-inv        sg13g2_inv_2      6          84      610         polarity, and driving a wire to the fix
-buf        sg13g2_buf_4      4          56      813         driving a wire from a distant group
+inv        sg13g2_inv_2      6          84      610         polarity, or a wire driver added by hand
+buf        sg13g2_buf_4      4          56      813         a wire driver added by hand
 nand2      sg13g2_nand2_1    5          70      508         gating a term, with the inverters any AND or OR
 nor2       sg13g2_nor2_1     5          70      508         gating a term
 a21oi      sg13g2_a21oi_1    3          42      381         a condition merged into an existing term
@@ -618,6 +619,28 @@ west and east ends of the middle band, about 450 um from ``link_0`` or
 ``link_3``. On the placed design the farthest cell is 482 to 486 um from a
 spare of each gate kind and 474 um from a spare flop.
 
+A spare flop can only replace a register of its own clock branch (section
+Ties, clocks and scan), so the reach that counts for a register is that to a
+spare flop of its branch. It is far longer than 500 um, because each branch
+has its flops in two to four groups. Measured on the final layout of the
+spare cells, from the origin of each register to the nearest spare flop of
+its branch:
+
+===============================  =========  ===========  ======  ========
+branch                           registers  spare flops  median  maximum
+===============================  =========  ===========  ======  ========
+slice 0 gate                     1,012      16           287 um  783 um
+slice 1 gate                     1,012      16           241 um  830 um
+slice 2 gate                     1,012      16           282 um  705 um
+slice 3 gate                     1,012      16           274 um  610 um
+``clk_pix`` root                 494        16           809 um  1,323 um
+``clk_link`` root                101        32           355 um  718 um
+===============================  =========  ===========  ======  ========
+
+The metal-only ECO stage refuses a spare more than 500 um from its place, so
+a new register far from the groups of its branch, such as one on the
+``clk_pix`` root in the south corners, cannot be made in metal.
+
 Each group is packed into six rows at most, with the widest row no longer
 than the group's cell width divided by six plus its widest cell. A group
 takes 56 x 19 um. The spares are placed by the flow on legal sites and held
@@ -641,15 +664,19 @@ of a slice on the slice's gated clock, the shared groups on the ``clk_pix``
 root and the link groups on the ``clk_link`` root. A metal-only fix cannot
 add a clock branch, and a register hung on a built tree would miss its skew.
 A clocked spare has its latency balanced by the tree builder, so it can take
-the place of a register of its region. Its cost is the power of its clock pin,
-which the run record gives. The 64 flops behind the slice gates stop with
-their slices in blanking.
+the place of a register of its own branch and of no other. The branches with
+spare flops are the four slice gates and the two roots. The other 47 clock
+gates have none, so a new register behind one of them needs a functional ECO.
+The cost of a clocked spare is the power of its clock pin, which the run
+record gives. The 64 flops behind the slice gates stop with their slices in
+blanking.
 
 The spare flops are on the scan chains. The flow makes them before the chains
 are stitched, so they join the chains of their clock by location, 80 on
 ``clk_pix`` and 32 on ``clk_link``. Scan then tests them, so that no fix uses a
 faulty spare, and a fix that uses one leaves its chain as it is, since only
-``D`` and the loads of ``Q`` change. The chains are 1,054 or 1,055 flops on
+``D``, ``RESET_B`` and the loads of ``Q`` change, while ``CLK``, ``SCD`` and
+``SCE`` stay. The chains are 1,054 or 1,055 flops on
 ``clk_pix`` and 672 or 673 on ``clk_link``. The scan shift check names each
 spare flop with its chain and place.
 
@@ -724,10 +751,12 @@ from the RTL, so ``eco/`` now holds no change.
    work on the new logic alone.
 #. Each new cell is placed at the centre of its neighbours' pins, and is then
    legalized into the free sites nearby.
-#. Each new register joins the nearest leaf buffer of its own tree that has
-   room under the fanout limit of 8. The new registers of release 1.1 are in
-   the shared pixel-side units, which the ``clk_pix`` root clocks, so they
-   take leaves of the root tree and never a slice gate's.
+#. Each new register joins the nearest leaf buffer of the ``clk_pix`` root
+   tree that has room under the fanout limit of 8. The stage takes that tree
+   whatever the register's clock in the patched netlist, so it is right only
+   for registers on the ``clk_pix`` root, as the 38 registers of release 1.1
+   in the shared pixel-side units are. A change that adds a register behind
+   a clock gate or on ``clk_link`` cannot be made with this stage as it is.
 #. The new logic is repaired from placement estimates, with a setup margin
    of 0.9 ns, because its routes came out that much slower than estimated in
    the crowded middle band. The touched nets are routed again, timing is
@@ -794,50 +823,74 @@ Steps
    with only the masters that have free spares. A master that the result
    needs more often than it is free is barred, and the cones are mapped
    again. Each new register takes a free spare flop.
+#. Each new register gets the clock branch of a frozen register that shares
+   its clock in the patched netlist. The branch is the clock gate or root
+   port above that register's leaf, found through the tree's buffers and
+   inverters.
 #. Each mapped cell gets an estimated place at the centre of what it joins:
    the drivers of its boundary nets, the registers that it feeds and the
    other mapped cells. It then takes the nearest free spare of its master,
-   the shortest pairs first. A second round measures each cell again from
-   the spares that its neighbours took.
+   the shortest pairs first, and a new register takes only a spare flop
+   whose clock comes from its own branch. A second round measures each cell
+   again from the spares that its neighbours took. A spare more than the
+   spare reach of 500 um from its place is refused.
 #. The spares' pins leave their tie nets and join the change's nets, the
    changed registers' ``D`` pins move to their new cones, and a constant is
    taken from the nearest spare tie net of its level. A spare's output that
    already has a net keeps it, because a spare flop's ``Q`` continues its
    scan chain.
-#. A new register is clocked like a frozen register that shares its clock
-   in the patched netlist. A spare flop already on a leaf under the same
-   root stays there. Otherwise its ``CLK`` moves to the nearest leaf buffer
-   under that root that drives fewer than 8 registers.
 #. Every touched net loses its wires and is routed again (incremental
    global route, then detailed route). The routes of the whole block and
-   the antennas are then checked.
+   the antennas are then checked, and any route or antenna violation stops
+   the stage, after it has written ``failed.def`` for you to inspect.
 #. The stage compares the name, master, location and orientation of every
    cell, fill included, with the start database, and fails on any
-   difference. It then writes the final database, DEF and netlist, and the
-   GDS is merged.
+   difference. It then writes the final database, DEF and netlist.
+#. The scan chains of the final DEF are followed from every scan input, and
+   the stage fails on a chain that mixes clocks, that breaks, or whose
+   length differs from the others of its clock by more than 5%. This is the
+   chain part of ``make check-floorplan`` (``scripts/check_floorplan
+   --chains-only``). The GDS is then merged.
 #. The base layers of the GDS are compared with the start's GDS (below).
 
 The changed registers' old cones stay where they are and drive nothing,
 because no cell may be removed. The stage cannot repair timing either, so
 you judge its slack tables (``slack_eco_metal_start.txt`` and
 ``slack_eco_metal_final.txt``). A path that misses must be laid out again
-from other spares or wait for a functional ECO. A spare flop stays on its
-scan chain, so the chains keep their lengths, and the new register is
-scanned from the first.
+from other spares or wait for a functional ECO. A spare flop keeps its clock and
+stays on its scan chain, so the chains keep their lengths and their clocks,
+and the new register is scanned from the first.
 
 The stage refuses a change that it cannot lay in, and says why. A master
 that is short of spares after every mapping is named with the count
 needed and the count free (for example ``7 sg13g2_nand2_1 (nand2), 1
-free``). Too few free spare flops, a new register whose clock no frozen
-register shares, and a leaf tree with no room left also stop it.
+free``). A new register whose branch has no free spare flop is refused with
+``no free spare flop on`` and the gate or root (for example ``no free spare
+flop on g_slice[2].u_slice.u_clock_gate.u_cell``), and so is every register
+behind one of the 47 gates without spare flops. A spare beyond the reach is
+named with its distance (``spare ... is 612.4 um from its place, beyond the
+reach of 500 um``). Too few free spare flops in all, a new register whose
+clock no frozen register shares, and a route or antenna violation also stop
+it.
 
 Base-layer check
 ~~~~~~~~~~~~~~~~
 
-``scripts/check_base_layers`` compares every layer that the PDK's layer map
-(``libs.tech/klayout/tech/sg13g2.lyp``) lists before Metal1: Substrate (40),
-Activ (1), GatPoly (5), PolyRes (128), NWell (31), nBuLay (32), PWell (46),
-pSD (14), nSD (7), SalBlock (28), ThickGateOx (44) and Cont (6). Every data
+``scripts/check_base_layers`` compares a fixed list of the PDK's front-end
+layers, numbered by its layer map (``libs.tech/klayout/tech/sg13g2.lyp``):
+
+* wells and buried layers: Substrate, NWell, PWell, isoNWell, nBuLay,
+  nBuLayCut and RedBuLay
+* active, poly and contacts: Activ, GatPoly, PolyRes and Cont
+* implants: pSD, nSD, NLDB, PLDB, NLDD, PLDD, NExt, PExt, NExtHV, PExtHV
+  and INLDPWL
+* oxide and blocks: ThickGateOx and SalBlock
+* bipolar devices: BiWind, BasPoly, EmWind, EmWind3, EmWiHV, EmWiHV3,
+  EmPoly, ColWind and ColOpen
+
+The list is kept in the script rather than read from the order of the
+layer map, which lists nBuLayCut and isoNWell after the metals. The check
+fails if the layer map does not define a listed name. Every data
 type of these layers that either GDS draws is flattened in both and XORed,
 in tiles of 200 um on 4 threads. The check fails on any difference, on a
 layer that one file draws and the other does not, on a layer that the
@@ -867,7 +920,10 @@ file in ``build/eco_NAME/metal``      content
 ``spares.txt``                        needed and free spares of each master
 ``reports/eco_metal_spares.txt``      the spares taken, their role, place and distance
                                       from their estimate
-``reports/eco_metal_clock.txt``       the leaf of each new register
+``reports/eco_metal_clock.txt``       the branch and leaf of each new register
+``chains.log``                        the scan chain check of the final DEF
+``failed.def``                        the layout as routed, written only when a route
+                                      or antenna violation stops the stage
 ``reports/eco_metal_nets.txt``        the nets routed again
 ``reports/eco_metal_cells.txt``       the differences of the cell list, empty when it
                                       is unchanged
