@@ -173,6 +173,93 @@ the new register passed in the same way.
   about a minute.
 * The first mapping table counted no spare flop for a new register.
 
+Spare flops on their own branch
+-------------------------------
+
+A review of the stage found that a spare flop was chosen by distance alone
+and then clocked again from a leaf of the new register's root. A
+``clk_pix`` spare near the north band could thus be moved onto
+``clk_link``, which leaves a ``clk_link`` register in a ``clk_pix`` scan
+chain. The stage also had no reach limit, only counted route and antenna
+violations, and never checked the chains of its result. The base-layer
+check took its layers from the order of the layer map, which lists
+nBuLayCut and isoNWell after the metals.
+
+The stage now takes a spare flop only from the new register's own branch
+(its clock gate, or its root when the register is on the ungated root) and
+never moves a spare's ``CLK``. It refuses a spare more than the spare
+reach of 500 um from its place, and it fails on any route or antenna
+violation. ``make eco-metal`` then follows the chains of the final DEF with
+the chain checks of the floorplan check. The base-layer check compares a
+pinned list of 33 front-end layers and fails on a name that the layer map
+does not define.
+
+The trial was run again with the same patch on the final layout of the
+spare cells (116,461 cells, 560 spares) and the synthesized netlist that it
+was built from. The new synthesis gave 6 cone cells (an o21ai more than
+before), and the new register took a spare flop of its own branch::
+
+    eco metal: mapping 1: sg13g2_a21oi_1 1 sg13g2_inv_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_o21ai_1 1
+    spare_shared_middle_sdfrbpq_0        sg13g2_sdfrbpq_1   u_status.refused_late$_SDFF_PP0_   1142.64    822.15    127.3
+    eco metal: 7 spares taken, 24 nets touched
+    eco metal: 24 nets routed again, 0 route violations, 0 antenna violations
+    scan chains: 27 checks passed on the ECO's layout
+    base layers: PASS, 5 of 5 layers equal
+    equivalence: the metal-only ECO trial passed in 15 s
+
+``reports/eco_metal_clock.txt`` gives the flop on ``clk_pix`` at
+``clknet_leaf_29_clk_pix_register_root_0_net``, the leaf that clocked it in
+the start. The farthest spare was 130.6 um from its place.
+
+==================================  ===================  ===================
+figure                              before the fix       after the fix
+==================================  ===================  ===================
+choice of a spare flop              nearest of any       nearest on the
+                                    clock, then          register's branch,
+                                    clocked again        ``CLK`` kept
+reach limit                         none                 500 um per spare
+route or antenna violation          counted              stops the stage
+scan chains of the result           not checked          one clock per chain,
+                                                         ends and lengths
+base layers compared                12 before Metal1     33 pinned
+setup, ``clk_pix``, func            \-                   +0.548 to +0.543 ns
+setup, ``clk_link``, func           \-                   +0.479 ns, unchanged
+hold, worst mode and corner         \-                   +0.103 ns, unchanged
+all of ``make eco-metal``           2 min 34 s           2 min 27 s
+==================================  ===================  ===================
+
+Each new check was seen to fail once:
+
+* A copy of the start's DEF in which ``spare_shared_middle_sdfrbpq_0`` was
+  moved from its ``clk_pix`` leaf to a ``clk_link`` leaf failed the chain
+  check, which passed on the unchanged DEF::
+
+      FAIL  chain 2: one clock (clk_link, clk_pix)
+      FAIL  clk_link: 3 chains of 672 to 1055 flops, within 36.3% of each other (5% allowed)
+      check_floorplan: FAILED, 2 checks
+
+* With the 16 spare flops of ``shared_south`` and ``shared_middle`` struck
+  from the free list, the only ones on the ``clk_pix`` root, the stage
+  refused the new register although 96 flops of other branches were free::
+
+      eco metal: no free spare flop on clk_pix for u_status.refused_late$_SDFF_PP0_
+
+* With every free a21oi but those of ``link_3`` struck, the stage refused
+  the far one::
+
+      eco metal: spare spare_link_3_a21oi_0 for eco_trial_3 is 1338.3 um from its place, beyond the reach of 500 um
+
+* The base-layer check refused a list with a layer name that the layer map
+  does not define (``sg13g2.lyp does not define NoSuchLayer``).
+
+The reach to a spare flop of a register's own branch was measured on the
+same layout (*Floorplan*, section Spare cells). It is 610 to 830 um at most
+behind the slice gates, 718 um on ``clk_link`` and 1,323 um on the
+``clk_pix`` root, where the 16 spare flops stand in the two shared groups.
+A new register far out on the ``clk_pix`` root is therefore refused by the
+reach limit and needs a functional ECO, and so does every register behind
+the 47 clock gates that have no spare flop (2,916 registers).
+
 What was not checked
 --------------------
 
@@ -183,6 +270,10 @@ What was not checked
   the bench was not run on it.
 * No sign-off configuration for a metal-only ECO exists yet. Its [frozen]
   table would keep ``base_layers`` as well as the placement.
-* A new register whose spare flop sits on another root's tree, which the
-  stage moves to a leaf of the right root, was run only on the scratch
-  copy, whose spare flops had no clock.
+* No route or antenna violation arose, so the stop on them was not seen to
+  fire.
+* The functional ECO stage still clocks every new register from the
+  ``clk_pix`` root tree (*Floorplan*, section Functional ECO). It was not
+  changed and no run covers a register of another branch there.
+* ``make eco-metal-fault`` was not run again after the base-layer list
+  changed.
