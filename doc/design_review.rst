@@ -15,8 +15,11 @@ tested. Rows P1 to P7 come from a reading of release 1.2's clock gates
 (*Architecture*, section Clock gating) and of the power analysis that led to
 them (``runs/power.rst``) against the requirements alone, and row P8 from the
 sign-off run of the first gated layout. Rows P9 to P11 come from a reading of
-release 1.2's sign-off record (``runs/release_1_2.rst``). No requirement was
-relaxed.
+release 1.2's sign-off record (``runs/release_1_2.rst``). Rows S1 to S7 come
+from a reading of release 1.3's spare cells and metal-only ECO stage
+(*Floorplan*, sections Spare cells and Metal-only ECO) against the
+requirements alone, with six cases worked through on the layout. No
+requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -374,3 +377,62 @@ architecture is checked in the same way and added here.
      - Every mode's constraints hold every net to 1.0 ns, which *Floorplan*,
        section Data transitions, derives, and every repair works to it.
      - Sign-off electrical check at 1.0 ns in every mode
+   * - S1
+     - The metal-only stage chose a spare flop by distance alone and then
+       moved its clock pin to the new register's branch, even onto the other
+       clock. For 433 of slice 0's gated registers the nearest spare flop is
+       a ``clk_link`` flop of a link group.
+     - serious
+     - A new register takes a spare flop only from its own branch (the same
+       slice gate, or the same root) and the flop's clock never moves. The
+       stage stops with "no free spare flop on" the branch when none is free.
+     - Trial run with the branch's flops struck from the free list (refused)
+   * - S2
+     - A ``clk_link`` fix could take a ``clk_pix`` spare flop and leave a
+       chain that mixes clocks, and no scan check ran on the ECO's result.
+     - serious
+     - Fixed by S1, and the stage runs the floorplan check's chain checks on
+       its final DEF.
+     - Chain check on a DEF with one spare flop moved to the other root
+       (fails with "one clock")
+   * - S3
+     - The stage accepted a spare at any distance, and counted route and
+       antenna violations without failing.
+     - moderate
+     - A spare beyond the spare reach of 500 um is refused by name and
+       distance, and any route or antenna violation stops the stage.
+     - Trial run with only a far group free (refused)
+   * - S4
+     - Only the 4 slice gates and the two roots have spare flops. The 2,916
+       registers behind the other 47 gates, among them the header's status
+       registers, cannot get a new register in metal, and the reach to a
+       spare flop of a register's own branch is up to 830 um on the slice
+       gates and 1,323 um on the ``clk_pix`` root.
+     - moderate
+     - Stated in *Floorplan*, section Spare cells, with the reach by branch.
+       Such a fix needs a functional ECO. Not changed in the spare set.
+     - Open
+   * - S5
+     - The base-layer check took the layers below Metal1 from the order of
+       the kit's layer map, which leaves out front-end layers listed after
+       Metal1.
+     - minor
+     - The check compares a fixed list of 33 front-end layers and fails on a
+       name that the map does not define.
+     - Base-layer check with an unknown layer name (refused)
+   * - S6
+     - *Floorplan* said that a clocked spare can take the place of any
+       register of its region, that the spare buffers drive long wires, and
+       that only ``D`` and the loads of ``Q`` change.
+     - minor
+     - The sections say what the stage does: branch-only flops, no inserted
+       drivers, and ``D``, ``RESET_B`` and the loads of ``Q`` changed.
+     - Reading of *Floorplan*
+   * - S7
+     - The functional ECO stage puts every new register on the ``clk_pix``
+       root tree, whatever its clock, so a ``clk_link`` or gated register
+       added that way would be clocked wrongly without an error.
+     - serious
+     - Stated as a limit in *Floorplan*, section Functional ECO. The stage is
+       not changed in release 1.3.
+     - Open

@@ -78,13 +78,17 @@ foreach {name count registers} $early_leaves {
     set net [$block findNet $name]
     set loads [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
     if {[llength $loads] != $registers} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]] / [llength $loads]}]
+    set xs [lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]
+    set ys [lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $loads]}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [dbu]}]
+    set cell [expr {$span > $balance_wide ? $balance_wide_cell : $balance_cell}]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     for {} {$count > 0} {incr count -1} {
-        lassign [clock_buffer $clock_chain_cell clock_balance_$balance_buffers $net $x $y] buffer net
+        lassign [clock_buffer $cell clock_balance_$balance_buffers $net $x $y] buffer net
         foreach pin $loads {
             $pin disconnect
             $pin connect $net

@@ -137,7 +137,14 @@ set gate_delay_buffers 8
 set link_delay_buffers 6
 # Clock leaves whose earliest register lies further than branch_spread before
 # the latest, in sign-off's extraction of the routed design, get a balance
-# buffer for each balance_step of the shortfall. The spread keeps 0.05 ns of
-# the plan's 0.25 ns for the routed repairs that follow.
-set branch_spread 0.20
-set balance_step 0.09
+# buffer for each balance_step of the shortfall. The routed repairs that
+# follow moved the spread by up to 0.02 ns, which leaves the plan's 0.25 ns.
+# The balance buffers are small, because every one of them switches in each
+# clock cycle: as sg13g2_buf_8 the first 878 of them took 10.5 mW at the virus.
+set branch_spread 0.23
+# A leaf whose registers span more than balance_wide um gets the larger cell,
+# which keeps the clock pins' slew within sign-off's 150 ps at typical.
+set balance_cell sg13g2_buf_2
+set balance_wide 40.0
+set balance_wide_cell sg13g2_buf_4
+set balance_step 0.12

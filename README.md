@@ -96,6 +96,36 @@ the chip integrator's guide, with the power budget.
 
 ## Closed and open
 
+Release 1.3 is not made. The main line carries its work: spare cells (560
+in 14 groups, `runs/spares.rst`), the metal-only ECO stage with its
+base-layer check (`runs/eco_metal.rst`), shift-mode timing models
+(`runs/shift_models.rst`), the long-idle bench run (`runs/long_idle.rst`),
+scan ports timed by their chain's clock (design review P9), the corrected
+P2 row with the enable registers' power (P10), a transition limit of 1.0 ns
+on every net (P11) and the review of the spares and the stage (S1 to S7).
+On the last layout of the main line, built from the flow of this commit, a
+partial sign-off (parasitics, electrical, slack, clocks, power) passed with
+setup +0.388 ns, hold +0.065 ns, clock skew 0.233 ns, latency 2.70 ns and
+clock-pin slew 114 ps, but the virus power read 108.88 mW against the goal
+of at most 108.0 mW, so a whole sign-off of it would fail. The clock
+network rose from 14.56 mW (release 1.2) to 17.05 mW: the balance buffers
+that hold the skew within 0.25 ns on early clock leaves (600 of them) and
+a deeper tree. Open for release 1.3:
+
+- The virus power goal (108.0 mW) is missed by 0.9 mW on the main line.
+- No whole sign-off, power-case run or release run of the main line's
+  layout was made, and the committed views and `runs/signoff.csv` are still
+  release 1.2's.
+- The `clk_pix` latency is 2.70 ns at slow, over the plan's "about 2.5 ns".
+- Registers behind 47 of the 51 clock gates cannot take a spare flop, and
+  the functional ECO stage clocks every new register from the `clk_pix`
+  root (design review S4, S7).
+- The metal-only ECO trial ran on a layout of the spares branch, not on a
+  release 1.3 database.
+
+The rest of this section is release 1.2's.
+
+
 Closed in release 1.2: release 1.1's function is the main line, with the
 locked bench passing. The power of release 1.1 was measured by one method
 in three cases and traced to its units; clock gates in the BIST collars and
