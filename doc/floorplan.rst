@@ -196,11 +196,20 @@ register trees         The tree builder builds the trunk and the leaves below ea
                        Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
                        balance the gated branches against the ungated ones.
 balance buffers        After routing, the clock leaves are timed with sign-off's extraction at the
-                       slow corner. A leaf net of registers whose earliest register lies more
-                       than 0.20 ns before its clock's latest register gets one sg13g2_buf_8
-                       between its driver and its registers for each 0.09 ns of the shortfall.
-                       The tree builder balances the gated branches coarsely, and the flow's own
-                       extraction reads too little of the spread to judge it.
+                       slow corner, and the target is that every register lies within 0.23 ns of
+                       its clock's latest. A slice's delay chain, under which hang all of its
+                       registers and its row buffers' capture gates, first gets sg13g2_buf_8
+                       stages between its last two buffers: as many as cover its earliest
+                       register's shortfall, while its latest register stays 0.02 ns before its
+                       clock's latest. Each stage's delay is read off the chain's own stages
+                       (0.10 ns). A leaf net whose earliest register is still short then gets
+                       one sg13g2_buf_2 (sg13g2_buf_4 where its registers span more than 40 um)
+                       for each 0.12 ns of the shortfall. The tree builder balances the gated
+                       branches coarsely, and the flow's own extraction reads too little of
+                       the spread to judge it. On release 1.3's routed design the slices came
+                       0.07 to 0.16 ns early; five chain stages moved them, where on the layout
+                       of commit e9a8cf6 600 leaf buffers had taken the clock network from 14.6
+                       to 17.1 mW.
 layers                 Clock nets route on Metal3 to Metal5 with the default rule.
 =====================  ===========================================================================
 
@@ -502,9 +511,10 @@ virus     the bench run ``test=virus``, with the rate-buffer accesses above    `
                                                                                108.0 mW
 workload  the bench run ``test=workload``, the natural image at 6 bpp with     at least 5% below release 1.1's,
           row blanking                                                         by the project's power script
-idle      both clocks running at their periods, resets released, no frame on  at most half of release 1.1's,
-          the pixel bus and ``link_hold`` low, after the last frame's words    by the project's power script
-          have left and every slice gate has closed, over at least 10 us
+idle      both clocks running at their periods, resets released, no frame      at most half of release 1.1's,
+          on the pixel bus and ``link_hold`` low, after the last frame's        by the project's power script
+          words have left and every slice gate has closed, over at least
+          10 us
 ========  ===================================================================  ==================================
 
 The virus target stands as a goal in the sign-off configuration. The other

@@ -20,7 +20,36 @@ set cells_before [logic_cells $block]
 # earliest register lies more than branch_spread before its clock's latest
 # gets a balance buffer for each balance_step of the shortfall.
 read_spef $::env(ROUTE_SPEF)
+
+# Return the delay chain above a clock leaf net, or an empty string
+# The chain's last buffer is prefix_register_delay_N, driving its net
+# prefix_register_delay_N_net.
+proc chain_above {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[regexp {^(.*_register_delay)_([0-9]+)$} [[$driver getInst] getName] -> prefix last]
+                && [$net getName] eq "${prefix}_${last}_net"} {
+            return [list $prefix $last]
+        }
+        # Buffers and inverters pass on from A, clock gates from CLK: the
+        # row buffers' capture gates hang on their slice's chain.
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 set early_leaves {}
+set chain_shifts {}
 foreach clock {clk_pix clk_link} {
     set sinks [dict get [::clock_arrival::sinks $clock] func_slow]
     set leaves [dict create]
@@ -33,6 +62,41 @@ foreach clock {clk_pix clk_link} {
     set latest [tcl::mathfunc::max {*}$latencies]
     puts [format "eco: %s registers from %.3f to %.3f ns at slow, in sign-off's extraction" $clock \
         [tcl::mathfunc::min {*}$latencies] $latest]
+
+    # Delay whole delay chains first
+    # A slice's pipeline hangs on its own delay chain, and in release 1.3 each
+    # slice's registers came 0.07 to 0.16 ns before the gated units' latest.
+    # One more chain buffer moves all of a slice's registers at once, where
+    # balancing its leaves one by one took some 560 buffers, each switching
+    # every cycle. A chain gets as many buffers as cover its earliest
+    # register's shortfall, while its latest register stays chain_headroom
+    # before the clock's latest. Its stage delay is read off its own chain.
+    set chains [dict create]
+    dict for {name values} $leaves {
+        set chain [chain_above [$block findNet $name]]
+        if {$chain ne ""} {
+            dict lappend chains $chain $name
+        }
+    }
+    dict for {chain names} $chains {
+        lassign $chain prefix last
+        if {$last < 2} continue
+        set values [concat {*}[lmap name $names { dict get $leaves $name }]]
+        set short [expr {$latest - $branch_spread - [tcl::mathfunc::min {*}$values]}]
+        set headroom [expr {$latest - $chain_headroom - [tcl::mathfunc::max {*}$values]}]
+        set stage [expr {[get_property [get_pins ${prefix}_[expr {$last - 1}]/X] arrival_max_rise] \
+            - [get_property [get_pins ${prefix}_[expr {$last - 2}]/X] arrival_max_rise]}]
+        set count [expr {min(int(ceil($short / $stage)), int(floor($headroom / $stage)))}]
+        if {$count <= 0} continue
+        dict set chain_shifts $chain $count
+        set shift [expr {$count * $stage}]
+        foreach name $names {
+            dict set leaves $name [lmap value [dict get $leaves $name] { expr {$value + $shift} }]
+        }
+        puts [format "eco: %s gets %d chain buffers of %.3f ns for %d registers from %.3f to %.3f ns" \
+            $prefix $count $stage [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+
     dict for {name latencies} $leaves {
         set short [expr {$latest - $branch_spread - [tcl::mathfunc::min {*}$latencies]}]
         if {$short > 0} {
@@ -70,6 +134,26 @@ foreach port [get_ports {scan_in* scan_out*}] {
     }
     incr buffered
 }
+
+# Lengthen the early delay chains
+# The new buffers go between the chain's last two, beside the last.
+set chain_buffers 0
+dict for {chain count} $chain_shifts {
+    lassign $chain prefix last
+    set net [$block findNet ${prefix}_[expr {$last - 1}]_net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set tail [$block findInst ${prefix}_$last]
+    set kept [$tail isDoNotTouch]
+    $tail setDoNotTouch 0
+    foreach buffer [clock_chain $net $count $clock_chain_cell ${prefix}_balance {*}[$tail getLocation]] {
+        $buffer setDoNotTouch 1
+        incr chain_buffers
+    }
+    $tail setDoNotTouch $kept
+}
+puts "eco: [dict size $chain_shifts] delay chains lengthened with $chain_buffers buffers"
 
 # Balance the early clock leaves
 set balance_buffers 0

@@ -95,16 +95,22 @@ proc pin_edge {macro} {
     return [list $x $y]
 }
 
+# Return the cell pin that drives a net, or an empty string
+proc net_driver {net} {
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        }
+    }
+    return $driver
+}
+
 # Return the clock gate or clock port above a register clock pin
 proc branch_of {iterm} {
     set net [$iterm getNet]
     for {set step 0} {$step < 64} {incr step} {
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return [$net getName]
         }

@@ -142,6 +142,10 @@ set link_delay_buffers 6
 # The balance buffers are small, because every one of them switches in each
 # clock cycle: as sg13g2_buf_8 the first 878 of them took 10.5 mW at the virus.
 set branch_spread 0.23
+# A delay chain whose registers all come early gets more chain buffers first,
+# as long as its latest register stays chain_headroom before its clock's
+# latest, which covers the routed repairs' movement of the spread.
+set chain_headroom 0.02
 # A leaf whose registers span more than balance_wide um gets the larger cell,
 # which keeps the clock pins' slew within sign-off's 150 ps at typical.
 set balance_cell sg13g2_buf_2

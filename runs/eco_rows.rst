@@ -40,23 +40,23 @@ a second run from the same inputs wrote the same DEF at every saved step.
 Before and after
 ----------------
 
-===========================================  ===============  ===============
-figure (whole sign-off)                      release 1.0      release 1.1
-===========================================  ===============  ===============
-setup slack, worst mode and corner           +0.231 ns        +0.228 ns
-hold slack, worst mode and corner            +0.107 ns        +0.074 ns
-clk_pix / clk_link latency, slow             2.17 / 1.72 ns   2.17 / 1.72 ns
-clock skew, worst clock                      0.234 ns         0.284 ns
-placed cells                                 47,721           48,465
-standard-cell area                           835,161 um2      842,903 um2
-virus power, typical corner                  114.81 mW        115.29 mW
-clock cell power                             15.66 mW         15.89 mW
-static IR drop, worst rail                   0.499% (5.99 mV) 0.501% (6.01 mV)
-clock-cell drop, VDD / VSS                   4.59 / 4.92 mV   4.61 / 4.94 mV
-DRC (main rules), LVS, antennas, routing     clean            clean
-RTL coverage, lines and branches             97.97 / 97.31%   98.02 / 97.38%
-mutants caught, all and control              96.7 / 90%       96.7 / 95%
-===========================================  ===============  ===============
+===========================================  ================  ===============
+figure (whole sign-off)                      release 1.0       release 1.1
+===========================================  ================  ===============
+setup slack, worst mode and corner           +0.231 ns         +0.228 ns
+hold slack, worst mode and corner            +0.107 ns         +0.074 ns
+clk_pix / clk_link latency, slow             2.17 / 1.72 ns    2.17 / 1.72 ns
+clock skew, worst clock                      0.234 ns          0.284 ns
+placed cells                                 47,721            48,465
+standard-cell area                           835,161 um2       842,903 um2
+virus power, typical corner                  114.81 mW         115.29 mW
+clock cell power                             15.66 mW          15.89 mW
+static IR drop, worst rail                   0.499% (5.99 mV)  0.501% (6.01 mV)
+clock-cell drop, VDD / VSS                   4.59 / 4.92 mV    4.61 / 4.94 mV
+DRC (main rules), LVS, antennas, routing     clean             clean
+RTL coverage, lines and branches             97.97 / 97.31%    98.02 / 97.38%
+mutants caught, all and control              96.7 / 90%        96.7 / 95%
+===========================================  ================  ===============
 
 The worst setup slack moved by 3 ps. In the stage's own timing the
 ``clk_pix`` paths, the new ones into ``u_status.crc_q`` included, met at

@@ -22,7 +22,7 @@ step                                             time
 ``make finish`` (release 1.0, synthesis to GDS)  4 min 34 s
 ``make handoff`` (1.0 views, ECO, 1.1 views)     25 min 3 s
 release 1.0 sign-off with ``--release``          25 min 26 s
-``make handoff`` again, from 93a3cf0 (ECO)      17 min 51 s
+``make handoff`` again, from 93a3cf0 (ECO)       17 min 51 s
 release 1.1 sign-off with ``--release``          27 min 24 s
 ===============================================  ===========
 
