@@ -1,19 +1,19 @@
 name,figure,value
 rawc,bench_cycles,26831
 rawc,bench_pixels_per_cycle,8
-rawc,cell_area_um2,841713
+rawc,cell_area_um2,878650
 rawc,core_area_um2,3.31887e+06
 rawc,die_area_um2,3.40062e+06
-rawc,excepted_endpoints,8131
+rawc,excepted_endpoints,8243
 rawc,exceptions,25
-rawc,hold_slack_ns,0.099087
+rawc,hold_slack_ns,0.073571
 rawc,max_delays_ns,8
 rawc,period_ns,8.333
-rawc,power_mw,104.939
-rawc,setup_slack_ns,0.312515
+rawc,power_mw,106.088
+rawc,setup_slack_ns,0.393408
 rawc,synth_cells,35981
-rawc,timed_endpoints,58142
-rawc,wire_length_um,3.2464e+06
+rawc,timed_endpoints,58590
+rawc,wire_length_um,3.39342e+06
 rawc-rows,bench_cycles,26831
 rawc-rows,bench_pixels_per_cycle,8
 rawc-rows,cell_area_um2,842903
