@@ -32,6 +32,15 @@ DENSITIES = [(1, 2), (1, 2), (1, 2), (1, 2), (1, 4), (3, 4), (1, 16), (15, 16),
 # A net that is nearly constant can match another by chance.
 LEAST_EACH = 64
 
+# Most register outputs and ports that a reused net may depend on
+# Equal values in every random pattern are not proof: in a rehearsal a net
+# that was the pixel reset or'ed with a rare AND of other registers matched
+# the reset alone, and the ECO's equivalence check failed. A net of the new
+# netlist is therefore reused only when an old net depends on the same
+# register outputs and ports and equals it in all of their values, which
+# is tried in full up to this many of them.
+PROVE_KEYS = 18
+
 
 def group_body(text, start):
     """Return the text of a Liberty group from just after its opening brace."""
@@ -199,11 +208,12 @@ class Netlist:
 
         return net_value
 
-    def cone(self, nets, equal=None):
-        """Return the combinational cells behind some nets, up to the boundary
-        and up to nets that equal one of the old netlist."""
-        equal = equal or {}
+    def walk(self, nets, stop):
+        """Walk back from some nets through combinational cells, to the
+        boundary and to nets for which stop() is true, and return the cells
+        passed and the nets stopped at."""
         cells = set()
+        ends = set()
         stack = list(nets)
         seen = set()
         while stack:
@@ -211,7 +221,8 @@ class Netlist:
             if net in seen:
                 continue
             seen.add(net)
-            if self.boundary_key(net) is not None or net in equal:
+            if self.boundary_key(net) is not None or stop(net):
+                ends.add(net)
                 continue
             instance = self.driver[net][0]
             cells.add(instance)
@@ -219,7 +230,18 @@ class Netlist:
             for pin in self.library[master]['inputs']:
                 if pin in pins:
                     stack.append(pins[pin])
-        return cells
+        return cells, ends
+
+    def support(self, net):
+        """Return the register outputs and ports that a net depends on."""
+        keys = (self.boundary_key(end) for end in self.walk([net], lambda _: False)[1])
+        return frozenset(key for key in keys if key[0] != 'constant')
+
+    def cone(self, nets, equal=None):
+        """Return the combinational cells behind some nets, up to the boundary
+        and up to nets that equal one of the old netlist."""
+        equal = equal or {}
+        return self.walk(nets, lambda net: net in equal)[0]
 
 
 def compare(old, new, layout, reusable):
@@ -265,20 +287,81 @@ def compare(old, new, layout, reusable):
                 if old_value(old_pins[pin]) != new_value(new_pins[pin]):
                     changed[register].add(pin)
 
-    # Match nets by their values in every pattern
-    by_signature = {}
+    # Match nets by their values in every pattern, then prove each match
+    by_signature = defaultdict(list)
     patterns = WORD_BITS * len(DENSITIES)
     for net in sorted(reusable):
         ones = sum(bin(word).count('1') for word in old_signatures[net])
         if ones < LEAST_EACH or patterns - ones < LEAST_EACH:
             continue
-        by_signature.setdefault(tuple(old_signatures[net]), net)
-    equal = {}
+        by_signature[tuple(old_signatures[net])].append(net)
+    candidates = {}
     for net, signature in new_signatures.items():
-        match = by_signature.get(tuple(signature))
-        if match is not None:
-            equal[net] = match
-    return added, removed, dict(changed), equal
+        matches = by_signature.get(tuple(signature))
+        if matches:
+            candidates[net] = matches
+    return added, removed, dict(changed), ProvenEqual(new, layout, candidates)
+
+
+def same_function(first, first_net, second, second_net, keys):
+    """Compare two nets on every value of the register outputs and ports
+    that both depend on."""
+    keys = sorted(keys)
+    count = 1 << len(keys)
+    for start in range(0, count, WORD_BITS):
+        width = min(WORD_BITS, count - start)
+        words = {}
+        for index, key in enumerate(keys):
+            word = 0
+            for bit in range(width):
+                if (start + bit) >> index & 1:
+                    word |= 1 << bit
+            words[key] = word
+        mask = (1 << width) - 1
+        values = lambda key: words.get(key, 0)
+        if first.simulate(values)(first_net) & mask != second.simulate(values)(second_net) & mask:
+            return False
+    return True
+
+
+class ProvenEqual:
+    """The new netlist's nets that equal a reusable net of the layout, each
+    proven on demand: the same register outputs and ports, at most
+    PROVE_KEYS of them, and the same value on every one of their values."""
+
+    def __init__(self, new, layout, candidates):
+        self.new = new
+        self.layout = layout
+        self.candidates = candidates
+        self.proven = {}
+        # Layout nets whose values matched but which were not proven
+        self.refused = 0
+
+    def get(self, net):
+        if net not in self.candidates:
+            return None
+        if net not in self.proven:
+            self.proven[net] = None
+            keys = self.new.support(net)
+            if len(keys) <= PROVE_KEYS:
+                for match in self.candidates[net]:
+                    if self.layout.support(match) == keys \
+                            and same_function(self.new, net, self.layout, match, keys):
+                        self.proven[net] = match
+                        break
+                    self.refused += 1
+            else:
+                self.refused += len(self.candidates[net])
+        return self.proven[net]
+
+    def __contains__(self, net):
+        return self.get(net) is not None
+
+    def __getitem__(self, net):
+        match = self.get(net)
+        if match is None:
+            raise KeyError(net)
+        return match
 
 
 def tcl_word(text):
@@ -325,6 +408,9 @@ def main():
         pins = new.data_pins(new.registers[register])
         target_nets.extend(pins[pin] for pin in changed_pins[register])
     cone = new.cone(target_nets, equal)
+    proven = sum(1 for match in equal.proven.values() if match is not None)
+    print('eco cones: %d nets reused, each proven equal to a net of the layout; %d layout nets of equal '
+          'values refused, on other inputs or unproven' % (proven, equal.refused), flush=True)
     old_targets = []
     for register in changed:
         pins = old.data_pins(old.registers[register])
