@@ -18,7 +18,8 @@ sign-off run of the first gated layout. Rows P9 to P11 come from a reading of
 release 1.2's sign-off record (``runs/release_1_2.rst``). Rows S1 to S7 come
 from a reading of release 1.3's spare cells and metal-only ECO stage
 (*Floorplan*, sections Spare cells and Metal-only ECO) against the
-requirements alone, with six cases worked through on the layout. No
+requirements alone, with six cases worked through on the layout, and row S8
+from the stage's rehearsal on release 1.3's database. No
 requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
@@ -436,3 +437,17 @@ architecture is checked in the same way and added here.
      - Stated as a limit in *Floorplan*, section Functional ECO. The stage is
        not changed in release 1.3.
      - Open
+   * - S8
+     - The ECO cone search reused a net of the frozen layout wherever its
+       values matched a net of the changed netlist in 3,072 random patterns.
+       In the rehearsal on release 1.3's database the pixel reset matched a
+       net that is the reset or'ed with a rarely true AND of other
+       registers, the mapped flag's reset was wrong, and the equivalence
+       check failed at the rate buffer's data input. Both ECO stages use the
+       search.
+     - serious
+     - A net is reused only when it depends on the same register outputs and
+       ports, at most 18 of them, and equals the new net on every value of
+       them; otherwise the next candidate is tried or the cone grows.
+     - Unit test of the proof (two of four tests fail without it); the
+       rehearsal's equivalence check, which passes with the proof

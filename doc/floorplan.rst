@@ -748,10 +748,15 @@ from the RTL, so ``eco/`` now holds no change.
    new.
 #. The fan-in cone of each new and changed register is taken from the
    patched netlist, back to registers, ports, constants and nets whose values
-   equal a net of the frozen layout's netlist in every pattern. Those nets
-   are reused, unless they are nearly constant (fewer than 64 ones or zeros),
-   since such a net can match another by chance. The equivalence check of
-   the sign-off proves the result against the patched synthesis.
+   equal a net of the frozen layout's netlist in every pattern and are
+   proven equal to it. A match of values is only a candidate: a nearly
+   constant net (fewer than 64 ones or zeros) is never taken, and a
+   candidate is reused only when it depends on the same register outputs,
+   macro outputs and ports as the new net, at most 18 of them, and equals it
+   on every value of them, tried in full. Matched values alone once took the
+   pixel reset for a net that also holds a rare AND of other registers
+   (design review S8). The equivalence check of the sign-off proves the
+   result against the patched synthesis.
 #. The new cells and registers are created, the changed registers' data pins
    move to the new cones, each constant gets a tie cell, and the logic that
    then drives nothing is swept. Registers, macros and clock cells are never
