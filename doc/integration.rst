@@ -8,14 +8,16 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current release is 1.2. It has release 1.1's function, with the rows of
-the last frame in H4 bits 27:16 (*Interface*, section Rows of the last
-frame), and takes the power down with clock gates in every unit that idles
-(*Architecture*, section Clock gating). It is a new layout from the RTL, but
-the outline, the pins, the taps and the abstract are release 1.0's, which
-the views' check proves, so your floorplan of the block stays as it was.
-The release 1.2 run signed off a clean checkout with ``--release``
-(``runs/release_1_2.rst``). Figures of earlier releases are marked as such.
+The current release is 1.3. It has release 1.2's function and RTL, with
+the rows of the last frame in H4 bits 27:16 (*Interface*, section Rows of
+the last frame) and clock gates in every unit that idles (*Architecture*,
+section Clock gating), built again with 560 spare cells for metal-only
+fixes (*Floorplan*, section Spare cells). It is a new layout, but the
+outline, the pins, the taps and the abstract are release 1.0's, which the
+views' check proves, so your floorplan of the block stays as it was. New
+in the hand-off are the timing models of the shift mode. The release 1.3
+run signed off a clean checkout with ``--release``
+(``runs/release_1_3.rst``). Figures of earlier releases are marked as such.
 
 Views
 -----
@@ -104,24 +106,25 @@ every model to its own mode. The block's port timing in BIST mode equals its
 functional port timing on all 372 checks at both corners, so the functional
 models cover BIST with the same figures as the functional mode.
 
-The comparisons of release 1.2's final database give these figures
-(``runs/shift_models.rst``). A port figure is the difference between the
-model's arc and the block's, as a share of the delays that the arc combines.
-An insertion figure is a share of the clock's latest insertion delay.
+The comparisons of release 1.3's final database give these figures
+(``make handoff`` in the release run). A port figure is the difference
+between the model's arc and the block's, as a share of the delays that the
+arc combines. An insertion figure is a share of the clock's latest
+insertion delay.
 
-=====  ========================  ==================  ====================================  =================
-mode   model                     checks              worst port difference                 worst insertion
-=====  ========================  ==================  ====================================  =================
-func   ``rawc_slow.lib``         372 on 186 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
-func   ``rawc_fast.lib``         372 on 186 ports    0.44% (``link_data[50]``, +5.1 ps)    0.61%
-shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
-shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.44% (``link_data[55]``, +5.2 ps)    0.61%
-bist   ``rawc_slow.lib``         372 on 186 ports    0.25% (``link_data[17]``, +8.1 ps)    0.35%
-bist   ``rawc_fast.lib``         372 on 186 ports    0.44% (``link_data[50]``, +5.1 ps)    0.61%
-=====  ========================  ==================  ====================================  =================
+=====  ========================  ==================  ========================================  =================
+mode   model                     checks              worst port difference                     worst insertion
+=====  ========================  ==================  ========================================  =================
+func   ``rawc_slow.lib``         372 on 186 ports    0.23% (``link_data[2]``, +7.2 ps)         0.39%
+func   ``rawc_fast.lib``         372 on 186 ports    0.47% (``scan_in[6]``, +5.3 ps)           0.71%
+shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.23% (``link_data[3]``, +7.2 ps)         0.39%
+shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.47% (``rst_link_n``, +5.1 ps)           0.71%
+bist   ``rawc_slow.lib``         372 on 186 ports    0.23% (``link_data[2]``, +7.2 ps)         0.39%
+bist   ``rawc_fast.lib``         372 on 186 ports    0.47% (``scan_in[6]``, +5.3 ps)           0.71%
+=====  ========================  ==================  ========================================  =================
 
-On the scan ports of the shift models the worst differences are 0.16% at
-slow and 0.36% at fast (``scan_in``, ``scan_out`` and ``scan_en``).
+On release 1.2's database the scan ports of the shift models differed by
+0.16% at most at slow and 0.36% at fast (``runs/shift_models.rst``).
 
 Every model gives the die as its area, the block's leakage at its corner
 and the virus power of section Power and drop, so the shift models carry
@@ -210,14 +213,16 @@ models of the hand-off build (rising edge, without the chip's derates):
 ==========  ======================  ======================
 clock       slow, earliest/latest   fast, earliest/latest
 ==========  ======================  ======================
-clk_pix     0.46 / 2.74 ns          0.22 / 1.16 ns
-clk_link    0.31 / 2.08 ns          0.13 / 0.89 ns
+clk_pix     0.44 / 2.86 ns          0.22 / 1.27 ns
+clk_link    0.32 / 2.06 ns          0.14 / 0.89 ns
 ==========  ======================  ======================
 
-These are 0.3 to 0.4 ns later at slow than release 1.1's (2.32 and 1.86 ns
-latest), because the unit gates and an eighth buffer in each slice chain
-stand between the pin and the registers. Balance your tree to the new
-figures.
+These are release 1.3's. The latest ``clk_pix`` sink is 0.12 ns later at
+slow than in release 1.2 (2.74 ns), and 0.5 ns later than in release 1.1
+(2.32 ns), because the unit gates and the slice chains, which release 1.3
+lengthens to hold the skew within 0.25 ns, stand between the pin and the
+registers. ``clk_link`` is within 0.02 ns of release 1.2's. Balance your
+tree to the new figures.
 
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
@@ -258,36 +263,38 @@ corner, on the final netlist with its extracted parasitics, and rest on the
 SRAMs' typical Liberty alone, so they are estimates.
 
 =====================================  ===========  ===========  ========================================
-case                                   1.1          1.2          what it rests on
+case                                   1.2          1.3          what it rests on
 =====================================  ===========  ===========  ========================================
-power virus (sizes the supply and the  115.3 mW     104.9 mW     sign-off's ``power_mw`` on the bench
+power virus (sizes the supply and the  104.9 mW     106.1 mW     sign-off's ``power_mw`` on the bench
 IR budget)                                                       run ``test=virus``, with 19.2 mW of
                                                                  rate-buffer accesses added
-workload                               83.1 mW      71.6 mW      ``make power-cases``, the bench run
+workload                               71.6 mW      72.5 mW      ``make power-cases``, the bench run
                                                                  ``test=workload``: a natural image at
                                                                  6 bpp with row blanking
-idle                                   24.7 mW      6.5 mW       ``make power-cases``: both clocks
+idle                                   6.5 mW       7.0 mW       ``make power-cases``: both clocks
                                                                  running, resets released, no frame,
                                                                  ``link_hold`` low, every gate closed
-4096 x 2160 at 96 fps, frame average   78.0 mW      65.9 mW      workload for 2,160 rows of 528 cycles
+4096 x 2160 at 96 fps, frame average   65.9 mW      66.8 mW      workload for 2,160 rows of 528 cycles
                                                                  (9.504 ms), idle for the rest
-4096 x 2160 at 30 fps, frame average   41.3 mW      25.0 mW      the same, over 33.3 ms
-leakage                                68.9 uW      69.6 uW      hand-off models (``cell_leakage_power``)
-                                       slow         slow         at slow; 32.5 uW at fast (1.2)
+4096 x 2160 at 30 fps, frame average   25.0 mW      25.7 mW      the same, over 33.3 ms
+leakage                                69.6 uW      72.7 uW      hand-off models (``cell_leakage_power``)
+                                       slow         slow         at slow; 33.9 uW at fast (1.3)
 =====================================  ===========  ===========  ========================================
 
-The 1.2 figures come from the release 1.2 run, and the 1.1 workload and
-idle from the same script on release 1.1's rebuilt database
-(``runs/power.rst``). The workload's rows carry 66 cycles of blanking, so
+The 1.3 figures come from the release 1.3 run and the 1.2 figures from the
+release 1.2 run; release 1.1's were 115.3, 83.1 and 24.7 mW
+(``runs/power.rst``). Release 1.3's spare flops take 0.58 mW of the virus,
+0.55 mW of the workload and 0.25 mW of idle at their clock pins
+(``runs/release_1_3.rst``). The workload's rows carry 66 cycles of blanking, so
 the frame averages slightly understate a frame at the least blanking.
 
 ==================================  ===================  ========================================
-drop                                1.1 / 1.2            run and basis
+drop                                1.2 / 1.3            run and basis
 ==================================  ===================  ========================================
-worst static drop, worst rail       6.01 / 4.66 mV       release runs, virus power, six taps a
-                                    (0.50% / 0.39%)      rail
-worst clock-cell drop, VDD / VSS    4.61 / 4.94 mV,      clock-cell drop script on the release
-                                    4.06 / 4.48 mV        runs' IR results
+worst static drop, worst rail       4.66 / 5.34 mV       release runs, virus power, six taps a
+                                    (0.39% / 0.45%)      rail
+worst clock-cell drop, VDD / VSS    4.06 / 4.48 mV,      clock-cell drop script on the release
+                                    4.28 / 5.34 mV       runs' IR results
 ==================================  ===================  ========================================
 
 The IR map (``build/handoff/rawc_ir_map.csv``) gives every instance with its

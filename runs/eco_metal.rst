@@ -1,6 +1,12 @@
 Metal-only ECO rehearsal
 ========================
 
+This record holds the stage's first trials, on a layout of the spares
+before release 1.3. The rehearsal on release 1.3's own database, with the
+same trial change, and the fault that it found in the cone search (design
+review S8) are in ``runs/release_1_3.rst``, section Metal-only ECO
+rehearsal.
+
 The metal-only ECO stage (*Floorplan*, section Metal-only ECO) was
 rehearsed with a trial change in a scratch checkout of commit f74e25a
 merged with 6c1f106, which adds the spare cells. The start was a final

@@ -1,6 +1,12 @@
 Spare cells
 ===========
 
+This record compares a build with the spares against release 1.2 before
+the rest of release 1.3 was in. The release build's utilization with and
+without the spares, and the spares' power in the three cases, are in
+``runs/release_1_3.rst``. The picture below is of the release build's
+placement.
+
 Release 1.3 adds 560 spare cells and 140 ties in 14 groups to the layout
 (*Floorplan*, section Spare cells), with the outline, pins, taps, macro
 places and power grid of release 1.2. This record compares the build of

@@ -8,7 +8,8 @@ slices of 1024 columns with a median edge predictor, a power-of-two
 quantizer and a group entropy coder, and sends four 16-bit lanes north on
 the 125 MHz link clock. Every slice row leaves as exactly its budget of 4 to
 8 bits per pixel. The block is flat, with 16 SRAM macros, 51 clock gates and
-35,981 synthesized standard cells (release 1.2).
+35,981 synthesized standard cells (release 1.3), with 560 spare cells in the
+layout.
 
 ![Routed layout](doc/images/rawc_routed.png)
 
@@ -16,9 +17,20 @@ the 125 MHz link clock. Every slice row leaves as exactly its budget of 4 to
 
 | release | commit | what it is | signed off by |
 |---|---|---|---|
+| 1.3 | tag `v1.3`; release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.2 | tag `v1.2`; release run on a clean checkout of 3e6256b | release 1.1's function with its power taken down by clock gates in every unit that idles, built again from the RTL with every register scanned | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
 | 1.0 | tag `v1.0` (6c24e47); flow, RTL and sign-off configuration of aa2e8c4 | the block | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` (release 1.1's run), `SIGNOFF PASS rawc: 31 passed` (release 1.0's run) |
+
+Release 1.3 carries release 1.2's RTL, bench and outline with 560 spare
+cells and 140 ties in 14 groups (`runs/spares.rst`), the metal-only ECO
+stage with its base-layer check (`runs/eco_metal.rst`, rehearsed on the
+release database in `runs/release_1_3.rst`), shift-mode timing models in
+the hand-off (`runs/shift_models.rst`), the bench's twelfth run, `longidle`
+(`runs/long_idle.rst`), and the fixes of design review P9 to P11. Its
+record, with the table against release 1.2 and what failed on the way, is
+`runs/release_1_3.rst`. The commits after eb79bf8 up to the tag `v1.3`
+change documents and records only.
 
 Release 1.2 carries release 1.1's function in the main line's own sources:
 the bench and its twelve case folders equal the locked copies, and the
@@ -32,6 +44,7 @@ run its own targets:
 
 | release | rebuild |
 |---|---|
+| 1.3 | `git checkout v1.3`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.2 | `git checkout v1.2`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.1 | `git checkout v1.1`, then `make finish`, `make eco-layout`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` |
 | 1.0 | `git checkout v1.0`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
@@ -45,32 +58,34 @@ read nothing of the lock.
 
 ## Targets
 
-| target | bar | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% |
-| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same |
-| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns |
-| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns |
-| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW |
-| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW |
-| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW |
-| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns |
-| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) |
-| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass |
-| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast |
-| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register |
-| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass |
+| target | bar | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 | 12 of 12 |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% | 93.3% and 85% |
+| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% | 98.0% and 97.1% |
+| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 | 35,981 |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same | the same |
+| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns | +0.393 ns |
+| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns | +0.074 ns |
+| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) | 0.45% (5.34 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV | 4.28 / 5.34 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW | 106.1 mW |
+| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW | 72.53 mW |
+| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW | 7.03 mW |
+| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW | 66.8 / 25.7 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns |
+| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) |
+| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass |
+| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift |
+| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops |
+| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass | pass |
 
-The 1.2 figures come from the release 1.2 run (`runs/release_1_2.rst`), the
+The 1.3 figures come from the release 1.3 run (`runs/release_1_3.rst`), and
+its frame averages from its workload and idle power with release 1.2's duty
+cycles (91.24% and 28.51%, `runs/power.rst`). The 1.2 figures come from the release 1.2 run (`runs/release_1_2.rst`), the
 1.1 figures from the release 1.1 run, except its workload and idle power,
 which the power script measured on a rebuild of its tag (`runs/power.rst`).
 The 1.1 ECO's record is `runs/eco_rows.rst`. The skew of 1.1 is traced in
@@ -90,40 +105,33 @@ the timing models to `views/`, and `[[rebuilt]]` in the sign-off
 configuration holds the committed copies to the built ones. Every model is
 held to the full block's port timing in its own mode, and the functional
 models also to the block in BIST mode. The committed views and
-`doc/images/rawc_ir_drop.png` are release 1.2's, and the shift models were
-added from its database (`runs/shift_models.rst`). `doc/integration.rst` is
+`doc/images/rawc_ir_drop.png` are release 1.3's. `doc/integration.rst` is
 the chip integrator's guide, with the power budget.
 
 ## Closed and open
 
-Release 1.3 is not made. The main line carries its work: spare cells (560
-in 14 groups, `runs/spares.rst`), the metal-only ECO stage with its
-base-layer check (`runs/eco_metal.rst`), shift-mode timing models
-(`runs/shift_models.rst`), the long-idle bench run (`runs/long_idle.rst`),
-scan ports timed by their chain's clock (design review P9), the corrected
-P2 row with the enable registers' power (P10), a transition limit of 1.0 ns
-on every net (P11) and the review of the spares and the stage (S1 to S7).
-On the last layout of the main line, built from the flow of this commit, a
-partial sign-off (parasitics, electrical, slack, clocks, power) passed with
-setup +0.388 ns, hold +0.065 ns, clock skew 0.233 ns, latency 2.70 ns and
-clock-pin slew 114 ps, but the virus power read 108.88 mW against the goal
-of at most 108.0 mW, so a whole sign-off of it would fail. The clock
-network rose from 14.56 mW (release 1.2) to 17.05 mW: the balance buffers
-that hold the skew within 0.25 ns on early clock leaves (600 of them) and
-a deeper tree. Open for release 1.3:
+Closed in release 1.3: the spare cells (560 in 14 groups, derived in
+*Floorplan*, placed and checked by the floorplan check, on the scan chains
+and named by the scan check), the metal-only ECO stage with its base-layer
+check seen failing on a moved cell and rehearsed on the release database,
+shift-mode timing models in the hand-off within 1% of the block, the
+long-idle run on the RTL and both netlists, scan ports timed by their
+chain's clock (design review P9), the corrected P2 row with the enable
+registers' power (P10), a transition limit of 1.0 ns on every net (P11), the
+review of the spares and the stage (S1 to S7) and the proof of reused nets
+in the ECO cone search (S8). Every release 1.2 figure holds at its bar, and
+the release ends in `SIGNOFF PASS` with `--release`.
 
-- The virus power goal (108.0 mW) is missed by 0.9 mW on the main line.
-- No whole sign-off, power-case run or release run of the main line's
-  layout was made, and the committed views and `runs/signoff.csv` are still
-  release 1.2's.
-- The `clk_pix` latency is 2.70 ns at slow, over the plan's "about 2.5 ns".
+Open:
+
+- The `clk_pix` latency is 2.70 ns at slow, over the plan's "about 2.5 ns";
+  the slice chains that hold the skew within 0.25 ns set it.
 - Registers behind 47 of the 51 clock gates cannot take a spare flop, and
   the functional ECO stage clocks every new register from the `clk_pix`
   root (design review S4, S7).
-- The metal-only ECO trial ran on a layout of the spares branch, not on a
-  release 1.3 database.
 
-The rest of this section is release 1.2's.
+The rest of this section is release 1.2's. Its open items stay open in
+release 1.3, with the `clk_pix` latency now at 2.70 ns as above.
 
 
 Closed in release 1.2: release 1.1's function is the main line, with the
@@ -155,7 +163,7 @@ Open:
 
 ## Running
 
-The test command is `make ci`. It runs the model's tests, the unit benches,
+The test command is `make ci`. It runs the model's tests, the unit benches, the ECO cone search's unit test,
 the sign-off command's lock, design, bench, coverage and mutant checks, the flow from
 synthesis through detailed placement with equivalence, early sign-off and
 the floorplan check, the scan shift simulation on the placed netlist, the
