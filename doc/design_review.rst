@@ -434,9 +434,15 @@ architecture is checked in the same way and added here.
        root tree, whatever its clock, so a ``clk_link`` or gated register
        added that way would be clocked wrongly without an error.
      - serious
-     - Stated as a limit in *Floorplan*, section Functional ECO. The stage is
-       not changed in release 1.3.
-     - Open
+     - After release 1.3, the stage clocks each new register on the branch of
+       a frozen register that shares its clock net in the patched netlist,
+       on a leaf with room or on a new leaf driver beside a full one, and
+       stops when no register shares the clock (*Floorplan*, section
+       Functional ECO). Release 1.3 itself carries the old stage.
+     - Trial change with a register behind each slice's rate-buffer read
+       gate on ``clk_link``, laid into release 1.3's database: each register
+       on its own gate's branch, three new leaf drivers, equivalence with the
+       patched RTL passes (``runs/release_1_3.rst``)
    * - S8
      - The ECO cone search reused a net of the frozen layout wherever its
        values matched a net of the changed netlist in 3,072 random patterns.

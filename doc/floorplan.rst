@@ -766,12 +766,17 @@ from the RTL, so ``eco/`` now holds no change.
    work on the new logic alone.
 #. Each new cell is placed at the centre of its neighbours' pins, and is then
    legalized into the free sites nearby.
-#. Each new register joins the nearest leaf buffer of the ``clk_pix`` root
-   tree that has room under the fanout limit of 8. The stage takes that tree
-   whatever the register's clock in the patched netlist, so it is right only
-   for registers on the ``clk_pix`` root, as the 38 registers of release 1.1
-   in the shared pixel-side units are. A change that adds a register behind
-   a clock gate or on ``clk_link`` cannot be made with this stage as it is.
+#. Each new register is clocked on its own branch. Its sibling is a frozen
+   register on the same clock net of the patched netlist, and the stage
+   stops when a new register has none. The register joins the nearest leaf
+   net of the sibling's branch (the clock gate or clock port above the
+   sibling's leaf) that has room under the fanout limit of 8. When every
+   leaf of the branch is full, or the nearest with room is more than 100 um
+   away, a new leaf driver of the nearest leaf's own cell hangs on that
+   leaf's input net, beside the register, and is
+   legalized with the frozen cells locked; the stage stops when that input
+   net is full too. A register behind a clock gate thus stays behind its
+   gate, and one on ``clk_link`` on the ``clk_link`` tree (design review S7).
 #. The new logic is repaired from placement estimates, with a setup margin
    of 0.9 ns, because its routes came out that much slower than estimated in
    the crowded middle band. The touched nets are routed again, timing is

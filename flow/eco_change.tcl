@@ -296,25 +296,31 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 
 # Legalize the new cells with every other cell locked
-detailed_placement
-check_placement
-set moved 0
-dict for {name entry} $frozen_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    if {[$inst getLocation] ne [lindex $entry 1]} {
-        incr moved
+proc legalize_new {} {
+    detailed_placement
+    check_placement
+    set moved 0
+    dict for {name entry} $::frozen_cells {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[$inst getLocation] ne [lindex $entry 1]} {
+            incr moved
+        }
+    }
+    puts "eco: $moved frozen cells moved"
+    if {$moved} {
+        error "eco: legalization moved $moved frozen cells"
     }
 }
-puts "eco: $moved frozen cells moved"
-if {$moved} {
-    error "eco: legalization moved $moved frozen cells"
-}
+legalize_new
 
-# Join the new registers to leaf buffers of their own tree
-# A leaf buffer drives register clock pins only. Each new register takes the
-# nearest leaf of the clk_pix root tree, which no slice gate feeds, that still
-# has room under the fanout limit of 8.
+# Join the new registers to leaf nets of their own branch
+# A leaf net drives register clock pins only. Each new register is clocked
+# like its sibling, a frozen register on the same clock net in the changed
+# netlist: it takes the nearest leaf net of the sibling's branch (the clock
+# gate or clock port above the sibling's leaf) that still has room under the
+# fanout limit of 8. A register behind a clock gate thus stays behind it, and
+# one on clk_link on the clk_link tree.
 proc tree_root {net} {
     while {1} {
         set driver ""
@@ -333,44 +339,106 @@ proc tree_root {net} {
         set net [[$driver findITerm A] getNet]
     }
 }
+proc new_leaf {inst root x y} {
+    set nearest ""
+    set nearest_distance 1e18
+    dict for {leaf_name leaf} $::leaves {
+        lassign $leaf net sinks leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root} continue
+        set driver [net_driver $net]
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 8} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest [list [$driver getInst] $parent]
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "eco: no leaf net of $root has room for [$inst getName], and no leaf driver of it has room above"
+    }
+    lassign $nearest driver parent
+    set master [$driver getMaster]
+    set name ${::eco_name}_leaf_[incr ::new_leaves]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $parent setDoNotTouch 0
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set ::touched [$parent getName] 1
+    dict set ::leaves [$output getName] [list $output 0 $x $y $root]
+    puts "eco: new leaf $name ([$master getName]) on [$parent getName], beside [$driver getName]"
+    return [$output getName]
+}
+# A leaf cluster of the tree spans some 40 um, so a leaf with room further
+# away than this would give the new register a clock wire of its own.
+set leaf_reach 100
+set new_leaves 0
 set leaves {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
-    set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
-    if {$output eq "NULL"} continue
-    set sinks [lmap term [$output getITerms] { if {[$term isOutputSignal]} continue; set term }]
-    if {![llength $sinks]} continue
+foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            lappend sinks $term
+        }
+    }
+    if {$driver eq "" || ![llength $sinks]} continue
     set flops [lmap term $sinks { expr {[[$term getMTerm] getName] eq "CLK" && [string match *df* [[[$term getInst] getMaster] getName]]} }]
     if {[lsearch $flops 0] >= 0} continue
-    if {[tree_root [[$inst findITerm A] getNet]] ne "clk_pix"} continue
-    dict set leaves [$inst getName] [list $output [llength $sinks] {*}[$inst getLocation]]
+    dict set leaves [$net getName] [list $net [llength $sinks] {*}[$driver getLocation] [tree_root $net]]
 }
-puts "eco: [dict size $leaves] leaf buffers on the clk_pix root tree"
+puts "eco: [dict size $leaves] leaf nets of registers"
 set clock_lines {}
 foreach entry $eco_new_registers {
-    set inst [$block findInst [db_name [lindex $entry 0]]]
+    lassign $entry name master pins sibling
+    set inst [$block findInst [db_name $name]]
+    if {![dict exists $registers $sibling]} {
+        error "eco: the sibling $sibling of [$inst getName] is not in the database"
+    }
+    set root [tree_root [[[dict get $registers $sibling] findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e18
-    dict for {name leaf} $leaves {
-        lassign $leaf net sinks leaf_x leaf_y
-        if {$sinks >= 8} continue
+    dict for {leaf_name leaf} $leaves {
+        lassign $leaf net sinks leaf_x leaf_y leaf_root
+        if {$sinks >= 8 || $leaf_root ne $root} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $name
+            set best $leaf_name
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        error "eco: no leaf buffer has room for [$inst getName]"
+    # With every leaf of the branch full, or the nearest with room further
+    # than leaf_reach, a new leaf driver of the nearest leaf's master hangs
+    # on that leaf's own input net, beside the register
+    if {$best eq "" || $best_distance > $leaf_reach * [dbu]} {
+        if {[catch {new_leaf $inst $root $x $y} leaf]} {
+            if {$best eq ""} {
+                error $leaf
+            }
+        } else {
+            set best $leaf
+            set best_distance 0
+        }
     }
-    lassign [dict get $leaves $best] net sinks leaf_x leaf_y
+    lassign [dict get $leaves $best] net sinks leaf_x leaf_y leaf_root
     $net setDoNotTouch 0
     [$inst findITerm CLK] connect $net
-    dict set leaves $best [list $net [expr {$sinks + 1}] $leaf_x $leaf_y]
+    dict set leaves $best [list $net [expr {$sinks + 1}] $leaf_x $leaf_y $leaf_root]
     dict set touched [$net getName] 1
-    lappend clock_lines [format "%-48s %-40s %3d %8.1f" [$inst getName] $best [expr {$sinks + 1}] [expr {$best_distance / double([dbu])}]]
+    lappend clock_lines [format "%-48s %-32s %-40s %3d %8.1f" [$inst getName] $root $best [expr {$sinks + 1}] \
+        [expr {$best_distance / double([dbu])}]]
+}
+if {$new_leaves} {
+    legalize_new
 }
 set file [open $report_dir/eco_clock.txt w]
 puts $file [join $clock_lines \n]
