@@ -223,11 +223,12 @@ buffer data input, behind the overflow flag. The cone search had reused the
 net ``_09888_`` for the pixel reset because its values matched in all 3,072
 random patterns, but ``_09888_`` is the reset or'ed with a rarely true AND
 of other registers. The search now reuses a net only when it is proven
-equal (design review S8), and the run was repeated with the fixed search.
-The search as committed, run again on the same netlists, writes the same
-cones byte for byte::
+equal (design review S8), and the run was repeated with the fixed search,
+which refused two such nets. The search as committed in 67d4e67, run again
+on the same netlists, writes the same cones byte for byte, and as committed
+in 697a5c2 the same cones with each new register's sibling added::
 
-    eco cones: 3 nets reused, each proven equal to a net of the layout; 0 layout nets of equal values refused, on other inputs or unproven
+    eco cones: 3 nets reused, each proven equal to a net of the layout; 2 layout nets of equal values refused, on other inputs or unproven
     eco metal: 4 cone cells, 1 changed and 1 new registers
     eco metal: 560 free spares, 0 in use: a21oi 42 buf 56 inv 84 mux2 28 nand2 70 nor2 70 o21ai 42 sdfrbpq 112 xnor2 28 xor2 28
     eco metal: mapping 1: sg13g2_a21oi_1 1 sg13g2_inv_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1
@@ -302,12 +303,55 @@ the moved-cell fault                            1 min 27 s
 
 The trial's layout was not signed off, because it serves no release.
 
+After the release: new registers on their own branch
+----------------------------------------------------
+
+Release 1.3's functional ECO stage clocks every new register from a leaf of
+the ``clk_pix`` root (design review S7). After the release (697a5c2), it
+clocks each on the branch of its sibling, a frozen register on the same
+clock net of the patched netlist (*Floorplan*, section Functional ECO). A
+trial change in a scratch checkout (not committed) adds a register
+``low_late`` behind each slice's rate-buffer read gate, on ``clk_link``,
+which holds ``low_half`` for a cycle and keeps ``high_shown_q`` low after
+it. Laid into release 1.3's database with ``make eco-layout`` (4 threads)::
+
+    eco cones: 4 registers added, 4 changed
+    eco cones: 8 nets reused, each proven equal to a net of the layout; 0 layout nets of equal values refused, on other inputs or unproven
+    eco: new leaf eco_gated_leaf_1 (sg13g2_buf_8) on clknet_3_3__f__00641_, beside clkbuf_leaf_13__00641_
+    eco: new leaf eco_gated_leaf_2 (sg13g2_buf_8) on clknet_4_3__f__00642_, beside clkbuf_leaf_15__00642_
+    eco: new leaf eco_gated_leaf_3 (sg13g2_buf_8) on clknet_4_0__f__00643_, beside clkbuf_leaf_3__00643_
+    eco: new leaf eco_gated_leaf_4 (sg13g2_buf_8) on clknet_3_2__f__00644_, beside clkbuf_leaf_10__00644_
+    eco: 0 frozen cells moved
+    eco: 56 nets routed again, 0 antenna violations
+    eco: 0 route violations, 0 antenna violations after repair
+    eco: 39 cells added, 0 removed, 0 resized, 0 moved, in 83 s
+    equivalence: the metal-only ECO gated passed in 19 s
+
+Each ``low_late`` is clocked on its own slice's read gate
+(``reports/eco_clock.txt``). Every leaf of those gates was full, except one
+of slice 1 546 um away, so each got a new leaf driver. The equivalence line
+is that of ``make eco-metal-equivalence`` pointed at the functional ECO's
+netlist, since the functional stage proves equivalence only in its own
+sign-off. In the stage's own extraction ``clk_link`` setup went from
++0.373 to +0.388 ns and hold from +0.079 to +0.081 ns. The metal-only stage
+refused the same change, since no spare flop stands behind a read gate
+(design review S4)::
+
+    eco metal: no free spare flop on g_slice\[0\].u_slice.u_rate_buffer.u_read_gate.u_cell for g_slice[0].u_slice.u_rate_buffer.low_late$_SDFF_PP0_
+
+The first version of the change refused the same trial, since every leaf
+of the read gates had eight sinks; the second took slice 1's far leaf; the
+one committed adds a leaf driver when the nearest leaf with room is more
+than 100 um away.
+
 Open
 ----
 
 * The ``clk_pix`` latency is 2.70 ns at slow, over the plan's "about
   2.5 ns". The slice chains that hold the skew within 0.25 ns set it.
-* Registers behind 47 of the 51 clock gates cannot take a spare flop, and
-  the functional ECO stage clocks every new register from the ``clk_pix``
-  root (design review S4 and S7).
+* Registers behind 47 of the 51 clock gates cannot take a spare flop
+  (design review S4).
+* Release 1.3 itself carries the functional ECO stage that clocks every new
+  register from the ``clk_pix`` root (design review S7); the main line
+  after it does not.
 * The items open since release 1.2 stay open (README, Closed and open).

@@ -126,9 +126,12 @@ Open:
 
 - The `clk_pix` latency is 2.70 ns at slow, over the plan's "about 2.5 ns";
   the slice chains that hold the skew within 0.25 ns set it.
-- Registers behind 47 of the 51 clock gates cannot take a spare flop, and
-  the functional ECO stage clocks every new register from the `clk_pix`
-  root (design review S4, S7).
+- Registers behind 47 of the 51 clock gates cannot take a spare flop
+  (design review S4).
+- Release 1.3's functional ECO stage clocks every new register from the
+  `clk_pix` root (design review S7). The main line after it (697a5c2)
+  clocks each on its own branch, tried on the release database
+  (`runs/release_1_3.rst`); no release carries that yet.
 
 The rest of this section is release 1.2's. Its open items stay open in
 release 1.3, with the `clk_pix` latency now at 2.70 ns as above.
