@@ -32,14 +32,22 @@ DENSITIES = [(1, 2), (1, 2), (1, 2), (1, 2), (1, 4), (3, 4), (1, 16), (15, 16),
 # A net that is nearly constant can match another by chance.
 LEAST_EACH = 64
 
-# Most register outputs and ports that a reused net may depend on
+# Most register outputs and ports that a proof tries in full
 # Equal values in every random pattern are not proof: in a rehearsal a net
 # that was the pixel reset or'ed with a rare AND of other registers matched
 # the reset alone, and the ECO's equivalence check failed. A net of the new
-# netlist is therefore reused only when an old net depends on the same
-# register outputs and ports and equals it in all of their values, which
-# is tried in full up to this many of them.
+# netlist is therefore reused only when an old net equals it on every value
+# of the register outputs and ports that either depends on, which is tried
+# in full up to this many of them.
 PROVE_KEYS = 18
+
+# Above PROVE_KEYS, a candidate is proven on binary decision diagrams of
+# both nets over the same register outputs and ports, in one order, up to
+# this many of them and this many diagram nodes; a net whose diagrams grow
+# larger is not reused. A CRC's next state, an XOR of some 40 register
+# outputs and ports under a few selects, needs a few thousand nodes.
+BDD_KEYS = 256
+BDD_NODES = 400000
 
 
 def group_body(text, start):
@@ -324,10 +332,162 @@ def same_function(first, first_net, second, second_net, keys):
     return True
 
 
+class DiagramFull(Exception):
+    """A decision diagram grew past its node limit."""
+
+
+class Diagrams:
+    """Reduced, ordered binary decision diagrams over numbered variables.
+    A node is an int: 0 and 1 are the constants, and node n > 1 stands for
+    (var, low, high) at index n. Equal functions get the same node."""
+
+    def __init__(self, limit):
+        self.limit = limit
+        self.nodes = [None, None]
+        self.unique = {}
+        self.memo = {}
+
+    def variable(self, index):
+        return self.node(index, 0, 1)
+
+    def node(self, var, low, high):
+        if low == high:
+            return low
+        key = (var, low, high)
+        found = self.unique.get(key)
+        if found is None:
+            if len(self.nodes) >= self.limit:
+                raise DiagramFull()
+            found = self.unique[key] = len(self.nodes)
+            self.nodes.append(key)
+        return found
+
+    def top(self, node):
+        return self.nodes[node][0] if node > 1 else 1 << 30
+
+    def apply(self, operator, first, second):
+        if operator == '&':
+            if first == 0 or second == 0:
+                return 0
+            if first == 1:
+                return second
+            if second == 1 or first == second:
+                return first
+        elif operator == '|':
+            if first == 1 or second == 1:
+                return 1
+            if first == 0:
+                return second
+            if second == 0 or first == second:
+                return first
+        else:
+            if first == second:
+                return 0
+            if first == 0:
+                return second
+            if second == 0:
+                return first
+        if first > second:
+            first, second = second, first
+        key = (operator, first, second)
+        found = self.memo.get(key)
+        if found is not None:
+            return found
+        var = min(self.top(first), self.top(second))
+        first_low, first_high = self.nodes[first][1:] if self.top(first) == var else (first, first)
+        second_low, second_high = self.nodes[second][1:] if self.top(second) == var else (second, second)
+        found = self.node(var, self.apply(operator, first_low, second_low),
+                          self.apply(operator, first_high, second_high))
+        self.memo[key] = found
+        return found
+
+
+class Function:
+    """A node of a Diagrams, with the operators of a compiled Liberty
+    function; the ints 0 and MASK stand for the constants."""
+
+    def __init__(self, diagrams, node):
+        self.diagrams = diagrams
+        self.node = node
+
+    def other(self, value):
+        if isinstance(value, Function):
+            return value.node
+        value &= MASK
+        return 1 if value == MASK else 0 if value == 0 else None
+
+    def combine(self, operator, value):
+        node = self.other(value)
+        if node is None:
+            raise ValueError('a decision diagram meets the value %r' % value)
+        return Function(self.diagrams, self.diagrams.apply(operator, self.node, node))
+
+    def __and__(self, value):
+        return self.combine('&', value)
+
+    def __or__(self, value):
+        return self.combine('|', value)
+
+    def __xor__(self, value):
+        return self.combine('^', value)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Function(self.diagrams, self.diagrams.apply('^', self.node, 1))
+
+
+def diagram_order(netlist, net, keys):
+    """Order the register outputs and ports of a net by how many cells of its
+    cone they reach, most first: selects that many terms share stand above
+    the data that they select, which keeps XOR trees under muxes small."""
+    cells, _ = netlist.walk([net], lambda _: False)
+    readers = defaultdict(list)
+    for cell in cells:
+        master, pins = netlist.instances[cell]
+        outputs = [pins[pin] for pin in netlist.library[master]['outputs'] if pin in pins]
+        for pin in netlist.library[master]['inputs']:
+            if pin in pins:
+                readers[pins[pin]].extend(outputs)
+    boundary = defaultdict(list)
+    for end in netlist.walk([net], lambda _: False)[1]:
+        boundary[netlist.boundary_key(end)].append(end)
+    reach = {}
+    for key in keys:
+        seen = set()
+        stack = list(boundary.get(key, ()))
+        while stack:
+            current = stack.pop()
+            for output in readers.get(current, ()):
+                if output not in seen:
+                    seen.add(output)
+                    stack.append(output)
+        reach[key] = len(seen)
+    return sorted(keys, key=lambda key: (-reach[key], key))
+
+
+def same_function_diagrams(first, first_net, second, second_net, keys, limit=BDD_NODES):
+    """Compare two nets on binary decision diagrams over the register
+    outputs and ports that both depend on; None when the diagrams grow past
+    the node limit."""
+    order = diagram_order(first, first_net, keys)
+    diagrams = Diagrams(limit)
+    try:
+        variables = {key: Function(diagrams, diagrams.variable(index)) for index, key in enumerate(order)}
+        first_value = first.simulate(lambda key: variables.get(key, 0))(first_net)
+        second_value = second.simulate(lambda key: variables.get(key, 0))(second_net)
+    except DiagramFull:
+        return None
+    return first_value.node == second_value.node
+
+
 class ProvenEqual:
     """The new netlist's nets that equal a reusable net of the layout, each
-    proven on demand: the same register outputs and ports, at most
-    PROVE_KEYS of them, and the same value on every one of their values."""
+    proven on demand: the same value on every value of the register outputs
+    and ports that either net depends on, tried in full up to PROVE_KEYS of
+    them and on decision diagrams up to BDD_KEYS."""
 
     def __init__(self, new, layout, candidates):
         self.new = new
@@ -336,23 +496,33 @@ class ProvenEqual:
         self.proven = {}
         # Layout nets whose values matched but which were not proven
         self.refused = 0
+        # Nets proven on decision diagrams, above PROVE_KEYS inputs
+        self.by_diagrams = 0
 
     def get(self, net):
         if net not in self.candidates:
             return None
         if net not in self.proven:
             self.proven[net] = None
-            keys = self.new.support(net)
-            if len(keys) <= PROVE_KEYS:
-                for match in self.candidates[net]:
-                    if self.layout.support(match) == keys \
-                            and same_function(self.new, net, self.layout, match, keys):
-                        self.proven[net] = match
-                        break
-                    self.refused += 1
-            else:
-                self.refused += len(self.candidates[net])
+            own = self.new.support(net)
+            for match in self.candidates[net]:
+                # Both nets are tried on every value of the register outputs
+                # and ports that either depends on, so a dependency that
+                # cancels out in one of them does not stop the proof
+                keys = own | self.layout.support(match)
+                if len(keys) <= BDD_KEYS and self.equal(net, match, keys):
+                    self.proven[net] = match
+                    break
+                self.refused += 1
         return self.proven[net]
+
+    def equal(self, net, match, keys):
+        if len(keys) <= PROVE_KEYS:
+            return same_function(self.new, net, self.layout, match, keys)
+        if same_function_diagrams(self.new, net, self.layout, match, keys):
+            self.by_diagrams += 1
+            return True
+        return False
 
     def __contains__(self, net):
         return self.get(net) is not None
@@ -409,8 +579,9 @@ def main():
         target_nets.extend(pins[pin] for pin in changed_pins[register])
     cone = new.cone(target_nets, equal)
     proven = sum(1 for match in equal.proven.values() if match is not None)
-    print('eco cones: %d nets reused, each proven equal to a net of the layout; %d layout nets of equal '
-          'values refused, on other inputs or unproven' % (proven, equal.refused), flush=True)
+    print('eco cones: %d nets reused, each proven equal to a net of the layout (%d of them on decision '
+          'diagrams); %d layout nets of equal values refused, on other inputs or unproven'
+          % (proven, equal.by_diagrams, equal.refused), flush=True)
     old_targets = []
     for register in changed:
         pins = old.data_pins(old.registers[register])
