@@ -3,6 +3,7 @@
 # ECO_START, ECO_START_SYNTH, ECO_PATCHES and ECO_LIBS it shares.
 #
 #   make eco-metal ECO=NAME [ECO_START=BASE] [ECO_START_SYNTH=NETLIST]
+#   make eco-metal-plan ECO=NAME        the spares and transitions, unrouted
 #   make eco-metal-base ECO=NAME        the base-layer check alone
 #   make eco-metal-equivalence ECO=NAME
 #   make eco-metal-fault ECO=NAME       the base-layer check on one moved cell
@@ -16,7 +17,7 @@ LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 BASE_CHECK_THREADS := 4
 
-ECO_METAL_TARGETS := eco-metal eco-metal-base eco-metal-equivalence eco-metal-fault
+ECO_METAL_TARGETS := eco-metal eco-metal-plan eco-metal-base eco-metal-equivalence eco-metal-fault
 ifneq ($(filter $(ECO_METAL_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error name the change: make $(filter $(ECO_METAL_TARGETS),$(MAKECMDGOALS)) ECO=NAME, with its patches in eco/NAME/)
@@ -26,7 +27,7 @@ $(error eco/$(ECO)/ holds no patch)
 endif
 endif
 
-.PHONY: eco-metal eco-metal-base eco-metal-equivalence eco-metal-fault
+.PHONY: eco-metal eco-metal-plan eco-metal-base eco-metal-equivalence eco-metal-fault
 
 # Content stamp of the stage's inputs
 $(ECO_METAL_DIR)/layout.sha: $(ECO_DIR)/synth.sha FORCE
@@ -38,7 +39,7 @@ $(ECO_METAL_DIR)/layout.sha: $(ECO_DIR)/synth.sha FORCE
 # GDS and the base-layer check against the start
 eco-metal: $(ECO_METAL_DIR)/base_layers.txt
 
-$(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
+$(ECO_METAL_DIR)/spares.tcl: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v
 	@python3 flow/eco_cones.py --old $(ECO_START_SYNTH) --new $(ECO_DIR)/synth/rawc.v --layout $(ECO_START).v \
 		$(addprefix --lib ,$(ECO_LIBS)) --prefix eco_$(ECO) --out $(ECO_METAL_DIR)/cones.tcl \
 		--report $(ECO_METAL_DIR)/cones.txt --json $(ECO_METAL_DIR)/cones.json
@@ -46,6 +47,18 @@ $(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(EC
 		--changed $(ECO_DIR)/synth/rawc.v $(addprefix --lib ,$(ECO_LIBS)) --map-run "$(ECO_MAP_RUN)" \
 		--threads $(SYNTH_THREADS) --prefix eco_$(ECO) --work $(ECO_METAL_DIR)/map \
 		--out $(ECO_METAL_DIR)/spares.tcl --report $(ECO_METAL_DIR)/spares.txt
+
+# The stage's plan alone: the spares that it would take, their distances and
+# the transitions of the changed nets from placement, with nothing routed
+eco-metal-plan: $(ECO_METAL_DIR)/spares.tcl $(ECO_START).gds
+	@mkdir -p $(ECO_METAL_DIR)/plan
+	@ECO_DIR=$(ECO_METAL_DIR)/plan ECO_START=$(ECO_START).odb ECO_SPARES=$(ECO_METAL_DIR)/spares.tcl ECO_PLAN_ONLY=1 \
+		$(PNR_RUN) flow/eco_metal.tcl > $(ECO_METAL_DIR)/plan/plan.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/plan/plan.log; exit 1; }
+	@grep -E '^eco metal: ' $(ECO_METAL_DIR)/plan/plan.log
+	@cat $(ECO_METAL_DIR)/plan/reports/eco_metal_spares.txt
+	@head -25 $(ECO_METAL_DIR)/plan/reports/eco_metal_plan.txt
+
+$(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/spares.tcl $(ECO_START).gds
 	@start=$$(date +%s); \
 	ECO_DIR=$(ECO_METAL_DIR) ECO_START=$(ECO_START).odb ECO_SPARES=$(ECO_METAL_DIR)/spares.tcl \
 		$(PNR_RUN) flow/eco_metal.tcl > $(ECO_METAL_DIR)/eco.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/eco.log; exit 1; }; \

@@ -303,12 +303,20 @@ set taken [take_spares $refined]
 # Refuse a spare beyond the reach of the spare set
 # The floorplan places a spare of every kind within this distance of every
 # cell, so a longer one means the change sits where the spares ran out.
+# The plan alone lists each such spare and goes on.
+set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
 set reach [expr {round($spare_reach * [dbu])}]
+set beyond 0
 dict for {name entry} $taken {
     lassign $entry spare distance
     if {$distance > $reach} {
-        error [format "eco metal: spare %s for %s is %.1f um from its place, beyond the reach of %g um" \
+        set message [format "eco metal: spare %s for %s is %.1f um from its place, beyond the reach of %g um" \
             $spare $name [expr {$distance / double([dbu])}] $spare_reach]
+        if {!$plan_only} {
+            error $message
+        }
+        puts $message
+        incr beyond
     }
 }
 
@@ -416,6 +424,58 @@ foreach entry $eco_changed_registers {
     dict for {pin key} $pins {
         attach [$inst findITerm $pin] $key
     }
+}
+
+# Judge the changed nets from placement
+# The spares' drivers are small and nothing may be added, so a net that
+# misses the transition limit here needs a spare buffer in the change.
+estimate_parasitics -placement
+set slew_limit 1.0
+set plan_lines {}
+set slow_nets 0
+dict for {name net} $touched {
+    set driver ""
+    set xs {}
+    set ys {}
+    set slew 0.0
+    foreach term [$net getITerms] {
+        lassign [centre [$term getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        if {[$term isOutputSignal]} {
+            set driver [[[$term getInst] getMaster] getName]
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]]
+        if {[llength $pin]} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([dbu])}]
+    if {$slew > $slew_limit} {
+        incr slow_nets
+    }
+    lappend plan_lines [list $slew [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver [expr {[llength $xs] - 1}] \
+        $length $slew]]
+}
+set file [open $report_dir/eco_metal_plan.txt w]
+puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
+foreach line [lsort -real -decreasing -index 0 $plan_lines] {
+    puts $file [lindex $line 1]
+}
+close $file
+puts "eco metal: $slow_nets of [llength $plan_lines] touched nets over the transition limit of $slew_limit ns\
+    from placement"
+if {$plan_only} {
+    set file [open $report_dir/eco_metal_spares.txt w]
+    puts $file [format "%-36s %-18s %-28s %9s %9s %8s" spare master role x y distance]
+    puts $file [join $spare_lines \n]
+    close $file
+    puts "eco metal: plan written, [dict size $taken] spares, $beyond beyond the reach, nothing routed"
+    exit
 }
 
 # Record the clock of each new register
