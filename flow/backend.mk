@@ -70,10 +70,12 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
 
 # Whole sign-off of the final layout, the kit's extra DRC rules beside it,
-# then the project's own checks and the power cases
+# then the project's own checks and the power cases, and the same for each
+# released ECO on this layout
 # The extra rules run on one core a deck part for most of an hour, so they
 # start first and are waited for at the end.
 DRC_EXTRA_DIR := build/drc_extra
+ECO_RELEASES := row_rules
 
 signoff: $(FINAL).gds handoff
 	@start=$$(date +%s); \
@@ -85,6 +87,9 @@ signoff: $(FINAL).gds handoff
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory power-cases POWER_SIGNOFF=$(BACK_DIR)/signoff/report.json || status=1; \
 	$(MAKE) --no-print-directory clock-branches || status=1; \
+	for change in $(ECO_RELEASES); do \
+		$(MAKE) --no-print-directory eco-signoff ECO=$$change SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	done; \
 	wait $$extra || status=1; \
 	tail -8 $(DRC_EXTRA_DIR).log; \
 	echo "extra DRC rules: $$(( $$(date +%s) - start )) s since the sign-off began"; \

@@ -18,9 +18,9 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_FINAL := $(ECO_PNR)/final
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_CONFIG := signoff/rawc-$(ECO).toml
+ECO_CONFIG := signoff/rawc-$(subst _,-,$(ECO)).toml
 ECO_PICTURE := doc/images/rawc_eco_$(ECO).png
-ECO_SOURCES := rtl tb model tests/unit tests/faults design.json scripts/reset_xcheck
+ECO_SOURCES := rtl tb model tests/unit tests/faults design.json scripts/reset_xcheck doc
 ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -28,7 +28,7 @@ ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_CHECKS = FINAL_DIR=$(ECO_PNR) XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_NETLIST=$(ECO_DIR)/synth/rawc.v \
 	XCHECK_SCRIPT=$(ECO_SRC)/scripts/reset_xcheck
 
-ECO_TARGETS := eco-source eco-synth eco-layout eco-signoff eco-checks eco-frozen
+ECO_TARGETS := eco-source eco-synth eco-layout eco-handoff eco-views eco-signoff eco-checks eco-frozen
 ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error name the change: make $(filter $(ECO_TARGETS),$(MAKECMDGOALS)) ECO=NAME, with its patches in eco/NAME/)
@@ -38,7 +38,7 @@ $(error eco/$(ECO)/ holds no patch)
 endif
 endif
 
-.PHONY: eco-source eco-synth eco-layout eco-signoff eco-checks eco-frozen
+.PHONY: eco-source eco-synth eco-layout eco-handoff eco-views eco-signoff eco-checks eco-frozen
 
 # Content stamps of the patched copy and of the ECO stage's inputs
 $(ECO_DIR)/source.sha: FORCE
@@ -92,14 +92,39 @@ $(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
 		|| { tail -20 $(ECO_PNR)/picture.log; exit 1; }
 	@tail -1 $(ECO_PNR)/picture.log
 
-# Whole sign-off of the ECO layout, then the project's own checks on it
-eco-signoff: $(ECO_FINAL).gds
+# Hand-off views of the ECO's layout, held to release 1.0's abstract like
+# those of the frozen release, and committed under views/release-RELEASE
+# with the release named in eco/NAME/release
+ECO_RELEASE = $(shell cat eco/$(ECO)/release 2>/dev/null)
+HANDOFF_ECO = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=$(ECO_CONFIG) \
+	HANDOFF_DESIGN=$(ECO_DIR)/design.json HANDOFF_VIEWS=views/release-$(ECO_RELEASE) \
+	HANDOFF_FROZEN_LEF=views/release-1.0/rawc.lef IR_PICTURE=$(ECO_DIR)/handoff/rawc_ir_drop.png
+
+eco-handoff: $(ECO_FINAL).gds
+	@test -n "$(ECO_RELEASE)" || { echo "eco handoff: eco/$(ECO)/release names no release"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_ECO)
+
+eco-views: eco-handoff
+	@$(MAKE) --no-print-directory copy-views $(HANDOFF_ECO)
+
+# Whole sign-off of the ECO layout with the kit's extra DRC rules beside it,
+# then the project's own checks and the power cases on it
+ECO_DRC_EXTRA_DIR := $(ECO_DIR)/drc_extra
+ECO_POWER = POWER_DB=$(ECO_FINAL).odb POWER_SPEF=$(ECO_PNR)/signoff/parasitics/typ_1p20V_25C.spef \
+	POWER_OUT=$(ECO_DIR)/power POWER_SIGNOFF=$(ECO_PNR)/signoff/report.json
+
+eco-signoff: $(ECO_FINAL).gds eco-handoff
 	@start=$$(date +%s); \
 	status=0; \
+	signoff run $(ECO_CONFIG:.toml=-extra.toml) --only drc --out $(ECO_DRC_EXTRA_DIR) -j 4 > $(ECO_DRC_EXTRA_DIR).log 2>&1 & extra=$$!; \
 	signoff run $(ECO_CONFIG) --out $(ECO_PNR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
 	tail -40 $(ECO_DIR)/signoff.log; \
 	echo "eco sign-off: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-cases $(ECO_POWER) || status=1; \
+	wait $$extra || status=1; \
+	tail -8 $(ECO_DRC_EXTRA_DIR).log; \
+	echo "eco extra DRC rules: $$(( $$(date +%s) - start )) s since the sign-off began"; \
 	exit $$status
 
 # The project's own checks on the ECO layout
@@ -110,4 +135,4 @@ eco-checks:
 # for committing
 eco-frozen: $(ECO_FINAL).gds
 	@python3 flow/eco_frozen.py --start $(ECO_START).def --removed $(ECO_PNR)/reports/eco_removed.txt \
-		--cones $(ECO_DIR)/cones.tcl --out signoff/rawc-$(ECO).frozen.toml
+		--cones $(ECO_DIR)/cones.tcl --out $(ECO_CONFIG:.toml=.frozen.toml)

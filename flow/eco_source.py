@@ -60,6 +60,7 @@ def main():
 
     design["files"] = [inside(path) for path in design["files"]]
     design["model"] = inside(design["model"])
+    design["spec"] = inside(design["spec"])
     bench = design["bench"]
     bench["files"] = [inside(path) for path in bench["files"]]
     bench["data"] = [inside(path) for path in bench["data"]]
