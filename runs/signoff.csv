@@ -14,6 +14,21 @@ rawc,setup_slack_ns,0.393408
 rawc,synth_cells,35981
 rawc,timed_endpoints,58590
 rawc,wire_length_um,3.39342e+06
+rawc-row-rules,bench_cycles,26831
+rawc-row-rules,bench_pixels_per_cycle,8
+rawc-row-rules,cell_area_um2,879195
+rawc-row-rules,core_area_um2,3.31887e+06
+rawc-row-rules,die_area_um2,3.40062e+06
+rawc-row-rules,excepted_endpoints,8243
+rawc-row-rules,exceptions,25
+rawc-row-rules,hold_slack_ns,0.073415
+rawc-row-rules,max_delays_ns,8
+rawc-row-rules,period_ns,8.333
+rawc-row-rules,power_mw,106.109
+rawc-row-rules,setup_slack_ns,0.393425
+rawc-row-rules,synth_cells,36103
+rawc-row-rules,timed_endpoints,58596
+rawc-row-rules,wire_length_um,3.40035e+06
 rawc-rows,bench_cycles,26831
 rawc-rows,bench_pixels_per_cycle,8
 rawc-rows,cell_area_um2,842903
