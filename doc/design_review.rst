@@ -19,7 +19,10 @@ release 1.2's sign-off record (``runs/release_1_2.rst``). Rows S1 to S7 come
 from a reading of release 1.3's spare cells and metal-only ECO stage
 (*Floorplan*, sections Spare cells and Metal-only ECO) against the
 requirements alone, with six cases worked through on the layout, and row S8
-from the stage's rehearsal on release 1.3's database. No
+from the stage's rehearsal on release 1.3's database. Rows S9 to S11 come
+from fitting release 1.3.1's change (H4 bit 11) into the spares
+(``runs/eco_row_rules.rst``), and rows B1 and up from a reading of that
+change against the requirements alone. No
 requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
@@ -457,3 +460,105 @@ architecture is checked in the same way and added here.
        them; otherwise the next candidate is tried or the cone grows.
      - Unit test of the proof (two of four tests fail without it); the
        rehearsal's equivalence check, which passes with the proof
+   * - S9
+     - The cone search tried a reused net in full up to 18 register outputs
+       and ports and refused wider ones. Release 1.3.1's CRC term joins the
+       old next state of 11 CRC bits, which depends on up to 131 of them, so
+       the search rebuilt the CRC's XOR trees: 230 cone cells, 180 of them
+       XOR or XNOR, for a change of 11 XORs. It also refused a net whose
+       old twin named an input that cancels out (``x ^ y ^ y``).
+     - moderate
+     - Wider nets are proven on binary decision diagrams of both nets, up to
+       256 inputs and 400,000 nodes, over the inputs that either depends on.
+       The patch keeps the old next state as a net of its own. The cones
+       fell to 33 cells.
+     - Unit tests of the diagram proof (a wide XOR proven, a wide net with
+       a rare AND refused, an input that cancels out, the node limit); the
+       ECO's equivalence check
+   * - S10
+     - The spare plan gives every cell a spare of each kind within 500 um,
+       but an x1 spare gate drives only about 350 to 600 um within the
+       transition limit. By the status unit, whose header and CRC take most
+       header changes, 8 XOR cells stand within that distance (two xor2 and
+       two xnor2 in each of ``shared_middle`` and ``s2_rate``). Release
+       1.3.1 needs 11, which fit only with three XORs made of other gates.
+     - moderate
+     - Stated in *Floorplan*, section Spare cells, with the drive reach of
+       each kind. Release 1.3.1 was laid in by the functional ECO. The spare
+       set is not changed in a released layout; a later layout can put a
+       group by the status unit with more XOR cells and buffers.
+     - Open
+   * - S11
+     - The metal-only stage maps XOR logic onto xor2 alone, without taking an
+       xnor2 with the other polarity where that is nearer, and it has no
+       input for a buffer added by hand, which *Floorplan* asks for on every
+       long net. A change that needs either cannot be tried in metal.
+     - moderate
+     - ``make eco-metal-plan`` now shows each net over the transition limit
+       and every spare beyond the reach before any routing. The mapping and
+       the buffers are not changed.
+     - Open
+   * - B1
+     - When the change was read, the patched copy had the RTL and the
+       specification but not the model, so the bench failed on the new bit
+       (``rowlimit``: expected ``0020f100``, received ``0020f900``), and the
+       rowrules run and the ECO's sign-off configuration did not yet exist.
+     - serious
+     - The model follows the row rules per slice and bus cycle, the case
+       generator refuses a script whose bit would rest on an overflow's cycle
+       or on a reset's first cycles, and rowrules takes rowlimit's place in
+       the copy's bench, since the sign-off takes at most 12 runs.
+     - rowrules fails on release 1.3's RTL and on two hand mutants (bit
+       never set, bit kept into the next frame); 11 more hand mutants caught
+       (``runs/eco_row_rules.rst``)
+   * - B2
+     - A line mark with ``pix_valid`` low, a row without a mark, or a short
+       blanking breaks the bus rules but does not set bit 11, while the text
+       said that the bit finds a frame whose timing went wrong.
+     - moderate
+     - The rule is kept as the change defines it (the two breaks), and the
+       text now says which faults the bit reports and that it does not
+       report every fault of the bus timing.
+     - Reading of *Interface*, section Row rules
+   * - B3
+     - A break is lost when the header that should carry it is not sent: the
+       next frame has every slice disabled, or a link reset cuts that header.
+       Bits 6 to 10 wait for the next header, bit 11 does not.
+     - moderate
+     - Stated in *Interface*, section Row rules. Bit 11 speaks of the frame
+       before its header, as the rows field does, and is not changed.
+     - Open
+   * - B4
+     - After a link reset, or after every slice has overflowed, the rest of
+       the frame is not checked, while the rows field counts it in full.
+     - minor
+     - Stated in the case table of *Interface*, section Row rules. Not
+       changed, since the slices' own row state is what the change reads.
+     - Open
+   * - B5
+     - *Interface*, section Resets, said that the bus is ignored during a
+       link reset, yet rows that start in the cycle of the fall and the one
+       after are followed.
+     - minor
+     - The section names the rows that the slices still follow as an
+       exception.
+     - Reading; the rowrules run's marks one and three cycles after the fall
+   * - B6
+     - The Row rules table was introduced as the cases of the rows field,
+       and the status unit's comment said that the change was laid in with
+       spare cells.
+     - minor
+     - Both reworded.
+     - Reading
+   * - B7
+     - The record concluded that no mapping onto the spares meets the
+       transition limit. It showed only that the stage finds none: 8 xor2
+       and xnor2 stand by the CRC registers, three more XORs can be made of a
+       nor2 and an a21oi, and buf_4 stand at each slice's end, which fit by
+       count and reach. Some figures were rounded into each other.
+     - moderate
+     - The record says that a mapping by hand may fit and was not tried,
+       because the stage takes neither a chosen polarity nor a buffer by hand
+       (S11), and gives the stage's own figures.
+     - Reading of ``runs/eco_row_rules.rst``
+

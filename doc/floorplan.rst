@@ -561,7 +561,8 @@ has four, one per lane, so each of them holds at least as much. The gates are
 more than such a fix needs on its own, so a second fix can still find each
 kind. The metal-only ECO stage maps logic onto the inverters and buffers like
 any other kind, but it never inserts one as a driver of a long wire. Such a
-driver must be added to the change by hand.
+driver must be added to the change by hand, for which the stage has no input
+yet (design review S11).
 
 =========  ================  =========  ======  ==========  ===============================================
 kind       cell              per group  in all  area (um2)  use
@@ -651,6 +652,14 @@ The metal-only ECO stage refuses a spare more than 500 um from its place, so
 a new register far from the groups of its branch, such as one on the
 ``clk_pix`` root in the south corners, cannot be made in metal.
 
+The reach of 500 um is longer than an x1 spare gate drives within the
+transition limit of 1.0 ns. At the slow corner, with an input transition of
+0.2 ns and 0.173 fF/um of wire, an o21ai reaches the limit at about 350 um,
+an xor2, nor2 or a21oi at about 410 um and a nand2 at about 600 um. A spare
+that far from the logic it joins needs a spare buffer at each end of its
+long net. Release 1.3.1 found too few XOR cells within that distance of the
+status unit (design review S10).
+
 Each group is packed into six rows at most, with the widest row no longer
 than the group's cell width divided by six plus its widest cell. A group
 takes 56 x 19 um. The spares are placed by the flow on legal sites and held
@@ -733,7 +742,13 @@ with the sign-off configuration ``signoff/rawc-NAME.toml``, and
 ``ECO_START_SYNTH`` its synthesized netlist). Release 1.1 (the rows of the
 last frame in H4, *Interface*) was the first such change, made on release
 1.0. Release 1.2 took its sources into the main line and was built again
-from the RTL, so ``eco/`` now holds no change.
+from the RTL. Release 1.3.1 (H4 bit 11, ``eco/row_rules/``) is the second,
+made on release 1.3 after the metal-only stage refused it
+(``runs/eco_row_rules.rst``). The file ``eco/NAME/release`` names the release
+that a change makes, whose views ``make eco-views ECO=NAME`` copies to
+``views/release-RELEASE/``, and ``make eco-signoff ECO=NAME`` signs the
+layout off with the kit's extra DRC rules, the project's own checks and the
+power cases.
 
 #. The patches are applied to a copy of the sources under
    ``build/eco_NAME/src``, whose bench cases are written by the patched
@@ -751,12 +766,15 @@ from the RTL, so ``eco/`` now holds no change.
    equal a net of the frozen layout's netlist in every pattern and are
    proven equal to it. A match of values is only a candidate: a nearly
    constant net (fewer than 64 ones or zeros) is never taken, and a
-   candidate is reused only when it depends on the same register outputs,
-   macro outputs and ports as the new net, at most 18 of them, and equals it
-   on every value of them, tried in full. Matched values alone once took the
+   candidate is reused only when it equals the new net on every value of the
+   register outputs, macro outputs and ports that either of them depends on.
+   Up to 18 of them are tried in full, and up to 256 on binary decision
+   diagrams of both nets, which fail the proof when they pass 400,000
+   nodes. Matched values alone once took the
    pixel reset for a net that also holds a rare AND of other registers
-   (design review S8). The equivalence check of the sign-off proves the
-   result against the patched synthesis.
+   (design review S8), and a CRC's next state needs the diagrams (S9). The
+   equivalence check of the sign-off proves the result against the patched
+   synthesis.
 #. The new cells and registers are created, the changed registers' data pins
    move to the new cones, each constant gets a tie cell, and the logic that
    then drives nothing is swept. Registers, macros and clock cells are never
@@ -880,6 +898,14 @@ you judge its slack tables (``slack_eco_metal_start.txt`` and
 from other spares or wait for a functional ECO. A spare flop keeps its clock and
 stays on its scan chain, so the chains keep their lengths and their clocks,
 and the new register is scanned from the first.
+
+``make eco-metal-plan ECO=NAME`` runs the stage up to its choice of spares
+and stops before routing. It lists the spares with their distances, names
+every spare beyond the reach without stopping, and times each touched net
+from placement against the transition limit of 1.0 ns
+(``plan/reports/eco_metal_plan.txt``). A net over the limit needs a spare
+buffer, which the stage cannot add (design review S11). Derive a change from
+the plan before its first layout run.
 
 The stage refuses a change that it cannot lay in, and says why. A master
 that is short of spares after every mapping is named with the count

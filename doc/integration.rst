@@ -19,6 +19,29 @@ in the hand-off are the timing models of the shift mode. The release 1.3
 run signed off a clean checkout with ``--release``
 (``runs/release_1_3.rst``). Figures of earlier releases are marked as such.
 
+Release 1.3.1 is release 1.3 with one function more: H4 bit 11 is set when
+the accepted frame before the header broke the row rules, with a cycle of a
+running row that has ``pix_valid`` or ``pix_frame`` low, or a second line
+mark inside a running row. Bit 11 is reserved and 0 up to release 1.3, the
+same on every lane that sends a header, and 0 in the first header after a
+pixel reset. H5's CRC covers it, so a receiver of 1.0 to 1.3 that checks the
+CRC and ignores reserved bits reads a 1.3.1 stream unchanged. A short row or
+vertical blanking does not set the bit, and after a link reset the rest of
+the frame is not checked. The full rule is in the specification of release
+1.3.1, section Row rules of *Interface*, which ``eco/row_rules/`` holds as a
+patch. Release 1.3.1 was laid into release 1.3's final database by a
+functional ECO, not in metal alone: it adds 46 cells, so its base layers
+differ from release 1.3's, while every other cell keeps its place and the
+outline, pins and abstract stay release 1.0's (``runs/eco_row_rules.rst``).
+
+=========  ==========================  ===========================================
+release    views                       built by
+=========  ==========================  ===========================================
+1.3.1      ``views/release-1.3.1/``    ``make eco-views ECO=row_rules``
+1.3        ``views/``                  ``make views``
+1.0        ``views/release-1.0/``      the abstract that every release keeps
+=========  ==========================  ===========================================
+
 Views
 -----
 

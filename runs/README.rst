@@ -25,6 +25,8 @@ aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0 
 5fb0560     sign-off        +0.040   0.000     +0.085    0.000     n/a        0      855,613       spares.rst (setup margin short)
 24719d0     sign-off        +0.264   0.000     +0.064    0.000     n/a        0      860,374       spares.rst (record not renewed)
 f74e25a     metal ECO       +0.382   0.000     +0.106    0.000     n/a        0      849,224       eco_metal.rst (trial, spares)
+d578121     metal ECO plan  n/a      n/a       n/a       n/a       n/a        n/a    n/a           eco_row_rules.rst (refused)
+d578121     ECO sign-off    +0.393   0.000     +0.073    0.000     n/a        0      879,195       eco_row_rules.rst (release 1.3.1)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

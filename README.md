@@ -17,10 +17,24 @@ layout.
 
 | release | commit | what it is | signed off by |
 |---|---|---|---|
+| 1.3.1 | tag `v1.3.1`; release run on a clean checkout recorded in `runs/release_1_3_1.rst` | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (not a metal-only change: the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`, whose run is recorded in `runs/release_1_3_1.rst` |
 | 1.3 | tag `v1.3`; release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.2 | tag `v1.2`; release run on a clean checkout of 3e6256b | release 1.1's function with its power taken down by clock gates in every unit that idles, built again from the RTL with every register scanned | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
 | 1.0 | tag `v1.0` (6c24e47); flow, RTL and sign-off configuration of aa2e8c4 | the block | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` (release 1.1's run), `SIGNOFF PASS rawc: 31 passed` (release 1.0's run) |
+
+Release 1.3.1 is release 1.3 with one function more: H4 bit 11 is set when
+the accepted frame before a header broke the row rules (a cycle of a running
+row with `pix_valid` or `pix_frame` low, or a second line mark inside it).
+Its sources are release 1.3's with the patches of `eco/row_rules/`, which
+`make eco-source ECO=row_rules` applies to a copy; the main line's RTL,
+bench and cases stay release 1.3's. The metal-only stage refused the change,
+because the spare cells near the status unit hold too few XOR cells that
+its old drivers reach within the 1.0 ns transition limit, so the functional
+ECO laid it into release 1.3's final database with 46 new cells. Every
+other cell keeps its place, and the outline, pins and abstract stay release
+1.0's. Its record is `runs/eco_row_rules.rst`, and its views are in
+`views/release-1.3.1/`.
 
 Release 1.3 carries release 1.2's RTL, bench and outline with 560 spare
 cells and 140 ties in 14 groups (`runs/spares.rst`), the metal-only ECO
@@ -44,6 +58,7 @@ run its own targets:
 
 | release | rebuild |
 |---|---|
+| 1.3.1 | `git checkout v1.3.1`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then builds, hands off and signs off the ECO (`make eco-signoff ECO=row_rules` alone for 1.3.1) |
 | 1.3 | `git checkout v1.3`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.2 | `git checkout v1.2`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.1 | `git checkout v1.1`, then `make finish`, `make eco-layout`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` |
@@ -58,32 +73,36 @@ read nothing of the lock.
 
 ## Targets
 
-| target | bar | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 | 12 of 12 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% | 93.3% and 85% |
-| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% | 98.0% and 97.1% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 | 35,981 |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same | the same |
-| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns | +0.393 ns |
-| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns | +0.074 ns |
-| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) | 0.45% (5.34 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV | 4.28 / 5.34 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW | 106.1 mW |
-| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW | 72.53 mW |
-| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW | 7.03 mW |
-| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW | 66.8 / 25.7 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns |
-| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) |
-| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass |
-| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift |
-| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops |
-| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass | pass |
+| target | bar | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 |
+|---|---|---|---|---|---|---|
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (rowrules in place of rowlimit) |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% | 93.3% and 85% | 93.3% and 85% |
+| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% | 98.0% and 97.1% | 98.0% and 97.2% |
+| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 | 35,981 | 36,103 |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same | the same | the same |
+| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns | +0.393 ns | +0.393 ns |
+| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns | +0.074 ns | +0.073 ns |
+| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) | 0.45% (5.34 mV) | 0.45% (5.34 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV | 4.28 / 5.34 mV | 4.28 / 5.34 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW | 106.1 mW | 106.1 mW |
+| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW | 72.53 mW | 72.55 mW |
+| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW | 7.03 mW | 7.05 mW |
+| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW | 66.8 / 25.7 mW | 66.8 / 25.7 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns | 2.70 / 1.96 ns |
+| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns | 0.229 ns |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) | not yet run on the 1.3.1 GDS |
+| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass | pass |
+| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift | 0.23% slow, 0.48% fast, functional and shift |
+| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops | pass, every register but the 2 new ones and the 112 spare flops |
+| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass | pass | pass |
 
-The 1.3 figures come from the release 1.3 run (`runs/release_1_3.rst`), and
+The 1.3.1 figures come from the whole sign-off with `--record` of commit
+d578121 and the project's checks and power cases on the same build
+(`runs/eco_row_rules.rst`), and its extra DRC rules from the release 1.3.1
+run (`runs/release_1_3_1.rst`); its frame averages take release 1.2's duty
+cycles as for 1.3. The 1.3 figures come from the release 1.3 run (`runs/release_1_3.rst`), and
 its frame averages from its workload and idle power with release 1.2's duty
 cycles (91.24% and 28.51%, `runs/power.rst`). The 1.2 figures come from the release 1.2 run (`runs/release_1_2.rst`), the
 1.1 figures from the release 1.1 run, except its workload and idle power,
@@ -109,6 +128,33 @@ models also to the block in BIST mode. The committed views and
 the chip integrator's guide, with the power budget.
 
 ## Closed and open
+
+Closed in release 1.3.1: H4 bit 11 with its specification, model, bench
+run (rowrules) and reset check as patches in `eco/row_rules/`, the spare
+derivation and the metal-only stage's plan (`make eco-metal-plan`, which
+times the changed nets before any routing), the ECO cone search's proof on
+decision diagrams for nets of more than 18 inputs (design review S9), the
+functional ECO on release 1.3's database with its own sign-off
+configuration, views, extra DRC rules, project checks and power cases, and
+a reading of the change against the requirements alone (design review B1
+to B7). Every release 1.3 figure holds at its bar (table above).
+
+Open in release 1.3.1:
+
+- It is not a metal-only change. The metal-only stage maps XOR logic onto
+  xor2 alone and takes no buffer added by hand (design review S11), and the
+  spare set has 8 XOR cells within drive reach of the status unit where the
+  change needs 11 (S10). A mapping by hand that may fit was not tried.
+- Bit 11 of a frame is lost when the next header is not sent (every slice
+  disabled, or a link reset), and the rest of a frame after a link reset or
+  after every slice has overflowed is not checked (B3, B4).
+- The two new registers are not on the scan chains.
+- The rowrules run takes rowlimit's place in the patched bench, because the
+  sign-off bench holds at most 12 runs; rowrules plays rowlimit's script at
+  its end.
+- When a frame starts less than 64 cycles after the last row of the frame
+  before, the lanes drop that row's tail without a flag; this was so before
+  1.3.1 and breaks the bus rules.
 
 Closed in release 1.3: the spare cells (560 in 14 groups, derived in
 *Floorplan*, placed and checked by the floorplan check, on the scan chains
@@ -175,10 +221,15 @@ the long idles of the longidle run (`make gate-idle`). `make finish`
 continues to GDS, `make handoff` builds the views, and `make signoff` runs the whole sign-off with the kit's
 extra DRC rules beside it, the project's own checks on the final layout, the
 three power cases (`make power-cases`) and the clock arrival by gate branch
-(`make clock-branches`). `make eco-layout ECO=NAME` lays a
+(`make clock-branches`), and then does the same for release 1.3.1's ECO
+(`make eco-signoff ECO=row_rules`). `make eco-layout ECO=NAME` lays a
 functional change from `eco/NAME/` into a frozen database (*Floorplan*,
-section Functional ECO), and `make eco-metal ECO=NAME` lays it with the
-layout's spare cells in metal alone (section Metal-only ECO).
+section Functional ECO), `make eco-handoff` and `make eco-views` build and
+copy its views, and `make eco-metal ECO=NAME` lays it with the layout's
+spare cells in metal alone (section Metal-only ECO), whose plan `make
+eco-metal-plan ECO=NAME` gives before any routing. The test command also
+applies `eco/row_rules/` to a copy and runs its model tests, design and
+bench checks and reset check.
 
 The project needs the sign-off command `signoff`, the four tools listed in
 `tools/README.rst`, Verilator, OpenROAD and KLayout (for the pictures, the
