@@ -8,7 +8,8 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current release is 1.3. It has release 1.2's function and RTL, with
+The current release is 1.3.1, which is release 1.3 with H4 bit 11 (below).
+Release 1.3 has release 1.2's function and RTL, with
 the rows of the last frame in H4 bits 27:16 (*Interface*, section Rows of
 the last frame) and clock gates in every unit that idles (*Architecture*,
 section Clock gating), built again with 560 spare cells for metal-only
@@ -33,6 +34,9 @@ patch. Release 1.3.1 was laid into release 1.3's final database by a
 functional ECO, not in metal alone: it adds 46 cells, so its base layers
 differ from release 1.3's, while every other cell keeps its place and the
 outline, pins and abstract stay release 1.0's (``runs/eco_row_rules.rst``).
+Its release run signed off a clean checkout with ``--release``, with every
+figure of release 1.3 at its bar, the virus power at 106.11 mW
+(``runs/release_1_3_1.rst``).
 
 =========  ==========================  ===========================================
 release    views                       built by

@@ -27,6 +27,7 @@ aa2e8c4     sign-off        +0.231   0.000     +0.107    0.000     n/a        0 
 f74e25a     metal ECO       +0.382   0.000     +0.106    0.000     n/a        0      849,224       eco_metal.rst (trial, spares)
 d578121     metal ECO plan  n/a      n/a       n/a       n/a       n/a        n/a    n/a           eco_row_rules.rst (refused)
 d578121     ECO sign-off    +0.393   0.000     +0.073    0.000     n/a        0      879,195       eco_row_rules.rst (release 1.3.1)
+6b1b267     sign-off        +0.393   0.000     +0.073    0.000     n/a        0      879,195       release_1_3_1.rst (release run)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

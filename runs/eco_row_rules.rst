@@ -265,8 +265,12 @@ What was not checked
 
 * The mapping by hand onto the spares was not tried (section Why the change
   is not in metal).
-* The base-layer check does not apply: the functional ECO adds cells. The
-  [frozen] table keeps placement and the clock tree, not ``base_layers``.
+* The base layers differ from release 1.3's, as a functional ECO must. The
+  project's base-layer check of the ECO's GDS against release 1.3's was
+  run and fails on every layer that the cells draw (Activ 191 shapes,
+  GatPoly 142, Cont 912, pSD 4, NWell 2, ``base layers: FAIL, 0 of 5
+  layers equal``). The [frozen] table keeps placement and the clock tree,
+  not ``base_layers``.
 * The two new registers are not on the scan chains, as for release 1.1, so
   their faults are covered by the bench alone.
 * A frame start in the first cycles of a link reset, whose bit 11 the

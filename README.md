@@ -17,7 +17,7 @@ layout.
 
 | release | commit | what it is | signed off by |
 |---|---|---|---|
-| 1.3.1 | tag `v1.3.1`; release run on a clean checkout recorded in `runs/release_1_3_1.rst` | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (not a metal-only change: the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`, whose run is recorded in `runs/release_1_3_1.rst` |
+| 1.3.1 | tag `v1.3.1`; release run on a clean checkout of 6b1b267 | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (not a metal-only change: the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`: `SIGNOFF PASS rawc-row-rules: 33 passed; not applicable: levels` |
 | 1.3 | tag `v1.3`; release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.2 | tag `v1.2`; release run on a clean checkout of 3e6256b | release 1.1's function with its power taken down by clock gates in every unit that idles, built again from the RTL with every register scanned | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
@@ -92,7 +92,7 @@ read nothing of the lock.
 | clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns | 2.70 / 1.96 ns |
 | clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns | 0.229 ns |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) | not yet run on the 1.3.1 GDS |
+| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) | clean, 862 rules (`runs/release_1_3_1.rst`) |
 | abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass | pass |
 | timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift | 0.23% slow, 0.48% fast, functional and shift |
 | scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops | pass, every register but the 2 new ones and the 112 spare flops |
@@ -137,7 +137,12 @@ decision diagrams for nets of more than 18 inputs (design review S9), the
 functional ECO on release 1.3's database with its own sign-off
 configuration, views, extra DRC rules, project checks and power cases, and
 a reading of the change against the requirements alone (design review B1
-to B7). Every release 1.3 figure holds at its bar (table above).
+to B7). Every release 1.3 figure holds at its bar (table above), and the
+release run of a clean checkout of 6b1b267 ended in `SIGNOFF PASS` with
+`--release` for both configurations, with the kit's extra DRC rules, the
+project's checks and the power cases of each (`runs/release_1_3_1.rst`).
+The commits after 6b1b267 up to the tag `v1.3.1` change records and
+documents only.
 
 Open in release 1.3.1:
 
