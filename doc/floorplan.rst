@@ -560,9 +560,8 @@ and 16 flops between them. The shared units have two groups and the link side
 has four, one per lane, so each of them holds at least as much. The gates are
 more than such a fix needs on its own, so a second fix can still find each
 kind. The metal-only ECO stage maps logic onto the inverters and buffers like
-any other kind, but it never inserts one as a driver of a long wire. Such a
-driver must be added to the change by hand, for which the stage has no input
-yet (design review S11).
+any other kind, and also takes buf_4 cells and inv_2 pairs as drivers of the
+change's long nets (section Choice of spares).
 
 =========  ================  =========  ======  ==========  ===============================================
 kind       cell              per group  in all  area (um2)  use
@@ -648,17 +647,26 @@ slice 3 gate                     1,012      16           274 um  610 um
 ``clk_link`` root                101        32           355 um  718 um
 ===============================  =========  ===========  ======  ========
 
-The metal-only ECO stage refuses a spare more than 500 um from its place, so
-a new register far from the groups of its branch, such as one on the
-``clk_pix`` root in the south corners, cannot be made in metal.
+A spare flop drives 759 um of wire within the metal-only ECO stage's margin
+(section Choice of spares), and a spare buf_4 beside it carries its output
+further, so a new register far from the groups of its branch, such as one
+on the ``clk_pix`` root in the south corners, needs a spare buffer to reach
+its loads.
 
-The reach of 500 um is longer than an x1 spare gate drives within the
-transition limit of 1.0 ns. At the slow corner, with an input transition of
-0.2 ns and 0.173 fF/um of wire, an o21ai reaches the limit at about 350 um,
-an xor2, nor2 or a21oi at about 410 um and a nand2 at about 600 um. A spare
-that far from the logic it joins needs a spare buffer at each end of its
-long net. Release 1.3.1 found too few XOR cells within that distance of the
-status unit (design review S10).
+The reach of 500 um places the groups, but it is longer than an x1 spare
+gate drives within the transition limit of 1.0 ns. At the slow corner, with
+an input transition of 0.2 ns and 0.173 fF/um of wire, lumped, an o21ai
+reaches the limit at about 350 um, an xor2, nor2 or a21oi at about 410 um
+and a nand2 at about 600 um; with the wire's resistance counted, the reach
+by drive of section Choice of spares is shorter still. The metal-only stage
+therefore judges each spare by its drive, not by 500 um. A spare that far
+from the logic it joins needs a spare buffer at each end of its long net.
+Release 1.3.1 found too few XOR cells within that distance of the status
+unit (design review S10). Release 1.3.2 made the change with the 8 XOR-type
+cells of ``shared_middle`` and ``s2_rate``, in both polarities, and three
+XNORs built of nand2 and o21ai pairs of ``shared_middle``. The spare set of
+the next full layout should place its groups by reach by drive, with an
+XOR-rich group by the status unit (design review S10).
 
 Each group is packed into six rows at most, with the widest row no longer
 than the group's cell width divided by six plus its widest cell. A group
@@ -865,13 +873,14 @@ Steps
    its clock in the patched netlist. The branch is the clock gate or root
    port above that register's leaf, found through the tree's buffers and
    inverters.
-#. Each mapped cell gets an estimated place at the centre of what it joins:
-   the drivers of its boundary nets, the registers that it feeds and the
-   other mapped cells. It then takes the nearest free spare of its master,
-   the shortest pairs first, and a new register takes only a spare flop
-   whose clock comes from its own branch. A second round measures each cell
-   again from the spares that its neighbours took. A spare more than the
-   spare reach of 500 um from its place is refused.
+#. The stage times the start from placement, and writes the site of the
+   change (``site.json``): each free spare with its place and clock branch,
+   each boundary net with its driver, the driver's input transition and the
+   net's loads, and each changed register with its place and setup slack at
+   slow.
+#. ``flow/eco_spares.py`` chooses a spare for each mapped cell and register
+   by place and drive (section Choice of spares), and writes its choice
+   (``choice.tcl``) and its table (``reports/eco_metal_choice.txt``).
 #. The spares' pins leave their tie nets and join the change's nets, the
    changed registers' ``D`` pins move to their new cones, and a constant is
    taken from the nearest spare tie net of its level. A spare's output that
@@ -890,6 +899,9 @@ Steps
    chain part of ``make check-floorplan`` (``scripts/check_floorplan
    --chains-only``). The GDS is then merged.
 #. The base layers of the GDS are compared with the start's GDS (below).
+#. A picture marks the spares that the change took
+   (``doc/images/rawc_eco_NAME_metal.png``): logic in red, buffers in blue
+   and flops in green.
 
 The changed registers' old cones stay where they are and drive nothing,
 because no cell may be removed. The stage cannot repair timing either, so
@@ -900,24 +912,128 @@ stays on its scan chain, so the chains keep their lengths and their clocks,
 and the new register is scanned from the first.
 
 ``make eco-metal-plan ECO=NAME`` runs the stage up to its choice of spares
-and stops before routing. It lists the spares with their distances, names
-every spare beyond the reach without stopping, and times each touched net
-from placement against the transition limit of 1.0 ns
-(``plan/reports/eco_metal_plan.txt``). A net over the limit needs a spare
-buffer, which the stage cannot add (design review S11). Derive a change from
-the plan before its first layout run.
+and stops before routing. It writes the choice, times each touched net from
+placement (``plan/reports/eco_metal_plan.txt``) and times the changed
+registers at slow and fast in every mode
+(``plan/reports/eco_metal_timing.txt``, with each changed register's setup
+slack before and after the change). Derive a change from the plan before its
+first layout run.
 
-The stage refuses a change that it cannot lay in, and says why. A master
-that is short of spares after every mapping is named with the count
-needed and the count free (for example ``7 sg13g2_nand2_1 (nand2), 1
-free``). A new register whose branch has no free spare flop is refused with
-``no free spare flop on`` and the gate or root (for example ``no free spare
-flop on g_slice[2].u_slice.u_clock_gate.u_cell``), and so is every register
-behind one of the 47 gates without spare flops. A spare beyond the reach is
-named with its distance (``spare ... is 612.4 um from its place, beyond the
-reach of 500 um``). Too few free spare flops in all, a new register whose
-clock no frozen register shares, and a route or antenna violation also stop
-it.
+The plan's timed transition is the bar: the layout run stops before routing
+when any touched net is over the limit of 1.0 ns from placement. The stage
+refuses a change that it cannot lay in, and says why:
+
+* a master that is short of spares after every mapping, with the count
+  needed and the count free (for example ``7 sg13g2_nand2_1 (nand2), 1
+  free``);
+* a new register whose branch has no free spare flop (``no free spare flop
+  on`` and the gate or root, for example ``no free spare flop on
+  g_slice[2].u_slice.u_clock_gate.u_cell``), which is so for every register
+  behind one of the 47 gates without spare flops;
+* an XOR-type cell with no form within reach (``no free XOR form within
+  reach for``);
+* a net that no spare buffer brings within the plan's margin (``net ...
+  finds no spare buffer that meets 0.9 ns``);
+* a seed entry that breaks a rule (section Choice of spares);
+* a touched net over the limit from placement, too few free spare flops in
+  all, a new register whose clock no frozen register shares, and a route or
+  antenna violation.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+The spare gates are x1 to x4 cells in groups up to 576 um apart, and the
+spare reach of 500 um, by which the groups are placed, is longer than most
+of them drive. The stage therefore chooses each spare by where it stands and
+by what it drives. Each rule below has a unit test in
+``tests/unit/test_eco_spares.py``, and ``tests/unit/eco_spares_without``
+runs those tests once without each rule and fails unless a test fails.
+
+Places
+   Each mapped cell and new register gets an estimated place at the centre
+   of what it joins: the drivers of its boundary nets, the registers that it
+   feeds and the other cells of the change, at their spares once taken.
+
+Drive model
+   A net's transition is estimated as the driver's transition from the
+   kit's slow Liberty, at the net's capacitance and at the estimated
+   transition of the driver's inputs, combined with ln 9 times the Elmore
+   delay of a rectilinear spanning tree over its pins. The wire is the
+   layout's signal wire of the platform's RC settings (2.07 ohm and 0.173 fF
+   a um). A choice must meet a margin of 0.9 ns on this estimate. On release
+   1.3.1's change, the estimate read 0.05 to 0.2 ns under the plan's timing
+   for x1 drivers, which is why the margin lies below the limit.
+
+Reach by drive
+   In place of the fixed 500 um, a spare may stand as far from its loads as
+   its own drive carries one load (5 fF) within the margin, and as far from
+   its fixed drivers as their drive carries it. The reach of each spare kind
+   from the kit's slow Liberty (``reports/eco_metal_reach.txt``):
+
+   ==================  ================  ===============  ===============
+   master              load at 1.0 ns    reach, input     reach, input
+                                         0.2 ns           0.5 ns
+   ==================  ================  ===============  ===============
+   ``o21ai_1``         65 fF             306 um           298 um
+   ``a21oi_1``         76 fF             365 um           356 um
+   ``xor2_1``          76 fF             364 um           359 um
+   ``xnor2_1``         76 fF             365 um           355 um
+   ``nor2_1``          78 fF             374 um           363 um
+   ``nand2_1``         109 fF            531 um           513 um
+   ``mux2_1``          158 fF            759 um           758 um
+   ``sdfrbpq_1``       158 fF            759 um           759 um
+   ``inv_2``           319 fF            1,204 um         1,177 um
+   ``buf_4``           631 fF            1,400 um         1,399 um
+   ==================  ================  ===============  ===============
+
+   These reaches are shorter than the lumped figures of section Spare cells
+   (an o21ai at about 350 um), since they count the wire's resistance.
+
+Polarity
+   An XOR cell may take an xnor2, and an XNOR cell an xor2, with one
+   operand in the other polarity: ``XOR(a, b) = XNOR(!a, b)``. The operand
+   is one whose other polarity the change already holds (an inverter of the
+   change), or else the one with more users, so that one spare inverter
+   serves them all. The release 1.3.1 change needs the CRC term's enable in
+   both polarities, and one inv_2 for each enable net gives it.
+
+Composite gates
+   Where no XOR-type spare of either polarity is within reach, an XOR is
+   built as ``a21oi(a, b, nor2(a, b))`` and an XNOR as
+   ``o21ai(a, b, nand2(a, b))``, each form also with one operand in the
+   other polarity. The two cells come from one group, and the choice table
+   shows the pair as one mapped cell (``nor2+a21oi`` or ``nand2+o21ai``).
+
+Order
+   The XOR-type cells choose first, those that feed the changed registers
+   of least setup slack at the start before the others. Each takes the
+   nearest of its single forms within reach, by distance over both
+   polarities, and a pair only where no single form is within reach. Every
+   other cell then takes the nearest free spare of its kind, the shortest
+   pairs first.
+
+Buffers from spares
+   Every changed net whose estimate misses the margin gets a spare buf_4,
+   or else a pair of inv_2 of one group, or else two buf_4, between its
+   driver and the change's loads; a reused net keeps the layout's own loads
+   on its driver. Of the spares near the driver, near the loads and half
+   way, the stage takes the chain that meets the margin with the fewest
+   cells and the least wire. The buffers are spares like any other, never
+   new cells.
+
+Registers on spare flops
+   A new register takes the nearest free spare flop whose clock comes from
+   its own branch (step 4). A spare flop is already on its scan chain and
+   keeps its ``CLK``, ``SCD`` and ``SCE``, so every new register is scanned.
+
+Seed file
+   ``eco/NAME/spares.seed``, when it exists, seeds the choice. Each line
+   names a mapped cell or new register and its spares (two for a pair),
+   with ``#`` comments. The stage fails on an entry whose cell is not in the
+   change, whose spare is not free or is named twice, whose kinds are no
+   form of the cell, whose spare flop is not on the register's branch, whose
+   spare stands beyond its reach, or whose nets miss the limit on the
+   estimate. Release 1.3.2 uses no seed.
 
 Base-layer check
 ~~~~~~~~~~~~~~~~
@@ -964,8 +1080,16 @@ drive nothing that the proof compares.
 file in ``build/eco_NAME/metal``      content
 ====================================  ==================================================
 ``spares.txt``                        needed and free spares of each master
-``reports/eco_metal_spares.txt``      the spares taken, their role, place and distance
-                                      from their estimate
+``site.json``                         the free spares, boundary nets and changed
+                                      registers with their places, for the choice
+``choice.tcl``                        the choice of spares, from ``flow/eco_spares.py``
+``reports/eco_metal_choice.txt``      the forms of the XOR-type cells, every spare
+                                      taken, the buffered nets and each net's estimate
+``reports/eco_metal_reach.txt``       each spare kind's reach by drive
+``reports/eco_metal_plan.txt``        each touched net's transition from placement
+``reports/eco_metal_timing.txt``      setup and hold into the changed registers, and
+                                      each one's setup slack before and after
+``reports/eco_metal_spares.txt``      the spares taken, with their role and place
 ``reports/eco_metal_clock.txt``       the branch and leaf of each new register
 ``chains.log``                        the scan chain check of the final DEF
 ``failed.def``                        the layout as routed, written only when a route

@@ -12,10 +12,15 @@
 
 ECO_METAL_DIR := $(ECO_DIR)/metal
 ECO_METAL_FINAL := $(ECO_METAL_DIR)/final
+ECO_METAL_PICTURE := doc/images/rawc_eco_$(ECO)_metal.png
 ECO_METAL_EQ := $(shell mkdir -p build && realpath build)/eco_$(ECO)/metal_eq
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 BASE_CHECK_THREADS := 4
+# An assignment file that seeds the choice of spares, if the change has one
+ECO_SEED := $(wildcard eco/$(ECO)/spares.seed)
+ECO_METAL_ENV = ECO_SPARES=$(ECO_METAL_DIR)/spares.tcl ECO_CHANGE=$(ECO_METAL_DIR)/spares.json \
+	ECO_PREFIX=eco_$(ECO) ECO_SEED=$(ECO_SEED)
 
 ECO_METAL_TARGETS := eco-metal eco-metal-plan eco-metal-base eco-metal-equivalence eco-metal-fault
 ifneq ($(filter $(ECO_METAL_TARGETS),$(MAKECMDGOALS)),)
@@ -33,7 +38,8 @@ endif
 $(ECO_METAL_DIR)/layout.sha: $(ECO_DIR)/synth.sha FORCE
 	@mkdir -p $(@D)
 	@{ cat $(ECO_DIR)/synth.sha; sha256sum $(ECO_START).odb $(ECO_START).v $(ECO_START_SYNTH); \
-		sha256sum flow/eco_cones.py flow/eco_metal.py flow/eco_metal.tcl scripts/check_floorplan tools/eco_map.tcl $(BACK_COMMON) flow/gds_merge.py; } | $(STAMP) $@
+		sha256sum flow/eco_cones.py flow/eco_metal.py flow/eco_spares.py flow/eco_metal.tcl scripts/check_floorplan tools/eco_map.tcl \
+			$(ECO_SEED) $(BACK_COMMON) flow/gds_merge.py flow/eco_picture.py; } | $(STAMP) $@
 
 # The stage: cones, spare mapping, reconnection and routing, the scan chains,
 # GDS and the base-layer check against the start
@@ -46,25 +52,26 @@ $(ECO_METAL_DIR)/spares.tcl: $(ECO_METAL_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v
 	@python3 flow/eco_metal.py --cones $(ECO_METAL_DIR)/cones.json --layout $(ECO_START).v \
 		--changed $(ECO_DIR)/synth/rawc.v $(addprefix --lib ,$(ECO_LIBS)) --map-run "$(ECO_MAP_RUN)" \
 		--threads $(SYNTH_THREADS) --prefix eco_$(ECO) --work $(ECO_METAL_DIR)/map \
-		--out $(ECO_METAL_DIR)/spares.tcl --report $(ECO_METAL_DIR)/spares.txt
+		--out $(ECO_METAL_DIR)/spares.tcl --report $(ECO_METAL_DIR)/spares.txt --json $(ECO_METAL_DIR)/spares.json
 
 # The stage's plan alone: the spares that it would take, their distances and
 # the transitions of the changed nets from placement, with nothing routed
 eco-metal-plan: $(ECO_METAL_DIR)/spares.tcl $(ECO_START).gds
 	@mkdir -p $(ECO_METAL_DIR)/plan
-	@ECO_DIR=$(ECO_METAL_DIR)/plan ECO_START=$(ECO_START).odb ECO_SPARES=$(ECO_METAL_DIR)/spares.tcl ECO_PLAN_ONLY=1 \
+	@ECO_DIR=$(ECO_METAL_DIR)/plan ECO_START=$(ECO_START).odb $(ECO_METAL_ENV) ECO_PLAN_ONLY=1 \
 		$(PNR_RUN) flow/eco_metal.tcl > $(ECO_METAL_DIR)/plan/plan.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/plan/plan.log; exit 1; }
-	@grep -E '^eco metal: ' $(ECO_METAL_DIR)/plan/plan.log
-	@cat $(ECO_METAL_DIR)/plan/reports/eco_metal_spares.txt
+	@grep -E '^eco (metal|spares): ' $(ECO_METAL_DIR)/plan/plan.log
+	@cat $(ECO_METAL_DIR)/plan/reports/eco_metal_choice.txt
 	@head -25 $(ECO_METAL_DIR)/plan/reports/eco_metal_plan.txt
+	@head -7 $(ECO_METAL_DIR)/plan/reports/eco_metal_timing.txt
 
 $(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/spares.tcl $(ECO_START).gds
 	@start=$$(date +%s); \
-	ECO_DIR=$(ECO_METAL_DIR) ECO_START=$(ECO_START).odb ECO_SPARES=$(ECO_METAL_DIR)/spares.tcl \
+	ECO_DIR=$(ECO_METAL_DIR) ECO_START=$(ECO_START).odb $(ECO_METAL_ENV) \
 		$(PNR_RUN) flow/eco_metal.tcl > $(ECO_METAL_DIR)/eco.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/eco.log; exit 1; }; \
 	echo "layout: metal-only eco $(ECO) $$(( $$(date +%s) - start )) s"
 	@$(PNR_LOG_CHECK) $(ECO_METAL_DIR)/eco.log
-	@grep -E '^eco metal: ' $(ECO_METAL_DIR)/eco.log
+	@grep -E '^eco (metal|spares): ' $(ECO_METAL_DIR)/eco.log
 	@python3 scripts/check_floorplan --chains-only $(ECO_METAL_FINAL).def flow/settings.tcl > $(ECO_METAL_DIR)/chains.log 2>&1 \
 		|| { grep -E '^FAIL' $(ECO_METAL_DIR)/chains.log; tail -1 $(ECO_METAL_DIR)/chains.log; exit 1; }
 	@echo "scan chains: $$(grep -c '^PASS' $(ECO_METAL_DIR)/chains.log) checks passed on the ECO's layout"
@@ -73,6 +80,10 @@ $(ECO_METAL_FINAL).gds: $(ECO_METAL_DIR)/spares.tcl $(ECO_START).gds
 		-rd gds_file=$(ECO_METAL_FINAL).gds -rd png_file=$(ECO_METAL_DIR)/routed.png > $(ECO_METAL_DIR)/gds_merge.log 2>&1 \
 		|| { tail -20 $(ECO_METAL_DIR)/gds_merge.log; exit 1; }; \
 	echo "layout: metal-only eco gds merge $$(( $$(date +%s) - start )) s"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd start_def=$(ECO_START).def -rd def_file=$(ECO_METAL_FINAL).def \
+		-rd gds_file=$(ECO_METAL_FINAL).gds -rd spares_file=$(ECO_METAL_DIR)/reports/eco_metal_spares.txt \
+		-rd png_file=$(ECO_METAL_PICTURE) > $(ECO_METAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_METAL_DIR)/picture.log; exit 1; }
+	@tail -2 $(ECO_METAL_DIR)/picture.log
 
 # Base layers of the ECO's GDS against the start's
 eco-metal-base $(ECO_METAL_DIR)/base_layers.txt: $(ECO_METAL_FINAL).gds

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the module and the mapped netlist")
     parser.add_argument("--out", required=True, help="Tcl file for the layout stage")
     parser.add_argument("--report", required=True, help="text report of the mapping")
+    parser.add_argument("--json", required=True, help="the mapped change as JSON, for the physical choice")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -264,6 +265,23 @@ def main():
     lines.append("}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    # The same change as JSON, for the choice of spares by place and drive
+    change = {"cells": [], "changed_registers": [], "new_registers": [], "boundary": boundary}
+    for name, master, kind, pins in cells:
+        change["cells"].append({"name": name, "master": master, "kind": kind,
+                                "pins": {pin: key[net] for pin, net in pins.items()},
+                                "outputs": sorted(pin for pin in pins if pin in library[master]["outputs"])})
+    for register in cones["changed_registers"]:
+        change["changed_registers"].append({"name": register["name"],
+                                            "pins": {pin: resolved.get(net, net) for pin, net in register["pins"].items()}})
+    for register in cones["new_registers"]:
+        siblings = [name for name in clock_loads.get(register["clock"], []) if name not in new_plain]
+        change["new_registers"].append({"name": register["name"], "kind": SPARE.match(flops[0]).group("kind"),
+                                        "sibling": sorted(siblings)[0],
+                                        "pins": {pin: resolved.get(net, net) for pin, net in register["pins"].items()}})
+    with open(arguments.json, "w") as handle:
+        json.dump(change, handle, indent=1, sort_keys=True)
 
     need = Counter(master for name, master, kind, pins in cells)
     if cones["new_registers"]:

@@ -161,164 +161,111 @@ proc tree_root {net} {
     }
 }
 
-# Collect the objects to lay in: mapped cells and new registers
-# Each is a name, its pins and keys, the masters that may take it, and for a
-# register the branch of its clock. A spare flop keeps its clock, so it can
-# only serve a register of the gate or root that already clocks it.
-set objects {}
-foreach entry $eco_spare_cells {
-    lassign $entry name master pins
-    dict set objects $name [list $pins $master {}]
+# Write the site of the change for the choice of spares
+# Each free spare with its place and clock branch, each boundary net with its
+# driver and loads, and each changed register with its place, in um.
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
-foreach entry $eco_new_registers {
-    lassign $entry name pins sibling
-    set clock [[[dict get $registers $sibling] findITerm CLK] getNet]
-    if {$clock eq "NULL"} {
-        error "eco metal: frozen register $sibling, clocked like $name, has no clock net"
-    }
-    dict set objects $name [list $pins sg13g2_sdfrbpq_* [tree_root $clock]]
+proc json_point {point} {
+    format {[%.3f, %.3f]} [expr {[lindex $point 0] / double([dbu])}] [expr {[lindex $point 1] / double([dbu])}]
 }
-set fixed_points {}
-foreach entry $eco_changed_registers {
-    lassign $entry name pins
-    set inst [dict get $registers $name]
-    dict for {pin key} $pins {
-        dict lappend fixed_points $key [centre $inst]
-    }
+proc term_entry {term} {
+    set inst [$term getInst]
+    format {{"inst": %s, "master": %s, "pin": %s, "point": %s}} [json_string [plain_name [$inst getName]]] \
+        [json_string [[$inst getMaster] getName]] [json_string [[$term getMTerm] getName]] [json_point [centre $inst]]
 }
-dict for {key net} $net_of {
-    set point [driver_point $net]
-    if {[llength $point]} {
-        dict lappend fixed_points $key $point
-    }
-}
-set users {}
-dict for {name object} $objects {
-    dict for {pin key} [lindex $object 0] {
-        dict lappend users $key $name
-    }
-}
+set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
 
-# Find the centre of what an object joins
-# Boundary drivers and changed registers are fixed. Other objects count at
-# their spare once one is taken, and at their estimate before.
-proc target_point {name positions} {
-    global objects fixed_points users
-    set xs {}
-    set ys {}
-    dict for {pin key} [lindex [dict get $objects $name] 0] {
-        if {[dict exists $fixed_points $key]} {
-            foreach point [dict get $fixed_points $key] {
-                lappend xs [lindex $point 0]
-                lappend ys [lindex $point 1]
-            }
-        }
-        foreach other [dict get $users $key] {
-            if {$other ne $name && [dict exists $positions $other]} {
-                lassign [dict get $positions $other] x y
-                lappend xs $x
-                lappend ys $y
-            }
+# Time the start from placement, as the changed nets will be judged
+# Each boundary driver's input transition and each changed register's setup
+# slack at slow go into the site.
+estimate_parasitics -placement
+proc sta_pin {inst pin} {
+    get_pins -quiet [$inst getName]/$pin
+}
+proc input_slew {inst} {
+    set slew 0.0
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        set pin [sta_pin $inst [[$term getMTerm] getName]]
+        if {[llength $pin]} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
     }
-    if {![llength $xs]} {
-        return {}
+    return $slew
+}
+proc setup_slack {pins} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -to $pins -scenes func_slow -group_path_count 1000 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
-    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    return $worst
 }
-
-# Estimate where each object belongs
-set estimates {}
-for {set pass 0} {$pass < 20} {incr pass} {
-    dict for {name object} $objects {
-        set point [target_point $name $estimates]
-        if {[llength $point]} {
-            dict set estimates $name $point
-        }
-    }
-}
-if {[dict size $estimates] < [dict size $objects]} {
-    error "eco metal: [expr {[dict size $objects] - [dict size $estimates]}] objects join nothing placed"
-}
-
-# Take the nearest free spare of each object's master
-# The pairs are taken shortest first. A second round measures each object
-# again from the spares that its neighbours took in the first.
-set free {}
+set spare_entries {}
 foreach entry $eco_free_spares {
     lassign $entry name master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco metal: free spare $name is not in the start database"
     }
-    set branch {}
+    set branch ""
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
         set branch [tree_root [$clock getNet]]
     }
-    dict set free $name [list $master {*}[centre $inst] $branch]
+    lappend spare_entries [format {{"name": %s, "master": %s, "x": %.3f, "y": %.3f, "branch": %s}} \
+        [json_string $name] [json_string $master] {*}[lmap v [centre $inst] { expr {$v / double([dbu])} }] \
+        [json_string $branch]]
 }
-proc take_spares {points} {
-    global objects free
-    set pairs {}
-    dict for {name object} $objects {
-        lassign [dict get $points $name] x y
-        lassign $object pins pattern branch
-        dict for {spare entry} $free {
-            lassign $entry master spare_x spare_y spare_branch
-            if {![string match $pattern $master]} continue
-            if {$branch ne "" && $spare_branch ne $branch} continue
-            lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $name $spare]
+set key_entries {}
+dict for {key net} $net_of {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set inst [$term getInst]
+            set driver [format {{"master": %s, "point": %s, "slew": %.4f}} [json_string [[$inst getMaster] getName]] \
+                [json_point [centre $inst]] [input_slew $inst]]
+        } elseif {[$term isInputSignal]} {
+            lappend loads [term_entry $term]
         }
     }
-    set taken {}
-    set used {}
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair distance name spare
-        if {[dict exists $taken $name] || [dict exists $used $spare]} continue
-        dict set taken $name [list $spare $distance]
-        dict set used $spare $name
+    if {$driver eq ""} {
+        set point [driver_point $net]
+        set driver [format {{"master": "port", "point": %s}} [json_point $point]]
     }
-    dict for {name object} $objects {
-        if {[dict exists $taken $name]} continue
-        if {[lindex $object 2] ne ""} {
-            error "eco metal: no free spare flop on [lindex $object 2] for $name"
-        }
-        error "eco metal: no free spare of [lindex $object 1] is left for $name"
+    lappend key_entries [format {%s: {"net": %s, "driver": %s, "loads": [%s]}} [json_string $key] \
+        [json_string [$net getName]] $driver [join $loads ", "]]
+}
+dict for {key level} $constants {
+    lappend key_entries [format {%s: {"constant": %s}} [json_string $key] [json_string $level]]
+}
+set register_entries {}
+set start_slack {}
+foreach entry $eco_changed_registers {
+    lassign $entry name pins
+    set inst [dict get $registers $name]
+    set slack [setup_slack [sta_pin $inst D]]
+    dict set start_slack $name $slack
+    lappend register_entries [format {%s: {"master": %s, "point": %s, "slack": %.4f}} [json_string $name] \
+        [json_string [[$inst getMaster] getName]] [json_point [centre $inst]] $slack]
+}
+set branch_entries {}
+foreach entry $eco_new_registers {
+    lassign $entry name pins sibling
+    set clock [[[dict get $registers $sibling] findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        error "eco metal: frozen register $sibling, clocked like $name, has no clock net"
     }
-    return $taken
+    lappend branch_entries [format {%s: %s} [json_string $name] [json_string [tree_root $clock]]]
 }
-set taken [take_spares $estimates]
-set positions {}
-dict for {name entry} $taken {
-    dict set positions $name [lrange [dict get $free [lindex $entry 0]] 1 2]
-}
-set refined {}
-dict for {name object} $objects {
-    dict set refined $name [target_point $name $positions]
-}
-set taken [take_spares $refined]
-
-# Refuse a spare beyond the reach of the spare set
-# The floorplan places a spare of every kind within this distance of every
-# cell, so a longer one means the change sits where the spares ran out.
-# The plan alone lists each such spare and goes on.
-set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
-set reach [expr {round($spare_reach * [dbu])}]
-set beyond 0
-dict for {name entry} $taken {
-    lassign $entry spare distance
-    if {$distance > $reach} {
-        set message [format "eco metal: spare %s for %s is %.1f um from its place, beyond the reach of %g um" \
-            $spare $name [expr {$distance / double([dbu])}] $spare_reach]
-        if {!$plan_only} {
-            error $message
-        }
-        puts $message
-        incr beyond
-    }
-}
+set file [open $result_dir/site.json w]
+puts $file "\{\"spares\": \[[join $spare_entries ",\n "]\],"
+puts $file "\"keys\": \{[join $key_entries ",\n "]\},"
+puts $file "\"registers\": \{[join $register_entries ",\n "]\},"
+puts $file "\"branches\": \{[join $branch_entries ",\n "]\}\}"
+close $file
 
 # Free the spares, registers and nets that change
 # Spares are kept from change in the start database, and the database
@@ -339,8 +286,11 @@ proc touch {net} {
 }
 
 # Connect a pin to the net of a key
+# Each connection is recorded, so that a round of the choice can be undone.
+set undo {}
+set created {}
 proc attach {term key} {
-    global net_of constants tie_nets block
+    global net_of constants tie_nets block undo created
     if {[dict exists $constants $key]} {
         lassign [centre [$term getInst]] x y
         set best ""
@@ -364,12 +314,14 @@ proc attach {term key} {
             error "eco metal: new net $key is already in the start database"
         }
         set net [odb::dbNet_create $block [db_name $key]]
+        lappend created $net
         dict set net_of $key $net
     }
     set old [$term getNet]
     if {$old eq $net} {
         return
     }
+    lappend undo [list $term $old]
     if {$old ne "NULL"} {
         touch $old
         $term disconnect
@@ -378,105 +330,208 @@ proc attach {term key} {
     $term connect $net
 }
 
-# Wire the outputs first
+# Take a choice back: the old connections, and no new net
+proc undo_choice {} {
+    global undo created touched net_of boundary_nets
+    foreach entry [lreverse $undo] {
+        lassign $entry term old
+        $term disconnect
+        if {$old ne "NULL"} {
+            $term connect $old
+        }
+    }
+    foreach net $created {
+        odb::dbNet_destroy $net
+    }
+    set undo {}
+    set created {}
+    set touched {}
+    set net_of $boundary_nets
+}
+
+# Lay in a choice: the spares' outputs first, then their inputs and the
+# changed registers' pins
 # An output of a spare that already has a net keeps it, since a spare flop's
 # output may continue its scan chain.
-set spare_lines {}
-dict for {name entry} $taken {
-    lassign $entry spare distance
-    set inst [$block findInst $spare]
-    release $inst
-    lassign [dict get $objects $name] pins
-    dict for {pin key} $pins {
-        set term [$inst findITerm $pin]
-        if {$term eq "NULL"} {
-            error "eco metal: spare $spare has no pin $pin"
+proc apply_choice {} {
+    global eco_taken eco_changed_registers eco_free_spares block net_of registers spare_lines
+    set spare_lines {}
+    set free_names [lmap entry $eco_free_spares { lindex $entry 0 }]
+    foreach entry $eco_taken {
+        lassign $entry name spare master pins
+        set inst [$block findInst $spare]
+        if {$inst eq "NULL" || [lsearch -exact $free_names $spare] < 0} {
+            error "eco metal: $spare for $name is no free spare"
         }
-        if {![$term isOutputSignal]} continue
-        if {[dict exists $net_of $key]} {
-            error "eco metal: $key has two drivers"
+        if {[[$inst getMaster] getName] ne $master} {
+            error "eco metal: $spare for $name is a [[$inst getMaster] getName], not a $master"
         }
-        if {[$term getNet] ne "NULL"} {
-            dict set net_of $key [$term getNet]
-            touch [$term getNet]
-        } else {
+        release $inst
+        dict for {pin key} $pins {
+            set term [$inst findITerm $pin]
+            if {$term eq "NULL"} {
+                error "eco metal: spare $spare has no pin $pin"
+            }
+            if {![$term isOutputSignal]} continue
+            if {[dict exists $net_of $key]} {
+                error "eco metal: $key has two drivers"
+            }
+            if {[$term getNet] ne "NULL"} {
+                dict set net_of $key [$term getNet]
+                touch [$term getNet]
+            } else {
+                attach $term $key
+            }
+        }
+        lassign [centre $inst] x y
+        lappend spare_lines [format "%-36s %-18s %-36s %9.2f %9.2f" $spare $master $name \
+            [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
+    }
+    foreach entry $eco_taken {
+        lassign $entry name spare master pins
+        set inst [$block findInst $spare]
+        dict for {pin key} $pins {
+            set term [$inst findITerm $pin]
+            if {[$term isOutputSignal]} continue
             attach $term $key
         }
     }
-    lassign [centre $inst] x y
-    lappend spare_lines [format "%-36s %-18s %-28s %9.2f %9.2f %8.1f" $spare [[$inst getMaster] getName] $name \
-        [expr {$x / double([dbu])}] [expr {$y / double([dbu])}] [expr {$distance / double([dbu])}]]
-}
-
-# Then the inputs of the spares and the changed registers
-dict for {name entry} $taken {
-    set inst [$block findInst [lindex $entry 0]]
-    dict for {pin key} [lindex [dict get $objects $name] 0] {
-        set term [$inst findITerm $pin]
-        if {[$term isOutputSignal]} continue
-        attach $term $key
-    }
-}
-foreach entry $eco_changed_registers {
-    lassign $entry name pins
-    set inst [dict get $registers $name]
-    release $inst
-    dict for {pin key} $pins {
-        attach [$inst findITerm $pin] $key
+    foreach entry $eco_changed_registers {
+        lassign $entry name pins
+        set inst [dict get $registers $name]
+        release $inst
+        dict for {pin key} $pins {
+            attach [$inst findITerm $pin] $key
+        }
     }
 }
 
-# Judge the changed nets from placement
-# The spares' drivers are small and nothing may be added, so a net that
-# misses the transition limit here needs a spare buffer in the change.
-estimate_parasitics -placement
+# Time every touched net from placement; return the lines of the table
+proc judge_nets {} {
+    global touched
+    estimate_parasitics -placement
+    set lines {}
+    dict for {name net} $touched {
+        set driver ""
+        set xs {}
+        set ys {}
+        set slew 0.0
+        foreach term [$net getITerms] {
+            lassign [centre [$term getInst]] x y
+            lappend xs $x
+            lappend ys $y
+            if {[$term isOutputSignal]} {
+                set driver [[[$term getInst] getMaster] getName]
+                continue
+            }
+            set pin [sta_pin [$term getInst] [[$term getMTerm] getName]]
+            if {[llength $pin]} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {![llength $xs]} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([dbu])}]
+        lappend lines [list $slew $name $driver [expr {[llength $xs] - 1}] $length]
+    }
+    lsort -real -decreasing -index 0 $lines
+}
+
+# Choose the spares by place and drive, lay them in and time them
+# Polarity, composite XOR gates, spare buffers on long nets, reach by drive
+# and spare flops on the registers' own branches (Floorplan, Choice of
+# spares). A net timed over the routing margin is handed back to the choice,
+# which buffers it in the next round.
+set seed {}
+if {[info exists ::env(ECO_SEED)] && $::env(ECO_SEED) ne ""} {
+    set seed [list --seed $::env(ECO_SEED)]
+}
+set boundary_nets $net_of
 set slew_limit 1.0
-set plan_lines {}
-set slow_nets 0
-dict for {name net} $touched {
-    set driver ""
-    set xs {}
-    set ys {}
-    set slew 0.0
-    foreach term [$net getITerms] {
-        lassign [centre [$term getInst]] x y
-        lappend xs $x
-        lappend ys $y
-        if {[$term isOutputSignal]} {
-            set driver [[[$term getInst] getMaster] getName]
-            continue
-        }
-        set pin [get_pins -quiet [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]]
-        if {[llength $pin]} {
-            set slew [expr {max($slew, [get_property $pin slew_max])}]
-        }
+set route_margin 0.9
+set rounds 3
+set late {}
+set late_file $result_dir/late_nets.txt
+file delete -force $late_file
+for {set round 1} {1} {incr round} {
+    set late_option [expr {[llength $late] ? [list --late $late_file] : {}}]
+    if {[catch {exec python3 flow/eco_spares.py --change $::env(ECO_CHANGE) --site $result_dir/site.json \
+            --lib $cell_lib --rc $platform/setRC.tcl --prefix $::env(ECO_PREFIX) {*}$seed {*}$late_option \
+            --out $result_dir/choice.tcl --plan $report_dir/eco_metal_choice.txt \
+            --reach $report_dir/eco_metal_reach.txt 2>@1} output]} {
+        puts $output
+        error "eco metal: the choice of spares failed"
     }
-    if {![llength $xs]} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([dbu])}]
-    if {$slew > $slew_limit} {
-        incr slow_nets
-    }
-    lappend plan_lines [list $slew [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver [expr {[llength $xs] - 1}] \
-        $length $slew]]
+    puts $output
+    source $result_dir/choice.tcl
+    apply_choice
+    set plan_lines [judge_nets]
+    set over_margin [lmap line $plan_lines { if {[lindex $line 0] <= $route_margin} continue; lindex $line 1 }]
+    puts "eco metal: round $round, [llength $over_margin] of [llength $plan_lines] touched nets over the routing\
+        margin of $route_margin ns from placement[expr {[llength $over_margin] ? ": [join $over_margin { }]" : ""}]"
+    if {![llength $over_margin] || $round == $rounds} break
+    lappend late {*}$over_margin
+    set file [open $late_file w]
+    puts $file [join $late \n]
+    close $file
+    undo_choice
 }
+set slow_nets [llength [lmap line $plan_lines { if {[lindex $line 0] <= $slew_limit} continue; set line }]]
 set file [open $report_dir/eco_metal_plan.txt w]
 puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
-foreach line [lsort -real -decreasing -index 0 $plan_lines] {
-    puts $file [lindex $line 1]
+foreach line $plan_lines {
+    lassign $line slew name driver loads length
+    puts $file [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver $loads $length $slew]
 }
 close $file
 puts "eco metal: $slow_nets of [llength $plan_lines] touched nets over the transition limit of $slew_limit ns\
-    from placement"
-if {$plan_only} {
-    set file [open $report_dir/eco_metal_spares.txt w]
-    puts $file [format "%-36s %-18s %-28s %9s %9s %8s" spare master role x y distance]
-    puts $file [join $spare_lines \n]
-    close $file
-    puts "eco metal: plan written, [dict size $taken] spares, $beyond beyond the reach, nothing routed"
-    exit
+    from placement, [llength $over_margin] over the routing margin of $route_margin ns"
+
+# Time the changed registers from placement
+# Setup at slow and hold at fast in every mode, into the data pins of the
+# changed registers and of the spare flops that took the new ones.
+set end_pins {}
+foreach entry $eco_changed_registers {
+    lappend end_pins [string map {\\ {}} [[dict get $registers [lindex $entry 0]] getName]]/D
 }
+foreach entry $eco_taken {
+    lassign $entry name spare master
+    if {[string match sg13g2_sdfrbpq_* $master]} {
+        lappend end_pins $spare/D
+    }
+}
+set timing_lines {}
+foreach mode $::modes {
+    foreach {side scene} [list max ${mode}_slow min ${mode}_fast] {
+        set paths [find_timing_paths -path_delay $side -to [get_pins $end_pins] -scenes $scene \
+            -group_path_count 1000 -endpoint_path_count 1]
+        set worst 1e9
+        set endpoint ""
+        foreach path $paths {
+            if {[get_property $path slack] < $worst} {
+                set worst [get_property $path slack]
+                set endpoint [get_full_name [get_property $path endpoint]]
+            }
+        }
+        lappend timing_lines [format "%-10s %-4s %8.3f  %s" $scene [expr {$side eq "max" ? "setup" : "hold"}] $worst $endpoint]
+    }
+}
+set file [open $report_dir/eco_metal_timing.txt w]
+puts $file [format "%-10s %-4s %8s  %s" scene check slack endpoint]
+puts $file [join $timing_lines \n]
+puts $file ""
+puts $file [format "%-40s %9s %9s" "changed register, func_slow setup" start change]
+foreach entry $eco_changed_registers {
+    set name [lindex $entry 0]
+    puts $file [format "%-40s %9.3f %9.3f" $name [dict get $start_slack $name] \
+        [setup_slack [sta_pin [dict get $registers $name] D]]]
+}
+puts $file ""
+with_output_to_variable text { report_checks -path_delay max -to [get_pins $end_pins] -scenes func_slow -format full_clock -digits 3 }
+puts $file $text
+close $file
+puts [join $timing_lines \n]
 
 # Record the clock of each new register
 # The spare flop was chosen on the register's own branch and keeps its leaf,
@@ -485,23 +540,34 @@ proc clock_sinks {net} {
     llength [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
 }
 set clock_lines {}
-foreach entry $eco_new_registers {
-    lassign $entry name pins sibling
-    set inst [$block findInst [lindex [dict get $taken $name] 0]]
+foreach entry $eco_taken {
+    lassign $entry name spare master
+    if {![string match sg13g2_sdfrbpq_* $master]} continue
+    set inst [$block findInst $spare]
     set clock [[$inst findITerm CLK] getNet]
-    lappend clock_lines [format "%-36s %-36s %-40s %3d" [$inst getName] [lindex [dict get $objects $name] 2] \
-        [$clock getName] [clock_sinks $clock]]
+    lappend clock_lines [format "%-36s %-36s %-40s %3d" $spare $name [$clock getName] [clock_sinks $clock]]
 }
 set file [open $report_dir/eco_metal_clock.txt w]
 puts $file [join $clock_lines \n]
 close $file
 
 set file [open $report_dir/eco_metal_spares.txt w]
-puts $file [format "%-36s %-18s %-28s %9s %9s %8s" spare master role x y distance]
+puts $file [format "%-36s %-18s %-36s %9s %9s" spare master object x y]
 puts $file [join $spare_lines \n]
 close $file
-puts [join $spare_lines \n]
-puts "eco metal: [dict size $taken] spares taken, [dict size $touched] nets touched"
+puts "eco metal: [llength $eco_taken] spares taken, [dict size $touched] nets touched"
+if {$plan_only} {
+    puts "eco metal: plan written, [llength $eco_taken] spares, $slow_nets nets over the limit and\
+        [llength $over_margin] over the routing margin, nothing routed"
+    exit
+}
+
+# The plan's timed transition is the bar: every touched net within the
+# routing margin, which the routes of release 1.3.2 showed to be needed
+if {[llength $over_margin]} {
+    error "eco metal: [llength $over_margin] touched nets over the routing margin of $route_margin ns from\
+        placement after $rounds rounds, see $report_dir/eco_metal_plan.txt"
+}
 
 # Route the touched nets again
 # Every touched net loses its wires, so that no old segment stays on a pin
