@@ -919,9 +919,14 @@ registers at slow and fast in every mode
 slack before and after the change). Derive a change from the plan before its
 first layout run.
 
-The plan's timed transition is the bar: the layout run stops before routing
-when any touched net is over the limit of 1.0 ns from placement. The stage
-refuses a change that it cannot lay in, and says why:
+The plan's timed transition is the bar. Routing lengthens the nets, and on
+release 1.3.2 a net timed at 0.958 ns from placement read 1.008 ns at
+sign-off, so the stage holds every touched net to a routing margin of
+0.9 ns from placement. A net timed over it goes back to the choice, which
+puts a spare buffer on it, and the choice is laid in again, for at most
+three rounds (``late_nets.txt`` lists them). The layout run stops before
+routing on any net still over the margin. The stage refuses a change that
+it cannot lay in, and says why:
 
 * a master that is short of spares after every mapping, with the count
   needed and the count free (for example ``7 sg13g2_nand2_1 (nand2), 1
@@ -935,8 +940,8 @@ refuses a change that it cannot lay in, and says why:
 * a net that no spare buffer brings within the plan's margin (``net ...
   finds no spare buffer that meets 0.9 ns``);
 * a seed entry that breaks a rule (section Choice of spares);
-* a touched net over the limit from placement, too few free spare flops in
-  all, a new register whose clock no frozen register shares, and a route or
+* a touched net over the routing margin after three rounds, too few free
+  spare flops in all, a new register whose clock no frozen register shares, and a route or
   antenna violation.
 
 Choice of spares
@@ -1087,6 +1092,8 @@ file in ``build/eco_NAME/metal``      content
                                       taken, the buffered nets and each net's estimate
 ``reports/eco_metal_reach.txt``       each spare kind's reach by drive
 ``reports/eco_metal_plan.txt``        each touched net's transition from placement
+``late_nets.txt``                     the nets timed over the routing margin, which
+                                      the next round buffers
 ``reports/eco_metal_timing.txt``      setup and hold into the changed registers, and
                                       each one's setup slack before and after
 ``reports/eco_metal_spares.txt``      the spares taken, with their role and place
