@@ -664,9 +664,29 @@ from the logic it joins needs a spare buffer at each end of its long net.
 Release 1.3.1 found too few XOR cells within that distance of the status
 unit (design review S10). Release 1.3.2 made the change with the 8 XOR-type
 cells of ``shared_middle`` and ``s2_rate``, in both polarities, and three
-XNORs built of nand2 and o21ai pairs of ``shared_middle``. The spare set of
-the next full layout should place its groups by reach by drive, with an
-XOR-rich group by the status unit (design review S10).
+XNORs built of nand2 and o21ai pairs of ``shared_middle``. Release 1.3.2
+was bound by the distance from the o21ai_1 cells that drive the CRC's old
+next state to the XOR-type spares, not by the distance to the registers.
+
+The spare set of the next full layout follows a reach rule by drive
+instead of the 500 um (design review S10). Each distance is x plus y from
+the centre of a cell to the centre of a spare, and each reach is that of
+section Choice of spares at an input transition of 0.5 ns:
+
+* every standard cell has a spare nand2, inv_2, buf_4 and mux2 within its
+  reach (461, 1,220, 1,605 and 695 um), and a spare flop of its own clock
+  branch within 696 um;
+* every cell of the status unit, which builds the headers and their CRC,
+  and every driver of its registers' data inputs has each x1 kind of short
+  reach (o21ai, xor2, xnor2, a21oi and nor2, 266 to 325 um) within that
+  reach. An XOR-rich group by the status unit gives it, with at least 12
+  XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4;
+* elsewhere each group holds buf_4 cells, so that the nets of the x1 kinds
+  can be carried beyond their reach.
+
+The floorplan check is then to check each kind against its own reach. The
+check of this layout holds the 500 um by which its groups were placed, and
+the rule is left to the next full layout.
 
 Each group is packed into six rows at most, with the widest row no longer
 than the group's cell width divided by six plus its widest cell. A group
@@ -940,8 +960,9 @@ it cannot lay in, and says why:
 * a net that no spare buffer brings within the plan's margin (``net ...
   finds no spare buffer that meets 0.9 ns``);
 * a seed entry that breaks a rule (section Choice of spares);
-* a touched net over the routing margin after three rounds, too few free
-  spare flops in all, a new register whose clock no frozen register shares, and a route or
+* a touched net over the routing margin after three rounds, negative setup
+  or hold into the changed registers from placement, a touched net over
+  0.92 ns as routed, too few free spare flops in all, a new register whose clock no frozen register shares, and a route or
   antenna violation.
 
 Choice of spares
@@ -962,45 +983,58 @@ Places
 Drive model
    A net's transition is estimated as the driver's transition from the
    kit's slow Liberty, at the net's capacitance and at the estimated
-   transition of the driver's inputs, combined with ln 9 times the Elmore
-   delay of a rectilinear spanning tree over its pins. The wire is the
-   layout's signal wire of the platform's RC settings (2.07 ohm and 0.173 fF
-   a um). A choice must meet a margin of 0.9 ns on this estimate. On release
-   1.3.1's change, the estimate read 0.05 to 0.2 ns under the plan's timing
-   for x1 drivers, which is why the margin lies below the limit.
+   transition of the driver's inputs, combined with ln 4 times the Elmore
+   delay of a rectilinear spanning tree over its pins (the kit's slews run
+   from 20% to 80%). The wire is the layout's signal wire of the platform's
+   RC settings (2.07 ohm and 0.173 fF a um), with its capacitance taken 12%
+   higher, as sign-off's slow corner takes it. The loads are the pins of
+   the change, the layout's own loads that stay on a reused net, and the
+   scan chain that a spare flop's output already drives. The input
+   transitions are iterated until they settle, and a fixed driver keeps the
+   input transition that it has at the start. A choice must meet a margin
+   of 0.9 ns on this estimate. On release 1.3.2's change the estimate read
+   up to 0.2 ns under the timing from placement for x1 drivers, so the
+   timed bar below decides.
 
 Reach by drive
    In place of the fixed 500 um, a spare may stand as far from its loads as
    its own drive carries one load (5 fF) within the margin, and as far from
-   its fixed drivers as their drive carries it. The reach of each spare kind
-   from the kit's slow Liberty (``reports/eco_metal_reach.txt``):
+   its fixed drivers as their drive carries it beside the wire and pins
+   that they keep. The reach of each spare kind from the kit's slow Liberty
+   (``reports/eco_metal_reach.txt``):
 
    ==================  ================  ===============  ===============
    master              load at 1.0 ns    reach, input     reach, input
                                          0.2 ns           0.5 ns
    ==================  ================  ===============  ===============
-   ``o21ai_1``         65 fF             306 um           298 um
-   ``a21oi_1``         76 fF             365 um           356 um
-   ``xor2_1``          76 fF             364 um           359 um
-   ``xnor2_1``         76 fF             365 um           355 um
-   ``nor2_1``          78 fF             374 um           363 um
-   ``nand2_1``         109 fF            531 um           513 um
-   ``mux2_1``          158 fF            759 um           758 um
-   ``sdfrbpq_1``       158 fF            759 um           759 um
-   ``inv_2``           319 fF            1,204 um         1,177 um
-   ``buf_4``           631 fF            1,400 um         1,399 um
+   ``o21ai_1``         65 fF             274 um           266 um
+   ``xor2_1``          76 fF             326 um           321 um
+   ``xnor2_1``         76 fF             326 um           318 um
+   ``a21oi_1``         76 fF             327 um           318 um
+   ``nor2_1``          78 fF             334 um           325 um
+   ``nand2_1``         109 fF            478 um           461 um
+   ``mux2_1``          158 fF            696 um           695 um
+   ``sdfrbpq_1``       158 fF            696 um           696 um
+   ``inv_2``           319 fF            1,250 um         1,220 um
+   ``buf_4``           631 fF            1,606 um         1,605 um
    ==================  ================  ===============  ===============
 
    These reaches are shorter than the lumped figures of section Spare cells
-   (an o21ai at about 350 um), since they count the wire's resistance.
+   (an o21ai at about 350 um) because they are taken at the margin of
+   0.9 ns and with the slow corner's wire capacitance. An XOR-type cell
+   takes only a spare within every reach. Every other cell and each new
+   register takes the nearest spare among those beyond the fewest reaches,
+   so that the buffers below carry what no spare reaches.
 
 Polarity
    An XOR cell may take an xnor2, and an XNOR cell an xor2, with one
    operand in the other polarity: ``XOR(a, b) = XNOR(!a, b)``. The operand
-   is one whose other polarity the change already holds (an inverter of the
-   change), or else the one with more users, so that one spare inverter
-   serves them all. The release 1.3.1 change needs the CRC term's enable in
-   both polarities, and one inv_2 for each enable net gives it.
+   is one whose other polarity the mapped logic already holds (an inverter
+   of the change), or else the one with more users. A spare inverter gives
+   the other polarity, one for each operand net and group, and it is taken
+   in the group of the XOR cells that it serves, so that no inverted net
+   crosses between groups. The release 1.3.1 change needs the CRC term's
+   enable in both polarities.
 
 Composite gates
    Where no XOR-type spare of either polarity is within reach, an XOR is
@@ -1013,7 +1047,8 @@ Order
    The XOR-type cells choose first, those that feed the changed registers
    of least setup slack at the start before the others. Each takes the
    nearest of its single forms within reach, by distance over both
-   polarities, and a pair only where no single form is within reach. Every
+   polarities, and a pair only where no single form is within reach. Of
+   two forms equally near, the one that needs no new inverter wins. Every
    other cell then takes the nearest free spare of its kind, the shortest
    pairs first.
 
@@ -1033,12 +1068,23 @@ Registers on spare flops
 
 Seed file
    ``eco/NAME/spares.seed``, when it exists, seeds the choice. Each line
-   names a mapped cell or new register and its spares (two for a pair),
-   with ``#`` comments. The stage fails on an entry whose cell is not in the
-   change, whose spare is not free or is named twice, whose kinds are no
-   form of the cell, whose spare flop is not on the register's branch, whose
-   spare stands beyond its reach, or whose nets miss the limit on the
-   estimate. Release 1.3.2 uses no seed.
+   names a mapped cell or new register of the change and its spares (two
+   for a pair), with ``#`` comments. The stage fails on an entry that names
+   an object not in the change or one named before, a spare that is not
+   free or is named twice, kinds that are no form of the cell, a pair of
+   two groups, an inverted form where no spare inverter is left, a spare
+   flop not on the register's branch, a spare beyond its own reach from the
+   place estimated for the object or beyond the reach of the object's fixed
+   drivers and registers, or any net that the seeded objects drive or load
+   whose estimate misses the margin. Release 1.3.2 uses no seed.
+
+Bars
+   The layout run stops before routing on a touched net over the routing
+   margin after three rounds, and on negative setup or hold slack into the
+   changed registers in any mode from placement. After routing, it times
+   the touched nets on its own nominal extraction and stops on any over
+   0.92 ns, since sign-off's slow corner takes the wire capacitance 12%
+   higher (``reports/eco_metal_routed.txt``).
 
 Base-layer check
 ~~~~~~~~~~~~~~~~
@@ -1096,6 +1142,7 @@ file in ``build/eco_NAME/metal``      content
                                       the next round buffers
 ``reports/eco_metal_timing.txt``      setup and hold into the changed registers, and
                                       each one's setup slack before and after
+``reports/eco_metal_routed.txt``      each touched net's transition as routed
 ``reports/eco_metal_spares.txt``      the spares taken, with their role and place
 ``reports/eco_metal_clock.txt``       the branch and leaf of each new register
 ``chains.log``                        the scan chain check of the final DEF

@@ -214,9 +214,21 @@ foreach entry $eco_free_spares {
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
         set branch [tree_root [$clock getNet]]
     }
-    lappend spare_entries [format {{"name": %s, "master": %s, "x": %.3f, "y": %.3f, "branch": %s}} \
+    # A spare flop's output already continues its scan chain
+    set output ""
+    set loads {}
+    set q [$inst findITerm Q]
+    if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+        set output [[$q getNet] getName]
+        foreach term [[$q getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [term_entry $term]
+            }
+        }
+    }
+    lappend spare_entries [format {{"name": %s, "master": %s, "x": %.3f, "y": %.3f, "branch": %s, "q_net": %s, "loads": [%s]}} \
         [json_string $name] [json_string $master] {*}[lmap v [centre $inst] { expr {$v / double([dbu])} }] \
-        [json_string $branch]]
+        [json_string $branch] [json_string $output] [join $loads ", "]]
 }
 set key_entries {}
 dict for {key net} $net_of {
@@ -332,7 +344,7 @@ proc attach {term key} {
 
 # Take a choice back: the old connections, and no new net
 proc undo_choice {} {
-    global undo created touched net_of boundary_nets
+    global undo created touched net_of boundary_nets held
     foreach entry [lreverse $undo] {
         lassign $entry term old
         $term disconnect
@@ -341,6 +353,7 @@ proc undo_choice {} {
         }
     }
     foreach net $created {
+        dict unset held $net
         odb::dbNet_destroy $net
     }
     set undo {}
@@ -406,10 +419,13 @@ proc apply_choice {} {
     }
 }
 
-# Time every touched net from placement; return the lines of the table
-proc judge_nets {} {
+# Time every touched net, from placement unless told otherwise; return the
+# lines of the table
+proc judge_nets {{placement 1}} {
     global touched
-    estimate_parasitics -placement
+    if {$placement} {
+        estimate_parasitics -placement
+    }
     set lines {}
     dict for {name net} $touched {
         set driver ""
@@ -532,6 +548,7 @@ with_output_to_variable text { report_checks -path_delay max -to [get_pins $end_
 puts $file $text
 close $file
 puts [join $timing_lines \n]
+set timing_misses [llength [lmap line $timing_lines { if {[lindex $line 2] >= 0} continue; set line }]]
 
 # Record the clock of each new register
 # The spare flop was chosen on the register's own branch and keeps its leaf,
@@ -567,6 +584,12 @@ if {$plan_only} {
 if {[llength $over_margin]} {
     error "eco metal: [llength $over_margin] touched nets over the routing margin of $route_margin ns from\
         placement after $rounds rounds, see $report_dir/eco_metal_plan.txt"
+}
+
+# Stop on a changed register that misses setup or hold from placement
+if {$timing_misses} {
+    error "eco metal: $timing_misses mode and corner pairs miss setup or hold into the changed registers from\
+        placement, see $report_dir/eco_metal_timing.txt"
 }
 
 # Route the touched nets again
@@ -652,3 +675,22 @@ puts "eco metal: final views written"
 
 extract_parasitics {*}$extraction -for_timing
 slack_table eco_metal_final
+
+# Check the touched nets as routed
+# Sign-off's slow corner takes the wire capacitance 12% above this nominal
+# extraction, so the routed nets must leave that much below the limit.
+set routed_limit 0.92
+set routed_lines [judge_nets 0]
+set file [open $report_dir/eco_metal_routed.txt w]
+puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
+foreach line $routed_lines {
+    lassign $line slew name driver loads length
+    puts $file [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver $loads $length $slew]
+}
+close $file
+set routed_over [lmap line $routed_lines { if {[lindex $line 0] <= $routed_limit} continue; lindex $line 1 }]
+puts "eco metal: [llength $routed_over] of [llength $routed_lines] touched nets over $routed_limit ns as routed,\
+    worst [format %.3f [lindex $routed_lines 0 0]] ns"
+if {[llength $routed_over]} {
+    error "eco metal: touched nets over $routed_limit ns as routed: [join $routed_over { }]"
+}

@@ -39,7 +39,8 @@ LIMIT = 1.0          # ns, the transition limit of every net (Floorplan, Data tr
 PLAN_MARGIN = 0.9    # ns, the estimate that a choice must meet, below the limit
 INPUT_SLEW = 0.2     # ns, the input transition of the drive table
 LOAD_CAP = 0.005     # pF, the one load of the drive table
-LN9 = math.log(9.0)  # 10% to 90% of a first-order ramp, in time constants
+RAMP = math.log(4.0)  # 20% to 80% of a first-order ramp, the kit's slew thresholds, in time constants
+MAX_RC = 1.12        # the slow corner's wire capacitance against the nominal extraction
 
 XOR_KINDS = ("xor2", "xnor2")
 SPARE = re.compile(r"^spare_(?P<group>.+)_(?P<kind>[a-z0-9]+)_(?P<number>\d+)$")
@@ -142,6 +143,10 @@ def read_drive(path, masters, optional=()):
             continue
         cell = Cell(match.group(1))
         body = _group_body(text, match.end())
+        # The scan model's pins carry no capacitance; leave them out
+        test_cell = re.search(r'\btest_cell\s*\(\s*\)\s*\{', body)
+        if test_cell:
+            body = body[:test_cell.start()] + body[test_cell.end() + len(_group_body(body, test_cell.end())) + 1:]
         for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
             pin_body = _group_body(body, pin.end())
             direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin_body)
@@ -238,7 +243,7 @@ class Model:
                 walk = parent[walk]
             worst_elmore = max(worst_elmore, delay)
         gate = self.cells[master].slew(total, input_slew)
-        return math.hypot(gate, LN9 * worst_elmore), total, length
+        return math.hypot(gate, RAMP * worst_elmore), total, length
 
     def reach(self, master, input_slew=INPUT_SLEW, load=LOAD_CAP):
         """The longest wire in um over which the cell drives one load within the plan's margin."""
@@ -377,13 +382,17 @@ class Stage:
         self.taken[name] = list(spares)
 
     # Polarity
-    def complement(self, key):
-        """The net of the other polarity of a key, if the change already holds one."""
+    def complement(self, key, group=None):
+        """The net of the other polarity of a key, if the change already holds
+        one: an inverter of the mapped logic, or one that the polarity of an
+        earlier XOR added in the same group."""
         for cell in self.cells.values():
-            if cell["kind"] == "inv":
+            if cell["kind"] != "inv":
+                continue
+            if cell.get("group") is None or cell["group"] == group:
                 if cell["pins"].get("A") == key:
                     return cell["pins"]["Y"]
-                if cell["pins"].get("Y") == key:
+                if cell["pins"].get("Y") == key and cell.get("group") is None:
                     return cell["pins"]["A"]
         return None
 
@@ -391,29 +400,45 @@ class Stage:
         return self.model.reach(self.master_of_kind[kind])
 
     def driver_of_key(self, key):
-        """The fixed driver of a boundary key: (master, point, input slew), or None."""
+        """The fixed driver of a boundary key: (master, point, input slew,
+        load), the load being one more pin beside the wire and pins that the
+        driver keeps."""
         entry = self.site["keys"].get(key)
-        if entry and entry.get("driver") and entry["driver"]["master"] in self.model.cells:
-            driver = entry["driver"]
-            return driver["master"], tuple(driver["point"]), max(INPUT_SLEW, driver.get("slew", INPUT_SLEW))
-        return None
+        if not (entry and entry.get("driver") and entry["driver"]["master"] in self.model.cells):
+            return None
+        driver = entry["driver"]
+        source = tuple(driver["point"])
+        kept = [load for load in entry.get("loads", [])
+                if not (load["inst"] in self.changed and self.changed[load["inst"]]["pins"].get(load["pin"], key) != key)]
+        load = LOAD_CAP + sum(self.load_cap(entry) for entry in kept)
+        load += self.model.c * spanning_tree([source] + [tuple(entry["point"]) for entry in kept])[1]
+        return driver["master"], source, max(INPUT_SLEW, driver.get("slew", INPUT_SLEW)), round(load, 4)
+
+    def load_cap(self, load):
+        cell = self.model.cells.get(load["master"])
+        return cell.inputs.get(load["pin"], LOAD_CAP) if cell else LOAD_CAP
 
     def within_reach(self, name, kind, spare):
         """Whether a spare for a cell lies within its own reach of the cell's
         fixed loads and within the reach of the cell's fixed drivers."""
+        return self.reach_misses(name, kind, spare) == 0
+
+    def reach_misses(self, name, kind, spare):
+        """How many of the cell's fixed drivers and register loads a spare
+        stands beyond the reach of."""
         point = (spare["x"], spare["y"])
-        pins = self.cells[name]["pins"] if name in self.cells else {}
-        for pin, key in pins.items():
-            if pin in self.cells[name]["outputs"]:
+        outputs = self.cells[name]["outputs"] if name in self.cells else ["Q"]
+        misses = 0
+        for pin, key in self.pins_of(name).items():
+            if pin in outputs:
                 for register, register_pin in self.register_loads(key):
                     gap = distance(point, tuple(self.site["registers"][register]["point"]))
-                    if gap > self.model.reach(self.master_of_kind[kind]):
-                        return False
+                    misses += gap > self.model.reach(spare["master"])
                 continue
             driver = self.driver_of_key(key)
-            if driver and distance(point, driver[1]) > self.model.reach(driver[0], driver[2]):
-                return False
-        return True
+            if driver:
+                misses += distance(point, driver[1]) > self.model.reach(driver[0], driver[2], driver[3])
+        return misses
 
     def register_loads(self, key):
         return [(name, pin) for name, register in self.changed.items() for pin, other in register["pins"].items()
@@ -433,19 +458,20 @@ class Stage:
         for form, inverted in FORMS[kind] if allow_forms else [(kind, False)]:
             kinds = form.split("+")
             operand = None
-            gates = len(kinds)
             if inverted:
                 operand = self.inverted_operand(name)
                 if operand is None:
                     continue
-                if self.complement(operand) is None:
-                    gates += 1
+
+            def gates(group):
+                return len(kinds) + (operand is not None and self.complement(operand, group) is None)
+
             if len(kinds) == 1:
                 candidates = [spare for spare in self.free_of(kinds[0]) if self.within_reach(name, kinds[0], spare)]
                 if candidates:
                     nearest = min(candidates, key=lambda spare: (distance(point, (spare["x"], spare["y"])), spare["name"]))
-                    choices.append((round(distance(point, (nearest["x"], nearest["y"])), 1), gates, form, operand,
-                                    [nearest["name"]]))
+                    choices.append((round(distance(point, (nearest["x"], nearest["y"])), 1), gates(nearest["group"]),
+                                    form, operand, [nearest["name"]]))
                 continue
             # A pair from one group, both within reach
             inner, outer = kinds
@@ -460,7 +486,7 @@ class Stage:
                     pairs.append((round(gap, 1), first["name"], second["name"]))
             if pairs:
                 gap, first, second = min(pairs)
-                choices.append((gap, gates, form, operand, [first, second]))
+                choices.append((gap, gates(self.spares[first]["group"]), form, operand, [first, second]))
         return sorted(choices, key=lambda choice: (choice[0], choice[1], choice[2]))
 
     def inverted_operand(self, name):
@@ -468,7 +494,8 @@ class Stage:
         pins = self.cells[name]["pins"]
         operands = [pins[pin] for pin in ("A", "B") if pin in pins]
         for key in operands:
-            if self.complement(key) is not None:
+            if any(cell["kind"] == "inv" and cell.get("group") is None and key in cell["pins"].values()
+                   for cell in self.cells.values()):
                 return key
         if not self.master_of_kind.get("inv"):
             return None
@@ -499,12 +526,16 @@ class Stage:
         output = pins.pop(cell["output"])
         a, b = pins["A"], pins["B"]
         if operand is not None:
-            other = self.complement(operand)
+            group = self.spares[spares[0]]["group"]
+            other = self.complement(operand, group)
             if other is None:
+                if "inv" not in self.master_of_kind:
+                    raise Refused(f"{name} needs {operand} inverted, and the layout has no spare inverter")
                 other = self.new_key("inverted")
                 inverter = f"{name}_polarity"
                 self.cells[inverter] = {"name": inverter, "master": self.master_of_kind["inv"], "kind": "inv",
-                                        "pins": {"A": operand, "Y": other}, "outputs": ["Y"], "output": "Y"}
+                                        "pins": {"A": operand, "Y": other}, "outputs": ["Y"], "output": "Y",
+                                        "group": group}
             a, b = (other, b) if a == operand else (a, other)
         parts = form.split("+")
         self.forms[name] = (form, operand)
@@ -530,12 +561,22 @@ class Stage:
 
     def choose_rest(self, estimates):
         """Give every other cell and new register the nearest free spare of its kind, nearest pair first."""
+        def candidates(name, spares):
+            """The spares beyond the fewest reaches, whose nets the buffers
+            then carry, and of those a polarity inverter's own group"""
+            if not spares:
+                return []
+            misses = {spare["name"]: self.reach_misses(name, spare["kind"], spare) for spare in spares}
+            near = [spare for spare in spares if misses[spare["name"]] == min(misses.values())]
+            group = self.cells[name].get("group") if name in self.cells else None
+            return [spare for spare in near if spare["group"] == group] or near
+
         def pairs():
             result = []
             for name, cell in self.cells.items():
                 if name in self.taken:
                     continue
-                for spare in self.free_of(cell["kind"]):
+                for spare in candidates(name, self.free_of(cell["kind"])):
                     result.append((distance(estimates[name], (spare["x"], spare["y"])), name, spare["name"]))
             for name, register in self.new_registers.items():
                 if name in self.taken:
@@ -543,17 +584,23 @@ class Stage:
                 flops = self.free_of(register["kind"], register["branch"])
                 if not flops:
                     raise Refused(f"no free spare flop on {register['branch']} for {name}")
-                for spare in flops:
+                for spare in candidates(name, flops):
                     result.append((distance(estimates[name], (spare["x"], spare["y"])), name, spare["name"]))
             return sorted(result)
 
-        for gap, name, spare in pairs():
-            if name in self.taken or spare in self.used:
-                continue
-            self.take(name, [spare])
-        waiting = [name for name in list(self.cells) + list(self.new_registers) if name not in self.taken]
-        if waiting:
-            raise Refused(f"no free spare is left for {' '.join(waiting)}")
+        # A cell whose candidates others took looks again among the free ones
+        while True:
+            progress = False
+            for gap, name, spare in pairs():
+                if name in self.taken or spare in self.used:
+                    continue
+                self.take(name, [spare])
+                progress = True
+            waiting = [name for name in list(self.cells) + list(self.new_registers) if name not in self.taken]
+            if not waiting:
+                return
+            if not progress:
+                raise Refused(f"no free spare is left for {' '.join(waiting)}")
 
     # Nets
     def nets(self):
@@ -584,8 +631,11 @@ class Stage:
                 loads.append((name, pin, self.point_of(name, {}), self.model.cells[master_of_load].inputs.get(pin, 0.005)))
             # The layout's own loads of a reused net stay on it, less the
             # changed registers' pins that leave it
-            for load in entry.get("loads", []):
-                if load["inst"] in self.changed and self.changed[load["inst"]]["pins"].get(load["pin"]) != key:
+            layout_loads = list(entry.get("loads", []))
+            if key in driven and driven[key][0] in self.new_registers:
+                layout_loads += self.spares[self.taken[driven[key][0]][0]].get("loads", [])
+            for load in layout_loads:
+                if load["inst"] in self.changed and self.changed[load["inst"]]["pins"].get(load["pin"], key) != key:
                     continue
                 if any(load["inst"] == name and load["pin"] == pin for name, pin, _, _ in loads):
                     continue
@@ -616,13 +666,16 @@ class Stage:
         driven, _ = self.drivers()
         slews = {}
         self.slews_in = {}
-        for _ in range(4):
+        for _ in range(len(nets) + 1):
+            before = dict(slews)
             inputs = self.input_slews(nets, slews)
             for key, (master, source, loads) in nets.items():
                 driver_slew = inputs[driven[key][0]] if key in driven else self.site["keys"][key]["driver"].get("slew", INPUT_SLEW)
                 self.slews_in[key] = max(INPUT_SLEW, driver_slew)
                 slews[key] = self.model.net(master, source, [(point, cap) for _, _, point, cap in loads],
                                             self.slews_in[key])[0]
+            if slews == before:
+                break
         return nets, slews
 
     def buffer_nets(self, timed_late=()):
@@ -635,6 +688,10 @@ class Stage:
             entry = self.site["keys"].get(key, {})
             if entry.get("net"):
                 names[entry["net"]] = key
+        for name in self.new_registers:
+            spare = self.spares[self.taken[name][0]]
+            if spare.get("q_net"):
+                names[spare["q_net"]] = self.new_registers[name]["pins"]["Q"]
         unknown = [name for name in timed_late if name not in names]
         if unknown:
             raise Refused(f"nets timed late are not nets of the change: {' '.join(unknown[:5])}")
@@ -698,7 +755,7 @@ class Stage:
             if best and not best[0][0]:
                 break
         if best is None or best[0][0]:
-            worst = best[0][2] if best else slew
+            worst = best[0][3] if best else slew
             raise Refused(f"net {key} ({slew:.2f} ns) finds no spare buffer that meets {self.model.margin} ns "
                           f"(best {worst:.2f} ns)")
         _, kind, cell, chain = best
@@ -720,12 +777,20 @@ class Stage:
 
     # Seed
     def apply_seed(self, entries, estimates):
-        """Take the seeded spares, each checked for kind, being free and reach."""
+        """Take the seeded spares, each entry checked for its object, kind,
+        being free, one group for a pair, and reach by the choice's own rule."""
+        objects = set(self.cells) | set(self.new_registers)
+        seeded = set()
         for line_number, words in entries:
             name, spares = words[0], words[1:]
             where = f"seed line {line_number}"
-            if name not in self.cells and name not in self.new_registers:
+            if name not in objects:
                 raise Refused(f"{where}: {name} is no object of the change")
+            if name in seeded:
+                raise Refused(f"{where}: {name} is seeded twice")
+            seeded.add(name)
+            if len(set(spares)) != len(spares):
+                raise Refused(f"{where}: a spare is named twice")
             for spare in spares:
                 if spare not in self.spares:
                     raise Refused(f"{where}: {spare} is no free spare of the layout")
@@ -737,6 +802,7 @@ class Stage:
                 register = self.new_registers[name]
                 if kinds != [register["kind"]] or self.spares[spares[0]].get("branch") != register["branch"]:
                     raise Refused(f"{where}: {spares[0]} is no spare flop on {register['branch']}")
+                self.seed_reach(where, name, kinds[0], spares[0], point)
                 self.take(name, spares)
                 continue
             kind = self.cells[name]["kind"]
@@ -745,34 +811,49 @@ class Stage:
                 allowed = {f: inv for f, inv in FORMS[kind]}
                 if form not in allowed:
                     raise Refused(f"{where}: {form} is no form of {kind} for {name}")
+                if len(spares) == 2 and self.spares[spares[0]]["group"] != self.spares[spares[1]]["group"]:
+                    raise Refused(f"{where}: the pair {spares[0]} and {spares[1]} is not of one group")
                 operand = self.inverted_operand(name) if allowed[form] else None
+                if allowed[form] and operand is None:
+                    raise Refused(f"{where}: {form} needs an operand of {name} inverted, and no spare inverter gives it")
                 for spare, part in zip(spares, form.split("+")):
-                    gap = distance(point, (self.spares[spare]["x"], self.spares[spare]["y"]))
-                    if gap > self.reach_of(part):
-                        raise Refused(f"{where}: {spare} is {gap:.1f} um from {name}, beyond the reach of "
-                                      f"{self.reach_of(part):.0f} um of {part}")
+                    self.seed_reach(where, name, part, spare, point)
                 self.apply_form(name, form, operand, spares)
-                self.notes.append((name, form, operand, spares, distance(point, (self.spares[spares[0]]["x"], self.spares[spares[0]]["y"]))))
+                self.notes.append((name, form, operand, spares,
+                                   distance(point, (self.spares[spares[0]]["x"], self.spares[spares[0]]["y"]))))
                 continue
             if kinds != [kind]:
                 raise Refused(f"{where}: {spares[0]} is a {kinds[0]}, and {name} is a {kind}")
-            gap = distance(point, (self.spares[spares[0]]["x"], self.spares[spares[0]]["y"]))
-            if gap > self.reach_of(kind):
-                raise Refused(f"{where}: {spares[0]} is {gap:.1f} um from {name}, beyond the reach of "
-                              f"{self.reach_of(kind):.0f} um of {kind}")
+            self.seed_reach(where, name, kind, spares[0], point)
             self.take(name, spares)
+        return seeded
 
-    def check_transitions(self, names=None):
-        """Refuse any net of the named objects whose estimate misses the limit."""
+    def seed_reach(self, where, name, kind, spare_name, point):
+        """Refuse a seeded spare beyond its own reach from the cell's place or
+        beyond the reach of its fixed drivers and register loads."""
+        spare = self.spares[spare_name]
+        gap = distance(point, (spare["x"], spare["y"]))
+        reach = self.model.reach(spare["master"])
+        if gap > reach:
+            raise Refused(f"{where}: {spare_name} is {gap:.1f} um from {name}, beyond the reach of {reach:.0f} um "
+                          f"of {kind}")
+        if not self.within_reach(name, kind, spare):
+            raise Refused(f"{where}: {spare_name} is beyond the reach of a fixed driver or register of {name}")
+
+    def check_transitions(self, names=None, limit=None):
+        """Refuse any net that the named objects drive or load whose estimate
+        misses the limit."""
+        limit = self.model.limit if limit is None else limit
         nets, slews = self.estimate_nets()
         driven, _ = self.drivers()
         for key, slew in slews.items():
-            if slew <= self.model.limit:
+            if slew <= limit:
                 continue
             owner = driven.get(key, (None,))[0]
-            if names is None or owner in names:
-                raise Refused(f"net {key} of {owner or 'the layout'} is estimated at {slew:.2f} ns, over the "
-                              f"limit of {self.model.limit} ns")
+            loads = {load[0] for load in nets[key][2]}
+            if names is None or owner in names or loads & set(names):
+                raise Refused(f"net {key} of {owner or 'the layout'} is estimated at {slew:.2f} ns, over "
+                              f"{limit} ns")
 
 
 def read_seed(path):
@@ -796,9 +877,10 @@ def prepare(change, site, liberty, rc, seed=None):
     masters |= {entry["driver"]["master"] for entry in site["keys"].values() if entry.get("driver")}
     masters |= {register["master"] for register in site["registers"].values()}
     load_masters = {load["master"] for entry in site["keys"].values() for load in entry.get("loads", [])}
+    load_masters |= {load["master"] for spare in site["spares"] for load in spare.get("loads", [])}
     cells = read_drive(liberty, masters, optional=load_masters - masters)
     resistance, capacitance = rc
-    model = Model(cells, resistance, capacitance)
+    model = Model(cells, resistance, capacitance * MAX_RC)
     return model
 
 
@@ -807,8 +889,8 @@ def run(change, site, model, prefix, seed_entries=(), allow_forms=True, buffers=
     stage = Stage(change, site, model, prefix)
     estimates = stage.estimate()
     if seed_entries:
-        stage.apply_seed(seed_entries, estimates)
-        stage.check_transitions(set(stage.taken))
+        seeded = stage.apply_seed(seed_entries, estimates)
+        stage.check_transitions(seeded | set(stage.taken), model.margin)
         estimates = stage.estimate()
     stage.choose_xor(estimates, allow_forms)
     estimates = stage.estimate()

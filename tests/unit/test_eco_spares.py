@@ -3,9 +3,10 @@
 Each test lays a small change and a few spares of the kit's cells on a
 plane, runs the choice and checks one of its rules: the polarity of an XOR
 cell, the XOR made of a pair of gates, spare buffers on a long net, the
-reach by drive, the spare flop of a register's own branch and the checks of
-a seed file. Every test also proves that the cells chosen compute the
-change's function, by their Liberty functions on every input value.
+reach by drive, the spare flop of a register's own branch, the drive model
+and the checks of a seed file. The tests that rewrite logic also prove that
+the cells chosen compute the change's function, by their Liberty functions
+on every input value.
 """
 
 import itertools
@@ -205,7 +206,7 @@ def test_reach_by_drive():
 def test_xor_beyond_drive_reach_is_not_taken():
     # An xor2 450 um from the boundary driver, within the old fixed reach of
     # 500 um but beyond what the o21ai_1 drives: the pair near is taken
-    spares = group('near', 150, 100, ['nor2', 'a21oi']) + group('far', 100, 550, ['xor2', 'xnor2', 'nand2'])
+    spares = group('near', 150, 100, ['nor2', 'a21oi', 'nand2']) + group('far', 100, 550, ['xor2', 'xnor2'])
     stage = choose(xor_change(), xor_site(spares))
     assert 'spare_far_xor2_0' not in stage.used
     assert stage.forms['flip'][0] == 'nor2+a21oi'
@@ -268,10 +269,113 @@ def test_seed_spare_taken_twice_refused():
 
 
 def test_seed_transition_refused():
-    # A nand2 at the place estimated for it passes the reach check, but its
-    # register stands 1,400 um off, beyond what it drives
-    spares = group('west', 105, 110, ['nand2', 'buf']) + group('mid', 840, 100, ['nand2'])
-    site = long_site(spares)
-    site['registers']['r']['point'] = [2300, 100]
+    # A nand2 seeded beside its 60 registers is within every reach, but it
+    # cannot drive their load within the margin
+    change = long_change()
+    change['changed_registers'] = [{'name': f'r{index}', 'pins': {'D': 'd'}} for index in range(60)]
+    site = long_site(group('west', 105, 110, ['nand2']) + group('mid', 150, 100, ['nand2']))
+    site['registers'] = {f'r{index}': {'master': 'sg13g2_sdfrbpq_1', 'point': [160, 100], 'slack': 1.0}
+                         for index in range(60)}
     with pytest.raises(eco_spares.Refused, match='net d of gate is estimated at'):
-        choose(long_change(), site, [(1, ['gate', 'spare_mid_nand2_0'])])
+        choose(change, site, [(1, ['gate', 'spare_mid_nand2_0'])])
+
+
+def test_seed_inverted_form_without_an_inverter_refused():
+    # The xnor2 form of an XOR needs one operand inverted, and the layout
+    # has no spare inverter left to give it
+    spares = group('near', 150, 100, ['xnor2', 'nand2'])
+    with pytest.raises(eco_spares.Refused, match='no spare inverter'):
+        choose(xor_change(), xor_site(spares), [(1, ['flip', 'spare_near_xnor2_0'])])
+
+
+def test_seed_pair_of_two_groups_refused():
+    spares = group('g1', 150, 100, ['nor2', 'nand2']) + group('g2', 160, 130, ['a21oi'])
+    with pytest.raises(eco_spares.Refused, match='not of one group'):
+        choose(xor_change(), xor_site(spares), [(1, ['flip', 'spare_g1_nor2_0', 'spare_g2_a21oi_0'])])
+
+
+def test_seed_beyond_a_fixed_driver_refused():
+    # The xor2 stands 300 um from the o21ai_1 that drives its operand p,
+    # beyond that driver's reach though within its own of the place
+    # estimated for it
+    spares = group('far', 100, 400, ['xor2', 'nand2', 'buf'])
+    with pytest.raises(eco_spares.Refused, match='beyond the reach of a fixed driver'):
+        choose(xor_change(), xor_site(spares), [(1, ['flip', 'spare_far_xor2_0'])])
+
+
+def test_seed_register_beyond_reach_refused():
+    spares = [spare('root', 'sdfrbpq', 0, 3000, 1500, 'clk_pix'), spare('root', 'buf', 0, 110, 100)]
+    site = {'spares': spares, 'keys': {'a': driver('sg13g2_inv_1', 100, 100)}, 'registers': {},
+            'branches': {'n': 'clk_pix'}}
+    with pytest.raises(eco_spares.Refused, match='beyond the reach'):
+        choose(register_change(), site, [(1, ['n', 'spare_root_sdfrbpq_0'])])
+
+
+def test_seed_object_named_twice_refused():
+    with pytest.raises(eco_spares.Refused, match='seeded twice'):
+        choose(xor_change(), seed_site(), [(1, ['flip', 'spare_near_xnor2_0']),
+                                           (2, ['flip', 'spare_near_nor2_0', 'spare_near_a21oi_0'])])
+
+
+def test_seed_object_made_by_the_choice_refused():
+    with pytest.raises(eco_spares.Refused, match='is no object of the change'):
+        choose(xor_change(), seed_site(), [(1, ['flip', 'spare_near_xnor2_0']), (2, ['flip_polarity', 'spare_near_inv_0'])])
+
+
+def test_polarity_inverter_in_each_group():
+    # Two XORs of the same enable, each nearest an xnor2 of its own group:
+    # each group gets an inverter of its own, so no inverted enable crosses
+    # between the groups
+    change = xor_change()
+    change['cells'].append({'name': 'flop', 'master': 'sg13g2_xor2_1', 'kind': 'xor2', 'pins': {'A': 'q', 'B': 'e', 'X': 'f'},
+                            'outputs': ['X']})
+    change['changed_registers'].append({'name': 's', 'pins': {'D': 'f'}})
+    change['boundary']['q'] = ['net', 'q']
+    spares = group('west', 150, 100, ['xnor2', 'inv', 'inv', 'nand2']) + group('east', 550, 100, ['xnor2', 'inv'])
+    spares[2]['name'] = 'spare_west_inv_1'
+    site = xor_site(spares)
+    site['keys']['q'] = driver('sg13g2_o21ai_1', 500, 100)
+    site['registers']['s'] = {'master': 'sg13g2_sdfrbpq_1', 'point': [502, 100], 'slack': 1.0}
+    stage = choose(change, site)
+    inverters = [cell for cell in stage.cells.values() if cell.get('group')]
+    assert sorted(cell['group'] for cell in inverters) == ['east', 'west']
+    for cell in inverters:
+        assert stage.spares[stage.taken[cell['name']][0]]['group'] == cell['group']
+
+
+def test_flop_pins_have_their_capacitance():
+    # The scan model inside a flop's Liberty names the pins again without a
+    # capacitance, which must not hide the real one
+    cells = eco_spares.read_drive(LIBERTY, {'sg13g2_sdfrbpq_1'})
+    assert cells['sg13g2_sdfrbpq_1'].inputs['D'] > 0.001
+
+
+def test_new_register_keeps_its_scan_load():
+    spares = [spare('root', 'sdfrbpq', 0, 110, 100, 'clk_pix')]
+    spares[0]['q_net'] = 'spare_root_sdfrbpq_0_scan'
+    spares[0]['loads'] = [{'inst': 'next_flop', 'master': 'sg13g2_sdfrbpq_1', 'pin': 'SCD', 'point': [600, 100]}]
+    site = {'spares': spares, 'keys': {'a': driver('sg13g2_inv_1', 100, 100)}, 'registers': {},
+            'branches': {'n': 'clk_pix'}}
+    stage = choose(register_change(), site)
+    nets, slews = stage.estimate_nets()
+    assert [load[0] for load in nets['q'][2]] == ['next_flop']
+
+
+def test_other_cells_within_reach_of_their_drivers():
+    # The nand2 nearest the place estimated for the gate stands beyond the
+    # o21ai_1 drivers' reach; the one within it is taken, with a buffer
+    spares = group('near', 250, 100, ['nand2', 'buf']) + group('mid', 800, 100, ['nand2'])
+    site = long_site(spares)
+    site['keys'] = {'a': driver('sg13g2_o21ai_1', 100, 100), 'b': driver('sg13g2_o21ai_1', 110, 100)}
+    stage = choose(long_change(), site)
+    assert stage.taken['gate'] == ['spare_near_nand2_0']
+
+
+def test_seed_beyond_its_own_reach_refused():
+    # A spare flop 1,000 um from the register's place: its buf_4 driver
+    # reaches it, but the flop itself does not reach that far
+    spares = [spare('root', 'sdfrbpq', 0, 1100, 100, 'clk_pix'), spare('root', 'buf', 0, 110, 100)]
+    site = {'spares': spares, 'keys': {'a': driver('sg13g2_buf_4', 100, 100)}, 'registers': {},
+            'branches': {'n': 'clk_pix'}}
+    with pytest.raises(eco_spares.Refused, match=r'is 1000\.0 um from n, beyond the reach of'):
+        choose(register_change(), site, [(1, ['n', 'spare_root_sdfrbpq_0'])])
