@@ -75,7 +75,10 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 # The extra rules run on one core a deck part for most of an hour, so they
 # start first and are waited for at the end.
 DRC_EXTRA_DIR := build/drc_extra
-ECO_RELEASES := row_rules
+# Each released ECO on this layout as NAME:LAYOUT. Release 1.3.2 is the
+# metal-only layout of the change row_rules; release 1.3.1, its functional
+# layout, is signed off from its own release commit.
+ECO_RELEASES := row_rules:metal
 
 signoff: $(FINAL).gds handoff
 	@start=$$(date +%s); \
@@ -88,7 +91,8 @@ signoff: $(FINAL).gds handoff
 	$(MAKE) --no-print-directory power-cases POWER_SIGNOFF=$(BACK_DIR)/signoff/report.json || status=1; \
 	$(MAKE) --no-print-directory clock-branches || status=1; \
 	for change in $(ECO_RELEASES); do \
-		$(MAKE) --no-print-directory eco-signoff ECO=$$change SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+		$(MAKE) --no-print-directory eco-signoff ECO=$${change%%:*} ECO_LAYOUT=$${change##*:} SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
+			|| status=1; \
 	done; \
 	wait $$extra || status=1; \
 	tail -8 $(DRC_EXTRA_DIR).log; \

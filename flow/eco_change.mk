@@ -15,10 +15,25 @@ ECO_START ?= $(FINAL)
 ECO_START_SYNTH ?= $(SYNTH_DIR)/rawc.v
 ECO_DIR := build/eco_$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_FINAL := $(ECO_PNR)/final
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+# The layout that the hand-off and sign-off targets take: that of the
+# functional ECO stage, or with ECO_LAYOUT=metal that of the metal-only stage
+# (flow/eco_metal.mk), each with its own configuration and release file
+ECO_LAYOUT ?= functional
+ECO_FUNCTIONAL_PNR := $(ECO_DIR)/pnr
+ECO_FUNCTIONAL_FINAL := $(ECO_FUNCTIONAL_PNR)/final
+ifeq ($(ECO_LAYOUT),metal)
+ECO_PNR := $(ECO_DIR)/metal
+ECO_CONFIG := signoff/rawc-$(subst _,-,$(ECO))-metal.toml
+ECO_RELEASE_FILE := eco/$(ECO)/release.metal
+else ifeq ($(ECO_LAYOUT),functional)
+ECO_PNR := $(ECO_FUNCTIONAL_PNR)
 ECO_CONFIG := signoff/rawc-$(subst _,-,$(ECO)).toml
+ECO_RELEASE_FILE := eco/$(ECO)/release
+else
+$(error ECO_LAYOUT is functional or metal, not $(ECO_LAYOUT))
+endif
+ECO_FINAL := $(ECO_PNR)/final
 ECO_PICTURE := doc/images/rawc_eco_$(ECO).png
 ECO_SOURCES := rtl tb model tests/unit tests/faults design.json scripts/reset_xcheck doc
 ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -70,9 +85,11 @@ $(ECO_DIR)/synth/rawc.v: $(ECO_DIR)/synth.sha $(ECO_DIR)/design.json
 	@grep -E '^(cells|registers|area) ' $(ECO_DIR)/synth/synth.log
 
 # The ECO stage on the frozen final database
-eco-layout: $(ECO_FINAL).gds
+eco-layout: $(ECO_FUNCTIONAL_FINAL).gds
 
-$(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
+$(ECO_FUNCTIONAL_FINAL).gds: ECO_PNR := $(ECO_FUNCTIONAL_PNR)
+$(ECO_FUNCTIONAL_FINAL).gds: ECO_FINAL := $(ECO_FUNCTIONAL_FINAL)
+$(ECO_FUNCTIONAL_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
 	@mkdir -p $(ECO_PNR)
 	@python3 flow/eco_cones.py --old $(ECO_START_SYNTH) --new $(ECO_DIR)/synth/rawc.v --layout $(ECO_START).v \
 		$(addprefix --lib ,$(ECO_LIBS)) --prefix eco_$(ECO) --out $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
@@ -95,13 +112,14 @@ $(ECO_FINAL).gds: $(ECO_DIR)/layout.sha $(ECO_DIR)/synth/rawc.v $(ECO_START).gds
 # Hand-off views of the ECO's layout, held to release 1.0's abstract like
 # those of the frozen release, and committed under views/release-RELEASE
 # with the release named in eco/NAME/release
-ECO_RELEASE = $(shell cat eco/$(ECO)/release 2>/dev/null)
-HANDOFF_ECO = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=$(ECO_CONFIG) \
+ECO_RELEASE = $(shell cat $(ECO_RELEASE_FILE) 2>/dev/null)
+ECO_HANDOFF := $(if $(filter metal,$(ECO_LAYOUT)),$(ECO_PNR)/handoff,$(ECO_DIR)/handoff)
+HANDOFF_ECO = HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=$(ECO_CONFIG) \
 	HANDOFF_DESIGN=$(ECO_DIR)/design.json HANDOFF_VIEWS=views/release-$(ECO_RELEASE) \
-	HANDOFF_FROZEN_LEF=views/release-1.0/rawc.lef IR_PICTURE=$(ECO_DIR)/handoff/rawc_ir_drop.png
+	HANDOFF_FROZEN_LEF=views/release-1.0/rawc.lef IR_PICTURE=$(ECO_HANDOFF)/rawc_ir_drop.png
 
 eco-handoff: $(ECO_FINAL).gds
-	@test -n "$(ECO_RELEASE)" || { echo "eco handoff: eco/$(ECO)/release names no release"; exit 1; }
+	@test -n "$(ECO_RELEASE)" || { echo "eco handoff: $(ECO_RELEASE_FILE) names no release"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_ECO)
 
 eco-views: eco-handoff
@@ -109,16 +127,17 @@ eco-views: eco-handoff
 
 # Whole sign-off of the ECO layout with the kit's extra DRC rules beside it,
 # then the project's own checks and the power cases on it
-ECO_DRC_EXTRA_DIR := $(ECO_DIR)/drc_extra
+ECO_DRC_EXTRA_DIR := $(if $(filter metal,$(ECO_LAYOUT)),$(ECO_PNR),$(ECO_DIR))/drc_extra
 ECO_POWER = POWER_DB=$(ECO_FINAL).odb POWER_SPEF=$(ECO_PNR)/signoff/parasitics/typ_1p20V_25C.spef \
-	POWER_OUT=$(ECO_DIR)/power POWER_SIGNOFF=$(ECO_PNR)/signoff/report.json
+	POWER_OUT=$(if $(filter metal,$(ECO_LAYOUT)),$(ECO_PNR),$(ECO_DIR))/power POWER_SIGNOFF=$(ECO_PNR)/signoff/report.json
 
-eco-signoff: $(ECO_FINAL).gds eco-handoff
+# A metal-only layout also passes the base-layer check against its start
+eco-signoff: $(ECO_FINAL).gds eco-handoff $(if $(filter metal,$(ECO_LAYOUT)),$(ECO_PNR)/base_layers.txt)
 	@start=$$(date +%s); \
 	status=0; \
 	signoff run $(ECO_CONFIG:.toml=-extra.toml) --only drc --out $(ECO_DRC_EXTRA_DIR) -j 4 > $(ECO_DRC_EXTRA_DIR).log 2>&1 & extra=$$!; \
-	signoff run $(ECO_CONFIG) --out $(ECO_PNR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
-	tail -40 $(ECO_DIR)/signoff.log; \
+	signoff run $(ECO_CONFIG) --out $(ECO_PNR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_PNR)/signoff.log 2>&1 || status=$$?; \
+	tail -40 $(ECO_PNR)/signoff.log; \
 	echo "eco sign-off: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory final-checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-cases $(ECO_POWER) || status=1; \

@@ -454,6 +454,17 @@ proc judge_nets {{placement 1}} {
     lsort -real -decreasing -index 0 $lines
 }
 
+# Write the timed nets as a table
+proc write_net_table {path lines} {
+    set file [open $path w]
+    puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
+    foreach line $lines {
+        lassign $line slew name driver loads length
+        puts $file [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver $loads $length $slew]
+    }
+    close $file
+}
+
 # Choose the spares by place and drive, lay them in and time them
 # Polarity, composite XOR gates, spare buffers on long nets, reach by drive
 # and spare flops on the registers' own branches (Floorplan, Choice of
@@ -494,13 +505,7 @@ for {set round 1} {1} {incr round} {
     undo_choice
 }
 set slow_nets [llength [lmap line $plan_lines { if {[lindex $line 0] <= $slew_limit} continue; set line }]]
-set file [open $report_dir/eco_metal_plan.txt w]
-puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
-foreach line $plan_lines {
-    lassign $line slew name driver loads length
-    puts $file [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver $loads $length $slew]
-}
-close $file
+write_net_table $report_dir/eco_metal_plan.txt $plan_lines
 puts "eco metal: $slow_nets of [llength $plan_lines] touched nets over the transition limit of $slew_limit ns\
     from placement, [llength $over_margin] over the routing margin of $route_margin ns"
 
@@ -681,13 +686,7 @@ slack_table eco_metal_final
 # extraction, so the routed nets must leave that much below the limit.
 set routed_limit 0.92
 set routed_lines [judge_nets 0]
-set file [open $report_dir/eco_metal_routed.txt w]
-puts $file [format "%-44s %-18s %5s %9s %7s" net driver loads "hpwl um" "slew ns"]
-foreach line $routed_lines {
-    lassign $line slew name driver loads length
-    puts $file [format "%-44s %-18s %5d %9.1f %7.3f" $name $driver $loads $length $slew]
-}
-close $file
+write_net_table $report_dir/eco_metal_routed.txt $routed_lines
 set routed_over [lmap line $routed_lines { if {[lindex $line 0] <= $routed_limit} continue; lindex $line 1 }]
 puts "eco metal: [llength $routed_over] of [llength $routed_lines] touched nets over $routed_limit ns as routed,\
     worst [format %.3f [lindex $routed_lines 0 0]] ns"
