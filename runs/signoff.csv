@@ -29,6 +29,21 @@ rawc-row-rules,setup_slack_ns,0.393425
 rawc-row-rules,synth_cells,36103
 rawc-row-rules,timed_endpoints,58596
 rawc-row-rules,wire_length_um,3.40035e+06
+rawc-row-rules-metal,bench_cycles,26831
+rawc-row-rules-metal,bench_pixels_per_cycle,8
+rawc-row-rules-metal,cell_area_um2,878650
+rawc-row-rules-metal,core_area_um2,3.31887e+06
+rawc-row-rules-metal,die_area_um2,3.40062e+06
+rawc-row-rules-metal,excepted_endpoints,8243
+rawc-row-rules-metal,exceptions,25
+rawc-row-rules-metal,hold_slack_ns,0.073568
+rawc-row-rules-metal,max_delays_ns,8
+rawc-row-rules-metal,period_ns,8.333
+rawc-row-rules-metal,power_mw,106.097
+rawc-row-rules-metal,setup_slack_ns,0.140728
+rawc-row-rules-metal,synth_cells,36103
+rawc-row-rules-metal,timed_endpoints,58596
+rawc-row-rules-metal,wire_length_um,3.40898e+06
 rawc-rows,bench_cycles,26831
 rawc-rows,bench_pixels_per_cycle,8
 rawc-rows,cell_area_um2,842903
