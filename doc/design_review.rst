@@ -21,8 +21,10 @@ from a reading of release 1.3's spare cells and metal-only ECO stage
 requirements alone, with six cases worked through on the layout, and row S8
 from the stage's rehearsal on release 1.3's database. Rows S9 to S11 come
 from fitting release 1.3.1's change (H4 bit 11) into the spares
-(``runs/eco_row_rules.rst``), and rows B1 and up from a reading of that
-change against the requirements alone. No
+(``runs/eco_row_rules.rst``), rows B1 to B7 from a reading of that
+change against the requirements alone, and rows M1 and up from a reading
+of release 1.3.2's metal-only stage and its derivation against *Floorplan*
+and the row rules. No
 requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
@@ -484,20 +486,35 @@ architecture is checked in the same way and added here.
        1.3.1 needs 11, which fit only with three XORs made of other gates.
      - moderate
      - Stated in *Floorplan*, section Spare cells, with the drive reach of
-       each kind. Release 1.3.1 was laid in by the functional ECO. The spare
-       set is not changed in a released layout; a later layout can put a
-       group by the status unit with more XOR cells and buffers.
-     - Open
+       each kind. Release 1.3.1 was laid in by the functional ECO. Release
+       1.3.2 made the same change in metal with the 8 XOR-type cells in
+       both polarities and three XNORs of nand2 and o21ai pairs of
+       ``shared_middle`` (S11), which took 3 of that group's 5 nand2 and all
+       3 of its o21ai. The spare set of a released layout is not changed.
+       The next full layout places its groups by a reach rule by drive
+       rather than the fixed 500 um, with an XOR-rich group by the status
+       unit whose x1 kinds stand within their reach of every driver of the
+       status unit's data inputs (*Floorplan*, section Spare cells).
+     - Open for the spare set, which is left to the next full layout;
+       release 1.3.2's change fits (``runs/eco_row_rules_metal.rst``)
    * - S11
      - The metal-only stage maps XOR logic onto xor2 alone, without taking an
        xnor2 with the other polarity where that is nearer, and it has no
        input for a buffer added by hand, which *Floorplan* asks for on every
        long net. A change that needs either cannot be tried in metal.
      - moderate
-     - ``make eco-metal-plan`` now shows each net over the transition limit
-       and every spare beyond the reach before any routing. The mapping and
-       the buffers are not changed.
-     - Open
+     - ``make eco-metal-plan`` shows each net over the transition limit
+       before any routing. The stage now chooses spares by place and drive
+       (*Floorplan*, section Choice of spares): an XOR-type cell takes either
+       polarity, or a nor2/a21oi or nand2/o21ai pair of one group where no
+       XOR-type spare is within reach; a net that misses the margin gets
+       spare buf_4 or inv_2 pairs; the fixed 500 um gives way to each
+       spare's reach by drive; a seed file may steer the choice and is
+       checked entry by entry. The plan's timed transition is the bar of the
+       layout run.
+     - Closed for release 1.3.2: unit tests of each rule, each seen failing
+       without its rule (``tests/unit/eco_spares_without``); release 1.3.2's
+       layout and sign-off (``runs/eco_row_rules_metal.rst``)
    * - B1
      - When the change was read, the patched copy had the RTL and the
        specification but not the model, so the bench failed on the new bit
@@ -562,3 +579,91 @@ architecture is checked in the same way and added here.
        (S11), and gives the stage's own figures.
      - Reading of ``runs/eco_row_rules.rst``
 
+   * - M1
+     - Release 1.3.2's first layout failed sign-off's transition limit on
+       the CRC term's enable (``eco_row_rules_net_63``, 1.008 ns at four
+       pins), which the choice's estimate had at 0.863 ns and the timing
+       from placement at 0.958 ns. The stage judged transitions only from
+       placement, against the limit itself.
+     - serious
+     - Nets timed over a routing margin of 0.9 ns from placement go back
+       to the choice, which buffers them, for up to three rounds. After
+       routing, the stage stops on any touched net over 0.92 ns on its own
+       nominal extraction, since sign-off's slow corner takes the wire
+       capacitance 12% higher.
+     - The layout run (``eco_row_rules_net_11`` buffered in round 2,
+       worst routed net 0.816 ns); sign-off's electrical check. The routed
+       check was not seen failing.
+   * - M2
+     - The drive model read 0.1 to 0.21 ns under the timing from
+       placement: the flops' pins read 0 fF because the scan model inside
+       their Liberty names the pins again without a capacitance, a new
+       register's scan chain load was left out, the wire's Elmore term took
+       10% to 90% where the kit's slews run 20% to 80%, the slow corner's
+       wire capacitance was not applied, and input transitions stopped after
+       four passes.
+     - moderate
+     - Each mended in *Floorplan*, section Choice of spares. A fixed driver
+       keeps its input transition of the start, which is stated. The timed
+       bars of M1 decide.
+     - Unit tests of the flops' capacitance and the scan load, each seen
+       failing without its rule
+   * - M3
+     - The harness that takes each rule out credited a test that failed
+       with or without its rule, because it never ran the tests unchanged;
+       the seed transition test failed on the module as it stood.
+     - moderate
+     - The harness first requires every test to pass on the module as it
+       is. It found three of its own rules stale at the next run, and the
+       seed tests were rewritten.
+     - ``tests/unit/eco_spares_without``, 22 of 22 rules
+   * - M4
+     - A seed entry of an inverted XOR form, on a layout with no spare
+       inverter left, was accepted without an inverter, so the change
+       computed XNOR for XOR on every input.
+     - serious
+     - Refused, as the choice's own forms are.
+     - Unit test, seen failing without the refusal
+   * - M5
+     - The seed checks let through a pair of two groups, a spare beyond a
+       fixed driver's reach, a spare flop of any distance, a net over the
+       margin that a seeded cell loads, an object named twice, and an
+       object that the choice makes, which crashed the stage.
+     - moderate
+     - Each refused with its reason (*Floorplan*, section Choice of
+       spares, Seed file).
+     - A unit test of each, seen failing without its check
+   * - M6
+     - One polarity inverter served each enable net across both groups, so
+       the inverted enables crossed 280 to 320 um twice, and the pair form
+       won by 4 to 9 um with an inverter that stood in the other group.
+       The record called the two pair forms equally near.
+     - minor
+     - One inverter for each operand net and group, taken in that group;
+       the record is corrected.
+     - Unit test, seen failing without the rule
+   * - M7
+     - Reach by drive bound only the XOR-type cells. Other cells and new
+       registers took the nearest spare, and a fixed driver's reach left
+       out the loads and wire that it keeps.
+     - moderate
+     - Other cells and new registers take the nearest spare among those
+       beyond the fewest reaches, and buffers carry the rest; a fixed
+       driver's reach counts what it keeps. Such a cell is not refused.
+     - Unit test, seen failing without the rule
+   * - M8
+     - Setup and hold into the changed registers were reported but never
+       stopped the stage.
+     - moderate
+     - The layout run stops on negative setup or hold in any mode from
+       placement.
+     - Seen failing on a seed that takes a nor2/a21oi pair for CRC bit 6
+       (``tests/faults/eco_metal_setup.seed``: setup -0.116 ns)
+   * - M9
+     - The record quoted the base-layer check and the equivalence proof of
+       an earlier layout run, and did not say that the first sign-off
+       failed.
+     - moderate
+     - The record takes every figure from the released layout's own runs
+       and lists the failure (``runs/eco_row_rules_metal.rst``).
+     - Reading of the record against the run folders

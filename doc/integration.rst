@@ -8,7 +8,9 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current release is 1.3.1, which is release 1.3 with H4 bit 11 (below).
+The current releases are 1.3.1 and 1.3.2, which both add H4 bit 11 to
+release 1.3 (below), 1.3.1 as a new layout of the cells and 1.3.2 in metal
+alone.
 Release 1.3 has release 1.2's function and RTL, with
 the rows of the last frame in H4 bits 27:16 (*Interface*, section Rows of
 the last frame) and clock gates in every unit that idles (*Architecture*,
@@ -38,9 +40,22 @@ Its release run signed off a clean checkout with ``--release``, with every
 figure of release 1.3 at its bar, the virus power at 106.11 mW
 (``runs/release_1_3_1.rst``).
 
+Release 1.3.2 has release 1.3.1's function and bench, laid into release
+1.3's final database in the metal and via layers alone on 60 spare cells.
+Its base layers equal release 1.3's, so wafers of release 1.3 held before
+the first metal can take it. Its two new registers are spare flops on the
+scan chains, so scan reaches every register. Its setup slack is +0.141 ns,
+set by the CRC registers that the change reaches, and every other figure
+of release 1.3.1 holds (``runs/eco_row_rules_metal.rst``). A new start takes
+every mask and can take either release: release 1.3.1 leaves every spare
+free for a later metal fix, while release 1.3.2 has used the XOR-type
+spares by the status unit. The abstract of both stays release 1.0's.
+
 =========  ==========================  ===========================================
 release    views                       built by
 =========  ==========================  ===========================================
+1.3.2      ``views/release-1.3.2/``    ``make eco-views ECO=row_rules
+                                       ECO_LAYOUT=metal``
 1.3.1      ``views/release-1.3.1/``    ``make eco-views ECO=row_rules``
 1.3        ``views/``                  ``make views``
 1.0        ``views/release-1.0/``      the abstract that every release keeps

@@ -28,6 +28,9 @@ f74e25a     metal ECO       +0.382   0.000     +0.106    0.000     n/a        0 
 d578121     metal ECO plan  n/a      n/a       n/a       n/a       n/a        n/a    n/a           eco_row_rules.rst (refused)
 d578121     ECO sign-off    +0.393   0.000     +0.073    0.000     n/a        0      879,195       eco_row_rules.rst (release 1.3.1)
 6b1b267     sign-off        +0.393   0.000     +0.073    0.000     n/a        0      879,195       release_1_3_1.rst (release run)
+50ac9ad     metal ECO plan  -0.439   n/a       n/a       n/a       n/a        n/a    n/a           eco_row_rules_metal.rst (first plan, before it)
+50ac9ad     ECO sign-off    n/a      n/a       n/a       n/a       n/a        n/a    878,650       eco_row_rules_metal.rst (electrical failed)
+9d8682c     ECO sign-off    +0.141   0.000     +0.074    0.000     n/a        0      878,650       eco_row_rules_metal.rst (release 1.3.2)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

@@ -17,11 +17,31 @@ layout.
 
 | release | commit | what it is | signed off by |
 |---|---|---|---|
+| 1.3.2 | tag `v1.3.2`; release run pending at this commit | release 1.3.1's function laid into release 1.3's final database in metal alone, on 60 of its spare cells, with release 1.3's base layers | `signoff run signoff/rawc-row-rules-metal.toml --release` (release run pending) |
 | 1.3.1 | tag `v1.3.1`; release run on a clean checkout of 6b1b267 | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (not a metal-only change: the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`: `SIGNOFF PASS rawc-row-rules: 33 passed; not applicable: levels` |
 | 1.3 | tag `v1.3`; release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.2 | tag `v1.2`; release run on a clean checkout of 3e6256b | release 1.1's function with its power taken down by clock gates in every unit that idles, built again from the RTL with every register scanned | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.1 | tag `v1.1`; release run on a clean checkout of 93a3cf0 | the rows of the last frame in H4 bits 27:16, laid in as an ECO on the 1.0 database | `signoff run signoff/rawc-rows.toml --release`: `SIGNOFF PASS rawc-rows: 33 passed; not applicable: levels` |
 | 1.0 | tag `v1.0` (6c24e47); flow, RTL and sign-off configuration of aa2e8c4 | the block | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` (release 1.1's run), `SIGNOFF PASS rawc: 31 passed` (release 1.0's run) |
+
+Release 1.3.2 has release 1.3.1's function, laid into release 1.3's final
+database in the metal and via layers alone. The metal-only stage now
+chooses spares by place and drive (*Floorplan*, section Choice of spares):
+the change takes 60 spares, among them the 8 XOR-type cells by the status
+unit in both polarities, three XNORs built of nand2 and o21ai pairs, four
+polarity inverters and nine buf_4 on long nets, and its two new registers
+take spare flops that are on the scan chains. No cell is added, moved or
+resized, and the base-layer check finds release 1.3's GDS equal on every
+front-end layer. Its record is `runs/eco_row_rules_metal.rst`, and its
+views are in `views/release-1.3.2/`.
+
+Wafers of release 1.3 held before the first metal take release 1.3.2,
+whose metal and via masks alone change. A new start takes every mask, and
+can take either: release 1.3.1 keeps all 560 spares free for a later fix in
+metal and keeps 0.39 ns of setup slack, but its two new registers are not
+scanned; release 1.3.2 scans every register, but its CRC paths keep
+0.14 ns of setup slack and the XOR-type spares by the status unit are used
+up, so a later metal fix of the header or CRC would find none.
 
 Release 1.3.1 is release 1.3 with one function more: H4 bit 11 is set when
 the accepted frame before a header broke the row rules (a cycle of a running
@@ -58,6 +78,7 @@ run its own targets:
 
 | release | rebuild |
 |---|---|
+| 1.3.2 | `git checkout v1.3.2`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then lays in, hands off and signs off the metal-only change (`make eco-signoff ECO=row_rules ECO_LAYOUT=metal` alone for 1.3.2) |
 | 1.3.1 | `git checkout v1.3.1`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then builds, hands off and signs off the ECO (`make eco-signoff ECO=row_rules` alone for 1.3.1) |
 | 1.3 | `git checkout v1.3`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.2 | `git checkout v1.2`, then `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
@@ -73,32 +94,35 @@ read nothing of the lock.
 
 ## Targets
 
-| target | bar | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 |
-|---|---|---|---|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (rowrules in place of rowlimit) |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% | 93.3% and 85% | 93.3% and 85% |
-| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% | 98.0% and 97.1% | 98.0% and 97.2% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 | 35,981 | 36,103 |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same | the same | the same |
-| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns | +0.393 ns | +0.393 ns |
-| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns | +0.074 ns | +0.073 ns |
-| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) | 0.45% (5.34 mV) | 0.45% (5.34 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV | 4.28 / 5.34 mV | 4.28 / 5.34 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW | 106.1 mW | 106.1 mW |
-| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW | 72.53 mW | 72.55 mW |
-| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW | 7.03 mW | 7.05 mW |
-| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW | 66.8 / 25.7 mW | 66.8 / 25.7 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns | 2.70 / 1.96 ns |
-| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns | 0.229 ns |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) | clean, 862 rules (`runs/release_1_3_1.rst`) |
-| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass | pass |
-| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift | 0.23% slow, 0.48% fast, functional and shift |
-| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops | pass, every register but the 2 new ones and the 112 spare flops |
-| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass | pass | pass |
+| target | bar | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.3.2 |
+|---|---|---|---|---|---|---|---|
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | 9 of 9 | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (rowrules in place of rowlimit) | 12 of 12 (rowrules in place of rowlimit) |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 95% | 93.3% and 85% | 93.3% and 85% | 93.3% and 85% | 93.3% and 85% |
+| RTL coverage, lines and branches | 90% | 97.97% and 97.31% | 98.02% and 97.38% | 98.0% and 97.1% | 98.0% and 97.1% | 98.0% and 97.2% | 98.0% and 97.2% |
+| synthesized cells | 60,000 at most (plan 30,000) | 36,841 | 37,020 | 35,981 | 35,981 | 36,103 | 36,103 (the layout adds none) |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | the same | the same | the same | the same | the same |
+| setup slack, every mode, slow corner | 0 or more | +0.231 ns | +0.228 ns | +0.313 ns | +0.393 ns | +0.393 ns | +0.141 ns |
+| hold slack, every mode, every corner | 0 or more | +0.107 ns | +0.074 ns | +0.099 ns | +0.074 ns | +0.073 ns | +0.074 ns |
+| static IR drop at the virus power, worst rail | 1.6% | 0.50% (5.99 mV) | 0.50% (6.01 mV) | 0.39% (4.66 mV) | 0.45% (5.34 mV) | 0.45% (5.34 mV) | 0.45% (5.34 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.59 / 4.92 mV | 4.61 / 4.94 mV | 4.06 / 4.48 mV | 4.28 / 5.34 mV | 4.28 / 5.34 mV | 4.28 / 5.34 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 114.8 mW | 115.3 mW | 104.9 mW | 106.1 mW | 106.1 mW | 106.1 mW |
+| workload power, power script | 78.96 mW at most (5% below 1.1) | not measured | 83.12 mW | 71.56 mW | 72.53 mW | 72.55 mW | 72.53 mW |
+| idle power, power script | 12.33 mW at most (half of 1.1) | not measured | 24.67 mW | 6.47 mW | 7.03 mW | 7.05 mW | 7.03 mW |
+| frame average, 96 / 30 fps | | not measured | 78.0 / 41.3 mW | 65.9 / 25.0 mW | 66.8 / 25.7 mW | 66.8 / 25.7 mW | 66.8 / 25.7 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.17 / 1.72 ns | 2.17 / 1.72 ns | 2.57 / 1.98 ns | 2.70 / 1.96 ns | 2.70 / 1.96 ns | 2.71 / 1.96 ns |
+| clock skew, worst clock | 0.25 ns or less | 0.234 ns | 0.284 ns | 0.246 ns | 0.229 ns | 0.229 ns | 0.223 ns |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean (`runs/drc_extra.rst`) | not run on the 1.1 GDS | clean, 862 rules (`runs/drc_extra.rst`) | clean, 862 rules (`runs/release_1_3.rst`) | clean, 862 rules (`runs/release_1_3_1.rst`) | clean, 862 rules (`runs/eco_row_rules_metal.rst`) |
+| abstract equal to release 1.0's in size, pins and obstructions | pass | | pass | pass | pass | pass | pass |
+| timing models against the full block | within 1% | 0.28% slow, 0.49% fast | 0.38% slow, 0.70% fast | 0.25% slow, 0.44% fast | 0.23% slow, 0.47% fast, functional and shift | 0.23% slow, 0.48% fast, functional and shift | 0.23% slow, 0.47% fast, functional and shift |
+| scan shift through all 8 chains, final netlist | pass | pass | pass (38 new registers unscanned) | pass, every register | pass, every register and the 112 spare flops | pass, every register but the 2 new ones and the 112 spare flops | pass, every register, 2 spare flops in use |
+| four-state reset check, RTL and netlist | no unknown control output | pass | pass | pass | pass | pass | pass |
 
-The 1.3.1 figures come from the whole sign-off with `--record` of commit
+The 1.3.2 figures come from the whole sign-off of commit 9d8682c's layout,
+its extra DRC rules, project checks and power cases
+(`runs/eco_row_rules_metal.rst`); its frame averages take release 1.2's duty
+cycles as for 1.3. The 1.3.1 figures come from the whole sign-off with `--record` of commit
 d578121 and the project's checks and power cases on the same build
 (`runs/eco_row_rules.rst`), and its extra DRC rules from the release 1.3.1
 run (`runs/release_1_3_1.rst`); its frame averages take release 1.2's duty
@@ -124,10 +148,35 @@ the timing models to `views/`, and `[[rebuilt]]` in the sign-off
 configuration holds the committed copies to the built ones. Every model is
 held to the full block's port timing in its own mode, and the functional
 models also to the block in BIST mode. The committed views and
-`doc/images/rawc_ir_drop.png` are release 1.3's. `doc/integration.rst` is
+`doc/images/rawc_ir_drop.png` are release 1.3's; those of its ECOs are in
+`views/release-1.3.1/` and `views/release-1.3.2/`. `doc/integration.rst` is
 the chip integrator's guide, with the power budget.
 
 ## Closed and open
+
+Closed in release 1.3.2: release 1.3.1's function in metal alone on
+release 1.3's database (design review S11). The metal-only stage gained
+polarity choice, XORs of two gates, buffers from spares, reach by drive,
+a routing margin with timed rounds, setup and hold bars and a checked seed
+file, each with a unit test seen failing without it; a fresh reading found
+M1 to M9, each mended. The layout adds, removes, moves and resizes nothing,
+its base layers equal release 1.3's, both new registers are scanned (which
+closes 1.3.1's unscanned registers for this layout), and every bar of
+release 1.3.1 holds (table above).
+
+Open in release 1.3.2:
+
+- The spare set stays release 1.3's: the rule for the next full layout
+  (reach by drive and an XOR-rich group by the status unit) is stated in
+  *Floorplan*, section Spare cells, and left to that layout (design review
+  S10).
+- The setup slack fell to +0.141 ns on the CRC registers that the change
+  reaches, from +0.393 ns.
+- The routed transition check of the stage was not seen failing; the drive
+  model keeps each fixed driver at its input transition of the start, and
+  a cell other than an XOR may take a spare beyond reach, with a buffer.
+- B3, B4, the frame start in the first cycles of a link reset and the lane
+  tail below stay open, as for 1.3.1.
 
 Closed in release 1.3.1: H4 bit 11 with its specification, model, bench
 run (rowrules) and reset check as patches in `eco/row_rules/`, the spare
@@ -218,6 +267,7 @@ Open:
 ## Running
 
 The test command is `make ci`. It runs the model's tests, the unit benches, the ECO cone search's unit test,
+the spare choice's unit tests with the run that takes out each of its rules,
 the sign-off command's lock, design, bench, coverage and mutant checks, the flow from
 synthesis through detailed placement with equivalence, early sign-off and
 the floorplan check, the scan shift simulation on the placed netlist, the
@@ -226,13 +276,13 @@ the long idles of the longidle run (`make gate-idle`). `make finish`
 continues to GDS, `make handoff` builds the views, and `make signoff` runs the whole sign-off with the kit's
 extra DRC rules beside it, the project's own checks on the final layout, the
 three power cases (`make power-cases`) and the clock arrival by gate branch
-(`make clock-branches`), and then does the same for release 1.3.1's ECO
-(`make eco-signoff ECO=row_rules`). `make eco-layout ECO=NAME` lays a
+(`make clock-branches`), and then does the same for release 1.3.2's
+metal-only ECO (`make eco-signoff ECO=row_rules ECO_LAYOUT=metal`). `make eco-layout ECO=NAME` lays a
 functional change from `eco/NAME/` into a frozen database (*Floorplan*,
 section Functional ECO), `make eco-handoff` and `make eco-views` build and
 copy its views, and `make eco-metal ECO=NAME` lays it with the layout's
-spare cells in metal alone (section Metal-only ECO), whose plan `make
-eco-metal-plan ECO=NAME` gives before any routing. The test command also
+spare cells in metal alone (sections Metal-only ECO and Choice of spares),
+whose plan `make eco-metal-plan ECO=NAME` gives before any routing. The test command also
 applies `eco/row_rules/` to a copy and runs its model tests, design and
 bench checks and reset check.
 
