@@ -31,6 +31,7 @@ d578121     ECO sign-off    +0.393   0.000     +0.073    0.000     n/a        0 
 50ac9ad     metal ECO plan  -0.439   n/a       n/a       n/a       n/a        n/a    n/a           eco_row_rules_metal.rst (first plan, before it)
 50ac9ad     ECO sign-off    n/a      n/a       n/a       n/a       n/a        n/a    878,650       eco_row_rules_metal.rst (electrical failed)
 9d8682c     ECO sign-off    +0.141   0.000     +0.074    0.000     n/a        0      878,650       eco_row_rules_metal.rst (release 1.3.2)
+7ac814d     sign-off        +0.141   0.000     +0.074    0.000     n/a        0      878,650       release_1_3_2.rst (release run)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

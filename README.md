@@ -17,7 +17,7 @@ layout.
 
 | release | commit | what it is | signed off by |
 |---|---|---|---|
-| 1.3.2 | tag `v1.3.2`; release run pending at this commit | release 1.3.1's function laid into release 1.3's final database in metal alone, on 60 of its spare cells, with release 1.3's base layers | `signoff run signoff/rawc-row-rules-metal.toml --release` (release run pending) |
+| 1.3.2 | tag `v1.3.2`; release run on a clean checkout of 7ac814d | release 1.3.1's function laid into release 1.3's final database in metal alone, on 60 of its spare cells, with release 1.3's base layers | `signoff run signoff/rawc-row-rules-metal.toml --release`: `SIGNOFF PASS rawc-row-rules-metal: 33 passed; not applicable: levels` |
 | 1.3.1 | tag `v1.3.1`; release run on a clean checkout of 6b1b267 | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (not a metal-only change: the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`: `SIGNOFF PASS rawc-row-rules: 33 passed; not applicable: levels` |
 | 1.3 | tag `v1.3`; release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
 | 1.2 | tag `v1.2`; release run on a clean checkout of 3e6256b | release 1.1's function with its power taken down by clock gates in every unit that idles, built again from the RTL with every register scanned | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` |
@@ -32,8 +32,10 @@ unit in both polarities, three XNORs built of nand2 and o21ai pairs, four
 polarity inverters and nine buf_4 on long nets, and its two new registers
 take spare flops that are on the scan chains. No cell is added, moved or
 resized, and the base-layer check finds release 1.3's GDS equal on every
-front-end layer. Its record is `runs/eco_row_rules_metal.rst`, and its
-views are in `views/release-1.3.2/`.
+front-end layer. Its record is `runs/eco_row_rules_metal.rst`, its release
+run `runs/release_1_3_2.rst`, and its views are in `views/release-1.3.2/`.
+The release commit is 7ac814d; the commits after it up to the tag `v1.3.2`
+change records only.
 
 Wafers of release 1.3 held before the first metal take release 1.3.2,
 whose metal and via masks alone change. A new start takes every mask, and
@@ -162,7 +164,10 @@ file, each with a unit test seen failing without it; a fresh reading found
 M1 to M9, each mended. The layout adds, removes, moves and resizes nothing,
 its base layers equal release 1.3's, both new registers are scanned (which
 closes 1.3.1's unscanned registers for this layout), and every bar of
-release 1.3.1 holds (table above).
+release 1.3.1 holds (table above). The release run of a clean checkout of
+7ac814d ended in `SIGNOFF PASS` with `--release` for release 1.3 and
+release 1.3.2, with the kit's extra DRC rules, the project's checks and the
+power cases of each (`runs/release_1_3_2.rst`).
 
 Open in release 1.3.2:
 
