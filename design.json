@@ -43,7 +43,7 @@
       "+test=config",
       "+test=bist",
       "+test=rows",
-      "+test=rowlimit",
+      "+test=rowrules",
       "+test=longidle"
     ]
   },

@@ -182,7 +182,8 @@ bits     meaning
 8        first header since a pixel reset
 9        a link reset happened since the last header
 10       a configuration packet was refused since the last header
-11       reserved, 0
+11       the accepted frame before this one broke the row rules (release
+         1.3.1, 0 up to 1.3)
 15:12    slice enables in force
 27:16    rows of the accepted frame before this one (release 1.1, 0 in 1.0)
 31:28    reserved, 0
@@ -196,6 +197,12 @@ value. In release 1.0 bits 31:16 are reserved and 0. The CRC in H5 covers the
 field as it covers the rest of H4, so a 1.0 receiver that checks the CRC and
 ignores the reserved bits reads a 1.1 stream unchanged. *Interface* gives the
 rule by which the block counts the rows.
+
+Bit 11 is new in release 1.3.1, where every enabled slice carries the same
+value. Up to release 1.3 it is reserved and 0. The CRC in H5 covers bit 11 as
+it covers the rest of H4, so a receiver of 1.0 to 1.3 that checks the CRC and
+ignores reserved bits reads a 1.3.1 stream unchanged. *Interface*, section Row
+rules, defines when the block sets the bit.
 
 Lane words
 ----------

@@ -112,11 +112,21 @@ test=rows          frames of 3, 1, 4 and 2 rows back to back, a link reset held
                    across a line mark mid-frame, a pixel reset mid-frame whose
                    frame goes on, a frame start ignored after a link reset, and a
                    pixel reset in blanking
-test=rowlimit      marks inside a running row, marks without ``pix_valid`` and a
+test=rowlimit      up to release 1.3, and from 1.3.1 played by rowrules: marks
+                   inside a running row, marks without ``pix_valid`` and a
                    mark as ``pix_frame`` falls, in a frame with every slice
                    disabled; a disabled frame of 4,608 marks that saturates the
                    rows field; a frame of one cycle; a frame refused by BIST
                    between two accepted ones
+test=rowrules      from release 1.3.1, in place of rowlimit, whose script it plays
+                   at its end: ``pix_valid`` low, ``pix_frame`` low and a mark in
+                   the second and the 512th cycle of a row, a mark in the cycle
+                   after the 512th, short row and vertical blanking, a break in
+                   the last cycle of a frame with the next frame in the cycle
+                   after, a break with some and with every slice disabled, after
+                   the overflow of three slices, around a link reset and a pixel
+                   reset and in a frame refused by BIST, each checked in H4 bit
+                   11 of the header that follows
 test=longidle      five frames of two rows, each after the first following an idle
                    of 11 us (1,320 cycles) with both clocks running, in which every
                    clock gate closes; the idles keep ``link_hold`` low, raise it on

@@ -75,10 +75,9 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 # The extra rules run on one core a deck part for most of an hour, so they
 # start first and are waited for at the end.
 DRC_EXTRA_DIR := build/drc_extra
-# Each released ECO on this layout as NAME:LAYOUT. Release 1.3.2 is the
-# metal-only layout of the change row_rules; release 1.3.1, its functional
-# layout, is signed off from its own release commit.
-ECO_RELEASES := row_rules:metal
+# Each released ECO on this layout as NAME:LAYOUT. Releases 1.3.1 and 1.3.2
+# are signed off from their own release commits.
+ECO_RELEASES :=
 
 signoff: $(FINAL).gds handoff
 	@start=$$(date +%s); \

@@ -387,6 +387,7 @@ class Status:
     link_reset: bool = False
     config_refused: bool = False
     last_rows: int = 0
+    rows_broken: bool = False
 
     def word(self, slice_index, enables):
         word = self.bist_failures & 0x1F
@@ -396,6 +397,7 @@ class Status:
         word |= int(self.pixel_reset) << 8
         word |= int(self.link_reset) << 9
         word |= int(self.config_refused) << 10
+        word |= int(self.rows_broken) << 11
         word |= (enables & 0xF) << 12
         word |= min(self.last_rows, ROWS_MAX) << 16
         return word
@@ -424,7 +426,7 @@ def read_header(words):
     word = words[1]
     if word & 0xC:
         raise DecodeError("reserved bits of H1 are set")
-    if words[4] & 0xF0000800:
+    if words[4] & 0xF0000000:
         raise DecodeError("reserved bits of H4 are set")
     try:
         settings = Settings(
@@ -464,6 +466,76 @@ class RowCounter:
             self.count = None
         elif valid and line:
             self.count = min(self.count + 1, ROWS_MAX)
+
+
+# Row rules of the accepted frame
+
+class SliceRows:
+    def __init__(self):
+        self.following = False
+        self.row_cycles = 0
+
+    def state(self):
+        return self.following, self.row_cycles
+
+    # Take one bus cycle and tell whether it breaks the running row
+    # row_cycles counts the cycles of the running row taken so far, 0 when
+    # none runs. A row is open for a new mark once it has had its 512.
+    def cycle(self, valid, line, frame, take, stop, reset):
+        if reset:
+            self.following = False
+            self.row_cycles = 0
+            return False
+        open_row = self.row_cycles in (0, PAIRS_PER_ROW)
+        broken = not open_row and (not valid or not frame or line)
+        if take or (self.following and valid and line and frame and open_row):
+            self.row_cycles = 1
+        elif 0 < self.row_cycles < PAIRS_PER_ROW:
+            self.row_cycles += 1
+        else:
+            self.row_cycles = 0
+        if take:
+            self.following = True
+        elif stop or not frame:
+            self.following = False
+        return broken
+
+
+class RowRules:
+    def __init__(self):
+        self.slices = [SliceRows() for _ in range(SLICES)]
+        self.noted = False
+        self.last_broken = False
+
+    def state(self):
+        return tuple(rows.state() for rows in self.slices), self.noted, self.last_broken
+
+    # Follow one clk_pix cycle of the bus
+    # start marks an accepted frame start. The resets and stops are those
+    # in force in the next cycle, where the block registers this bus cycle:
+    # pixel_reset and link_reset the synchronized resets, stopped the slices
+    # whose overflow pulse is high then.
+    def cycle(self, valid, line, frame, start=False, pixel_reset=False, link_reset=False, stopped=()):
+        valid, line, frame = bool(valid), bool(line), bool(frame)
+        if start and not (valid and line and frame):
+            raise ValueError("an accepted frame start needs pix_valid, pix_line and pix_frame high")
+        take = bool(start) and not link_reset
+        broken = False
+        for s, rows in enumerate(self.slices):
+            stop = link_reset or s in stopped
+            broken = rows.cycle(valid, line, frame, take, stop, pixel_reset) or broken
+        if pixel_reset:
+            self.noted = False
+            self.last_broken = False
+        elif start:
+            self.last_broken = self.noted
+            self.noted = False
+        else:
+            self.noted = self.noted or broken
+        return broken
+
+    def running(self):
+        return any(0 < rows.row_cycles < PAIRS_PER_ROW for rows in self.slices)
 
 
 # Frames and lanes
@@ -509,6 +581,10 @@ class DecodedLane:
     @property
     def last_rows(self):
         return (self.status_word >> 16) & ROWS_MAX
+
+    @property
+    def rows_broken(self):
+        return bool((self.status_word >> 11) & 1)
 
 
 def decode_lane(words, group_size=None, original=None):

@@ -15,7 +15,9 @@ from rawc_model import (
     ROWS_MAX,
     SYNC_WORD,
     DecodeError,
+    PAIRS_PER_ROW,
     RowCounter,
+    RowRules,
     Settings,
     Status,
     crc32,
@@ -263,6 +265,234 @@ def test_generated_rows_disabled_slices():
         case.frame(images.flat_rows(1), marks=make_cases.every_mark)
 
 
+# Row rules
+
+ROW = (True, True, True)
+PIXELS = (True, False, True)
+BLANK = (False, False, True)
+IDLE = (False, False, False)
+
+
+def play_row(rules, changes=None, start=False, **resets):
+    # Play one 512-cycle row, its cycles changed by pair index
+    changes = changes or {}
+    for k in range(PAIRS_PER_ROW):
+        controls = changes.get(k, ROW if k == 0 else PIXELS)
+        rules.cycle(*controls, start=start and k == 0, **resets)
+
+
+def play_rules_frame(rules, rows=2, changes=None, blank=16):
+    changes = changes or {}
+    for y in range(rows):
+        play_row(rules, changes.get(y), start=y == 0)
+        for _ in range(blank if y < rows - 1 else 64):
+            rules.cycle(*(BLANK if y < rows - 1 else IDLE))
+
+
+def header_bit(rules):
+    # The header of the next accepted frame carries the note of this one
+    play_row(rules, start=True)
+    return rules.last_broken
+
+
+@pytest.mark.parametrize("pair", (1, 2, 300, 510, 511))
+@pytest.mark.parametrize("controls", (BLANK, (True, False, False), (False, False, False), ROW))
+def test_row_rules_each_break(pair, controls):
+    rules = RowRules()
+    play_rules_frame(rules, changes={1: {pair: controls}})
+    assert rules.noted
+    assert header_bit(rules)
+    assert not rules.noted
+
+
+def test_row_rules_clean_frames():
+    rules = RowRules()
+    play_rules_frame(rules, rows=4)
+    assert not header_bit(rules)
+
+    # A mark in the cycle after the 512th starts the next row
+    for _ in range(64):
+        rules.cycle(*IDLE)
+    play_row(rules, start=True)
+    play_row(rules)
+    assert not rules.noted
+    play_row(rules, {200: BLANK})
+    assert rules.slices[0].row_cycles == PAIRS_PER_ROW
+    rules.cycle(*IDLE)
+    assert rules.noted
+
+    # Neither short blanking nor a frame start in the cycle after breaks
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*BLANK)
+    play_row(rules)
+    rules.cycle(*IDLE)
+    assert not header_bit(rules)
+
+
+def test_row_rules_bit_moves_once():
+    rules = RowRules()
+    play_rules_frame(rules, changes={0: {100: BLANK}})
+    seen = []
+    for _ in range(3):
+        seen.append(header_bit(rules))
+        for _ in range(64):
+            rules.cycle(*IDLE)
+    assert seen == [True, False, False]
+
+
+def test_row_rules_last_cycle_before_start():
+    # pix_frame falls in the 512th cycle and the next frame starts in the cycle after
+    rules = RowRules()
+    play_row(rules, start=True)
+    play_row(rules, {511: IDLE})
+    assert header_bit(rules)
+
+    # A start inside a running row ends it, and its own cycle is no break
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*ROW)
+    rules.cycle(*ROW, start=True)
+    assert not rules.last_broken
+    assert rules.slices[0].row_cycles == 1
+
+
+def test_row_rules_pixel_reset():
+    rules = RowRules()
+    play_rules_frame(rules, changes={0: {5: BLANK}})
+    header_bit(rules)
+    play_row(rules, {3: BLANK})
+    assert rules.noted and rules.last_broken
+    rules.cycle(*PIXELS, pixel_reset=True)
+    assert not rules.noted and not rules.last_broken
+    assert not rules.running()
+
+    # Rows of the frame that goes on after the reset are not followed
+    play_row(rules, {10: BLANK})
+    play_row(rules, {10: BLANK})
+    assert not header_bit(rules)
+
+
+def test_row_rules_link_reset():
+    # The running row is followed to its end, and no row after it
+    rules = RowRules()
+    rules.cycle(*ROW, start=True)
+    for k in range(1, 300):
+        rules.cycle(*PIXELS, link_reset=k < 9)
+    assert not rules.noted
+    for k in range(300, PAIRS_PER_ROW):
+        rules.cycle(*BLANK)
+    assert rules.noted
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*PIXELS, link_reset=True)
+    play_row(rules, {50: BLANK})
+    assert not rules.noted
+
+    # A mark in the cycle whose register stage meets the reset still starts a row
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*ROW, link_reset=True)
+    assert rules.slices[0].row_cycles == 1
+    play_row(rules, {0: PIXELS, 9: BLANK})
+    assert rules.noted
+
+    # A start that meets the reset is not followed
+    rules = RowRules()
+    rules.cycle(*ROW, start=True, link_reset=True)
+    play_row(rules, {0: PIXELS, 9: BLANK})
+    assert not rules.noted and not rules.running()
+
+
+def test_row_rules_overflow():
+    # A slice that overflows stops following, and the others still see the break
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*BLANK, stopped=(0, 1, 2))
+    play_row(rules, {100: BLANK})
+    assert rules.noted
+    assert [rows.row_cycles for rows in rules.slices] == [0, 0, 0, PAIRS_PER_ROW]
+
+    # Once every slice has overflowed, a later row is not checked
+    rules = RowRules()
+    play_row(rules, start=True)
+    rules.cycle(*BLANK, stopped=(0, 1, 2, 3))
+    play_row(rules, {100: BLANK})
+    assert not rules.noted
+
+
+def test_row_rules_in_header():
+    image = images.flat_rows(1)
+    for broken in (False, True):
+        lanes = encode_frame(image, Settings(group_size=2), 0x9, 5, Status(rows_broken=broken, last_rows=2))
+        for words in (lanes[0], lanes[3]):
+            assert (words[4] >> 11) & 1 == broken
+            assert crc32(words[:5]) == words[5]
+            decoded = decode_lane(words, 2)
+            assert decoded.rows_broken == broken
+            assert decoded.last_rows == 2
+    with pytest.raises(ValueError):
+        RowRules().cycle(True, False, True, start=True)
+
+
+def rules_case():
+    case = make_cases.Case("rules", CASE_GROUP_SIZE)
+    case.init()
+    case.idle(make_cases.VERTICAL_BLANKING)
+    return case
+
+
+def test_generated_row_rules():
+    case = rules_case()
+    late_mark = make_cases.row_breaks({(1, 511): make_cases.INNER_MARK})
+    case.frame(images.flat_rows(2), controls=late_mark)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    assert [(words[4] >> 11) & 1 for mark, words in case.lanes[2]] == [0, 1, 0]
+
+    # Refuse rows that an enabled slice would not take as the image's
+    missing_mark = make_cases.row_breaks({(1, 0): make_cases.NO_VALID})
+    with pytest.raises(make_cases.CaseError, match="row rules"):
+        case.frame(images.flat_rows(2), controls=missing_mark)
+
+
+def test_generated_row_rules_overflow():
+    # With every slice enabled a break after the overflow rests on its cycle
+    case = rules_case()
+    case.packet(make_cases.BUDGET, 32)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.set_hold(3)
+    late_break = make_cases.row_breaks({(3, 100): make_cases.NO_VALID})
+    with pytest.raises(make_cases.CaseError, match="overflow cycle"):
+        case.frame(images.noise_rows(4, seed=9), expect_overflow=True, controls=late_break)
+
+    # A break in row 0 and a disabled slice both decide it
+    for enables, breaks in ((0xF, {(0, 100): make_cases.NO_VALID}), (0xE, {(3, 100): make_cases.NO_VALID})):
+        case = rules_case()
+        case.packet(make_cases.BUDGET, 32)
+        case.packet(make_cases.ENABLE, enables)
+        case.idle(make_cases.VERTICAL_BLANKING)
+        case.set_hold(3)
+        case.frame(images.noise_rows(4, seed=9), expect_overflow=True, controls=make_cases.row_breaks(breaks))
+        case.idle(make_cases.VERTICAL_BLANKING)
+        case.set_hold(0)
+        case.drain()
+        case.frame(images.flat_rows(1))
+        case.idle(make_cases.VERTICAL_BLANKING)
+        assert (case.lanes[1][-1][1][4] >> 11) & 1 == 1
+
+
+def test_generated_start_at_reset():
+    case = rules_case()
+    case.reset(make_cases.LINK_RESET)
+    case.idle(1)
+    with pytest.raises(make_cases.CaseError, match="first cycles of a reset"):
+        case.frame(images.flat_rows(1))
+
+
 # Corrupted input
 
 def corrupted(words, index, bit):
@@ -354,7 +584,7 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault",
-        "rows", "rowlimit", "longidle")
+        "rows", "rowrules", "longidle")
 
 
 def read_lane(path):
@@ -375,10 +605,14 @@ def read_lane(path):
 
 
 def driven_frames(path):
-    # Collect the rows of every frame start on the bus, accepted or not
+    # Collect the rows of every frame start on the bus, accepted or not, as a
+    # slice takes them: from its mark a row runs for 512 cycles whatever the
+    # bus does, a mark inside it is ignored, and the next frame start ends it.
+    # After a reset no mark starts a row.
     frames = []
     frame_high = False
-    row_open = False
+    following = False
+    left = 0
     with open(path) as handle:
         lines = handle.read().splitlines()
     assert lines[0].startswith("# generated by model/make_cases.py")
@@ -390,32 +624,29 @@ def driven_frames(path):
             data = int(fields[2], 16)
             if flags == 7 and not frame_high:
                 frames.append([])
-            if flags & 5 == 5 and frames:
-                if flags & 2:
-                    frames[-1].append([])
+                following = True
+                left = 0
+            if flags == 7 and following and left == 0:
+                frames[-1].append([])
+                left = PAIRS_PER_ROW
+            if left:
                 frames[-1][-1].append(data)
-                row_open = True
-            elif row_open and not flags & 4 and frames and frames[-1] and len(frames[-1][-1]) < 512:
-                # Let a row run on for its 512 cycles after pix_frame falls, as the RTL codes it
-                frames[-1][-1].append(data)
+                left -= 1
+            following = following and bool(flags & 4)
             frame_high = bool(flags & 4)
-        elif fields[0] == "I":
-            assert len(fields) == 3
-            int(fields[1], 16)
-            frame_high = bool(int(fields[2], 16) & 4)
+        elif fields[0] in ("I", "D", "E"):
+            cycles = int(fields[1], 16) if fields[0] == "I" else PAIRS_PER_ROW
+            if not cycles:
+                continue
+            high = fields[0] == "I" and bool(int(fields[2], 16) & 4)
+            if left:
+                run = min(cycles, left)
+                frames[-1][-1].extend([0] * run)
+                left -= run
+            following = following and high
+            frame_high = high
         elif fields[0] == "R":
-            assert len(fields) in (2, 3)
-            [int(field, 16) for field in fields[1:]]
-            row_open = False
-        elif fields[0] == "H":
-            assert len(fields) in (2, 3)
-            [int(field, 16) for field in fields[1:]]
-        elif fields[0] == "D":
-            frame_high = False
-        elif fields[0] == "M":
-            assert len(fields) in (1, 5)
-        else:
-            assert fields == ["E"]
+            following = False
     return frames
 
 

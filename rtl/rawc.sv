@@ -43,6 +43,7 @@ module rawc #(
   logic [19:0]  bist_fail;
   logic         bist_completed;
   logic         scan_unused;
+  logic [3:0]   row_broken;
 
   // Synchronize both resets into both clocks
   rawc_sync u_pix_reset_sync (
@@ -122,6 +123,7 @@ module rawc #(
     .bist_fail      (bist_fail),
     .bist_completed (bist_completed),
     .last_rows      (last_rows),
+    .row_broken     (row_broken),
     .hdr_word       (hdr_word),
     .hdr_valid      (hdr_valid)
   );
@@ -171,7 +173,8 @@ module rawc #(
       .link_hold    (link_hold),
       .link_hold_q  (link_hold_q),
       .link_data    (link_data[16*s+15:16*s]),
-      .link_valid   (link_valid[s])
+      .link_valid   (link_valid[s]),
+      .row_broken   (row_broken[s])
     );
   end
 

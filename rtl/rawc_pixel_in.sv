@@ -23,7 +23,8 @@ module rawc_pixel_in #(
   output logic [8:0]  pair_index,
   output logic [23:0] pair_pixels,
   output logic        frame_new,
-  output logic        running
+  output logic        running,
+  output logic        row_broken
 );
 
   localparam logic [8:0] PAIRS_PER_GROUP = 9'(GROUP_SIZE / 2);
@@ -118,6 +119,13 @@ module rawc_pixel_in #(
       end
     end
   end
+
+  // Find a cycle that breaks the row rules (release 1.3.1)
+  // Stage 0 holds the bus cycle after the pair in stage 1, so while a row
+  // runs and its pair is not the 512th, stage 0 holds the row's second to
+  // 512th cycle. Each needs pix_valid and pix_frame high and pix_line low;
+  // a line mark there is the one that the row ignores.
+  assign row_broken = !row_open && (!port_valid || !port_frame || port_line);
 
   // Take the frame only when enabled
   // The enable in force is valid from the cycle after frame_start, the cycle

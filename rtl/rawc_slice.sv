@@ -29,7 +29,8 @@ module rawc_slice #(
   input  logic        link_hold,
   input  logic        link_hold_q,
   output logic [15:0] link_data,
-  output logic        link_valid
+  output logic        link_valid,
+  output logic        row_broken
 );
 
   logic        clk_slice;
@@ -187,7 +188,8 @@ module rawc_slice #(
     .pair_index       (pair_index),
     .pair_pixels      (pair_pixels),
     .frame_new        (frame_new),
-    .running          (running)
+    .running          (running),
+    .row_broken       (row_broken)
   );
 
   rawc_row_buffer u_row_buffer (

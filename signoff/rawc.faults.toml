@@ -7,6 +7,12 @@ name = "bist_stuck_cell"
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench:run/test=bist"
 
+# H4 bit 11 never set, which the rowrules run must catch
+[[fault]]
+name = "row_rules_never_set"
+patch = "tests/faults/row_rules_never_set.patch"
+fails = "bench:run/test=rowrules"
+
 # The scan inputs of the first flops of chains 0 and 1 exchanged in the final
 # netlist, which the fault's copy of the build holds
 [[fault]]
