@@ -186,7 +186,9 @@ bits     meaning
          1.3.1, 0 up to 1.3)
 15:12    slice enables in force
 27:16    rows of the accepted frame before this one (release 1.1, 0 in 1.0)
-31:28    reserved, 0
+28       the vertical blanking before this frame was under 64 cycles, so the
+         lane frame before may end early (release 1.4, 0 up to 1.3.2)
+31:29    reserved, 0
 =======  ==================================================================
 
 Bits 4:0 hold the result of the latest BIST until the next one ends. Bits 6
@@ -203,6 +205,9 @@ value. Up to release 1.3 it is reserved and 0. The CRC in H5 covers bit 11 as
 it covers the rest of H4, so a receiver of 1.0 to 1.3 that checks the CRC and
 ignores reserved bits reads a 1.3.1 stream unchanged. *Interface*, section Row
 rules, defines when the block sets the bit.
+
+Bit 28 is new in release 1.4 and is covered by the CRC in the same way.
+*Interface*, section Pixel bus, defines when the block sets it.
 
 Lane words
 ----------

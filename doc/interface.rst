@@ -54,6 +54,17 @@ vertical blanking (``pix_frame`` low)     64 cycles
 rows per frame                            no limit (2,160 for the sensor)
 ========================================  ===========================================
 
+A frame that starts after a vertical blanking of 64 cycles or more leaves
+the lane frame before it whole. The block counts the cycles with
+``pix_frame`` low since it was last high, and H4 bit 28 of a frame's header
+is set when the count in the cycle of its accepted start is under 64 (from
+release 1.4, 0 up to 1.3.2). The words that the lanes then deliver of the
+frame before are a prefix of it, ended by the new frame's header. The bit
+does not tell whether words were lost, only that the blanking broke the rule.
+Every enabled slice carries the same value. A pixel reset sets the count to
+64, so the first frame after it is not flagged unless its own blanking is
+short, and a link reset does not change the count.
+
 The block accepts a frame start unless a reset is in progress (*Resets*
 gives the cycles around it) or a BIST has been requested and has not ended.
 The test counts as requested from the cycle after its accepted packet,
