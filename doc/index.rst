@@ -35,3 +35,4 @@ level                       ``rawc``, flat
    verification
    design_review
    integration
+   release_notes

@@ -1,0 +1,442 @@
+Release notes
+=============
+
+Every release of ``rawc`` keeps release 1.0's outline, pins, taps and
+abstract, so the block stays in your floorplan as it was from one release to
+the next. Releases 1.0, 1.2 and 1.3 are full layouts built from the RTL.
+Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
+database: 1.1 into release 1.0's, and 1.3.1 and 1.3.2 into release 1.3's.
+Each release was signed off from a clean checkout with ``--release``. The
+README lists the releases with their commits, sign-off lines and rebuild
+targets, and its targets table gives the bars and the figures of release
+1.3.2.
+
+The main line after release 1.3.2 carries H4 bit 11 in its own sources: the
+row-rules specification, model, RTL, reset check and cases, with the
+rowrules run in place of rowlimit. Its two registers are ordinary registers
+of the RTL, with no patch behind them. The patches of ``eco/row_rules/`` and
+the sign-off configurations of releases 1.3.1 and 1.3.2 are therefore found
+only at those releases' tags, and you rebuild both from there
+(*Rebuilding a release*).
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 has release 1.3.1's function, laid into release 1.3's final
+database in the metal and via layers alone. The metal-only stage now
+chooses spares by place and drive (*Floorplan*, section Choice of spares),
+and the change takes 60 spares. Among them are the 8 XOR-type cells by the
+status unit in both polarities, three XNORs built of nand2 and o21ai pairs,
+four polarity inverters and nine buf_4 on long nets. Its two new registers
+take spare flops that are on the scan chains. No cell is added, removed,
+moved or resized, and the base-layer check finds release 1.3's GDS equal on
+every front-end layer.
+
+The stage gained polarity choice, XORs of two gates, buffers from spares,
+reach by drive, a routing margin with timed rounds, setup and hold bars and
+a checked seed file, each with a unit test seen failing without it. A fresh
+reading of the stage found M1 to M9, and each was mended. The release closes
+design review S11, and because both new registers are scanned it also
+closes release 1.3.1's unscanned registers for this layout. Every bar of
+release 1.3.1 holds. The release run of a clean checkout of 7ac814d ended in
+``SIGNOFF PASS`` with ``--release`` for release 1.3 and release 1.3.2, with
+the kit's extra DRC rules, the project's checks and the power cases of each.
+The commits after 7ac814d up to the tag ``v1.3.2`` change records only. The
+figures of the release stand in the README's targets table, and its frame
+averages take release 1.2's duty cycles, as for release 1.3.
+
+Wafers of release 1.3 held before the first metal take release 1.3.2, whose
+metal and via masks alone change. A new start takes every mask and can take
+either release. Release 1.3.1 keeps all 560 spares free for a later fix in
+metal and keeps 0.39 ns of setup slack, but its two new registers are not
+scanned. Release 1.3.2 scans every register, but its CRC paths keep 0.14 ns
+of setup slack and the XOR-type spares by the status unit are used up, so a
+later metal fix of the header or CRC would find none.
+
+These items stay open in release 1.3.2:
+
+* The spare set stays release 1.3's. The rule for the next full layout
+  (reach by drive and an XOR-rich group by the status unit) is stated in
+  *Floorplan*, section Spare cells, and left to that layout (design review
+  S10).
+* The setup slack fell to +0.141 ns on the CRC registers that the change
+  reaches, from +0.393 ns.
+* The routed transition check of the stage was not seen failing. The drive
+  model keeps each fixed driver at its input transition of the start, and
+  a cell other than an XOR may take a spare beyond reach, with a buffer.
+* B3, B4, the frame start in the first cycles of a link reset and the lane
+  tail stay open, as for release 1.3.1.
+
+The layout and its sign-off are recorded in ``runs/eco_row_rules_metal.rst``
+and the release run in ``runs/release_1_3_2.rst``. The views are in
+``views/release-1.3.2/``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with one function more. H4 bit 11 is set when
+the accepted frame before a header broke the row rules, with a cycle of a
+running row that has ``pix_valid`` or ``pix_frame`` low, or a second line
+mark inside the row (*Interface*, section Row rules). Its sources are
+release 1.3's with the patches of ``eco/row_rules/``, which
+``make eco-source ECO=row_rules`` applies to a copy. At its tag the main
+line's RTL, bench and cases are still release 1.3's.
+
+The metal-only stage refused the change, because the spare cells near the
+status unit hold too few XOR cells that its old drivers reach within the
+1.0 ns transition limit. The functional ECO therefore laid it into release
+1.3's final database with 46 new cells. Every other cell keeps its place,
+and the outline, pins and abstract stay release 1.0's. The stage put the two
+new registers on leaves of the ``clk_pix`` root tree beside their sibling's
+branch, as it does since the fix of design review S7, and left them off the
+scan chains.
+
+The release added H4 bit 11 with its specification, model, bench run
+(rowrules) and reset check as patches in ``eco/row_rules/``, the spare
+derivation and the metal-only stage's plan (``make eco-metal-plan``, which
+times the changed nets before any routing), and the ECO cone search's proof
+on decision diagrams for nets of more than 18 inputs (design review S9). The
+functional ECO on release 1.3's database has its own sign-off
+configuration, views, extra DRC rules, project checks and power cases. The
+change was read against the requirements alone (design review B1 to B7).
+Every release 1.3 figure holds at its bar, and the release run of a clean
+checkout of 6b1b267 ended in ``SIGNOFF PASS`` with ``--release`` for both
+configurations, with the kit's extra DRC rules, the project's checks and the
+power cases of each. The commits after 6b1b267 up to the tag ``v1.3.1``
+change records and documents only.
+
+The figures in *Figures of earlier releases* come from the whole sign-off
+with ``--record`` of commit d578121 and the project's checks and power cases
+on the same build (``runs/eco_row_rules.rst``), and the extra DRC rules from
+the release run (``runs/release_1_3_1.rst``). The frame averages take release
+1.2's duty cycles, as for release 1.3.
+
+These items stay open in release 1.3.1:
+
+* It is not a metal-only change. The metal-only stage maps XOR logic onto
+  xor2 alone and takes no buffer added by hand (design review S11), and the
+  spare set has 8 XOR cells within drive reach of the status unit where the
+  change needs 11 (S10). A mapping by hand that may fit was not tried.
+* Bit 11 of a frame is lost when the next header is not sent (every slice
+  disabled, or a link reset), and the rest of a frame after a link reset or
+  after every slice has overflowed is not checked (B3, B4).
+* The two new registers are not on the scan chains.
+* The rowrules run takes rowlimit's place in the patched bench, because the
+  sign-off bench holds at most 12 runs. Rowrules plays rowlimit's script at
+  its end.
+* When a frame starts less than 64 cycles after the last row of the frame
+  before, the lanes drop that row's tail without a flag. This was so before
+  release 1.3.1 and breaks the bus rules.
+
+The ECO and its sign-off are recorded in ``runs/eco_row_rules.rst`` and the
+release run in ``runs/release_1_3_1.rst``. The views are in
+``views/release-1.3.1/``.
+
+Release 1.3
+-----------
+
+Release 1.3 carries release 1.2's RTL, bench and outline with 560 spare
+cells and 140 ties in 14 groups. It adds the metal-only ECO stage with its
+base-layer check, shift-mode timing models in the hand-off, the bench's
+twelfth run (``longidle``), a transition limit of 1.0 ns on every net and the
+fixes of design review P9 to P11. Its synthesized netlist holds 35,981
+cells.
+
+The spare cells are derived in *Floorplan*, placed and checked by the
+floorplan check, on the scan chains and named by the scan check. The
+base-layer check was seen failing on a moved cell, and the stage was
+rehearsed on the release database. The shift-mode models are within 1% of
+the block, and the long-idle run passes on the RTL and both netlists. Scan
+ports are timed by their chain's clock (P9), the P2 row is corrected with
+the enable registers' power (P10), and every net is held to 1.0 ns (P11).
+The spares and the stage were reviewed (S1 to S7), and the ECO cone search
+proves the nets that it reuses (S8). Every release 1.2 figure holds at its
+bar, and the release ends in ``SIGNOFF PASS`` with ``--release``. The commits
+after eb79bf8 up to the tag ``v1.3`` change documents and records only.
+
+The figures come from the release 1.3 run. Its frame averages come from
+its workload and idle power with release 1.2's duty cycles (91.24% at
+96 fps and 28.51% at 30 fps, ``runs/power.rst``).
+
+These items stay open in release 1.3:
+
+* The ``clk_pix`` latency is 2.70 ns at slow, over the plan's "about
+  2.5 ns". The slice chains that hold the skew within 0.25 ns set it.
+* Registers behind 47 of the 51 clock gates cannot take a spare flop
+  (design review S4).
+* Release 1.3's functional ECO stage clocks every new register from the
+  ``clk_pix`` root (design review S7). The main line after it (697a5c2)
+  clocks each on its own branch, which was tried on the release database.
+  Release 1.3 does not carry that stage, and release 1.3.1's ECO was laid
+  by it.
+* The items open in release 1.2 stay open, with the ``clk_pix`` latency now
+  at 2.70 ns.
+
+The release run, the table against release 1.2, the stage's rehearsal on
+the release database and what failed on the way are in
+``runs/release_1_3.rst``. The spares are recorded in ``runs/spares.rst``, the
+stage's first trials in ``runs/eco_metal.rst``, the shift-mode models in
+``runs/shift_models.rst`` and the long-idle run in ``runs/long_idle.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 carries release 1.1's function in the main line's own sources.
+The bench and its twelve case folders equal the locked copies, and the
+block is built from the RTL, so the rows registers that release 1.1's ECO
+left out of the chains are scanned.
+
+The power of release 1.1 was measured by one method in three cases and
+traced to its units. Clock gates in the BIST collars and engines, the rate
+buffers' write and read sides, the skid entries, the row-buffer captures,
+the settings, the header and the BIST controller took the virus power from
+115.3 to 104.9 mW, the workload from 83.1 to 71.6 mW and idle from 24.7 to
+6.5 mW, each target met. A fresh reader worked the gates through (design
+review P1 to P8, each fixed). Every register is scanned, and each gate's
+enable has a register that scan reads. The clock skew is back within the
+plan's 0.25 ns. The row buffers' third tier, the tight case at the fast
+corner since release 1.0 (design review K1), now has 0.52 ns or more of mean
+lead there, with no macro pin under 0.1 ns of hold slack. The commits after
+3e6256b up to the tag ``v1.2`` change documents and records only.
+
+The figures come from the release 1.2 run. The power script's virus figure
+equals sign-off's within 0.01% on releases 1.1 and 1.2.
+
+These items stay open in release 1.2:
+
+* Scan cannot see a clock gate cell's own enable pin or latch, because the
+  test enable stays on ``test_mode`` as the architecture asks (design review
+  P2).
+* Three mutants of the sign-off's draw survive. Each changes a register
+  only in a cycle in which nothing reads it (*Verification*, section
+  Mutants).
+* The ``clk_pix`` latency is 2.57 ns at slow, 0.07 ns over the plan's "about
+  2.5 ns", from the eighth chain buffer that brought the skew within
+  0.25 ns.
+* The frame averages rest on the workload run's 66-cycle row blanking.
+* From release 1.0, the density rules were not run and no metal fill is
+  drawn. The faulty-memory run is an extra bench, so its catch does not
+  count at a release.
+
+The release run is recorded in ``runs/release_1_2.rst`` and the power work
+in ``runs/power.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 carries the rows of the last frame in H4 bits 27:16
+(*Interface*, section Rows of the last frame), laid in as an ECO on release
+1.0's final database. The ECO left its 38 new registers off the scan chains,
+and the kit's extra DRC rules were not run on its GDS. The release run
+signed off release 1.0 from a clean checkout of 946d323, then moved the
+checkout to 93a3cf0, whose only change is a test of the patched model's case
+files, and signed off release 1.1 from there.
+
+The figures come from the release 1.1 run, except its workload and idle
+power, which the power script measured on a rebuild of its tag
+(``runs/power.rst``). The skew of release 1.1 is traced in the same record.
+
+The ECO is recorded in ``runs/eco_rows.rst``, the tests of the rows field in
+``runs/rows_field.rst`` and the release run in ``runs/release_1_1.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block. The tag ``v1.0`` (6c24e47) changes no flow, RTL or
+sign-off configuration against aa2e8c4, whose release run ended in
+``SIGNOFF PASS rawc: 31 passed``. Release 1.1's run signed it off again with
+``SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels``. Its
+abstract (``views/release-1.0/rawc.lef``) is the one that every later
+release must equal. The kit's extra DRC rules are clean on its GDS
+(``runs/drc_extra.rst``). The density rules were not run and no metal fill
+is drawn, and the faulty-memory run is an extra bench whose catch does not
+count at a release.
+
+The release run is recorded in ``runs/release.rst``. The runs that led to
+it are recorded in ``runs/synthesis.rst``, ``runs/placement.rst``,
+``runs/backend.rst`` and ``runs/clock_structure.rst``.
+
+Figures of earlier releases
+---------------------------
+
+The bars stand in the README's targets table. The bars of the virus,
+workload and idle power apply from release 1.2 on, and the last two are set
+against release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 14 16 16
+
+   * - target
+     - 1.3.1
+     - 1.3
+     - 1.2
+     - 1.1
+     - 1.0
+   * - throughput, ``test=workload``
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+     - 8.0
+   * - bench runs on the RTL and on both netlists
+     - 12 of 12 (rowrules in place of rowlimit)
+     - 12 of 12
+     - 11 of 11
+     - 11 of 11
+     - 9 of 9
+   * - mutants caught, all and control
+     - 93.3% and 85%
+     - 93.3% and 85%
+     - 93.3% and 85%
+     - 96.7% and 95%
+     - 96.7% and 90%
+   * - RTL coverage, lines and branches
+     - 98.0% and 97.2%
+     - 98.0% and 97.1%
+     - 98.0% and 97.1%
+     - 98.02% and 97.38%
+     - 97.97% and 97.31%
+   * - synthesized cells
+     - 36,103
+     - 35,981
+     - 35,981
+     - 37,020
+     - 36,841
+   * - die area
+     - the same
+     - the same
+     - the same
+     - the same
+     - 3,400,622.87 um2
+   * - setup slack, every mode, slow corner
+     - +0.393 ns
+     - +0.393 ns
+     - +0.313 ns
+     - +0.228 ns
+     - +0.231 ns
+   * - hold slack, every mode, every corner
+     - +0.073 ns
+     - +0.074 ns
+     - +0.099 ns
+     - +0.074 ns
+     - +0.107 ns
+   * - static IR drop at the virus power, worst rail
+     - 0.45% (5.34 mV)
+     - 0.45% (5.34 mV)
+     - 0.39% (4.66 mV)
+     - 0.50% (6.01 mV)
+     - 0.50% (5.99 mV)
+   * - drop at clock buffers and gates, per rail
+     - 4.28 / 5.34 mV
+     - 4.28 / 5.34 mV
+     - 4.06 / 4.48 mV
+     - 4.61 / 4.94 mV
+     - 4.59 / 4.92 mV
+   * - virus power, sign-off ``power_mw``, typical corner
+     - 106.1 mW
+     - 106.1 mW
+     - 104.9 mW
+     - 115.3 mW
+     - 114.8 mW
+   * - workload power, power script
+     - 72.55 mW
+     - 72.53 mW
+     - 71.56 mW
+     - 83.12 mW
+     - not measured
+   * - idle power, power script
+     - 7.05 mW
+     - 7.03 mW
+     - 6.47 mW
+     - 24.67 mW
+     - not measured
+   * - frame average, 96 / 30 fps
+     - 66.8 / 25.7 mW
+     - 66.8 / 25.7 mW
+     - 65.9 / 25.0 mW
+     - 78.0 / 41.3 mW
+     - not measured
+   * - clock latency at slow, ``clk_pix`` / ``clk_link``
+     - 2.70 / 1.96 ns
+     - 2.70 / 1.96 ns
+     - 2.57 / 1.98 ns
+     - 2.17 / 1.72 ns
+     - 2.17 / 1.72 ns
+   * - clock skew, worst clock
+     - 0.229 ns
+     - 0.229 ns
+     - 0.246 ns
+     - 0.284 ns
+     - 0.234 ns
+   * - DRC (main rules), LVS, antennas, routing
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - DRC, the kit's extra rules
+     - clean, 862 rules (``runs/release_1_3_1.rst``)
+     - clean, 862 rules (``runs/release_1_3.rst``)
+     - clean, 862 rules (``runs/drc_extra.rst``)
+     - not run on the 1.1 GDS
+     - clean (``runs/drc_extra.rst``)
+   * - abstract equal to release 1.0's in size, pins and obstructions
+     - pass
+     - pass
+     - pass
+     - pass
+     -
+   * - timing models against the full block
+     - 0.23% slow, 0.48% fast, functional and shift
+     - 0.23% slow, 0.47% fast, functional and shift
+     - 0.25% slow, 0.44% fast
+     - 0.38% slow, 0.70% fast
+     - 0.28% slow, 0.49% fast
+   * - scan shift through all 8 chains, final netlist
+     - pass, every register but the 2 new ones and the 112 spare flops
+     - pass, every register and the 112 spare flops
+     - pass, every register
+     - pass (38 new registers unscanned)
+     - pass
+   * - four-state reset check, RTL and netlist
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
+Rebuilding a release
+--------------------
+
+You rebuild a release by checking out its tag into an empty build folder
+and running the targets that the README's releases table gives for it. At
+the tags ``v1.3.1`` and ``v1.3.2``, ``make signoff`` signs off release 1.3
+and then the ECO of that release, from the patches and configurations that
+the tag holds.
+
+Beside today's locked limits, a rebuild of release 1.0 or 1.1 fails its lock
+check and nothing else, because the locked bench is now release 1.1's bench,
+which release 1.0 does not carry and release 1.1 keeps as a patch. On a
+checkout of ``v1.1`` beside the lock, the lock check finds 51 of the 63
+locked files changed, under both of its configurations. The other checks
+read nothing of the lock.
+
+Views of each release
+---------------------
+
+``make handoff`` builds the views and checks them against one another and
+the final database: the GDS, the LEF abstract, Liberty timing models of the
+functional and shift modes at the slow and fast corners, the final netlist
+with and without physical cells, SPEF at both corners, the SDC of each mode
+and the per-instance IR map at the virus power. The check also holds the
+abstract to release 1.0's (``views/release-1.0/rawc.lef``), whose size, pins
+and obstructions every release keeps. ``make views`` copies the abstract and
+the timing models to ``views/``, and ``[[rebuilt]]`` in the sign-off
+configuration holds the committed copies to the built ones. Every model is
+held to the full block's port timing in its own mode, and the functional
+models also to the block in BIST mode.
+
+The committed views in ``views/`` and ``doc/images/rawc_ir_drop.png`` are
+release 1.3's. Those of its ECOs are in ``views/release-1.3.1/`` and
+``views/release-1.3.2/``. *Integration* gives the power budget.
