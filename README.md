@@ -48,9 +48,9 @@ DRC rules, checks and power cases (`runs/eco_row_rules_metal.rst`).
 ## Releases
 
 To rebuild a release, check out its tag (`git checkout v1.3.2`) into an
-empty build folder and run its targets. The main line's own sources now
-carry H4 bit 11, so the patches and sign-off configurations of releases
-1.3.1 and 1.3.2 are found only at their tags.
+empty build folder and run its targets. The main line now carries H4 bit 11
+itself, so the patches and sign-off configurations of releases 1.3.1 and
+1.3.2 stand only at their tags.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
@@ -63,34 +63,37 @@ carry H4 bit 11, so the patches and sign-off configurations of releases
 
 ## Open
 
-- H4 bit 11 is lost when the next header is not sent, and is not specified
-  after a frame start in the first two cycles of a link reset. The rest of a
-  frame after a link reset or after every slice has overflowed is not
-  checked (design review B3, B4).
-- When a frame starts less than 64 cycles after the last row of the frame
-  before, the lanes drop that row's tail without a flag.
+- H4 bit 11 is lost with an unsent header, is not specified after a frame
+  start in a link reset's first two cycles, and misses the rest of a frame
+  after a link reset or an overflow of every slice (design review B3, B4).
+- A frame that starts under 64 cycles after the last row of the frame
+  before drops that row's tail from the lanes without a flag.
 - The spare set is release 1.3's (S10), and registers behind 47 of the 51
   clock gates cannot take a spare flop (S4).
 - The `clk_pix` latency is over the plan's "about 2.5 ns".
 - The bench runs the link clock at 8.0 ns only (`+period_ns` sets `clk_pix`).
-- Scan cannot see a clock gate cell's own enable pin or latch (P2), and
-  three mutants survive (*Verification*, section Mutants).
+- Scan cannot see a gate cell's own enable pin or latch (P2), and three
+  mutants survive (*Verification*, section Mutants).
 - The frame averages rest on the workload run's 66-cycle row blanking.
-- The density rules were not run, no metal fill is drawn, and the
+- No density rules were run and no metal fill is drawn, and the
   faulty-memory run's catch does not count at a release.
 
 ## Running
 
-The test command is `make ci`. It runs the model's tests, the unit benches
-and tests, the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through detailed placement with equivalence, early
+The test command is `make ci`, which runs the model's tests, the unit
+benches and tests, the sign-off command's lock, design, bench, coverage and
+mutant checks, the flow through detailed placement with equivalence, early
 sign-off and the floorplan check, the scan shift simulation, the four-state
-reset check and the clock gate probe, and prints the result of each.
-`make finish` continues to GDS, `make handoff` builds the views, and
-`make signoff` runs the whole sign-off with the kit's extra DRC rules, the
-project's checks, the power cases and the clock arrival by gate branch.
-*Floorplan* describes the ECO targets, and *Integration* guides the chip
-integrator. You need the sign-off command `signoff`, the four tools listed
-in `tools/README.rst`, Verilator, OpenROAD, KLayout, Python 3 with pytest and
-the IHP SG13G2 PDK in `$PDK_ROOT`. Keep `build/` as a link to a folder
-outside the checkout, so that every run starts from an empty tree.
+reset check and the clock gate probe (`make gate-idle`), and prints the
+result of each. `make finish` continues to GDS, `make handoff` builds the
+views, and `make signoff` runs the whole sign-off with the kit's extra DRC
+rules, the project's checks, the power cases (`make power-cases`) and the
+clock arrival by gate branch (`make clock-branches`). *Floorplan* describes
+the ECO targets, and *Integration* guides the chip integrator.
+
+You need the sign-off command `signoff`, the four tools in
+`tools/README.rst`, Verilator, OpenROAD and KLayout (pictures, GDS merge,
+hand-off, and power reports, where the layout tool's figure was seen 15% off
+sign-off's), Python 3 with pytest and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Keep `build/` as a link to a folder outside the checkout, so that every run
+starts from an empty tree.
