@@ -11,7 +11,12 @@ module rawc_tb;
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C11DB7;
 
   localparam real DEFAULT_PIX_PERIOD_NS = 8.333;
-  localparam real LINK_PERIOD_NS = 8.0;
+  localparam real DEFAULT_LINK_PERIOD_NS = 8.0;
+  localparam real PERIOD_RATIO = 125.0 / 120.0;
+
+  // Phase and drive delays at the default periods
+  // Both scale with their own clock, so that they keep their place within the
+  // cycle at another pair of periods.
   localparam real LINK_PHASE_NS = 2.9;
   localparam real DRIVE_DELAY_NS = 1.0;
 
@@ -89,6 +94,11 @@ module rawc_tb;
 
   // Run state
   real         pix_period_ns = DEFAULT_PIX_PERIOD_NS;
+  real         link_period_ns = DEFAULT_LINK_PERIOD_NS;
+  real         link_phase_ns = LINK_PHASE_NS;
+  real         pix_drive_delay_ns = DRIVE_DELAY_NS;
+  real         link_drive_delay_ns = DRIVE_DELAY_NS;
+  bit          clocks_set = 0;
   int          pix_cycles = 0;
   int          link_cycles = 0;
   int          link_quiet = 0;
@@ -490,14 +500,25 @@ module rawc_tb;
          expected_word(lane, frame, position), word));
   endfunction
 
+  // Read the clock periods and scale the delays
+  task automatic set_clocks();
+    if ($value$plusargs("period_ns=%f", pix_period_ns) && !(pix_period_ns >= 1.0 && pix_period_ns <= 1000.0))
+      fail($sformatf("+period_ns=%0.3f is outside 1 to 1000 ns", pix_period_ns));
+    if ($value$plusargs("link_period_ns=%f", link_period_ns) && !(link_period_ns >= 1.0 && link_period_ns <= 1000.0))
+      fail($sformatf("+link_period_ns=%0.3f is outside 1 to 1000 ns", link_period_ns));
+    pix_drive_delay_ns = DRIVE_DELAY_NS * pix_period_ns / DEFAULT_PIX_PERIOD_NS;
+    link_drive_delay_ns = DRIVE_DELAY_NS * link_period_ns / DEFAULT_LINK_PERIOD_NS;
+    link_phase_ns = LINK_PHASE_NS * link_period_ns / DEFAULT_LINK_PERIOD_NS;
+    clocks_set = 1'b1;
+  endtask
+
   // Generate the clocks
-  // Each clk_pix edge is placed at its own multiple of the half period, so the
+  // Each edge is placed at its own multiple of the half period, so the
   // rounding to the time precision does not add up over a run.
   initial begin
     longint edges;
-    if ($value$plusargs("period_ns=%f", pix_period_ns) && (pix_period_ns < 1.0 || pix_period_ns > 1000.0))
-      pix_period_ns = DEFAULT_PIX_PERIOD_NS;
     clk_pix = 1'b0;
+    wait (clocks_set);
     edges = 0;
     forever begin
       edges++;
@@ -507,12 +528,14 @@ module rawc_tb;
   end
 
   initial begin
+    longint edges;
     clk_link = 1'b0;
-    #(LINK_PHASE_NS);
+    wait (clocks_set);
+    edges = 0;
     forever begin
-      clk_link = 1'b1;
-      #(LINK_PERIOD_NS / 2.0) clk_link = 1'b0;
-      #(LINK_PERIOD_NS / 2.0);
+      #(link_phase_ns + edges * link_period_ns / 2.0 - $realtime);
+      clk_link = !clk_link;
+      edges++;
     end
   end
 
@@ -523,7 +546,7 @@ module rawc_tb;
     link_hold = 1'b0;
     forever begin
       @(posedge clk_link);
-      #(DRIVE_DELAY_NS);
+      #(link_drive_delay_ns);
       for (int i = 0; i < 16; i++)
         lfsr = lfsr[0] ? (lfsr >> 1) ^ 32'h80200003 : lfsr >> 1;
       case (hold_pattern)
@@ -644,7 +667,7 @@ module rawc_tb;
   // Step one clk_pix cycle and count the resets down
   task automatic next_cycle();
     @(posedge clk_pix);
-    #(DRIVE_DELAY_NS);
+    #(pix_drive_delay_ns);
     if (pix_reset_left > 0) begin
       pix_reset_left--;
       if (pix_reset_left == 0)
@@ -756,6 +779,8 @@ module rawc_tb;
       end
       if (cycles == 0.0)
         fail("no row of the workload had all its words");
+      $display("workload: %0.3f pixels per clk_pix cycle of %0.3f ns, %0.1f Mpixel/s", pixels / cycles,
+               pix_period_ns, 1000.0 * pixels / cycles / pix_period_ns);
       $display("FIGURE pixels_per_cycle %0.3f", pixels / cycles);
     end
     $display("FIGURE cycles %0d", pix_cycles);
@@ -779,6 +804,9 @@ module rawc_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    // Start the clocks
+    set_clocks();
+
     // Read the case
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME");
@@ -800,7 +828,14 @@ module rawc_tb;
     end
     cycle_limit = drive_cycles + waits * WAIT_ALLOWANCE_CYCLES + 1000;
     $display("test=%s: %0d commands, %0d driven cycles, limit %0d cycles, clk_pix %0.3f ns, clk_link %0.3f ns",
-             test_name, command_kind.size(), drive_cycles, cycle_limit, pix_period_ns, LINK_PERIOD_NS);
+             test_name, command_kind.size(), drive_cycles, cycle_limit, pix_period_ns, link_period_ns);
+
+    // Warn of a pair of periods that the cases were not written for
+    // Reset lengths and hold patterns in the cases count on clk_pix being the
+    // slower clock by this ratio.
+    if (pix_period_ns / link_period_ns < 0.995 * PERIOD_RATIO || pix_period_ns / link_period_ns > 1.005 * PERIOD_RATIO)
+      $display("note: clk_pix is %0.4f clk_link periods, and the cases are written for %0.4f", pix_period_ns / link_period_ns,
+               PERIOD_RATIO);
     for (int lane = 0; lane < LANES; lane++)
       $display("lane %0d expects %0d frames, %0d words", lane, frame_size[lane].size(), lane_word[lane].size());
 
