@@ -8,9 +8,12 @@ POWER_CASES ?= virus workload idle
 POWER_OUT ?= build/power
 POWER_SIGNOFF ?=
 POWER_TARGETS ?= signoff/rawc.power.toml
+POWER_PIX_PERIOD_NS ?= 8.333
+POWER_LINK_PERIOD_NS ?= 8.0
 
 POWER_ARGS = --db $(POWER_DB) --def $(POWER_DEF) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
-	--cases "$(POWER_CASES)" --out $(POWER_OUT) --targets $(POWER_TARGETS) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
+	--cases "$(POWER_CASES)" --out $(POWER_OUT) --targets $(POWER_TARGETS) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF)) \
+	--pix-period-ns $(POWER_PIX_PERIOD_NS) --link-period-ns $(POWER_LINK_PERIOD_NS)
 POWER_TOOLS = POWER_SIM='$(POWER_SIM)' POWER_GROUPS_RUN='$(PNR_RUN)' POWER_RUN='$(POWER_RUN)'
 
 .PHONY: power-cases power-measure
