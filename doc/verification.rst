@@ -45,6 +45,24 @@ that arrive must be a prefix of it, and the next frame's header follows.
 The bench builds 32-bit words from the 16-bit transfers, high half first,
 and drops a half word that a reset cuts.
 
+Clock periods
+-------------
+
+The bench runs ``clk_pix`` at 8.333 ns and ``clk_link`` at 8.0 ns. You set
+other periods with ``+period_ns=P`` and ``+link_period_ns=P``, in ns. The
+case files count ``clk_pix`` cycles, every wait, limit and ``link_hold``
+pattern of the bench counts cycles of its own clock, and the start phase of
+``clk_link`` and the drive delays scale with their clock. A run therefore
+keeps its meaning at any pair of periods in the ratio of 120 to 125 MHz,
+such as 6.944 and 6.667 ns. A pair in another ratio still runs, but the
+bench prints a ``note:`` line, because the reset lengths and hold patterns
+of the cases count on ``clk_pix`` being the slower clock by that ratio.
+
+Times that this document gives in microseconds hold at the default periods
+only. At another pair the cycle counts stand, so a hold of 1,000
+``clk_link`` cycles (8 us in *Interface*, section Lanes) becomes 6.7 us at
+6.667 ns.
+
 Memory faults
 -------------
 
@@ -336,6 +354,14 @@ script also fails when the virus total is more than 1% away from its
 
 ``POWER_DB`` defaults to ``build/pnr_back/final.odb``, and the DEF
 (``POWER_DEF``) and netlist (``POWER_NETLIST``) are taken beside it.
+``POWER_PIX_PERIOD_NS`` and ``POWER_LINK_PERIOD_NS`` (8.333 and 8.0) set the
+clock periods of the virus and workload runs::
+
+    make power-cases POWER_CASES="virus workload" POWER_PIX_PERIOD_NS=6.944 POWER_LINK_PERIOD_NS=6.667
+
+The idle bench runs at the default periods only, so the script refuses the
+idle case at any other pair. The comparison with sign-off's virus figure
+also needs the default periods, because sign-off measures there.
 ``POWER_SPEF`` defaults to the sign-off's typical extraction in
 ``build/pnr_back/signoff/parasitics/``. ``make power-measure`` measures again
 from the activity files of the last run. A run of the three cases takes about
@@ -343,7 +369,10 @@ three minutes.
 
 For each case the output folder holds ``power.json``, ``power.txt`` (the
 table that the run prints), ``instances.tsv`` with each instance's power,
-the logs and the activity files. The table gives the total and its split
+the logs and the activity files. The table, ``power.json`` and the verdict
+line give the clock periods of the case's activity, which ``make
+power-measure`` reads back from the simulation command (``sim.cmd``) in the
+case's folder. The table gives the total and its split
 into clock network, sequential, combinational and macro power, as the
 sign-off figures of the same names do, and the power of each unit:
 
@@ -370,6 +399,14 @@ and have a load enable, and of those the flops whose output changes at
 fewer than 5% of the edges. It gives the clock cells above each gate, up
 to its clock pin or the gate above it, and each BIST collar whole, its
 link-side half included.
+
+When the workload and idle cases ran at the same periods, the run also
+prints the average power of a 4096 x 2160 frame at 96 and 30 fps, with the
+periods, and writes it to ``summary.json``. The frame is 2,160 rows of 528
+``clk_pix`` cycles at the workload's power and idle for the rest of the
+frame period. At 8.333 ns that is 9.504 ms, 91.2% of a frame at 96 fps. A
+frame rate whose period is shorter than the rows is left out with a
+message.
 
 A case fails when its simulation fails, when an activity file is missing or
 holds a line that the script cannot parse, when more than 0.1% of the pins
