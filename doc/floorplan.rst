@@ -547,49 +547,70 @@ Spare cells
 -----------
 
 A fault found after tapeout is fixed in the metal layers alone, with cells
-that are already placed. The block therefore carries spare cells in 14
-groups spread along the data flow. Every group holds each kind of cell that
-such a fix needs, with its inputs on tie cells, so no spare switches. To use a
-spare, an ECO cuts the wire from the tie and joins the spare's pins to the
-logic that it serves.
+that are already placed. The block therefore carries spare cells in groups
+spread over the core. Every spare input but a flop's clock and scan pins is
+on a tie cell, so no spare switches. To use a spare, an ECO cuts the wire
+from the tie and joins the spare's pins to the logic that it serves.
 
-The set is sized for a fix of a few tens of gates and up to 16 registers in
-any one slice, in the shared units or on the link side. Each slice has two
-groups, one by its pipeline and one by its rate control, which hold 64 gates
-and 16 flops between them. The shared units have two groups and the link side
-has four, one per lane, so each of them holds at least as much. The gates are
-more than such a fix needs on its own, so a second fix can still find each
-kind. The metal-only ECO stage maps logic onto the inverters and buffers like
-any other kind, and also takes buf_4 cells and inv_2 pairs as drivers of the
-change's long nets (section Choice of spares).
+Each kind is placed by its reach by drive. This is the longest wire over
+which the kind drives one load within the metal-only ECO stage's margin of
+0.9 ns, at an input transition of 0.5 ns and the slow corner's wire
+(section Choice of spares, whose function the flow and the floorplan check
+both call). Every standard cell has a spare of each kind within that kind's
+reach, counted as x plus y from the centre of the cell to the centre of the
+spare. Three sets of groups give it:
 
-=========  ================  =========  ======  ==========  ===============================================
-kind       cell              per group  in all  area (um2)  use
-=========  ================  =========  ======  ==========  ===============================================
-inv        sg13g2_inv_2      6          84      610         polarity, or a wire driver added by hand
-buf        sg13g2_buf_4      4          56      813         a wire driver added by hand
-nand2      sg13g2_nand2_1    5          70      508         gating a term, with the inverters any AND or OR
-nor2       sg13g2_nor2_1     5          70      508         gating a term
-a21oi      sg13g2_a21oi_1    3          42      381         a condition merged into an existing term
-o21ai      sg13g2_o21ai_1    3          42      381         a condition merged into an existing term
-mux2       sg13g2_mux2_1     2          28      508         a select or a bypass
-xor2       sg13g2_xor2_1     2          28      406         a compare, a parity or CRC bit
-xnor2      sg13g2_xnor2_1    2          28      406         a compare
-sdfrbpq    sg13g2_sdfrbpq_1  8          112     7,112       a register, scanned like the design's own
-tie_lo     sg13g2_tielo      9          126     915         every input but the flops' reset
-tie_hi     sg13g2_tiehi      1          14      102         the flops' ``RESET_B``
-total                        50         700     12,650
-=========  ================  =========  ======  ==========  ===============================================
+* 14 main groups along the data flow, which hold most of the spares and
+  all the mux2 cells;
+* two XOR-rich status groups by the status unit (``u_status``), which builds
+  the headers and their CRC and so takes most XOR cells of a header change
+  (design review S10);
+* small reach groups of the short-reach kinds, which the flow adds wherever
+  the groups above leave a cell beyond the o21ai reach.
 
-The 560 spares and 140 ties are 1.9% of the 35,981 synthesized cells and
-1.5% of the cell area of release 1.2 (841,713 um2).
+The main set is sized for a fix of a few tens of gates and up to 16
+registers in any one slice, in the shared units or on the link side. Each
+slice has two main groups, one by its pipeline and one by its rate control,
+which hold 64 gates and 16 flops between them. The shared units have two
+main groups and the link side has four, one per lane, so each of them holds
+at least as much. The status groups add 16 flops on the header and settings
+branches, and the reach groups put two of each short-reach kind beside
+every cell. The metal-only ECO stage maps logic onto the inverters and
+buffers like any other kind, and also takes buf_4 cells and inv_2 pairs as
+drivers of the change's long nets (section Choice of spares).
+
+=======  ================  ========  =====  ======  =====  ======  ==========================================
+kind     cell              reach     main   status  reach  in all  use
+                           (um)      group  group   group
+=======  ================  ========  =====  ======  =====  ======  ==========================================
+inv      sg13g2_inv_2      1,220     6      4       \-     92      polarity, or a wire driver added by hand
+buf      sg13g2_buf_4      1,605     4      4       2      126     a wire driver
+nand2    sg13g2_nand2_1    461       5      6       2      144     gating a term, with the inverters any AND
+                                                                   or OR
+nor2     sg13g2_nor2_1     325       5      6       2      144     gating a term
+a21oi    sg13g2_a21oi_1    318       3      3       2      110     a condition merged into an existing term
+o21ai    sg13g2_o21ai_1    266       3      3       2      110     a condition merged into an existing term
+mux2     sg13g2_mux2_1     695       2      \-      \-     28      a select or a bypass
+xor2     sg13g2_xor2_1     321       2      6       2      102     a compare, a parity or CRC bit
+xnor2    sg13g2_xnor2_1    318       2      6       2      102     a compare, a parity or CRC bit
+sdfrbpq  sg13g2_sdfrbpq_1  696       8      8       \-     128     a register, scanned like the design's own
+tie_lo   sg13g2_tielo      \-        9      11      4      272     every input but the flops' reset
+tie_hi   sg13g2_tiehi      \-        1      1       \-     16      the flops' ``RESET_B``
+total                                50     58      18     1,374
+=======  ================  ========  =====  ======  =====  ======  ==========================================
+
+The counts in all are those of release 1.4, whose placement took 31 reach
+groups. The 1,086 spares and 288 ties are 3.8% of the 36,119 synthesized
+cells, and their 20,270 um2 are 2.5% of the placed cell area without them
+(806,058 um2). The spare set of release 1.3 had 560 spares and 140 ties in
+the 14 main groups, placed on a reach of 500 um for every kind.
 
 Groups
 ~~~~~~
 
 The flow finds the macros by query after global placement and places each
-group from their edges. The points below are where it centres each group,
-from the die's origin.
+main group from their edges. The points below are where it centres each
+group, from the die's origin.
 
 =============  ================================================  ===================  ==============
 group          place                                             centre (um)          flops' clock
@@ -602,15 +623,19 @@ s3_pipe        gap east of the slice 3 column                    2,280, 360     
 shared_south   gap between the slice 1 and slice 2 columns,      1,163, 360           ``clk_pix``
                by the configuration parser and the clock pin
 s0_rate to     middle band under the slice's column, halfway     299, 875, 1,451      slice gate
-s3_rate        between the row buffers' and the rate buffers'    and 2,027; 823
+s3_rate        between the row buffers' and the rate buffers'    and 2,027; 824
                halos
-shared_middle  middle band at the centre, by the status unit     1,162, 823           ``clk_pix``
+shared_middle  middle band at the centre, by the status unit     1,162, 824           ``clk_pix``
                and the BIST controller
-link_0         north band west of the rate-buffer array, at      229, 1,175           ``clk_link``
+link_0         north band west of the rate-buffer array, at      228, 1,176           ``clk_link``
                the array's mid-height, by lane 0
 link_1,        north channel over the rate buffers of slices 1   800 and 1,525;       ``clk_link``
 link_2         and 2, by the output stages of lanes 1 and 2      1,436
-link_3         north band east of the array, by lane 3           2,096, 1,175         ``clk_link``
+link_3         north band east of the array, by lane 3           2,096, 1,176         ``clk_link``
+status_west,   centre of each half of the status unit and the    1,000, 803 and       header and
+status_east    drivers of its registers' data inputs             1,248, 792           settings gates
+reach_0 to     where most cells lie beyond the o21ai reach of    see below            none
+reach_30       the groups placed before
 =============  ================================================  ===================  ==============
 
 The pipeline groups stand in the gaps rather than under their columns,
@@ -618,81 +643,95 @@ because placement puts each slice's predictor lanes there, slices 0 and 3 at
 the west and east edges and slices 1 and 2 between the outer and inner
 columns.
 
-Every standard cell has a spare of each kind within 500 um, counted as x plus
-y, the length of a route between them. The groups stand 576 um apart along
-the south and middle bands, which are 463 um apart, so half the cells are
-within 200 um of a group and 83% within 300 um. The farthest places are the
-strip between the two columns of rate buffers, which has ``link_1`` 362 um
-to the west and ``shared_middle`` below it, so that a cell near 1,310 um
-height is 487 um from both, and the
-west and east ends of the middle band, about 450 um from ``link_0`` or
-``link_3``. On the placed design the farthest cell is 482 to 486 um from a
-spare of each gate kind and 474 um from a spare flop.
+The status groups are placed by query as well. The flow takes every cell
+whose name begins with ``u_status`` and the cell that drives each data
+input of its registers, splits them at their median x, and centres one
+group on the bounding box of each half. On release 1.4 the 216 cells and
+215 drivers span 873 to 1,372 um in x and 709 to 886 um in y, so no cell is
+more than about 220 um from the group of its half. Each group holds the
+XOR-rich minimum (12 XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and
+4 buf_4), so every status-unit cell and driver has all of it within each
+kind's reach. One group at the centre would leave the cells at the west and
+east ends about 340 um away, beyond the XOR reach.
+
+The reach groups are placed last, one at a time, where they cover most
+cells. The flow bins the design's cells from global placement in squares of
+20 um, moving a cell that global placement left over a macro or its halo to
+the nearest row, since legalization will put it there. A bin is covered
+when each of its cells lies within the o21ai reach, less a margin of 20 um,
+of some group. The flow places a reach group at the centre of the bin that
+covers most of the bins still open, moving it along the rows to the nearest
+free spot where it must, and repeats until no bin is open. The margin
+covers the spread of a group and the cells that repair and legalization add
+or move after the spares. Release 1.4 took 31 reach groups, whose places
+stand in ``build/pnr/reports/spares.txt``:
+
+=============================================  ======
+region                                         groups
+=============================================  ======
+south band, gaps and edges beside the          9
+row-buffer columns
+south band, channel between tiers 1 and 2      4
+middle band                                    7
+north band, corners west and east of the       7
+rate-buffer array
+north band, north channel and the 20 um gap    4
+between the rate-buffer columns
+total                                          31
+=============================================  ======
+
+On release 1.4's placed design the farthest cell from a spare of each kind
+is:
+
+=======  ===========  ================
+kind     reach (um)   farthest cell
+                      (um)
+=======  ===========  ================
+o21ai    266          249
+a21oi    318          250
+xnor2    318          243
+xor2     321          238
+nor2     325          244
+nand2    461          240
+mux2     695          484
+sdfrbpq  696          473
+inv      1,220        477
+buf      1,605        235
+=======  ===========  ================
 
 A spare flop can only replace a register of its own clock branch (section
 Ties, clocks and scan), so the reach that counts for a register is that to a
-spare flop of its branch. It is far longer than 500 um, because each branch
-has its flops in two to four groups. Measured on the final layout of the
-spare cells, from the origin of each register to the nearest spare flop of
-its branch:
+spare flop of its branch. Measured on release 1.4's placement, from the
+centre of each register to the nearest spare flop of its branch:
 
 ===============================  =========  ===========  ======  ========
 branch                           registers  spare flops  median  maximum
 ===============================  =========  ===========  ======  ========
-slice 0 gate                     1,012      16           287 um  783 um
-slice 1 gate                     1,012      16           241 um  830 um
-slice 2 gate                     1,012      16           282 um  705 um
-slice 3 gate                     1,012      16           274 um  610 um
-``clk_pix`` root                 494        16           809 um  1,323 um
-``clk_link`` root                101        32           355 um  718 um
+slice 0 gate                     1,012      16           265 um  712 um
+slice 1 gate                     1,012      16           248 um  834 um
+slice 2 gate                     1,012      16           242 um  641 um
+slice 3 gate                     1,012      16           275 um  733 um
+header gate (``u_status``)       192        8            100 um  192 um
+settings gate (``u_config``)     148        8            296 um  448 um
+``clk_pix`` root                 496        16           780 um  1,286 um
+``clk_link`` root                101        32           295 um  847 um
 ===============================  =========  ===========  ======  ========
 
-A spare flop drives 759 um of wire within the metal-only ECO stage's margin
-(section Choice of spares), and a spare buf_4 beside it carries its output
-further, so a new register far from the groups of its branch, such as one
-on the ``clk_pix`` root in the south corners, needs a spare buffer to reach
-its loads.
+The header and settings registers, and the 23 status flags of ``u_status``
+on the ``clk_pix`` root (at most 194 um), are within a flop's reach of a
+spare flop of their own branch. The slice gates and the two roots are not
+held to it. A new register far from the groups of its branch, such as one on
+the ``clk_pix`` root in the south corners, needs a spare buf_4 to reach its
+loads, and one stands within 235 um of every cell.
 
-The reach of 500 um places the groups, but it is longer than an x1 spare
-gate drives within the transition limit of 1.0 ns. At the slow corner, with
-an input transition of 0.2 ns and 0.173 fF/um of wire, lumped, an o21ai
-reaches the limit at about 350 um, an xor2, nor2 or a21oi at about 410 um
-and a nand2 at about 600 um; with the wire's resistance counted, the reach
-by drive of section Choice of spares is shorter still. The metal-only stage
-therefore judges each spare by its drive, not by 500 um. A spare that far
-from the logic it joins needs a spare buffer at each end of its long net.
-Release 1.3.1 found too few XOR cells within that distance of the status
-unit (design review S10). Release 1.3.2 made the change with the 8 XOR-type
-cells of ``shared_middle`` and ``s2_rate``, in both polarities, and three
-XNORs built of nand2 and o21ai pairs of ``shared_middle``. Release 1.3.2
-was bound by the distance from the o21ai_1 cells that drive the CRC's old
-next state to the XOR-type spares, not by the distance to the registers.
-
-The spare set of the next full layout follows a reach rule by drive
-instead of the 500 um (design review S10). Each distance is x plus y from
-the centre of a cell to the centre of a spare, and each reach is that of
-section Choice of spares at an input transition of 0.5 ns:
-
-* every standard cell has a spare nand2, inv_2, buf_4 and mux2 within its
-  reach (461, 1,220, 1,605 and 695 um), and a spare flop of its own clock
-  branch within 696 um;
-* every cell of the status unit, which builds the headers and their CRC,
-  and every driver of its registers' data inputs has each x1 kind of short
-  reach (o21ai, xor2, xnor2, a21oi and nor2, 266 to 325 um) within that
-  reach. An XOR-rich group by the status unit gives it, with at least 12
-  XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4;
-* elsewhere each group holds buf_4 cells, so that the nets of the x1 kinds
-  can be carried beyond their reach.
-
-The floorplan check is then to check each kind against its own reach. The
-check of this layout holds the 500 um by which its groups were placed, and
-the rule is left to the next full layout.
-
-Each group is packed into six rows at most, with the widest row no longer
-than the group's cell width divided by six plus its widest cell. A group
-takes 56 x 19 um. The spares are placed by the flow on legal sites and held
-there (FIRM), so legalization moves the design's cells around them and never
-a spare.
+Each group is packed into rows around its place, the widest row no longer
+than the group's cell width divided by the rows plus its widest cell: six
+rows for a main group (56 x 19 um), seven for a status group (55 x 19 um,
+since its rows fill short) and four for a reach group (15 x 15 um). A group
+keeps a site from every other group and stays off the halos' placement
+blockages. The spares are placed by the flow on legal sites and held there
+(FIRM), so legalization moves the design's cells around them and never a
+spare.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -700,42 +739,51 @@ Ties, clocks and scan
 Every gate input and every flop's ``D`` is tied low, and every flop's
 ``RESET_B`` is tied high, so every spare output is constant and the flops are
 out of reset. A tie drives at most eight inputs, the fanout limit of the cell
-library, so each group has nine low ties and one high tie, placed among the
-spares that they feed. The gates, the ties and the tie nets are dont_touch,
-so that repair and resizing leave them alone. The flops are not dont_touch,
-because the clock tree builder stops at a dont_touch register when it joins
-its clock pin.
+library, so a main group has nine low ties and one high tie, a status group
+eleven and one, and a reach group four low ties, placed among the spares
+that they feed. The gates, the ties and the tie nets are dont_touch, so that
+repair and resizing leave them alone. The flops are not dont_touch, because
+the clock tree builder stops at a dont_touch register when it joins its
+clock pin.
 
-The spare flops are clocked, each on a leaf of its region's tree: the groups
-of a slice on the slice's gated clock, the shared groups on the ``clk_pix``
-root and the link groups on the ``clk_link`` root. A metal-only fix cannot
-add a clock branch, and a register hung on a built tree would miss its skew.
-A clocked spare has its latency balanced by the tree builder, so it can take
-the place of a register of its own branch and of no other. The branches with
-spare flops are the four slice gates and the two roots. The other 47 clock
-gates have none, so a new register behind one of them needs a functional ECO.
-The cost of a clocked spare is the power of its clock pin, which the run
-record gives. The 64 flops behind the slice gates stop with their slices in
-blanking.
+The spare flops are clocked, each on a leaf of its branch's tree: the main
+groups of a slice on the slice's gated clock, the shared groups on the
+``clk_pix`` root and the link groups on the ``clk_link`` root. In each status
+group, four flops hang behind the header gate and four behind the settings
+gate, the gates that the flow finds as those of the ``u_status`` and
+``u_config`` registers, so a new header or settings register needs no new
+clock gate (design review S4). A metal-only fix cannot add a clock branch,
+and a register hung on a built tree would miss its skew. A clocked spare has
+its latency balanced by the tree builder, so it can take the place of a
+register of its own branch and of no other. The branches with spare flops
+are the four slice gates, the header and settings gates and the two roots.
+The other 45 clock gates have none, so a new register behind one of them
+needs a functional ECO. The cost of a clocked spare is the power of its
+clock pin. The 64 flops behind the slice gates stop with their slices in
+blanking, and the 16 status flops run only while a header or a packet is
+taken.
 
 The spare flops are on the scan chains. The flow makes them before the chains
-are stitched, so they join the chains of their clock by location, 80 on
+are stitched, so they join the chains of their clock by location, 96 on
 ``clk_pix`` and 32 on ``clk_link``. Scan then tests them, so that no fix uses a
 faulty spare, and a fix that uses one leaves its chain as it is, since only
 ``D``, ``RESET_B`` and the loads of ``Q`` change, while ``CLK``, ``SCD`` and
-``SCE`` stay. The chains are 1,054 or 1,055 flops on
-``clk_pix`` and 672 or 673 on ``clk_link``. The scan shift check names each
-spare flop with its chain and place.
+``SCE`` stay. The chains are 1,057 or 1,058 flops on ``clk_pix`` and 672 or
+673 on ``clk_link``. The scan shift check names each spare flop with its
+chain and place.
 
 Names and checks
 ~~~~~~~~~~~~~~~~
 
 Every spare is named ``spare_<group>_<kind>_<n>`` and every tie
 ``spare_<group>_tie_hi_<n>`` or ``spare_<group>_tie_lo_<n>``, where *n*
-counts from 0 within the group. The tie nets are ``spare_<group>_low_<n>``
-and ``spare_<group>_high_<n>``. The set (groups, kinds, cells and counts)
-stands in ``flow/settings.tcl`` as ``spare_groups`` and ``spare_kinds``,
-where the flow and the metal-only ECO stage both read it.
+counts from 0 within the group. The reach groups are ``reach_<n>`` in the
+order placed. The tie nets are ``spare_<group>_low_<n>`` and
+``spare_<group>_high_<n>``. The sets stand in ``flow/settings.tcl``, under
+its Spare cells heading: the main set as ``spare_kinds`` and
+``spare_groups``, where the metal-only ECO stage reads it too, the status
+set with its branches and its minimum, the reach set, the input transition
+of the reach and the margin.
 
 The 52% rule sizes the outline for the design's own cells, so the floorplan
 check holds the placed cells without the spares to it. The spares come on
@@ -744,17 +792,31 @@ top, and every band stays within its budget of 65% with them.
 ===========================  ===========  ===============
 placed cells                 area (um2)   of the free area
 ===========================  ===========  ===============
-without spares               790,630      51.5%
-spares and their ties        12,650       0.8%
-with spares                  803,280      52.3%
+without spares               806,058      52.5%
+spares and their ties        20,270       1.3%
+with spares                  826,329      53.8%
 ===========================  ===========  ===============
 
-``make check-floorplan`` checks the spares on the placed design: each group
-holds every kind in its count and cell, every input but ``CLK``, ``SCD`` and
-``SCE`` is on a tie of its own group with at most eight loads, each group
-lies within 60 um each way, every cell has a spare of each kind within
-500 um, the flops are clocked from ``clk_link`` in the link groups and from
-``clk_pix`` elsewhere, and every spare flop is on a chain.
+``make check-floorplan`` checks the spares on the placed design. It takes
+the reach of each kind from the kit's slow Liberty with the metal-only ECO
+stage's own function, and fails unless:
+
+* each group holds every kind of its set in its count and cell, every input
+  but ``CLK``, ``SCD`` and ``SCE`` is on a tie of its own group with at most
+  eight loads, each group lies within 60 um each way, and the reach groups
+  are numbered without a gap;
+* every cell has a spare of each kind within that kind's reach;
+* every ``u_status`` cell and every driver of its registers' data inputs has
+  at least 12 xor2 or xnor2, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4
+  within their reach;
+* every register of the header and settings gates, and every ``u_status``
+  register on the ``clk_pix`` root, has a spare flop of its own branch
+  within 696 um, and each of the two gates has its 8 flops;
+* the flops are clocked from ``clk_link`` in the link groups and from
+  ``clk_pix`` elsewhere, and every spare flop is on a chain.
+
+It also prints each branch's spare flops with the median and farthest
+distance of its registers, the figures of the table above.
 
 Functional ECO
 --------------
@@ -968,10 +1030,9 @@ it cannot lay in, and says why:
 Choice of spares
 ~~~~~~~~~~~~~~~~
 
-The spare gates are x1 to x4 cells in groups up to 576 um apart, and the
-spare reach of 500 um, by which the groups are placed, is longer than most
-of them drive. The stage therefore chooses each spare by where it stands and
-by what it drives. Each rule below has a unit test in
+The spare gates are x1 to x4 cells, and on release 1.3 the groups were
+placed on a spare reach of 500 um, longer than most of them drive. The stage
+therefore chooses each spare by where it stands and by what it drives. Each rule below has a unit test in
 ``tests/unit/test_eco_spares.py``, and ``tests/unit/eco_spares_without``
 runs those tests once without each rule and fails unless a test fails.
 
@@ -1019,9 +1080,10 @@ Reach by drive
    ``buf_4``           631 fF            1,606 um         1,605 um
    ==================  ================  ===============  ===============
 
-   These reaches are shorter than the lumped figures of section Spare cells
+   These reaches are shorter than lumped estimates at the transition limit
    (an o21ai at about 350 um) because they are taken at the margin of
-   0.9 ns and with the slow corner's wire capacitance. An XOR-type cell
+   0.9 ns and with the slow corner's wire capacitance. The spare set of
+   release 1.4 is placed by them (section Spare cells). An XOR-type cell
    takes only a spare within every reach. Every other cell and each new
    register takes the nearest spare among those beyond the fewest reaches,
    so that the buffers below carry what no spare reaches.
