@@ -87,11 +87,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
 # Spare cells
-# Every group holds each kind in the count given, so a slice's two groups
-# hold 64 gates and 16 flops (Floorplan, Spare cells). A spare is named
-# spare_<group>_<kind>_<n> and a tie spare_<group>_tie_hi_<n> or
-# spare_<group>_tie_lo_<n>, with n counting from 0 within the group. The flow
-# and the metal-only ECO stage both read the set from here.
+# The 14 groups of the main set hold each kind in the count given, so a
+# slice's two groups hold 64 gates and 16 flops (Floorplan, Spare cells). A
+# spare is named spare_<group>_<kind>_<n> and a tie spare_<group>_tie_hi_<n>
+# or spare_<group>_tie_lo_<n>, with n counting from 0 within the group. The
+# flow and the metal-only ECO stage both read the set from here.
 set spare_kinds {
     inv      sg13g2_inv_2      6
     buf      sg13g2_buf_4      4
@@ -112,8 +112,54 @@ set spare_groups {
 }
 set spare_tie_fanout 8
 set spare_rows 6
-set spare_reach 500.0
 set spare_spread 60.0
+
+# Reach by drive
+# Each kind may stand as far from a cell as its own drive carries one load
+# within the metal-only ECO margin, at this input transition.
+set spare_input_slew 0.5
+# Groups are placed this far inside the reach, for the spread of a group and
+# for the cells that legalization and repair move after the spares.
+set spare_reach_margin 20.0
+
+# XOR-rich groups by the status unit
+# One on each half of the status unit and the drivers of its registers' data
+# inputs. The flops hang behind the clock gates of the named units' registers,
+# in the order and count given.
+set spare_status_kinds {
+    inv      sg13g2_inv_2      4
+    buf      sg13g2_buf_4      4
+    nand2    sg13g2_nand2_1    6
+    nor2     sg13g2_nor2_1     6
+    a21oi    sg13g2_a21oi_1    3
+    o21ai    sg13g2_o21ai_1    3
+    xor2     sg13g2_xor2_1     6
+    xnor2    sg13g2_xnor2_1    6
+    sdfrbpq  sg13g2_sdfrbpq_1  8
+}
+set spare_status_groups {status_west status_east}
+set spare_status_unit u_status
+set spare_status_branches {u_status 4 u_config 4}
+set spare_status_rows 7
+# Each status-unit cell and driver has at least this many of each kind within
+# the kind's reach, xor counting xor2 and xnor2 together.
+set spare_status_minimum {xor 12 nand2 6 nor2 6 a21oi 3 o21ai 3 buf 4}
+
+# Reach groups
+# Small groups of the short-reach kinds fill the places that the groups above
+# leave beyond the o21ai reach, placed one at a time where they cover most
+# cells. They are named reach_<n> in the order placed.
+set spare_reach_kinds {
+    buf      sg13g2_buf_4      2
+    nand2    sg13g2_nand2_1    2
+    nor2     sg13g2_nor2_1     2
+    a21oi    sg13g2_a21oi_1    2
+    o21ai    sg13g2_o21ai_1    2
+    xor2     sg13g2_xor2_1     2
+    xnor2    sg13g2_xnor2_1    2
+}
+set spare_reach_rows 4
+set spare_reach_bin 20.0
 
 # Scan
 # Chains 0 to 5 shift on clk_pix and chains 6 and 7 on clk_link, as the

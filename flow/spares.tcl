@@ -83,13 +83,75 @@ foreach slice {1 2} {
         [expr {([edge $box yMax] + $halo + $core_top) / 2.0}]]
 }
 
-# Return the clock net of a group's flops
-# A slice's groups take its gated clock, whose pipeline they can replace; the
-# shared and link groups take the ungated roots.
-proc group_clock {group} {
+# Return the centre of a cell in um
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dbu]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu]}]]
+}
+
+# Find the status unit's cells and the drivers of its registers' data inputs
+set status_points {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_status_unit.* [$inst getName]]} continue
+    lappend status_points [inst_centre $inst]
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    set driver [net_driver [$data getNet]]
+    if {$driver ne ""} {
+        lappend status_points [inst_centre [$driver getInst]]
+    }
+}
+if {[llength $status_points] < 2} {
+    error "spares: no cells of $spare_status_unit"
+}
+
+# Centre a status group on each half of them, split at the median x
+set status_points [lsort -real -index 0 $status_points]
+set half [expr {[llength $status_points] / 2}]
+foreach group $spare_status_groups part [list [lrange $status_points 0 $half-1] [lrange $status_points $half end]] {
+    set xs [lmap point $part { lindex $point 0 }]
+    set ys [lmap point $part { lindex $point 1 }]
+    dict set places $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+# Find the clock gate of each unit that gets status flops
+set status_gates {}
+foreach {unit count} $spare_status_branches {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match $unit.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        set branch [branch_of [$inst findITerm CLK]]
+        set gate [$block findInst $branch]
+        if {$gate ne "NULL" && [[$gate getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gates $branch
+        }
+    }
+    set gates [lsort -unique $gates]
+    if {[llength $gates] != 1} {
+        error "spares: $unit has [llength $gates] gated branches ([join $gates {, }]), expected one"
+    }
+    lappend status_gates [[[$block findInst [lindex $gates 0]] findITerm GCLK] getNet] $count
+    puts "spares: $count status flops in each group behind [lindex $gates 0]"
+}
+
+# Return the clock net of a group's spare flop
+# A slice's groups take its gated clock, whose pipeline they can replace, and
+# the status groups the gates of their units in turn. The shared and link
+# groups take the ungated roots.
+proc flop_clock {group index} {
     set block [ord::get_db_block]
     if {[regexp {^s(\d)_} $group -> slice]} {
         return [[[dict get $::slice_gates $slice] findITerm GCLK] getNet]
+    }
+    if {$group in $::spare_status_groups} {
+        foreach {net count} $::status_gates {
+            if {$index < $count} {
+                return $net
+            }
+            incr index -$count
+        }
+        error "spares: group $group has more flops than its branches take"
     }
     return [$block findNet [expr {[string match link_* $group] ? "clk_link" : "clk_pix"}]]
 }
@@ -119,21 +181,86 @@ foreach row [$block getRows] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 set row_heights [lsort -integer [dict keys $rows]]
+set site_step [expr {round($site_width * $dbu)}]
+set row_height [[$db findMaster sg13g2_inv_1] getHeight]
 
-# Create and place each group
-# A group is packed into spare_rows rows around its place and held FIRM, so
-# that legalization moves the design's cells aside and never the spares. The
-# flops stay free of dont_touch, which would stop the clock tree builder from
-# joining their clock pins. Scan pins stay open for the stitching.
-set report [open $report_dir/spares.txt w]
-puts $report [format "%-14s %9s %9s %6s %5s %9s" group x_um y_um spares ties area_um2]
-set spare_total 0
-set tie_total 0
-set spare_area 0.0
-foreach group $spare_groups {
+# Keep the groups off the placement blockages of the halos
+set taken_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Return the first row and left edge nearest a place where a block fits
+# The block needs a segment in each of its rows and must clear the groups
+# placed before it by a site, so a place by a halo or by another group moves
+# to the nearest free spot within 150 um, trying the ends of the segments too.
+proc free_spot {x y block_width row_count} {
+    global rows row_heights row_height site_step taken_boxes dbu
+    set nearest [lindex [lsort -real -index 1 [lmap height $row_heights { list $height [expr {abs($height - $y)}] }]] 0 0]
+    set centre_row [expr {[lsearch $row_heights $nearest] - $row_count / 2}]
+    set left [expr {round(($x - $block_width / 2) / $site_step) * $site_step}]
+    set step [expr {10 * $site_step}]
+    set reach [expr {round(150.0 * $dbu / $step) * $step}]
+    set candidates {}
+    for {set shift -20} {$shift <= 20} {incr shift} {
+        set first [expr {$centre_row + $shift}]
+        if {$first < 0 || $first + $row_count > [llength $row_heights]} continue
+        set starts {}
+        for {set offset -$reach} {$offset <= $reach} {incr offset $step} {
+            lappend starts [expr {$left + $offset}]
+        }
+        foreach height [lrange $row_heights $first [expr {$first + $row_count - 1}]] {
+            foreach item [dict get $rows $height] {
+                lappend starts [lindex $item 0] [expr {[lindex $item 1] - $block_width}]
+            }
+        }
+        set rise [expr {abs([lindex $row_heights $first] - [lindex $row_heights $centre_row])}]
+        foreach start $starts {
+            if {abs($start - $left) <= $reach} {
+                lappend candidates [list [expr {abs($start - $left) + $rise}] $first $start]
+            }
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost first start
+        set top [expr {[lindex $row_heights [expr {$first + $row_count - 1}]] + $row_height}]
+        set box [list [expr {$start - $site_step}] [lindex $row_heights $first] [expr {$start + $block_width + $site_step}] $top]
+        set clear 1
+        foreach other $taken_boxes {
+            if {[lindex $box 0] < [lindex $other 2] && [lindex $other 0] < [lindex $box 2] &&
+                [lindex $box 1] < [lindex $other 3] && [lindex $other 1] < [lindex $box 3]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        set segments {}
+        foreach height [lrange $row_heights $first [expr {$first + $row_count - 1}]] {
+            foreach item [dict get $rows $height] {
+                if {[lindex $item 0] <= $start && [lindex $item 1] >= $start + $block_width} {
+                    lappend segments [list $height [lindex $item 2]]
+                    break
+                }
+            }
+        }
+        if {[llength $segments] == $row_count} {
+            return [list $start $segments]
+        }
+    }
+    error "spares: no free spot for a block of [expr {double($block_width) / $dbu}] um near [expr {double($x) / $dbu}], [expr {double($y) / $dbu}] um"
+}
+
+# Create one group, tie its inputs and place it near a point in um
+# The group is packed into row_count rows and held FIRM, so that legalization
+# moves the design's cells aside and never the spares. The flops stay free of
+# dont_touch, which would stop the clock tree builder from joining their clock
+# pins. Scan pins stay open for the stitching.
+proc build_group {group kinds row_count x y} {
+    global block db dbu sequence site_step row_height taken_boxes report spare_total tie_total spare_area
     set sequence {}
     set flops 0
-    foreach {kind cell count} $spare_kinds {
+    foreach {kind cell count} $kinds {
         set master [$db findMaster $cell]
         if {$master eq "NULL"} {
             error "spares: no cell $cell"
@@ -144,7 +271,7 @@ foreach group $spare_groups {
                 set mterm [$term getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 switch -- [$mterm getName] {
-                    CLK { $term connect [group_clock $group] }
+                    CLK { $term connect [flop_clock $group $index] }
                     RESET_B { $term connect [tie_net $group hi] }
                     SCD - SCE { }
                     default { $term connect [tie_net $group lo] }
@@ -177,30 +304,18 @@ foreach group $spare_groups {
         set width [expr {$width + [[$inst getMaster] getWidth]}]
         set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
     }
-    set site [expr {round($site_width * $dbu)}]
-    set block_width [expr {(($width / $spare_rows + $site - 1) / $site) * $site + $widest}]
-    lassign [dict get $places $group] x y
-    set left [expr {round(($x * $dbu - $block_width / 2) / $site) * $site}]
-    set nearest [lindex [lsort -real -index 1 [lmap height $row_heights { list $height [expr {abs($height - $y * $dbu)}] }]] 0 0]
-    set first [expr {[lsearch $row_heights $nearest] - $spare_rows / 2}]
+    set block_width [expr {(($width / $row_count + $site_step - 1) / $site_step) * $site_step + $widest}]
+    lassign [free_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $block_width $row_count] left segments
     set index 0
     set area 0.0
-    foreach height [lrange $row_heights $first [expr {$first + $spare_rows - 1}]] {
-        set segment {}
-        foreach item [dict get $rows $height] {
-            if {[lindex $item 0] <= $left && [lindex $item 1] >= $left + $block_width} {
-                set segment $item
-            }
-        }
-        if {$segment eq ""} {
-            error "spares: group $group finds no free row at [expr {double($height) / $dbu}] um from [expr {double($left) / $dbu}] um"
-        }
+    foreach segment $segments {
+        lassign $segment height orient
         set cursor $left
         while {$index < [llength $sequence]} {
             set inst [lindex $sequence $index]
             set cell_width [[$inst getMaster] getWidth]
             if {$cursor + $cell_width > $left + $block_width} break
-            $inst setOrient [lindex $segment 2]
+            $inst setOrient $orient
             $inst setLocation $cursor $height
             $inst setPlacementStatus FIRM
             set area [expr {$area + $cell_width * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
@@ -211,14 +326,153 @@ foreach group $spare_groups {
     if {$index < [llength $sequence]} {
         error "spares: group $group leaves [expr {[llength $sequence] - $index}] cells unplaced"
     }
+    set bottom [lindex $segments 0 0]
+    set top [expr {[lindex $segments end 0] + $row_height}]
+    lappend taken_boxes [list $left $bottom [expr {$left + $block_width}] $top]
+    set centre_x [expr {($left + $block_width / 2.0) / $dbu}]
+    set centre_y [expr {($bottom + $top) / 2.0 / $dbu}]
     set tie_count [llength [lsearch -all -glob [lmap inst $sequence { $inst getName }] *_tie_*]]
     set spare_count [expr {[llength $sequence] - $tie_count}]
-    puts $report [format "%-14s %9.2f %9.2f %6d %5d %9.1f" $group $x $y $spare_count $tie_count $area]
-    puts [format "spares: %s, %d spares (%d flops) and %d ties at %.0f, %.0f um" $group $spare_count $flops $tie_count $x $y]
+    puts $report [format "%-14s %9.2f %9.2f %6d %5d %9.1f" $group $centre_x $centre_y $spare_count $tie_count $area]
+    puts [format "spares: %s, %d spares (%d flops) and %d ties at %.0f, %.0f um" $group $spare_count $flops $tie_count $centre_x $centre_y]
     incr spare_total $spare_count
     incr tie_total $tie_count
     set spare_area [expr {$spare_area + $area}]
+    return [list $centre_x $centre_y]
+}
+
+# Place the main and status groups
+set report [open $report_dir/spares.txt w]
+puts $report [format "%-14s %9s %9s %6s %5s %9s" group x_um y_um spares ties area_um2]
+set spare_total 0
+set tie_total 0
+set spare_area 0.0
+set group_centres {}
+foreach group $spare_groups {
+    lappend group_centres [build_group $group $spare_kinds $spare_rows {*}[dict get $places $group]]
+}
+foreach group $spare_status_groups {
+    lappend group_centres [build_group $group $spare_status_kinds $spare_status_rows {*}[dict get $places $group]]
+}
+
+# Take the o21ai reach by drive from the slow Liberty, as the metal-only ECO
+# stage computes it
+set reach_script {
+import sys
+sys.path.insert(0, "flow")
+import eco_spares
+cells = eco_spares.read_drive(sys.argv[1], [sys.argv[4]])
+resistance, capacitance = eco_spares.read_wire(sys.argv[2])
+model = eco_spares.Model(cells, resistance, capacitance * eco_spares.MAX_RC)
+print(round(model.reach(sys.argv[4], float(sys.argv[3])), 1))
+}
+set short_master [dict get [concat {*}[lmap {kind cell count} $spare_reach_kinds { list $kind $cell }]] o21ai]
+set short_reach [exec python3 -c $reach_script $cell_lib $platform/setRC.tcl $spare_input_slew $short_master]
+set cover [expr {$short_reach - $spare_reach_margin}]
+puts [format "spares: %s reaches %.1f um at %s ns, so a group covers %.1f um" $short_master $short_reach $spare_input_slew $cover]
+
+# Return the nearest point of a row to a point, both in um
+# Global placement leaves some cells over the macros and their halos, where
+# legalization will not keep them.
+proc legal_point {x y} {
+    global rows row_heights row_height dbu
+    set pitch [expr {([lindex $row_heights 1] - [lindex $row_heights 0]) / double($dbu)}]
+    set base [expr {([lindex $row_heights 0] + $row_height / 2.0) / $dbu}]
+    set index [expr {max(0, min([llength $row_heights] - 1, round(($y - $base) / $pitch)))}]
+    set best {}
+    set best_distance 1e9
+    for {set step 0} {$step < [llength $row_heights]} {incr step} {
+        if {$step * $pitch - $pitch / 2 > $best_distance} break
+        foreach row [lsort -unique [list [expr {$index - $step}] [expr {$index + $step}]]] {
+            if {$row < 0 || $row >= [llength $row_heights]} continue
+            set height [lindex $row_heights $row]
+            set centre [expr {($height + $row_height / 2.0) / $dbu}]
+            foreach item [dict get $rows $height] {
+                set near [expr {max([lindex $item 0] / double($dbu), min([lindex $item 1] / double($dbu), $x))}]
+                set distance [expr {abs($near - $x) + abs($centre - $y)}]
+                if {$distance < $best_distance} {
+                    set best [list $near $centre]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Bin the design's cells, each bin with the box of its cells' centres
+set bin $spare_reach_bin
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    lassign [legal_point {*}[inst_centre $inst]] x y
+    set key "[expr {int($x / $bin)}] [expr {int($y / $bin)}]"
+    if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] x0 y0 x1 y1
+        dict set bins $key [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    } else {
+        dict set bins $key [list $x $y $x $y]
+    }
+}
+
+# Return the bins whose every cell lies beyond cover of all the centres
+proc uncovered {boxes centres cover} {
+    set left {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set covered 0
+        foreach centre $centres {
+            lassign $centre x y
+            if {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1)) <= $cover} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $box
+        }
+    }
+    return $left
+}
+
+# Return the bin centre that covers most of the bins left
+proc best_place {boxes cover} {
+    set best {}
+    set best_count 0
+    foreach candidate $boxes {
+        lassign $candidate x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set count 0
+        foreach box $boxes {
+            lassign $box a0 b0 a1 b1
+            if {max(abs($x - $a0), abs($x - $a1)) + max(abs($y - $b0), abs($y - $b1)) <= $cover} {
+                incr count
+            }
+        }
+        if {$count > $best_count} {
+            set best [list $x $y]
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+# Add reach groups until every bin is covered
+set left [uncovered [dict values $bins] $group_centres $cover]
+puts [format "spares: %d of %d bins of %g um lie beyond %.1f um of every group" [llength $left] [dict size $bins] $bin $cover]
+set index 0
+while {[llength $left]} {
+    set centre [build_group reach_$index $spare_reach_kinds $spare_reach_rows {*}[best_place $left $cover]]
+    lappend group_centres $centre
+    set remaining [uncovered $left [list $centre] $cover]
+    if {[llength $remaining] == [llength $left]} {
+        error "spares: reach group reach_$index at [join $centre {, }] um covers no bin"
+    }
+    set left $remaining
+    incr index
 }
 close $report
 global_connect
-puts [format "spares: %d spares and %d ties in %d groups, %.0f um2" $spare_total $tie_total [llength $spare_groups] $spare_area]
+puts [format "spares: %d spares and %d ties in %d groups, %d of them reach groups, %.0f um2" $spare_total $tie_total \
+    [llength $group_centres] $index $spare_area]
