@@ -76,3 +76,12 @@ build = "python3 tests/faults/drop_spare_group build/pnr/6_detail_place.def link
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
 says = "FAIL  spare group link_1: 0 spares"
 needs = ["build/pnr/6_detail_place.def"]
+
+# The east status group moved 400 um east in the placed DEF, which leaves the
+# east half of the status unit short of XOR-type spares within their reach
+[[fault]]
+name = "spare_group_out_of_reach"
+build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_east 400 0"
+command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
+says = "FAIL  status unit and drivers: at least 12 spare xor2 or xnor2 within reach of each"
+needs = ["build/pnr/6_detail_place.def"]
