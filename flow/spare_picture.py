@@ -28,7 +28,7 @@ print(f"spare picture: {len(placed)} cells read from {def_file}")
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("rawc")
-numbers = {kind: number for number, kind in enumerate(("die", "macro", "cell", "spare", "label"), 1)}
+numbers = {kind: number for number, kind in enumerate(("die", "macro", "cell", "spare", "status", "reach", "label"), 1)}
 layers = {kind: layout.layer(number, 0) for kind, number in numbers.items()}
 corners = [pya.DPoint(die[0], die[1]), pya.DPoint(die[2], die[1]), pya.DPoint(die[2], die[3]), pya.DPoint(die[0], die[3])]
 top.shapes(layers["die"]).insert(pya.DPath(corners + corners[:1], 2.0))
@@ -49,10 +49,15 @@ for instance, master, x, y, orient in placed:
     top.shapes(layers[kind]).insert(box)
 
 # Frame each group and name it, keeping the name inside the die
+# The status groups get a colour of their own, and the reach groups their
+# number alone, to keep the picture legible.
 margin = 12.0
 size = 22.0
 for group, box in sorted(groups.items()):
-    top.shapes(layers["spare"]).insert(box.enlarged(margin, margin))
+    frame = "status" if group.startswith("status_") else "reach" if group.startswith("reach_") else "spare"
+    top.shapes(layers[frame]).insert(box.enlarged(margin, margin))
+    if frame == "reach":
+        group = group[6:]
     width = 0.62 * size * len(group)
     x = min(max(box.center().x - width / 2, die[0] + 4), die[2] - 4 - width)
     y = box.top + margin + 4 if box.top < die[3] - 80 else box.bottom - margin - size - 4
@@ -69,13 +74,14 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 for kind, (fill, frame, pattern) in {"die": (0x808080, 0x808080, 0), "macro": (0x2E4A6B, 0x6A8BB0, 0),
                                      "cell": (0x707070, 0x707070, 0), "spare": (0xFFC000, 0xFFC000, 0),
+                                     "status": (0xFF3030, 0xFF3030, 0), "reach": (0x30D0FF, 0x30D0FF, 0),
                                      "label": (0xFFFFFF, 0xFFFFFF, 0)}.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{numbers[kind]}/0@1"
     properties.fill_color = fill
     properties.frame_color = frame
     properties.dither_pattern = pattern
-    properties.transparent = kind == "spare"
+    properties.transparent = kind in ("spare", "status", "reach")
     view.insert_layer(view.end_layers(), properties)
 view.max_hier_levels = 1
 view.text_visible = True
