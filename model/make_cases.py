@@ -16,6 +16,8 @@ from rawc_model import (
     RESET_ENABLE,
     RESET_QTABLE,
     SLICES,
+    VERTICAL_BLANKING,
+    BlankingCounter,
     RowCounter,
     RowRules,
     Settings,
@@ -36,9 +38,9 @@ HOLD_FRACTION = {0: 0.0, 1: 0.5, 2: 0.5, 3: 1.0, 4: 0.15, 5: 0.10}
 RESET_LENGTH = 8
 IGNORED_CYCLES = 2
 RESET_GUARD = 8
+RESET_RELEASE_LATEST = 4
 BIST_REFUSED_WITHIN = 10000
 BIST_DONE_AFTER = 22000
-VERTICAL_BLANKING = 64
 DELIVERED_MARGIN = 100
 FILL_LIMIT = 490
 OVERFLOW_MARGIN = 100
@@ -178,6 +180,11 @@ class Case:
         self.rules = RowRules()
         self.rules_early = None
         self.early_stopped = ()
+
+        # Blanking count with the pixel reset held as long and as short as
+        # the synchronizer allows, for H4 bit 28
+        self.blanking_long = BlankingCounter()
+        self.blanking_short = BlankingCounter()
         self.bus_cycle = 0
         self.reset_low = {kind: [(-BENCH_RESET_CYCLES, 0)] for kind in (PIXEL_RESET, LINK_RESET)}
         self.frame_high = False
@@ -271,6 +278,9 @@ class Case:
         controls = (flags & VALID, flags & LINE, flags & FRAME)
         resets = (self.reset_active(PIXEL_RESET, cycle - 1), self.reset_active(LINK_RESET, cycle - 1))
         self.rules.cycle(*controls, start, *resets)
+        late = self.reset_active(PIXEL_RESET, cycle - RESET_RELEASE_LATEST)
+        self.blanking_long.cycle(flags & FRAME, resets[0] or late)
+        self.blanking_short.cycle(flags & FRAME, resets[0] and late)
         if self.rules_early is not None:
             self.rules_early.cycle(*controls, start, *resets, stopped=self.early_stopped)
             if self.rules_early.state()[1:] != self.rules.state()[1:]:
@@ -284,14 +294,22 @@ class Case:
         flags = FRAME if frame_high else 0
         while cycles > 0:
             quiet = not self.rules.running() and self.rules_early is None
-            if quiet and not self.resets_pending(self.bus_cycle, self.bus_cycle + cycles - 1):
+            first = self.bus_cycle - RESET_RELEASE_LATEST
+            if quiet and not self.resets_pending(first, self.bus_cycle + cycles - 1):
                 self.follow(flags)
+                self.blanking_long.cycle(frame_high, cycles=cycles - 1)
+                self.blanking_short.cycle(frame_high, cycles=cycles - 1)
                 self.bus_cycle += cycles - 1
                 return
             self.follow(flags)
             cycles -= 1
 
     # Acceptance of packets and frame starts
+
+    def short_blanking(self):
+        if self.blanking_long.short() != self.blanking_short.short():
+            raise CaseError(f"{self.name}: H4 bit 28 at cycle {self.cycle} depends on when a reset or a D ends")
+        return self.blanking_short.short()
 
     def bus_state(self):
         for start, rise in self.resets:
@@ -352,6 +370,7 @@ class Case:
         self.command("D")
         self.rows.cycle(False, False, False)
         self.follow_idle(DRAIN_LEAST, False)
+        self.blanking_long.cycle(False, cycles=VERTICAL_BLANKING)
         self.note_frame(False)
         if self.rules.running() or self.rules_early is not None \
                 or self.resets_pending(self.bus_cycle, self.bus_cycle + PAIRS_PER_ROW):
@@ -481,10 +500,11 @@ class Case:
                 raise CaseError(f"{self.name}: rows off the row rules in a frame with slices enabled")
             self.status.last_rows = self.rows.last_rows
             self.status.rows_broken = self.rules.noted
+            self.status.short_blanking = self.short_blanking()
 
-            # Let the start cut the frame before while its last row may still be in the pipeline
-            if self.coded_until is not None and self.bus_cycle < self.coded_until + VERTICAL_BLANKING:
-                for entry in self.last_entries:
+            # Let a short blanking cut the frame before, and a start that ends its last row
+            if self.status.short_blanking or (self.coded_until is not None and self.bus_cycle < self.coded_until):
+                for entry in self.last_entries or ():
                     if entry is not None:
                         entry[0] = "T"
             lanes = encode_frame(image, settings, enables, self.frame_count, self.status)

@@ -18,6 +18,7 @@ RESET_BUDGET = 24
 RESET_QTABLE = (0x43322110, 0xDB987654)
 RESET_ENABLE = 0xF
 ROWS_MAX = 4095
+VERTICAL_BLANKING = 64
 
 # Two deliberately wrong rules. They exist only so that the tests can show
 # the row overrun that each of them causes. Never use them to make cases.
@@ -388,6 +389,7 @@ class Status:
     config_refused: bool = False
     last_rows: int = 0
     rows_broken: bool = False
+    short_blanking: bool = False
 
     def word(self, slice_index, enables):
         word = self.bist_failures & 0x1F
@@ -400,6 +402,7 @@ class Status:
         word |= int(self.rows_broken) << 11
         word |= (enables & 0xF) << 12
         word |= min(self.last_rows, ROWS_MAX) << 16
+        word |= int(self.short_blanking) << 28
         return word
 
 
@@ -426,7 +429,7 @@ def read_header(words):
     word = words[1]
     if word & 0xC:
         raise DecodeError("reserved bits of H1 are set")
-    if words[4] & 0xF0000000:
+    if words[4] & 0xE0000000:
         raise DecodeError("reserved bits of H4 are set")
     try:
         settings = Settings(
@@ -538,6 +541,28 @@ class RowRules:
         return any(0 < rows.row_cycles < PAIRS_PER_ROW for rows in self.slices)
 
 
+# Vertical blanking before a frame start
+
+class BlankingCounter:
+    def __init__(self):
+        self.count = VERTICAL_BLANKING
+
+    # Tell whether a frame start in the coming cycle sets H4 bit 28
+    def short(self):
+        return self.count < VERTICAL_BLANKING
+
+    # Follow clk_pix cycles of the bus
+    # pixel_reset is the synchronized reset in the cycle that registers the
+    # bus cycle, as in RowRules. A link reset does not reach the count.
+    def cycle(self, frame, pixel_reset=False, cycles=1):
+        if pixel_reset:
+            self.count = VERTICAL_BLANKING
+        elif frame:
+            self.count = 0
+        else:
+            self.count = min(self.count + cycles, VERTICAL_BLANKING)
+
+
 # Frames and lanes
 
 def slice_pairs(row, slice_index):
@@ -585,6 +610,10 @@ class DecodedLane:
     @property
     def rows_broken(self):
         return bool((self.status_word >> 11) & 1)
+
+    @property
+    def short_blanking(self):
+        return bool((self.status_word >> 28) & 1)
 
 
 def decode_lane(words, group_size=None, original=None):

@@ -1,5 +1,6 @@
 # Reference model tests
 
+import functools
 import os
 import random
 
@@ -14,6 +15,8 @@ from rawc_model import (
     RESERVE_STEP_12,
     ROWS_MAX,
     SYNC_WORD,
+    VERTICAL_BLANKING,
+    BlankingCounter,
     DecodeError,
     PAIRS_PER_ROW,
     RowCounter,
@@ -222,7 +225,7 @@ def test_rows_in_header():
             assert decode_lane(words, 2).last_rows == rows
     words = lanes[0]
     with pytest.raises(DecodeError):
-        read_header(words[:4] + [words[4] | 1 << 28] + [crc32(words[:4] + [words[4] | 1 << 28])])
+        read_header(words[:4] + [words[4] | 1 << 29] + [crc32(words[:4] + [words[4] | 1 << 29])])
 
 
 # Rows in the generated headers
@@ -421,16 +424,20 @@ def test_row_rules_overflow():
     assert not rules.noted
 
 
-def test_row_rules_in_header():
+@pytest.mark.parametrize("bit,flag", [(11, "rows_broken"), (28, "short_blanking")])
+def test_flag_in_header(bit, flag):
     image = images.flat_rows(1)
-    for broken in (False, True):
-        lanes = encode_frame(image, Settings(group_size=2), 0x9, 5, Status(rows_broken=broken, last_rows=2))
+    for value in (False, True):
+        lanes = encode_frame(image, Settings(group_size=2), 0x9, 5, Status(last_rows=2, **{flag: value}))
         for words in (lanes[0], lanes[3]):
-            assert (words[4] >> 11) & 1 == broken
+            assert (words[4] >> bit) & 1 == value
             assert crc32(words[:5]) == words[5]
             decoded = decode_lane(words, 2)
-            assert decoded.rows_broken == broken
+            assert getattr(decoded, flag) == value
             assert decoded.last_rows == 2
+
+
+def test_row_rules_start_needs_mark():
     with pytest.raises(ValueError):
         RowRules().cycle(True, False, True, start=True)
 
@@ -491,6 +498,125 @@ def test_generated_start_at_reset():
     case.idle(1)
     with pytest.raises(make_cases.CaseError, match="first cycles of a reset"):
         case.frame(images.flat_rows(1))
+
+
+# Vertical blanking
+
+def blanking_short(low_cycles):
+    counter = BlankingCounter()
+    counter.cycle(True)
+    for _ in range(low_cycles):
+        counter.cycle(False)
+    return counter.short()
+
+
+def test_blanking_count():
+    seen = {cycles: blanking_short(cycles) for cycles in (0, 1, 63, 64, 65, 70, 200)}
+    assert seen == {0: True, 1: True, 63: True, 64: False, 65: False, 70: False, 200: False}
+    assert not BlankingCounter().short()
+
+    # Count idles of many cycles at once
+    counter = BlankingCounter()
+    counter.cycle(True)
+    counter.cycle(False, cycles=63)
+    assert counter.short()
+    counter.cycle(False, cycles=5)
+    assert not counter.short()
+    counter.cycle(True, cycles=10)
+    assert counter.short()
+
+
+def test_blanking_pixel_reset():
+    # A reset in the blanking sets the count to 64
+    counter = BlankingCounter()
+    counter.cycle(True)
+    counter.cycle(False, cycles=10)
+    counter.cycle(False, pixel_reset=True)
+    assert not counter.short()
+    counter.cycle(False, cycles=3)
+    assert not counter.short()
+
+    # pix_frame high during the reset is ignored, and high after it counts
+    counter.cycle(True, pixel_reset=True)
+    assert not counter.short()
+    counter.cycle(True)
+    counter.cycle(False, cycles=30)
+    assert counter.short()
+
+
+def blanking_case(blanking, idle=None, **first_frame):
+    # Send a frame of one row and start the next after the blanking
+    case = rules_case()
+    case.frame(images.flat_rows(1), **first_frame)
+    case.idle(blanking if idle is None else idle)
+    case.frame(images.flat_rows(1), idle_before=blanking)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    return case
+
+
+def lane_marks(case, lane=0):
+    return [(mark, (words[4] >> 28) & 1) for mark, words in case.lanes[lane]]
+
+
+@pytest.mark.parametrize("blanking,marks", [
+    (1, [("T", 0), ("F", 1)]),
+    (63, [("T", 0), ("F", 1)]),
+    (64, [("F", 0), ("F", 0)]),
+    (70, [("F", 0), ("F", 0)]),
+])
+def test_generated_blanking(blanking, marks):
+    case = blanking_case(blanking)
+    for lane in range(4):
+        assert lane_marks(case, lane) == marks
+
+
+def test_generated_blanking_resets():
+    # A pixel reset in a short blanking clears the flag, and a link reset keeps it
+    for kind, flags in ((make_cases.PIXEL_RESET, 0x100), (make_cases.LINK_RESET, 0x200)):
+        case = rules_case()
+        case.frame(images.flat_rows(1))
+        case.idle(10)
+        case.reset(kind)
+        case.idle(16)
+        case.frame(images.flat_rows(1), idle_before=26)
+        case.idle(make_cases.VERTICAL_BLANKING)
+        words = case.lanes[3][-1][1]
+        assert (words[4] & 0x300, (words[4] >> 28) & 1) == (flags, kind == make_cases.LINK_RESET)
+        assert case.lanes[3][0][0] == "T"
+
+
+def test_generated_blanking_not_the_row_end():
+    # pix_frame falls inside the row, so the blanking counts from there
+    falls = make_cases.row_breaks({}, frame_falls=(0, 400))
+    case = blanking_case(142, idle=30, controls=falls)
+    assert lane_marks(case) == [("F", 0), ("F", 0)]
+
+    # A start that ends the row cuts the frame before without the flag
+    falls = make_cases.row_breaks({}, frame_falls=(0, 300))
+    case = blanking_case(100, controls=falls, last_row_cycles=400)
+    assert lane_marks(case) == [("T", 0), ("F", 0)]
+
+
+def test_generated_blanking_unsure():
+    # pix_frame high while the pixel reset may still be synchronized
+    case = rules_case()
+    cut = {0: {500: [lambda: case.reset(make_cases.PIXEL_RESET)]}}
+    case.frame(images.flat_rows(1), row_actions=make_cases.static_actions(cut))
+    case.idle(10)
+    with pytest.raises(make_cases.CaseError, match="bit 28"):
+        case.frame(images.flat_rows(1), idle_before=10)
+
+    # A D lasts at least 60 cycles, but may end before 64
+    for cycles in (0, 4):
+        case = rules_case()
+        case.frame(images.flat_rows(1))
+        case.drain()
+        case.idle(cycles)
+        if cycles:
+            case.frame(images.flat_rows(1), idle_before=1)
+        else:
+            with pytest.raises(make_cases.CaseError, match="bit 28"):
+                case.frame(images.flat_rows(1), idle_before=1)
 
 
 # Corrupted input
@@ -608,11 +734,14 @@ def driven_frames(path):
     # Collect the rows of every frame start on the bus, accepted or not, as a
     # slice takes them: from its mark a row runs for 512 cycles whatever the
     # bus does, a mark inside it is ignored, and the next frame start ends it.
-    # After a reset no mark starts a row.
+    # After a reset no mark starts a row. Each start also gets the cycles
+    # with pix_frame low before it, at least 64 after a pixel reset.
     frames = []
+    blankings = []
     frame_high = False
     following = False
     left = 0
+    low = VERTICAL_BLANKING
     with open(path) as handle:
         lines = handle.read().splitlines()
     assert lines[0].startswith("# generated by model/make_cases.py")
@@ -624,6 +753,7 @@ def driven_frames(path):
             data = int(fields[2], 16)
             if flags == 7 and not frame_high:
                 frames.append([])
+                blankings.append(low)
                 following = True
                 left = 0
             if flags == 7 and following and left == 0:
@@ -634,6 +764,7 @@ def driven_frames(path):
                 left -= 1
             following = following and bool(flags & 4)
             frame_high = bool(flags & 4)
+            low = 0 if frame_high else low + 1
         elif fields[0] in ("I", "D", "E"):
             cycles = int(fields[1], 16) if fields[0] == "I" else PAIRS_PER_ROW
             if not cycles:
@@ -645,9 +776,12 @@ def driven_frames(path):
                 left -= run
             following = following and high
             frame_high = high
+            low = 0 if frame_high else low + cycles
         elif fields[0] == "R":
             following = False
-    return frames
+            if int(fields[1], 16) & 1:
+                low = max(low, VERTICAL_BLANKING)
+    return frames, blankings
 
 
 def matches(decoded, rows, slice_index):
@@ -665,11 +799,14 @@ def matches(decoded, rows, slice_index):
     return True
 
 
-@pytest.mark.parametrize("run", RUNS)
-def test_case_files(run):
+@functools.lru_cache(maxsize=None)
+def matched_lanes(run):
+    # Match each lane frame to the driven frame that it codes
     folder = os.path.join(CASES, run)
-    frames = driven_frames(os.path.join(folder, "drive.txt"))
+    frames, blankings = driven_frames(os.path.join(folder, "drive.txt"))
+    lanes = []
     for slice_index in range(4):
+        matched = []
         position = 0
         for number, (mark, words) in enumerate(read_lane(os.path.join(folder, f"lane{slice_index}.txt"))):
             decoded = decode_lane(words, CASE_GROUP_SIZE)
@@ -677,10 +814,44 @@ def test_case_files(run):
             while position < len(frames) and not matches(decoded, frames[position], slice_index):
                 position += 1
             assert position < len(frames), f"lane {slice_index} frame {number} matches no driven frame"
+            matched.append((mark, decoded, position))
+            position += 1
+        lanes.append(matched)
+    return frames, blankings, lanes
+
+
+def mark_before(decoded, rows_before):
+    # Give the mark of the lane frame before, or None where a reset or an
+    # overflow decides it, or where the start ended a row of the frame before
+    if decoded.short_blanking:
+        return "T"
+    if decoded.status_word & 0x380 or any(len(row) < PAIRS_PER_ROW for row in rows_before):
+        return None
+    return "F"
+
+
+def blanking_pairs(run):
+    # List each lane frame that follows the lane frame of the driven frame before
+    frames, blankings, lanes = matched_lanes(run)
+    pairs = []
+    for matched in lanes:
+        for (mark, _, before), (_, decoded, position) in zip(matched, matched[1:]):
+            if before == position - 1:
+                pairs.append((blankings[position], mark, mark_before(decoded, frames[before])))
+    return pairs
+
+
+@pytest.mark.parametrize("run", RUNS)
+def test_case_files(run):
+    frames, blankings, lanes = matched_lanes(run)
+    for matched in lanes:
+        for mark, decoded, position in matched:
             whole = sum(1 for row in frames[position] if len(row) == 512)
             if mark == "F":
                 assert whole == len(decoded.rows)
-            position += 1
+            assert decoded.short_blanking == (blankings[position] < VERTICAL_BLANKING)
+    for blanking, mark, expected in blanking_pairs(run):
+        assert expected in (None, mark), f"{run}: frame before a blanking of {blanking} cycles is {mark}"
     print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one")
 
 
