@@ -1042,9 +1042,55 @@ def limit_rows(case):
     case.idle(VERTICAL_BLANKING)
 
 
+# A frame start after a vertical blanking under 64 cycles sets H4 bit 28 and
+# may cut the frame before, and a longer blanking must leave it whole. Each
+# blanking from 1 to 70 cycles follows a frame of one row at Q = 32, first
+# with flat rows, whose padding is largest at the row's end, then with noise
+# rows, which code the most bits.
+LONGEST_SWEPT_BLANKING = 70
+SHORT_BLANKING = 10
+
+
+def sweep_image(content, index):
+    if content == "flat":
+        return images.flat_rows(1)
+    return images.noise_rows(1, seed=1600 + index)
+
+
+def blanking_sweep(case):
+    case.packet(BUDGET, 32)
+    case.idle(VERTICAL_BLANKING)
+
+    # Sweep the blanking after flat rows, then after noise rows
+    for content in ("flat", "noise"):
+        case.frame(sweep_image(content, 0))
+        for blanking in range(1, LONGEST_SWEPT_BLANKING + 1):
+            case.idle(blanking)
+            case.frame(sweep_image(content, blanking), idle_before=blanking)
+        case.idle(VERTICAL_BLANKING)
+
+    # Reset each side in a short blanking
+    # A pixel reset sets the count to 64, and a link reset leaves it.
+    for kind in (PIXEL_RESET, LINK_RESET):
+        case.frame(images.flat_rows(1))
+        case.idle(SHORT_BLANKING)
+        case.reset(kind)
+        case.idle(RESET_LENGTH + RESET_GUARD)
+        case.frame(images.flat_rows(1), idle_before=SHORT_BLANKING + RESET_LENGTH + RESET_GUARD)
+        case.idle(VERTICAL_BLANKING)
+
+    # Reset the pixel side in a frame that goes on, then blank it briefly
+    pixel_cut = {0: {200: [lambda: case.reset(PIXEL_RESET)]}}
+    case.frame(images.flat_rows(1), row_actions=static_actions(pixel_cut))
+    case.idle(SHORT_BLANKING)
+    case.frame(images.flat_rows(1), idle_before=SHORT_BLANKING)
+    case.idle(VERTICAL_BLANKING)
+
+
 # H4 bit 11 reports the frame before. Breaks with slices enabled keep the
 # image's pixels on the bus, so each slice still codes the image. The bench
-# takes twelve runs at most, so this run ends with the rowlimit script.
+# takes twelve runs at most, so this run also sweeps the vertical blanking
+# and ends with the rowlimit script.
 NO_VALID = FRAME
 INNER_MARK = VALID | LINE | FRAME
 
@@ -1177,6 +1223,8 @@ def rowrules(group_size):
     case.idle(VERTICAL_BLANKING)
     case.frame(scene.rows(1, first_row=45))
     case.idle(VERTICAL_BLANKING)
+
+    blanking_sweep(case)
 
     # Play the marks and frames of the rowlimit run
     limit_rows(case)

@@ -855,6 +855,22 @@ def test_case_files(run):
     print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one")
 
 
+SWEPT_BLANKINGS = range(1, 71)
+
+
+def test_blanking_sweep():
+    # Every blanking from 1 to 70 cycles, after flat and after noise rows, on every lane
+    found = {}
+    for blanking, mark, expected in blanking_pairs("rowrules"):
+        if expected is not None and blanking in SWEPT_BLANKINGS:
+            found.setdefault(blanking, []).append(mark)
+    for blanking in SWEPT_BLANKINGS:
+        marks = found.get(blanking, [])
+        assert len(marks) >= 8, f"blanking of {blanking} cycles follows {len(marks)} lane frames"
+        assert set(marks) == {"T" if blanking < VERTICAL_BLANKING else "F"}
+    print(f"rowrules: {sum(len(marks) for marks in found.values())} lane frames before a swept blanking")
+
+
 # Long idles
 
 def frame_gaps(lines):
