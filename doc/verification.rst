@@ -39,8 +39,13 @@ command                     meaning
 ``tests/cases/NAME/laneS.txt`` (S from 0 to 3) lists the words expected on
 lane S, frame by frame. A line ``F n`` or ``T n`` opens a frame of ``n``
 words (``n`` in hexadecimal), which follow one per line as 8 hexadecimal digits. ``F`` frames must
-arrive whole. A ``T`` frame may be cut by a reset or an overflow: the words
-that arrive must be a prefix of it, and the next frame's header follows.
+arrive whole. A ``T`` frame may be cut, and the words that arrive must then be
+a prefix of it, followed by the next frame's header. The generator marks a
+frame ``T`` when a reset or an overflow may cut it, when the next frame's
+header carries H4 bit 28 because the vertical blanking before that start was
+under 64 cycles, and when that start ends a row of the frame that is still
+running. A frame followed by 64 or more cycles of blanking is therefore ``F``
+unless a reset or an overflow comes first.
 
 The bench builds 32-bit words from the 16-bit transfers, high half first,
 and drops a half word that a reset cuts.
@@ -126,7 +131,13 @@ test=rowrules      from release 1.3.1, in place of rowlimit, whose script it pla
                    after, a break with some and with every slice disabled, after
                    the overflow of three slices, around a link reset and a pixel
                    reset and in a frame refused by BIST, each checked in H4 bit
-                   11 of the header that follows
+                   11 of the header that follows; from release 1.4 also every
+                   vertical blanking from 1 to 70 cycles, after frames of one
+                   flat row and again after frames of one noise row at 8 bpp,
+                   a pixel and a link reset in a blanking of 26 cycles, and a
+                   blanking of 10 cycles after a frame cut by a pixel reset,
+                   each checked in H4 bit 28, with the frame before whole from
+                   64 cycles on
 test=longidle      five frames of two rows, each after the first following an idle
                    of 11 us (1,320 cycles) with both clocks running, in which every
                    clock gate closes; the idles keep ``link_hold`` low, raise it on
@@ -136,7 +147,7 @@ test=longidle      five frames of two rows, each after the first following an id
 =================  ================================================================
 
 Every run has a watchdog and ends in ``BENCH PASS``. In Verilator the twelve
-runs of ``design.json`` take about 4 seconds together and the memfault run
+runs of ``design.json`` take about 5 seconds together and the memfault run
 about 6.
 
 The memfault run needs the fault injector, which reaches into the kit's
