@@ -55,7 +55,9 @@ rows per frame                            no limit (2,160 for the sensor)
 ========================================  ===========================================
 
 A frame that starts after a vertical blanking of 64 cycles or more leaves
-the lane frame before it whole. The block counts the cycles with
+the lane frame before it whole, unless a row of that frame is still running
+(its ``pix_frame`` fell inside the row, which breaks the row rules), because
+the start ends that row. The block counts the cycles with
 ``pix_frame`` low since it was last high, and H4 bit 28 of a frame's header
 is set when the count in the cycle of its accepted start is under 64 (from
 release 1.4, 0 up to 1.3.2). The words that the lanes then deliver of the
@@ -63,7 +65,8 @@ frame before are a prefix of it, ended by the new frame's header. The bit
 does not tell whether words were lost, only that the blanking broke the rule.
 Every enabled slice carries the same value. A pixel reset sets the count to
 64, so the first frame after it is not flagged unless its own blanking is
-short, and a link reset does not change the count.
+short. The count follows ``pix_frame`` during a link reset as at any other
+time.
 
 The block accepts a frame start unless a reset is in progress (*Resets*
 gives the cycles around it) or a BIST has been requested and has not ended.
@@ -146,7 +149,8 @@ While either reset or its synchronized copy is active, ``link_valid`` is
 low and the pixel bus is ignored. The only exceptions are the row count of
 a frame accepted before a link reset, which goes on during it (*Rows of the
 last frame*), and the rows that the slices still follow when a link reset
-comes, whose breaks count (*Row rules*). A packet or frame start in the first two
+comes, whose breaks count (*Row rules*), and the count of vertical blanking
+(*Pixel bus*), which follows ``pix_frame`` through a link reset. A packet or frame start in the first two
 ``clk_pix`` cycles after either reset rises is ignored, and one from the
 fifth cycle on is accepted. An ignored packet sets no flag. After any reset
 the lanes restart with a header, and the words received before it are a
