@@ -832,9 +832,9 @@ with the sign-off configuration ``signoff/rawc-NAME.toml``, and
 ``ECO_START_SYNTH`` its synthesized netlist). Release 1.1 (the rows of the
 last frame in H4, *Interface*) was the first such change, made on release
 1.0. Release 1.2 took its sources into the main line and was built again
-from the RTL. Release 1.3.1 (H4 bit 11, ``eco/row_rules/``) is the second,
-made on release 1.3 after the metal-only stage refused it
-(``runs/eco_row_rules.rst``). The file ``eco/NAME/release`` names the release
+from the RTL. Release 1.3.1 (H4 bit 11, in ``eco/row_rules/`` at its release commit) is
+the second, made on release 1.3 after the metal-only stage refused it
+(``runs/eco_row_rules.rst``), and release 1.4 took it into the main line. The file ``eco/NAME/release`` names the release
 that a change makes, whose views ``make eco-views ECO=NAME`` copies to
 ``views/release-RELEASE/``, and ``make eco-signoff ECO=NAME`` signs the
 layout off with the kit's extra DRC rules, the project's own checks and the
@@ -1016,7 +1016,7 @@ it cannot lay in, and says why:
 * a new register whose branch has no free spare flop (``no free spare flop
   on`` and the gate or root, for example ``no free spare flop on
   g_slice[2].u_slice.u_clock_gate.u_cell``), which is so for every register
-  behind one of the 47 gates without spare flops;
+  behind one of the 45 gates without spare flops;
 * an XOR-type cell with no form within reach (``no free XOR form within
   reach for``);
 * a net that no spare buffer brings within the plan's margin (``net ...

@@ -40,11 +40,14 @@ source $::env(ECO_SPARES)
 puts "eco metal: [llength $eco_spare_cells] spare cells, [llength $eco_new_registers] new and\
     [llength $eco_changed_registers] changed registers, [llength $eco_free_spares] free spares"
 
-# Count the spare set of the settings against the free spares
-if {[info exists spare_kinds]} {
-    set listed [expr {[llength $spare_groups] * [tcl::mathop::+ {*}[lmap {kind master count} $spare_kinds { set count }]]}]
-    puts "eco metal: [llength $eco_free_spares] of the $listed spares of the spare set are free"
+# Count the layout's spares against the free spares
+set listed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} {
+        incr listed
+    }
 }
+puts "eco metal: [llength $eco_free_spares] of the $listed spares in the layout are free"
 
 # Index the frozen registers by their RTL name
 # The database escapes the brackets of names, which the netlists do not.
