@@ -173,13 +173,14 @@ set scan_flop_twins {
 set sync_first_stage *_sync.stage1*
 
 # Clock trees
-# Eight buffers after each slice gate and six after the clk_link pin give the
-# registers' branches the lead over the macro branches that the floorplan
-# derives (Floorplan, Clock structure). The eighth, new in release 1.2, brings
-# the slice pipelines level with the registers behind the unit gates.
+# Six buffers after each slice gate and six after the clk_link pin give the
+# registers' branches the lead over the macro branches (Floorplan, Clock
+# structure). The slice chains are the longest branch of clk_pix, to which
+# the tree builder pads every other, so each buffer of theirs adds 0.1 ns to
+# the whole clock's latency.
 set clock_chain_cell sg13g2_buf_8
 set clock_root_cell sg13g2_buf_16
-set gate_delay_buffers 8
+set gate_delay_buffers 6
 set link_delay_buffers 6
 # Clock leaves whose earliest register lies further than branch_spread before
 # the latest, in sign-off's extraction of the routed design, get a balance
