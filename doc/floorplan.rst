@@ -176,7 +176,7 @@ part                   structure
                        of the four rate-buffer branches, five loads in all.
 slice clock gates      Each slice gate is placed in the south channel of its column, 40 um
                        from the clock pins of its first two row buffers. The gate drives a chain
-                       of eight sg13g2_buf_8, which feeds the slice's registers, and the branch
+                       of six sg13g2_buf_8, which feeds the slice's registers, and the branch
                        to the third row buffer.
 unit clock gates       The 47 gates of the idle units (*Architecture*, section Clock gating)
                        stay where placement puts them, beside their registers. The tree builder
@@ -225,9 +225,9 @@ nothing to the register side.
 ==========================  ===============  ===============  ======================================
 figure                      slow             fast             basis
 ==========================  ===============  ===============  ======================================
-``clk_pix`` register        about 2.0 ns     about 0.9 ns     root, gate, chain and the register
-latency                                                       tree
-``clk_link`` register       about 1.5 ns     about 0.7 ns     chain and the register tree
+``clk_pix`` register        about 2.5 ns     about 1.05 ns    root, gate, chain and the register
+latency                                                       tree, set by the slice chains (below)
+``clk_link`` register       about 2.1 ns     about 0.9 ns     chain and the register tree
 latency
 levels from pin to          24 or fewer      \-               buffers, inverters, gates and the root
 register                                                      counted
@@ -251,6 +251,22 @@ at fast lies below every need derived here. The chains set the lead: each
 sg13g2_buf_8 adds about 0.1 ns at slow and 0.045 ns at fast. The rate buffers
 get more lead than they need, because a branch from the pin is the shortest
 way. Their inputs keep over 5 ns of setup, and their read paths gain.
+
+The slice chains also set the latency of all of ``clk_pix``. The branch from
+the pin through a slice gate, its chain and the slice's register tree (1,121
+registers) is the longest of the clock, and the tree builder pads every other
+branch, those of the unit gates and of the root's own registers, to end level
+with it. Each chain buffer therefore adds about 0.1 ns to the latency of
+every register at slow. With eight of them (releases 1.2 to 1.3.2) the mean
+latency was 2.70 ns at slow, against the plan's 2.0 ns, because the routed
+clock nets come out about 1.5 times longer than the tree builder's estimate
+(their route runs round the macros), and the routed stage then pads the
+slices again to meet the skew. Release 1.4 builds six, which takes the mean
+to 2.45 ns at slow and 1.04 ns at fast on ``clk_pix`` and still gives the
+row buffers the plan's floor of 0.35 ns of lead at fast. A seventh buffer
+would restore the margin of the row buffers' need below for 0.1 ns more
+latency. The ``clk_link`` registers sit at 2.07 ns at slow, above the plan's
+1.5 ns for the same reason of routed length.
 
 Port budgets are timed from the clock at the registers (section Port
 budgets), so the chains add nothing to the budget of a port. The insertion
