@@ -53,9 +53,6 @@ module rawc_status #(
 
   localparam logic [31:0] CRC_AFTER_SYNC = crc_word(CRC_INIT, SYNC_WORD);
 
-  // What H4 bit 11 adds to the CRC of a header, by the CRC's linearity
-  localparam logic [31:0] ROW_RULES_TERM = crc_word(32'd0, 32'h00000800);
-
   logic        header_busy;
   logic [2:0]  word_index;
   logic [2:0]  next_index;
@@ -69,11 +66,6 @@ module rawc_status #(
   logic        header_enable;
   logic        frame_broken;
   logic        broken_q;
-  logic        row_rules_set;
-
-  // The CRC's next state without H4 bit 11, kept as a net of its own so
-  // that an ECO joins bit 11 to it with one XOR a bit (release 1.3.1)
-  (* keep *) logic [31:0] crc_plain;
 
   // Gate the header registers between headers
   assign header_enable = pix_rst || frame_start || header_busy;
@@ -124,10 +116,8 @@ module rawc_status #(
     end
   end
 
-  // Note a break of the row rules in the accepted frame, and hold the
-  // note of the frame before for its header (release 1.3.1)
-  // A slice reports a break from the second to the 512th cycle of each row
-  // that it follows. The cycle of a frame start opens the new frame's note.
+  // Note a break of the row rules, and hold the note of the frame before
+  // A break in the cycle of a frame start belongs to the new frame.
   always_ff @(posedge clk) begin
     if (pix_rst) begin
       frame_broken <= 1'b0;
@@ -140,29 +130,26 @@ module rawc_status #(
     end
   end
 
-  // H4 is loaded in this cycle and the CRC takes it, with bit 11 set
-  assign row_rules_set = status_carry && !frame_start && broken_q;
-
-  // Build the words shared by all slices, slice fields and flags zero
+  // Build the words shared by all slices, slice flags zero
   always_comb begin
     case (next_index)
       3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
       3'd2:    common_word = qtable[31:0];
       3'd3:    common_word = qtable[63:32];
-      3'd4:    common_word = {4'd0, rows_q, enable, 12'd0};
+      3'd4:    common_word = {4'd0, rows_q, enable, broken_q, 11'd0};
       default: common_word = SYNC_WORD;
     endcase
   end
 
   // Run the shared CRC over H0 to H4
-  // The common words leave H4 bit 11 at 0, and its term is added when the
-  // CRC takes H4.
-  assign crc_plain = pix_rst ? CRC_INIT :
-                     frame_start ? CRC_AFTER_SYNC :
-                     (header_busy && (word_index <= 3'd3)) ? crc_word(crc_q, common_word) : crc_q;
-
   always_ff @(posedge clk_header) begin
-    crc_q <= crc_plain ^ ((row_rules_set && !pix_rst) ? ROW_RULES_TERM : 32'd0);
+    if (pix_rst) begin
+      crc_q <= CRC_INIT;
+    end else if (frame_start) begin
+      crc_q <= CRC_AFTER_SYNC;
+    end else if (header_busy && (word_index <= 3'd3)) begin
+      crc_q <= crc_word(crc_q, common_word);
+    end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -177,7 +164,6 @@ module rawc_status #(
     logic [10:0] status_bits;
     logic [31:0] word_q;
     logic [31:0] word_next;
-    (* keep *) logic word_11;
 
     // Keep sticky flags until a header carries them
     assign carried = status_carry && enable[s];
@@ -213,20 +199,10 @@ module rawc_status #(
       endcase
     end
 
-    // H4 bit 11 is the same on every lane (release 1.3.1)
-    // The common word leaves it at 0 in H4, so it joins the bit's next
-    // state, kept as a net of its own, with one OR.
-    assign word_11 = header_load ? word_next[11] : word_q[11];
-
     always_ff @(posedge clk_header) begin
       if (header_load) begin
-        word_q[31:12] <= word_next[31:12];
-        word_q[10:0]  <= word_next[10:0];
+        word_q <= word_next;
       end
-    end
-
-    always_ff @(posedge clk_header) begin
-      word_q[11] <= word_11 || row_rules_set;
     end
 
     assign hdr_word[32*s+31:32*s] = word_q;
