@@ -53,6 +53,34 @@ module rawc_status #(
 
   localparam logic [31:0] CRC_AFTER_SYNC = crc_word(CRC_INIT, SYNC_WORD);
 
+  // List the state or data bits that reach each bit of the next CRC state
+  function automatic logic [31:0][31:0] crc_taps(input logic from_data);
+    logic [31:0][31:0] taps;
+    logic [31:0]       column;
+    taps = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = from_data ? crc_word(32'd0, 32'd1 << i) : crc_word(32'd1 << i, 32'd0);
+      for (int j = 0; j < 32; j++) begin
+        taps[j][i] = column[j];
+      end
+    end
+    return taps;
+  endfunction
+
+  localparam logic [31:0][31:0] STATE_TAPS = crc_taps(1'b0);
+  localparam logic [31:0][31:0] DATA_TAPS  = crc_taps(1'b1);
+
+  // Advance the CRC by one word for the hardware
+  // Each bit is one XOR reduction of its taps, which maps to a balanced tree,
+  // where the bit-serial loop of crc_word gave a chain of twelve XORs.
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] state;
+    for (int j = 0; j < 32; j++) begin
+      state[j] = ^{crc & STATE_TAPS[j], data & DATA_TAPS[j]};
+    end
+    return state;
+  endfunction
+
   logic        header_busy;
   logic [2:0]  word_index;
   logic [2:0]  next_index;
@@ -148,7 +176,7 @@ module rawc_status #(
     end else if (frame_start) begin
       crc_q <= CRC_AFTER_SYNC;
     end else if (header_busy && (word_index <= 3'd3)) begin
-      crc_q <= crc_word(crc_q, common_word);
+      crc_q <= crc_step(crc_q, common_word);
     end
   end
 
@@ -194,7 +222,7 @@ module rawc_status #(
       case (next_index)
         3'd1:    word_next = common_word | 32'(s);
         3'd4:    word_next = common_word | {21'd0, status_bits};
-        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_word(32'd0, {21'd0, word_q[10:0]});
+        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_step(32'd0, {21'd0, word_q[10:0]});
         default: word_next = common_word;
       endcase
     end
