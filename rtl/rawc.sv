@@ -44,6 +44,7 @@ module rawc #(
   logic         bist_completed;
   logic         scan_unused;
   logic [3:0]   row_broken;
+  logic         blanking_short;
 
   // Synchronize both resets into both clocks
   rawc_sync u_pix_reset_sync (
@@ -103,7 +104,8 @@ module rawc #(
     .bist_start     (bist_start),
     .packet_refused (packet_refused),
     .frame_refused  (frame_refused),
-    .last_rows      (last_rows)
+    .last_rows      (last_rows),
+    .blanking_short (blanking_short)
   );
 
   rawc_status #(
@@ -124,6 +126,7 @@ module rawc #(
     .bist_completed (bist_completed),
     .last_rows      (last_rows),
     .row_broken     (row_broken),
+    .blanking_short (blanking_short),
     .hdr_word       (hdr_word),
     .hdr_valid      (hdr_valid)
   );

@@ -19,7 +19,8 @@ module rawc_config (
   output logic        bist_start,
   output logic        packet_refused,
   output logic        frame_refused,
-  output logic [11:0] last_rows
+  output logic [11:0] last_rows,
+  output logic        blanking_short
 );
 
   localparam logic [7:0]  PACKET_KEY     = 8'hA5;
@@ -32,6 +33,7 @@ module rawc_config (
   localparam logic [63:0] RESET_QTABLE   = 64'hDB987654_43322110;
   localparam logic [3:0]  RESET_ENABLE   = 4'hF;
   localparam logic [11:0] ROWS_FULL      = 12'hFFF;
+  localparam logic [6:0]  BLANKING_LONG  = 7'd64;
 
   logic        bus_ignored;
   logic [1:0]  quiet_count;
@@ -57,6 +59,7 @@ module rawc_config (
   logic [11:0] row_count;
   logic        clk_settings;
   logic        settings_enable;
+  logic [6:0]  blanking_count;
 
   // Ignore the bus during either reset and two cycles after it
   always_ff @(posedge clk) begin
@@ -153,6 +156,28 @@ module rawc_config (
       frame_refused  <= frame_begins && bist_held;
       bist_start     <= bist_packet;
       packet_refused <= packet_refuse;
+    end
+  end
+
+  // Count the cycles of vertical blanking, up to 64
+  // The count follows the pin rather than frame_q, whose reset value would
+  // clear it in the first cycle after a pixel reset. Bit 6 is set only at 64.
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      blanking_count <= BLANKING_LONG;
+    end else if (pix_frame) begin
+      blanking_count <= 7'd0;
+    end else if (!blanking_count[6]) begin
+      blanking_count <= blanking_count + 7'd1;
+    end
+  end
+
+  // Note a short blanking before the accepted frame
+  always_ff @(posedge clk) begin
+    if (pix_rst) begin
+      blanking_short <= 1'b0;
+    end else if (frame_begins && !bist_held) begin
+      blanking_short <= !blanking_count[6];
     end
   end
 

@@ -18,6 +18,7 @@ module rawc_status #(
   input  logic         bist_completed,
   input  logic [11:0]  last_rows,
   input  logic [3:0]   row_broken,       // slice s in bit s
+  input  logic         blanking_short,
   output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
   output logic [3:0]   hdr_valid
 );
@@ -164,7 +165,7 @@ module rawc_status #(
       3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
       3'd2:    common_word = qtable[31:0];
       3'd3:    common_word = qtable[63:32];
-      3'd4:    common_word = {4'd0, rows_q, enable, broken_q, 11'd0};
+      3'd4:    common_word = {3'd0, blanking_short, rows_q, enable, broken_q, 11'd0};
       default: common_word = SYNC_WORD;
     endcase
   end
