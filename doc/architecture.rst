@@ -101,6 +101,44 @@ included, and computes the padding once for itself and the packer. It never
 looks at the physical rate-buffer level, so the stream does not depend on
 ``link_hold`` and a decoder can replay every decision.
 
+Tail of a row
+~~~~~~~~~~~~~
+
+A new frame start flushes the slice pipeline, so the last row of a frame must
+have left it before the flush arrives. Count the cycles from bus cycle *L*,
+which carries the row's 512th pair, with *G* the group size:
+
+=================  ==========================================================
+cycle              event
+=================  ==========================================================
+L + 2              pair 511 is in stage 1, behind the pin register
+L + 7              its reconstructed residuals reach the entropy coder and
+                   the packer
+L + 8              the last group's code is registered
+L + 9              the row's padding, which takes it to exactly 8Q words, is
+                   registered
+L + 9 + G/2        the pair's chunk, after the packer's delay line, is
+                   appended with the padding and finishes the row's words
+L + 9 + G          the last of them leaves the queue, which holds at most
+                   G/2 words and gives one a cycle
+L + 10 + G         the last write enable reaches the rate buffer
+=================  ==========================================================
+
+The content and the budget change only how many words the last chunk
+finishes, never when, and the queue bound holds at every budget from 4 to
+8 bpp. A frame start on the bus in cycle *T* gives ``frame_start`` in *T* + 1,
+and in *T* + 2 the flush, the new configuration and the new frame's first
+header word, which blocks the queue, all arrive. Every word of the old row
+must therefore leave the queue by *T* + 1 and reach the rate buffer's write
+enable by *T* + 2. After a vertical blanking of 64 cycles, *T* is at least
+*L* + 65, which leaves 57 - G cycles of margin: 55 for the RTL's ``GROUP_SIZE``
+of 2, 53 for 4 and 49 for 8. In the bench's virus, budgets and flatnoise
+runs the last write came exactly at *L* + 10 + G for each group size.
+
+This holds for a row that keeps the row rules. When ``pix_frame`` falls inside
+the last row, that row still runs for 512 cycles, and a start 64 cycles after
+the fall can end it early (*Interface*, section Row rules).
+
 Reconstruct loop
 ----------------
 
