@@ -146,7 +146,8 @@ module rawc_status #(
   end
 
   // Note a break of the row rules, and hold the note of the frame before
-  // A break in the cycle of a frame start belongs to the new frame.
+  // A report in the cycle of frame_start comes from the start's own line mark,
+  // so it is dropped. A row that the start ends has broken a cycle earlier.
   always_ff @(posedge clk) begin
     if (pix_rst) begin
       frame_broken <= 1'b0;
