@@ -18,6 +18,7 @@ module rawc_status #(
   input  logic         bist_completed,
   input  logic [11:0]  last_rows,
   input  logic [3:0]   row_broken,       // slice s in bit s
+  input  logic         blanking_short,
   output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
   output logic [3:0]   hdr_valid
 );
@@ -53,8 +54,33 @@ module rawc_status #(
 
   localparam logic [31:0] CRC_AFTER_SYNC = crc_word(CRC_INIT, SYNC_WORD);
 
-  // What H4 bit 11 adds to the CRC of a header, by the CRC's linearity
-  localparam logic [31:0] ROW_RULES_TERM = crc_word(32'd0, 32'h00000800);
+  // List the state or data bits that reach each bit of the next CRC state
+  function automatic logic [31:0][31:0] crc_taps(input logic from_data);
+    logic [31:0][31:0] taps;
+    logic [31:0]       column;
+    taps = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = from_data ? crc_word(32'd0, 32'd1 << i) : crc_word(32'd1 << i, 32'd0);
+      for (int j = 0; j < 32; j++) begin
+        taps[j][i] = column[j];
+      end
+    end
+    return taps;
+  endfunction
+
+  localparam logic [31:0][31:0] STATE_TAPS = crc_taps(1'b0);
+  localparam logic [31:0][31:0] DATA_TAPS  = crc_taps(1'b1);
+
+  // Advance the CRC by one word for the hardware
+  // Each bit is one XOR reduction of its taps, which maps to a balanced tree,
+  // where the bit-serial loop of crc_word gave a chain of twelve XORs.
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] state;
+    for (int j = 0; j < 32; j++) begin
+      state[j] = ^{crc & STATE_TAPS[j], data & DATA_TAPS[j]};
+    end
+    return state;
+  endfunction
 
   logic        header_busy;
   logic [2:0]  word_index;
@@ -69,11 +95,6 @@ module rawc_status #(
   logic        header_enable;
   logic        frame_broken;
   logic        broken_q;
-  logic        row_rules_set;
-
-  // The CRC's next state without H4 bit 11, kept as a net of its own so
-  // that an ECO joins bit 11 to it with one XOR a bit (release 1.3.1)
-  (* keep *) logic [31:0] crc_plain;
 
   // Gate the header registers between headers
   assign header_enable = pix_rst || frame_start || header_busy;
@@ -124,10 +145,9 @@ module rawc_status #(
     end
   end
 
-  // Note a break of the row rules in the accepted frame, and hold the
-  // note of the frame before for its header (release 1.3.1)
-  // A slice reports a break from the second to the 512th cycle of each row
-  // that it follows. The cycle of a frame start opens the new frame's note.
+  // Note a break of the row rules, and hold the note of the frame before
+  // A report in the cycle of frame_start comes from the start's own line mark,
+  // so it is dropped. A row that the start ends has broken a cycle earlier.
   always_ff @(posedge clk) begin
     if (pix_rst) begin
       frame_broken <= 1'b0;
@@ -140,29 +160,26 @@ module rawc_status #(
     end
   end
 
-  // H4 is loaded in this cycle and the CRC takes it, with bit 11 set
-  assign row_rules_set = status_carry && !frame_start && broken_q;
-
-  // Build the words shared by all slices, slice fields and flags zero
+  // Build the words shared by all slices, slice flags zero
   always_comb begin
     case (next_index)
       3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
       3'd2:    common_word = qtable[31:0];
       3'd3:    common_word = qtable[63:32];
-      3'd4:    common_word = {4'd0, rows_q, enable, 12'd0};
+      3'd4:    common_word = {3'd0, blanking_short, rows_q, enable, broken_q, 11'd0};
       default: common_word = SYNC_WORD;
     endcase
   end
 
   // Run the shared CRC over H0 to H4
-  // The common words leave H4 bit 11 at 0, and its term is added when the
-  // CRC takes H4.
-  assign crc_plain = pix_rst ? CRC_INIT :
-                     frame_start ? CRC_AFTER_SYNC :
-                     (header_busy && (word_index <= 3'd3)) ? crc_word(crc_q, common_word) : crc_q;
-
   always_ff @(posedge clk_header) begin
-    crc_q <= crc_plain ^ ((row_rules_set && !pix_rst) ? ROW_RULES_TERM : 32'd0);
+    if (pix_rst) begin
+      crc_q <= CRC_INIT;
+    end else if (frame_start) begin
+      crc_q <= CRC_AFTER_SYNC;
+    end else if (header_busy && (word_index <= 3'd3)) begin
+      crc_q <= crc_step(crc_q, common_word);
+    end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -177,7 +194,6 @@ module rawc_status #(
     logic [10:0] status_bits;
     logic [31:0] word_q;
     logic [31:0] word_next;
-    (* keep *) logic word_11;
 
     // Keep sticky flags until a header carries them
     assign carried = status_carry && enable[s];
@@ -208,25 +224,15 @@ module rawc_status #(
       case (next_index)
         3'd1:    word_next = common_word | 32'(s);
         3'd4:    word_next = common_word | {21'd0, status_bits};
-        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_word(32'd0, {21'd0, word_q[10:0]});
+        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_step(32'd0, {21'd0, word_q[10:0]});
         default: word_next = common_word;
       endcase
     end
 
-    // H4 bit 11 is the same on every lane (release 1.3.1)
-    // The common word leaves it at 0 in H4, so it joins the bit's next
-    // state, kept as a net of its own, with one OR.
-    assign word_11 = header_load ? word_next[11] : word_q[11];
-
     always_ff @(posedge clk_header) begin
       if (header_load) begin
-        word_q[31:12] <= word_next[31:12];
-        word_q[10:0]  <= word_next[10:0];
+        word_q <= word_next;
       end
-    end
-
-    always_ff @(posedge clk_header) begin
-      word_q[11] <= word_11 || row_rules_set;
     end
 
     assign hdr_word[32*s+31:32*s] = word_q;
