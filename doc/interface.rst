@@ -59,7 +59,8 @@ the lane frame before it whole, unless a row of that frame is still running
 (its ``pix_frame`` fell inside the row, which breaks the row rules), because
 the start ends that row. The block counts the cycles with
 ``pix_frame`` low since it was last high, and H4 bit 28 of a frame's header
-is set when the count in the cycle of its accepted start is under 64 (from
+is set when fewer than 64 such cycles come just before the cycle of its
+accepted start, in which ``pix_frame`` is high (from
 release 1.4, 0 up to 1.3.2). The words that the lanes then deliver of the
 frame before are a prefix of it, ended by the new frame's header. The bit
 does not tell whether words were lost, only that the blanking broke the rule.

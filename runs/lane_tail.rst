@@ -120,9 +120,26 @@ of the whole rowrules run on the main line's RTL, because the committed run
 stops at its first flagged header there. It stays well inside the 40 s that
 the bench allows each run.
 
+On the RTL of release 1.4
+-------------------------
+
+The RTL counts the blanking in the configuration unit (a 7-bit count set to
+64 by a pixel reset, cleared while ``pix_frame`` is high) and latches "under
+64" at each accepted start into H4 bit 28. With the regenerated cases, the
+design and bench checks of commit a436e84 pass, all twelve runs included::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 14 s
+
+The pipeline's tail is derived in *Architecture*: the last rate-buffer
+write of a row comes 10 + G cycles after its 512th pair, against the 67
+cycles that a start after 64 cycles of blanking leaves before its flush, so
+a start after a lawful blanking never cuts a lawful row. A probe of the
+virus, budgets and flatnoise runs saw 12, 14 and 18 cycles.
+
 Not run
 -------
 
-The pass of the bench on the RTL of release 1.4 is added here when that RTL
-lands. Netlist simulations, coverage and mutants were not run with the new
-cases. The bit-28 cleared cases were scratch runs and are not kept.
+The bit-28 cleared cases were scratch runs and are not kept. The netlist
+simulations, coverage and mutants of the new cases are in the release
+record.
