@@ -186,13 +186,14 @@ bits     meaning
          1.3.1, 0 up to 1.3)
 15:12    slice enables in force
 27:16    rows of the accepted frame before this one (release 1.1, 0 in 1.0)
-28       the vertical blanking before this frame was under 64 cycles, so the
-         lane frame before may end early (release 1.4, 0 up to 1.3.2)
+28       a frame start after a vertical blanking under 64 cycles since the
+         last header, so the lane frame before this one may end early
+         (release 1.4, 0 up to 1.3.2)
 31:29    reserved, 0
 =======  ==================================================================
 
 Bits 4:0 hold the result of the latest BIST until the next one ends. Bits 6
-to 10 are cleared once a header has carried them.
+to 10 and 28 are cleared once a header has carried them.
 
 Bits 27:16 are new in release 1.1, where every enabled slice carries the same
 value. In release 1.0 bits 31:16 are reserved and 0. The CRC in H5 covers the

@@ -57,17 +57,22 @@ rows per frame                            no limit (2,160 for the sensor)
 A frame that starts after a vertical blanking of 64 cycles or more leaves
 the lane frame before it whole, unless a row of that frame is still running
 (its ``pix_frame`` fell inside the row, which breaks the row rules), because
-the start ends that row. The block counts the cycles with
-``pix_frame`` low since it was last high, and H4 bit 28 of a frame's header
-is set when fewer than 64 such cycles come just before the cycle of its
-accepted start, in which ``pix_frame`` is high (from
-release 1.4, 0 up to 1.3.2). The words that the lanes then deliver of the
-frame before are a prefix of it, ended by the new frame's header. The bit
-does not tell whether words were lost, only that the blanking broke the rule.
-Every enabled slice carries the same value. A pixel reset sets the count to
-64, so the first frame after it is not flagged unless its own blanking is
-short. The count follows ``pix_frame`` during a link reset as at any other
-time.
+the start ends that row. The block counts the cycles with ``pix_frame`` low
+since it was last high, and a frame start that is accepted after fewer than
+64 such cycles (just before the cycle of the start, in which ``pix_frame`` is
+high) may cut the lane frame before it on every lane. Each slice notes such
+a start and sets H4 bit 28 in its next header, and the note is cleared once
+a header has carried it, as for bits 6 to 10 (from release 1.4, 0 up to
+1.3.2). A slice that is disabled in the frame of that start therefore
+reports it in its first header after it. On a lane whose header carries bit
+28, the words of the lane frame before it are a prefix of that frame. The
+bit does not tell whether words were lost, only that the blanking broke the
+rule.
+
+A cycle with ``pix_frame`` high clears the count at any time, also during a
+pixel reset, and a pixel reset sets the count to 64 in every cycle in which
+``pix_frame`` is low. A pixel reset clears the notes. The count follows
+``pix_frame`` during a link reset as at any other time.
 
 The block accepts a frame start unless a reset is in progress (*Resets*
 gives the cycles around it) or a BIST has been requested and has not ended.
@@ -158,7 +163,8 @@ the lanes restart with a header, and the words received before it are a
 prefix of the frame that was cut.
 
 A pixel reset clears H4 bits 6, 7, 9 and 10, the rows of the last frame
-(bits 27:16, release 1.1) and the row rules bit (bit 11, release 1.3.1), but a link reset that is active
+(bits 27:16, release 1.1), the row rules bit (bit 11, release 1.3.1) and the
+notes of bit 28 (release 1.4), but a link reset that is active
 at the same time still sets bit 9, so the first header after both resets
 together carries bits 8 and 9.
 
