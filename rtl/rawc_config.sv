@@ -161,23 +161,26 @@ module rawc_config (
 
   // Count the cycles of vertical blanking, up to 64
   // The count follows the pin rather than frame_q, whose reset value would
-  // clear it in the first cycle after a pixel reset. Bit 6 is set only at 64.
+  // clear it in the first cycle after a pixel reset. pix_frame has priority
+  // over the reset, because a frame that runs on past the end of a reset must
+  // clear the count whatever the phase of the reset synchronizer. Bit 6 is set
+  // only at 64.
   always_ff @(posedge clk) begin
-    if (pix_rst) begin
-      blanking_count <= BLANKING_LONG;
-    end else if (pix_frame) begin
+    if (pix_frame) begin
       blanking_count <= 7'd0;
+    end else if (pix_rst) begin
+      blanking_count <= BLANKING_LONG;
     end else if (!blanking_count[6]) begin
       blanking_count <= blanking_count + 7'd1;
     end
   end
 
-  // Note a short blanking before the accepted frame
+  // Flag an accepted start after a short blanking, with frame_start
   always_ff @(posedge clk) begin
     if (pix_rst) begin
       blanking_short <= 1'b0;
-    end else if (frame_begins && !bist_held) begin
-      blanking_short <= !blanking_count[6];
+    end else begin
+      blanking_short <= frame_begins && !bist_held && !blanking_count[6];
     end
   end
 

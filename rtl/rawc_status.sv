@@ -18,7 +18,7 @@ module rawc_status #(
   input  logic         bist_completed,
   input  logic [11:0]  last_rows,
   input  logic [3:0]   row_broken,       // slice s in bit s
-  input  logic         blanking_short,
+  input  logic         blanking_short,   // with frame_start
   output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
   output logic [3:0]   hdr_valid
 );
@@ -166,7 +166,7 @@ module rawc_status #(
       3'd1:    common_word = {frame_count, 2'b00, budget, GROUP_FIELD, 4'b0000};
       3'd2:    common_word = qtable[31:0];
       3'd3:    common_word = qtable[63:32];
-      3'd4:    common_word = {3'd0, blanking_short, rows_q, enable, broken_q, 11'd0};
+      3'd4:    common_word = {4'd0, rows_q, enable, broken_q, 11'd0};
       default: common_word = SYNC_WORD;
     endcase
   end
@@ -190,6 +190,7 @@ module rawc_status #(
     logic        first_flag;
     logic        packet_flag;
     logic        refused_flag;
+    logic        blanking_flag;
     logic        carried;
     logic [10:0] status_bits;
     logic [31:0] word_q;
@@ -198,6 +199,10 @@ module rawc_status #(
     // Keep sticky flags until a header carries them
     assign carried = status_carry && enable[s];
 
+    // The blanking note is set in the cycle of frame_start, four cycles before
+    // H4 is loaded. A start in the cycle that would load H4 clears the old
+    // note unsent, but such a start always follows a short blanking and sets
+    // it again.
     always_ff @(posedge clk) begin
       // Let a link reset that overlaps a pixel reset still be reported
       if (pix_rst) begin
@@ -206,12 +211,14 @@ module rawc_status #(
         first_flag      <= 1'b1;
         packet_flag     <= 1'b0;
         refused_flag    <= 1'b0;
+        blanking_flag   <= 1'b0;
       end else begin
         overflow_flag   <= (overflow_flag && !carried) || overflow[s];
         link_reset_flag <= (link_reset_flag && !carried) || pix_link_rst;
         first_flag      <= first_flag && !carried;
         packet_flag     <= (packet_flag && !carried) || packet_refused;
         refused_flag    <= (refused_flag && !carried) || frame_refused;
+        blanking_flag   <= (blanking_flag && !carried) || blanking_short;
       end
     end
 
@@ -223,8 +230,8 @@ module rawc_status #(
     always_comb begin
       case (next_index)
         3'd1:    word_next = common_word | 32'(s);
-        3'd4:    word_next = common_word | {21'd0, status_bits};
-        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_step(32'd0, {21'd0, word_q[10:0]});
+        3'd4:    word_next = common_word | {3'd0, blanking_flag, 17'd0, status_bits};
+        3'd5:    word_next = crc_q ^ SLICE_TERM ^ crc_step(32'd0, {3'd0, word_q[28], 17'd0, word_q[10:0]});
         default: word_next = common_word;
       endcase
     end
