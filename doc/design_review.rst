@@ -24,8 +24,11 @@ from fitting release 1.3.1's change (H4 bit 11) into the spares
 (``runs/eco_row_rules.rst``), rows B1 to B7 from a reading of that
 change against the requirements alone, and rows M1 and up from a reading
 of release 1.3.2's metal-only stage and its derivation against *Floorplan*
-and the row rules. No
-requirement was relaxed.
+and the row rules. Rows N1 to N6 come from a reading of release 1.4's
+fold of H4 bit 11, its vertical blanking rule (H4 bit 28) and its spare set
+by drive reach against the requirements and the plan, row N7 from the RTL
+work on bit 28, and row N8 from the sign-off run of release 1.4's first
+layout. No requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -658,7 +661,8 @@ architecture is checked in the same way and added here.
      - The layout run stops on negative setup or hold in any mode from
        placement.
      - Seen failing on a seed that takes a nor2/a21oi pair for CRC bit 6
-       (``tests/faults/eco_metal_setup.seed``: setup -0.116 ns)
+       (``tests/faults/eco_metal_setup.seed`` at release 1.3.2's commit:
+       setup -0.116 ns)
    * - M9
      - The record quoted the base-layer check and the equivalence proof of
        an earlier layout run, and did not say that the first sign-off
@@ -667,3 +671,80 @@ architecture is checked in the same way and added here.
      - The record takes every figure from the released layout's own runs
        and lists the failure (``runs/eco_row_rules_metal.rst``).
      - Reading of the record against the run folders
+   * - N1
+     - A frame of one noise row with every slice enabled, then ENABLE 0xE
+       in the first blanking cycle and the next frame one cycle later. The
+       start flushes slice 0's pipeline, lane 0 loses the last 5 of 262
+       words, and lane 0 sends no header for that frame. Its next header
+       carries neither bit 28 nor any of bits 7 to 9, so the loss is
+       silent. With ENABLE 0x0 every lane loses words the same way.
+     - serious
+     - Bit 28 is a note of each slice, kept until a header carries it, as
+       bits 6 to 10 are (*Interface*, section Pixel bus).
+     - rowrules run: both cases, with a later frame that carries the notes
+   * - N2
+     - A pixel reset with ``pix_frame`` high in the third cycle after
+       ``rst_pix_n`` rises and a start in the fifth: the RTL set bit 28,
+       while with ``pix_frame`` high in the first or second cycle it did
+       not, because the synchronized reset still held the count at 64.
+       The specification did not say which cycles count.
+     - minor
+     - ``pix_frame`` high clears the count in every cycle, also during a
+       pixel reset, which sets 64 only in cycles with ``pix_frame`` low.
+     - rowrules run: ``pix_frame`` high in cycles 1, 2 and 3 after the
+       reset, each with a start in cycle 5
+   * - N3
+     - The spare check found the status unit by instance name, and
+       synthesis gives its combinational cells generated names, so it saw
+       the 215 flops and the header gate and 160 of about 1,493 cells of the
+       status logic. A CRC cell moved to (268, 758) um, with 4 XOR-type
+       spares in reach, passed.
+     - moderate
+     - The status set is the status registers with their fan-in cone and
+       the drivers of their data inputs, in the flow and in the check
+       (*Floorplan*, section Spare cells).
+     - A fault that moves a CRC cell of a generated name out of reach
+   * - N4
+     - The reach check ran on the placed design only. On the final layout
+       91 cells added after placement (67 hold buffers and 24 port buffers)
+       stood beyond the o21ai reach, the worst 384 um from one.
+     - moderate
+     - The rule and its check on the final layout (*Floorplan*, section
+       Spare cells).
+     - The floorplan check on the final DEF in the project's final checks
+   * - N5
+     - With six chain buffers the row buffers' lead at fast was 0.418 to
+       0.511 ns, under the 0.47 ns need on 6 of 12, while *Floorplan*
+       argued from the plan's floor of 0.35 ns and its lead table still
+       gave eight buffers' figures.
+     - minor
+     - *Floorplan* judges the lead by the per-pin hold slack, which is the
+       check, and its table gives the built leads of release 1.4.
+     - The clock-tree stage's per-pin hold report and sign-off's hold
+       check on the final layout
+   * - N6
+     - The lane-tail record said that *Interface* expects a frame whole
+       after 64 cycles of blanking when ``pix_frame`` fell inside its last
+       row, which *Interface* excepts.
+     - minor
+     - The record is corrected.
+     - Reading of the record
+   * - N7
+     - A frame start in the cycle in which the status unit loads H4 for the
+       header before (a start 4 cycles after the one before) clears bits
+       6, 7, 9 and 10 of that header's notes without sending them. Bit 28
+       is set again by the start itself, but a refused packet or a link
+       reset noted before it is lost.
+     - minor
+     - None in release 1.4. The specification does not yet say what such a
+       start does to the notes, and a start that close breaks the row and
+       blanking rules.
+     - Open: no bench case
+   * - N8
+     - The first sign-off of release 1.4's layout failed the transition
+       limit at two far loads of the BIST command nets, 2,340 um long on
+       an inv_4 (1.225 and 1.129 ns against 1.0). The flow's repair judged
+       the slew at the driver (0.57 ns).
+     - moderate
+     - Placement buffers every wire over 1,000 um.
+     - Sign-off's electrical check on the release layout
