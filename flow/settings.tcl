@@ -123,9 +123,12 @@ set spare_input_slew 0.5
 set spare_reach_margin 20.0
 
 # XOR-rich groups by the status unit
-# One on each half of the status unit and the drivers of its registers' data
-# inputs. The flops hang behind the clock gates of the named units' registers,
-# in the order and count given.
+# One on each half of the status set: the unit's registers and clock gate,
+# the drivers of their data inputs, and the cells of their fan-in cone that
+# drive nothing else. Further groups, named status_<n> in the order placed,
+# go where the two leave a cell of the set short of the minimum. The flops
+# hang behind the clock gates of the named units' registers, in the order and
+# count given.
 set spare_status_kinds {
     inv      sg13g2_inv_2      4
     buf      sg13g2_buf_4      4
@@ -141,8 +144,8 @@ set spare_status_groups {status_west status_east}
 set spare_status_unit u_status
 set spare_status_branches {u_status 4 u_config 4}
 set spare_status_rows 7
-# Each status-unit cell and driver has at least this many of each kind within
-# the kind's reach, xor counting xor2 and xnor2 together.
+# Each cell of the status set has at least this many of each kind within the
+# kind's reach, xor counting xor2 and xnor2 together.
 set spare_status_minimum {xor 12 nand2 6 nor2 6 a21oi 3 o21ai 3 buf 4}
 
 # Reach groups

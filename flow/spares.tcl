@@ -89,30 +89,115 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dbu]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu]}]]
 }
 
-# Find the status unit's cells and the drivers of its registers' data inputs
-set status_points {}
+# Find the status unit's registers and clock gate
+set status_registers {}
 foreach inst [$block getInsts] {
-    if {![string match $spare_status_unit.* [$inst getName]]} continue
-    lappend status_points [inst_centre $inst]
-    set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-    set driver [net_driver [$data getNet]]
-    if {$driver ne ""} {
-        lappend status_points [inst_centre [$driver getInst]]
+    if {[string match $spare_status_unit.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend status_registers $inst
+        set in_status([$inst getName]) register
     }
 }
-if {[llength $status_points] < 2} {
-    error "spares: no cells of $spare_status_unit"
+if {![llength $status_registers]} {
+    error "spares: no registers of $spare_status_unit"
 }
 
-# Centre a status group on each half of them, split at the median x
+# Return the drivers of a cell's data inputs, scan and clock pins aside
+proc data_drivers {inst} {
+    set drivers {}
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK SCD SCE} || [$term getNet] eq "NULL"} continue
+        set driver [net_driver [$term getNet]]
+        if {$driver ne ""} {
+            lappend drivers [$driver getInst]
+        }
+    }
+    return $drivers
+}
+
+# Return whether a cone walk stops at a cell
+proc cone_end {inst} {
+    set master [$inst getMaster]
+    return [expr {[$inst findITerm CLK] ne "NULL" || [$master isBlock] || [string match sg13g2_tie* [$master getName]]}]
+}
+
+# Walk the fan-in cone back to registers, macros, constants and ports
+set status_drivers {}
+set frontier {}
+foreach inst $status_registers {
+    foreach driver [data_drivers $inst] {
+        if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            lappend status_drivers $driver
+        }
+        lappend frontier $driver
+    }
+}
+set status_cone {}
+while {[llength $frontier]} {
+    set frontier [lassign $frontier inst]
+    set name [$inst getName]
+    if {[info exists in_cone($name)] || [cone_end $inst]} continue
+    set in_cone($name) 1
+    lappend status_cone $inst
+    lappend frontier {*}[data_drivers $inst]
+}
+
+# Keep the cone cells that drive the set alone
+# The cone also reaches into the slices, through the pixel counters' decode
+# that a slice and the status unit share. A change of the status unit
+# taps such a net and never alters the shared cell, which would change the
+# slice as well, so the XOR-rich minimum is held only where the logic serves
+# the status unit alone.
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $status_cone {
+        set name [$inst getName]
+        if {![info exists in_cone($name)]} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            set net [$term getNet]
+            set outside [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set owner [[$load getInst] getName]
+                if {[info exists in_cone($owner)]} continue
+                if {[info exists in_status($owner)] && [[$load getMTerm] getName] ni {SCD SCE}} continue
+                set outside 1
+            }
+            if {$outside} {
+                unset in_cone($name)
+                set changed 1
+                break
+            }
+        }
+    }
+}
+set status_set $status_registers
+foreach inst [concat $status_cone $status_drivers] {
+    set name [$inst getName]
+    if {([info exists in_cone($name)] || $inst in $status_drivers) && ![info exists in_status($name)]} {
+        set in_status($name) cone
+        lappend status_set $inst
+    }
+}
+set status_points [lmap inst $status_set { inst_centre $inst }]
+set xs [lmap point $status_points { lindex $point 0 }]
+set ys [lmap point $status_points { lindex $point 1 }]
+puts [format "spares: status set of %d cells, %d registers and gates and %d of their cone, %.0f to %.0f um in x, %.0f to %.0f um in y" \
+    [llength $status_set] [llength $status_registers] [expr {[llength $status_set] - [llength $status_registers]}] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+
+# Centre a status group on the median of each half, split at the median x
+# The median keeps a few cone cells far from the unit from pulling a group
+# away from the rest. The cells that the two groups leave short get groups of
+# their own below.
 set status_points [lsort -real -index 0 $status_points]
 set half [expr {[llength $status_points] / 2}]
 foreach group $spare_status_groups part [list [lrange $status_points 0 $half-1] [lrange $status_points $half end]] {
-    set xs [lmap point $part { lindex $point 0 }]
-    set ys [lmap point $part { lindex $point 1 }]
-    dict set places $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    set xs [lsort -real [lmap point $part { lindex $point 0 }]]
+    set ys [lsort -real [lmap point $part { lindex $point 1 }]]
+    set middle_index [expr {[llength $part] / 2}]
+    dict set places $group [list [lindex $xs $middle_index] [lindex $ys $middle_index]]
 }
 
 # Find the clock gate of each unit that gets status flops
@@ -144,7 +229,7 @@ proc flop_clock {group index} {
     if {[regexp {^s(\d)_} $group -> slice]} {
         return [[[dict get $::slice_gates $slice] findITerm GCLK] getNet]
     }
-    if {$group in $::spare_status_groups} {
+    if {$group in $::spare_status_groups || [regexp {^status_\d+$} $group]} {
         foreach {net count} $::status_gates {
             if {$index < $count} {
                 return $net
@@ -341,35 +426,27 @@ proc build_group {group kinds row_count x y} {
     return [list $centre_x $centre_y]
 }
 
-# Place the main and status groups
-set report [open $report_dir/spares.txt w]
-puts $report [format "%-14s %9s %9s %6s %5s %9s" group x_um y_um spares ties area_um2]
-set spare_total 0
-set tie_total 0
-set spare_area 0.0
-set group_centres {}
-foreach group $spare_groups {
-    lappend group_centres [build_group $group $spare_kinds $spare_rows {*}[dict get $places $group]]
-}
-foreach group $spare_status_groups {
-    lappend group_centres [build_group $group $spare_status_kinds $spare_status_rows {*}[dict get $places $group]]
-}
-
-# Take the o21ai reach by drive from the slow Liberty, as the metal-only ECO
-# stage computes it
+# Take the reach by drive of each kind from the slow Liberty, as the
+# metal-only ECO stage computes it
 set reach_script {
 import sys
 sys.path.insert(0, "flow")
 import eco_spares
-cells = eco_spares.read_drive(sys.argv[1], [sys.argv[4]])
+masters = sys.argv[4:]
+cells = eco_spares.read_drive(sys.argv[1], masters)
 resistance, capacitance = eco_spares.read_wire(sys.argv[2])
 model = eco_spares.Model(cells, resistance, capacitance * eco_spares.MAX_RC)
-print(round(model.reach(sys.argv[4], float(sys.argv[3])), 1))
+for master in masters:
+    print(master, round(model.reach(master, float(sys.argv[3])), 1))
 }
-set short_master [dict get [concat {*}[lmap {kind cell count} $spare_reach_kinds { list $kind $cell }]] o21ai]
-set short_reach [exec python3 -c $reach_script $cell_lib $platform/setRC.tcl $spare_input_slew $short_master]
-set cover [expr {$short_reach - $spare_reach_margin}]
-puts [format "spares: %s reaches %.1f um at %s ns, so a group covers %.1f um" $short_master $short_reach $spare_input_slew $cover]
+set masters [dict create {*}[concat {*}[lmap {kind cell count} [concat $spare_status_kinds $spare_reach_kinds] { list $kind $cell }]]]
+set master_reach [exec python3 -c $reach_script $cell_lib $platform/setRC.tcl $spare_input_slew {*}[lsort -unique [dict values $masters]]]
+dict for {kind cell} $masters {
+    set reach_of($kind) [dict get $master_reach $cell]
+}
+set cover [expr {$reach_of(o21ai) - $spare_reach_margin}]
+puts [format "spares: %s reaches %.1f um at %s ns, so a group covers %.1f um" [dict get $masters o21ai] $reach_of(o21ai) \
+    $spare_input_slew $cover]
 
 # Return the nearest point of a row to a point, both in um
 # Global placement leaves some cells over the macros and their halos, where
@@ -400,19 +477,43 @@ proc legal_point {x y} {
     return $best
 }
 
-# Bin the design's cells, each bin with the box of its cells' centres
-set bin $spare_reach_bin
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
-    lassign [legal_point {*}[inst_centre $inst]] x y
-    set key "[expr {int($x / $bin)}] [expr {int($y / $bin)}]"
-    if {[dict exists $bins $key]} {
-        lassign [dict get $bins $key] x0 y0 x1 y1
-        dict set bins $key [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    } else {
-        dict set bins $key [list $x $y $x $y]
+# Place the main and status groups
+set report [open $report_dir/spares.txt w]
+puts $report [format "%-14s %9s %9s %6s %5s %9s" group x_um y_um spares ties area_um2]
+set spare_total 0
+set tie_total 0
+set spare_area 0.0
+set group_centres {}
+set placed_groups {}
+foreach group $spare_groups {
+    set centre [build_group $group $spare_kinds $spare_rows {*}[dict get $places $group]]
+    lappend group_centres $centre
+    lappend placed_groups $centre $spare_kinds
+}
+foreach group $spare_status_groups {
+    set centre [build_group $group $spare_status_kinds $spare_status_rows {*}[dict get $places $group]]
+    lappend group_centres $centre
+    lappend placed_groups $centre $spare_status_kinds
+}
+
+# Return whether the groups placed give a point the status minimum
+proc has_minimum {x y} {
+    global placed_groups spare_status_minimum spare_reach_margin reach_of
+    foreach {wanted count} $spare_status_minimum {
+        set found 0
+        foreach {centre table} $placed_groups {
+            set gap [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            foreach {kind cell number} $table {
+                if {($kind eq $wanted || ($wanted eq "xor" && $kind in {xor2 xnor2})) && $gap <= $reach_of($kind) - $spare_reach_margin} {
+                    incr found $number
+                }
+            }
+        }
+        if {$found < $count} {
+            return 0
+        }
     }
+    return 1
 }
 
 # Return the bins whose every cell lies beyond cover of all the centres
@@ -456,6 +557,48 @@ proc best_place {boxes cover} {
         }
     }
     return $best
+}
+
+# Add status groups where the status set still lacks the minimum
+# A status group holds the whole minimum, so it serves every cell within the
+# shortest reach of the minimum's kinds.
+set status_cover [expr {[tcl::mathfunc::min {*}[lmap {kind count} $spare_status_minimum {
+    expr {$kind eq "xor" ? min($reach_of(xor2), $reach_of(xnor2)) : $reach_of($kind)}
+}]] - $spare_reach_margin}]
+set short {}
+foreach point $status_points {
+    lassign [legal_point {*}$point] x y
+    if {![has_minimum $x $y]} {
+        lappend short [list $x $y $x $y]
+    }
+}
+puts [format "spares: %d of %d status cells lack the minimum from the groups above" [llength $short] [llength $status_points]]
+set index 0
+while {[llength $short]} {
+    set centre [build_group status_$index $spare_status_kinds $spare_status_rows {*}[best_place $short $status_cover]]
+    lappend group_centres $centre
+    lappend placed_groups $centre $spare_status_kinds
+    set remaining [lmap box $short { expr {[has_minimum {*}[lrange $box 0 1]] ? [continue] : $box} }]
+    if {[llength $remaining] == [llength $short]} {
+        error "spares: status group status_$index at [join $centre {, }] um serves no status cell"
+    }
+    set short $remaining
+    incr index
+}
+
+# Bin the design's cells, each bin with the box of its cells' centres
+set bin $spare_reach_bin
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    lassign [legal_point {*}[inst_centre $inst]] x y
+    set key "[expr {int($x / $bin)}] [expr {int($y / $bin)}]"
+    if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] x0 y0 x1 y1
+        dict set bins $key [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    } else {
+        dict set bins $key [list $x $y $x $y]
+    }
 }
 
 # Add reach groups until every bin is covered
