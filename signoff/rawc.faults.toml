@@ -83,5 +83,15 @@ needs = ["build/pnr/6_detail_place.def"]
 name = "spare_group_out_of_reach"
 build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_east 400 0"
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
-says = "FAIL  status unit and drivers: at least 12 spare xor2 or xnor2 within reach of each"
+says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
+needs = ["build/pnr/6_detail_place.def"]
+
+# One XNOR of the header CRC, named by synthesis, moved to the west of the
+# die, where only four XOR-type spares lie within its reach. The check must
+# find it in the status set through the CRC registers' fan-in cone.
+[[fault]]
+name = "status_cell_out_of_reach"
+build = "python3 tests/faults/move_status_cell build/pnr/6_detail_place.def 268 758"
+command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
+says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
