@@ -163,6 +163,9 @@ set spare_reach_kinds {
 }
 set spare_reach_rows 4
 set spare_reach_bin 20.0
+# Every signal pin counts as a strip this deep, for the port and hold buffers
+# added after placement.
+set spare_port_depth 40.0
 
 # Scan
 # Chains 0 to 5 shift on clk_pix and chains 6 and 7 on clk_link, as the

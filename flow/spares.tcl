@@ -601,6 +601,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Add the strip inside each signal pin as a bin of its own
+# The clock-tree stage buffers every port at its pin, and hold repair adds
+# buffers beside the input pins, all after the spares. On release 1.4 they
+# lay within 30 um of their pins, so a strip reaching spare_port_depth into
+# the core holds them.
+set die [$block getDieArea]
+set die_box [lmap side {xMin yMin xMax yMax} { expr {[$die $side] / double($dbu)} }]
+set port_count 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND} || [llength [$port getBPins]] == 0} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign $die_box left bottom right top
+    set side [lindex [lsort -real -index 1 [list [list west [expr {$x - $left}]] [list east [expr {$right - $x}]] \
+        [list south [expr {$y - $bottom}]] [list north [expr {$top - $y}]]]] 0 0]
+    set width [expr {$spare_port_depth / 2.0}]
+    switch -- $side {
+        west { set strip [list $left [expr {$y - $width}] [expr {$left + $spare_port_depth}] [expr {$y + $width}]] }
+        east { set strip [list [expr {$right - $spare_port_depth}] [expr {$y - $width}] $right [expr {$y + $width}]] }
+        south { set strip [list [expr {$x - $width}] $bottom [expr {$x + $width}] [expr {$bottom + $spare_port_depth}]] }
+        north { set strip [list [expr {$x - $width}] [expr {$top - $spare_port_depth}] [expr {$x + $width}] $top] }
+    }
+    dict set bins "port [$port getName]" $strip
+    incr port_count
+}
+puts "spares: $port_count pin strips of $spare_port_depth um added to the bins"
+
 # Add reach groups until every bin is covered
 set left [uncovered [dict values $bins] $group_centres $cover]
 puts [format "spares: %d of %d bins of %g um lie beyond %.1f um of every group" [llength $left] [dict size $bins] $bin $cover]

@@ -10,7 +10,7 @@ XCHECK_SCRIPT ?= scripts/reset_xcheck
 GATE_IDLE_CASE ?= longidle
 GATE_IDLE_NETLIST ?= build/synth/rawc.v
 
-.PHONY: scan-shift reset-xcheck reset-xcheck-netlist gate-idle gate-idle-netlist clock-cell-drop final-checks
+.PHONY: scan-shift reset-xcheck reset-xcheck-netlist gate-idle gate-idle-netlist clock-cell-drop check-floorplan-final final-checks
 
 # Shift through every chain of the stitched netlist
 scan-shift:
@@ -35,8 +35,14 @@ FINAL_DIR ?= build/pnr_back
 clock-cell-drop:
 	python3 scripts/clock_cell_drop --def $(FINAL_DIR)/final.def --ir $(FINAL_DIR)/signoff/ir --map $(FINAL_DIR)/ir_map.csv
 
+# Floorplan, scan and spare reach on the final layout, where a metal-only
+# ECO starts
+check-floorplan-final:
+	python3 scripts/check_floorplan $(FINAL_DIR)/final.def flow/settings.tcl
+
 # The project's checks on the final layout
 final-checks:
+	$(MAKE) --no-print-directory check-floorplan-final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v
 	$(MAKE) --no-print-directory clock-cell-drop
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist
