@@ -578,9 +578,10 @@ spare. Three sets of groups give it:
 
 * 14 main groups along the data flow, which hold most of the spares and
   all the mux2 cells;
-* two XOR-rich status groups by the status unit (``u_status``), which builds
+* XOR-rich status groups by the status unit (``u_status``), which builds
   the headers and their CRC and so takes most XOR cells of a header change
-  (design review S10);
+  (design review S10), two on its halves and more where these leave a cell
+  of its logic short;
 * small reach groups of the short-reach kinds, which the flow adds wherever
   the groups above leave a cell beyond the o21ai reach.
 
@@ -589,9 +590,9 @@ registers in any one slice, in the shared units or on the link side. Each
 slice has two main groups, one by its pipeline and one by its rate control,
 which hold 64 gates and 16 flops between them. The shared units have two
 main groups and the link side has four, one per lane, so each of them holds
-at least as much. The status groups add 16 flops on the header and settings
-branches, and the reach groups put two of each short-reach kind beside
-every cell. The metal-only ECO stage maps logic onto the inverters and
+at least as much. Each status group adds four flops on the header branch and four on the
+settings branch, and the reach groups put two of each short-reach kind beside
+every cell and every signal pin. The metal-only ECO stage maps logic onto the inverters and
 buffers like any other kind, and also takes buf_4 cells and inv_2 pairs as
 drivers of the change's long nets (section Choice of spares).
 
@@ -599,26 +600,26 @@ drivers of the change's long nets (section Choice of spares).
 kind     cell              reach     main   status  reach  in all  use
                            (um)      group  group   group
 =======  ================  ========  =====  ======  =====  ======  ==========================================
-inv      sg13g2_inv_2      1,220     6      4       \-     92      polarity, or a wire driver added by hand
-buf      sg13g2_buf_4      1,605     4      4       2      126     a wire driver
-nand2    sg13g2_nand2_1    461       5      6       2      144     gating a term, with the inverters any AND
+inv      sg13g2_inv_2      1,220     6      4       \-     96      polarity, or a wire driver added by hand
+buf      sg13g2_buf_4      1,605     4      4       2      128     a wire driver
+nand2    sg13g2_nand2_1    461       5      6       2      148     gating a term, with the inverters any AND
                                                                    or OR
-nor2     sg13g2_nor2_1     325       5      6       2      144     gating a term
-a21oi    sg13g2_a21oi_1    318       3      3       2      110     a condition merged into an existing term
-o21ai    sg13g2_o21ai_1    266       3      3       2      110     a condition merged into an existing term
+nor2     sg13g2_nor2_1     325       5      6       2      148     gating a term
+a21oi    sg13g2_a21oi_1    318       3      3       2      111     a condition merged into an existing term
+o21ai    sg13g2_o21ai_1    266       3      3       2      111     a condition merged into an existing term
 mux2     sg13g2_mux2_1     695       2      \-      \-     28      a select or a bypass
-xor2     sg13g2_xor2_1     321       2      6       2      102     a compare, a parity or CRC bit
-xnor2    sg13g2_xnor2_1    318       2      6       2      102     a compare, a parity or CRC bit
-sdfrbpq  sg13g2_sdfrbpq_1  696       8      8       \-     128     a register, scanned like the design's own
-tie_lo   sg13g2_tielo      \-        9      11      4      272     every input but the flops' reset
-tie_hi   sg13g2_tiehi      \-        1      1       \-     16      the flops' ``RESET_B``
-total                                50     58      18     1,374
+xor2     sg13g2_xor2_1     321       2      6       2      106     a compare, a parity or CRC bit
+xnor2    sg13g2_xnor2_1    318       2      6       2      106     a compare, a parity or CRC bit
+sdfrbpq  sg13g2_sdfrbpq_1  696       8      8       \-     136     a register, scanned like the design's own
+tie_lo   sg13g2_tielo      \-        9      11      4      279     every input but the flops' reset
+tie_hi   sg13g2_tiehi      \-        1      1       \-     17      the flops' ``RESET_B``
+total                                50     58      18     1,414
 =======  ================  ========  =====  ======  =====  ======  ==========================================
 
-The counts in all are those of release 1.4, whose placement took 31 reach
-groups. The 1,086 spares and 288 ties are 3.8% of the 36,119 synthesized
-cells, and their 20,270 um2 are 2.5% of the placed cell area without them
-(806,058 um2). The spare set of release 1.3 had 560 spares and 140 ties in
+The counts in all are those of the current placement, which took three
+status groups and 30 reach groups. The 1,118 spares and 296 ties are 3.9% of
+the 35,988 synthesized cells, and their 21,087 um2 are 2.6% of the placed
+cell area without them (804,158 um2). The spare set of release 1.3 had 560 spares and 140 ties in
 the 14 main groups, placed on a reach of 500 um for every kind.
 
 Groups
@@ -648,10 +649,12 @@ link_0         north band west of the rate-buffer array, at      228, 1,176     
 link_1,        north channel over the rate buffers of slices 1   800 and 1,525;       ``clk_link``
 link_2         and 2, by the output stages of lanes 1 and 2      1,436
 link_3         north band east of the array, by lane 3           2,096, 1,176         ``clk_link``
-status_west,   centre of each half of the status unit and the    1,000, 803 and       header and
-status_east    drivers of its registers' data inputs             1,248, 792           settings gates
-reach_0 to     where most cells lie beyond the o21ai reach of    see below            none
-reach_30       the groups placed before
+status_west,   median of each half of the status set             1,048, 826 and       header and
+status_east                                                      1,225, 818           settings gates
+status_0 and   where the groups above leave a cell of the        1,149, 429           header and
+on             status set short of the minimum                                        settings gates
+reach_0 to     where most cells or pin strips lie beyond the     see below            none
+reach_29       o21ai reach of the groups placed before
 =============  ================================================  ===================  ==============
 
 The pipeline groups stand in the gaps rather than under their columns,
@@ -659,86 +662,119 @@ because placement puts each slice's predictor lanes there, slices 0 and 3 at
 the west and east edges and slices 1 and 2 between the outer and inner
 columns.
 
-The status groups are placed by query as well. The flow takes every cell
-whose name begins with ``u_status`` and the cell that drives each data
-input of its registers, splits them at their median x, and centres one
-group on the bounding box of each half. On release 1.4 the 216 cells and
-215 drivers span 873 to 1,372 um in x and 709 to 886 um in y, so no cell is
-more than about 220 um from the group of its half. Each group holds the
-XOR-rich minimum (12 XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and
-4 buf_4), so every status-unit cell and driver has all of it within each
-kind's reach. One group at the centre would leave the cells at the west and
-east ends about 340 um away, beyond the XOR reach.
+The status groups are placed by query as well, on the status set. This is
+every register and clock gate whose name begins with ``u_status``, the cell
+that drives each of their data inputs, and every cell of their fan-in cone
+that drives nothing outside the set. The cone is followed back from every
+input but ``CLK``, ``SCD`` and ``SCE`` to the first register, macro, tie or
+port. Synthesis flattens the design, so the CRC and header logic carries
+generated names (``_35640_``) and a query by name finds the registers
+alone.
+
+The whole cone reaches into the slices, because each slice's pixel counter
+decode also feeds the status unit, and on the current placement it spans
+247 to 2,025 um in x. Those shared cells are bounded off. A change of the
+status unit taps a shared net and adds its logic by the unit, since a
+changed shared cell would change the slice too. The shared cells have the
+ordinary reach of every kind from the slice and reach groups.
+
+=============================  =====  ==================  ==================
+status set on the current      cells  x (um)              y (um)
+placement
+=============================  =====  ==================  ==================
+registers and clock gate       216    \-                  \-
+whole fan-in cone              1,775  247 to 2,025        374 to 903
+cone cells serving the set     1,562  \-                  \-
+alone, drivers included
+status set                     1,778  914 to 1,351        437 to 890
+=============================  =====  ==================  ==================
+
+The flow splits the set at its median x and places one group at the median
+point of each half. The median keeps a few cone cells far from the unit
+from pulling a group away from the rest. Each group holds the XOR-rich
+minimum (12 XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4),
+so it serves every cell within 246 um, the shortest reach of these kinds
+(o21ai) less the margin below. The flow then counts, for every cell of the
+set, the spares of each kind that the groups placed so far bring within the
+kind's reach less the margin. Where a cell is short, it adds a status group
+``status_<n>`` at the short cell that serves most short cells, until none is
+left. On the current placement two cone cells by the slice 1 pixel counter
+(about 1,150, 430 um) are short, and ``status_0`` stands there.
 
 The reach groups are placed last, one at a time, where they cover most
 cells. The flow bins the design's cells from global placement in squares of
 20 um, moving a cell that global placement left over a macro or its halo to
 the nearest row, since legalization will put it there. A bin is covered
 when each of its cells lies within the o21ai reach, less a margin of 20 um,
-of some group. The flow places a reach group at the centre of the bin that
-covers most of the bins still open, moving it along the rows to the nearest
-free spot where it must, and repeats until no bin is open. The margin
-covers the spread of a group and the cells that repair and legalization add
-or move after the spares. Release 1.4 took 31 reach groups, whose places
-stand in ``build/pnr/reports/spares.txt``:
+of some group. Each signal pin also counts as a bin, a strip 40 um wide
+that reaches 40 um into the die from the pin. The clock-tree stage buffers
+every port at its pin and hold repair adds buffers beside the input pins,
+all after the spares, and on release 1.4's final layout these lay within
+30 um of their pins. The flow places a reach group at the centre of the bin
+that covers most of the bins still open, moving it along the rows to the
+nearest free spot where it must, and repeats until no bin is open. The
+margin covers the spread of a group and the cells that repair and
+legalization add or move after the spares. The current placement took 30
+reach groups, whose places stand in ``build/pnr/reports/spares.txt``:
 
 =============================================  ======
 region                                         groups
 =============================================  ======
-south band, gaps and edges beside the          9
+south band, gaps and edges beside the          8
 row-buffer columns
 south band, channel between tiers 1 and 2      4
-middle band                                    7
-north band, corners west and east of the       7
+south edge, pin strips of the pixel bus        2
+by slice 3 and the centre
+middle band                                    4
+north band, corners west and east of the       8
 rate-buffer array
-north band, north channel and the 20 um gap    4
-between the rate-buffer columns
-total                                          31
+north band, channel south of the rate-buffer   4
+array and the gap between its columns
+total                                          30
 =============================================  ======
 
-On release 1.4's placed design the farthest cell from a spare of each kind
-is:
+On the current placement the farthest cell from a spare of each kind is:
 
 =======  ===========  ================
 kind     reach (um)   farthest cell
                       (um)
 =======  ===========  ================
-o21ai    266          249
-a21oi    318          250
-xnor2    318          243
-xor2     321          238
-nor2     325          244
-nand2    461          240
+o21ai    266          244
+a21oi    318          243
+xnor2    318          242
+xor2     321          246
+nor2     325          241
+nand2    461          244
 mux2     695          484
 sdfrbpq  696          473
-inv      1,220        477
-buf      1,605        235
+inv      1,220        482
+buf      1,605        243
 =======  ===========  ================
 
 A spare flop can only replace a register of its own clock branch (section
 Ties, clocks and scan), so the reach that counts for a register is that to a
-spare flop of its branch. Measured on release 1.4's placement, from the
+spare flop of its branch. Measured on the current placement, from the
 centre of each register to the nearest spare flop of its branch:
 
 ===============================  =========  ===========  ======  ========
 branch                           registers  spare flops  median  maximum
 ===============================  =========  ===========  ======  ========
-slice 0 gate                     1,012      16           265 um  712 um
-slice 1 gate                     1,012      16           248 um  834 um
-slice 2 gate                     1,012      16           242 um  641 um
-slice 3 gate                     1,012      16           275 um  733 um
-header gate (``u_status``)       192        8            100 um  192 um
-settings gate (``u_config``)     148        8            296 um  448 um
-``clk_pix`` root                 496        16           780 um  1,286 um
-``clk_link`` root                101        32           295 um  847 um
+slice 0 gate                     1,012      16           296 um  659 um
+slice 1 gate                     1,012      16           264 um  823 um
+slice 2 gate                     1,012      16           233 um  640 um
+slice 3 gate                     1,012      16           294 um  789 um
+header gate (``u_status``)       192        12           89 um   202 um
+settings gate (``u_config``)     148        12           144 um  229 um
+``clk_pix`` root                 504        16           543 um  1,319 um
+``clk_link`` root                101        32           540 um  832 um
 ===============================  =========  ===========  ======  ========
 
 The header and settings registers, and the 23 status flags of ``u_status``
-on the ``clk_pix`` root (at most 194 um), are within a flop's reach of a
+on the ``clk_pix`` root (at most 190 um), are within a flop's reach of a
 spare flop of their own branch. The slice gates and the two roots are not
 held to it. A new register far from the groups of its branch, such as one on
 the ``clk_pix`` root in the south corners, needs a spare buf_4 to reach its
-loads, and one stands within 235 um of every cell.
+loads, and one stands within 243 um of every cell.
 
 Each group is packed into rows around its place, the widest row no longer
 than the group's cell width divided by the rows plus its widest cell: six
@@ -776,15 +812,15 @@ are the four slice gates, the header and settings gates and the two roots.
 The other 45 clock gates have none, so a new register behind one of them
 needs a functional ECO. The cost of a clocked spare is the power of its
 clock pin. The 64 flops behind the slice gates stop with their slices in
-blanking, and the 16 status flops run only while a header or a packet is
+blanking, and the 24 status flops run only while a header or a packet is
 taken.
 
 The spare flops are on the scan chains. The flow makes them before the chains
-are stitched, so they join the chains of their clock by location, 96 on
+are stitched, so they join the chains of their clock by location, 104 on
 ``clk_pix`` and 32 on ``clk_link``. Scan then tests them, so that no fix uses a
 faulty spare, and a fix that uses one leaves its chain as it is, since only
 ``D``, ``RESET_B`` and the loads of ``Q`` change, while ``CLK``, ``SCD`` and
-``SCE`` stay. The chains are 1,057 or 1,058 flops on ``clk_pix`` and 672 or
+``SCE`` stay. The chains are 1,060 flops on ``clk_pix`` and 672 or
 673 on ``clk_link``. The scan shift check names each spare flop with its
 chain and place.
 
@@ -793,8 +829,9 @@ Names and checks
 
 Every spare is named ``spare_<group>_<kind>_<n>`` and every tie
 ``spare_<group>_tie_hi_<n>`` or ``spare_<group>_tie_lo_<n>``, where *n*
-counts from 0 within the group. The reach groups are ``reach_<n>`` in the
-order placed. The tie nets are ``spare_<group>_low_<n>`` and
+counts from 0 within the group. The added status groups are
+``status_<n>`` and the reach groups ``reach_<n>``, each in the order
+placed. The tie nets are ``spare_<group>_low_<n>`` and
 ``spare_<group>_high_<n>``. The sets stand in ``flow/settings.tcl``, under
 its Spare cells heading: the main set as ``spare_kinds`` and
 ``spare_groups``, where the metal-only ECO stage reads it too, the status
@@ -808,9 +845,9 @@ top, and every band stays within its budget of 65% with them.
 ===========================  ===========  ===============
 placed cells                 area (um2)   of the free area
 ===========================  ===========  ===============
-without spares               806,058      52.5%
-spares and their ties        20,270       1.3%
-with spares                  826,329      53.8%
+without spares               804,158      52.4%
+spares and their ties        21,087       1.4%
+with spares                  825,245      53.8%
 ===========================  ===========  ===============
 
 ``make check-floorplan`` checks the spares on the placed design. It takes
@@ -822,17 +859,29 @@ stage's own function, and fails unless:
   eight loads, each group lies within 60 um each way, and the reach groups
   are numbered without a gap;
 * every cell has a spare of each kind within that kind's reach;
-* every ``u_status`` cell and every driver of its registers' data inputs has
-  at least 12 xor2 or xnor2, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4
-  within their reach;
+* every cell of the status set, found as the flow finds it, has at least 12
+  xor2 or xnor2, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4 within their
+  reach;
 * every register of the header and settings gates, and every ``u_status``
   register on the ``clk_pix`` root, has a spare flop of its own branch
-  within 696 um, and each of the two gates has its 8 flops;
+  within 696 um, and each of the two gates has four flops in every status
+  group;
 * the flops are clocked from ``clk_link`` in the link groups and from
   ``clk_pix`` elsewhere, and every spare flop is on a chain.
 
 It also prints each branch's spare flops with the median and farthest
 distance of its registers, the figures of the table above.
+
+A metal-only ECO starts from the final layout, so ``make
+check-floorplan-final`` runs the same check on ``build/pnr_back/final.def``
+as one of the final checks, with the filler cells left out. Every cell of
+the final layout is held to the reach rules, with no exemption. The
+clock-tree stage, hold repair and routing add buffers after the spares. Most
+stand by the cells that they serve, and the pin strips above cover the
+ones at the pins. On release 1.4's final layout, before the pin strips,
+91 buffers by the pixel-bus pins of slice 3 (67 hold buffers and 24 port
+buffers) lay up to 384 um from a spare o21ai. The same cells lie within
+253 um of one in the current set.
 
 Functional ECO
 --------------

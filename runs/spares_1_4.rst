@@ -148,3 +148,88 @@ power of the 16 new clocked flops and the routed slack are not measured.
 No metal-only ECO was rehearsed on it. The reach groups follow global
 placement, so their number and places move with the netlist, and the check
 holds each build to the reaches.
+
+Status set by cone and pin strips
+---------------------------------
+
+Two faults remained in the set above. The flow and the check found the
+status unit by the name prefix ``u_status``, but synthesis flattens the
+design, so the CRC and header logic has generated names. The check saw the
+215 flops and the header clock gate, and a CRC XNOR moved to 268, 758 um
+still passed. The reach check also ran only on the placed DEF, while a
+metal-only ECO starts from the final layout. On release 1.4's final layout
+91 buffers added after placement (67 hold buffers and 24 port buffers by the
+pixel-bus pins of slice 3) lay beyond the o21ai reach::
+
+    FAIL  every cell within 266 um (x plus y) of a spare o21ai, its reach by drive: farthest 384 um, hold14255
+    FAIL  every cell within 318 um (x plus y) of a spare xnor2, its reach by drive: farthest 384 um, port_buffer9165
+
+The status set is now the unit's registers and clock gate, the drivers of
+their data inputs, and the cells of their fan-in cone that drive nothing
+outside the set, in the flow and in the check alike (*Floorplan*, section
+Spare cells). The whole cone holds 1,775 cells from 247 to 2,025 um in x,
+because each slice's pixel counter decode also feeds the unit. Those shared
+cells are left to the ordinary reach rules. The set holds 1,739 cells at
+global placement and 1,778 on the placed design, from 914 to 1,351 um in x
+and 437 to 890 um in y. On the placed design of b9be04c the new check fails
+on it::
+
+    PASS  status set of u_status: 1781 cells, 216 registers and gates, 1565 cells of their own cone, 215 drivers of their data inputs, spanning 914 to 1351 um in x and 429 to 890 um in y
+    FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each, fewest 8 (rebuffer601)
+
+The two status groups now stand at the median of each half of the set, and
+the flow adds a status group wherever a cell of the set is still short of
+the minimum. Two cone cells by the slice 1 pixel counter were short, and
+``status_0`` was placed at 1,149, 429 um. Each signal pin now counts as a
+40 um strip in the binning of the reach groups, which took two more groups
+at the south edge. From ``global_place.log``::
+
+    spares: status set of 1739 cells, 216 registers and gates and 1523 of their cone, 914 to 1352 um in x, 429 to 891 um in y
+    spares: 2 of 1739 status cells lack the minimum from the groups above
+    spares: status_0, 46 spares (8 flops) and 12 ties at 1149, 429 um
+    spares: 190 pin strips of 40.0 um added to the bins
+    spares: 1118 spares and 296 ties in 47 groups, 30 of them reach groups, 21087 um2
+
+The fault ``status_cell_out_of_reach`` moves ``_35640_``, an XNOR of the CRC
+registers' cone, to 268, 758 um. On the placed DEF of b9be04c the check of
+that commit passes it. On the new placement the check fails with exit
+status 1::
+
+    move_status_cell: moved _35640_ (sg13g2_xnor2_1) from 1063.68, 839.16 um to 268, 758 um, one of 149 generated XNOR cells of the CRC
+    FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each, fewest 4 (_35640_)
+    check_floorplan: FAILED, 1 checks
+
+The fault ``spare_group_out_of_reach`` still fails on the status set, now
+also on the o21ai count.
+
+=================================  ===============  ===============
+placed design                      b9be04c          new set
+=================================  ===============  ===============
+spares and ties                    1,044 and 276    1,118 and 296
+status and reach groups            2 and 28         3 and 30
+cell area without spares (um2)     804,830 (52.4%)  804,158 (52.4%)
+cell area with spares (um2)        824,556 (53.7%)  825,245 (53.8%)
+status set, fewest XOR-type        8                20
+spares within reach
+farthest cell from an o21ai        244 um           244 um
+func setup, clk_pix                +0.490 ns        +0.407 ns
+func setup, clk_link               +0.195 ns        +0.098 ns
+shift setup, clk_pix               +16.236 ns       +19.633 ns
+shift setup, clk_link              +11.637 ns       +11.512 ns
+setup TNS, every mode              0.000            0.000
+hold before the clock tree         -0.615 ns        -0.617 ns
+=================================  ===============  ===============
+
+The bist mode reads as func in both. The worst clk_link path is still the
+port B capture of a BIST collar (``b_capture[0]`` of slice 2, from the rate
+buffer's ``B_DOUT[0]``), whose cells moved by less than 10 um. Repair
+buffered its macro output differently. A build of the new set without the
+pin strips gave the same +0.407 and +0.098 ns, so the loss follows the
+changed status groups through legalization and repair, not the strips.
+Setup still has 98 ps of margin on clk_link before the clock tree.
+
+The final layout was not rebuilt here, so ``make check-floorplan-final``
+has not run on a layout of the new set. Measured against the cells of
+release 1.4's final layout, the new set leaves the farthest of them 253 um
+from a spare o21ai, against 384 um. The routed slack, the clock-tree hold
+repair and the power of the eight added flops were not measured.
