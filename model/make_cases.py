@@ -84,8 +84,8 @@ RATE_BUFFER_WRITE_FAILED = 0x08
 RATE_BUFFER_READ_FAILED = 0x10
 
 # H4 flags that a slice keeps until its own header carries them: bits 6, 8,
-# 9 and 10 (bit 7, the overflow, is kept per slice already)
-SHARED_FLAGS = 0x740
+# 9, 10 and 28 (bit 7, the overflow, is kept per slice already)
+SHARED_FLAGS = 0x10000740
 
 
 class CaseError(Exception):
@@ -502,8 +502,14 @@ class Case:
             self.status.rows_broken = self.rules.noted
             self.status.short_blanking = self.short_blanking()
 
-            # Let a short blanking cut the frame before, and a start that ends its last row
-            if self.status.short_blanking or (self.coded_until is not None and self.bus_cycle < self.coded_until):
+            # Let a short blanking cut the last lane frame of every lane
+            if self.status.short_blanking:
+                for lane in self.lanes:
+                    if lane:
+                        lane[-1][0] = "T"
+
+            # Let a start that ends a running row cut the frame of that row
+            if self.coded_until is not None and self.bus_cycle < self.coded_until:
                 for entry in self.last_entries or ():
                     if entry is not None:
                         entry[0] = "T"
@@ -1087,6 +1093,39 @@ def blanking_sweep(case):
     case.idle(VERTICAL_BLANKING)
 
 
+# Each slice notes a short blanking and reports it in its next header, so a
+# slice disabled in the frame of the start reports it later, and its own
+# last lane frame may be cut. A start one cycle after a noise row at Q = 32
+# cuts it. Lane 0 is disabled first, then every lane, and the frame after
+# each carries the notes. The frames of the disabled lanes differ from the
+# next ones, so that the case checks can tell the lane frames apart.
+def carried_notes(case):
+    case.packet(BUDGET, 32)
+    case.idle(VERTICAL_BLANKING)
+    for index, enables in enumerate((0xE, 0x0)):
+        case.frame(images.noise_rows(1, seed=1700 + index))
+        case.packet(ENABLE, enables)
+        case.frame(images.flat_rows(1), idle_before=1)
+        case.packet(ENABLE, 0xF)
+        case.idle(VERTICAL_BLANKING)
+    case.frame(images.noise_rows(1, seed=1702))
+    case.idle(VERTICAL_BLANKING)
+
+
+# pix_frame high clears the blanking count also while a pixel reset may
+# still hold it. A low cycle up to the last that the reset can reach sets the
+# count to 64 again, so pix_frame stays high up to that cycle and the start
+# after it is flagged whatever the synchronizer does.
+def frame_high_after_reset(case, first_high):
+    low_after = RESET_GUARD - RESET_RELEASE_LATEST
+    case.reset(PIXEL_RESET)
+    case.idle(RESET_LENGTH + first_high - 1)
+    case.idle(RESET_RELEASE_LATEST - first_high + 1, frame_high=True)
+    case.idle(low_after)
+    case.frame(images.flat_rows(1), idle_before=low_after)
+    case.idle(VERTICAL_BLANKING)
+
+
 # H4 bit 11 reports the frame before. Breaks with slices enabled keep the
 # image's pixels on the bus, so each slice still codes the image. The bench
 # takes twelve runs at most, so this run also sweeps the vertical blanking
@@ -1225,6 +1264,11 @@ def rowrules(group_size):
     case.idle(VERTICAL_BLANKING)
 
     blanking_sweep(case)
+    carried_notes(case)
+
+    # Raise pix_frame in the first, second or third cycle after a pixel reset
+    for first_high in (1, 2, 3):
+        frame_high_after_reset(case, first_high)
 
     # Play the marks and frames of the rowlimit run
     limit_rows(case)

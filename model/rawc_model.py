@@ -553,12 +553,13 @@ class BlankingCounter:
 
     # Follow clk_pix cycles of the bus
     # pixel_reset is the synchronized reset in the cycle that registers the
-    # bus cycle, as in RowRules. A link reset does not reach the count.
+    # bus cycle, as in RowRules. pix_frame high clears the count also during
+    # a pixel reset, and a link reset does not reach it.
     def cycle(self, frame, pixel_reset=False, cycles=1):
-        if pixel_reset:
-            self.count = VERTICAL_BLANKING
-        elif frame:
+        if frame:
             self.count = 0
+        elif pixel_reset:
+            self.count = VERTICAL_BLANKING
         else:
             self.count = min(self.count + cycles, VERTICAL_BLANKING)
 

@@ -536,12 +536,16 @@ def test_blanking_pixel_reset():
     counter.cycle(False, cycles=3)
     assert not counter.short()
 
-    # pix_frame high during the reset is ignored, and high after it counts
+    # pix_frame high clears the count also during the reset
     counter.cycle(True, pixel_reset=True)
-    assert not counter.short()
-    counter.cycle(True)
+    assert counter.short()
     counter.cycle(False, cycles=30)
     assert counter.short()
+
+    # A low cycle of the reset sets it to 64 again
+    counter.cycle(True, pixel_reset=True)
+    counter.cycle(False, pixel_reset=True)
+    assert not counter.short()
 
 
 def blanking_case(blanking, idle=None, **first_frame):
@@ -585,6 +589,61 @@ def test_generated_blanking_resets():
         assert case.lanes[3][0][0] == "T"
 
 
+def carried_note_case(enables, between=()):
+    # Start a frame one cycle after a noise row, with the given slices enabled
+    case = rules_case()
+    case.packet(make_cases.BUDGET, 32)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.noise_rows(1, seed=10))
+    case.packet(make_cases.ENABLE, enables)
+    case.frame(images.flat_rows(1), idle_before=1)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    for action in between:
+        action(case)
+    case.packet(make_cases.ENABLE, 0xF)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    return case
+
+
+@pytest.mark.parametrize("enables", [0xE, 0x0])
+def test_generated_note_of_disabled_slice(enables):
+    # A disabled slice reports the start in its next header, and its frame before is cut
+    case = carried_note_case(enables)
+    for lane in range(4):
+        if (enables >> lane) & 1:
+            assert lane_marks(case, lane) == [("T", 0), ("F", 1), ("F", 0)]
+        else:
+            assert lane_marks(case, lane) == [("T", 0), ("F", 1)]
+
+
+def test_generated_note_pixel_reset():
+    # A pixel reset clears the note of a disabled slice
+    def pixel_reset(case):
+        case.reset(make_cases.PIXEL_RESET)
+        case.idle(make_cases.RESET_LENGTH + make_cases.RESET_GUARD)
+
+    case = carried_note_case(0xE, between=[pixel_reset])
+    words = case.lanes[0][-1][1]
+    assert ((words[4] >> 8) & 1, (words[4] >> 28) & 1) == (1, 0)
+    assert case.lanes[0][0][0] == "T"
+
+
+def test_generated_note_older_lane_frame():
+    # The note cuts the last lane frame of a slice also when it was disabled in the frame before
+    case = rules_case()
+    case.frame(images.flat_rows(1))
+    case.packet(make_cases.ENABLE, 0xE)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.frame(images.flat_rows(1))
+    case.packet(make_cases.ENABLE, 0xF)
+    case.frame(images.flat_rows(1), idle_before=1)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    assert lane_marks(case, 0) == [("T", 0), ("F", 1)]
+    assert lane_marks(case, 1) == [("F", 0), ("T", 0), ("F", 1)]
+
+
 def test_generated_blanking_not_the_row_end():
     # pix_frame falls inside the row, so the blanking counts from there
     falls = make_cases.row_breaks({}, frame_falls=(0, 400))
@@ -597,14 +656,41 @@ def test_generated_blanking_not_the_row_end():
     assert lane_marks(case) == [("T", 0), ("F", 0)]
 
 
-def test_generated_blanking_unsure():
-    # pix_frame high while the pixel reset may still be synchronized
+def test_generated_blanking_frame_through_reset():
+    # pix_frame high until after every cycle that the pixel reset can reach
     case = rules_case()
     cut = {0: {500: [lambda: case.reset(make_cases.PIXEL_RESET)]}}
     case.frame(images.flat_rows(1), row_actions=make_cases.static_actions(cut))
     case.idle(10)
-    with pytest.raises(make_cases.CaseError, match="bit 28"):
-        case.frame(images.flat_rows(1), idle_before=10)
+    case.frame(images.flat_rows(1), idle_before=10)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    for lane in range(4):
+        assert lane_marks(case, lane) == [("T", 0), ("F", 1)]
+
+
+@pytest.mark.parametrize("first_high", [1, 2, 3])
+def test_generated_blanking_frame_high_after_reset(first_high):
+    # pix_frame high up to cycle 4 after rst_pix_n rises flags the start
+    case = rules_case()
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    make_cases.frame_high_after_reset(case, first_high)
+    for lane in range(4):
+        assert [(mark, (words[4] >> 8) & 1, (words[4] >> 28) & 1) for mark, words in case.lanes[lane]] == \
+            [("T", 1, 0), ("F", 1, 1)]
+
+
+def test_generated_blanking_unsure():
+    # pix_frame high in one cycle after rst_pix_n rises, low in the next cycles
+    # that the pixel reset may still reach
+    for first_high in (1, 2, 3):
+        case = rules_case()
+        case.reset(make_cases.PIXEL_RESET)
+        case.idle(make_cases.RESET_LENGTH + first_high - 1)
+        case.idle(1, frame_high=True)
+        case.idle(make_cases.RESET_GUARD - first_high)
+        with pytest.raises(make_cases.CaseError, match="bit 28"):
+            case.frame(images.flat_rows(1), idle_before=make_cases.RESET_GUARD - first_high)
 
     # A D lasts at least 60 cycles, but may end before 64
     for cycles in (0, 4):
@@ -735,13 +821,17 @@ def driven_frames(path):
     # slice takes them: from its mark a row runs for 512 cycles whatever the
     # bus does, a mark inside it is ignored, and the next frame start ends it.
     # After a reset no mark starts a row. Each start also gets the cycles
-    # with pix_frame low before it, at least 64 after a pixel reset.
+    # with pix_frame low before it, at least 64 after a low cycle while
+    # rst_pix_n is low, and the number of pixel resets before it.
     frames = []
     blankings = []
+    pixel_resets = []
     frame_high = False
     following = False
     left = 0
     low = VERTICAL_BLANKING
+    resets = 0
+    reset_left = 0
     with open(path) as handle:
         lines = handle.read().splitlines()
     assert lines[0].startswith("# generated by model/make_cases.py")
@@ -754,6 +844,7 @@ def driven_frames(path):
             if flags == 7 and not frame_high:
                 frames.append([])
                 blankings.append(low)
+                pixel_resets.append(resets)
                 following = True
                 left = 0
             if flags == 7 and following and left == 0:
@@ -765,6 +856,9 @@ def driven_frames(path):
             following = following and bool(flags & 4)
             frame_high = bool(flags & 4)
             low = 0 if frame_high else low + 1
+            if reset_left and not frame_high:
+                low = max(low, VERTICAL_BLANKING)
+            reset_left = max(reset_left - 1, 0)
         elif fields[0] in ("I", "D", "E"):
             cycles = int(fields[1], 16) if fields[0] == "I" else PAIRS_PER_ROW
             if not cycles:
@@ -777,11 +871,15 @@ def driven_frames(path):
             following = following and high
             frame_high = high
             low = 0 if frame_high else low + cycles
+            if reset_left and not frame_high:
+                low = max(low, VERTICAL_BLANKING)
+            reset_left = max(reset_left - cycles, 0)
         elif fields[0] == "R":
             following = False
             if int(fields[1], 16) & 1:
-                low = max(low, VERTICAL_BLANKING)
-    return frames, blankings
+                resets += 1
+                reset_left = max(reset_left, int(fields[2], 16))
+    return frames, blankings, pixel_resets
 
 
 def matches(decoded, rows, slice_index):
@@ -803,7 +901,7 @@ def matches(decoded, rows, slice_index):
 def matched_lanes(run):
     # Match each lane frame to the driven frame that it codes
     folder = os.path.join(CASES, run)
-    frames, blankings = driven_frames(os.path.join(folder, "drive.txt"))
+    frames, blankings, pixel_resets = driven_frames(os.path.join(folder, "drive.txt"))
     lanes = []
     for slice_index in range(4):
         matched = []
@@ -817,7 +915,7 @@ def matched_lanes(run):
             matched.append((mark, decoded, position))
             position += 1
         lanes.append(matched)
-    return frames, blankings, lanes
+    return frames, blankings, pixel_resets, lanes
 
 
 def mark_before(decoded, rows_before):
@@ -830,29 +928,48 @@ def mark_before(decoded, rows_before):
     return "F"
 
 
-def blanking_pairs(run):
-    # List each lane frame that follows the lane frame of the driven frame before
-    frames, blankings, lanes = matched_lanes(run)
+def lane_pairs(run):
+    # List each lane frame with the next one on its lane
+    frames, blankings, pixel_resets, lanes = matched_lanes(run)
     pairs = []
     for matched in lanes:
         for (mark, _, before), (_, decoded, position) in zip(matched, matched[1:]):
-            if before == position - 1:
-                pairs.append((blankings[position], mark, mark_before(decoded, frames[before])))
+            pairs.append((before, position, blankings[position], mark, mark_before(decoded, frames[before])))
     return pairs
+
+
+def short_starts(run, matched):
+    # Give, for each lane frame, the short starts since the lane frame before
+    # it and the last pixel reset, and whether one of them is surely accepted
+    frames, blankings, pixel_resets, lanes = matched_lanes(run)
+    accepted = {position for others in lanes for _, _, position in others}
+    previous = -1
+    for mark, decoded, position in matched:
+        starts = [p for p in range(previous + 1, position + 1)
+                  if blankings[p] < VERTICAL_BLANKING and pixel_resets[p] == pixel_resets[position]]
+        yield decoded, position, starts, any(p in accepted for p in starts)
+        previous = position
 
 
 @pytest.mark.parametrize("run", RUNS)
 def test_case_files(run):
-    frames, blankings, lanes = matched_lanes(run)
+    frames, blankings, pixel_resets, lanes = matched_lanes(run)
+    notes = 0
     for matched in lanes:
         for mark, decoded, position in matched:
             whole = sum(1 for row in frames[position] if len(row) == 512)
             if mark == "F":
                 assert whole == len(decoded.rows)
-            assert decoded.short_blanking == (blankings[position] < VERTICAL_BLANKING)
-    for blanking, mark, expected in blanking_pairs(run):
+        for decoded, position, starts, sure in short_starts(run, matched):
+            if sure:
+                assert decoded.short_blanking, f"{run}: no H4 bit 28 after short starts {starts}"
+            if decoded.short_blanking:
+                assert starts, f"{run}: H4 bit 28 without a short start"
+                notes += blankings[position] >= VERTICAL_BLANKING
+    for before, position, blanking, mark, expected in lane_pairs(run):
         assert expected in (None, mark), f"{run}: frame before a blanking of {blanking} cycles is {mark}"
-    print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one")
+    print(f"{run}: {len(frames)} frames on the bus, every lane frame decodes and matches one, "
+          f"{notes} headers carry H4 bit 28 of an earlier start")
 
 
 SWEPT_BLANKINGS = range(1, 71)
@@ -861,8 +978,8 @@ SWEPT_BLANKINGS = range(1, 71)
 def test_blanking_sweep():
     # Every blanking from 1 to 70 cycles, after flat and after noise rows, on every lane
     found = {}
-    for blanking, mark, expected in blanking_pairs("rowrules"):
-        if expected is not None and blanking in SWEPT_BLANKINGS:
+    for before, position, blanking, mark, expected in lane_pairs("rowrules"):
+        if before == position - 1 and expected is not None and blanking in SWEPT_BLANKINGS:
             found.setdefault(blanking, []).append(mark)
     for blanking in SWEPT_BLANKINGS:
         marks = found.get(blanking, [])
