@@ -155,7 +155,11 @@ test=rowrules      from release 1.3.1, in place of rowlimit, whose script it pla
                    a pixel and a link reset in a blanking of 26 cycles, and a
                    blanking of 10 cycles after a frame cut by a pixel reset,
                    each checked in H4 bit 28, with the frame before whole from
-                   64 cycles on
+                   64 cycles on; a frame start one cycle after a noise row at 8
+                   bpp with lane 0 and then every lane disabled, whose note each
+                   lane carries in its next header, and ``pix_frame`` high from
+                   the first, second or third cycle after a pixel reset to the
+                   fourth, each followed by a start that carries bit 28
 test=longidle      five frames of two rows, each after the first following an idle
                    of 11 us (1,320 cycles) with both clocks running, in which every
                    clock gate closes; the idles keep ``link_hold`` low, raise it on

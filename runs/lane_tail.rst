@@ -29,8 +29,9 @@ after a frame's last cycle.
 
 Note that a start after 64 cycles of blanking can still end a row of the
 frame before, when ``pix_frame`` fell inside that row. The row then breaks
-the row rules, and the generator marks the frame ``T``, although the rule of
-*Interface*, section Pixel bus, would have it whole.
+the row rules, and the generator marks the frame ``T``. *Interface*, section
+Pixel bus, excepts such a frame from the rule that a lawful blanking leaves
+it whole, because the start ends the running row.
 
 Scenario
 --------
@@ -137,9 +138,87 @@ cycles that a start after 64 cycles of blanking leaves before its flush, so
 a start after a lawful blanking never cuts a lawful row. A probe of the
 virus, budgets and flatnoise runs saw 12, 14 and 18 cycles.
 
+Note per slice
+--------------
+
+In the form above, bit 28 was carried only by the headers of the frame that
+started after the short blanking. A slice disabled in that frame sends no
+header there, and its next header did not carry the bit, although its lane
+frame before had lost its tail. *Interface* now has each slice note such a
+start and report it in its next header, as for bits 6 to 10, and a pixel
+reset clears the notes. A cycle with ``pix_frame`` high also clears the
+count during a pixel reset, where the reset used to set it to 64 whatever
+``pix_frame`` did.
+
+The model and generator follow both rules. At a start after a short blanking
+the generator marks the last lane frame of every lane ``T``, and the case
+checks require bit 28 in the next header of each lane. The rowrules run
+gains these cases after the sweep:
+
+* a frame of one noise row at *Q* = 32 on every lane, an ENABLE packet of
+  0xE in the cycle after it, and the next frame in the cycle after the
+  packet, so that lane 0 reports its cut frame in its next header
+* the same with an ENABLE packet of 0x0, and a frame with every lane enabled
+  that carries the notes
+* three pixel resets, after which ``pix_frame`` is high from the first,
+  second or third cycle after ``rst_pix_n`` rises up to the fourth, and a
+  frame starts in the ninth with bits 8 and 28 set
+
+The synchronized reset may still reach the count in the fourth cycle after
+``rst_pix_n`` rises, and a low cycle in the reset sets the count to 64
+again. ``pix_frame`` high in the first, second or third cycle alone,
+followed by low cycles and a start in the fifth, therefore still gives a bit
+that depends on the synchronizer. The generator keeps ``RESET_RELEASE_LATEST``
+for that reason and refuses such a start, and the run holds ``pix_frame``
+high up to the fourth cycle instead. The guard has no other use.
+
+On the RTL of this clone, which predates the note per slice, the rowrules
+run fails at the first carried note, the header of the frame after the one
+that lane 0 sat out::
+
+    FAIL  bench        15 of 16 items passed, 10 s
+            fail run/test=rowrules: BENCH FAIL lane 0 frame 177 word 4: expected 1001f000, received 0001f000 (at 1146342.9 ns)
+
+Lane 0 did lose its tail when it was disabled in the next frame. The bench
+found the end of that frame when the next header came::
+
+    [1141470.9 ns] lane 1 frame 175: cut after 257 of 262 words
+    [1146278.9 ns] lane 0 frame 176: cut after 257 of 262 words
+
+A scratch copy of the run with only the ENABLE 0x0 case fails in the same
+header, after every lane lost 5 or 6 words of the noise row::
+
+    [1146278.9 ns] lane 3 frame 174: cut after 256 of 262 words
+    BENCH FAIL lane 0 frame 177 word 4: expected 1001f000, received 0001f000 (at 1146342.9 ns)
+
+A scratch copy generated without the note (bit 28 only in the headers of
+the start itself) passes on the same RTL in 171,698 cycles, so the three
+starts after a pixel reset are flagged there as well. That RTL clears the
+count with ``pix_frame`` only after its synchronized reset has ended, which
+happens after the second cycle in the bench. Played on it, ``pix_frame``
+high in the first or second cycle alone leaves the next start unflagged,
+and high in the third cycle alone flags it.
+
+===================================  ==============  ==============
+figure                               before          after
+===================================  ==============  ==============
+rowrules, bench ``clk_pix`` cycles   167,102         171,698
+rowrules, Verilator wall time        1.51 s          1.50 s
+rowrules, lane frames (lane 0)       180             186
+rowrules, ``T`` frames (all lanes)   543             567
+``tests/cases``                      12.6 MB         12.7 MB
+model tests                          130 passed      138 passed
+===================================  ==============  ==============
+
+The wall time after the change was measured with the scratch copy without
+the note, because the committed run stops at its first carried note on this
+RTL. Both stay far inside the 40 s that the bench allows each run.
+
 Not run
 -------
 
 The bit-28 cleared cases were scratch runs and are not kept. The netlist
 simulations, coverage and mutants of the new cases are in the release
-record.
+record. The scratch copies of the note per slice are not kept either, and
+the cases of the note have not been run on an RTL that implements it, so
+their pass is still open.
