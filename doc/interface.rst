@@ -71,7 +71,10 @@ rule.
 
 A cycle with ``pix_frame`` high clears the count at any time, also during a
 pixel reset, and a pixel reset sets the count to 64 in every cycle in which
-``pix_frame`` is low. A pixel reset clears the notes. The count follows
+``pix_frame`` is low. The synchronized reset reaches the count up to the
+fourth cycle after ``rst_pix_n`` rises, so a start whose blanking began with
+a low cycle among those four is flagged or not as the synchronizer falls. A
+pixel reset clears the notes. The count follows
 ``pix_frame`` during a link reset as at any other time.
 
 The block accepts a frame start unless a reset is in progress (*Resets*
@@ -227,7 +230,7 @@ header, and the header of the first frame accepted after a pixel reset
 carries 0. Like the rows field, the bit speaks only of the accepted frame
 before its header. When that header is not sent, because every slice is
 disabled in its frame or a link reset cuts it, the bit of the frame before
-is lost, while bits 6 to 10 wait for the next header.
+is lost, while bits 6 to 10 and 28 wait for the next header.
 
 Each slice follows the rows of an accepted frame from its start, whose cycle
 is the first cycle of row 0. While the slice follows, a line mark (``pix_valid``,

@@ -41,10 +41,11 @@ lane S, frame by frame. A line ``F n`` or ``T n`` opens a frame of ``n``
 words (``n`` in hexadecimal), which follow one per line as 8 hexadecimal digits. ``F`` frames must
 arrive whole. A ``T`` frame may be cut, and the words that arrive must then be
 a prefix of it, followed by the next frame's header. The generator marks a
-frame ``T`` when a reset or an overflow may cut it, when the next frame's
-header carries H4 bit 28 because the vertical blanking before that start was
-under 64 cycles, and when that start ends a row of the frame that is still
-running. A frame followed by 64 or more cycles of blanking is therefore ``F``
+frame ``T`` when a reset or an overflow may cut it, when an accepted start
+after a vertical blanking under 64 cycles comes while it is the last frame of
+its lane (whether or not the lane takes part in the new frame, whose next
+header on that lane then carries H4 bit 28), and when a start ends a row of
+the frame that is still running. A frame followed by 64 or more cycles of blanking is therefore ``F``
 unless a reset or an overflow comes first.
 
 The bench builds 32-bit words from the 16-bit transfers, high half first,
