@@ -119,8 +119,9 @@ set spare_spread 60.0
 # within the metal-only ECO margin, at this input transition.
 set spare_input_slew 0.5
 # Groups are placed this far inside the reach, for the spread of a group and
-# for the cells that legalization and repair move after the spares.
-set spare_reach_margin 20.0
+# for the cells that legalization and repair move or add after the spares.
+# Repair's buffers on wires over 1,000 um came to 16 um beyond a 20 um margin.
+set spare_reach_margin 40.0
 
 # XOR-rich groups by the status unit
 # One on each half of the status set: the unit's registers and clock gate,
