@@ -262,10 +262,14 @@ latency was 2.70 ns at slow, against the plan's 2.0 ns, because the routed
 clock nets come out about 1.5 times longer than the tree builder's estimate
 (their route runs round the macros), and the routed stage then pads the
 slices again to meet the skew. Release 1.4 builds six, which takes the mean
-to 2.45 ns at slow and 1.04 ns at fast on ``clk_pix`` and still gives the
-row buffers the plan's floor of 0.35 ns of lead at fast. A seventh buffer
-would restore the margin of the row buffers' need below for 0.1 ns more
-latency. The ``clk_link`` registers sit at 2.07 ns at slow, above the plan's
+to about 2.45 ns at slow on ``clk_pix``. The row buffers then get less lead
+than the need derived below at the fast corner (0.39 to 0.52 ns against
+0.47 ns, under it on 9 of the 12), which spends up to 0.08 ns of the need's
+0.1 ns margin. The lead is a means, and the hold check at every macro pin
+is what counts: on the routed layout of release 1.4 the least hold slack
+into a row buffer is 0.221 ns at fast, and the clock-tree stage's hold
+repair takes any pin under 0.1 ns. A seventh buffer would add about
+0.045 ns of lead at fast and 0.1 ns of latency at slow. The ``clk_link`` registers sit at 2.07 ns at slow, above the plan's
 1.5 ns for the same reason of routed length.
 
 Port budgets are timed from the clock at the registers (section Port
@@ -330,18 +334,19 @@ every figure derived from them is an estimate until the macros' timing is
 confirmed.
 
 The lead needed follows from the formula with the hold of the address pins.
-The lead built is the range over the macros in the final layout's clock-tree
-report (run record *Clock structure*).
+The lead built is the range of the macros' mean leads in the routed stage's
+report of release 1.4's layout (commit 2d7b55b), where a rate buffer's two
+ports are reported together.
 
 =========================  ======  ========  ========  ============  ================
 macro                      corner  t_hold    D_reg     lead needed   lead built
 =========================  ======  ========  ========  ============  ================
-row buffers                slow    0.933 ns  1.3 ns    0.91 ns       1.02 to 1.19 ns
-rate buffers, clk_pix      slow    0.933 ns  2.0 ns    0.98 ns       1.54 to 1.64 ns
-rate buffers, clk_link     slow    0.933 ns  1.5 ns    0.93 ns       1.23 to 1.30 ns
-row buffers                fast    0.397 ns  0.6 ns    0.47 ns       0.47 to 0.51 ns
-rate buffers, clk_pix      fast    0.397 ns  0.9 ns    0.50 ns       0.62 to 0.70 ns
-rate buffers, clk_link     fast    0.397 ns  0.7 ns    0.48 ns       0.54 to 0.58 ns
+row buffers                slow    0.933 ns  1.3 ns    0.91 ns       0.92 to 1.22 ns
+rate buffers, clk_pix      slow    0.933 ns  2.0 ns    0.98 ns       1.64 to 1.68 ns
+rate buffers, clk_link     slow    0.933 ns  1.5 ns    0.93 ns       (both ports)
+row buffers                fast    0.397 ns  0.6 ns    0.47 ns       0.39 to 0.52 ns
+rate buffers, clk_pix      fast    0.397 ns  0.9 ns    0.50 ns       0.68 to 0.70 ns
+rate buffers, clk_link     fast    0.397 ns  0.7 ns    0.48 ns       (both ports)
 =========================  ======  ========  ========  ============  ================
 
 The data pins of the two-port macros need 1.032 ns at slow, which raises the
