@@ -77,21 +77,23 @@ command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/set
 says = "FAIL  spare group link_1: 0 spares"
 needs = ["build/pnr/6_detail_place.def"]
 
-# The east status group moved 400 um east in the placed DEF, which leaves the
-# east half of the status unit short of XOR-type spares within their reach
+# The status group by the slice 1 pixel counter moved 400 um east in the
+# placed DEF, which leaves the cone cells there short of XOR-type spares
+# within their reach. The east and west groups cover each other, so moving
+# either alone breaks nothing.
 [[fault]]
 name = "spare_group_out_of_reach"
-build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_east 400 0"
+build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_0 400 0"
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
 says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
 
-# One XNOR of the header CRC, named by synthesis, moved to the west of the
-# die, where only four XOR-type spares lie within its reach. The check must
-# find it in the status set through the CRC registers' fan-in cone.
+# One XNOR of the header CRC, named by synthesis, moved to the south-west
+# corner of the die, where no XOR-type spare lies within its reach. The check
+# must find it in the status set through the CRC registers' fan-in cone.
 [[fault]]
 name = "status_cell_out_of_reach"
-build = "python3 tests/faults/move_status_cell build/pnr/6_detail_place.def 268 758"
+build = "python3 tests/faults/move_status_cell build/pnr/6_detail_place.def 20 20"
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
 says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
