@@ -32,6 +32,12 @@ d578121     ECO sign-off    +0.393   0.000     +0.073    0.000     n/a        0 
 50ac9ad     ECO sign-off    n/a      n/a       n/a       n/a       n/a        n/a    878,650       eco_row_rules_metal.rst (electrical failed)
 9d8682c     ECO sign-off    +0.141   0.000     +0.074    0.000     n/a        0      878,650       eco_row_rules_metal.rst (release 1.3.2)
 7ac814d     sign-off        +0.141   0.000     +0.074    0.000     n/a        0      878,650       release_1_3_2.rst (release run)
+1a12452     routed, ECO     +0.221   0.000     +0.079    0.000     0          0      892,367       release_1_4.rst (H4 bit 11 folded, old spares)
+260afb5     routed, ECO     +0.494   0.000     +0.090    0.000     0          0      885,828       spares_1_4.rst (spares by reach, latency 2.85)
+b600092     sign-off        +0.320   0.000     +0.082    0.000     n/a        0      881,160       release_1_4.rst (six chain buffers; bench failed)
+15eca1e     sign-off        +0.290   0.000     +0.080    0.000     n/a        0      880,840       release_1_4.rst (electrical failed)
+ccc8369     detailed place  n/a      n/a       n/a       n/a       n/a        n/a    n/a           release_1_4.rst (floorplan check failed)
+2d7b55b     sign-off        +0.408   0.000     +0.100    0.000     n/a        0      879,191       release_1_4.rst (faults failed, figures recorded)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

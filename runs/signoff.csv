@@ -1,19 +1,19 @@
 name,figure,value
 rawc,bench_cycles,26831
 rawc,bench_pixels_per_cycle,8
-rawc,cell_area_um2,878650
+rawc,cell_area_um2,879191
 rawc,core_area_um2,3.31887e+06
 rawc,die_area_um2,3.40062e+06
-rawc,excepted_endpoints,8243
+rawc,excepted_endpoints,8281
 rawc,exceptions,25
-rawc,hold_slack_ns,0.073571
+rawc,hold_slack_ns,0.099613
 rawc,max_delays_ns,8
 rawc,period_ns,8.333
-rawc,power_mw,106.088
-rawc,setup_slack_ns,0.393408
-rawc,synth_cells,35981
-rawc,timed_endpoints,58590
-rawc,wire_length_um,3.39342e+06
+rawc,power_mw,106.679
+rawc,setup_slack_ns,0.407893
+rawc,synth_cells,35988
+rawc,timed_endpoints,58784
+rawc,wire_length_um,3.33002e+06
 rawc-row-rules,bench_cycles,26831
 rawc-row-rules,bench_pixels_per_cycle,8
 rawc-row-rules,cell_area_um2,879195
