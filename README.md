@@ -7,43 +7,48 @@ cycle of the 120 MHz pixel clock from the column readout on the south edge,
 code them with a median edge predictor, a power-of-two quantizer and a group
 entropy coder, and send four 16-bit lanes north on the 125 MHz link clock,
 every slice row in exactly its budget of 4 to 8 bits per pixel. The block
-holds 16 SRAM macros, 51 clock gates, 35,981 synthesized standard cells
-(release 1.3) and 560 spare cells.
+holds 16 SRAM macros, 51 clock gates, 35,988 synthesized standard cells
+(release 1.4) and 1,118 spare cells.
 
 <img src="doc/images/rawc_routed.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.3, from the run of 682f71d.
+The routed layout of release 1.4, from the sign-off run of 2d7b55b.
 
 ## Targets
 
-| target | bar | 1.3.2 |
-|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 12 of 12 (rowrules in place of rowlimit) |
-| mutants caught, all and control | 85% and 70% | 93.3% and 85% |
-| RTL coverage, lines and branches | 90% | 98.0% and 97.2% |
-| synthesized cells | 60,000 at most (plan 30,000) | 36,103 (the layout adds none) |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 |
-| setup slack, every mode, slow corner | 0 or more | +0.141 ns |
-| hold slack, every mode, every corner | 0 or more | +0.074 ns |
-| static IR drop at the virus power, worst rail | 1.6% | 0.45% (5.34 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.28 / 5.34 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 106.1 mW |
-| workload power, power script | 78.96 mW at most (5% below 1.1) | 72.53 mW |
-| idle power, power script | 12.33 mW at most (half of 1.1) | 7.03 mW |
-| frame average, 96 / 30 fps | | 66.8 / 25.7 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.71 / 1.96 ns |
-| clock skew, worst clock | 0.25 ns or less | 0.223 ns |
-| DRC (main rules), LVS, antennas, routing | clean | clean |
-| DRC, the kit's extra rules | clean | clean, 862 rules |
-| abstract equal to release 1.0's in size, pins and obstructions | pass | pass |
-| timing models against the full block | within 1% | 0.23% slow, 0.47% fast, functional and shift |
-| scan shift through all 8 chains, final netlist | pass | pass, every register, 2 spare flops in use |
-| four-state reset check, RTL and netlist | no unknown control output | pass |
+| target | bar | 1.4 | 1.3.2 |
+|---|---|---|---|
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | 12 of 12 | 12 of 12 |
+| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 93.3% and 85% |
+| RTL coverage, lines and branches | 90% | 98.1% and 97.2% | 98.0% and 97.2% |
+| synthesized cells | 60,000 at most (plan 30,000) | 35,988 | 36,103 (the layout adds none) |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | 3,400,622.87 um2 |
+| setup slack, every mode, slow corner | 0 or more | +0.408 ns | +0.141 ns |
+| hold slack, every mode, every corner | 0 or more | +0.100 ns | +0.074 ns |
+| static IR drop at the virus power, worst rail | 1.6% | 0.38% (4.58 mV) | 0.45% (5.34 mV) |
+| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.20 / 4.54 mV | 4.28 / 5.34 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 106.7 mW | 106.1 mW |
+| workload power, power script | 78.96 mW at most (5% below 1.1) | 73.23 mW | 72.53 mW |
+| idle power, power script | 12.33 mW at most (half of 1.1) | 7.22 mW | 7.03 mW |
+| frame average, 96 / 30 fps | | 67.5 / 26.0 mW | 66.8 / 25.7 mW |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.42 / 2.09 ns | 2.71 / 1.96 ns |
+| clock skew, worst clock | 0.25 ns or less | 0.212 ns | 0.223 ns |
+| transitions, every net | 1.0 ns at most | pass | pass |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean, 862 rules | clean, 862 rules |
+| abstract equal to release 1.0's in size, pins and obstructions | pass | pass | pass |
+| timing models against the full block | within 1% | 0.27% slow, 0.49% fast, functional and shift | 0.23% slow, 0.47% fast, functional and shift |
+| scan shift through all 8 chains, final netlist | pass | pass, every register and the 136 spare flops | pass, every register, 2 spare flops in use |
+| four-state reset check, RTL and netlist | no unknown control output | pass | pass |
+| memory BIST on all 16 macros, final netlist | pass | pass | pass |
 
-The figures come from the whole sign-off of 9d8682c's layout with its extra
-DRC rules, checks and power cases (`runs/eco_row_rules_metal.rst`).
-*Release notes* gives those of earlier releases and the frame averages' basis.
+The 1.4 figures come from the whole sign-off of 2d7b55b's layout with
+`--record`, its extra DRC rules, checks and power cases, at `clk_pix`
+8.333 ns and `clk_link` 8.0 ns (`runs/release_1_4.rst`); the release run
+of 141f55e rebuilt that layout. The 1.3.2 figures come from the whole
+sign-off of 9d8682c's layout (`runs/eco_row_rules_metal.rst`). *Release
+notes* gives those of earlier releases and the frame averages' basis.
 
 ## Releases
 
@@ -66,12 +71,18 @@ itself, so the patches and sign-off configurations of releases 1.3.1 and
 - H4 bit 11 is lost with an unsent header, is not specified after a frame
   start in a link reset's first two cycles, and misses the rest of a frame
   after a link reset or an overflow of every slice (design review B3, B4).
-- A frame that starts under 64 cycles after the last row of the frame
-  before drops that row's tail from the lanes without a flag.
-- The spare set is release 1.3's (S10), and registers behind 47 of the 51
-  clock gates cannot take a spare flop (S4).
-- The `clk_pix` latency is over the plan's "about 2.5 ns".
-- The bench runs the link clock at 8.0 ns only (`+period_ns` sets `clk_pix`).
+- A frame start in the cycle in which the status unit loads H4 for the
+  header before drops that header's notes of bits 6, 7, 9 and 10 (design
+  review N7); no bench case covers it.
+- With six chain buffers the row buffers' clock lead at fast is under the
+  derived need on 9 of 12 macros; their least hold slack is 0.221 ns, which
+  is what sign-off judges (N5). `clk_link` sits at 2.09 ns, over the plan's
+  first 1.5 ns.
+- Registers behind 45 of the 51 clock gates have no spare flop of their
+  own branch, and those of the slice gates and both roots can be farther
+  than a flop's reach from one (S4, *Floorplan*, section Spare cells).
+- The idle power bench, the gate probe and the reset check run at the
+  default clock pair only, and no netlist simulation ran at the other pair.
 - Scan cannot see a gate cell's own enable pin or latch (P2), and three
   mutants survive (*Verification*, section Mutants).
 - The frame averages rest on the workload run's 66-cycle row blanking.
