@@ -364,7 +364,8 @@ word is read out only in the cycle after the access stage has chosen that
 macro, so the other cycles' loads served nothing.
 
 ``rawc_pixel_in``, every synchronizer, the sticky status flags, the packet
-decoder, the row count and ``link_hold_q`` stay on ungated branches.
+decoder, the row count, the vertical blanking count and ``link_hold_q`` stay
+on ungated branches.
 The pixel input must stay ungated because the first pair of a row arrives
 without notice while the slice gate is still closed. Its registered valid
 opens the gate for stage 1. The synchronizers stay ungated so that a new
