@@ -606,25 +606,25 @@ kind     cell              reach     main   status  reach  in all  use
                            (um)      group  group   group
 =======  ================  ========  =====  ======  =====  ======  ==========================================
 inv      sg13g2_inv_2      1,220     6      4       \-     96      polarity, or a wire driver added by hand
-buf      sg13g2_buf_4      1,605     4      4       2      128     a wire driver
-nand2    sg13g2_nand2_1    461       5      6       2      148     gating a term, with the inverters any AND
+buf      sg13g2_buf_4      1,605     4      4       2      146     a wire driver
+nand2    sg13g2_nand2_1    461       5      6       2      166     gating a term, with the inverters any AND
                                                                    or OR
-nor2     sg13g2_nor2_1     325       5      6       2      148     gating a term
-a21oi    sg13g2_a21oi_1    318       3      3       2      111     a condition merged into an existing term
-o21ai    sg13g2_o21ai_1    266       3      3       2      111     a condition merged into an existing term
+nor2     sg13g2_nor2_1     325       5      6       2      166     gating a term
+a21oi    sg13g2_a21oi_1    318       3      3       2      129     a condition merged into an existing term
+o21ai    sg13g2_o21ai_1    266       3      3       2      129     a condition merged into an existing term
 mux2     sg13g2_mux2_1     695       2      \-      \-     28      a select or a bypass
-xor2     sg13g2_xor2_1     321       2      6       2      106     a compare, a parity or CRC bit
-xnor2    sg13g2_xnor2_1    318       2      6       2      106     a compare, a parity or CRC bit
+xor2     sg13g2_xor2_1     321       2      6       2      124     a compare, a parity or CRC bit
+xnor2    sg13g2_xnor2_1    318       2      6       2      124     a compare, a parity or CRC bit
 sdfrbpq  sg13g2_sdfrbpq_1  696       8      8       \-     136     a register, scanned like the design's own
-tie_lo   sg13g2_tielo      \-        9      11      4      279     every input but the flops' reset
+tie_lo   sg13g2_tielo      \-        9      11      4      315     every input but the flops' reset
 tie_hi   sg13g2_tiehi      \-        1      1       \-     17      the flops' ``RESET_B``
-total                                50     58      18     1,414
+total                                50     58      18     1,576
 =======  ================  ========  =====  ======  =====  ======  ==========================================
 
-The counts in all are those of the current placement, which took three
-status groups and 30 reach groups. The 1,118 spares and 296 ties are 3.9% of
-the 35,988 synthesized cells, and their 21,087 um2 are 2.6% of the placed
-cell area without them (804,158 um2). The spare set of release 1.3 had 560 spares and 140 ties in
+The counts in all are those of release 1.4's placement (commit 2d7b55b),
+which took three status groups and 39 reach groups. The 1,244 spares and 332
+ties are 4.4% of the 35,988 synthesized cells, and their 22,719 um2 are 2.8%
+of the placed cell area without them (807,249 um2). The spare set of release 1.3 had 560 spares and 140 ties in
 the 14 main groups, placed on a reach of 500 um for every kind.
 
 Groups
@@ -698,7 +698,7 @@ The flow splits the set at its median x and places one group at the median
 point of each half. The median keeps a few cone cells far from the unit
 from pulling a group away from the rest. Each group holds the XOR-rich
 minimum (12 XOR-type cells, 6 nand2, 6 nor2, 3 a21oi, 3 o21ai and 4 buf_4),
-so it serves every cell within 246 um, the shortest reach of these kinds
+so it serves every cell within 226 um, the shortest reach of these kinds
 (o21ai) less the margin below. The flow then counts, for every cell of the
 set, the spares of each kind that the groups placed so far bring within the
 kind's reach less the margin. Where a cell is short, it adds a status group
@@ -710,8 +710,10 @@ The reach groups are placed last, one at a time, where they cover most
 cells. The flow bins the design's cells from global placement in squares of
 20 um, moving a cell that global placement left over a macro or its halo to
 the nearest row, since legalization will put it there. A bin is covered
-when each of its cells lies within the o21ai reach, less a margin of 20 um,
-of some group. Each signal pin also counts as a bin, a strip 40 um wide
+when each of its cells lies within the o21ai reach, less a margin of 40 um,
+of some group. The margin was 20 um until placement's repair began to buffer
+every wire over 1,000 um, and one such buffer then stood 7 um beyond the
+xor2 reach. Each signal pin also counts as a bin, a strip 40 um wide
 that reaches 40 um into the die from the pin. The clock-tree stage buffers
 every port at its pin and hold repair adds buffers beside the input pins,
 all after the spares, and on release 1.4's final layout these lay within

@@ -92,7 +92,7 @@ Figures
 figure                                         1.3.2                1.4
 =============================================  ===================  ===================
 synthesized cells                              36,103               35,988
-spare cells and ties                           560 and 140          1,118 and 296
+spare cells and ties                           560 and 140          1,244 and 332
 setup slack, worst mode and corner             +0.141 ns            +0.408 ns
 hold slack                                     +0.074 ns            +0.100 ns
 virus / workload / idle power                  106.10 / 72.53 /     106.68 / 73.23 /
@@ -103,8 +103,8 @@ clock-cell drop, VDD / VSS                     4.28 / 5.34 mV       4.20 / 4.54 
 clock latency at slow, clk_pix / clk_link      2.71 / 1.96 ns       2.42 / 2.09 ns
 clock skew                                     0.223 ns             0.212 ns
 clock network power                            14.25 mW (1.3)       14.95 mW
-timing models against the block                0.23% / 0.47%        0.27% / 0.49%
-mutants, all and control                       93.3% and 85%        93.3% and 95.0%
+timing models, ports, slow / fast              0.23% / 0.47%        0.15% / 0.33%
+mutants, all and control, bench alone          93.3% and 85%        93.3% and 85%
 coverage, lines and branches                   98.0% and 97.2%      98.1% and 97.2%
 =============================================  ===================  ===================
 

@@ -233,3 +233,17 @@ has not run on a layout of the new set. Measured against the cells of
 release 1.4's final layout, the new set leaves the farthest of them 253 um
 from a spare o21ai, against 384 um. The routed slack, the clock-tree hold
 repair and the power of the eight added flops were not measured.
+
+Release layout
+--------------
+
+The release layout (commit 2d7b55b) places the reach groups 40 um inside
+each reach, because placement's repair now buffers every wire over
+1,000 um and one such buffer stood 7 um beyond the xor2 reach at 20 um
+(``runs/release_1_4.rst``). It took 39 reach groups, so the set holds 1,244
+spares and 332 ties (22,719 um2, 2.8% of the placed cell area without
+them), and the floorplan check passes on its placed and final layouts::
+
+    make check-floorplan         check_floorplan: passed
+    make check-floorplan-final   check_floorplan: passed
+

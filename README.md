@@ -8,7 +8,7 @@ code them with a median edge predictor, a power-of-two quantizer and a group
 entropy coder, and send four 16-bit lanes north on the 125 MHz link clock,
 every slice row in exactly its budget of 4 to 8 bits per pixel. The block
 holds 16 SRAM macros, 51 clock gates, 35,988 synthesized standard cells
-(release 1.4) and 1,118 spare cells.
+(release 1.4) and 1,244 spare cells.
 
 <img src="doc/images/rawc_routed.png" alt="Routed layout" width="480">
 
@@ -20,7 +20,7 @@ The routed layout of release 1.4, from the sign-off run of 2d7b55b.
 |---|---|---|---|
 | throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 |
 | bench runs on the RTL and on both netlists | all pass | 12 of 12 | 12 of 12 |
-| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 93.3% and 85% |
+| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 93.3% and 85% |
 | RTL coverage, lines and branches | 90% | 98.1% and 97.2% | 98.0% and 97.2% |
 | synthesized cells | 60,000 at most (plan 30,000) | 35,988 | 36,103 (the layout adds none) |
 | die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | 3,400,622.87 um2 |
@@ -38,7 +38,7 @@ The routed layout of release 1.4, from the sign-off run of 2d7b55b.
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean |
 | DRC, the kit's extra rules | clean | clean, 862 rules | clean, 862 rules |
 | abstract equal to release 1.0's in size, pins and obstructions | pass | pass | pass |
-| timing models against the full block | within 1% | 0.27% slow, 0.49% fast, functional and shift | 0.23% slow, 0.47% fast, functional and shift |
+| timing models against the full block | within 1% | 0.15% slow, 0.33% fast at the ports, functional and shift (insertion 0.27% / 0.49%) | 0.23% slow, 0.47% fast, functional and shift |
 | scan shift through all 8 chains, final netlist | pass | pass, every register and the 136 spare flops | pass, every register, 2 spare flops in use |
 | four-state reset check, RTL and netlist | no unknown control output | pass | pass |
 | memory BIST on all 16 macros, final netlist | pass | pass | pass |
