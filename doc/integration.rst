@@ -8,56 +8,44 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current releases are 1.3.1 and 1.3.2, which both add H4 bit 11 to
-release 1.3 (below), 1.3.1 as a new layout of the cells and 1.3.2 in metal
-alone.
-Release 1.3 has release 1.2's function and RTL, with
-the rows of the last frame in H4 bits 27:16 (*Interface*, section Rows of
-the last frame) and clock gates in every unit that idles (*Architecture*,
-section Clock gating), built again with 560 spare cells for metal-only
-fixes (*Floorplan*, section Spare cells). It is a new layout, but the
-outline, the pins, the taps and the abstract are release 1.0's, which the
-views' check proves, so your floorplan of the block stays as it was. New
-in the hand-off are the timing models of the shift mode. The release 1.3
-run signed off a clean checkout with ``--release``
-(``runs/release_1_3.rst``). Figures of earlier releases are marked as such.
+The current release is 1.4, a new layout of the block built from the RTL.
+Its RTL carries H4 bit 11 of release 1.3.1, which reports a frame that broke
+the row rules, with both of its registers on the scan chains, and adds H4
+bit 28, which reports a frame start after a vertical blanking under 64
+cycles (section Row rules and vertical blanking). Its spare cells are
+placed by their reach by drive, 1,118 spares and 296 ties with 136 spare
+flops (*Floorplan*, section Spare cells), and each slice clock chain has
+six buffers in place of eight, which takes the ``clk_pix`` latency down to
+2.42 ns at slow (section Clocks). The outline, pins, taps and abstract are
+release 1.0's, which the views' check proves, so your floorplan of the
+block stays as it was. The figures of this chapter are release 1.4's, from
+the whole sign-off of commit 2d7b55b's layout with the project's checks and
+power cases, unless they name another release. Release 1.4's release run is
+recorded in ``runs/release_1_4.rst``.
 
-Release 1.3.1 is release 1.3 with one function more: H4 bit 11 is set when
-the accepted frame before the header broke the row rules, with a cycle of a
-running row that has ``pix_valid`` or ``pix_frame`` low, or a second line
-mark inside a running row. Bit 11 is reserved and 0 up to release 1.3, the
-same on every lane that sends a header, and 0 in the first header after a
-pixel reset. H5's CRC covers it, so a receiver of 1.0 to 1.3 that checks the
-CRC and ignores reserved bits reads a 1.3.1 stream unchanged. A short row or
-vertical blanking does not set the bit, and after a link reset the rest of
-the frame is not checked. The full rule is in the specification of release
-1.3.1, section Row rules of *Interface*, which ``eco/row_rules/`` holds as a
-patch. Release 1.3.1 was laid into release 1.3's final database by a
-functional ECO, not in metal alone: it adds 46 cells, so its base layers
-differ from release 1.3's, while every other cell keeps its place and the
-outline, pins and abstract stay release 1.0's (``runs/eco_row_rules.rst``).
-Its release run signed off a clean checkout with ``--release``, with every
-figure of release 1.3 at its bar, the virus power at 106.11 mW
-(``runs/release_1_3_1.rst``).
-
-Release 1.3.2 has release 1.3.1's function and bench, laid into release
-1.3's final database in the metal and via layers alone on 60 spare cells.
-Its base layers equal release 1.3's, so wafers of release 1.3 held before
-the first metal can take it. Its two new registers are spare flops on the
-scan chains, so scan reaches every register. Its setup slack is +0.141 ns,
-set by the CRC registers that the change reaches, and every other figure
-of release 1.3.1 holds (``runs/eco_row_rules_metal.rst``). A new start takes
-every mask and can take either release: release 1.3.1 leaves every spare
-free for a later metal fix, while release 1.3.2 has used the XOR-type
-spares by the status unit. The abstract of both stays release 1.0's.
+Release 1.3 has release 1.2's function with the rows of the last frame in
+H4 bits 27:16 (*Interface*, section Rows of the last frame) and clock gates
+in every unit that idles, built with 560 spare cells placed on a reach of
+500 um (``runs/release_1_3.rst``). Releases 1.3.1 and 1.3.2 add H4 bit 11
+to it. Release 1.3.1 was laid into release 1.3's final database by a
+functional ECO of 46 cells, so its base layers differ from release 1.3's
+(``runs/eco_row_rules.rst``). Release 1.3.2 was laid into the same
+database in the metal and via layers alone, on 60 spare cells, so wafers of
+release 1.3 held before the first metal can take it
+(``runs/eco_row_rules_metal.rst``). Its CRC registers keep +0.141 ns of
+setup slack, and it has used the XOR-type spares by the status unit. A new
+start takes every mask and can take release 1.4, which has release 1.3.2's
+function with bit 28 added and every spare free.
 
 =========  ==========================  ===========================================
 release    views                       built by
 =========  ==========================  ===========================================
+1.4        ``views/``                  ``make views``
 1.3.2      ``views/release-1.3.2/``    ``make eco-views ECO=row_rules
-                                       ECO_LAYOUT=metal``
-1.3.1      ``views/release-1.3.1/``    ``make eco-views ECO=row_rules``
-1.3        ``views/``                  ``make views``
+                                       ECO_LAYOUT=metal`` at its tag
+1.3.1      ``views/release-1.3.1/``    ``make eco-views ECO=row_rules`` at its
+                                       tag
+1.3        ``views/release-1.3/``      ``make views`` at its tag
 1.0        ``views/release-1.0/``      the abstract that every release keeps
 =========  ==========================  ===========================================
 
@@ -125,19 +113,21 @@ so that one model times both the shift and the capture between shifts.
 ``scan_en`` then carries setup and hold arcs against both clocks, which you
 need to time the chip's scan enable into the block. Its setup arcs are the
 longest of any input, because ``scan_en`` fans out to every scan flop
-through its own buffer tree: 8.22 ns before ``clk_link`` and 7.63 ns before
+through its own buffer tree. On release 1.2's database, the last on which
+they were measured, they lay 8.22 ns before ``clk_link`` and 7.63 ns before
 ``clk_pix`` at the pin at slow (3.06 and 2.85 ns at fast). For the shift
 alone, set ``scan_en`` to 1 in your SDC. The other arcs do not depend on
-it: timed with ``scan_en`` held at 1, the block gave every other port check
-within 0.1 ps of the free case, and ``scan_en`` lost its arcs.
+it. Timed with ``scan_en`` held at 1, release 1.2's block gave every other
+port check within 0.1 ps of the free case, and ``scan_en`` lost its arcs
+(``runs/shift_models.rst``).
 
 The shift models also give the resets hold arcs, because the shift SDC
 times the resets as ordinary inputs against both clocks, where the
 functional SDC bounds them as asynchronous inputs and checks setup only.
-All other arcs equal the functional models' within 0.4 ps, the insertion
-delays included. ``test_mode`` carries no arc in any model, because every
-mode holds it constant, and ``scan_en`` carries none in the functional
-models.
+All other arcs equal the functional models' within 0.3 ps in release 1.4's
+hand-off build, the insertion delays included. ``test_mode`` carries no arc
+in any model, because every mode holds it constant, and ``scan_en`` carries
+none in the functional models.
 
 Memory BIST runs at the functional clocks with ``test_mode`` and
 ``scan_en`` at 0, so it has no models of its own. The BIST enables that
@@ -148,8 +138,8 @@ every model to its own mode. The block's port timing in BIST mode equals its
 functional port timing on all 372 checks at both corners, so the functional
 models cover BIST with the same figures as the functional mode.
 
-The comparisons of release 1.3's final database give these figures
-(``make handoff`` in the release run). A port figure is the difference
+The comparisons on release 1.4's final database give these figures (the
+hand-off build of commit 2d7b55b's layout). A port figure is the difference
 between the model's arc and the block's, as a share of the delays that the
 arc combines. An insertion figure is a share of the clock's latest
 insertion delay.
@@ -157,16 +147,16 @@ insertion delay.
 =====  ========================  ==================  ========================================  =================
 mode   model                     checks              worst port difference                     worst insertion
 =====  ========================  ==================  ========================================  =================
-func   ``rawc_slow.lib``         372 on 186 ports    0.23% (``link_data[2]``, +7.2 ps)         0.39%
-func   ``rawc_fast.lib``         372 on 186 ports    0.47% (``scan_in[6]``, +5.3 ps)           0.71%
-shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.23% (``link_data[3]``, +7.2 ps)         0.39%
-shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.47% (``rst_link_n``, +5.1 ps)           0.71%
-bist   ``rawc_slow.lib``         372 on 186 ports    0.23% (``link_data[2]``, +7.2 ps)         0.39%
-bist   ``rawc_fast.lib``         372 on 186 ports    0.47% (``scan_in[6]``, +5.3 ps)           0.71%
+func   ``rawc_slow.lib``         372 on 186 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
+func   ``rawc_fast.lib``         372 on 186 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
+shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
+shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
+bist   ``rawc_slow.lib``         372 on 186 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
+bist   ``rawc_fast.lib``         372 on 186 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
 =====  ========================  ==================  ========================================  =================
 
-On release 1.2's database the scan ports of the shift models differed by
-0.16% at most at slow and 0.36% at fast (``runs/shift_models.rst``).
+Release 1.3's models differed from its block by 0.23% at most at its ports
+at slow and 0.47% at fast, and by 0.39% and 0.71% in insertion delay.
 
 Every model gives the die as its area, the block's leakage at its corner
 and the virus power of section Power and drop, so the shift models carry
@@ -213,7 +203,8 @@ TopMetal2 route may cross the block. Keep other cells and wires out of the
 die outline on Metal1 to TopMetal1. The block carries no metal fill, and the
 density rules were not run on it. Your chip's fill and its density check
 cover the block, as for any other area of the die. The kit's main and extra
-DRC rules pass on the block without fill (``runs/drc_extra.rst``).
+DRC rules (862 extra rules, no marker) pass on release 1.4's GDS without
+fill.
 
 Port budgets and neighbours
 ---------------------------
@@ -255,16 +246,17 @@ models of the hand-off build (rising edge, without the chip's derates):
 ==========  ======================  ======================
 clock       slow, earliest/latest   fast, earliest/latest
 ==========  ======================  ======================
-clk_pix     0.44 / 2.86 ns          0.22 / 1.27 ns
-clk_link    0.32 / 2.06 ns          0.14 / 0.89 ns
+clk_pix     0.46 / 2.55 ns          0.23 / 1.12 ns
+clk_link    0.32 / 2.26 ns          0.14 / 0.97 ns
 ==========  ======================  ======================
 
-These are release 1.3's. The latest ``clk_pix`` sink is 0.12 ns later at
-slow than in release 1.2 (2.74 ns), and 0.5 ns later than in release 1.1
-(2.32 ns), because the unit gates and the slice chains, which release 1.3
-lengthens to hold the skew within 0.25 ns, stand between the pin and the
-registers. ``clk_link`` is within 0.02 ns of release 1.2's. Balance your
-tree to the new figures.
+The latest ``clk_pix`` sink is 0.31 ns earlier at slow than in release 1.3
+(2.86 ns), because the slice chains, which stand between the pin and most
+registers, have six buffers in place of eight. The latest ``clk_link`` sink
+is 0.20 ns later than in release 1.3 (2.06 ns). Balance your tree to the
+new figures. Sign-off gives the mean register latency as 2.42 ns on
+``clk_pix`` and 2.09 ns on ``clk_link`` at slow (1.04 and 0.90 ns at fast),
+and the registers of each clock lie within 0.212 ns of one another.
 
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
@@ -302,47 +294,58 @@ Power and drop
 
 Budget the block's supply from this table. All figures are at the typical
 corner, on the final netlist with its extracted parasitics, and rest on the
-SRAMs' typical Liberty alone, so they are estimates.
+SRAMs' typical Liberty alone, so they are estimates. Every case runs at
+``clk_pix`` 8.333 ns and ``clk_link`` 8.0 ns.
 
 =====================================  ===========  ===========  ========================================
-case                                   1.2          1.3          what it rests on
+case                                   1.3          1.4          what it rests on
 =====================================  ===========  ===========  ========================================
-power virus (sizes the supply and the  104.9 mW     106.1 mW     sign-off's ``power_mw`` on the bench
+power virus (sizes the supply and the  106.1 mW     106.68 mW    sign-off's ``power_mw`` on the bench
 IR budget)                                                       run ``test=virus``, with 19.2 mW of
                                                                  rate-buffer accesses added
-workload                               71.6 mW      72.5 mW      ``make power-cases``, the bench run
+workload                               72.5 mW      73.23 mW     ``make power-cases``, the bench run
                                                                  ``test=workload``: a natural image at
                                                                  6 bpp with row blanking
-idle                                   6.5 mW       7.0 mW       ``make power-cases``: both clocks
+idle                                   7.0 mW       7.22 mW      ``make power-cases``: both clocks
                                                                  running, resets released, no frame,
                                                                  ``link_hold`` low, every gate closed
-4096 x 2160 at 96 fps, frame average   65.9 mW      66.8 mW      workload for 2,160 rows of 528 cycles
+4096 x 2160 at 96 fps, frame average   66.8 mW      67.45 mW     workload for 2,160 rows of 528 cycles
                                                                  (9.504 ms), idle for the rest
-4096 x 2160 at 30 fps, frame average   25.0 mW      25.7 mW      the same, over 33.3 ms
-leakage                                69.6 uW      72.7 uW      hand-off models (``cell_leakage_power``)
-                                       slow         slow         at slow; 33.9 uW at fast (1.3)
+4096 x 2160 at 30 fps, frame average   25.7 mW      26.04 mW     the same, over 33.3 ms
+leakage                                72.7 uW      72.7 uW      hand-off models (``cell_leakage_power``)
+                                       slow         slow         at slow, 34.0 uW at fast (1.4)
 =====================================  ===========  ===========  ========================================
 
-The 1.3 figures come from the release 1.3 run and the 1.2 figures from the
-release 1.2 run; release 1.1's were 115.3, 83.1 and 24.7 mW
-(``runs/power.rst``). Release 1.3's spare flops take 0.58 mW of the virus,
-0.55 mW of the workload and 0.25 mW of idle at their clock pins
-(``runs/release_1_3.rst``). The workload's rows carry 66 cycles of blanking, so
-the frame averages slightly understate a frame at the least blanking.
+The 1.4 figures come from the sign-off and power cases of commit 2d7b55b's
+layout, and the 1.3 figures from the release 1.3 run. Release 1.2's were
+104.9, 71.6 and 6.5 mW, and release 1.1's 115.3, 83.1 and 24.7 mW
+(``runs/power.rst``). ``make power-cases`` now computes the frame averages
+from the workload and idle totals when both ran at one pair of clock
+periods, and it states the periods in every report. Release 1.3's averages
+were worked out by hand on the same basis. The workload's rows carry 66
+cycles of blanking, so the frame averages slightly understate a frame at
+the least blanking.
+
+Of release 1.4's virus power, 14.95 mW is in the clock network (sign-off's
+``clock_power_mw``). Its 136 spare flops take 0.58 mW of the virus, 0.55 mW
+of the workload and 0.25 mW of idle, summed from the power cases'
+per-instance reports. That equals what release 1.3's 112 took, because the
+24 flops added behind the header and settings gates switch only while a
+header or a packet is taken.
 
 ==================================  ===================  ========================================
-drop                                1.2 / 1.3            run and basis
+drop                                1.3 / 1.4            run and basis
 ==================================  ===================  ========================================
-worst static drop, worst rail       4.66 / 5.34 mV       release runs, virus power, six taps a
-                                    (0.39% / 0.45%)      rail
-worst clock-cell drop, VDD / VSS    4.06 / 4.48 mV,      clock-cell drop script on the release
-                                    4.28 / 5.34 mV       runs' IR results
+worst static drop, worst rail       5.34 / 4.58 mV       release 1.3 run and sign-off of 2d7b55b,
+                                    (0.45% / 0.38%)      virus power, six taps a rail
+worst clock-cell drop, VDD / VSS    4.28 / 5.34 mV,      clock-cell drop script on the same runs'
+                                    4.20 / 4.54 mV       IR results
 ==================================  ===================  ========================================
 
 The IR map (``build/handoff/rawc_ir_map.csv``) gives every instance with its
 placement and its drop on VDD and on VSS, in mV, under the virus, and its
 header gives the virus power. The picture shows the worst drop per 20 um
-tile on each rail.
+tile on each rail, from the sign-off of 2d7b55b's layout.
 
 .. image:: images/rawc_ir_drop.png
 
@@ -358,23 +361,27 @@ by mode).
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,054   slice 0 BIST collar to slice 0 packer
-1      clk_pix     1,054   slice 0 packer to slice 1 rate control
-2      clk_pix     1,055   slice 1 predictor to slice 1 pixel input
-3      clk_pix     1,054   slice 2 pixel input to slice 2 rate control
-4      clk_pix     1,054   slice 2 BIST collar to slice 3 BIST collar
-5      clk_pix     1,055   slice 3 row buffer to slice 3 packer
+0      clk_pix     1,060   slice 0 BIST collar to slice 0 packer
+1      clk_pix     1,061   slice 0 packer to slice 0 BIST collar
+2      clk_pix     1,061   slice 0 BIST collar to a spare flop of the shared
+                           south group (``spare_shared_south_sdfrbpq_6``)
+3      clk_pix     1,060   a spare flop of the shared south group
+                           (``spare_shared_south_sdfrbpq_7``) to slice 2 row
+                           buffer
+4      clk_pix     1,061   slice 2 row buffer to slice 3 row buffer
+5      clk_pix     1,061   slice 3 pixel input to slice 3 packer
 6      clk_link    672     slice 1 rate buffer's read side, both ends
 7      clk_link    673     slice 1 rate buffer's read side to a spare flop of
                            lane 3 (``spare_link_3_sdfrbpq_2``)
 =====  ==========  ======  ===================================================
 
-Every register is in a chain, release 1.1's row count and the 51 registers
-that keep the clock gates' enables included (release 1.2), and so are the 112
-spare flops of release 1.3 (*Floorplan*, section Spare cells). A spare flop's
-``D`` is tied low, so it shifts like any other flop and captures 0. The chains
-serpentine across the die, so a chain between two named units passes
-through the shared units and the slices between them.
+Every register is in a chain, those of the row count (release 1.1), of the
+51 clock gates' enables (release 1.2) and of H4 bits 11 and 28 included,
+and so are the 136 spare flops of release 1.4
+(*Floorplan*, section Spare cells). A spare flop's ``D`` is tied low, so it
+shifts like any other flop and captures 0. The chains serpentine across the
+die, so a chain between two named units passes through the shared units and
+the slices between them.
 
 The chains are stitched by location after placement, so their order follows
 the layout. ``build/pnr/reports/scan_chains.txt`` lists each chain's flops in
@@ -410,6 +417,48 @@ needs about 25 rows (110 us) before the next one.
 A longer hold overflows the rate buffer. The slice then writes nothing more
 until the next accepted frame start, the lane carries the words written before
 the overflow, and the next header reports it in H4 bit 7.
+
+Row rules and vertical blanking
+-------------------------------
+
+The sensor must keep the timing rules of the pixel bus (*Interface*,
+section Pixel bus). A row is 512 cycles with ``pix_valid`` and ``pix_frame``
+high, rows are at least 16 cycles apart, and ``pix_frame`` must stay low for
+at least 64 ``clk_pix`` cycles (533 ns) between frames. Two bits of H4
+report breaks of these rules. Both were reserved and 0 before their
+release, and the CRC in H5 covers them like the rest of H4, so a receiver of
+releases 1.0 to 1.3.2 that checks the CRC and ignores reserved bits reads a
+1.4 stream unchanged.
+
+Bit 11 (from release 1.3.1) is set when the accepted frame before the
+header broke the row rules, with a cycle of a running row that has
+``pix_valid`` or ``pix_frame`` low, or a second line mark inside a running
+row. The row is still coded as if its missing cycles were valid. The bit is
+the same on every lane that sends a header and 0 in the first header after
+a pixel reset. A short row blanking or vertical blanking does not set it,
+and after a link reset the rest of the frame is not checked. When the
+header that should carry it is not sent, because every slice is disabled in
+its frame or a link reset cuts it, the bit is lost (*Interface*, section
+Row rules).
+
+Bit 28 (from release 1.4) reports a short vertical blanking. A frame start
+ends the frame before it in every slice, and after a blanking under 64
+cycles the last row of that frame may not yet have reached its rate buffer.
+The block therefore needs 64 cycles of vertical blanking to leave every
+lane frame whole. A start after a shorter blanking is still accepted, each
+slice notes it, and the slice's next header carries bit 28. The note is
+cleared once a header has carried it, as bits 6 to 10 are, so a slice that
+is disabled in the frame of that start reports it in its first header after
+it. On a lane whose header carries bit 28, the lane frame before that header
+may end early, and its words are then a prefix of that frame. The bit tells
+you that the blanking broke the rule, not that words were lost. A pixel
+reset sets the blanking count to 64 and clears the notes, and *Interface*
+gives the cycles around the reset in which ``pix_frame`` still counts.
+
+If your sensor can break the vertical blanking rule, note that the header
+after a cut lane frame comes earlier than counting places it. Your receiver
+must then also find that header by its sync word and CRC, as after a reset
+(section Finding a header).
 
 Finding a header
 ----------------
