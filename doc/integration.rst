@@ -13,7 +13,7 @@ Its RTL carries H4 bit 11 of release 1.3.1, which reports a frame that broke
 the row rules, with both of its registers on the scan chains, and adds H4
 bit 28, which reports a frame start after a vertical blanking under 64
 cycles (section Row rules and vertical blanking). Its spare cells are
-placed by their reach by drive, 1,118 spares and 296 ties with 136 spare
+placed by their reach by drive, 1,244 spares and 332 ties with 136 spare
 flops (*Floorplan*, section Spare cells), and each slice clock chain has
 six buffers in place of eight, which takes the ``clk_pix`` latency down to
 2.42 ns at slow (section Clocks). The outline, pins, taps and abstract are
