@@ -3,21 +3,143 @@ Release notes
 
 Every release of ``rawc`` keeps release 1.0's outline, pins, taps and
 abstract, so the block stays in your floorplan as it was from one release to
-the next. Releases 1.0, 1.2 and 1.3 are full layouts built from the RTL.
-Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
+the next. Releases 1.0, 1.2, 1.3 and 1.4 are full layouts built from the
+RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
 database: 1.1 into release 1.0's, and 1.3.1 and 1.3.2 into release 1.3's.
-Each release was signed off from a clean checkout with ``--release``. The
-README lists the releases with their commits, sign-off lines and rebuild
-targets, and its targets table gives the bars and the figures of release
-1.3.2.
+Each release is signed off from a clean checkout with ``--release``, and its
+release record gives that run. The README lists the releases with their
+commits, sign-off lines and rebuild targets, and its targets table gives the
+bars and the figures of the current release.
 
-The main line after release 1.3.2 carries H4 bit 11 in its own sources: the
+From release 1.4 the main line carries H4 bit 11 in its own sources: the
 row-rules specification, model, RTL, reset check and cases, with the
 rowrules run in place of rowlimit. Its two registers are ordinary registers
 of the RTL, with no patch behind them. The patches of ``eco/row_rules/`` and
 the sign-off configurations of releases 1.3.1 and 1.3.2 are therefore found
 only at those releases' tags, and you rebuild both from there
 (*Rebuilding a release*).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the block built from the RTL, the first since
+release 1.3. It keeps release 1.0's outline, pins, taps and abstract. For
+you it changes the following:
+
+* H4 bit 11 of release 1.3.1 is in the main line's own RTL, with the
+  function of releases 1.3.1 and 1.3.2, and its two registers are on the
+  scan chains.
+* H4 bit 28 is new. Each slice notes a frame start that is accepted after a
+  vertical blanking under 64 cycles and reports it in its next header. A
+  start after 64 cycles or more leaves the lane frame before it whole.
+  *Interface*, section Pixel bus, defines the bit, and *Integration*,
+  section Row rules and vertical blanking, says what it means for your
+  receiver. Up to release 1.3.2, a start under 64 cycles after the last row
+  could drop that row's tail from the lanes without a flag.
+* The spares are placed by their reach by drive (*Floorplan*, section Spare
+  cells), in the 14 main groups, three XOR-rich status groups on the status
+  logic and 39 reach groups. The status groups hold spare flops behind the
+  header and settings gates, and every status flag on the ``clk_pix`` root
+  has a spare flop of its branch within reach. The layout holds 1,244
+  spares and 332 ties, against release 1.3's 560 and 140, and every one of
+  its 136 spare flops is on a scan chain.
+* Each slice clock chain has six buffers in place of eight, which takes the
+  ``clk_pix`` latency at slow from 2.70 to 2.42 ns. Balance your tree to the
+  new insertion delays (*Integration*, section Clocks).
+* Placement buffers every placed wire over 1,000 um (design review N8).
+* The bench runs at any pair of clock periods (``+period_ns`` and
+  ``+link_period_ns``), and the power cases state their periods and compute
+  the frame averages.
+
+The figures come from the whole sign-off with ``--record`` of commit
+2d7b55b's layout, with the project's checks, the power cases and the kit's
+extra DRC rules on the same build. Every power figure is at ``clk_pix``
+8.333 ns and ``clk_link`` 8.0 ns, at the typical corner.
+
+=====================================================  ==============================================
+target                                                 release 1.4
+=====================================================  ==============================================
+throughput, ``test=workload``                          8.0 pixels per cycle
+bench runs on the RTL and on both netlists             12 of 12 (rowrules in place of rowlimit)
+mutants caught, all and control                        93.3% and 85% by the bench alone (95.0% of
+                                                       control with the faulty-memory run)
+RTL coverage, lines and branches                       98.1% and 97.2%
+synthesized cells                                      35,988
+cell area, final layout                                879,191 um2
+setup slack, every mode, slow corner                   +0.408 ns (``link_hold`` into a slice 2 rate
+                                                       buffer register)
+hold slack, every mode, every corner                   +0.100 ns (fast corner)
+static IR drop at the virus power, worst rail          0.38% (4.58 mV, VSS)
+drop at clock buffers and gates, VDD / VSS             4.20 / 4.54 mV
+virus power, sign-off ``power_mw``                     106.68 mW, 14.95 mW of it in the clock network
+workload power, power script                           73.23 mW
+idle power, power script                               7.22 mW
+frame average, 96 / 30 fps                             67.45 / 26.04 mW
+clock latency at slow, ``clk_pix`` / ``clk_link``      2.42 / 2.09 ns (1.04 / 0.90 ns at fast)
+clock skew, worst clock                                0.212 ns
+DRC (main rules), LVS, antennas, routing               clean
+DRC, the kit's extra rules                             clean, 862 rules, no marker
+abstract equal to release 1.0's in size, pins and      pass
+obstructions
+timing models against the full block                   ports within 0.15% at slow and 0.33% at fast,
+                                                       insertion within 0.27% and 0.49%, functional,
+                                                       shift and BIST
+scan shift through all 8 chains, final netlist         pass, every register and the 136 spare flops
+four-state reset check, RTL and netlist                pass, 361 registers
+=====================================================  ==============================================
+
+Every check of that sign-off passed but two faults of the project's checks.
+They moved the east status group and a CRC cell to places that the final
+spare set still covers, so the floorplan check passed on them. Commit
+52e87e3 aims them at that set, one at the status group by the slice 1 pixel
+counter, which no other group backs, and one at a CRC cell moved to the
+south-west corner. The release run is made on a clean checkout of 141f55e,
+which holds that change.
+
+These failed on the way:
+
+* A sign-off of the layout failed the 1.0 ns transition limit at the far
+  loads of two BIST command nets of 2,340 um (1.225 and 1.129 ns). The
+  flow's repair judged their slew at the driver (0.57 ns). Placement now
+  buffers every placed wire over 1,000 um.
+* The spare reach check on the placed design then failed on those repair
+  buffers, which landed up to 16 um beyond the reach groups' margin of
+  20 um (``rebuffer7545``, 328 um from a spare xor2 against a reach of
+  321 um). The reach groups now stand 40 um inside each reach, which took
+  39 reach groups where *Floorplan* gives the 30 of the placement at 20 um.
+* A fresh reading of the fold of bit 11, the blanking rule and the spare
+  set found N1 to N8 (*Design review*). In the serious one, N1, a slice
+  disabled in the frame of a short start lost the tail of its lane frame
+  before, and its next header carried no bit. Bit 28 became a note of each
+  slice for that reason. Each finding was fixed but N7.
+
+These items stay open in release 1.4:
+
+* A frame start 4 cycles after the one before, in the cycle in which the
+  status unit loads H4, clears the notes of bits 6, 7, 9 and 10 without
+  sending them (design review N7). No bench case covers it.
+* H4 bit 11 is lost with an unsent header, is not specified after a frame
+  start in a link reset's first two cycles, and misses the rest of a frame
+  after a link reset or an overflow of every slice (design review B3, B4).
+* The ``clk_link`` latency is 2.09 ns at slow, 0.13 ns over release 1.3's.
+  It stands above the plan's 1.5 ns because the routed clock nets run longer
+  than the tree builder's estimate (*Floorplan*, section Clock structure).
+* The idle power bench, ``make gate-idle`` and ``make reset-xcheck`` run
+  only at the default clock pair, so no frame average is given at another
+  pair (``runs/clock_pair.rst``).
+* Registers behind 45 of the 51 clock gates cannot take a spare flop
+  (design review S4).
+* Scan cannot see a gate cell's own enable pin or latch (P2), and the three
+  mutants of release 1.2's draw still survive (*Verification*, section
+  Mutants).
+* The frame averages rest on the workload run's 66-cycle row blanking.
+* No density rules were run and no metal fill is drawn, and the
+  faulty-memory run's catch does not count at a release.
+
+The release run is recorded in ``runs/release_1_4.rst``, the spare set in
+``runs/spares_1_4.rst``, the bench and RTL work on bit 28 in
+``runs/lane_tail.rst`` and the bench at a second clock pair in
+``runs/clock_pair.rst``. The views are in ``views/``.
 
 Release 1.3.2
 -------------
@@ -42,8 +164,8 @@ release 1.3.1 holds. The release run of a clean checkout of 7ac814d ended in
 ``SIGNOFF PASS`` with ``--release`` for release 1.3 and release 1.3.2, with
 the kit's extra DRC rules, the project's checks and the power cases of each.
 The commits after 7ac814d up to the tag ``v1.3.2`` change records only. The
-figures of the release stand in the README's targets table, and its frame
-averages take release 1.2's duty cycles, as for release 1.3.
+figures of the release stand in *Figures of earlier releases*, and its
+frame averages take release 1.2's duty cycles, as for release 1.3.
 
 Wafers of release 1.3 held before the first metal take release 1.3.2, whose
 metal and via masks alone change. A new start takes every mask and can take
@@ -265,9 +387,10 @@ against release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 16 14 16 16
+   :widths: 20 14 14 14 12 12 14
 
    * - target
+     - 1.3.2
      - 1.3.1
      - 1.3
      - 1.2
@@ -279,7 +402,9 @@ against release 1.1's figures.
      - 8.0
      - 8.0
      - 8.0
+     - 8.0
    * - bench runs on the RTL and on both netlists
+     - 12 of 12 (rowrules in place of rowlimit)
      - 12 of 12 (rowrules in place of rowlimit)
      - 12 of 12
      - 11 of 11
@@ -289,15 +414,18 @@ against release 1.1's figures.
      - 93.3% and 85%
      - 93.3% and 85%
      - 93.3% and 85%
+     - 93.3% and 85%
      - 96.7% and 95%
      - 96.7% and 90%
    * - RTL coverage, lines and branches
+     - 98.0% and 97.2%
      - 98.0% and 97.2%
      - 98.0% and 97.1%
      - 98.0% and 97.1%
      - 98.02% and 97.38%
      - 97.97% and 97.31%
    * - synthesized cells
+     - 36,103 (the layout adds none)
      - 36,103
      - 35,981
      - 35,981
@@ -308,14 +436,17 @@ against release 1.1's figures.
      - the same
      - the same
      - the same
+     - the same
      - 3,400,622.87 um2
    * - setup slack, every mode, slow corner
+     - +0.141 ns
      - +0.393 ns
      - +0.393 ns
      - +0.313 ns
      - +0.228 ns
      - +0.231 ns
    * - hold slack, every mode, every corner
+     - +0.074 ns
      - +0.073 ns
      - +0.074 ns
      - +0.099 ns
@@ -324,10 +455,12 @@ against release 1.1's figures.
    * - static IR drop at the virus power, worst rail
      - 0.45% (5.34 mV)
      - 0.45% (5.34 mV)
+     - 0.45% (5.34 mV)
      - 0.39% (4.66 mV)
      - 0.50% (6.01 mV)
      - 0.50% (5.99 mV)
    * - drop at clock buffers and gates, per rail
+     - 4.28 / 5.34 mV
      - 4.28 / 5.34 mV
      - 4.28 / 5.34 mV
      - 4.06 / 4.48 mV
@@ -336,16 +469,19 @@ against release 1.1's figures.
    * - virus power, sign-off ``power_mw``, typical corner
      - 106.1 mW
      - 106.1 mW
+     - 106.1 mW
      - 104.9 mW
      - 115.3 mW
      - 114.8 mW
    * - workload power, power script
+     - 72.53 mW
      - 72.55 mW
      - 72.53 mW
      - 71.56 mW
      - 83.12 mW
      - not measured
    * - idle power, power script
+     - 7.03 mW
      - 7.05 mW
      - 7.03 mW
      - 6.47 mW
@@ -354,16 +490,19 @@ against release 1.1's figures.
    * - frame average, 96 / 30 fps
      - 66.8 / 25.7 mW
      - 66.8 / 25.7 mW
+     - 66.8 / 25.7 mW
      - 65.9 / 25.0 mW
      - 78.0 / 41.3 mW
      - not measured
    * - clock latency at slow, ``clk_pix`` / ``clk_link``
+     - 2.71 / 1.96 ns
      - 2.70 / 1.96 ns
      - 2.70 / 1.96 ns
      - 2.57 / 1.98 ns
      - 2.17 / 1.72 ns
      - 2.17 / 1.72 ns
    * - clock skew, worst clock
+     - 0.223 ns
      - 0.229 ns
      - 0.229 ns
      - 0.246 ns
@@ -375,7 +514,9 @@ against release 1.1's figures.
      - clean
      - clean
      - clean
+     - clean
    * - DRC, the kit's extra rules
+     - clean, 862 rules (``runs/release_1_3_2.rst``)
      - clean, 862 rules (``runs/release_1_3_1.rst``)
      - clean, 862 rules (``runs/release_1_3.rst``)
      - clean, 862 rules (``runs/drc_extra.rst``)
@@ -386,20 +527,24 @@ against release 1.1's figures.
      - pass
      - pass
      - pass
+     - pass
      -
    * - timing models against the full block
+     - 0.23% slow, 0.47% fast, functional and shift
      - 0.23% slow, 0.48% fast, functional and shift
      - 0.23% slow, 0.47% fast, functional and shift
      - 0.25% slow, 0.44% fast
      - 0.38% slow, 0.70% fast
      - 0.28% slow, 0.49% fast
    * - scan shift through all 8 chains, final netlist
+     - pass, every register, 2 spare flops in use
      - pass, every register but the 2 new ones and the 112 spare flops
      - pass, every register and the 112 spare flops
      - pass, every register
      - pass (38 new registers unscanned)
      - pass
    * - four-state reset check, RTL and netlist
+     - pass
      - pass
      - pass
      - pass
@@ -438,5 +583,6 @@ held to the full block's port timing in its own mode, and the functional
 models also to the block in BIST mode.
 
 The committed views in ``views/`` and ``doc/images/rawc_ir_drop.png`` are
-release 1.3's. Those of its ECOs are in ``views/release-1.3.1/`` and
-``views/release-1.3.2/``. *Integration* gives the power budget.
+release 1.4's. Release 1.3's views are in ``views/release-1.3/``, and those
+of its ECOs in ``views/release-1.3.1/`` and ``views/release-1.3.2/``, each
+built at its own release commit. *Integration* gives the power budget.
