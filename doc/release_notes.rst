@@ -560,12 +560,12 @@ the tags ``v1.3.1`` and ``v1.3.2``, ``make signoff`` signs off release 1.3
 and then the ECO of that release, from the patches and configurations that
 the tag holds.
 
-Beside today's locked limits, a rebuild of release 1.0 or 1.1 fails its lock
-check and nothing else, because the locked bench is now release 1.1's bench,
-which release 1.0 does not carry and release 1.1 keeps as a patch. On a
-checkout of ``v1.1`` beside the lock, the lock check finds 51 of the 63
-locked files changed, under both of its configurations. The other checks
-read nothing of the lock.
+When releases 1.2 to 1.3.2 were made, the lock also held release 1.1's
+bench and cases, so a rebuild of release 1.0 or 1.1 then failed its lock
+check and nothing else (51 of the 63 locked files changed on a checkout of
+``v1.1``). For release 1.4 the lock holds the limits file alone, which every
+release from 1.0 carries unchanged; a rebuild of an older release beside it
+was not run.
 
 Views of each release
 ---------------------
