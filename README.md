@@ -52,10 +52,11 @@ notes* gives those of earlier releases and the frame averages' basis.
 
 ## Releases
 
-To rebuild a release, check out its tag (`git checkout v1.3.2`) into an
-empty build folder and run its targets. The main line now carries H4 bit 11
-itself, so the patches and sign-off configurations of releases 1.3.1 and
-1.3.2 stand only at their tags.
+To rebuild a release, check out its tag (`git checkout v1.3.2`), or the
+release commit that the table names where your clone lacks the tag, into an
+empty build folder and run its targets. Since release 1.4 the main line
+carries H4 bit 11 itself, so the patches and sign-off configurations of
+releases 1.3.1 and 1.3.2 stand only at their own commits.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
