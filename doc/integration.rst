@@ -20,8 +20,9 @@ six buffers in place of eight, which takes the ``clk_pix`` latency down to
 release 1.0's, which the views' check proves, so your floorplan of the
 block stays as it was. The figures of this chapter are release 1.4's, from
 the whole sign-off of commit 2d7b55b's layout with the project's checks and
-power cases, unless they name another release. Release 1.4's release run is
-recorded in ``runs/release_1_4.rst``.
+power cases, unless they name another release. Release 1.4's release run, on a
+clean checkout of 141f55e, rebuilt that layout byte for byte and signed it
+off with ``--release`` (``runs/release_1_4.rst``).
 
 Release 1.3 has release 1.2's function with the rows of the last frame in
 H4 bits 27:16 (*Interface*, section Rows of the last frame) and clock gates

@@ -93,8 +93,10 @@ They moved the east status group and a CRC cell to places that the final
 spare set still covers, so the floorplan check passed on them. Commit
 52e87e3 aims them at that set, one at the status group by the slice 1 pixel
 counter, which no other group backs, and one at a CRC cell moved to the
-south-west corner. The release run is made on a clean checkout of 141f55e,
-which holds that change.
+south-west corner. The release run of a clean checkout of 141f55e, which holds that change,
+rebuilt the layout byte for byte and ended in ``SIGNOFF PASS rawc: 32
+passed; not applicable: frozen, levels`` with ``--release``, with the kit's
+extra DRC rules, the project's checks and the power cases passing.
 
 These failed on the way:
 

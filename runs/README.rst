@@ -38,6 +38,7 @@ b600092     sign-off        +0.320   0.000     +0.082    0.000     n/a        0 
 15eca1e     sign-off        +0.290   0.000     +0.080    0.000     n/a        0      880,840       release_1_4.rst (electrical failed)
 ccc8369     detailed place  n/a      n/a       n/a       n/a       n/a        n/a    n/a           release_1_4.rst (floorplan check failed)
 2d7b55b     sign-off        +0.408   0.000     +0.100    0.000     n/a        0      879,191       release_1_4.rst (faults failed, figures recorded)
+141f55e     sign-off        +0.408   0.000     +0.100    0.000     n/a        0      879,191       release_1_4.rst (release run)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and

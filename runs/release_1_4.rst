@@ -37,6 +37,87 @@ What changed
   clock beside ``+period_ns``, and the power cases state their periods and
   compute the frame averages.
 
+Release run
+-----------
+
+The release run took a clean checkout of commit 141f55e into an empty build
+folder, in a folder beside the locked limits so that the lock check compared
+them, and ran ``make finish`` and ``make signoff SIGNOFF_FLAGS=--release``.
+That target builds the views, runs the whole sign-off with ``--release``,
+the kit's extra DRC rules on the same GDS beside it, the project's own
+checks on the final layout (the floorplan check on the final DEF, scan
+shift, clock-cell drop, four-state reset check on RTL and netlist, the
+views' check), the three power cases and the clock arrival by gate branch.
+Every step passed, and the target ended with status 0.
+
+==============================================  ==============
+step                                            time
+==============================================  ==============
+``make finish`` (synthesis to GDS)              4 min 53 s
+all of ``make signoff``                         28 min 57 s
+kit's extra DRC rules, beside the sign-off      22 min 36 s
+==============================================  ==============
+
+The final DEF equals the working build's byte for byte, and the run left
+its checkout unchanged: the views, the layout picture and the recorded
+figures that it rebuilt equal the committed ones. No figure was recorded by
+this run, since ``--release`` refuses ``--record``; the figures below were
+recorded by the whole run of 2d7b55b on the same layout. The commits after
+141f55e change documents and records only.
+
+Its sign-off::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  placement    3 of 3 items passed, 66 s
+    PASS  crossings    10 of 10 items passed, 92 s
+    PASS  antenna      1 of 1 items passed, 126 s
+    PASS  equiv        6 of 6 items passed, 132 s
+    PASS  grid         7 of 7 items passed, 145 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 158 s
+    PASS  electrical   28 of 28 items passed, 159 s
+    PASS  corners      15 of 15 items passed, 159 s
+    PASS  slack        45 of 45 items passed, 160 s
+    PASS  clocks       24 of 24 items passed, 302 s
+    PASS  constrained  26 of 26 items passed, 302 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  sdc          33 of 33 items passed, 303 s
+    PASS  power        4 of 4 items passed, 361 s
+    PASS  macros       11 of 11 items passed, 396 s
+    PASS  routing      6 of 6 items passed, 458 s
+    PASS  rtl          7 of 7 items passed, 463 s
+    PASS  ir           2 of 2 items passed, 543 s
+    PASS  gatesim      24 of 24 items passed, 548 s
+    PASS  drc          3 of 3 items passed, 699 s
+    PASS  mutants      2 of 2 items passed, 704 s
+    PASS  lvs          11 of 11 items passed, 736 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 116 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels
+
+The project's checks and power cases::
+
+    check_floorplan: passed
+    scan_shift: PASS
+    PASS  VDD: worst clock cell g_slice_3_u_slice_u_rate_buffer_u_memory_u_macro_B_clock_root drops 4.20 mV (0.350%), limit 14.4 mV (1.2%)
+    PASS  VSS: worst clock cell clkbuf_leaf_75_clk_pix_register_root_0_net drops 4.54 mV (0.378%), limit 14.4 mV (1.2%)
+    reset_xcheck: PASS
+    reset_xcheck: PASS
+    power_cases: PASS  virus: 106.68 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 108.0 mW
+    power_cases: PASS  workload: 73.23 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 78.96 mW
+    power_cases: PASS  idle: 7.22 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 12.33 mW
+    clock branches: clk_pix: 6364 registers from 2.340 to 2.540 ns at slow, a spread of 0.199 ns
+    clock branches: clk_link: 1345 registers from 2.041 to 2.253 ns at slow, a spread of 0.212 ns
+    PASS  drc          3 of 3 items passed, 1354 s   (extra rules: ran 862 KLayout rules, 0 markers)
+
 Runs on the way
 ---------------
 

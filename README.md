@@ -46,7 +46,9 @@ The routed layout of release 1.4, from the sign-off run of 2d7b55b.
 The 1.4 figures come from the whole sign-off of 2d7b55b's layout with
 `--record`, its extra DRC rules, checks and power cases, at `clk_pix`
 8.333 ns and `clk_link` 8.0 ns (`runs/release_1_4.rst`); the release run
-of 141f55e rebuilt that layout. The 1.3.2 figures come from the whole
+of a clean checkout of 141f55e rebuilt that layout byte for byte and ended
+in `SIGNOFF PASS` with `--release`, the extra DRC rules, the project's
+checks and the power cases passing. The 1.3.2 figures come from the whole
 sign-off of 9d8682c's layout (`runs/eco_row_rules_metal.rst`). *Release
 notes* gives those of earlier releases and the frame averages' basis.
 
@@ -60,6 +62,7 @@ releases 1.3.1 and 1.3.2 stand only at their own commits.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
+| 1.4 | tag `v1.4`, release run on a clean checkout of 141f55e | a full layout from the RTL with H4 bit 11 in the main line, H4 bit 28 for a frame start after a vertical blanking under 64 cycles, spares placed by drive reach, six-buffer slice clock chains and a bench for any clock pair | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.3.2 | tag `v1.3.2`, release run on a clean checkout of 7ac814d | release 1.3.1's function laid into release 1.3's final database in metal alone, on 60 of its spare cells, with release 1.3's base layers | `signoff run signoff/rawc-row-rules-metal.toml --release`: `SIGNOFF PASS rawc-row-rules-metal: 33 passed; not applicable: levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then lays in, hands off and signs off the metal-only change (`make eco-signoff ECO=row_rules ECO_LAYOUT=metal` alone for 1.3.2) |
 | 1.3.1 | tag `v1.3.1`, release run on a clean checkout of 6b1b267 | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`: `SIGNOFF PASS rawc-row-rules: 33 passed; not applicable: levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then builds, hands off and signs off the ECO (`make eco-signoff ECO=row_rules` alone for 1.3.1) |
 | 1.3 | tag `v1.3`, release run on a clean checkout of eb79bf8 | release 1.2's function built again with spare cells, a metal-only ECO stage, shift-mode timing models, the long-idle bench run and a transition limit of 1.0 ns on every net | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
