@@ -7,6 +7,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
+# The layout is built at the 144 MHz grade's functional periods and signed off
+# at both grades (Architecture, Speed grades). The constraints read them.
+export PIX_PERIOD_NS := 6.944
+export LINK_PERIOD_NS := 6.667
+
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODES := func shift bist
 STAMP := scripts/stamp
@@ -33,7 +38,7 @@ all: ci-flow
 # Content stamps of each stage's inputs
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(SYNTH_THREADS)"; sha256sum $(RTL) design.json tools/synth.tcl constraints/func.sdc; } | $(STAMP) $@
+	@{ echo "$(TOOL_VERSIONS) $(SYNTH_THREADS) $(PIX_PERIOD_NS) $(LINK_PERIOD_NS)"; sha256sum $(RTL) design.json tools/synth.tcl constraints/func.sdc; } | $(STAMP) $@
 
 $(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/inputs.sha FORCE
 	@mkdir -p $(@D)

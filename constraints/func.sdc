@@ -1,7 +1,16 @@
 # rawc functional mode
 
-set pix_period 8.333
-set link_period 8.0
+# Functional periods of the speed grade (Architecture, Speed grades): each
+# sign-off configuration gives them as mode variables, and the build exports
+# them for the layout it makes. A run without them stops here.
+foreach name {PIX_PERIOD_NS LINK_PERIOD_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: $name is not set; the speed grade gives the functional periods"
+    }
+}
+set pix_period $::env(PIX_PERIOD_NS)
+set link_period $::env(LINK_PERIOD_NS)
+set crossing_bound [expr {min($pix_period, $link_period)}]
 
 # Pixel clock
 create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
@@ -60,7 +69,7 @@ set_output_delay {*}$link_outside -min 0.0 [get_ports {link_data* link_valid*}]
 set resets [get_ports {rst_pix_n rst_link_n}]
 set_input_delay {*}$pix_outside 0.0 $resets
 set_input_delay {*}$link_outside 0.0 -add_delay $resets
-set_max_delay 8.0 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # West edge, scan data
@@ -89,16 +98,17 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # that skips a synchronizer is timed as a synchronous path and fails. Only the
 # first stages of the rate buffers' Gray pointer synchronizers and of the
 # collars' BIST start, done and fail synchronizers are bounded, by the shorter
-# period, 8.0 ns, with clock latency ignored and no hold check, which has no
-# meaning between unrelated edges. The stages are found by their instance
-# names, which synthesis and the layout keep.
+# functional period (8.0 ns at 120 MHz, 6.667 ns at 144 MHz), with clock
+# latency ignored and no hold check, which has no meaning between unrelated
+# edges. The stages are found by their instance names, which synthesis and the
+# layout keep.
 set link_first_stages [get_pins -of_objects [get_cells {*.u_write_sync.stage1* *.u_start_sync.stage1*}] -filter "name == D"]
 set pix_first_stages [get_pins -of_objects [get_cells {*.u_sent_sync.stage1* *.u_done_sync.stage1* *.u_fail_sync.stage1*}] -filter "name == D"]
 
 # Bound the write pointers and BIST starts into clk_link
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
 set_false_path -hold -from [get_clocks clk_pix] -to $link_first_stages
 
 # Bound the sent pointers and BIST done and fail flags into clk_pix
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
 set_false_path -hold -from [get_clocks clk_link] -to $pix_first_stages

@@ -1,7 +1,16 @@
 # rawc scan shift mode
 
+# Functional periods of the speed grade (Architecture, Speed grades): each
+# sign-off configuration gives them as mode variables, and the build exports
+# them for the layout it makes. A run without them stops here.
+foreach name {PIX_PERIOD_NS LINK_PERIOD_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: $name is not set; the speed grade gives the functional periods"
+    }
+}
 set pix_period 40.0
 set link_period 40.0
+set crossing_bound [expr {min($::env(PIX_PERIOD_NS), $::env(LINK_PERIOD_NS))}]
 
 # Pixel clock at the tester's shift rate
 create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
@@ -91,16 +100,17 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # between them that skips a synchronizer is timed as a synchronous path. The
 # capture between shifts still passes the rate buffers' Gray pointers and the
 # collars' BIST start, done and fail flags into two-flop synchronizers, so only
-# those first stages keep the functional bound of 8.0 ns, with clock latency
+# those first stages keep the functional bound, the shorter functional period
+# of the grade (8.0 ns at 120 MHz, 6.667 ns at 144 MHz), with clock latency
 # ignored and no hold check between unrelated edges. The stages are found by
 # their instance names, which synthesis and the layout keep.
 set link_first_stages [get_pins -of_objects [get_cells {*.u_write_sync.stage1* *.u_start_sync.stage1*}] -filter "name == D"]
 set pix_first_stages [get_pins -of_objects [get_cells {*.u_sent_sync.stage1* *.u_done_sync.stage1* *.u_fail_sync.stage1*}] -filter "name == D"]
 
 # Bound the write pointers and BIST starts into clk_link
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to $link_first_stages
 set_false_path -hold -from [get_clocks clk_pix] -to $link_first_stages
 
 # Bound the sent pointers and BIST done and fail flags into clk_pix
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to $pix_first_stages
 set_false_path -hold -from [get_clocks clk_link] -to $pix_first_stages

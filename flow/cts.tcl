@@ -224,7 +224,7 @@ clock_report cts_repaired
 # Sign-off holds every register on a port path to 3% of the period or 500 ps
 # of its clock's mean arrival, since the block has macros.
 set window [open $report_dir/port_window_cts.txt w]
-foreach {clock ports period} {clk_pix {pix_*} 8.333 clk_link {link_*} 8.0} {
+foreach {clock ports period} [list clk_pix {pix_*} $::env(PIX_PERIOD_NS) clk_link {link_*} $::env(LINK_PERIOD_NS)] {
     set limit [expr {max(0.03 * $period, 0.5)}]
     set flops {}
     foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {

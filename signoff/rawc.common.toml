@@ -1,20 +1,8 @@
-# Settings that the frozen design and its ECOs share
+# Settings that both speed grades' configurations share
 
 # Transition limit of every mode's constraints (Floorplan, Data transitions)
 [timing]
 max_slew_ns = 1.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -83,12 +71,8 @@ to = ["u_link_reset_sync.stage1", "u_pix_link_reset_sync.stage1"]
 reason = "link reset port, asynchronous to both clocks, synchronized in each domain"
 
 # The supply taps (power.sources) are the specification's, fixed with the
-# outline at RTL freeze.
-[power]
-# Rate-buffer accesses that the virus asks for and the design cannot make at
-# 8 bpp, half of each port's cycles, added as macro power (Floorplan, Power
-# virus). The figure rests on the typical corner alone.
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 4.79
+# outline at RTL freeze. The macro power that the virus adds is each grade's
+# own, in its configuration.
 
 # The kit's extra DRC rules run on one core each for close to an hour on this
 # die, so they run apart through signoff/rawc-extra.toml (runs/drc_extra.rst:

@@ -1,3 +1,4 @@
+# The 120 MHz grade: clk_pix at 8.333 ns and clk_link at 8.0 ns
 include = ["signoff/rawc.limits.toml", "signoff/rawc.common.toml", "signoff/rawc.faults.toml", "signoff/rawc.rebuilt.toml"]
 design = "design.json"
 patience = 4
@@ -14,6 +15,29 @@ gds = "build/pnr_back/final.gds"
 top = "rawc_tb"
 files = ["tb/rawc_tb.sv", "tb/rawc_memory_fault.sv"]
 plusargs = ["+test=memfault"]
+
+# The 120 MHz grade's modes (Architecture, Speed grades): the constraints
+# take the functional periods from these variables
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PIX_PERIOD_NS = "8.333", LINK_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { PIX_PERIOD_NS = "8.333", LINK_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { PIX_PERIOD_NS = "8.333", LINK_PERIOD_NS = "8.0" }
+
+# Rate-buffer accesses that the virus asks for and the design cannot make at
+# 8 bpp, half of each port's cycles, added as macro power (Floorplan, Power
+# virus). The figure rests on the typical corner alone.
+[power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 4.79
 
 # Power target of release 1.2 at the virus (Floorplan, Power targets)
 [[goal]]
