@@ -50,6 +50,13 @@ if {$group_size eq "default"} {
 } else {
     read_rtl -top rawc -parameter GROUP_SIZE=$group_size {*}$rtl_files
 }
+# The constraints take the functional periods of the speed grade from the
+# environment, and the reader would only warn without them
+foreach name {PIX_PERIOD_NS LINK_PERIOD_NS} {
+    if {![info exists ::env($name)]} {
+        error "synthesis: $name is not set; the speed grade gives the functional periods"
+    }
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
