@@ -159,10 +159,11 @@ coder. The step changes only at group boundaries, so *q*, *h* and the mask are
 registers when the loop uses them. Step 13, which rate control alone selects,
 has *h* = 4096 and clears every bit of ``e + h``, so it needs no special path.
 
-At the slow corner the loop has about 6.8 ns for its logic. This follows from
-8.333 ns less 0.25 ns of setup uncertainty, 0.34 ns of setup and 0.47 ns of
-clock-to-output of sg13g2_sdfrbpq_1 (scan multiplexer included), and the 5%
-late derate on what is left. The flop figures are from
+At the slow corner the loop has about 6.8 ns for its logic in the 120 MHz
+grade and 5.5 ns in the 144 MHz grade. This follows from the period (8.333
+or 6.944 ns) less 0.25 ns of setup uncertainty, 0.34 ns of setup and 0.47 ns
+of clock-to-output of sg13g2_sdfrbpq_1 (scan multiplexer included), and the
+5% late derate on what is left. The flop figures are from
 ``sg13g2_stdcell_slow_1p08V_125C.lib`` at 0.1 ns clock slew and 30 fF.
 
 Memories
@@ -212,15 +213,16 @@ high.
 Clocks and the crossing
 -----------------------
 
-==========  =========  =========  ===================  =====================================================
-clock       port       period     uncertainty          domain
-                                  setup / hold
-==========  =========  =========  ===================  =====================================================
-clk_pix     clk_pix    8.333 ns   0.25 / 0.05 ns       slices, configuration, status, BIST controller, rate
-                                                       buffer write side
-clk_link    clk_link   8.0 ns     0.24 / 0.05 ns       rate buffer read side, lane outputs, read-port BIST
-                                                       engines
-==========  =========  =========  ===================  =====================================================
+==========  =========  ===========  ===========  ==============  ==============================================
+clock       port       period,      period,      uncertainty     domain
+                       120 MHz      144 MHz      setup / hold
+                       grade        grade
+==========  =========  ===========  ===========  ==============  ==============================================
+clk_pix     clk_pix    8.333 ns     6.944 ns     0.25 / 0.05 ns  slices, configuration, status, BIST
+                                                                 controller, rate buffer write side
+clk_link    clk_link   8.0 ns       6.667 ns     0.24 / 0.05 ns  rate buffer read side, lane outputs,
+                                                                 read-port BIST engines
+==========  =========  ===========  ===========  ==============  ==============================================
 
 The two clocks are asynchronous. In functional operation the only crossing is
 inside ``rawc_rate_buffer``. Two pointers cross, each as a 10-bit Gray code
@@ -238,8 +240,9 @@ static outside BIST. No other signal crosses between the clocks.
 The constraints of every mode bound only the first stages of these
 synchronizers: the 40 write-pointer and 4 start flops on ``clk_link``, and the
 40 sent-pointer, 4 done and 4 fail flops on ``clk_pix``, 92 in all. Each path
-into them takes ``set_max_delay -ignore_clock_latency`` of 8.0 ns, the shorter
-functional period, and has no hold check. A longer path would let the bits of
+into them takes ``set_max_delay -ignore_clock_latency`` of the shorter
+functional period of the grade (8.0 ns at 120 MHz, 6.667 ns at 144 MHz), and
+has no hold check. A longer path would let the bits of
 one pointer arrive in different destination cycles, and the synchronized
 pointer could then be more than one step off (design review R13). The
 constraints find the first stages by their instance names (such as
@@ -251,6 +254,44 @@ check. In shift the west inputs are given against both clocks, and each
 register is held only to the delay against its own clock, so hold is not
 checked between a west input's delay on one clock and the registers of the
 other.
+
+Speed grades
+------------
+
+The block comes in two speed grades. They share the RTL, the outline, the
+pins, the supply taps and one layout, and differ only in the pair of clocks
+that you run them at.
+
+=========  ==========  ===========  ===============  =====================
+grade      clk_pix     clk_link     pixel rate       4096 x 2160 frames
+=========  ==========  ===========  ===============  =====================
+120 MHz    8.333 ns    8.0 ns       960 Mpixel/s     96 fps
+144 MHz    6.944 ns    6.667 ns     1,152 Mpixel/s   about 115 fps
+=========  ==========  ===========  ===============  =====================
+
+Both pairs keep the ratio of 120 to 125. At 8 bpp a lane then needs 96% of
+what the link gives during active rows in either grade, and the rate buffers
+fill and drain in the same ``clk_pix`` cycles. What you see at the ports,
+counted in cycles, is the same in both grades, and the bench runs every case
+at both pairs (*Verification*).
+
+The layout is built at the 144 MHz grade's periods. Synthesis, placement,
+the clock trees and routing all read the constraints at 6.944 and 6.667 ns.
+The one final database is then signed off twice, with each grade's own
+configuration. Every timing budget of the 120 MHz grade is that of the
+144 MHz grade stretched by 1.2, so a layout that meets the faster grade
+meets the slower one with room to spare. The power bars of the 144 MHz grade
+are those of the 120 MHz grade scaled by 144 / 120, the same energy per
+pixel. The dynamic power scales with the clocks, and the block leaks about
+0.015 mW at the typical corner, so a layout meets the power bars of both
+grades or of neither. A second layout for the 120 MHz grade would therefore
+only give back the cells that closing at 144 MHz adds. The placed and signed
+off figures behind this choice are in *Floorplan*, section Speed grade timing.
+
+Each sign-off configuration hands its periods to the constraints as mode
+variables (``PIX_PERIOD_NS`` and ``LINK_PERIOD_NS``), and the build exports
+the 144 MHz grade's periods to every stage. Constraints read without them
+stop with an error, so no run can fall back to a period silently.
 
 Resets
 ------
@@ -470,13 +511,13 @@ Modes
 ======  ======================  ===================  ============================================
 mode    constraints             clocks               case analysis
 ======  ======================  ===================  ============================================
-func    constraints/func.sdc    8.333 and 8.0 ns     ``test_mode`` 0, ``scan_en`` 0
+func    constraints/func.sdc    the grade's pair     ``test_mode`` 0, ``scan_en`` 0
 shift   constraints/shift.sdc   40 ns on both roots  ``test_mode`` 1, ``scan_en`` free, so shift
                                                      and slow capture are both timed
-bist    constraints/bist.sdc    8.333 and 8.0 ns     ``test_mode`` 0, ``scan_en`` 0, the macros'
+bist    constraints/bist.sdc    the grade's pair     ``test_mode`` 0, ``scan_en`` 0, the macros'
                                                      BIST enables 1
 ======  ======================  ===================  ============================================
 
-Every mode bounds the same 92 synchronizer first stages at 8.0 ns (see Clocks
-and the crossing). The pixel and link ports are budgeted in func and bist, the west ports
+Every mode bounds the same 92 synchronizer first stages at the grade's
+shorter functional period (see Clocks and the crossing). The pixel and link ports are budgeted in func and bist, the west ports
 in shift, as *Floorplan*, section Port budgets, shows.

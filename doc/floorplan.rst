@@ -131,17 +131,23 @@ bus therefore passes through a gap between macros, on Metal2 and Metal4.
 Port budgets
 ------------
 
-==============================  =======  ===================  ==================================
-port                            mode     outside the block    left inside at the slow corner
-==============================  =======  ===================  ==================================
-``pix_*``                       func,    input 45%, 3.75 ns   8.333 - 3.75 - 0.25 = 4.33 ns to
-                                bist                          the first register
-``link_hold``                   func,    input 65%, 5.2 ns    8.0 - 5.2 - 0.24 = 2.56 ns to the
-                                bist                          register at the north edge
-``link_data``, ``link_valid``   func,    output 65%, 5.2 ns   8.0 - 5.2 - 0.24 = 2.56 ns from
-                                bist                          the output register
-west ports                      shift    16 ns of 40 ns       40 - 16 - 0.25 = 23.75 ns
-==============================  =======  ===================  ==================================
+The budgets are shares of each grade's periods, so they shrink with the
+144 MHz grade. The column on the right is what is left inside the block at
+the slow corner after the setup uncertainty.
+
+==============================  =======  =====================  =============================  ======================
+port                            mode     outside the block      left inside, 120 MHz grade     left inside, 144 MHz
+                                                                                               grade
+==============================  =======  =====================  =============================  ======================
+``pix_*``                       func,    input 45%, 3.75 ns     8.333 - 3.75 - 0.25 =          6.944 - 3.125 - 0.25 =
+                                bist     (144 MHz: 3.125 ns)    4.33 ns to the first register  3.57 ns
+``link_hold``                   func,    input 65%, 5.2 ns      8.0 - 5.2 - 0.24 = 2.56 ns     6.667 - 4.334 - 0.24 =
+                                bist     (144 MHz: 4.334 ns)    to the register at the north   2.09 ns
+                                                                edge
+``link_data``, ``link_valid``   func,    output 65%, 5.2 ns     8.0 - 5.2 - 0.24 = 2.56 ns     6.667 - 4.334 - 0.24 =
+                                bist     (144 MHz: 4.334 ns)    from the output register       2.09 ns
+west ports                      shift    16 ns of 40 ns         40 - 16 - 0.25 = 23.75 ns      the same
+==============================  =======  =====================  =============================  ======================
 
 The north budget is the tight one. The output registers and the ``link_hold``
 register sit at the north pins. ``link_hold`` reaches only those registers
@@ -381,6 +387,83 @@ files. At the worst table entries (6.69 and 6.86 ns) the middle column drops to
 1.06 and 0.55 ns. The flop setup is the ``D`` pin's ``setup_rising`` of
 sg13g2_sdfrbpq_1 at the slow corner.
 
+Speed grade timing
+------------------
+
+The 144 MHz grade takes 1.389 ns from every ``clk_pix`` cycle and 1.333 ns
+from every ``clk_link`` cycle. The uncertainties, the 5% derates, scan and
+the clock gates all stay as they are. Release 1.4's routed layout (commit
+2d7b55b), timed with sign-off's extraction at the slow corner in func, shows
+where each path class lands at the new pair.
+
+===================================================  =============  =============  ===================================================
+path class (endpoints)                               120 MHz        144 MHz,       what sets it
+                                                     grade          same layout
+===================================================  =============  =============  ===================================================
+``link_hold`` to the lane output registers           +0.41 ns       -0.06 ns       input delay taken at one slice's read clock, 0.22
+(``link_data``)                                                                    ns after another slice's ``link_data`` clock, and
+                                                                                   a buffer tree to the four lanes
+reconstruct loop (``u_predict`` ``rounded``,         +0.56 ns       -0.83 ns       seven buffers, about 1.6 ns, on one net of high
+``recon``, ``ahead_gradient_wrap``)                                                fan-out, as synthesis at 8.333 ns left it
+slice clock gate enables                             +0.92 ns       -0.47 ns       busy flag and reset terms into the gate's latch
+BIST compare in the collars (``row_fail``)           +0.96 ns       -0.43 ns       the compare of 96 read bits
+rate buffer read to its capture registers            +1.04 ns       -0.30 ns       6.45 to 6.86 ns of access at slow
+(``b_capture``, ``read_data_q``)
+rate buffer write data (``write_data_q``)            +1.13 ns       -0.26 ns       packer word select
+entropy coder (``group_prefix``)                     +1.17 ns       -0.22 ns       residual sizes of a group into its prefix
+BIST controller state                                +1.25 ns       -0.14 ns       March element decode
+row buffer read to its capture registers             +1.27 ns       -0.12 ns       6.27 to 6.69 ns of access at slow
+(``row_capture``)
+lane output registers to the ``link_*`` outputs         +1.13 ns       +0.67 ns       port buffers at the north pins
+``pix_*`` to the first registers                     +1.85 ns       +1.08 ns       port buffers at the south pins
+===================================================  =============  =============  ===================================================
+
+113 endpoints miss at 144 MHz on that layout, by 17.3 ns in all, and hold
+is unchanged (+0.100 ns at fast). Every class but the ports lies in logic
+that synthesis mapped for 8.333 ns. Synthesis at the grade's period is the
+cheapest fix and the first one tried, because it changes no RTL and no port
+behaviour. The classes left after it are fixed at their own cause: the
+fan-out of ``link_hold`` by placing the lane output registers and the
+``link_hold`` register at the north pins, and the loop by its logic depth in
+the RTL. The record of the grade (``runs/grade_144.rst``) gives each class
+before and after.
+
+The macros' read paths keep the lead of the early macro clock. With the
+figures and the lead of the table in Early macro clock, the read paths at
+the 144 MHz grade are left with:
+
+==========================  ============  ==================  ==============  ================  ==========
+read path (slow)            t_access      T - u - 1.05 t      less 0.34 ns    gain from the     left
+                                                              flop setup      lead
+==========================  ============  ==================  ==============  ================  ==========
+row buffer to capture       6.454 ns      6.944 - 0.25 -      -0.42 ns        0.94 ns           0.52 ns
+register                                  6.777 = -0.08 ns
+rate buffer to capture      6.627 ns      6.667 - 0.24 -      -0.87 ns        1.14 ns           0.27 ns
+register                                  6.958 = -0.53 ns
+==========================  ============  ==================  ==============  ================  ==========
+
+At the worst table entries (6.69 and 6.86 ns) the row buffers keep 0.27 ns
+and the rate buffers 0.02 ns. The rate buffers' read is therefore the memory
+path with least room. It depends on the lead that the clock-tree run builds
+on the rate buffers' ``clk_link`` branch, and the clock-tree report of every
+build gives that lead. The macro inputs keep about 6.944 - 0.25 - (0.95 L +
+0.10 D_reg) - 1.05 x 0.39 - 0.36 = 4.9 ns of setup slack, and memory BIST
+runs on the functional clocks, so its paths are those above with the BIST
+multiplexers of the macros in front.
+
+The 92 synchronizer first stages keep a bound of one period of the shorter
+functional clock, now 6.667 ns. A Gray pointer is then whole in the
+destination domain one cycle after any of its bits changes, and the
+synchronized pointer is never more than one step behind. The same bound
+serves ``clk_pix`` at 6.944 ns, the longer of the two. The paths into the
+first stages are 1.1 ns at most, so the bound leaves over 5 ns. The two reset
+ports keep the same bound into their synchronizers.
+
+Hold does not depend on the period. The hold buffers come from the clock
+skew and from the registers at the ports, and tighter setup leaves less room
+to place them. Release 1.4's clock-tree repair added 794 hold cells, and a
+layout closed at the 144 MHz grade is expected to need 700 to 900.
+
 Data transitions
 ----------------
 
@@ -512,7 +595,9 @@ adds the other half to each rate buffer as macro power::
     total                          4.79 mW per rate-buffer instance (19.2 mW for four)
 
 The sign-off configuration therefore adds 4.79 mW to every instance of
-RM_IHPSG13_2P_512x32_c2_bm_bist (estimate, typical corner). The virus run's
+RM_IHPSG13_2P_512x32_c2_bm_bist (estimate, typical corner). At the 144 MHz
+grade the same accesses come 1.2 times as often, and its configuration adds
+5.75 mW. The virus run's
 own write rate is a little below one in two because of row blanking (512 of
 528 cycles at the least blanking). That shortfall, 0.08 mW per instance, is
 not added.
@@ -540,7 +625,13 @@ idle      both clocks running at their periods, resets released, no frame      a
 
 The virus target stands as a goal in the sign-off configuration. The other
 two stand in the power script's own check, as bounds derived from release
-1.1's figures by the rules above. The rate-buffer accesses that the sign-off
+1.1's figures by the rules above.
+
+The 144 MHz grade has its own targets, set from these by 144 / 120, which
+keeps the energy per pixel: 129.6 mW at the virus (sign-off ``power_mw``),
+94.75 mW in the workload and 14.80 mW at idle (power script). Each case runs
+at the grade's own periods, and its static drop limit (1.6%) and clock-cell
+limit (14.4 mV) apply at the grade's virus power. The rate-buffer accesses that the sign-off
 configuration adds at the virus stay, since the virus definition asks for
 them, and they are added to the virus case alone.
 
