@@ -5,23 +5,26 @@ module rawc_gate_probe (
   input logic gclk
 );
 
-  // A pause longer than one and a half periods of the slower clock ends a
-  // run of gated clock pulses.
-  localparam real PAUSE_NS = 12.5;
-
+  // A pause longer than one and a half periods of clk_pix, the slower clock,
+  // ends a run of gated clock pulses. The bench's +period_ns sets the period.
+  real     pause_ns = 1.5 * 8.333;
   realtime first_ns;
   realtime last_ns;
   bit      pulsed = 1'b0;
 
   // Announce the gate
-  initial
+  initial begin
+    real period_ns;
     $display("GATE_PROBE %m");
+    if ($value$plusargs("period_ns=%f", period_ns))
+      pause_ns = 1.5 * period_ns;
+  end
 
   // Report each run of pulses when it ends
   always @(posedge gclk) begin
-    if (pulsed && $realtime - last_ns > PAUSE_NS)
+    if (pulsed && $realtime - last_ns > pause_ns)
       $display("GATE_OPEN %m %0.3f %0.3f", first_ns, last_ns);
-    if (!pulsed || $realtime - last_ns > PAUSE_NS)
+    if (!pulsed || $realtime - last_ns > pause_ns)
       first_ns = $realtime;
     pulsed = 1'b1;
     last_ns = $realtime;
