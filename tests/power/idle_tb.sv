@@ -4,8 +4,11 @@
 module idle_tb;
 
   localparam int LANES = 4;
-  localparam real PIX_PERIOD_NS = 8.333;
-  localparam real LINK_PERIOD_NS = 8.0;
+
+  // Phase and drive delays at the default periods
+  // They scale with their clock, as in the top-level bench.
+  localparam real DEFAULT_PIX_PERIOD_NS = 8.333;
+  localparam real DEFAULT_LINK_PERIOD_NS = 8.0;
   localparam real LINK_PHASE_NS = 2.9;
   localparam real DRIVE_DELAY_NS = 1.0;
 
@@ -56,6 +59,9 @@ module idle_tb;
     .scan_out   (scan_out)
   );
 
+  real pix_period_ns = DEFAULT_PIX_PERIOD_NS;
+  real link_period_ns = DEFAULT_LINK_PERIOD_NS;
+  bit  clocks_set = 1'b0;
   real window_from_ns;
   real window_ns = 10000.0;
   int  lane_transfers [LANES];
@@ -68,25 +74,40 @@ module idle_tb;
     $fatal(1, "testbench stopped");
   endfunction
 
+  // Read the clock periods
+  initial begin
+    if ($value$plusargs("period_ns=%f", pix_period_ns) && !(pix_period_ns >= 1.0 && pix_period_ns <= 1000.0))
+      fail($sformatf("+period_ns=%0.3f is outside 1 to 1000 ns", pix_period_ns));
+    if ($value$plusargs("link_period_ns=%f", link_period_ns) && !(link_period_ns >= 1.0 && link_period_ns <= 1000.0))
+      fail($sformatf("+link_period_ns=%0.3f is outside 1 to 1000 ns", link_period_ns));
+    $display("idle: clk_pix %0.3f ns, clk_link %0.3f ns", pix_period_ns, link_period_ns);
+    clocks_set = 1'b1;
+  end
+
   // Generate the clocks
+  // Each edge is placed at its own multiple of the half period, so that
+  // rounding to the time step does not add up over the run.
   initial begin
     longint edges;
     clk_pix = 1'b0;
+    wait (clocks_set);
     edges = 0;
     forever begin
       edges++;
-      #(edges * PIX_PERIOD_NS / 2.0 - $realtime);
+      #(edges * pix_period_ns / 2.0 - $realtime);
       clk_pix = !clk_pix;
     end
   end
 
   initial begin
+    longint edges;
     clk_link = 1'b0;
-    #(LINK_PHASE_NS);
+    wait (clocks_set);
+    edges = 0;
     forever begin
-      clk_link = 1'b1;
-      #(LINK_PERIOD_NS / 2.0) clk_link = 1'b0;
-      #(LINK_PERIOD_NS / 2.0);
+      #(LINK_PHASE_NS * link_period_ns / DEFAULT_LINK_PERIOD_NS + edges * link_period_ns / 2.0 - $realtime);
+      clk_link = !clk_link;
+      edges++;
     end
   end
 
@@ -108,7 +129,7 @@ module idle_tb;
 
   task automatic next_cycle();
     @(posedge clk_pix);
-    #(DRIVE_DELAY_NS);
+    #(DRIVE_DELAY_NS * pix_period_ns / DEFAULT_PIX_PERIOD_NS);
   endtask
 
   // Drive a short frame, then let the block idle
