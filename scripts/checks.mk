@@ -33,7 +33,7 @@ GATE_IDLE_CASE ?= longidle
 GATE_IDLE_NETLIST ?= build/synth/rawc.v
 
 .PHONY: scan-shift reset-xcheck reset-xcheck-netlist gate-idle gate-idle-netlist clock-cell-drop check-floorplan-final \
-	final-checks
+	final-checks grade-checks
 
 # Shift through every chain of the stitched netlist
 scan-shift:
@@ -60,8 +60,9 @@ gate-idle-netlist:
 # Supply drop at the clock buffers and gates, from the sign-off's IR run
 FINAL_DIR ?= build/pnr_back
 IR_DIR ?= $(FINAL_DIR)/signoff/ir
+IR_MAP ?= $(FINAL_DIR)/ir_map.csv
 clock-cell-drop:
-	python3 scripts/clock_cell_drop --def $(FINAL_DIR)/final.def --ir $(IR_DIR) --map $(FINAL_DIR)/ir_map.csv
+	python3 scripts/clock_cell_drop --def $(FINAL_DIR)/final.def --ir $(IR_DIR) --map $(IR_MAP)
 
 # Floorplan, scan and spare reach on the final layout, where a metal-only
 # ECO starts
@@ -74,3 +75,32 @@ final-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v
 	$(MAKE) --no-print-directory clock-cell-drop
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist
+
+# Run one step of the grade checks, keep its log and note its verdict
+grade_step = echo "grade checks: $(1) ..."; \
+	if $(MAKE) --no-print-directory $(2) 2>&1 | tee $(CHECKS_DIR)/$(1).log; then \
+		verdicts+=("PASS  $(1)"); \
+	else \
+		verdicts+=("FAIL  $(1), see $(CHECKS_DIR)/$(1).log"); \
+		failed=$$((failed + 1)); \
+	fi
+
+# The clock-dependent checks at one grade, against that grade's sign-off run
+# in GRADE_SIGNOFF
+GRADE_SIGNOFF ?=
+grade-checks:
+	@test -n "$(GRADE_SIGNOFF)" || { echo "grade checks: FAILED, give GRADE_SIGNOFF, the folder of the grade's sign-off run"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@verdicts=(); failed=0; \
+	echo "grade checks: $(GRADE) MHz grade, clk_pix $(GRADE_PIX_PERIOD_NS) ns, clk_link $(GRADE_LINK_PERIOD_NS) ns, sign-off run $(GRADE_SIGNOFF)"; \
+	$(call grade_step,reset_rtl,reset-xcheck); \
+	$(call grade_step,reset_netlist,reset-xcheck-netlist); \
+	$(call grade_step,gate_idle_rtl,gate-idle); \
+	$(call grade_step,gate_idle_final,gate-idle-netlist GATE_IDLE_NETLIST=$(FINAL_DIR)/final.v); \
+	$(call grade_step,clock_cell_drop,clock-cell-drop IR_DIR=$(GRADE_SIGNOFF)/ir IR_MAP=$(CHECKS_DIR)/ir_map.csv); \
+	$(call grade_step,power_cases,power-cases POWER_DB=$(FINAL_DIR)/final.odb POWER_SIGNOFF=$(GRADE_SIGNOFF)/report.json \
+		POWER_SPEF=$(GRADE_SIGNOFF)/parasitics/typ_1p20V_25C.spef); \
+	echo "grade checks at the $(GRADE) MHz grade:"; \
+	printf '  %s\n' "$${verdicts[@]}"; \
+	if [ $$failed -ne 0 ]; then echo "grade checks: FAILED, $$failed of $${#verdicts[@]} steps"; exit 1; fi; \
+	echo "grade checks: PASS, all $${#verdicts[@]} steps"
