@@ -192,15 +192,16 @@ that, and its resets come 700 cycles into an idle, after every gate has
 closed. The bench sees only the ports, so ``make gate-idle`` shows the
 closing in a separate simulation of the same run. It adds
 ``tests/gates/rawc_gate_probe.sv``, which binds a probe into every instance
-of the kit's clock gate cell and prints each run of gated clock pulses. The
-script ``scripts/gate_idle`` finds the idles of 10 us or more in the drive
-script and cuts each at its resets. It fails when the run does not pass,
-when other than 51 gates hold the probe, or when any gate pulses in the
-last 256 ``clk_pix`` cycles of an idle part, and it prints for each part the
-cycle from which every gate stayed closed::
+of the kit's clock gate cell and prints each run of gated clock pulses. A
+pause of more than one and a half ``clk_pix`` periods ends a run. The
+script ``scripts/gate_idle`` finds the idles of 1,200 ``clk_pix`` cycles or
+more in the drive script (10 us at 8.333 ns) and cuts each at its resets. It
+fails when the run does not pass, when other than 51 gates hold the probe,
+or when any gate pulses in the last 256 ``clk_pix`` cycles of an idle part,
+and it prints for each part the cycle from which every gate stayed closed::
 
     make gate-idle
-    make gate-idle-netlist GATE_IDLE_NETLIST=PATH/final.v
+    make gate-idle-netlist GATE_IDLE_NETLIST=PATH/final.v GRADE=144
 
 The probe binds to the cell, so the same files serve the RTL and the
 netlists, and a run takes a few seconds. CI runs ``make gate-idle`` on the
@@ -355,29 +356,32 @@ window. The script then checks that both clocks toggle in the window, that
 ``link_valid`` stays low, and that no clock gate's output toggles, and it
 fails otherwise.
 
-The virus case adds the macro power of ``power.macro_mw`` in the sign-off
-configuration to every instance of its macro, as sign-off does. The other
-cases add nothing, because only the virus definition asks for those
-accesses. With ``POWER_SIGNOFF`` set to a sign-off ``report.json``, the
-script also fails when the virus total is more than 1% away from its
-``power_mw``.
+Every case runs at the clock pair of the speed grade that ``GRADE`` selects
+(section Speed grades). The idle bench takes ``+period_ns`` and
+``+link_period_ns`` like the top-level bench, and its phase and drive delays
+scale in the same way. Its last lane transfer falls at 9.2 us at the 120 MHz
+grade and at 7.7 us at the 144 MHz grade, so the window is the same at both.
+
+The virus case adds the macro power of ``power.macro_mw`` in the grade's
+sign-off configuration to every instance of its macro, as sign-off does.
+The other cases add nothing, because only the virus definition asks for
+those accesses. The script fails the virus case when that configuration
+gives no macro power or when its ``func`` mode has other periods than the
+run. With ``POWER_SIGNOFF`` set to a sign-off ``report.json``, the script
+also fails when sign-off measured the virus at another pair, and when the
+virus total is more than 1% away from its ``power_mw``.
 
 ::
 
     make power-cases
-    make power-cases POWER_DB=PATH/final.odb POWER_SPEF=PATH/typ_1p20V_25C.spef \
-        POWER_SIGNOFF=PATH/report.json POWER_CASES="virus idle" POWER_OUT=build/power
+    make power-cases GRADE=144 POWER_DB=PATH/final.odb POWER_SPEF=PATH/typ_1p20V_25C.spef \
+        POWER_SIGNOFF=PATH/report.json POWER_CASES="virus idle"
 
 ``POWER_DB`` defaults to ``build/pnr_back/final.odb``, and the DEF
 (``POWER_DEF``) and netlist (``POWER_NETLIST``) are taken beside it.
-``POWER_PIX_PERIOD_NS`` and ``POWER_LINK_PERIOD_NS`` (8.333 and 8.0) set the
-clock periods of the virus and workload runs::
-
-    make power-cases POWER_CASES="virus workload" POWER_PIX_PERIOD_NS=6.944 POWER_LINK_PERIOD_NS=6.667
-
-The idle bench runs at the default periods only, so the script refuses the
-idle case at any other pair. The comparison with sign-off's virus figure
-also needs the default periods, because sign-off measures there.
+``POWER_OUT`` defaults to ``build/power/g120`` or ``build/power/g144``.
+Each bench prints the periods that it runs at, and the script fails a case
+whose bench or activity files ran at other periods than the ones asked for.
 ``POWER_SPEF`` defaults to the sign-off's typical extraction in
 ``build/pnr_back/signoff/parasitics/``. ``make power-measure`` measures again
 from the activity files of the last run. A run of the three cases takes about
@@ -417,15 +421,106 @@ to its clock pin or the gate above it, and each BIST collar whole, its
 link-side half included.
 
 When the workload and idle cases ran at the same periods, the run also
-prints the average power of a 4096 x 2160 frame at 96 and 30 fps, with the
-periods, and writes it to ``summary.json``. The frame is 2,160 rows of 528
-``clk_pix`` cycles at the workload's power and idle for the rest of the
-frame period. At 8.333 ns that is 9.504 ms, 91.2% of a frame at 96 fps. A
+prints the average power of a 4096 x 2160 frame at the grade's two frame
+rates, with the periods, and writes it to ``summary.json``. The frame is
+2,160 rows of 528 ``clk_pix`` cycles at the workload's power and idle for
+the rest of the frame period. That is 9.504 ms at 8.333 ns, 91.2% of a
+frame at 96 fps, and 7.919 ms at 6.944 ns, 91.1% of a frame at 115 fps. A
 frame rate whose period is shorter than the rows is left out with a
 message.
 
 A case fails when its simulation fails, when an activity file is missing or
 holds a line that the script cannot parse, when more than 0.1% of the pins
 have no activity, when a tool stops with an error, or when its total is
-above ``CASE_mw_max`` in ``signoff/rawc.power.toml``. A case with no such
+above ``CASE_mw_max`` in the grade's power targets. A case with no such
 target is reported without a verdict.
+
+Speed grades
+------------
+
+The block has two speed grades on one layout, each signed off with its own
+configuration. Every project check that runs the clocks takes the pair of
+the grade that the make variable ``GRADE`` selects, 120 by default, and
+make stops at any other value than 120 or 144. The checks of each grade
+write to their own folders (``build/checks/g144/``, ``build/power/g144/``),
+so that the two grades do not overwrite each other.
+
+=====  ===========  ============  ===========================  ================================  ===============
+grade  ``clk_pix``  ``clk_link``  sign-off configuration       power targets                     frame averages
+=====  ===========  ============  ===========================  ================================  ===============
+120    8.333 ns     8.0 ns        ``signoff/rawc.toml``        ``signoff/rawc.power.toml``       96 and 30 fps
+144    6.944 ns     6.667 ns      ``signoff/rawc-144.toml``    ``signoff/rawc-144.power.toml``   115 and 30 fps
+=====  ===========  ============  ===========================  ================================  ===============
+
+The four-state reset check (``scripts/reset_xcheck``) writes a short bench
+in which every control register and two memory words start unknown. It
+holds both resets for 16 ``clk_pix`` cycles, sends a budget packet and a
+frame of three rows, and fails on any unknown control register, lane output
+or ``scan_out`` from cycle 8 on. The gate probe and the power cases are
+described above. Each of these benches prints the periods that it ran at,
+and its script fails when they are not the grade's.
+
+``make grade-checks`` runs all of them at one grade against the folder of
+that grade's sign-off run, for example after
+``signoff run signoff/rawc-144.toml --out build/pnr_back/signoff-144``::
+
+    make grade-checks GRADE=144 GRADE_SIGNOFF=build/pnr_back/signoff-144
+
+===================  ========================  ===================================================
+step                 target                    input
+===================  ========================  ===================================================
+``reset_rtl``        ``reset-xcheck``          the RTL
+``reset_netlist``    ``reset-xcheck-netlist``  the synthesized netlist (``XCHECK_NETLIST``)
+``gate_idle_rtl``    ``gate-idle``             the RTL
+``gate_idle_final``  ``gate-idle-netlist``     ``FINAL_DIR/final.v``
+``clock_cell_drop``  ``clock-cell-drop``       the IR results in ``GRADE_SIGNOFF/ir``
+``power_cases``      ``power-cases``           ``FINAL_DIR/final.odb``, ``GRADE_SIGNOFF/report.json``
+                                               and ``GRADE_SIGNOFF/parasitics/typ_1p20V_25C.spef``
+===================  ========================  ===================================================
+
+``FINAL_DIR`` defaults to ``build/pnr_back``. The clock-cell drop writes its
+per-instance map into the grade's checks folder, so that the hand-off's map
+beside the final layout keeps the figures of its own sign-off. Each step
+logs to ``build/checks/gGRADE/STEP.log``. The target prints a verdict for
+every step and fails when any step fails. A run takes about three and a half
+minutes, most of it for the power cases.
+
+On release 1.4's final layout both grades pass every step. The 144 MHz grade
+reused the 120 MHz grade's IR results, because only those were at hand, so
+its clock-cell drop step judged no drop of its own. The sign-off reports came
+from the sign-off command's power check alone.
+
+=========  =========  =========
+case       120 MHz    144 MHz
+=========  =========  =========
+virus      106.68 mW  128.02 mW
+workload   73.23 mW   87.87 mW
+idle       7.22 mW    8.66 mW
+average    67.45 mW   80.80 mW
+           at 96 fps  at 115 fps
+average    26.04 mW   27.48 mW
+           at 30 fps  at 30 fps
+=========  =========  =========
+
+Every check that takes the grade was seen to fail once on a bad input:
+
+======================================================  ==============================================================
+bad input                                               failure
+======================================================  ==============================================================
+``make reset-xcheck GRADE=150``                         make stops: the speed grades are 120 and 144
+``make gate-idle GRADE=144`` with ``+period_ns=8.333``  the bench ran at ``clk_pix`` 8.333 ns, not at 6.944 ns
+and ``+link_period_ns=8.0`` in the simulator command
+ahead of the script's own, which the bench reads first
+the same for the idle power case                        the same message for ``idle``
+the idle case simulated at ``GRADE=144`` and measured   the activity was simulated at ``clk_pix`` 6.944 ns, not at
+again by ``make power-measure`` at ``GRADE=120``        8.333 ns
+the virus case at ``GRADE=144`` with the 120 MHz        the macro power holds at ``clk_pix`` 8.333 ns; with
+grade's configuration (``POWER_CONFIG``)                ``signoff/rawc.common.toml``, no ``power.macro_mw``
+``make grade-checks GRADE=144`` against the 120 MHz     the power step fails because sign-off measured the virus at
+grade's sign-off folder                                 8.333 ns, and the target ends with 1 of 6 steps failed
+``make grade-checks`` without ``GRADE_SIGNOFF``         stops at once
+``scripts/reset_xcheck --pix-period-ns 0.5``            the periods are outside 1 to 100 ns
+======================================================  ==============================================================
+
+The reset check writes the periods into its own bench, so its check of the
+printed periods was not seen to fail.
