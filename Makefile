@@ -127,9 +127,11 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha $(PLACED).odb
 
 # Early sign-off of the placed design
 early: $(PLACED).odb
-	@start=$$(date +%s); \
-	signoff run signoff/rawc.toml --early $(PLACED).def; \
-	echo "early sign-off: $$(( $$(date +%s) - start )) s"
+	@for config in signoff/rawc-144.toml signoff/rawc.toml; do \
+		start=$$(date +%s); \
+		signoff run $$config --early $(PLACED).def || exit 1; \
+		echo "early sign-off of $$config: $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED).odb

@@ -8,7 +8,7 @@ FINAL := $(BACK_DIR)/final
 ROUTED_PICTURE := doc/images/rawc_routed.png
 SIGNOFF_THREADS := 8
 
-.PHONY: cts route eco finish signoff clock-branches
+.PHONY: cts route eco finish signoff grade-signoff clock-branches
 
 # Content stamps of each back-end stage's inputs
 $(BACK_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
@@ -69,26 +69,28 @@ $(FINAL).gds: $(BACK_DIR)/finish.sha $(BACK_DIR)/10_eco.odb
 		|| { tail -20 $(BACK_DIR)/gds_merge.log; exit 1; }; \
 	echo "layout: gds merge $$(( $$(date +%s) - start )) s"
 
-# Whole sign-off of the final layout, the kit's extra DRC rules beside it,
-# then the project's own checks and the power cases, and the same for each
-# released ECO on this layout
+# Whole sign-off of the final layout at each speed grade, with the kit's extra
+# DRC rules beside it: the grade's views, its configuration, its checks at its
+# clock pair and its clock branches, then the checks of the layout itself, and
+# the same for each released ECO on this layout
 # The extra rules run on one core a deck part for most of an hour, so they
 # start first and are waited for at the end.
 DRC_EXTRA_DIR := build/drc_extra
+SIGNOFF_GRADES := 120 144
+# The sign-off run of each grade, where its checks find its reports
+grade_signoff_dir = $(BACK_DIR)/signoff$(if $(filter 144,$(1)),-144)
 # Each released ECO on this layout as NAME:LAYOUT. Releases 1.3.1 and 1.3.2
 # are signed off from their own release commits.
 ECO_RELEASES :=
 
-signoff: $(FINAL).gds handoff
+signoff: $(FINAL).gds
 	@start=$$(date +%s); \
 	status=0; \
 	signoff run signoff/rawc-extra.toml --only drc --out $(DRC_EXTRA_DIR) -j 4 > $(DRC_EXTRA_DIR).log 2>&1 & extra=$$!; \
-	signoff run signoff/rawc.toml --out $(BACK_DIR)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BACK_DIR)/signoff.log 2>&1 || status=$$?; \
-	tail -40 $(BACK_DIR)/signoff.log; \
-	echo "sign-off: $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory power-cases POWER_SIGNOFF=$(BACK_DIR)/signoff/report.json || status=1; \
-	$(MAKE) --no-print-directory clock-branches || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory grade-signoff GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
 	for change in $(ECO_RELEASES); do \
 		$(MAKE) --no-print-directory eco-signoff ECO=$${change%%:*} ECO_LAYOUT=$${change##*:} SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
 			|| status=1; \
@@ -98,10 +100,24 @@ signoff: $(FINAL).gds handoff
 	echo "extra DRC rules: $$(( $$(date +%s) - start )) s since the sign-off began"; \
 	exit $$status
 
+# One grade's views, sign-off, checks and clock branches
+grade-signoff: $(FINAL).gds
+	@$(MAKE) --no-print-directory handoff GRADE=$(GRADE)
+	@start=$$(date +%s); \
+	status=0; \
+	signoff run $(GRADE_CONFIG) --out $(call grade_signoff_dir,$(GRADE)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> $(call grade_signoff_dir,$(GRADE)).log 2>&1 || status=$$?; \
+	tail -40 $(call grade_signoff_dir,$(GRADE)).log; \
+	echo "sign-off of the $(GRADE) MHz grade: $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory grade-checks GRADE=$(GRADE) GRADE_SIGNOFF=$(call grade_signoff_dir,$(GRADE)) || status=1; \
+	$(MAKE) --no-print-directory clock-branches GRADE=$(GRADE) || status=1; \
+	exit $$status
+
 # Clock arrival of the registers by gate branch, at slow with sign-off's
 # parasitics, for tracing the clock skew
 clock-branches:
-	@BRANCH_DB=$(FINAL).odb BRANCH_SPEF=$(BACK_DIR)/signoff/parasitics/slow_1p08V_125C.spef \
-		BRANCH_OUT=$(BACK_DIR)/reports/clock_branches.txt $(PNR_RUN) flow/clock_branches.tcl > $(BACK_DIR)/clock_branches.log 2>&1 \
-		|| { tail -20 $(BACK_DIR)/clock_branches.log; exit 1; }
-	@grep '^clock branches' $(BACK_DIR)/clock_branches.log
+	@PIX_PERIOD_NS=$(GRADE_PIX_PERIOD_NS) LINK_PERIOD_NS=$(GRADE_LINK_PERIOD_NS) BRANCH_DB=$(FINAL).odb \
+		BRANCH_SPEF=$(call grade_signoff_dir,$(GRADE))/parasitics/slow_1p08V_125C.spef \
+		BRANCH_OUT=$(BACK_DIR)/reports/clock_branches_g$(GRADE).txt $(PNR_RUN) flow/clock_branches.tcl \
+		> $(BACK_DIR)/clock_branches_g$(GRADE).log 2>&1 || { tail -20 $(BACK_DIR)/clock_branches_g$(GRADE).log; exit 1; }
+	@grep '^clock branches' $(BACK_DIR)/clock_branches_g$(GRADE).log

@@ -2,22 +2,36 @@
 # Included by the Makefile beside flow/backend.mk, with its FINAL, MODES and
 # PNR_RUN. An ECO's views come from the same rules with its own settings.
 
+# Each speed grade has views of its own from the one layout (Architecture,
+# Speed grades). The 120 MHz grade's keep their names, and the 144 MHz
+# grade's stand in folders of their own.
+ifeq ($(GRADE),144)
+HANDOFF_DIR := build/handoff-144
+HANDOFF_VIEWS := views/grade-144
+IR_PICTURE := doc/images/rawc_ir_drop_144.png
+else
 HANDOFF_DIR := build/handoff
-HANDOFF_FINAL := $(FINAL)
-HANDOFF_CONFIG := signoff/rawc.toml
-HANDOFF_DESIGN := design.json
 HANDOFF_VIEWS := views
-HANDOFF_FROZEN_LEF := views/release-1.0/rawc.lef
 IR_PICTURE := doc/images/rawc_ir_drop.png
+endif
+HANDOFF_FINAL := $(FINAL)
+HANDOFF_CONFIG := $(GRADE_CONFIG)
+HANDOFF_LIMITS := $(GRADE_LIMITS)
+HANDOFF_DESIGN := $(GRADE_DESIGN)
+HANDOFF_FROZEN_LEF := views/release-1.0/rawc.lef
 HANDOFF_SIGNOFF = $(HANDOFF_DIR)/signoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODELS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
 HANDOFF_COMPARISONS := $(HANDOFF_MODELS) $(HANDOFF_CORNERS:%=bist_%)
-COMMITTED_VIEWS := rawc.lef $(HANDOFF_MODELS:%=rawc_%.lib)
+# The abstract is the same for both grades, so only the 120 MHz grade commits
+# it
+COMMITTED_VIEWS := $(if $(filter 144,$(GRADE)),,rawc.lef) $(HANDOFF_MODELS:%=rawc_%.lib)
 CHECK_VIEWS = python3 scripts/check_views --handoff $(HANDOFF_DIR) --def $(HANDOFF_FINAL).def --gds $(HANDOFF_FINAL).gds \
-	--signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF))
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_FINAL).odb
+	--signoff $(HANDOFF_SIGNOFF) --limits $(HANDOFF_LIMITS) $(if $(HANDOFF_FROZEN_LEF),--frozen-lef $(HANDOFF_FROZEN_LEF))
+# The sessions read the constraints at the grade's periods, not the build's
+HANDOFF_ENV = PIX_PERIOD_NS=$(GRADE_PIX_PERIOD_NS) LINK_PERIOD_NS=$(GRADE_LINK_PERIOD_NS) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_FINAL).odb
 
 .PHONY: handoff handoff-views check-views views compare-model
 
@@ -52,7 +66,7 @@ copy-views: $(HANDOFF_DIR)/checked
 	@echo "views: $(COMMITTED_VIEWS) copied to $(HANDOFF_VIEWS)/"
 
 # Parasitics, power and IR drop of the final layout, from the sign-off checks
-$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_FINAL).def $(HANDOFF_CONFIG) signoff/rawc.limits.toml signoff/rawc.common.toml $(HANDOFF_DESIGN)
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_FINAL).def $(HANDOFF_CONFIG) $(HANDOFF_LIMITS) signoff/rawc.common.toml $(HANDOFF_DESIGN)
 	@mkdir -p $(HANDOFF_DIR)
 	@start=$$(date +%s); \
 	signoff run $(HANDOFF_CONFIG) --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j $(HANDOFF_THREADS) \
@@ -153,7 +167,7 @@ compare-model:
 
 # Per-instance IR map at the virus power, and its picture
 $(HANDOFF_DIR)/rawc_ir_map.csv: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_FINAL).def flow/handoff/ir_map.py flow/handoff/ir_picture.py
-	@python3 flow/handoff/ir_map.py --def $(HANDOFF_FINAL).def --signoff $(HANDOFF_SIGNOFF) --limits signoff/rawc.limits.toml --out $@
+	@python3 flow/handoff/ir_map.py --def $(HANDOFF_FINAL).def --signoff $(HANDOFF_SIGNOFF) --limits $(HANDOFF_LIMITS) --out $@
 	@mkdir -p $(dir $(IR_PICTURE))
 	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/handoff/ir_picture.py -rd def_file=$(HANDOFF_FINAL).def -rd map_file=$@ \
 		-rd png_file=$(IR_PICTURE) > $(HANDOFF_DIR)/ir_picture.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ir_picture.log; exit 1; }

@@ -16,7 +16,10 @@ POWER_ARGS = --db $(POWER_DB) --def $(POWER_DEF) --netlist $(POWER_NETLIST) --sp
 	--cases "$(POWER_CASES)" --out $(POWER_OUT) --config $(POWER_CONFIG) --targets $(POWER_TARGETS) \
 	$(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF)) \
 	--pix-period-ns $(POWER_PIX_PERIOD_NS) --link-period-ns $(POWER_LINK_PERIOD_NS) --frame-rates "$(GRADE_FRAME_RATES)"
-POWER_TOOLS = POWER_SIM='$(POWER_SIM)' POWER_GROUPS_RUN='$(PNR_RUN)' POWER_RUN='$(POWER_RUN)'
+# The group session reads the functional constraints, so it gets the case's
+# periods in place of the build's
+POWER_TOOLS = PIX_PERIOD_NS=$(POWER_PIX_PERIOD_NS) LINK_PERIOD_NS=$(POWER_LINK_PERIOD_NS) \
+	POWER_SIM='$(POWER_SIM)' POWER_GROUPS_RUN='$(PNR_RUN)' POWER_RUN='$(POWER_RUN)'
 
 .PHONY: power-cases power-measure
 

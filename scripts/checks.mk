@@ -10,12 +10,16 @@ ifeq ($(GRADE),120)
 GRADE_PIX_PERIOD_NS := 8.333
 GRADE_LINK_PERIOD_NS := 8.0
 GRADE_CONFIG := signoff/rawc.toml
+GRADE_LIMITS := signoff/rawc.limits.toml
+GRADE_DESIGN := design.json
 GRADE_POWER_TARGETS := signoff/rawc.power.toml
 GRADE_FRAME_RATES := 96 30
 else ifeq ($(GRADE),144)
 GRADE_PIX_PERIOD_NS := 6.944
 GRADE_LINK_PERIOD_NS := 6.667
 GRADE_CONFIG := signoff/rawc-144.toml
+GRADE_LIMITS := signoff/rawc-144.limits.toml
+GRADE_DESIGN := design-144.json
 GRADE_POWER_TARGETS := signoff/rawc-144.power.toml
 GRADE_FRAME_RATES := 115 30
 else
@@ -33,7 +37,7 @@ GATE_IDLE_CASE ?= longidle
 GATE_IDLE_NETLIST ?= build/synth/rawc.v
 
 .PHONY: scan-shift reset-xcheck reset-xcheck-netlist gate-idle gate-idle-netlist clock-cell-drop check-floorplan-final \
-	final-checks grade-checks
+	final-checks layout-checks grade-checks
 
 # Shift through every chain of the stitched netlist
 scan-shift:
@@ -69,7 +73,13 @@ clock-cell-drop:
 check-floorplan-final:
 	python3 scripts/check_floorplan $(FINAL_DIR)/final.def flow/settings.tcl
 
-# The project's checks on the final layout
+# The checks of the layout itself, the same at both grades
+layout-checks:
+	$(MAKE) --no-print-directory check-floorplan-final
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v
+
+# The project's checks on the final layout at one grade, as an ECO's
+# sign-off runs them
 final-checks:
 	$(MAKE) --no-print-directory check-floorplan-final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v

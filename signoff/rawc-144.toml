@@ -1,6 +1,6 @@
 # The 144 MHz grade: clk_pix at 6.944 ns and clk_link at 6.667 ns, signed off
 # on the same layout as the 120 MHz grade (Architecture, Speed grades)
-include = ["signoff/rawc-144.limits.toml", "signoff/rawc.common.toml", "signoff/rawc.faults.toml", "signoff/rawc.rebuilt.toml"]
+include = ["signoff/rawc-144.limits.toml", "signoff/rawc.common.toml", "signoff/rawc.faults.toml", "signoff/rawc-144.rebuilt.toml"]
 design = "design-144.json"
 patience = 4
 
