@@ -513,6 +513,9 @@ module rate_buffer_tb;
     traffic("equal periods", 2, 80, 15000, 6);
     set_clocks(7001, 9013);
     traffic("unrelated periods", 5, 90, 15000, 6);
+    set_clocks(6944, 6667);
+    traffic("144 MHz grade", 2, 100, 20000, 6);
+    traffic("144 MHz grade, hold in bursts", 5, 100, 20000, 6);
 
     // Resets at random points of the transfer, nominal clocks
     set_clocks(8333, 8000);
