@@ -159,8 +159,8 @@ coder. The step changes only at group boundaries, so *q*, *h* and the mask are
 registers when the loop uses them. Step 13, which rate control alone selects,
 has *h* = 4096 and clears every bit of ``e + h``, so it needs no special path.
 
-At the slow corner the loop has about 6.8 ns for its logic in the 120 MHz
-grade and 5.5 ns in the 144 MHz grade. This follows from the period (8.333
+At the slow corner the loop has about 6.9 ns for its logic in the 120 MHz
+grade and 5.6 ns in the 144 MHz grade, before clock skew. This follows from the period (8.333
 or 6.944 ns) less 0.25 ns of setup uncertainty, 0.34 ns of setup and 0.47 ns
 of clock-to-output of sg13g2_sdfrbpq_1 (scan multiplexer included), and the
 5% late derate on what is left. The flop figures are from
@@ -271,16 +271,22 @@ grade      clk_pix     clk_link     pixel rate       4096 x 2160 frames
 
 Both pairs keep the ratio of 120 to 125. At 8 bpp a lane then needs 96% of
 what the link gives during active rows in either grade, and the rate buffers
-fill and drain in the same ``clk_pix`` cycles. What you see at the ports,
-counted in cycles, is the same in both grades, and the bench runs every case
-at both pairs (*Verification*).
+fill and drain at the same rate per ``clk_pix`` cycle. Every limit of the RTL
+is counted in cycles, none in time. The lanes carry the same words, headers
+and flags in both grades, and a word's cycle can move by one or two where it
+crosses between the clocks, as it does between two runs at one pair. The
+bench runs every case at both pairs (*Verification*). A time that the
+documents give in microseconds belongs to the 120 MHz grade, and the
+144 MHz grade takes 5/6 of it.
 
 The layout is built at the 144 MHz grade's periods. Synthesis, placement,
 the clock trees and routing all read the constraints at 6.944 and 6.667 ns.
 The one final database is then signed off twice, with each grade's own
-configuration. Every timing budget of the 120 MHz grade is that of the
-144 MHz grade stretched by 1.2, so a layout that meets the faster grade
-meets the slower one with room to spare. The power bars of the 144 MHz grade
+configuration. Setup only gains at the longer periods, by at least 0.47 ns on
+the north ports, while hold, the gating hold checks and the port windows do
+not depend on the period, and the RTL has no falling-edge or multicycle
+path. A layout that meets the faster grade therefore meets the slower one,
+and both sign-offs report hold as well. The power bars of the 144 MHz grade
 are those of the 120 MHz grade scaled by 144 / 120, the same energy per
 pixel. The dynamic power scales with the clocks, and the block leaks about
 0.015 mW at the typical corner, so a layout meets the power bars of both

@@ -28,7 +28,11 @@ and the row rules. Rows N1 to N6 come from a reading of release 1.4's
 fold of H4 bit 11, its vertical blanking rule (H4 bit 28) and its spare set
 by drive reach against the requirements and the plan, row N7 from the RTL
 work on bit 28, and row N8 from the sign-off run of release 1.4's first
-layout. No requirement was relaxed.
+layout. Rows G1 to G12 come from a reading of the 144 MHz grade's
+derivation and of the plan to sign off one layout at both grades
+(*Architecture*, section Speed grades, and *Floorplan*, section Speed grade
+timing) against the requirements, with the bench run at both pairs. No
+requirement was relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -748,3 +752,113 @@ architecture is checked in the same way and added here.
      - moderate
      - Placement buffers every wire over 1,000 um.
      - Sign-off's electrical check on the release layout
+   * - G1
+     - Nothing in the build signed off the 144 MHz grade. ``make signoff``,
+       the hand-off and continuous integration ran the 120 MHz
+       configuration alone, so the clock-cell limit was never checked at
+       129.6 mW, and the hand-off's constraints were written at the
+       build's 144 MHz periods under the 120 MHz grade's limits.
+     - serious
+     - ``make signoff`` runs both configurations, each with its own
+       views, checks at its own pair and clock branches. Every hand-off
+       session reads the constraints at its grade's periods, and the
+       144 MHz grade's views stand in a folder of their own. Continuous
+       integration runs the 144 MHz grade's bench, reset check and gate
+       probe.
+     - The release run's two verdicts and the views' check of each grade
+   * - G2
+     - The power cases could not run at the 144 MHz pair. The idle bench
+       had fixed periods, no file held the grade's targets, and the power
+       script's group session read the constraints at the build's periods
+       while the activity ran at the 120 MHz pair.
+     - serious
+     - The idle bench takes the period arguments, the grade's targets
+       stand in their own file, and every session of the power script
+       reads the case's periods (*Verification*, section Speed grades).
+     - ``make grade-checks GRADE=144`` and its faults with mismatched
+       periods
+   * - G3
+     - *Interface* gave the longest ``link_hold`` as 8 us (1,000
+       ``clk_link`` cycles). At 150 MHz, 8 us is 1,200 cycles, which would
+       overflow a 512-word rate buffer.
+     - moderate
+     - *Interface* and *Integration* give the limit in ``clk_link``
+       cycles, 8 us at 120 MHz and 6.67 us at 144 MHz.
+     - The rate buffer's unit bench at 6.944 / 6.667 ns
+   * - G4
+     - *Integration* gave the 120 MHz grade's budgets and clocks alone,
+       and did not say that the 144 MHz grade needs both clocks scaled.
+     - moderate
+     - *Integration* gives both grades' budgets, clocks, power and views.
+     - Reading of *Integration* against the grade's limits
+   * - G5
+     - The kit's macro views give no minimum cycle time, only a minimum
+       pulse width of 0.4 ns. The two-port macro's slow access (6.45 to
+       6.86 ns in its Liberty, 6.62 ns in its datasheet) is close to the
+       6.667 ns ``clk_link`` period.
+     - moderate
+     - *Floorplan* states the datasheet's one-cycle access and its
+       figures. Sign-off times every read path with the early macro clock,
+       and the macros' own cycle time stays an estimate.
+     - Open: the kit gives no figure to check against
+   * - G6
+     - The read-path estimate at 144 MHz took leads that the lead table
+       does not give, and it lay about 0.56 ns above what release 1.4's
+       layout measured.
+     - minor
+     - *Floorplan* gives the measured read paths of the grade's layout
+       and keeps the estimate as a bound.
+     - Sign-off's slack on the capture registers
+   * - G7
+     - The north edge was the thinnest class, and the reading took the
+       0.21 ns between the budget's reference clock and the lane output
+       registers' clock for skew between the read gates' subtrees.
+     - moderate
+     - Traced on the grade's layout, 0.206 of the 0.255 ns is the 5%
+       derate on the whole clock path, which sign-off does not credit back
+       at a port, and 0.049 ns is skew. A trial that brought port
+       registers to their clock's mean found none to move. The class keeps
+       +0.041 ns, and its causes stand in *Floorplan*, section Speed grade
+       timing.
+     - Open as a risk: sign-off's setup slack on ``link_data`` at 144 MHz
+   * - G8
+     - *Architecture* said that every budget of the 120 MHz grade is the
+       144 MHz grade's stretched by 1.2. Uncertainty, setup and the macro
+       lead are absolute, so the ports gain only 0.47 and 0.76 ns.
+     - minor
+     - *Architecture* argues from setup alone, which only gains at 120
+       MHz, while hold, gating hold and the port windows do not depend on
+       the period. The RTL has no falling-edge or multicycle path.
+     - Both grades' sign-off reports, hold included
+   * - G9
+     - *Floorplan* said that a synchronized pointer is never more than one
+       step behind. The sent pointer comes from the faster clock and can
+       advance twice in one ``clk_pix`` cycle.
+     - minor
+     - The rule is that the bits of one pointer arrive within the shorter
+       period of source and destination, so that the synchronized value
+       is always one the pointer held.
+     - Sign-off's crossings and exceptions checks at 6.667 ns
+   * - G10
+     - *Architecture* said that what you see at the ports is the same in
+       cycles at both pairs. The bench's runs differ by one or two cycles
+       between the pairs, while words, headers and flags match.
+     - minor
+     - *Architecture* claims the same words, headers and flags, with
+       cycle positions that move within the crossing's uncertainty.
+     - The rate buffer's unit bench with the 6.944 / 6.667 ns pair
+   * - G11
+     - The derivation pointed to a record that did not exist yet, and said
+       that the loop would be fixed in the RTL while the plan changed no
+       RTL.
+     - minor
+     - The grade's record gives each class before and after. No class
+       needed an RTL change.
+     - Reading of the record
+   * - G12
+     - The loop's budget of 5.5 ns did not follow from its figures (5.60
+       ns), and its slack at 144 MHz was +0.07 ns in the trial layout.
+     - minor
+     - *Architecture* gives 5.6 ns, and the grade's record gives the
+       loop's slack on each layout.
+     - Sign-off's setup slack on ``u_predict`` at 144 MHz

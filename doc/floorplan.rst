@@ -420,49 +420,91 @@ lane output registers to the ``link_*`` outputs         +1.13 ns       +0.67 ns 
 
 113 endpoints miss at 144 MHz on that layout, by 17.3 ns in all, and hold
 is unchanged (+0.100 ns at fast). Every class but the ports lies in logic
-that synthesis mapped for 8.333 ns. Synthesis at the grade's period is the
-cheapest fix and the first one tried, because it changes no RTL and no port
-behaviour. The classes left after it are fixed at their own cause: the
-fan-out of ``link_hold`` by placing the lane output registers and the
-``link_hold`` register at the north pins, and the loop by its logic depth in
-the RTL. The record of the grade (``runs/grade_144.rst``) gives each class
-before and after.
+that synthesis mapped for 8.333 ns. Synthesis at the grade's period was
+tried first, because it changes no RTL and no port behaviour, and with the
+rest of the flow unchanged it closed every class. The grade's layout, timed
+by sign-off at 144 MHz, has these classes at the bottom:
+
+===============================================  ==============  ===========================================
+path class                                       144 MHz,        what is left of the cause
+                                                 grade's layout
+===============================================  ==============  ===========================================
+``link_hold`` to the lane output registers       +0.041 ns       0.255 ns between the clock at the budget's
+                                                                 reference and at the capture register, and
+                                                                 1.42 ns of buffer tree and enable logic
+reconstruct loop (``ahead_gradient_wrap``)       +0.050 ns       compare on *a* into the wrap select
+``low_half`` of the lane output stage            +0.090 ns       the same ``link_hold`` tree
+slice clock gate enables                         +0.100 ns       busy flag and reset terms
+BIST controller state                            +0.100 ns       March element decode
+row buffer read to its capture registers         +0.380 ns       access at slow less the lead
+rate buffer read to its capture registers        +0.396 ns       access at slow less the lead
+lane output registers to the ``link_*`` outputs  +0.396 ns       port buffers at the north pins
+``pix_*`` to the first registers                 +1.489 ns       port buffers at the south pins
+===============================================  ==============  ===========================================
+
+The north edge stays the thinnest class. Of the 0.255 ns between the clock at
+the budget's reference register and at the capture register, 0.206 ns is
+the 5% derate on the whole 2.1 ns clock path, late at the reference and
+early at the capture, which sign-off does not credit back at a port because
+the two paths share no clock pin. Only 0.049 ns is skew. Bringing the lane
+output registers to the clock's mean would therefore win 0.05 ns at most,
+and a trial of it in the routed repair stage found no register more than
+0.05 ns before the mean. A larger gain would need a shorter ``clk_link``
+latency, which the macros' lead rules out, or ``link_hold`` registered
+before it holds the lanes, which changes what the ports do. Neither is
+taken. The grade's record, *The 144 MHz grade*, gives each class before and
+after and the trials.
 
 The macros' read paths keep the lead of the early macro clock. With the
-figures and the lead of the table in Early macro clock, the read paths at
-the 144 MHz grade are left with:
+access figures of Early macro clock and the least lead built on the grade's
+layout at slow (0.95 ns on the row buffers and 1.21 ns on the rate buffers,
+in the routed stage's report), the read paths at the 144 MHz grade are left
+with:
 
 ==========================  ============  ==================  ==============  ================  ==========
 read path (slow)            t_access      T - u - 1.05 t      less 0.34 ns    gain from the     left
                                                               flop setup      lead
 ==========================  ============  ==================  ==============  ================  ==========
-row buffer to capture       6.454 ns      6.944 - 0.25 -      -0.42 ns        0.94 ns           0.52 ns
-register                                  6.777 = -0.08 ns
-rate buffer to capture      6.627 ns      6.667 - 0.24 -      -0.87 ns        1.14 ns           0.27 ns
-register                                  6.958 = -0.53 ns
+row buffer to capture       6.454 ns      6.944 - 0.25 -      -0.42 ns        0.86 ns           0.44 ns
+register                                  6.777 = -0.08 ns                    (L = 0.95,
+                                                                              D_reg = 1.3)
+rate buffer to capture      6.627 ns      6.667 - 0.24 -      -0.87 ns        1.12 ns           0.25 ns
+register                                  6.958 = -0.53 ns                    (L = 1.21,
+                                                                              D_reg = 1.5)
 ==========================  ============  ==================  ==============  ================  ==========
 
-At the worst table entries (6.69 and 6.86 ns) the row buffers keep 0.27 ns
-and the rate buffers 0.02 ns. The rate buffers' read is therefore the memory
-path with least room. It depends on the lead that the clock-tree run builds
-on the rate buffers' ``clk_link`` branch, and the clock-tree report of every
-build gives that lead. The macro inputs keep about 6.944 - 0.25 - (0.95 L +
+These figures leave out the wire and logic between a macro's outputs and its
+capture registers, so they bound the read paths from above. Sign-off
+measures +0.380 and +0.396 ns on the grade's layout. Release 1.4's layout,
+built for 8.0 ns, let that part grow until its rate-buffer reads missed by
+0.30 ns at 144 MHz. The macro inputs keep about 6.944 - 0.25 - (0.95 L +
 0.10 D_reg) - 1.05 x 0.39 - 0.36 = 4.9 ns of setup slack, and memory BIST
 runs on the functional clocks, so its paths are those above with the BIST
 multiplexers of the macros in front.
 
-The 92 synchronizer first stages keep a bound of one period of the shorter
-functional clock, now 6.667 ns. A Gray pointer is then whole in the
-destination domain one cycle after any of its bits changes, and the
-synchronized pointer is never more than one step behind. The same bound
-serves ``clk_pix`` at 6.944 ns, the longer of the two. The paths into the
-first stages are 1.1 ns at most, so the bound leaves over 5 ns. The two reset
-ports keep the same bound into their synchronizers.
+The kit's datasheets give both macros a one-cycle access, with a clock to
+data out at 1.08 V and 125 C of 6.45 ns on the single-port macro and 6.62 ns
+on the two-port macro, and a minimum clock pulse width of 0.4 ns. They give
+no minimum cycle time, and the Liberty files carry none, so sign-off cannot
+check one. The 144 MHz grade's periods are longer than those access times,
+``clk_link`` by 0.05 ns, so that the two-port macro's read port can cycle at
+6.667 ns at slow rests on the datasheet's one-cycle access alone.
+
+The 92 synchronizer first stages keep a bound of the shorter functional
+period, now 6.667 ns, in every mode. The bits of one Gray pointer then
+arrive at their first stages within one period of either clock, so two bits
+that change in successive source cycles cannot be sampled in the wrong order,
+and the synchronized value is always one that the pointer held. The sent
+pointer comes from the faster clock and may move twice in one ``clk_pix``
+cycle, which the fill level allows for. The paths into the first stages are
+1.1 ns at most, so the bound leaves over 5 ns. The two reset ports keep the
+same bound into their synchronizers.
 
 Hold does not depend on the period. The hold buffers come from the clock
 skew and from the registers at the ports, and tighter setup leaves less room
-to place them. Release 1.4's clock-tree repair added 794 hold cells, and a
-layout closed at the 144 MHz grade is expected to need 700 to 900.
+to place them. Release 1.4's clock-tree repair added 794 hold cells, and the
+estimate for a layout closed at the 144 MHz grade was 700 to 900. The
+grade's layout took 766.
 
 Data transitions
 ----------------
