@@ -77,13 +77,13 @@ command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/set
 says = "FAIL  spare group link_1: 0 spares"
 needs = ["build/pnr/6_detail_place.def"]
 
-# The status group by the slice 1 pixel counter moved 400 um east in the
-# placed DEF, which leaves the cone cells there short of XOR-type spares
-# within their reach. The east and west groups cover each other, so moving
-# either alone breaks nothing.
+# The west and east status groups moved 600 um apart in the placed DEF,
+# which leaves the cone cells between them short of XOR-type spares within
+# their reach. In the layout of the 144 MHz grade any two of the three
+# status groups cover the cone, so moving one alone breaks nothing.
 [[fault]]
 name = "spare_group_out_of_reach"
-build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_0 400 0"
+build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_west -600 0 status_east 600 0"
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
 says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
