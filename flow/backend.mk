@@ -101,11 +101,14 @@ signoff: $(FINAL).gds
 	exit $$status
 
 # One grade's views, sign-off, checks and clock branches
+# Sign-off runs the faults' own make commands, which must not inherit this
+# make's GRADE.
 grade-signoff: $(FINAL).gds
 	@$(MAKE) --no-print-directory handoff GRADE=$(GRADE)
 	@start=$$(date +%s); \
 	status=0; \
-	signoff run $(GRADE_CONFIG) --out $(call grade_signoff_dir,$(GRADE)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+		signoff run $(GRADE_CONFIG) --out $(call grade_signoff_dir,$(GRADE)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 		> $(call grade_signoff_dir,$(GRADE)).log 2>&1 || status=$$?; \
 	tail -40 $(call grade_signoff_dir,$(GRADE)).log; \
 	echo "sign-off of the $(GRADE) MHz grade: $$(( $$(date +%s) - start )) s"; \

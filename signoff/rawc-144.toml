@@ -46,3 +46,16 @@ macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 5.75
 [[goal]]
 figure = "power_mw"
 max = 129.6
+
+# A stuck cell in a row buffer during the bist run, which expects every
+# memory to pass
+[[fault]]
+name = "bist_stuck_cell"
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist,link_period_ns=6.667"
+
+# H4 bit 11 never set, which the rowrules run must catch
+[[fault]]
+name = "row_rules_never_set"
+patch = "tests/faults/row_rules_never_set.patch"
+fails = "bench:run/test=rowrules,link_period_ns=6.667"

@@ -1,17 +1,7 @@
 # Faults of the project's own checks
 
-# A stuck cell in a row buffer during the bist run, which expects every
-# memory to pass
-[[fault]]
-name = "bist_stuck_cell"
-patch = "tests/faults/bist_stuck_bit.patch"
-fails = "bench:run/test=bist"
-
-# H4 bit 11 never set, which the rowrules run must catch
-[[fault]]
-name = "row_rules_never_set"
-patch = "tests/faults/row_rules_never_set.patch"
-fails = "bench:run/test=rowrules"
+# The bench's own faults name its runs, whose names carry each grade's
+# plusargs, so they stand in each grade's configuration.
 
 # The scan inputs of the first flops of chains 0 and 1 exchanged in the final
 # netlist, which the fault's copy of the build holds

@@ -43,3 +43,16 @@ macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 4.79
 [[goal]]
 figure = "power_mw"
 max = 108.0
+
+# A stuck cell in a row buffer during the bist run, which expects every
+# memory to pass
+[[fault]]
+name = "bist_stuck_cell"
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# H4 bit 11 never set, which the rowrules run must catch
+[[fault]]
+name = "row_rules_never_set"
+patch = "tests/faults/row_rules_never_set.patch"
+fails = "bench:run/test=rowrules"
