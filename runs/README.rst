@@ -39,7 +39,18 @@ b600092     sign-off        +0.320   0.000     +0.082    0.000     n/a        0 
 ccc8369     detailed place  n/a      n/a       n/a       n/a       n/a        n/a    n/a           release_1_4.rst (floorplan check failed)
 2d7b55b     sign-off        +0.408   0.000     +0.100    0.000     n/a        0      879,191       release_1_4.rst (faults failed, figures recorded)
 141f55e     sign-off        +0.408   0.000     +0.100    0.000     n/a        0      879,191       release_1_4.rst (release run)
+2d7b55b     sign-off        -0.830   -17.33    +0.100    0.000     n/a        0      879,191       grade_144.rst (release 1.4 timed at 144 MHz)
+e9572a7+    detailed place  -0.992   -673.96   -0.561    -127.3    n/a        n/a    812,212       grade_144.rst (trial 1, ideal clocks)
+e9572a7+    sign-off        +0.016   0.000     +0.083    0.000     n/a        0      900,857       grade_144.rst (trial 1 at 144 MHz, timing and power)
+6deac74     routed, ECO     +0.059   0.000     +0.100    0.000     0          0      891,607       grade_144.rst (the grade's layout, flow's timing)
+6deac74+    routed, ECO     +0.059   0.000     +0.100    0.000     0          0      891,607       grade_144.rst (trial 3, no register moved)
+3bfe3e0     sign-off        +0.507   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (120 MHz; faults failed, figures recorded)
+3bfe3e0     sign-off        +0.041   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (144 MHz; faults failed, figures recorded)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
+
+From release 1.5 a row's setup and hold are those of the grade that it
+names, and a commit marked + ran with changes that were not committed, as
+its record says.
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and
 unrepaired wires. The hold misses after placement are all into macro
