@@ -8,21 +8,23 @@ takes its supply from the chip's TopMetal2 trunks at its west and east edges.
 This chapter tells you what you receive and what the chip must provide.
 Every figure names the run that made it.
 
-The current release is 1.4, a new layout of the block built from the RTL.
-Its RTL carries H4 bit 11 of release 1.3.1, which reports a frame that broke
-the row rules, with both of its registers on the scan chains, and adds H4
-bit 28, which reports a frame start after a vertical blanking under 64
-cycles (section Row rules and vertical blanking). Its spare cells are
-placed by their reach by drive, 1,244 spares and 332 ties with 136 spare
-flops (*Floorplan*, section Spare cells), and each slice clock chain has
-six buffers in place of eight, which takes the ``clk_pix`` latency down to
-2.42 ns at slow (section Clocks). The outline, pins, taps and abstract are
-release 1.0's, which the views' check proves, so your floorplan of the
-block stays as it was. The figures of this chapter are release 1.4's, from
-the whole sign-off of commit 2d7b55b's layout with the project's checks and
-power cases, unless they name another release. Release 1.4's release run, on a
-clean checkout of 141f55e, rebuilt that layout byte for byte and signed it
-off with ``--release`` (``runs/release_1_4.rst``).
+The current release is 1.5, a new layout of release 1.4's RTL in two speed
+grades. The 120 MHz grade runs ``clk_pix`` at 8.333 ns and ``clk_link`` at
+8.0 ns as before, and the 144 MHz grade runs them at 6.944 and 6.667 ns,
+which carries 4096 x 2160 at about 115 fps. Both grades sign off the same
+final database, so one GDS, abstract, netlist and set of parasitics serve
+both, and each grade has its own timing models, constraints and IR map
+(section Views). The outline, pins, taps and abstract are release 1.0's,
+which the views' check proves, so your floorplan of the block stays as it
+was. Choose the grade by the clocks that your chip gives the block, and
+time it with that grade's views. The figures of this chapter are release
+1.5's, from the whole sign-off of 3bfe3e0's layout at both grades with the
+project's checks and power cases, unless they name another release.
+
+Release 1.4 has release 1.3.2's function with H4 bit 28, which reports a
+frame start after a vertical blanking under 64 cycles (section Row rules and
+vertical blanking), spare cells placed by their reach by drive, and six
+buffers in each slice clock chain (``runs/release_1_4.rst``).
 
 Release 1.3 has release 1.2's function with the rows of the last frame in
 H4 bits 27:16 (*Interface*, section Rows of the last frame) and clock gates
@@ -41,7 +43,10 @@ function with bit 28 added and every spare free.
 =========  ==========================  ===========================================
 release    views                       built by
 =========  ==========================  ===========================================
-1.4        ``views/``                  ``make views``
+1.5        ``views/`` (120 MHz grade)  ``make views``
+           ``views/grade-144/``        ``make views GRADE=144``
+           (144 MHz grade's models)
+1.4        ``views/`` at its tag       ``make views`` at its tag
 1.3.2      ``views/release-1.3.2/``    ``make eco-views ECO=row_rules
                                        ECO_LAYOUT=metal`` at its tag
 1.3.1      ``views/release-1.3.1/``    ``make eco-views ECO=row_rules`` at its
@@ -53,12 +58,15 @@ release    views                       built by
 Views
 -----
 
-You build every view with ``make handoff``, which reads the final database
-and writes the views to ``build/handoff/``. It takes about nine minutes,
+You build every view of the 120 MHz grade with ``make handoff``, which
+reads the final database and writes the views to ``build/handoff/``, and
+those of the 144 MHz grade with ``make handoff GRADE=144``, which writes
+them to ``build/handoff-144/``. It takes about nine minutes,
 most of them in the sign-off extraction, power and IR analysis that it runs
 on the final DEF. ``make views`` copies the abstract and timing models to
-``views/``, where they are committed, and sign-off fails when the committed
-copies differ from the built ones. ``scripts/check_views`` holds the views
+``views/``, and ``make views GRADE=144`` copies the 144 MHz grade's models to
+``views/grade-144/``. They are committed, and each grade's sign-off fails
+when its committed copies differ from the built ones. ``scripts/check_views`` holds the views
 to one another and to the database, and the abstract to release 1.0's
 (``views/release-1.0/rawc.lef``), which it must equal in size, pins and
 obstructions. You can therefore keep the 1.0 abstract in your floorplan and
@@ -84,6 +92,30 @@ SDC                  ``rawc_func.sdc``,          each mode's clocks, port budget
                      ``rawc_bist.sdc``
 IR map               ``rawc_ir_map.csv``         sign-off's static IR analysis at the virus power
 ===================  ==========================  ====================================================
+
+The two grades' views come from one layout. The GDS, abstract, netlists and
+parasitics are the same file for both. The timing models of the two grades
+differ only in their ``virus_power_mw`` attribute and in rounding, and the
+constraints and the IR map are each grade's own:
+
+=============================  ==================================  ==================================
+view                           120 MHz grade                       144 MHz grade
+=============================  ==================================  ==================================
+clocks, ``clk_pix`` /          8.333 / 8.0 ns                      6.944 / 6.667 ns
+``clk_link``
+port budgets (func, bist)      ``pix_*`` 3.75 ns in, ``link_*``    ``pix_*`` 3.125 ns in, ``link_*``
+                               5.2 ns in and out                   4.334 ns in and out
+Liberty                        ``views/rawc_*.lib``                ``views/grade-144/rawc_*.lib``
+SDC                            ``build/handoff/rawc_*.sdc``        ``build/handoff-144/rawc_*.sdc``
+IR map                         ``build/handoff/rawc_ir_map.csv``   ``build/handoff-144/rawc_ir_map.csv``
+                               at 106.36 mW                        at 127.63 mW
+frame averages                 67.20 mW at 96 fps, 25.79 mW at     80.51 mW at 115 fps, 27.17 mW at
+                               30 fps                              30 fps
+=============================  ==================================  ==================================
+
+A model's name stays ``rawc_slow.lib`` or ``rawc_fast.lib`` in both grades,
+where the corner is in the name and the grade in the folder, so that you do
+not take a grade for a corner.
 
 The setup and hold checks of the timing models already contain the block's
 5% derates. Their clock-to-output and clock-tree arcs do not, so derate the
@@ -139,25 +171,27 @@ every model to its own mode. The block's port timing in BIST mode equals its
 functional port timing on all 372 checks at both corners, so the functional
 models cover BIST with the same figures as the functional mode.
 
-The comparisons on release 1.4's final database give these figures (the
-hand-off build of commit 2d7b55b's layout). A port figure is the difference
-between the model's arc and the block's, as a share of the delays that the
-arc combines. An insertion figure is a share of the clock's latest
-insertion delay.
+The comparisons on release 1.5's final database give these figures (the
+hand-off builds of 3bfe3e0's layout, the same at both grades). A port figure
+is the difference between the model's arc and the block's, as a share of
+the delays that the arc combines. An insertion figure is a share of the
+clock's latest insertion delay.
 
 =====  ========================  ==================  ========================================  =================
 mode   model                     checks              worst port difference                     worst insertion
 =====  ========================  ==================  ========================================  =================
-func   ``rawc_slow.lib``         372 on 186 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
-func   ``rawc_fast.lib``         372 on 186 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
-shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
-shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
-bist   ``rawc_slow.lib``         372 on 186 ports    0.15% (``pix_data[46]``, -5.0 ps)         0.27%
-bist   ``rawc_fast.lib``         372 on 186 ports    0.33% (``scan_out[1]``, +5.2 ps)          0.49%
+func   ``rawc_slow.lib``         372 on 186 ports    0.22% (``link_data[45]``, +7.3 ps)        0.34%
+func   ``rawc_fast.lib``         372 on 186 ports    0.46% (``pix_data[21]``, +6.3 ps)         0.63%
+shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.22% (``link_data[45]``, +7.4 ps)        0.34%
+shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.47% (``rst_link_n``, +6.3 ps)           0.63%
+bist   ``rawc_slow.lib``         372 on 186 ports    0.22% (``link_data[45]``, +7.3 ps)        0.34%
+bist   ``rawc_fast.lib``         372 on 186 ports    0.46% (``pix_data[21]``, +6.3 ps)         0.63%
 =====  ========================  ==================  ========================================  =================
 
-Release 1.3's models differed from its block by 0.23% at most at its ports
-at slow and 0.47% at fast, and by 0.39% and 0.71% in insertion delay.
+Release 1.4's models differed from its block by 0.15% at most at its ports
+at slow and 0.33% at fast, and by 0.27% and 0.49% in insertion delay.
+Release 1.3's differed by 0.23% and 0.47% at its ports, and by 0.39% and
+0.71% in insertion delay.
 
 Every model gives the die as its area, the block's leakage at its corner
 and the virus power of section Power and drop, so the shift models carry
@@ -204,7 +238,7 @@ TopMetal2 route may cross the block. Keep other cells and wires out of the
 die outline on Metal1 to TopMetal1. The block carries no metal fill, and the
 density rules were not run on it. Your chip's fill and its density check
 cover the block, as for any other area of the die. The kit's main and extra
-DRC rules (862 extra rules, no marker) pass on release 1.4's GDS without
+DRC rules (862 extra rules, no marker) pass on release 1.5's GDS without
 fill.
 
 Port budgets and neighbours
@@ -213,16 +247,24 @@ Port budgets and neighbours
 =====  ==============================  ==================================  ================================
 edge   next door                       ports                               budget
 =====  ==============================  ==================================  ================================
-south  column readout multiplexer      ``clk_pix``, ``pix_data``,          input delay 3.75 ns (45%),
-                                       ``pix_valid``, ``pix_line``,        driven by sg13g2_buf_2, the
-                                       ``pix_frame``                       clock by sg13g2_buf_8
-north  wires across the die to the     ``clk_link``, ``link_data``,        input and output delay 5.2 ns
-       lane merger by the PHYs         ``link_valid``, ``link_hold``       (65%), 50 fF on each output
+south  column readout multiplexer      ``clk_pix``, ``pix_data``,          input delay 45%, 3.75 ns at 120
+                                       ``pix_valid``, ``pix_line``,        MHz and 3.125 ns at 144 MHz,
+                                       ``pix_frame``                       driven by sg13g2_buf_2, the
+                                                                           clock by sg13g2_buf_8
+north  wires across the die to the     ``clk_link``, ``link_data``,        input and output delay 65%,
+       lane merger by the PHYs         ``link_valid``, ``link_hold``       5.2 ns at 120 MHz and 4.334 ns
+                                                                           at 144 MHz, 50 fF on each
+                                                                           output
 west   chip test control               ``rst_pix_n``, ``rst_link_n``,      16 ns of the 40 ns shift period,
                                        ``test_mode``, ``scan_en``,         10 fF on each output
                                        ``scan_in``, ``scan_out``
 east   none                            supply taps only
 =====  ==============================  ==================================  ================================
+
+In the 144 MHz grade your neighbours get 0.625 ns less on the south edge
+and 0.866 ns less on the north edge than in the 120 MHz grade. The north
+budget covers the wires across the die, which do not get shorter with the
+clock, so check that your lane merger's paths fit in it.
 
 The budgets are timed from the clock as it reaches the block's registers, so
 your clock tree must deliver each clock to the block's pin early by the
@@ -234,30 +276,34 @@ the Liberty view.
 Clocks
 ------
 
-==========  ==================  ==========  ==========  ================
-clock       pin                 func, bist  shift       driver assumed
-==========  ==================  ==========  ==========  ================
-clk_pix     south edge, centre  8.333 ns    40 ns       sg13g2_buf_8
-clk_link    north edge, centre  8.0 ns      40 ns       sg13g2_buf_8
-==========  ==================  ==========  ==========  ================
+==========  ==================  =============  =============  ==========  ================
+clock       pin                 func, bist,    func, bist,    shift       driver assumed
+                                120 MHz        144 MHz
+==========  ==================  =============  =============  ==========  ================
+clk_pix     south edge, centre  8.333 ns       6.944 ns       40 ns       sg13g2_buf_8
+clk_link    north edge, centre  8.0 ns         6.667 ns       40 ns       sg13g2_buf_8
+==========  ==================  =============  =============  ==========  ================
+
+Keep the pair of your grade. The 144 MHz grade's link must run at 150 MHz,
+since at 125 MHz a lane would need 115% of what the link gives and the rate
+buffers would overflow in every row.
 
 The insertion delay from each clock pin to the block's sinks, from the timing
-models of the hand-off build (rising edge, without the chip's derates):
+models of the hand-off build (rising edge, without the chip's derates), is
+the same in both grades:
 
 ==========  ======================  ======================
 clock       slow, earliest/latest   fast, earliest/latest
 ==========  ======================  ======================
-clk_pix     0.46 / 2.55 ns          0.23 / 1.12 ns
-clk_link    0.32 / 2.26 ns          0.14 / 0.97 ns
+clk_pix     0.46 / 2.64 ns          0.23 / 1.17 ns
+clk_link    0.32 / 2.20 ns          0.14 / 0.97 ns
 ==========  ======================  ======================
 
-The latest ``clk_pix`` sink is 0.31 ns earlier at slow than in release 1.3
-(2.86 ns), because the slice chains, which stand between the pin and most
-registers, have six buffers in place of eight. The latest ``clk_link`` sink
-is 0.20 ns later than in release 1.3 (2.06 ns). Balance your tree to the
-new figures. Sign-off gives the mean register latency as 2.42 ns on
-``clk_pix`` and 2.09 ns on ``clk_link`` at slow (1.04 and 0.90 ns at fast),
-and the registers of each clock lie within 0.212 ns of one another.
+The latest ``clk_pix`` sink is 0.09 ns later at slow than in release 1.4
+(2.55 ns), and the latest ``clk_link`` sink 0.06 ns earlier (2.26 ns).
+Balance your tree to the new figures. Sign-off gives the mean register
+latency as 2.50 ns on ``clk_pix`` and 2.06 ns on ``clk_link`` at slow, and
+the registers of each clock lie within 0.226 ns of one another.
 
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
@@ -293,62 +339,59 @@ it, and the chip's own share of its IR budget must cover that.
 Power and drop
 --------------
 
-Budget the block's supply from this table. All figures are at the typical
-corner, on the final netlist with its extracted parasitics, and rest on the
-SRAMs' typical Liberty alone, so they are estimates. Every case runs at
-``clk_pix`` 8.333 ns and ``clk_link`` 8.0 ns.
+Budget the block's supply from this table, for the grade that you run. All
+figures are at the typical corner, on the final netlist with its extracted
+parasitics, and rest on the SRAMs' typical Liberty alone, so they are
+estimates. Each grade's cases run at its own pair of clocks.
 
-=====================================  ===========  ===========  ========================================
-case                                   1.3          1.4          what it rests on
-=====================================  ===========  ===========  ========================================
-power virus (sizes the supply and the  106.1 mW     106.68 mW    sign-off's ``power_mw`` on the bench
-IR budget)                                                       run ``test=virus``, with 19.2 mW of
-                                                                 rate-buffer accesses added
-workload                               72.5 mW      73.23 mW     ``make power-cases``, the bench run
-                                                                 ``test=workload``: a natural image at
-                                                                 6 bpp with row blanking
-idle                                   7.0 mW       7.22 mW      ``make power-cases``: both clocks
-                                                                 running, resets released, no frame,
-                                                                 ``link_hold`` low, every gate closed
-4096 x 2160 at 96 fps, frame average   66.8 mW      67.45 mW     workload for 2,160 rows of 528 cycles
-                                                                 (9.504 ms), idle for the rest
-4096 x 2160 at 30 fps, frame average   25.7 mW      26.04 mW     the same, over 33.3 ms
-leakage                                72.7 uW      72.7 uW      hand-off models (``cell_leakage_power``)
-                                       slow         slow         at slow, 34.0 uW at fast (1.4)
-=====================================  ===========  ===========  ========================================
+=====================================  ===========  ============  ============  ========================================
+case                                   1.4          1.5, 120 MHz  1.5, 144 MHz  what it rests on
+=====================================  ===========  ============  ============  ========================================
+power virus (sizes the supply and the  106.68 mW    106.36 mW     127.63 mW     sign-off's ``power_mw`` on the bench
+IR budget)                                                                      run ``test=virus``, with 19.2 mW (144
+                                                                                MHz: 23.0 mW) of rate-buffer accesses
+                                                                                added
+workload                               73.23 mW     72.99 mW      87.58 mW      ``make power-cases``, the bench run
+                                                                                ``test=workload``: a natural image at
+                                                                                6 bpp with row blanking
+idle                                   7.22 mW      6.96 mW       8.35 mW       ``make power-cases``: both clocks
+                                                                                running, resets released, no frame,
+                                                                                ``link_hold`` low, every gate closed
+4096 x 2160 frame average, highest     67.45 mW     67.20 mW      80.51 mW      workload for 2,160 rows of 528 cycles
+rate (96 fps, 115 fps at 144 MHz)                                               (9.504 ms, 7.919 ms at 144 MHz), idle
+                                                                                for the rest
+4096 x 2160 at 30 fps, frame average   26.04 mW     25.79 mW      27.17 mW      the same, over 33.3 ms
+=====================================  ===========  ============  ============  ========================================
 
-The 1.4 figures come from the sign-off and power cases of commit 2d7b55b's
-layout, and the 1.3 figures from the release 1.3 run. Release 1.2's were
-104.9, 71.6 and 6.5 mW, and release 1.1's 115.3, 83.1 and 24.7 mW
-(``runs/power.rst``). ``make power-cases`` now computes the frame averages
-from the workload and idle totals when both ran at one pair of clock
-periods, and it states the periods in every report. Release 1.3's averages
-were worked out by hand on the same basis. The workload's rows carry 66
-cycles of blanking, so the frame averages slightly understate a frame at
-the least blanking.
+The 1.5 figures come from the sign-off and power cases of 3bfe3e0's layout
+at each grade, and the 1.4 figures from those of 2d7b55b's layout. Release
+1.3's were 106.1, 72.5 and 7.0 mW, release 1.2's 104.9, 71.6 and 6.5 mW,
+and release 1.1's 115.3, 83.1 and 24.7 mW (``runs/power.rst``). ``make
+power-cases`` computes the frame averages from the workload and idle totals
+when both ran at one pair of clock periods, and it states the periods in
+every report. The workload's rows carry 66 cycles of blanking, so the frame
+averages slightly understate a frame at the least blanking.
 
-Of release 1.4's virus power, 14.95 mW is in the clock network (sign-off's
-``clock_power_mw``). Its 136 spare flops take 0.58 mW of the virus, 0.55 mW
-of the workload and 0.25 mW of idle, summed from the power cases'
-per-instance reports. That equals what release 1.3's 112 took, because the
-24 flops added behind the header and settings gates switch only while a
-header or a packet is taken.
+Of release 1.5's virus power, 14.68 mW is in the clock network at 120 MHz
+and 17.61 mW at 144 MHz (sign-off's ``clock_power_mw``).
 
-==================================  ===================  ========================================
-drop                                1.3 / 1.4            run and basis
-==================================  ===================  ========================================
-worst static drop, worst rail       5.34 / 4.58 mV       release 1.3 run and sign-off of 2d7b55b,
-                                    (0.45% / 0.38%)      virus power, six taps a rail
-worst clock-cell drop, VDD / VSS    4.28 / 5.34 mV,      clock-cell drop script on the same runs'
-                                    4.20 / 4.54 mV       IR results
-==================================  ===================  ========================================
+==================================  ===================  ===================  ========================================
+drop                                1.5, 120 MHz         1.5, 144 MHz         run and basis
+==================================  ===================  ===================  ========================================
+worst static drop, worst rail       4.72 mV (0.39%)      5.66 mV (0.47%)      sign-off of 3bfe3e0 at each grade's
+                                                                              virus power, six taps a rail
+worst clock-cell drop, VDD / VSS    4.12 / 4.52 mV       4.95 / 5.43 mV       clock-cell drop script on the same
+                                                                              runs' IR results
+==================================  ===================  ===================  ========================================
 
-The IR map (``build/handoff/rawc_ir_map.csv``) gives every instance with its
-placement and its drop on VDD and on VSS, in mV, under the virus, and its
-header gives the virus power. The picture shows the worst drop per 20 um
-tile on each rail, from the sign-off of 2d7b55b's layout.
+The IR map of each grade (``build/handoff/rawc_ir_map.csv`` and
+``build/handoff-144/rawc_ir_map.csv``) gives every instance with its
+placement and its drop on VDD and on VSS, in mV, under that grade's virus,
+and its header gives the virus power. The picture shows the worst drop per
+20 um tile on each rail at the 144 MHz grade's virus, the higher of the two,
+from the sign-off of 3bfe3e0's layout.
 
-.. image:: images/rawc_ir_drop.png
+.. image:: images/rawc_ir_drop_144.png
 
 Scan
 ----

@@ -3,8 +3,8 @@ Release notes
 
 Every release of ``rawc`` keeps release 1.0's outline, pins, taps and
 abstract, so the block stays in your floorplan as it was from one release to
-the next. Releases 1.0, 1.2, 1.3 and 1.4 are full layouts built from the
-RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
+the next. Releases 1.0, 1.2, 1.3, 1.4 and 1.5 are full layouts built from
+the RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
 database: 1.1 into release 1.0's, and 1.3.1 and 1.3.2 into release 1.3's.
 Each release is signed off from a clean checkout with ``--release``, and its
 release record gives that run. The README lists the releases with their
@@ -18,6 +18,38 @@ of the RTL, with no patch behind them. The patches of ``eco/row_rules/`` and
 the sign-off configurations of releases 1.3.1 and 1.3.2 are therefore found
 only at those releases' tags, and you rebuild both from there
 (*Rebuilding a release*).
+
+Release 1.5
+-----------
+
+Release 1.5 adds the 144 MHz grade: ``clk_pix`` at 6.944 ns and ``clk_link``
+at 6.667 ns, the same ratio as before, with eight pixels in every
+``clk_pix`` cycle, which carries 4096 x 2160 at about 115 fps. It is a new
+layout of release 1.4's RTL, unchanged, and it keeps release 1.0's outline,
+pins, taps and abstract. Both grades sign off this one final database, each
+with its own configuration, checks and power cases at its own clock pair.
+For you it changes the following:
+
+* You can run the block at either pair. The 144 MHz grade needs both clocks
+  scaled, since the link must keep 4% ahead of the pixel side.
+* Synthesis and the whole layout now work at the 144 MHz grade's periods,
+  which takes 878 more synthesized cells (36,866) and 12,416 um2 more cell
+  area than release 1.4. The 120 MHz grade takes less power than in release
+  1.4 all the same (106.36 against 106.68 mW at the virus).
+* Each grade has its own Liberty models and constraints. The 144 MHz
+  grade's models are in ``views/grade-144/``. The abstract, GDS, netlists
+  and parasitics are the same for both (*Integration*, section Views).
+* ``link_hold`` may stay high for 1,000 ``clk_link`` cycles, which is
+  6.67 us in the 144 MHz grade (*Integration*, section Link hold).
+* The reset check, the clock gate probe and the power cases run at either
+  grade's pair (``make grade-checks``), and the idle power bench takes the
+  periods as arguments.
+
+The figures come from the whole sign-off with ``--record`` of commit
+3bfe3e0's layout at both grades, with the project's checks, the power cases
+and the kit's extra DRC rules on the same build. ``runs/release_1_5.rst``
+gives them against release 1.4, and ``runs/grade_144.rst`` gives the 144 MHz
+grade's path classes and attempts.
 
 Release 1.4
 -----------

@@ -485,8 +485,24 @@ logs to ``build/checks/gGRADE/STEP.log``. The target prints a verdict for
 every step and fails when any step fails. A run takes about three and a half
 minutes, most of it for the power cases.
 
-On release 1.4's final layout both grades pass every step. The 144 MHz grade
-reused the 120 MHz grade's IR results, because only those were at hand, so
+On release 1.5's final layout (3bfe3e0) both grades pass every step in
+``make signoff``, each against its own sign-off run:
+
+=========  =========  =========
+case       120 MHz    144 MHz
+=========  =========  =========
+virus      106.36 mW  127.63 mW
+workload   72.99 mW   87.58 mW
+idle       6.96 mW    8.35 mW
+average    67.20 mW   80.51 mW
+           at 96 fps  at 115 fps
+average    25.79 mW   27.17 mW
+           at 30 fps  at 30 fps
+=========  =========  =========
+
+The scripts were first tried on release 1.4's final layout, where both
+grades passed every step as well, with the figures below. In that trial
+the 144 MHz grade reused the 120 MHz grade's IR results, because only those were at hand, so
 its clock-cell drop step judged no drop of its own. The sign-off reports came
 from the sign-off command's power check alone.
 

@@ -3,62 +3,72 @@
 Houilles-RAWC is the fixed-rate raw Bayer compressor of a 4096 x 2160 image
 sensor, handed over as one flat hard macro, `rawc`, of 2,324.64 x 1,462.86 um
 in IHP SG13G2. Four slices of 1024 columns take eight 12-bit pixels per
-cycle of the 120 MHz pixel clock from the column readout on the south edge,
-code them with a median edge predictor, a power-of-two quantizer and a group
-entropy coder, and send four 16-bit lanes north on the 125 MHz link clock,
-every slice row in exactly its budget of 4 to 8 bits per pixel. The block
-holds 16 SRAM macros, 51 clock gates, 35,988 synthesized standard cells
-(release 1.4) and 1,244 spare cells.
+cycle of the pixel clock from the column readout on the south edge, code
+them with a median edge predictor, a power-of-two quantizer and a group
+entropy coder, and send four 16-bit lanes north on the link clock, every
+slice row in exactly its budget of 4 to 8 bits per pixel. The block comes in
+two speed grades on one layout: 120 MHz pixel and 125 MHz link clocks, or
+144 and 150 MHz, which carries 4096 x 2160 at about 115 frames per second.
+It holds 16 SRAM macros, 51 clock gates, 36,866 synthesized standard cells
+(release 1.5) and 1,244 spare cells.
 
 <img src="doc/images/rawc_routed.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.4, from the sign-off run of 2d7b55b.
+The routed layout of release 1.5, from the build of 3bfe3e0.
 
 ## Targets
 
-| target | bar | 1.4 | 1.3.2 |
-|---|---|---|---|
-| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 | 8.0 |
-| bench runs on the RTL and on both netlists | all pass | 12 of 12 | 12 of 12 |
-| mutants caught, all and control | 85% and 70% | 93.3% and 85% | 93.3% and 85% |
-| RTL coverage, lines and branches | 90% | 98.1% and 97.2% | 98.0% and 97.2% |
-| synthesized cells | 60,000 at most (plan 30,000) | 35,988 | 36,103 (the layout adds none) |
-| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | 3,400,622.87 um2 | 3,400,622.87 um2 |
-| setup slack, every mode, slow corner | 0 or more | +0.408 ns | +0.141 ns |
-| hold slack, every mode, every corner | 0 or more | +0.100 ns | +0.074 ns |
-| static IR drop at the virus power, worst rail | 1.6% | 0.38% (4.58 mV) | 0.45% (5.34 mV) |
-| drop at clock buffers and gates, per rail | 1.2% (14.4 mV) | 4.20 / 4.54 mV | 4.28 / 5.34 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most from 1.2 (estimate 125 mW) | 106.7 mW | 106.1 mW |
-| workload power, power script | 78.96 mW at most (5% below 1.1) | 73.23 mW | 72.53 mW |
-| idle power, power script | 12.33 mW at most (half of 1.1) | 7.22 mW | 7.03 mW |
-| frame average, 96 / 30 fps | | 67.5 / 26.0 mW | 66.8 / 25.7 mW |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | 2.42 / 2.09 ns | 2.71 / 1.96 ns |
-| clock skew, worst clock | 0.25 ns or less | 0.212 ns | 0.223 ns |
-| transitions, every net | 1.0 ns at most | pass | pass |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean, 862 rules | clean, 862 rules |
-| abstract equal to release 1.0's in size, pins and obstructions | pass | pass | pass |
-| timing models against the full block | within 1% | 0.15% slow, 0.33% fast at the ports, functional and shift (insertion 0.27% / 0.49%) | 0.23% slow, 0.47% fast, functional and shift |
-| scan shift through all 8 chains, final netlist | pass | pass, every register and the 136 spare flops | pass, every register, 2 spare flops in use |
-| four-state reset check, RTL and netlist | no unknown control output | pass | pass |
-| memory BIST on all 16 macros, final netlist | pass | pass | pass |
+Both grades sign off the same final database, each with its own
+configuration (`signoff/rawc.toml` and `signoff/rawc-144.toml`) at its own
+clock pair (*Architecture*, section Speed grades).
 
-The 1.4 figures come from the whole sign-off of 2d7b55b's layout with
-`--record`, its extra DRC rules, checks and power cases, at `clk_pix`
-8.333 ns and `clk_link` 8.0 ns (`runs/release_1_4.rst`); the release run
-of a clean checkout of 141f55e rebuilt that layout byte for byte and ended
-in `SIGNOFF PASS` with `--release`, the extra DRC rules, the project's
-checks and the power cases passing. The 1.3.2 figures come from the whole
-sign-off of 9d8682c's layout (`runs/eco_row_rules_metal.rst`). *Release
-notes* gives those of earlier releases and the frame averages' basis.
+| target | bar, 120 MHz grade | bar, 144 MHz grade | 1.5, 120 MHz | 1.5, 144 MHz |
+|---|---|---|---|---|
+| clock pair, `clk_pix` / `clk_link` | 8.333 / 8.0 ns | 6.944 / 6.667 ns | | |
+| throughput, `test=workload` | 8.0 pixels per cycle | 8.0 pixels per cycle | 8.0 | 8.0 |
+| bench runs on the RTL and on both netlists | all pass | all pass | 12 of 12 | 12 of 12 |
+| mutants caught, all and control | 85% and 70% | 85% and 70% | 93.3% and 85% | 93.3% and 85% |
+| RTL coverage, lines and branches | 90% | 90% | 98.1% and 97.2% | 98.1% and 97.2% |
+| synthesized cells | 60,000 at most | 60,000 at most | 36,866 | 36,866 |
+| die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | the same | 3,400,622.87 um2 | 3,400,622.87 um2 |
+| setup slack, every mode, slow corner | 0 or more | 0 or more | +0.507 ns | +0.041 ns |
+| hold slack, every mode, every corner | 0 or more | 0 or more | +0.094 ns | +0.094 ns |
+| static IR drop at the grade's virus power, worst rail | 1.6% | 1.6% | 0.39% (4.72 mV) | 0.47% (5.66 mV) |
+| drop at clock buffers and gates, per rail | 14.4 mV | 14.4 mV | 4.12 / 4.52 mV | 4.95 / 5.43 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most | 129.6 mW at most | 106.36 mW | 127.63 mW |
+| workload power, power script | 78.96 mW at most | 94.75 mW at most | 72.99 mW | 87.58 mW |
+| idle power, power script | 12.33 mW at most | 14.80 mW at most | 6.96 mW | 8.35 mW |
+| frame average | | | 67.20 mW at 96 fps, 25.79 mW at 30 fps | 80.51 mW at 115 fps, 27.17 mW at 30 fps |
+| clock skew, worst clock | 0.25 ns or less | 0.25 ns or less | 0.226 ns | 0.226 ns |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | the same | 2.50 / 2.06 ns, register means | the same |
+| transitions, every net | 1.0 ns at most | 1.0 ns at most | pass | pass |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | clean | clean, 862 rules | the same GDS |
+| abstract equal to release 1.0's in size, pins and obstructions | pass | pass | pass | pass |
+| timing models against the full block | within 1% | within 1% | 0.22% slow, 0.47% fast at the ports, functional, BIST and shift (insertion 0.63%) | the same |
+| scan shift through all 8 chains, final netlist | pass | pass | pass, every register and the 136 spare flops | the same (shift runs at 40 ns in both grades) |
+| four-state reset check, RTL and netlist | pass | pass | pass | pass |
+| clock gate probe, RTL and final netlist | all gates closed in every idle | the same | pass | pass |
+| memory BIST on all 16 macros, final netlist | pass | pass | pass | pass |
+| floorplan and spare reach, final layout | pass | pass | pass | pass |
+
+The figures come from the whole sign-off of 3bfe3e0's layout (its layout
+inputs unchanged since 6deac74) at both grades with `--record`, with the project's checks and power cases at each grade's
+pair and the kit's extra DRC rules on the same build (`runs/release_1_5.rst`,
+and `runs/grade_144.rst` for the grade's path classes and attempts).
+*Release notes* gives those of earlier releases.
 
 ## Releases
 
-To rebuild a release, check out its tag (`git checkout v1.3.2`), or the
+To rebuild a release, check out its tag (`git checkout v1.5`), or the
 release commit that the table names where your clone lacks the tag, into an
 empty build folder and run its targets. Since release 1.4 the main line
 carries H4 bit 11 itself, so the patches and sign-off configurations of
-releases 1.3.1 and 1.3.2 stand only at their own commits.
+releases 1.3.1 and 1.3.2 stand only at their own commits. The lock beside
+the project now holds release 1.4's bench and cases and the 144 MHz grade's
+limits, so the lock check of release 1.3.2 or any earlier release fails
+when you rebuild it beside today's lock, because their bench differs. Their
+sign-off lines below came from their own release runs.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
@@ -72,21 +82,25 @@ releases 1.3.1 and 1.3.2 stand only at their own commits.
 
 ## Open
 
+- The 144 MHz grade keeps +0.041 ns of setup on `link_hold` into the lane
+  output registers and +0.050 ns on the reconstruct loop. Most of the north
+  edge's loss is the 5% derate on the whole `clk_link` path, which sign-off
+  does not credit back at a port (design review G7, *Floorplan*, section
+  Speed grade timing).
+- The kit's macro views give no minimum cycle time, so the two-port macro's
+  read port at 6.667 ns rests on its datasheet's one-cycle access (G5).
 - H4 bit 11 is lost with an unsent header, is not specified after a frame
   start in a link reset's first two cycles, and misses the rest of a frame
   after a link reset or an overflow of every slice (design review B3, B4).
 - A frame start in the cycle in which the status unit loads H4 for the
   header before drops that header's notes of bits 6, 7, 9 and 10 (design
   review N7); no bench case covers it.
-- With six chain buffers the row buffers' clock lead at fast is under the
-  derived need on 9 of 12 macros; their least hold slack is 0.221 ns, which
-  is what sign-off judges (N5). `clk_link` sits at 2.09 ns, over the plan's
-  first 1.5 ns.
+- The row buffers' clock lead at fast is under the derived need on several
+  macros; their least hold slack is 0.267 ns, which is what sign-off judges
+  (N5). `clk_link` sits at 2.06 ns, over the plan's first 1.5 ns.
 - Registers behind 45 of the 51 clock gates have no spare flop of their
   own branch, and those of the slice gates and both roots can be farther
   than a flop's reach from one (S4, *Floorplan*, section Spare cells).
-- The idle power bench, the gate probe and the reset check run at the
-  default clock pair only, and no netlist simulation ran at the other pair.
 - Scan cannot see a gate cell's own enable pin or latch (P2), and three
   mutants survive (*Verification*, section Mutants).
 - The frame averages rest on the workload run's 66-cycle row blanking.
@@ -97,14 +111,16 @@ releases 1.3.1 and 1.3.2 stand only at their own commits.
 
 The test command is `make ci`, which runs the model's tests, the unit
 benches and tests, the sign-off command's lock, design, bench, coverage and
-mutant checks, the flow through detailed placement with equivalence, early
-sign-off and the floorplan check, the scan shift simulation, the four-state
-reset check and the clock gate probe (`make gate-idle`), and prints the
-result of each. `make finish` continues to GDS, `make handoff` builds the
-views, and `make signoff` runs the whole sign-off with the kit's extra DRC
-rules, the project's checks, the power cases (`make power-cases`) and the
-clock arrival by gate branch (`make clock-branches`). *Floorplan* describes
-the ECO targets, and *Integration* guides the chip integrator.
+mutant checks (and lock, design and bench for the 144 MHz grade), the flow
+through detailed placement with equivalence, early sign-off at both grades
+and the floorplan check, the scan shift simulation, the four-state reset
+check and the clock gate probe at both grades' pairs, and prints the result
+of each. `make finish` continues to GDS, `make handoff` (`GRADE=144` for the
+faster grade) builds the views, and `make signoff` runs, for each grade, its
+views, its whole sign-off, its checks and power cases (`make grade-checks`)
+and its clock arrival by gate branch, then the layout's own checks, with
+the kit's extra DRC rules beside. *Floorplan* describes the ECO targets,
+and *Integration* guides the chip integrator.
 
 You need the sign-off command `signoff`, the four tools in
 `tools/README.rst`, Verilator, OpenROAD and KLayout (pictures, GDS merge,
