@@ -102,12 +102,13 @@ signoff: $(FINAL).gds
 
 # One grade's views, sign-off, checks and clock branches
 # Sign-off runs the faults' own make commands, which must not inherit this
-# make's GRADE.
+# make's GRADE, from its flags or from the environment that make gives its
+# command-line variables.
 grade-signoff: $(FINAL).gds
 	@$(MAKE) --no-print-directory handoff GRADE=$(GRADE)
 	@start=$$(date +%s); \
 	status=0; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u SIGNOFF_FLAGS \
 		signoff run $(GRADE_CONFIG) --out $(call grade_signoff_dir,$(GRADE)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 		> $(call grade_signoff_dir,$(GRADE)).log 2>&1 || status=$$?; \
 	tail -40 $(call grade_signoff_dir,$(GRADE)).log; \
