@@ -292,7 +292,8 @@ pixel. The dynamic power scales with the clocks, and the block leaks about
 0.015 mW at the typical corner, so a layout meets the power bars of both
 grades or of neither. A second layout for the 120 MHz grade would therefore
 only give back the cells that closing at 144 MHz adds. The placed and signed
-off figures behind this choice are in *Floorplan*, section Speed grade timing.
+off figures behind this choice are in the grade's record, *The 144 MHz
+grade*, and its timing in *Floorplan*, section Speed grade timing.
 
 Each sign-off configuration hands its periods to the constraints as mode
 variables (``PIX_PERIOD_NS`` and ``LINK_PERIOD_NS``), and the build exports
