@@ -46,6 +46,8 @@ e9572a7+    sign-off        +0.016   0.000     +0.083    0.000     n/a        0 
 6deac74+    routed, ECO     +0.059   0.000     +0.100    0.000     0          0      891,607       grade_144.rst (trial 3, no register moved)
 3bfe3e0     sign-off        +0.507   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (120 MHz; faults failed, figures recorded)
 3bfe3e0     sign-off        +0.041   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (144 MHz; faults failed, figures recorded)
+73954df     sign-off        +0.507   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (release run, 120 MHz)
+73954df     sign-off        +0.041   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (release run, 144 MHz)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 From release 1.5 a row's setup and hold are those of the grade that it

@@ -85,4 +85,63 @@ clock network takes 0.27 mW less.
 Release run
 -----------
 
-RELEASERUN
+The first release run took a clean checkout of 991cc22 beside the lock and
+ran ``make finish`` (283 s) and ``make signoff SIGNOFF_FLAGS=--release``
+(2,760 s). Its final DEF equals the working build's byte for byte. The 120
+MHz grade passed, with its grade checks, and so did the extra DRC rules
+(862 rules, no marker), the floorplan check and scan shift::
+
+    SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels
+    SIGNOFF FAIL rawc-144 (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+            fail scaled_shift_model_arc: the command exited with 0 and did not print 'figures differ by more than 1%'
+
+The fault's own ``make compare-model`` still took ``GRADE=144``, this time
+from the environment, where make puts the variables of its command line, and
+so compared the 144 MHz grade's untouched model. Run by hand with
+``GRADE=144`` in the environment, the faults check failed the same way, and
+without it passed 11 of 11. Sign-off of a grade now starts without
+``GRADE`` and ``SIGNOFF_FLAGS`` in its environment (73954df).
+
+The second release run, on a clean checkout of 73954df, passed the 120 MHz
+grade again (``SIGNOFF PASS rawc: 32 passed; not applicable: frozen,
+levels``), its grade checks, the 144 MHz grade's grade checks and the extra
+DRC rules. Its 144 MHz sign-off could not run nine of its eleven faults,
+because the machine's disk filled while the faults copied the project::
+
+    ERROR faults       2 of 11 items passed, 37 s
+            error missing_power_activity: the project could not be copied: [Errno 28] No space left on device: ...
+
+The old build folders of earlier releases were removed, and the third run
+started from another clean checkout of the same commit.
+
+The third release run, on a clean checkout of 73954df in an empty build
+folder beside the lock, passed. ``make finish`` took 209 s and ``make
+signoff SIGNOFF_FLAGS=--release`` 2,873 s::
+
+    SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels
+    sign-off of the 120 MHz grade: 858 s
+    grade checks: PASS, all 6 steps
+    SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels
+    sign-off of the 144 MHz grade: 913 s
+    grade checks: PASS, all 6 steps
+    check_floorplan: passed
+    scan_shift: PASS
+    PASS  drc          3 of 3 items passed, 1358 s      (the kit's extra rules, 862)
+    signoff rc=0 2873 s
+
+Both grades' lock checks compared the project with the lock and passed. The
+grade checks gave the same power, drop and frame averages as the recorded
+run::
+
+    power_cases: PASS  virus: 106.36 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 108.0 mW
+    power_cases: PASS  workload: 72.99 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 78.96 mW
+    power_cases: PASS  idle: 6.96 mW at clk_pix 8.333 ns, clk_link 8.000 ns, target at most 12.33 mW
+    power_cases: PASS  virus: 127.63 mW at clk_pix 6.944 ns, clk_link 6.667 ns, target at most 129.6 mW
+    power_cases: PASS  workload: 87.58 mW at clk_pix 6.944 ns, clk_link 6.667 ns, target at most 94.75 mW
+    power_cases: PASS  idle: 8.35 mW at clk_pix 6.944 ns, clk_link 6.667 ns, target at most 14.8 mW
+    PASS  VDD: worst clock cell clk_link_register_delay_0 drops 4.95 mV (0.412%), limit 14.4 mV (1.2%)
+    PASS  VSS: worst clock cell g_slice_1_u_slice_u_rate_buffer_u_memory_u_macro_A_clock_root drops 5.43 mV (0.452%), limit 14.4 mV (1.2%)
+
+The final DEF, the views of both grades, the pictures and the recorded
+figures came out equal to the committed ones byte for byte. The final GDS
+differs from the working build's only in the date of its header.

@@ -53,10 +53,15 @@ clock pair (*Architecture*, section Speed grades).
 | floorplan and spare reach, final layout | pass | pass | pass | pass |
 
 The figures come from the whole sign-off of 3bfe3e0's layout (its layout
-inputs unchanged since 6deac74) at both grades with `--record`, with the project's checks and power cases at each grade's
-pair and the kit's extra DRC rules on the same build (`runs/release_1_5.rst`,
-and `runs/grade_144.rst` for the grade's path classes and attempts).
-*Release notes* gives those of earlier releases.
+inputs unchanged since 6deac74) at both grades with `--record`, with the
+project's checks and power cases at each grade's pair and the kit's extra
+DRC rules on the same build. That run failed the faults check, which was
+mended in the flow and the fault list. The release run on a clean checkout
+of 73954df rebuilt the same layout byte for byte and ended in `SIGNOFF PASS`
+at both grades with `--release`, its checks, power cases and extra DRC rules
+passing (`runs/release_1_5.rst`, and `runs/grade_144.rst` for the grade's
+path classes and attempts). *Release notes* gives those of earlier
+releases.
 
 ## Releases
 
@@ -72,6 +77,7 @@ sign-off lines below came from their own release runs.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
+| 1.5 | tag `v1.5`, release run on a clean checkout of 73954df | release 1.4's RTL in one layout built at the 144 MHz grade's periods and signed off at both grades, 120 / 125 MHz and 144 / 150 MHz | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels`; `signoff run signoff/rawc-144.toml --release`: `SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds each grade's views first |
 | 1.4 | tag `v1.4`, release run on a clean checkout of 141f55e | a full layout from the RTL with H4 bit 11 in the main line, H4 bit 28 for a frame start after a vertical blanking under 64 cycles, spares placed by drive reach, six-buffer slice clock chains and a bench for any clock pair | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
 | 1.3.2 | tag `v1.3.2`, release run on a clean checkout of 7ac814d | release 1.3.1's function laid into release 1.3's final database in metal alone, on 60 of its spare cells, with release 1.3's base layers | `signoff run signoff/rawc-row-rules-metal.toml --release`: `SIGNOFF PASS rawc-row-rules-metal: 33 passed; not applicable: levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then lays in, hands off and signs off the metal-only change (`make eco-signoff ECO=row_rules ECO_LAYOUT=metal` alone for 1.3.2) |
 | 1.3.1 | tag `v1.3.1`, release run on a clean checkout of 6b1b267 | release 1.3 with H4 bit 11, set when the frame before broke the row rules, laid into 1.3's final database by a functional ECO (the metal-only stage refused it) | `signoff run signoff/rawc-row-rules.toml --release`: `SIGNOFF PASS rawc-row-rules: 33 passed; not applicable: levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.3 and then builds, hands off and signs off the ECO (`make eco-signoff ECO=row_rules` alone for 1.3.1) |
