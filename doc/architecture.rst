@@ -320,17 +320,17 @@ reset                      what it clears
                            resumes at the next accepted frame start. The configuration is
                            kept.
 both together              The union of the two. The next header has H4 bit 8 set, and
-                           bit 9 as well if the synchronized link reset outlasts the pixel
-                           reset.
+                           bit 9 as well when the link reset is released after the pixel
+                           reset (*Interface*, section Resets, gives the margin).
 =========================  ===================================================================
 
 Either reset clears the pointers on both sides, because a pointer pair cleared
 on one side only would show the other side a false fill level. After any
 reset the slices resume at the next frame start, so a lane always restarts
-with a header. While a reset or its synchronized copy is active,
-``link_valid`` is low and the pixel bus is ignored. *Interface*, section
-Resets, gives the cycles after release in which a packet or frame start is
-ignored or accepted.
+with a header. While a reset's synchronized copy is active the pixel bus is
+ignored, and ``link_valid`` falls in the cycle after the link side's copy
+rises. *Interface*, section Resets, gives the cycles around a fall and a
+release in which a packet or frame start is taken or ignored.
 
 The minimum reset length of 8 ``clk_pix`` cycles (67 ns) is the sum of the
 steps that a reset must pass before everything it clears is clear. It is
@@ -475,8 +475,7 @@ guard cycles are needed because the macros accept no access in the cycle
 before or after their BIST enable changes.
 
 A link reset during a test clears the read-port engines, so the controller
-gives the test up. The headers then keep the result of the last completed
-test.
+gives the test up (*Interface*, section Memory BIST).
 
 A BIST starts only in vertical blanking and only after every rate buffer has
 drained. A frame start during the test is refused, and the next header says

@@ -398,7 +398,8 @@ Scan
 
 Eight chains shift on the functional clocks at the 40 ns shift period with
 ``test_mode`` and ``scan_en`` high. Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``. ``scan_out`` is 0 while ``test_mode`` is low. Time the
+``scan_out[n]``. Ignore ``scan_out`` while ``test_mode`` is low (*Interface*,
+section Ports). Time the
 chains with the shift models and ``rawc_shift.sdc`` (section Timing models
 by mode).
 
@@ -538,12 +539,16 @@ reset           clears                                      least length
 * Hold either reset low for at least 8 ``clk_pix`` cycles (67 ns), with both
   clocks running. *Architecture*, section Resets, derives that length.
 * Either reset may come at any time, alone or with the other.
-* While a reset is active, ``link_valid`` is low and the pixel bus is ignored.
+* While a reset is active, ``link_valid`` is low and the pixel bus is ignored,
+  apart from the first cycles after a reset port falls, in which words of the
+  frame that the reset cuts can still move and a packet or frame start can
+  still be taken (*Interface*, section Resets).
 * A pixel reset returns the configuration registers to their reset values, so
   the sensor must send its configuration packets again before the next frame.
   A link reset keeps the configuration.
-* A packet or frame start in the first two ``clk_pix`` cycles after
-  ``rst_pix_n`` rises is ignored, and one from the fifth cycle on is accepted.
+* A packet or frame start in the ``clk_pix`` cycle in which ``rst_pix_n``
+  rises or in the two cycles after it is ignored, and one from the fifth cycle
+  after the rise on is accepted.
   The same holds after ``rst_link_n``, because the pixel side also ignores
   the bus while its copy of the link reset is active and for two cycles
   after.

@@ -98,30 +98,33 @@ bits 31:0 the value. Other valid cycles outside a frame are ignored. A packet
 cannot arrive mid-frame, because the bus carries pixels while ``pix_frame``
 is high.
 
-=======  =========  ======  ==========  ================================================
+=======  =========  ======  ==========  ==================================================
 address  register   bits    reset       function
-=======  =========  ======  ==========  ================================================
-0x00     BUDGET     5:0     24          row budget *Q* in quarter bits per pixel, 16 to 32
+=======  =========  ======  ==========  ==================================================
+0x00     BUDGET     31:0    24          row budget *Q* in quarter bits per pixel, 16 to
+                                        32, any other value is refused
 0x01     QTABLE0    31:0    0x43322110  quantizer table entries 0 to 7
 0x02     QTABLE1    31:0    0xDB987654  quantizer table entries 8 to 15
 0x03     ENABLE     3:0     0xF         slice enables
 0x04     BIST       0       0           1 starts a memory BIST
-=======  =========  ======  ==========  ================================================
+=======  =========  ======  ==========  ==================================================
 
-BUDGET, QTABLE0, QTABLE1 and ENABLE are written to shadow registers and take
-effect at the next accepted frame start, together. Writing 1 to BIST starts
-the memory test as soon as every rate buffer is empty, and the test then
-runs during the vertical blanking. The block refuses a packet, sets H4 bit 10
-of the next header and changes no register, when the address is unknown,
-the budget lies outside 16 to 32, or a BIST is requested or running. Packets
-are taken in order, and a later one wins.
+The other bits of ENABLE and BIST are ignored. BUDGET, QTABLE0, QTABLE1 and
+ENABLE are written to shadow registers and take effect at the next accepted
+frame start, together. Writing 1 to BIST starts the memory test as soon as
+every rate buffer is empty, and the test then runs during the vertical
+blanking. The block refuses a packet, sets H4 bit 10 of the next header and
+changes no register, when the address is unknown, the budget lies outside 16
+to 32, or a BIST is requested or running. Packets are taken in order, and a
+later one wins.
 
 Lanes
 -----
 
 A 16-bit word moves on lane *s* in each ``clk_link`` cycle in which
 ``link_valid[s]`` is high and ``link_hold`` is low. While ``link_hold`` is
-high the lanes hold their word and valid. ``link_hold`` may change in any
+high a lane keeps the word that it presents, and its valid, and a lane that
+presents none may raise ``link_valid`` with a new word. ``link_hold`` may change in any
 cycle, and the block loses no word however it toggles, because the output
 stage holds every word already read from the rate buffer.
 
@@ -155,22 +158,37 @@ rst_link_n      Clears the link side and both pointers of every rate buffer.
                 kept.
 ==============  ==============================================================
 
-While either reset or its synchronized copy is active, ``link_valid`` is
-low and the pixel bus is ignored. The only exceptions are the row count of
-a frame accepted before a link reset, which goes on during it (*Rows of the
-last frame*), and the rows that the slices still follow when a link reset
-comes, whose breaks count (*Row rules*), and the count of vertical blanking
-(*Pixel bus*), which follows ``pix_frame`` through a link reset. A packet or frame start in the first two
-``clk_pix`` cycles after either reset rises is ignored, and one from the
-fifth cycle on is accepted. An ignored packet sets no flag. After any reset
-the lanes restart with a header, and the words received before it are a
-prefix of the frame that was cut.
+Cycles around a reset are counted from the cycle in which a port changes,
+which is the one that the first rising edge of the clock after the change
+samples, and the first cycle after it is the one that the next edge samples.
+The counts in this chapter are of ``clk_pix`` cycles unless they name
+``clk_link``.
+
+While either reset is active, ``link_valid`` is low and the pixel bus is
+ignored, apart from the first cycles after a port falls. ``link_valid`` can
+still be high in the ``clk_link`` cycle in which either reset port falls
+and in the next two, or three when the synchronizer resolves a cycle late,
+and the words that move then belong to the frame that the reset cuts. A
+packet or frame start in the ``clk_pix`` cycle in which either reset falls,
+or in the cycle after, is taken, one in the second cycle after the fall is
+free, and one from the third cycle on is ignored. Three counts also go on
+through a link reset: the row count of a frame accepted before it (*Rows of
+the last frame*), the rows that the slices still follow when it comes, whose
+breaks count (*Row rules*), and the count of vertical blanking (*Pixel
+bus*).
+
+A packet or frame start in the cycle in which either reset rises, or in the
+two cycles after it, is ignored, and one from the fifth cycle after the rise
+on is accepted. An ignored packet sets no flag. After any reset the lanes
+restart with a header, and the words received before it are a prefix of the
+frame that was cut.
 
 A pixel reset clears H4 bits 6, 7, 9 and 10, the rows of the last frame
 (bits 27:16, release 1.1), the row rules bit (bit 11, release 1.3.1) and the
-notes of bit 28 (release 1.4), but a link reset that is active
-at the same time still sets bit 9, so the first header after both resets
-together carries bits 8 and 9.
+notes of bit 28 (release 1.4). When both resets are low together, bit 9 is
+set when ``rst_link_n`` rises one or more ``clk_pix`` cycles after
+``rst_pix_n``, is not set when it rises two or more cycles before, and is
+free in between.
 
 Rows of the last frame
 ----------------------
@@ -269,9 +287,10 @@ A link reset reaches the slices through a synchronizer. A row that starts in
 the cycle in which ``rst_link_n`` falls, or in the cycle after, is followed, and
 one that starts in the third cycle after the fall or later is not. Whether a
 row that starts in the second cycle after the fall is followed is not
-specified. A frame start in the first or second cycle after the fall can be
-accepted while the slices already stop, and bit 11 of the next header is then
-not specified. For each case of the rows field's table, and for a break in
+specified. A frame start in the cycle of the fall or in the cycle after is
+accepted, and one in the second cycle after may be (*Resets*), but the
+slices stop within those cycles, so bit 11 of the next header is then not
+specified. For each case of the rows field's table, and for a break in
 the last cycle of a frame, the bit is decided as follows:
 
 =====================================  =========================================================
@@ -308,6 +327,8 @@ buffers' read ports from ``clk_link``. Counted from the packet that starts it
 with every rate buffer empty, the test takes at least 10,240 ``clk_pix``
 cycles (March C- on a solid and a checkerboard background, ten operations on
 each of 512 words) and at most 20,000. A frame start during the test is
-refused. The result stands in H4 bits 5:0 of every later header until the
+refused. A link reset gives up a test that is running, and the headers keep
+the result of the last completed test. A test that still waits for the rate
+buffers to empty stays requested and starts once the reset has emptied them. The result stands in H4 bits 5:0 of every later header until the
 next test. Because rows 0 and 1 use substitute neighbours, the first frame
 after a test codes exactly as it would without one.
