@@ -20,11 +20,13 @@ RESET_ENABLE = 0xF
 ROWS_MAX = 4095
 VERTICAL_BLANKING = 64
 
-# Two deliberately wrong rules. They exist only so that the tests can show
-# the row overrun that each of them causes. Never use them to make cases.
+# Deliberately wrong rules. They exist only so that the tests can show the
+# row overrun or the rate buffer overflow that each of them causes. Never use
+# them to make cases. INDEX_CLAMPED_TO_15 is the step rule up to release 1.5.
 RESERVE_STEP_12 = "reserve step 12"
 FULLNESS_WITHOUT_PADDING = "fullness without padding"
-WRONG_RULES = frozenset({RESERVE_STEP_12, FULLNESS_WITHOUT_PADDING})
+INDEX_CLAMPED_TO_15 = "index clamped to 15"
+WRONG_RULES = frozenset({RESERVE_STEP_12, FULLNESS_WITHOUT_PADDING, INDEX_CLAMPED_TO_15})
 
 
 class DecodeError(Exception):
@@ -149,13 +151,18 @@ def group_step(g, plan, settings, fullness, above_steps):
     if g < plan.lag:
         return min(settings.table[0], ZERO_STEP)
     m = g - plan.lag
-    if fullness[m] + plan.keep(m) <= plan.bits:
-        index = ((fullness[m] - plan.line(m)) >> 5) + ((above_steps[m] + 2) >> 2)
-        index = min(max(index, 0), 15)
-        return min(settings.table[index], ZERO_STEP)
-    if RESERVE_STEP_12 in settings.wrong_rules:
-        return 12
-    return ZERO_STEP
+    if fullness[m] + plan.keep(m) > plan.bits:
+        return 12 if RESERVE_STEP_12 in settings.wrong_rules else ZERO_STEP
+    index = ((fullness[m] - plan.line(m)) >> 5) + ((above_steps[m] + 2) >> 2)
+    if INDEX_CLAMPED_TO_15 in settings.wrong_rules:
+        index = min(index, 15)
+
+    # Take the zero step above index 15 whatever the table holds. W then stays
+    # at most 511 + L (Cmax - B/N) bits above the budget line, which bounds
+    # what a slice writes early in a row while the link is held.
+    if index > 15:
+        return ZERO_STEP
+    return min(settings.table[max(index, 0)], ZERO_STEP)
 
 
 def group_steps_above(plan, above_context):

@@ -12,6 +12,7 @@ from rawc_model import (
     FULLNESS_WITHOUT_PADDING,
     GROUP_SIZES,
     HEADER_WORDS,
+    INDEX_CLAMPED_TO_15,
     RESERVE_STEP_12,
     ROWS_MAX,
     SYNC_WORD,
@@ -28,6 +29,7 @@ from rawc_model import (
     decode_row,
     encode_frame,
     encode_row,
+    encode_slice,
     half_step,
     header_words,
     join_link_words,
@@ -790,6 +792,79 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
     row = encode_row(flat_then_noise_pairs(), None, settings)
     print(f"fullness without padding, flat then noise row, Q=32 G={group_size}: overrun {row.overrun} bits")
     assert row.overrun > 0
+
+
+# Link hold from a frame start
+
+HOLD_CYCLES = 960
+HOLD_ROWS = 5
+ROW_BLANKING = 16
+RATE_BUFFER_WORDS = 512
+START_MARGIN = 8
+DRAIN_PER_CYCLE = 125 / 120 / 2
+
+HOLD_IMAGES = {
+    "noise": images.noise_rows(HOLD_ROWS, seed=31),
+    "alternating": images.alternating_rows(HOLD_ROWS),
+}
+
+
+def words_written(image, settings, slice_index):
+    # List the words that a slice has written by each clk_pix cycle of the frame
+    # The header counts in the cycle of the frame start, and a group's bits in
+    # the cycle of its last pair. The packer writes them a few cycles later,
+    # which only shifts the writes against the hold by those cycles.
+    pairs_per_group = settings.group_size // 2
+    row_words = 8 * settings.budget
+    row_period = PAIRS_PER_ROW + ROW_BLANKING
+    commits = {0: HEADER_WORDS}
+    for y, row in enumerate(encode_slice(image, settings, slice_index)):
+        for g, bits in enumerate(row.committed):
+            commits[y * row_period + (g + 1) * pairs_per_group - 1] = HEADER_WORDS + y * row_words + bits // 32
+
+    # Carry the count through the cycles without a commit
+    written = []
+    for cycle in range(HOLD_ROWS * row_period):
+        written.append(commits.get(cycle, written[-1] if written else 0))
+    return written
+
+
+def hold_peak(image, settings, slice_index):
+    # Run the rate buffer with the link held from the frame start, then draining
+    level = 0.0
+    peak = 0.0
+    before = 0
+    for cycle, total in enumerate(words_written(image, settings, slice_index)):
+        level += total - before
+        before = total
+        peak = max(peak, level)
+        if cycle >= HOLD_CYCLES:
+            level = max(level - DRAIN_PER_CYCLE, 0.0)
+    return peak
+
+
+def frame_hold_peak(kind, group_size, budget, wrong_rules=frozenset()):
+    settings = Settings(group_size=group_size, budget=budget, table=ZERO_TABLE, wrong_rules=wrong_rules)
+    return max(hold_peak(HOLD_IMAGES[kind], settings, s) for s in range(4))
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+@pytest.mark.parametrize("budget", BUDGETS)
+def test_hold_from_frame_start(budget, group_size):
+    limit = RATE_BUFFER_WORDS - START_MARGIN
+    for kind in HOLD_IMAGES:
+        peak = frame_hold_peak(kind, group_size, budget)
+        print(f"hold of {HOLD_CYCLES} cycles, {kind} rows, zero table, Q={budget} G={group_size}: "
+              f"peak {peak:.1f} words of {limit}")
+        assert peak <= limit
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_hold_overflows_with_index_clamped(group_size):
+    peak = frame_hold_peak("noise", group_size, 32, frozenset({INDEX_CLAMPED_TO_15}))
+    print(f"index clamped to 15, hold of {HOLD_CYCLES} cycles, noise rows, zero table, Q=32 G={group_size}: "
+          f"peak {peak:.1f} words")
+    assert peak > RATE_BUFFER_WORDS - START_MARGIN
 
 
 # Case files

@@ -74,6 +74,7 @@ module rawc_rate_control #(
   logic [9:0]  coded_offset;
   logic        padded;
   logic [3:0]  table_index;
+  logic        table_beyond;
   logic [3:0]  table_step;
   logic [3:0]  step_next;
   logic        step_load;
@@ -200,16 +201,19 @@ module rawc_rate_control #(
   end
 
   // Look up the step of group m + L
+  // An index above 15 selects the zero step rather than entry 15. W then
+  // stays within about 20 words of the budget line with any table, which
+  // bounds what a slice writes while the link is held.
   always_comb begin
+    table_beyond = 1'b0;
     if (decision_offset[9]) begin
       table_index = 4'd0;
-    end else if (decision_offset[8:4] != 5'd0) begin
-      table_index = 4'd15;
     end else begin
-      table_index = decision_offset[3:0];
+      table_index  = decision_offset[3:0];
+      table_beyond = decision_offset[8:4] != 5'd0;
     end
     table_step = qtable[4*table_index +: 4];
-    if (!decision_room || table_step > ZERO_STEP) begin
+    if (!decision_room || table_beyond || table_step > ZERO_STEP) begin
       step_next = ZERO_STEP;
     end else begin
       step_next = table_step;
