@@ -761,6 +761,20 @@ def resetsweep(group_size):
     return case
 
 
+# link_hold may stay high for 1,000 clk_link cycles from a near empty rate
+# buffer. At the bench's pairs, 8.333 / 8.0 ns and 6.944 / 6.667 ns, 960
+# clk_pix cycles are only 999.96 and 999.88 clk_link cycles, so the case holds
+# it for 961. The bench sets the hold pattern 1 ns after a clk_pix edge and
+# updates link_hold 1 ns after every clk_link edge (both delays scale with
+# their clock), so link_hold stays high for as many clk_link cycles as there
+# are updates in the 961 clk_pix cycles. These last 1,001.0 and 1,000.9 link
+# periods and hold at least 1,000 updates whatever the phase. The bench sees
+# 1,001 at both pairs.
+LINK_HOLD_CYCLES = 961
+HOLD_ROWS = 5
+HOLD_ROW_BLANKING = 16
+
+
 def hold(group_size):
     case = Case("hold", group_size)
     case.init()
@@ -775,12 +789,23 @@ def hold(group_size):
         case.drain()
         case.idle(VERTICAL_BLANKING)
 
-    # Hold for 950 cycles from an empty buffer, inside the 8 us that must not overflow
+    # Hold for 1,000 link cycles from a frame start, with the zero table on noise
+    # The zero table keeps the finest step wherever rate control allows, so
+    # the slices write the most words early in each row.
     case.set_hold(0)
-    release = {0: {0: [lambda: case.set_hold(3)]}, 1: {950 - 528: [lambda: case.set_hold(0)]}}
-    case.frame(images.noise_rows(2, seed=802), row_actions=static_actions(release))
+    case.packet(QTABLE0, ZERO_TABLE[0])
+    case.packet(QTABLE1, ZERO_TABLE[1])
     case.idle(VERTICAL_BLANKING)
     case.drain()
+    released = LINK_HOLD_CYCLES - (PAIRS_PER_ROW + HOLD_ROW_BLANKING)
+    release = {0: {0: [lambda: case.set_hold(3)]}, 1: {released: [lambda: case.set_hold(0)]}}
+    case.frame(images.noise_rows(HOLD_ROWS, seed=805), blank=HOLD_ROW_BLANKING, row_actions=static_actions(release))
+    case.idle(VERTICAL_BLANKING)
+    case.drain()
+
+    # Restore the reset table, so that the rest codes as before
+    case.packet(QTABLE0, RESET_QTABLE[0])
+    case.packet(QTABLE1, RESET_QTABLE[1])
     case.idle(VERTICAL_BLANKING)
 
     # Hold past overflow, release, then a whole frame
