@@ -119,21 +119,29 @@ The padding follows the group's code in the stream, in the same cycles.
 The step of group *g* is decided from the state after group ``m = g - L``.
 Groups 0 to ``L - 1`` take table entry 0. For ``g >= L``::
 
-    if W(m) + keep(m) <= B:
-        index = clamp(((W(m) - line(m)) >> 5) + ((context step of group m two rows up + 2) >> 2), 0, 15)
-        q(g)  = min(table[index], 13)
+    index = ((W(m) - line(m)) >> 5) + ((context step of group m two rows up + 2) >> 2)
+    if W(m) + keep(m) <= B and index <= 15:
+        q(g) = min(table[max(index, 0)], 13)
     else:
-        q(g)  = 13
+        q(g) = 13
 
-Table entries 14 and 15 act as 13. Every row ends exactly on its budget,
-``W(N-1) = B``, with any legal table and any image, and with no padding left
-for the row blanking:
+Table entries 14 and 15 act as 13, and so does an index above 15. Every row
+ends exactly on its budget, ``W(N-1) = B``, with any legal table and any
+image, and with no padding left for the row blanking:
 
 * Rate control keeps enough room for every group already decided at ``Cmax``
   and for every later group at the zero step, which costs at most 6 bits, so
   ``W`` never passes ``B``.
 * ``target`` rises by at most ``max(8G, Cmax) <= cap`` bits per group, so the
   padding always reaches it, and ``target(N-1) = B``.
+
+The zero step above index 15 also bounds how far a row can run ahead of its
+budget line. A group after which ``W`` leads the line by 512 bits or more
+has an index above 15, so only the *L* groups already decided can add to the
+lead, and ``W(g) - line(g)`` never exceeds ``511 + L (Cmax - B/N)`` bits. That
+is at most 603 bits (under 19 words) at *Q* = 32 and 667 bits at *Q* = 16, which
+holds the rate buffer within its size during a long ``link_hold``
+(*Integration*, section Link hold).
 
 For ``G = 4`` the lag is 3 groups (6 cycles). Rate control has the five cycles
 after the last pair of group *m* leaves the predictor to deliver ``q(m + 3)``.

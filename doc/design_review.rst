@@ -31,8 +31,9 @@ work on bit 28, and row N8 from the sign-off run of release 1.4's first
 layout. Rows G1 to G12 come from a reading of the 144 MHz grade's
 derivation and of the plan to sign off one layout at both grades
 (*Architecture*, section Speed grades, and *Floorplan*, section Speed grade
-timing) against the requirements, with the bench run at both pairs. No
-requirement was relaxed.
+timing) against the requirements, with the bench run at both pairs. Rows
+H1 and up are faults found in release 1.5's RTL and flow. No requirement was
+relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
 would fail in a corner case or cost a redesign later. Every change to the
@@ -99,7 +100,8 @@ architecture is checked in the same way and added here.
      - serious
      - Header with a sync word and a CRC. Longest hold stated. After an
        overflow nothing is written until the next frame start.
-     - ``test=hold``
+     - ``test=hold``, whose hold of 1,000 ``clk_link`` cycles on noise at
+       8 bpp with the zero table covers the stated hold (see H1)
    * - R7
      - A legal table whose coarsest step is 8 needs at least 6.25 bpp on
        noise, so at 4.00 bpp the reserve exceeded the budget.
@@ -784,7 +786,8 @@ architecture is checked in the same way and added here.
      - moderate
      - *Interface* and *Integration* give the limit in ``clk_link``
        cycles, 8 us at 120 MHz and 6.67 us at 144 MHz.
-     - The rate buffer's unit bench at 6.944 / 6.667 ns
+     - ``test=hold`` at 6.944 / 6.667 ns, whose hold lasts 1,000
+       ``clk_link`` cycles at that pair too
    * - G4
      - *Integration* gave the 120 MHz grade's budgets and clocks alone,
        and did not say that the 144 MHz grade needs both clocks scaled.
@@ -862,3 +865,17 @@ architecture is checked in the same way and added here.
      - *Architecture* gives 5.6 ns, and the grade's record gives the
        loop's slack on each layout.
      - Sign-off's setup slack on ``u_predict`` at 144 MHz
+   * - H1
+     - A hold of 1,000 ``clk_link`` cycles from a frame start with empty
+       rate buffers overflowed them at 8 bpp with the zero table on noise.
+       Rate control let the committed bits run up to the reserve, so a
+       slice wrote about 498 words in the hold and the next row's early
+       burst filled the buffer. No test held the link that long with such
+       content.
+     - serious
+     - An index above 15 takes the zero step, which bounds the lead over
+       the budget line to 603 bits at 8 bpp (*Codec and bitstream*,
+       section Rate control), and *Integration*, section Link hold,
+       derives the hold from it.
+     - ``test=hold`` and the model's hold test at every group size and
+       budget

@@ -451,16 +451,25 @@ Link hold
 ---------
 
 ``link_hold`` may change in any cycle, and the block loses no word however it
-toggles (*Interface*, section Lanes). With a rate buffer near empty,
-``link_hold`` may stay high for 1,000 ``clk_link`` cycles at any budget, which
-is 8 us in the 120 MHz grade and 6.67 us in the 144 MHz grade. Count your
-lane merger's longest hold in cycles, since 8 us at 150 MHz would overflow
-the buffer. In 1,000 ``clk_link`` cycles a slice writes at most 480 words at
-8 bpp (960 ``clk_pix`` cycles, a word every two cycles), and its rate buffer
-holds 512. At 8 bpp with the least row blanking the buffer then drains by
-only about 19 words per row, because the link gives 275 words in a row time
-and the slice writes 256. After a full hold the lane therefore needs about 25
-rows (110 us at 120 MHz, 92 us at 144 MHz) before the next one.
+toggles (*Interface*, section Lanes). With at most 8 words in a rate buffer,
+``link_hold`` may stay high for 1,000 ``clk_link`` cycles at any budget, with
+any legal table and image, which is 8 us in the 120 MHz grade and 6.67 us in
+the 144 MHz grade. Count your lane merger's longest hold in cycles, since
+8 us at 150 MHz would overflow the buffer.
+
+The figure is derived at 8 bpp, the largest budget. A hold of 1,000
+``clk_link`` cycles lasts 960 ``clk_pix`` cycles, of which at least 16 are
+row blanking, so the budget line of the rows advances by at most 472 words in
+it. Rate control lets the committed bits lead that line by under 19 words
+(*Codec and bitstream*, section Rate control), and a frame start adds 6 header
+words. A slice therefore writes at most 497 words during the hold, and with
+the 8 words already there its rate buffer of 512 words holds them. After the
+hold the lead cannot grow past the same 19 words while the link drains faster
+than the line rises, so the level stays under 505 words. At 8 bpp with the least row blanking
+the buffer then drains by about 19 words per row, because the link gives 275
+words in a row time and the slice writes 256. After a full hold the lane
+therefore needs about 26 rows (114 us at 120 MHz, 95 us at 144 MHz) before
+the next one.
 
 A longer hold overflows the rate buffer. The slice then writes nothing more
 until the next accepted frame start, the lane carries the words written before

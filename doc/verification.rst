@@ -120,8 +120,11 @@ test=resets        each reset alone and both together, mid-row and in blanking w
                    the first cycle after each reset ends
 test=resetsweep    resets that start and end in each cycle of a word's transfer
                    between the clocks, from a random start state
-test=hold          ``link_hold`` toggling every cycle, at random, and held past an
-                   overflow, with the next header found
+test=hold          ``link_hold`` toggling every cycle, at random, held for 961
+                   ``clk_pix`` cycles (at least 1,000 ``clk_link`` cycles at either
+                   pair) from a frame start with every rate buffer empty, on five
+                   rows of noise at 8 bpp with the zero table, every lane frame
+                   whole, and held past an overflow, with the next header found
 test=config        packets at each legal and illegal time, illegal values, slice
                    enables
 test=bist          BIST on all 16 memories with the result in the header, frame
