@@ -140,3 +140,21 @@ proc clock_branches {clock scene} {
     }
     return $groups
 }
+
+# Move a synchronizer first stage off the end of a chain of flop names
+# The last flop trades places once with the nearest flop before it that is
+# not a first stage. A chain of first stages alone comes back as it was.
+proc chain_end_swap {names pattern} {
+    set last [lindex $names end]
+    if {![string match $pattern $last]} {
+        return $names
+    }
+    for {set index [expr {[llength $names] - 2}]} {$index >= 0} {incr index -1} {
+        if {![string match $pattern [lindex $names $index]]} {
+            lset names end [lindex $names $index]
+            lset names $index $last
+            break
+        }
+    }
+    return $names
+}

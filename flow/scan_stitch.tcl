@@ -86,16 +86,19 @@ foreach clock $scan_chain_clocks {
     dict incr taken $clock
 }
 
-# Keep synchronizer first stages off the chain ends
-# The last flop drives scan_out straight; a first stage there would let a
-# metastable value leave the block, so it trades places with the flop before it.
+# Keep synchronizer first stages off scan_out
+# The last flop drives scan_out straight. A first stage there would let a
+# metastable value leave the block, so it trades places with the nearest flop
+# before it that is not a first stage. Only those two flops move, because the
+# stage must still drive a scan input placed beside it.
 set stitched {}
 foreach chain $chains {
     lassign $chain clock members
-    set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [string match $sync_first_stage [[lindex $members $end] getName]]} {
-        set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
-        incr end -1
+    set order [lmap inst $members { $inst getName }]
+    set names [chain_end_swap $order $sync_first_stage]
+    if {$names ne $order} {
+        puts "scan stitch: chain [llength $stitched] ends on [lindex $names end] instead of [lindex $order end]"
+        set members [lmap name $names { $block findInst $name }]
     }
     if {[string match $sync_first_stage [[lindex $members end] getName]]} {
         error "scan stitch: every flop of a $clock chain is a synchronizer first stage"
