@@ -78,6 +78,16 @@ command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/set
 says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
 
+# Chain 1's first flop swapped in the placed DEF with the synchronizer first
+# stage nearest to it on the chain, one of slice 1's rate buffer, so that the
+# chain begins on that stage, as the stitch's earlier loop could leave it
+[[fault]]
+name = "first_stage_at_chain_start"
+build = "python3 tests/faults/first_stage_at_chain_start build/pnr/6_detail_place.def flow/settings.tcl 1"
+command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
+says = "FAIL  chain 1: begins on"
+needs = ["build/pnr/6_detail_place.def"]
+
 # One XNOR of the header CRC, named by synthesis, moved to the south-west
 # corner of the die, where no XOR-type spare lies within its reach. The check
 # must find it in the status set through the CRC registers' fan-in cone.
