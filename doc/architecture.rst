@@ -507,9 +507,13 @@ of the chains, and the register that each clock gate keeps of its enable
 the chains also hold the 112 spare flops that the layout adds for fixes after
 tapeout (*Floorplan*, section Spare cells).
 
-No chain ends on a synchronizer's first stage. That node may settle slowly in
-functional use, and it must drive nothing beyond its second stage and the
-next scan input placed beside it, never the long wire to a ``scan_out`` pin.
+No chain begins or ends on a synchronizer's first stage. That node may
+settle slowly in functional use, and it must drive nothing beyond its second
+stage and the next scan input placed beside it, never the long wire to a
+``scan_out`` pin or to a flop at the far end of its chain. The stitch moves a
+first stage at either end once, trading places with the nearest flop inward
+that is not one, and the floorplan check fails a chain that still begins or
+ends on one.
 
 Modes
 -----

@@ -141,19 +141,30 @@ proc clock_branches {clock scene} {
     return $groups
 }
 
-# Move a synchronizer first stage off the end of a chain of flop names
+# Move synchronizer first stages off both ends of a chain of flop names
 # The last flop trades places once with the nearest flop before it that is
-# not a first stage. A chain of first stages alone comes back as it was.
+# not a first stage, and then the first flop once with the nearest one after
+# it, short of the last. A chain of first stages alone comes back as it was.
 proc chain_end_swap {names pattern} {
     set last [lindex $names end]
-    if {![string match $pattern $last]} {
-        return $names
+    if {[string match $pattern $last]} {
+        for {set index [expr {[llength $names] - 2}]} {$index >= 0} {incr index -1} {
+            if {![string match $pattern [lindex $names $index]]} {
+                lset names end [lindex $names $index]
+                lset names $index $last
+                break
+            }
+        }
     }
-    for {set index [expr {[llength $names] - 2}]} {$index >= 0} {incr index -1} {
-        if {![string match $pattern [lindex $names $index]]} {
-            lset names end [lindex $names $index]
-            lset names $index $last
-            break
+
+    set first [lindex $names 0]
+    if {[llength $names] > 2 && [string match $pattern $first]} {
+        for {set index 1} {$index < [llength $names] - 1} {incr index} {
+            if {![string match $pattern [lindex $names $index]]} {
+                lset names 0 [lindex $names $index]
+                lset names $index $first
+                break
+            }
         }
     }
     return $names

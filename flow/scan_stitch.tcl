@@ -86,18 +86,20 @@ foreach clock $scan_chain_clocks {
     dict incr taken $clock
 }
 
-# Keep synchronizer first stages off scan_out
+# Keep synchronizer first stages off both chain ends
 # The last flop drives scan_out straight. A first stage there would let a
 # metastable value leave the block, so it trades places with the nearest flop
-# before it that is not a first stage. Only those two flops move, because the
-# stage must still drive a scan input placed beside it.
+# before it that is not a first stage. A first stage at the start trades
+# places with the nearest one after it, so that the floorplan check can hold
+# both ends. Only the swapped flops move, because each stage must still drive
+# a scan input placed beside it.
 set stitched {}
 foreach chain $chains {
     lassign $chain clock members
     set order [lmap inst $members { $inst getName }]
     set names [chain_end_swap $order $sync_first_stage]
     if {$names ne $order} {
-        puts "scan stitch: chain [llength $stitched] ends on [lindex $names end] instead of [lindex $order end]"
+        puts "scan stitch: chain [llength $stitched] runs from [lindex $names 0] to [lindex $names end] instead of [lindex $order 0] to [lindex $order end]"
         set members [lmap name $names { $block findInst $name }]
     }
     if {[string match $sync_first_stage [[lindex $members end] getName]]} {

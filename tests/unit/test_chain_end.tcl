@@ -25,15 +25,21 @@ expect "stage at the end" \
 expect "two stages at the end" \
     [list a b {u_write_sync.stage1[2]} {u_write_sync.stage1[3]}] \
     [list a {u_write_sync.stage1[3]} {u_write_sync.stage1[2]} b]
-expect "stage at the end, three stages before it" \
+expect "stages at both ends, three stages before the last" \
     [list {u_read_sync.stage1[0]} a {u_read_sync.stage1[1]} b {u_read_sync.stage1[2]} {u_read_sync.stage1[3]} {u_write_sync.stage1[0]}] \
-    [list {u_read_sync.stage1[0]} a {u_read_sync.stage1[1]} {u_write_sync.stage1[0]} {u_read_sync.stage1[2]} {u_read_sync.stage1[3]} b]
+    [list a {u_read_sync.stage1[0]} {u_read_sync.stage1[1]} {u_write_sync.stage1[0]} {u_read_sync.stage1[2]} {u_read_sync.stage1[3]} b]
 expect "stage at position 0 and at the end" \
     [list {u_read_sync.stage1[0]} a b {u_write_sync.stage1[1]}] \
-    [list {u_read_sync.stage1[0]} a {u_write_sync.stage1[1]} b]
+    [list a {u_read_sync.stage1[0]} {u_write_sync.stage1[1]} b]
 expect "stage at position 0 alone" \
     [list {u_read_sync.stage1[0]} a b c] \
-    [list {u_read_sync.stage1[0]} a b c]
+    [list a {u_read_sync.stage1[0]} b c]
+expect "two stages at the start" \
+    [list {u_read_sync.stage1[0]} {u_read_sync.stage1[1]} a b] \
+    [list a {u_read_sync.stage1[1]} {u_read_sync.stage1[0]} b]
+expect "one flop between two stages" \
+    [list {u_read_sync.stage1[0]} a {u_write_sync.stage1[1]}] \
+    [list {u_read_sync.stage1[0]} {u_write_sync.stage1[1]} a]
 expect "second stages only" \
     [list a {u_write_sync.stage2[0]} b {u_write_sync.stage2[1]}] \
     [list a {u_write_sync.stage2[0]} b {u_write_sync.stage2[1]}]
