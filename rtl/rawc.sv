@@ -36,6 +36,8 @@ module rawc #(
   logic [11:0]  last_rows;
   logic [127:0] hdr_word;
   logic [3:0]   hdr_valid;
+  logic [23:0]  hdr_notes;
+  logic [23:0]  hdr_returned;
   logic [3:0]   overflow;
   logic [3:0]   drained;
   logic [15:0]  bist_cmd;
@@ -127,8 +129,10 @@ module rawc #(
     .last_rows      (last_rows),
     .row_broken     (row_broken),
     .blanking_short (blanking_short),
+    .hdr_returned   (hdr_returned),
     .hdr_word       (hdr_word),
-    .hdr_valid      (hdr_valid)
+    .hdr_valid      (hdr_valid),
+    .hdr_notes      (hdr_notes)
   );
 
   rawc_mbist u_mbist (
@@ -168,6 +172,8 @@ module rawc #(
       .qtable       (qtable),
       .hdr_word     (hdr_word[32*s+31:32*s]),
       .hdr_valid    (hdr_valid[s]),
+      .hdr_notes    (hdr_notes[6*s+5:6*s]),
+      .hdr_returned (hdr_returned[6*s+5:6*s]),
       .overflow     (overflow[s]),
       .drained      (drained[s]),
       .bist_cmd     (bist_cmd),

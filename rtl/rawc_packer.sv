@@ -18,8 +18,11 @@ module rawc_packer #(
   input  logic [6:0]  group_padding,
   input  logic        header_valid,
   input  logic [31:0] header_word,
+  input  logic [5:0]  header_notes,
+  output logic [5:0]  notes_refused,
   output logic        write_enable,
   output logic [31:0] write_word,
+  output logic [5:0]  write_notes,
   input  logic        write_full,
   output logic        overflow_found,
   output logic        busy
@@ -70,6 +73,7 @@ module rawc_packer #(
   logic [2:0]  words;
   logic [2:0]  pushes;
   logic        take;
+  logic        header_take;
   logic [2:0]  remaining;
   logic [DEPTH*32-1:0] queue_shifted;
   logic [DEPTH*32-1:0] queue_next;
@@ -166,6 +170,7 @@ module rawc_packer #(
   // more words than it has cycles, so a queue of G/2 words never overflows.
   assign overflow_found = write_enable && write_full;
   assign take           = queue_count != 3'd0 && !header_valid && !overflow_found;
+  assign header_take    = header_valid && !overflow_found;
   assign remaining      = queue_count - {2'b00, take};
   assign queue_shifted  = queue_word >> 32;
 
@@ -217,6 +222,13 @@ module rawc_packer #(
       write_word <= queue_word[31:0];
     end
   end
+
+  // Pass H4's notes beside H5, or hand them back when H5 is not taken
+  always_ff @(posedge clk) begin
+    write_notes <= header_take ? header_notes : 6'd0;
+  end
+
+  assign notes_refused = header_take ? 6'd0 : header_notes;
 
   assign busy = delay_valid != '0 || pack_valid || queue_count != 3'd0 || write_enable;
 

@@ -8,7 +8,9 @@ module rawc_rate_buffer (
   input  logic        link_rst_any,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
+  input  logic [5:0]  wr_notes,
   output logic        wr_full,
+  output logic [5:0]  notes_unsent,
   output logic        drained,
   input  logic        link_hold,
   input  logic        link_hold_q,
@@ -53,6 +55,8 @@ module rawc_rate_buffer (
   logic [31:0] write_data_q;
   logic [9:0]  sent_gray_pix;
   logic [9:0]  sent_count_pix;
+  logic [5:0]  notes_written;
+  logic [5:0]  note_flight;
 
   // Read side, clk_link
   logic [9:0]  write_gray_link;
@@ -96,7 +100,10 @@ module rawc_rate_buffer (
   // Gate the write side between words
   // The gate stays open for the cycle that writes the macro and for the one
   // that publishes the pointer, so nothing is left half done when it closes.
-  assign write_side_enable = pix_rst_any || wr_en || write_q || (write_gray != to_gray(write_pointer));
+  // It also stays open while a note waits, so that the note sees the sent
+  // count reach its word.
+  assign write_side_enable = pix_rst_any || wr_en || write_q || (write_gray != to_gray(write_pointer)) ||
+                             (note_flight != 6'd0);
 
   rawc_clock_gate u_write_gate (
     .clk       (clk_pix),
@@ -143,6 +150,36 @@ module rawc_rate_buffer (
   // words waiting in the skid buffer and drained needs no separate idle flag.
   assign wr_full = (write_pointer ^ sent_count_pix) == 10'b10_0000_0000;
   assign drained = write_pointer == sent_count_pix;
+
+  // Keep each note until its word has left the lane
+  // A note records the pointer just past the latest word (an H5) that
+  // carried it, so headers queued behind one another keep their own notes.
+  // Notes go back when their word is not written or a reset clears the
+  // buffer first. The pixel side sees its own reset no later than the sent
+  // count's fall to 0, because the link side's reset and the count's way
+  // back take longer.
+  assign notes_written = write_accept ? wr_notes : 6'd0;
+  assign notes_unsent  = (write_accept ? 6'd0 : wr_notes) | (pix_rst_any ? note_flight : 6'd0);
+
+  for (genvar i = 0; i < 6; i++) begin : g_note
+    logic [9:0] note_pointer;
+
+    always_ff @(posedge clk_write) begin
+      if (notes_written[i]) begin
+        note_pointer <= write_pointer + 10'd1;
+      end
+    end
+
+    always_ff @(posedge clk_write) begin
+      if (pix_rst_any) begin
+        note_flight[i] <= 1'b0;
+      end else if (notes_written[i]) begin
+        note_flight[i] <= 1'b1;
+      end else if (sent_count_pix == note_pointer) begin
+        note_flight[i] <= 1'b0;
+      end
+    end
+  end
 
   // Two-port macro, written on A and read on B
   rawc_sram_2p u_memory (

@@ -21,6 +21,8 @@ module rawc_slice #(
   input  logic [63:0] qtable,
   input  logic [31:0] hdr_word,
   input  logic        hdr_valid,
+  input  logic [5:0]  hdr_notes,
+  output logic [5:0]  hdr_returned,
   output logic        overflow,
   output logic        drained,
   input  logic [15:0] bist_cmd,
@@ -101,8 +103,11 @@ module rawc_slice #(
 
   logic        write_enable;
   logic [31:0] write_word;
+  logic [5:0]  write_notes;
   logic        write_full;
   logic        buffer_drained;
+  logic [5:0]  notes_refused;
+  logic [5:0]  notes_unsent;
 
   logic        row_busy;
   logic        predict_busy;
@@ -329,8 +334,11 @@ module rawc_slice #(
     .group_padding       (group_padding),
     .header_valid        (header_valid),
     .header_word         (hdr_word),
+    .header_notes        (hdr_notes),
+    .notes_refused       (notes_refused),
     .write_enable        (write_enable),
     .write_word          (write_word),
+    .write_notes         (write_notes),
     .write_full          (write_full),
     .overflow_found      (overflow_found),
     .busy                (packer_busy)
@@ -344,7 +352,9 @@ module rawc_slice #(
     .link_rst_any (link_rst_any),
     .wr_en        (write_enable),
     .wr_data      (write_word),
+    .wr_notes     (write_notes),
     .wr_full      (write_full),
+    .notes_unsent (notes_unsent),
     .drained      (buffer_drained),
     .link_hold    (link_hold),
     .link_hold_q  (link_hold_q),
@@ -365,6 +375,12 @@ module rawc_slice #(
     .b_bist_din   (b_bist_din),
     .b_dout       (b_dout)
   );
+
+  // Hand back the notes of a header that did not leave whole
+  // They are registered here because they cross the die to the status unit.
+  always_ff @(posedge clk_pix) begin
+    hdr_returned <= notes_refused | notes_unsent;
+  end
 
   rawc_mbist_collar u_mbist_collar (
     .clk_pix       (clk_pix),

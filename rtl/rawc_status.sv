@@ -19,8 +19,10 @@ module rawc_status #(
   input  logic [11:0]  last_rows,
   input  logic [3:0]   row_broken,       // slice s in bit s
   input  logic         blanking_short,   // with frame_start
+  input  logic [23:0]  hdr_returned,     // slice s in bits 6s+5:6s
   output logic [127:0] hdr_word,         // slice s in bits 32s+31:32s
-  output logic [3:0]   hdr_valid
+  output logic [3:0]   hdr_valid,
+  output logic [23:0]  hdr_notes         // with H5, slice s in bits 6s+5:6s
 );
 
   localparam logic [31:0] SYNC_WORD = 32'h52415743;
@@ -87,6 +89,8 @@ module rawc_status #(
   logic [2:0]  next_index;
   logic        header_load;
   logic        status_carry;
+  logic        header_cut;
+  logic        notes_handed;
   logic [15:0] frame_count;
   logic [31:0] common_word;
   logic [31:0] crc_q;
@@ -124,6 +128,8 @@ module rawc_status #(
   assign header_load  = frame_start || (header_busy && (word_index != 3'd5));
   assign next_index   = frame_start ? 3'd0 : word_index + 3'd1;
   assign status_carry = header_busy && (word_index == 3'd3);
+  assign header_cut   = frame_start && header_busy && (word_index == 3'd4);
+  assign notes_handed = header_busy && (word_index == 3'd5);
 
   // Count accepted frames
   always_ff @(posedge clk_header) begin
@@ -192,17 +198,27 @@ module rawc_status #(
     logic        refused_flag;
     logic        blanking_flag;
     logic        carried;
+    logic [5:0]  h4_notes;
+    logic [5:0]  held_q;
+    logic [5:0]  returned;
     logic [10:0] status_bits;
     logic [31:0] word_q;
     logic [31:0] word_next;
 
-    // Keep sticky flags until a header carries them
-    assign carried = status_carry && enable[s];
+    // Clear the notes when H4 is loaded, and take back those of a cut header
+    // A start in the cycle that would load H4 replaces the header before H4,
+    // so nothing is carried. A start in the next cycle cuts the header before
+    // H5, so the notes in H4 come back. From H5 on the slice owns them until
+    // its rate buffer has sent H5 or hands them back.
+    assign carried  = status_carry && !frame_start && enable[s];
+    assign h4_notes = {word_q[28], word_q[10:6]};
+    assign returned = hdr_returned[6*s+5:6*s] | ((header_cut && enable[s]) ? h4_notes : 6'd0);
 
-    // The blanking note is set in the cycle of frame_start, four cycles before
-    // H4 is loaded. A start in the cycle that would load H4 clears the old
-    // note unsent, but such a start always follows a short blanking and sets
-    // it again.
+    // Keep H4's notes beside H5
+    always_ff @(posedge clk_header) begin
+      held_q <= h4_notes;
+    end
+
     always_ff @(posedge clk) begin
       // Let a link reset that overlaps a pixel reset still be reported
       if (pix_rst) begin
@@ -213,12 +229,12 @@ module rawc_status #(
         refused_flag    <= 1'b0;
         blanking_flag   <= 1'b0;
       end else begin
-        overflow_flag   <= (overflow_flag && !carried) || overflow[s];
-        link_reset_flag <= (link_reset_flag && !carried) || pix_link_rst;
-        first_flag      <= first_flag && !carried;
-        packet_flag     <= (packet_flag && !carried) || packet_refused;
-        refused_flag    <= (refused_flag && !carried) || frame_refused;
-        blanking_flag   <= (blanking_flag && !carried) || blanking_short;
+        overflow_flag   <= (overflow_flag && !carried) || overflow[s] || returned[1];
+        link_reset_flag <= (link_reset_flag && !carried) || pix_link_rst || returned[3];
+        first_flag      <= (first_flag && !carried) || returned[2];
+        packet_flag     <= (packet_flag && !carried) || packet_refused || returned[4];
+        refused_flag    <= (refused_flag && !carried) || frame_refused || returned[0];
+        blanking_flag   <= (blanking_flag && !carried) || blanking_short || returned[5];
       end
     end
 
@@ -244,6 +260,7 @@ module rawc_status #(
 
     assign hdr_word[32*s+31:32*s] = word_q;
     assign hdr_valid[s]           = header_busy && enable[s];
+    assign hdr_notes[6*s+5:6*s]   = (notes_handed && enable[s]) ? held_q : 6'd0;
   end
 
 endmodule

@@ -81,9 +81,11 @@ module rate_buffer_tb;
   end
 
   // Device under test
-  logic        wr_en   = 1'b0;
-  logic [31:0] wr_data = '0;
+  logic        wr_en    = 1'b0;
+  logic [31:0] wr_data  = '0;
+  logic [5:0]  wr_notes = '0;
   logic        wr_full;
+  logic [5:0]  notes_unsent;
   logic        drained;
   logic [15:0] link_data;
   logic        link_valid;
@@ -98,7 +100,9 @@ module rate_buffer_tb;
     .link_rst_any (link_rst_any),
     .wr_en        (wr_en),
     .wr_data      (wr_data),
+    .wr_notes     (wr_notes),
     .wr_full      (wr_full),
+    .notes_unsent (notes_unsent),
     .drained      (drained),
     .link_hold    (link_hold),
     .link_hold_q  (link_hold_q),
@@ -148,12 +152,35 @@ module rate_buffer_tb;
   longint unsigned held_cycles     = 0;
   int unsigned     resets_by_kind [3] = '{0, 0, 0};
 
+  // Notes on their way, each with the word that carried it last
+  bit              note_on [6];
+  int unsigned     note_epoch [6];
+  int unsigned     note_seq [6];
+  int unsigned     note_age [6];
+  int unsigned     last_kind      = 0;
+  time             link_fall_time = 0;
+  longint unsigned notes_given    = 0;
+  longint unsigned notes_dropped  = 0;
+  longint unsigned notes_back     = 0;
+  longint unsigned notes_twice    = 0;
+  longint          twice_earliest = 0;
+  longint          twice_latest   = 0;
+
+  // Words delivered, by epoch, and when each left
+  int unsigned     delivered_count [int unsigned];
+  time             delivered_time [1024];
+  int unsigned     delivered_epoch [1024];
+
   function automatic logic [31:0] word_of(input int unsigned epoch, input int unsigned seq);
     logic [7:0]  epoch_byte;
     logic [23:0] seq_bits;
     epoch_byte = epoch[7:0];
     seq_bits   = seq[23:0];
     return {epoch_byte ^ seq_bits[7:0], seq_bits};
+  endfunction
+
+  function automatic bit word_delivered(input int unsigned epoch, input int unsigned seq);
+    return delivered_count.exists(epoch) && delivered_count[epoch] > seq;
   endfunction
 
   task automatic fail(input string message);
@@ -167,6 +194,7 @@ module rate_buffer_tb;
   // Writer and pixel-side checks
   bit         prev_pix_reset  = 1'b0;
   logic [9:0] prev_write_gray = '0;
+  bit         offer;
 
   always @(posedge clk_pix) begin
     if (started) begin
@@ -195,6 +223,63 @@ module rate_buffer_tb;
       end
     end
 
+    // Follow the notes at this edge
+    // A note let go must have left, a note returned must be on its way, and
+    // its word must have been cut by the reset, except in the window around
+    // the fall of rst_link_n in which a word may have left unseen.
+    for (int i = 0; i < 6; i++) begin
+      bit  taken;
+      bit  refused;
+      bit  flight;
+      time left_at;
+      taken   = wr_notes[i] && wr_en && !wr_full && !pix_rst_any;
+      refused = wr_notes[i] && !taken;
+      flight  = dut.note_flight[i];
+      if (note_on[i] && note_age[i] > 0 && !flight) begin
+        if (!word_delivered(note_epoch[i], note_seq[i])) begin
+          fail($sformatf("note %0d let go before its word %0d left", i, note_seq[i]));
+        end
+        notes_dropped++;
+        note_on[i] = 1'b0;
+      end
+      if (started && flight != note_on[i] && note_age[i] > 0) begin
+        fail($sformatf("note %0d on its way is %0b, expected %0b", i, flight, note_on[i]));
+      end
+      if (started && notes_unsent[i] != (refused || (flight && pix_rst_any))) begin
+        fail($sformatf("note %0d returned is %0b, expected %0b", i, notes_unsent[i], refused || (flight && pix_rst_any)));
+      end
+      if (note_on[i] && pix_rst_any) begin
+        notes_back++;
+        if (word_delivered(note_epoch[i], note_seq[i]) && last_kind == 1) begin
+          left_at = delivered_time[note_seq[i] % 1024];
+          if (delivered_epoch[note_seq[i] % 1024] != note_epoch[i]) begin
+            fail($sformatf("note %0d: no time for its word", i));
+          end
+          if (notes_twice == 0 || longint'(left_at) - longint'(link_fall_time) < twice_earliest) begin
+            twice_earliest = longint'(left_at) - longint'(link_fall_time);
+          end
+          if (notes_twice == 0 || longint'(left_at) - longint'(link_fall_time) > twice_latest) begin
+            twice_latest = longint'(left_at) - longint'(link_fall_time);
+          end
+          notes_twice++;
+          if (longint'(left_at) + 2 * longint'(link_period) + 2 * longint'(pix_period) < longint'(link_fall_time)
+              || longint'(left_at) > longint'(link_fall_time) + 4 * longint'(link_period)) begin
+            fail($sformatf("note %0d returned, its word left %0d ps from the fall of rst_link_n", i,
+                           longint'(left_at) - longint'(link_fall_time)));
+          end
+        end
+        note_on[i] = 1'b0;
+      end
+      note_age[i]++;
+      if (taken) begin
+        note_on[i]    = 1'b1;
+        note_epoch[i] = writer_epoch;
+        note_seq[i]   = write_seq;
+        note_age[i]   = 0;
+        notes_given++;
+      end
+    end
+
     // Count the word taken at this edge
     if (pix_rst_any) begin
       writer_epoch = reset_epoch;
@@ -207,13 +292,19 @@ module rate_buffer_tb;
     prev_pix_reset  = pix_rst_any;
     prev_write_gray = dut.write_gray;
 
-    // Offer the next word
+    // Offer the next word, one in sixteen with a note
+    // The pixel side sees every value of the sent count only while a word
+    // takes longer to leave (two link cycles) than a pixel cycle, so notes
+    // ride only at such pairs of periods.
     if (force_write) begin
-      wr_en       <= 1'b1;
+      offer       = 1'b1;
       force_write = 1'b0;
+      wr_notes <= 6'd1;
     end else begin
-      wr_en <= writes_on && ($urandom_range(99) < write_percent);
+      offer = writes_on && ($urandom_range(99) < write_percent);
+      wr_notes <= (offer && 2 * link_period > pix_period && $urandom_range(15) == 0) ? 6'd1 << $urandom_range(5) : 6'd0;
     end
+    wr_en   <= offer;
     wr_data <= word_of(writer_epoch, write_seq);
   end
 
@@ -247,6 +338,9 @@ module rate_buffer_tb;
     logic [31:0] expected;
     logic [23:0] seq_bits;
     logic [7:0]  epoch_byte;
+    delivered_count[checker_epoch]     = expect_seq + 1;
+    delivered_time[expect_seq % 1024]  = $time;
+    delivered_epoch[expect_seq % 1024] = checker_epoch;
     expected = word_of(checker_epoch, expect_seq);
     if (word !== expected) begin
       seq_bits   = word[23:0];
@@ -362,6 +456,7 @@ module rate_buffer_tb;
     #($urandom_range(2 * slow));
     reset_epoch++;
     resets_by_kind[kind]++;
+    last_kind = kind;
     case (kind)
       0: begin
         rst_pix_n = 1'b0;
@@ -369,7 +464,8 @@ module rate_buffer_tb;
         rst_pix_n = 1'b1;
       end
       1: begin
-        rst_link_n = 1'b0;
+        rst_link_n     = 1'b0;
+        link_fall_time = $time;
         #(least + extra_cycles * slow);
         rst_link_n = 1'b1;
       end
@@ -491,6 +587,26 @@ module rate_buffer_tb;
     end
     drain("capacity");
 
+    // Link resets from before to after the departure of a word with a note
+    $display("phase: link reset around the departure of a word with a note");
+    for (int i = 0; i < 240; i++) begin
+      pix_cycles($urandom_range(24, 8));
+      force_write = 1'b1;
+      @(posedge clk_pix);
+      #(40000 + 300 * i);
+      reset_epoch++;
+      resets_by_kind[1]++;
+      last_kind      = 1;
+      rst_link_n     = 1'b0;
+      link_fall_time = $time;
+      #(8 * pix_period);
+      rst_link_n = 1'b1;
+      wait_reset_done();
+      drain("note window");
+    end
+    $display("  %0d returned after their word left, from %0d to %0d ps after the fall of rst_link_n",
+             notes_twice, twice_earliest, twice_latest);
+
     // Hold patterns at the nominal clocks
     traffic("hold toggling every cycle", 1, 60, 20000, 0);
     traffic("hold random, half the cycles", 2, 70, 20000, 0);
@@ -529,6 +645,10 @@ module rate_buffer_tb;
              full_cycles, held_cycles);
     $display("summary: resets pixel %0d, link %0d, both %0d",
              resets_by_kind[0], resets_by_kind[1], resets_by_kind[2]);
+    $display("summary: %0d notes given, %0d let go after their word left, %0d returned",
+             notes_given, notes_dropped, notes_back);
+    $display("summary: %0d returned after their word left, from %0d to %0d ps after the fall of rst_link_n",
+             notes_twice, twice_earliest, twice_latest);
     if (errors != 0) begin
       $fatal(1, "BENCH FAIL: %0d errors", errors);
     end
