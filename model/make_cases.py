@@ -44,7 +44,25 @@ BIST_DONE_AFTER = 22000
 DELIVERED_MARGIN = 100
 FILL_LIMIT = 490
 OVERFLOW_MARGIN = 100
+OVERFLOW_SLACK = 2
 PIPELINE_SLACK = 16
+
+# The model sends a header from its start at the lane's full rate, which
+# takes HEADER_SENT_LEAST cycles on an empty lane, and the RTL's H5 leaves
+# about 7 cycles after the model's estimate. The pixel side can take its
+# notes back for 5 cycles more. A link reset up to HEADER_CUT_LATEST cycles
+# after the estimate therefore surely cuts the header, one from
+# HEADER_LEFT_EARLIEST on surely finds it gone, and one between is refused.
+# Under a hold the estimate is coarse, and only a reset up to
+# HEADER_SENT_LEAST + HEADER_CUT_LATEST cycles after the start surely cuts.
+# A start up to HEADER_CUT_BY_START cycles after the one before cuts that
+# one's header before H5. No word of a frame leaves before FIRST_WORD_LEAST
+# cycles after its start.
+HEADER_CUT_LATEST = 4
+HEADER_LEFT_EARLIEST = 16
+HEADER_CUT_BY_START = 5
+HEADER_SENT_LEAST = 12
+FIRST_WORD_LEAST = 9
 
 # Both resets are held for the bench's first 16 cycles, and a D command idles
 # the bus for at least 64 clk_link cycles
@@ -87,6 +105,10 @@ RATE_BUFFER_READ_FAILED = 0x10
 # 9, 10 and 28 (bit 7, the overflow, is kept per slice already)
 SHARED_FLAGS = 0x10000740
 
+# H4 notes, bits 6 to 10 and 28, which wait for the next header when the one
+# that carried them does not leave whole
+NOTES = 0x100007C0
+
 
 class CaseError(Exception):
     pass
@@ -96,7 +118,7 @@ class CaseError(Exception):
 class SliceStatus(Status):
     # BIST result of every slice, slice s in bits 5s+4:5s in H4 order
     macro_failures: int = 0
-    # Flags that a disabled slice did not send, for its next header
+    # Notes that a disabled slice or a cut header did not send, for the slice's next header
     kept: list = field(default_factory=lambda: [0] * SLICES)
 
     def word(self, slice_index, enables):
@@ -104,8 +126,9 @@ class SliceStatus(Status):
         word |= self.kept[slice_index]
         return word | ((self.macro_failures >> (5 * slice_index)) & 0x1F)
 
-    # Clear the flags that the headers of an accepted frame carry
+    # Clear the flags that the headers of an accepted frame carry, and give each slice's notes
     def carry(self, enables):
+        carried = [self.word(s, enables) & NOTES if (enables >> s) & 1 else 0 for s in range(SLICES)]
         flags = Status.word(self, 0, 0) & SHARED_FLAGS
         for s in range(SLICES):
             self.kept[s] = 0 if (enables >> s) & 1 else self.kept[s] | flags
@@ -114,6 +137,11 @@ class SliceStatus(Status):
         self.link_reset = False
         self.config_refused = False
         self.overflow &= ~enables
+        return carried
+
+    # Take back the notes of a header that did not leave whole
+    def restore(self, slice_index, notes):
+        self.kept[slice_index] |= notes
 
 
 def fault_failures(macro, kind):
@@ -155,6 +183,20 @@ class OpenFrame:
         self.cut = False
         self.final = None
         self.sent_cycle = None
+        self.age = 0
+        self.lane_capacity = 0.0
+        self.header_cut = [False] * SLICES
+
+
+# A header whose notes wait until its H5 has left
+class SentHeader:
+    def __init__(self, slice_index, notes, end, start):
+        self.slice_index = slice_index
+        self.notes = notes
+        self.end = end
+        self.start = start
+        self.departed = None
+        self.held = False
 
 
 class Case:
@@ -208,6 +250,10 @@ class Case:
         self.frames_accepted = 0
         self.frames_refused = 0
 
+        # Headers with notes on their way, and the last accepted start
+        self.headers = []
+        self.last_start = None
+
     # Time and rate buffers
 
     def advance(self, cycles):
@@ -219,13 +265,29 @@ class Case:
                 sent = min(self.level[s], drain)
                 self.level[s] -= sent
                 self.sent[s] += sent
+            self.count_lane_capacity()
             self.cycle += 1
             for frame in self.undelivered:
                 if frame.sent_cycle is None and frame.final is not None:
                     if all(self.sent[s] >= frame.final[s] - 1e-6 for s in range(SLICES)):
                         frame.sent_cycle = self.cycle
+            for header in self.headers:
+                header.held = header.held or self.hold != 0
+                if header.departed is None and self.sent[header.slice_index] >= header.end - 1e-6:
+                    header.departed = self.cycle
         self.undelivered = [frame for frame in self.undelivered
                             if frame.sent_cycle is None or self.cycle - frame.sent_cycle < DELIVERED_MARGIN]
+        self.headers = [header for header in self.headers
+                        if header.departed is None or self.cycle - header.departed < DELIVERED_MARGIN]
+
+    def count_lane_capacity(self):
+        # Bound the words that a lane can have sent of the open frame
+        frame = self.open_frame
+        if frame is None:
+            return
+        if frame.age >= FIRST_WORD_LEAST and self.hold != 3:
+            frame.lane_capacity += LINK_CYCLES_PER_PIXEL_CYCLE / 2
+        frame.age += 1
 
     def add_words(self, s, count):
         frame = self.open_frame
@@ -384,6 +446,7 @@ class Case:
         self.level = [0.0] * SLICES
         self.sent = list(self.written)
         self.undelivered = []
+        self.headers = []
         self.drained = True
 
     def end(self):
@@ -439,6 +502,9 @@ class Case:
                 if entry is not None:
                     entry[0] = "T"
         self.undelivered = []
+        if kind == LINK_RESET:
+            self.cut_headers()
+        self.headers = []
         self.finish_frame()
         self.production = [0.0] * SLICES
         self.level = [0.0] * SLICES
@@ -454,6 +520,21 @@ class Case:
             self.status.link_reset = True
         self.resets.append((self.cycle, self.cycle + length))
 
+    def cut_headers(self):
+        # Take back the notes of every header that a link reset cuts before its H5 has left
+        for header in self.headers:
+            if header.held:
+                cut = self.cycle <= header.start + HEADER_SENT_LEAST + HEADER_CUT_LATEST
+                left = header.departed is not None and self.cycle >= header.departed + DELIVERED_MARGIN
+            else:
+                cut = header.departed is None or self.cycle <= header.departed + HEADER_CUT_LATEST
+                left = header.departed is not None and self.cycle >= header.departed + HEADER_LEFT_EARLIEST
+            if not (cut or left):
+                raise CaseError(f"{self.name}: link reset at cycle {self.cycle} may or may not find the header "
+                                f"of lane {header.slice_index} gone")
+            if cut:
+                self.status.restore(header.slice_index, header.notes)
+
     def hold_reset(self, port, length):
         # A reset that comes while the port is low lengthens it, as the bench does
         windows = [(start, end) for start, end in self.reset_low[port] if end >= self.bus_cycle - 2]
@@ -464,14 +545,35 @@ class Case:
             windows.append((self.bus_cycle, self.bus_cycle + length))
         self.reset_low[port] = windows
 
+    def follow_headers(self, enables, carried, expect_overflow):
+        # Follow each new header's notes, or take them back when it meets a full buffer
+        cut = set()
+        for s in range(SLICES):
+            if not (enables >> s) & 1:
+                continue
+            if expect_overflow and self.level[s] >= BUFFER_WORDS and self.hold == 3:
+                cut.add(s)
+                self.status.restore(s, carried[s])
+            elif expect_overflow and self.level[s] + HEADER_WORDS > FILL_LIMIT:
+                raise CaseError(f"{self.name}: the header of lane {s} may meet a full buffer at cycle {self.cycle}")
+            elif carried[s]:
+                self.headers.append(SentHeader(s, carried[s], self.written[s] + HEADER_WORDS, self.cycle))
+        return cut
+
     def finish_frame(self):
         frame = self.open_frame
         if frame is None:
             return
+        # A frame overflows surely when it asks for far more than the buffer
+        # holds, when its words outrun what the lane can have sent, or when its
+        # header meets a full buffer
         if frame.expect_overflow and not frame.cut:
             for s, entry in enumerate(frame.entries):
-                if entry is not None and frame.demand[s] < BUFFER_WORDS + OVERFLOW_MARGIN:
-                    raise CaseError(f"{self.name}: lane {s} may not overflow ({frame.demand[s]:.0f} words)")
+                demand = frame.demand[s]
+                sure = demand >= BUFFER_WORDS + OVERFLOW_MARGIN or frame.header_cut[s] \
+                    or demand - frame.lane_capacity >= BUFFER_WORDS + OVERFLOW_SLACK
+                if entry is not None and not sure:
+                    raise CaseError(f"{self.name}: lane {s} may not overflow ({demand:.0f} words)")
         self.open_frame = None
 
     # A frame whose controls break the row rules on purpose gives, for each
@@ -487,6 +589,7 @@ class Case:
         self.finish_frame()
         last_cycle = self.cycle + len(image) * (PAIRS_PER_ROW + blank) - blank - 1
         entries = [None] * SLICES
+        header_cut = set()
 
         if state == "open":
             self.active = dict(self.shadow)
@@ -513,13 +616,21 @@ class Case:
                 for entry in self.last_entries or ():
                     if entry is not None:
                         entry[0] = "T"
+            # Take back the notes of a header that this start cuts before its H5
+            if self.last_start is not None and self.cycle - self.last_start <= HEADER_CUT_BY_START:
+                for header in self.headers:
+                    if header.start == self.last_start:
+                        self.status.restore(header.slice_index, header.notes)
+                self.headers = [header for header in self.headers if header.start != self.last_start]
+            self.last_start = self.cycle
+
             lanes = encode_frame(image, settings, enables, self.frame_count, self.status)
             for s, words in enumerate(lanes):
                 if words:
                     entries[s] = ["F", words]
                     self.lanes[s].append(entries[s])
             self.frame_count = (self.frame_count + 1) % 65536
-            self.status.carry(enables)
+            header_cut = self.follow_headers(enables, self.status.carry(enables), expect_overflow)
             self.drained = False
             self.frames_accepted += 1
             row_rate = [8 * settings.budget / PAIRS_PER_ROW if entry else 0.0 for entry in entries]
@@ -530,6 +641,7 @@ class Case:
             row_rate = [0.0] * SLICES
 
         self.open_frame = OpenFrame(entries, last_cycle, expect_overflow)
+        self.open_frame.header_cut = [s in header_cut for s in range(SLICES)]
         if state == "open":
             self.undelivered.append(self.open_frame)
             self.last_entries = entries
@@ -1341,8 +1453,102 @@ def longidle(group_size):
     return case
 
 
+# A header that loses any of its six words carries no notes, so they wait
+# for the next header. After both resets and a refused packet, H4 bits 8, 9
+# and 10 are pending. A link reset cuts a header before its first word
+# leaves and after 5 of its 12 link words, and once with bits 10 and 28
+# pending. A held link overflows a frame and then the header of the frame
+# after it, with bit 10 pending. A start 2 to 5 cycles after a one-cycle
+# frame cuts the first header before H5, and a link reset cuts the later of
+# two headers on their way after the earlier one has left.
+UNKNOWN_ADDRESS = 0x66
+OTHER_ADDRESS = 0x55
+HOLD_LINK_CYCLES = 1250
+HOLD_FROM = 10
+OVERFLOW_FRAME_ROWS = 2
+IDLE_BEFORE_NEXT = 100
+IDLE_BEFORE_LAST = 600
+SHORT_GAP = 40
+SETTLE_CYCLES = DELIVERED_MARGIN + 28
+LATER_START = 12
+LATER_CUT = 16
+ZERO_ROW = [[0] * 4096]
+
+
+def notes(group_size):
+    case = Case("notes", group_size)
+    case.set_hold(0)
+
+    # Cut a header before it leaves, then after 5 of its 12 link words
+    for index, pair in enumerate((1, 13)):
+        if index:
+            case.idle(SETTLE_CYCLES)
+        case.reset(BOTH_RESETS)
+        case.idle(VERTICAL_BLANKING)
+        case.packet(UNKNOWN_ADDRESS, 0)
+        case.idle(VERTICAL_BLANKING - 1)
+        cut = {0: {pair: [lambda: case.reset(LINK_RESET)]}}
+        case.frame(images.noise_rows(1, seed=1800 + index), row_actions=static_actions(cut))
+        case.idle(IDLE_BEFORE_NEXT)
+        case.frame(images.noise_rows(1, seed=1810 + index))
+
+    # Cut a header that carries bits 10 and 28
+    case.idle(SHORT_GAP // 2)
+    case.packet(UNKNOWN_ADDRESS, 0)
+    case.idle(SHORT_GAP // 2 - 1)
+    cut = {0: {1: [lambda: case.reset(LINK_RESET)]}}
+    case.frame(images.noise_rows(1, seed=1802), idle_before=SHORT_GAP, row_actions=static_actions(cut))
+    case.idle(IDLE_BEFORE_NEXT)
+    case.frame(images.noise_rows(1, seed=1812))
+    case.idle(VERTICAL_BLANKING)
+
+    # Overflow a frame, then meet the full buffer with the next header
+    case.packet(BUDGET, 32)
+    case.idle(VERTICAL_BLANKING - 1)
+    held_until = case.cycle + HOLD_FROM + round(HOLD_LINK_CYCLES / LINK_CYCLES_PER_PIXEL_CYCLE)
+    hold = {0: {HOLD_FROM: [lambda: case.set_hold(3)]}}
+    case.frame(images.noise_rows(OVERFLOW_FRAME_ROWS, seed=1803), row_actions=static_actions(hold),
+               expect_overflow=True)
+    case.idle(VERTICAL_BLANKING // 2)
+    case.packet(UNKNOWN_ADDRESS, 0)
+    case.idle(VERTICAL_BLANKING // 2 - 1)
+    unhold = {0: {held_until - case.cycle: [lambda: case.set_hold(0)]}}
+    case.frame(images.noise_rows(1, seed=1813), row_actions=static_actions(unhold), expect_overflow=True)
+    case.idle(IDLE_BEFORE_LAST)
+    case.frame(images.noise_rows(1, seed=1823))
+    case.idle(SETTLE_CYCLES)
+
+    # Start a frame 2 to 5 cycles after a one-cycle frame
+    for index, distance in enumerate(range(2, 6)):
+        case.reset(BOTH_RESETS)
+        case.idle(VERTICAL_BLANKING)
+        case.packet(OTHER_ADDRESS, 0)
+        case.idle(5)
+        case.frame(ZERO_ROW, controls=start_only, last_row_cycles=1)
+        case.idle(distance - 1)
+        case.frame(images.noise_rows(1, seed=1804 + index), idle_before=distance - 1)
+        case.idle(SETTLE_CYCLES)
+
+    # Cut the later of two headers on their way, after the earlier one has left
+    case.reset(BOTH_RESETS)
+    case.idle(VERTICAL_BLANKING)
+    case.packet(UNKNOWN_ADDRESS, 0)
+    case.idle(VERTICAL_BLANKING - 1)
+    case.frame(ZERO_ROW, controls=start_only, last_row_cycles=1)
+    case.idle(LATER_START // 2 - 1)
+    case.packet(UNKNOWN_ADDRESS, 0)
+    case.idle(LATER_START // 2 - 1)
+    cut = {0: {LATER_CUT: [lambda: case.reset(LINK_RESET)]}}
+    case.frame(images.noise_rows(1, seed=1808), idle_before=LATER_START - 1, row_actions=static_actions(cut))
+    case.idle(IDLE_BEFORE_NEXT)
+    case.frame(images.noise_rows(1, seed=1818))
+    case.idle(VERTICAL_BLANKING)
+    case.end()
+    return case
+
+
 RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist, memfault, rows,
-        rowrules, longidle)
+        rowrules, longidle, notes)
 
 
 def main():

@@ -705,6 +705,97 @@ def test_generated_blanking_unsure():
                 case.frame(images.flat_rows(1), idle_before=1)
 
 
+# Notes of a header that does not leave whole
+
+def notes_case():
+    # Both resets and a refused packet leave H4 bits 8, 9 and 10 pending
+    case = make_cases.Case("notes", CASE_GROUP_SIZE)
+    case.set_hold(0)
+    case.reset(make_cases.BOTH_RESETS)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    case.packet(make_cases.UNKNOWN_ADDRESS, 0)
+    case.idle(make_cases.VERTICAL_BLANKING - 1)
+    return case
+
+
+def carried_notes(case, lane=0):
+    return [words[4] & make_cases.NOTES for mark, words in case.lanes[lane]]
+
+
+@pytest.mark.parametrize("pair,restored", [(1, True), (13, True), (40, False)])
+def test_generated_notes_link_reset(pair, restored):
+    # A link reset before H5 has left gives the notes to the next header
+    case = notes_case()
+    cut = {0: {pair: [lambda: case.reset(make_cases.LINK_RESET)]}}
+    case.frame(images.flat_rows(1), row_actions=make_cases.static_actions(cut))
+    case.idle(100)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    for lane in range(4):
+        assert carried_notes(case, lane) == [0x700, 0x700 if restored else 0x200]
+
+
+def test_generated_notes_link_reset_unsure():
+    # A link reset just after H5 may find its notes gone or not
+    case = notes_case()
+    cut = {0: {20: [lambda: case.reset(make_cases.LINK_RESET)]}}
+    with pytest.raises(make_cases.CaseError, match="may or may not"):
+        case.frame(images.flat_rows(1), row_actions=make_cases.static_actions(cut))
+
+
+def test_generated_notes_link_reset_per_header():
+    # Two headers on their way: the reset gives back only the notes of the one that has not left
+    case = notes_case()
+    case.frame(images.flat_rows(1))
+    case.packet(make_cases.UNKNOWN_ADDRESS, 0)
+    cut = {0: {1: [lambda: case.reset(make_cases.LINK_RESET)]}}
+    case.frame(images.flat_rows(1), idle_before=1, row_actions=make_cases.static_actions(cut))
+    case.idle(100)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    assert carried_notes(case) == [0x700, 0x10000400, 0x10000600]
+
+
+@pytest.mark.parametrize("distance,restored", [(2, True), (4, True), (5, True), (6, False)])
+def test_generated_notes_start(distance, restored):
+    # A start up to 5 cycles after a one-cycle frame cuts that frame's header before H5
+    case = notes_case()
+    case.frame(images.flat_rows(1), controls=make_cases.start_only, last_row_cycles=1)
+    case.idle(distance - 1)
+    case.frame(images.flat_rows(1), idle_before=distance - 1)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    for lane in range(4):
+        assert carried_notes(case, lane) == [0x700, 0x10000700 if restored else 0x10000000]
+
+
+def overflow_case(hold_from):
+    # Overflow a frame of two rows and meet the full buffer with the next header
+    case = notes_case()
+    case.packet(make_cases.BUDGET, 32)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    hold = {0: {hold_from: [lambda: case.set_hold(3)]}}
+    case.frame(images.noise_rows(2, seed=11), row_actions=make_cases.static_actions(hold), expect_overflow=True)
+    case.idle(make_cases.VERTICAL_BLANKING)
+    unhold = {0: {200: [lambda: case.set_hold(0)]}}
+    case.frame(images.noise_rows(1, seed=12), row_actions=make_cases.static_actions(unhold), expect_overflow=True)
+    case.idle(make_cases.IDLE_BEFORE_LAST)
+    case.frame(images.flat_rows(1))
+    case.idle(make_cases.VERTICAL_BLANKING)
+    return case
+
+
+def test_generated_notes_full_buffer():
+    # The header after an overflow meets a full buffer and gives its notes to the next one
+    case = overflow_case(make_cases.HOLD_FROM)
+    for lane in range(4):
+        assert carried_notes(case, lane) == [0x700, 0x80, 0x80]
+        assert [mark for mark, words in case.lanes[lane]] == ["T", "T", "F"]
+
+    # Words that the lane can send before the hold leave the overflow unsure
+    with pytest.raises(make_cases.CaseError, match="may not overflow"):
+        overflow_case(200)
+
+
 # Corrupted input
 
 def corrupted(words, index, bit):
@@ -882,9 +973,12 @@ def driven_frames(path):
     return frames, blankings, pixel_resets
 
 
-def matches(decoded, rows, slice_index):
+def matches(decoded, rows, slice_index, mark):
+    # A cut lane frame matches a driven frame whose every row the next start ended
     whole = [row for row in rows if len(row) == 512]
-    if len(whole) > len(decoded.rows) or not whole:
+    if not whole:
+        return mark == "T"
+    if len(whole) > len(decoded.rows):
         return False
     pairs_per_group = decoded.settings.group_size // 2
     for row, pairs in zip(decoded.rows, whole):
@@ -909,7 +1003,7 @@ def matched_lanes(run):
         for number, (mark, words) in enumerate(read_lane(os.path.join(folder, f"lane{slice_index}.txt"))):
             decoded = decode_lane(words, CASE_GROUP_SIZE)
             assert decoded.slice_index == slice_index
-            while position < len(frames) and not matches(decoded, frames[position], slice_index):
+            while position < len(frames) and not matches(decoded, frames[position], slice_index, mark):
                 position += 1
             assert position < len(frames), f"lane {slice_index} frame {number} matches no driven frame"
             matched.append((mark, decoded, position))
@@ -939,16 +1033,21 @@ def lane_pairs(run):
 
 
 def short_starts(run, matched):
-    # Give, for each lane frame, the short starts since the lane frame before
-    # it and the last pixel reset, and whether one of them is surely accepted
+    # Give, for each lane frame, the short starts since the last whole lane
+    # frame and the last pixel reset, and whether one since the lane frame
+    # before it is surely accepted. The header of a cut lane frame may not
+    # have left, and its notes then wait for the next one.
     frames, blankings, pixel_resets, lanes = matched_lanes(run)
     accepted = {position for others in lanes for _, _, position in others}
     previous = -1
+    whole = -1
     for mark, decoded, position in matched:
-        starts = [p for p in range(previous + 1, position + 1)
+        starts = [p for p in range(whole + 1, position + 1)
                   if blankings[p] < VERTICAL_BLANKING and pixel_resets[p] == pixel_resets[position]]
-        yield decoded, position, starts, any(p in accepted for p in starts)
+        yield decoded, position, starts, any(p in accepted and p > previous for p in starts)
         previous = position
+        if mark == "F":
+            whole = position
 
 
 @pytest.mark.parametrize("run", RUNS)
