@@ -44,7 +44,8 @@
       "+test=bist",
       "+test=rows",
       "+test=rowrules",
-      "+test=longidle"
+      "+test=longidle",
+      "+test=notes"
     ]
   },
   "spec": "doc/index.rst",

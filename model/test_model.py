@@ -887,7 +887,7 @@ def test_flat_then_noise_row_overruns_without_padding(group_size):
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault",
-        "rows", "rowrules", "longidle")
+        "rows", "rowrules", "longidle", "notes")
 
 
 def read_lane(path):
