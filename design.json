@@ -44,8 +44,7 @@
       "+test=bist",
       "+test=rows",
       "+test=rowrules",
-      "+test=longidle",
-      "+test=notes"
+      "+test=longidle"
     ]
   },
   "spec": "doc/index.rst",

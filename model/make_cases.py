@@ -929,6 +929,11 @@ def hold(group_size):
     case.idle(VERTICAL_BLANKING)
     case.frame(images.noise_rows(2, seed=804))
     case.idle(VERTICAL_BLANKING)
+    case.drain()
+    case.idle(VERTICAL_BLANKING)
+
+    # End with the headers that do not leave whole
+    cut_headers(case)
     case.end()
     return case
 
@@ -1500,8 +1505,9 @@ LATER_CUT = 16
 ZERO_ROW = [[0] * 4096]
 
 
-def notes(group_size):
-    case = Case("notes", group_size)
+# The bench runs twelve cases at most, so the cuts of headers whose notes
+# must pass to the next header close the hold run, with both resets first
+def cut_headers(case):
     case.set_hold(0)
 
     # Cut a header before it leaves, then after 5 of its 12 link words
@@ -1568,12 +1574,10 @@ def notes(group_size):
     case.idle(IDLE_BEFORE_NEXT)
     case.frame(images.noise_rows(1, seed=1818))
     case.idle(VERTICAL_BLANKING)
-    case.end()
-    return case
 
 
 RUNS = (workload, virus, budgets, flatnoise, resets, resetsweep, hold, config, bist, memfault, rows,
-        rowrules, longidle, notes)
+        rowrules, longidle)
 
 
 def main():

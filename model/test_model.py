@@ -962,7 +962,7 @@ def test_hold_overflows_with_index_clamped(group_size):
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 RUNS = ("workload", "virus", "budgets", "flatnoise", "resets", "resetsweep", "hold", "config", "bist", "memfault",
-        "rows", "rowrules", "longidle", "notes")
+        "rows", "rowrules", "longidle")
 
 
 def read_lane(path):
