@@ -231,6 +231,23 @@ pointer goes to the link side. The sent pointer, which counts the words that
 have left the lane, goes back to the pixel side, so the fill level seen there
 includes the words waiting in the output stage.
 
+The sent pointer also tells the pixel side when a header has left whole, so
+that the status notes of H4 are cleared only then (*Interface*, section
+Lanes). ``rawc_status`` clears its sticky flags when it loads H4 and passes
+H4's notes to the slice with H5, and takes them back when a frame start cuts
+the header before H5. The packer writes them beside H5. At H5's write the
+rate buffer records, for each of the six notes, the write pointer just past
+H5, and drops the note once the synchronized sent pointer reaches it. It
+hands the notes back to the status unit, through one register on the way,
+when H5 is not written (the slice has stopped, or the buffer is full) and
+when a reset comes while a note is in flight. A pointer per note keeps
+several headers in one buffer apart. The sent pointer moves at most once in
+two ``clk_link`` cycles, which is longer than a ``clk_pix`` cycle at either
+grade, so the pixel side sees every value of it. At a link reset the
+cleared sent pointer reaches the pixel side no earlier than the pixel side's
+own copy of the reset, which takes precedence in the same cycle, so a note
+in flight is always handed back.
+
 In BIST the start, done and fail of each read-port test cross in the
 collar. Start, done and fail each pass through a two-flop synchronizer, and
 the synchronized fail is taken only when the synchronized done rises (see
@@ -383,8 +400,9 @@ gate                  unit                            clock       enable, the OR
 ``u_engine_gate``     ``rawc_mbist_collar``           clk_link    the collar's link-side reset, the synchronized        the port B engine: state, address, port
                                                                   start, and an engine state other than LINK_IDLE       B registers, capture, fail
 ``u_write_gate``      ``rawc_rate_buffer``            clk_pix     the pixel-side reset, the packer's write request,     write pointer, its Gray register, macro
-                                                                  the macro write of the cycle before, and a Gray       write address and data
-                                                                  register that differs from the pointer's code
+                                                                  the macro write of the cycle before, a Gray           write address and data, the notes in
+                                                                  register that differs from the pointer's code, and    flight and their pointers
+                                                                  a note in flight
 ``u_read_gate``       ``rawc_rate_buffer``            clk_link    the link-side reset, a synchronized write pointer     read pointer, read pipeline, read data,
                                                                   ahead of the read pointer, a read, fetch or capture   skid counts, the lane's output
                                                                   in flight, a word in the skid buffer,                 registers, sent pointer and its Gray
@@ -397,7 +415,8 @@ gate                  unit                            clock       enable, the OR
 ``u_settings_gate``   ``rawc_config``                 clk_pix     the pixel reset, an accepted configuration packet     shadow and in-force budget, table and
                                                                   and ``frame_start``                                   enables
 ``u_header_gate``     ``rawc_status``                 clk_pix     the pixel reset, ``frame_start`` and the header       header sequence, frame count, rows, CRC
-                                                                  sequence's busy flag                                  and the four slices' header words
+                                                                  sequence's busy flag                                  and the four slices' header words and
+                                                                                                                        H4 notes
 ``u_test_gate``       ``rawc_mbist``                  clk_pix     the pixel reset, the link reset's ``clk_pix`` copy,   the controller's state, command and
                                                                   an accepted BIST packet and the controller's busy     results
                                                                   flag

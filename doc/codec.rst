@@ -201,7 +201,9 @@ bits     meaning
 =======  ==================================================================
 
 Bits 4:0 hold the result of the latest BIST until the next one ends. Bits 6
-to 10 and 28 are cleared once a header has carried them.
+to 10 and 28 are cleared once a header that carries them has left whole, and
+a header cut before then leaves them to the next one (*Interface*, section
+Lanes).
 
 Bits 27:16 are new in release 1.1, where every enabled slice carries the same
 value. In release 1.0 bits 31:16 are reserved and 0. The CRC in H5 covers the

@@ -742,10 +742,10 @@ architecture is checked in the same way and added here.
        is set again by the start itself, but a refused packet or a link
        reset noted before it is lost.
      - minor
-     - None in release 1.4. The specification does not yet say what such a
-       start does to the notes, and a start that close breaks the row and
-       blanking rules.
-     - Open: no bench case
+     - None in release 1.4. From release 1.6 a note waits until the
+       header that carries it has left whole (see H2), which covers such a
+       start.
+     - ``test=hold``, starts 2 to 5 cycles after a one-cycle frame
    * - N8
      - The first sign-off of release 1.4's layout failed the transition
        limit at two far loads of the BIST command nets, 2,340 um long on
@@ -879,3 +879,30 @@ architecture is checked in the same way and added here.
        derives the hold from it.
      - ``test=hold`` and the model's hold test at every group size and
        budget
+   * - H2
+     - The notes of H4 (bits 6 to 10 and 28) were cleared when H4 was
+       loaded, also when the header then did not leave whole: a link reset
+       that cleared the rate buffer before H5 left, a header meeting a
+       buffer that a held link kept full after an overflow, and a start 4
+       or 5 cycles after the one before. The next header lost bits 8 to 10,
+       or bit 7 of the overflow.
+     - serious
+     - A note is cleared only once the header that carries it has left
+       whole. The rate buffer follows each note with the write pointer
+       past its H5 and hands it back at a cut (*Architecture*, section
+       Clocks and the crossing, and *Interface*, section Lanes).
+     - ``test=hold``, its cuts of headers after both resets, and the rate
+       buffer's unit bench
+   * - H3
+     - The scan stitch carried a synchronizer first stage from the end of
+       a chain on to its start, where it drove the scan input of the
+       chain's former first flop, and two stages at the end stopped the
+       stitch with a false error. The floorplan check looked at chain ends
+       alone.
+     - moderate
+     - A first stage at either end trades places once with the nearest
+       flop inward that is not one, and the floorplan check fails a chain
+       that begins or ends on one. Release 1.5's chains had none at either
+       end.
+     - The stitch's unit test and the floorplan check's fault
+       ``first_stage_at_chain_start``

@@ -501,16 +501,17 @@ Row rules).
 Bit 28 (from release 1.4) reports a short vertical blanking. A frame start
 ends the frame before it in every slice, and after a blanking under 64
 cycles the last row of that frame may not yet have reached its rate buffer.
-The block therefore needs 64 cycles of vertical blanking to leave every
-lane frame whole. A start after a shorter blanking is still accepted, each
-slice notes it, and the slice's next header carries bit 28. The note is
-cleared once a header has carried it, as bits 6 to 10 are, so a slice that
-is disabled in the frame of that start reports it in its first header after
-it. On a lane whose header carries bit 28, the lane frame before that header
-may end early, and its words are then a prefix of that frame. The bit tells
-you that the blanking broke the rule, not that words were lost. A pixel
-reset sets the blanking count to 64 and clears the notes, and *Interface*
-gives the cycles around the reset in which ``pix_frame`` still counts.
+The block therefore needs 64 cycles of vertical blanking to leave every lane
+frame whole. A start after a shorter blanking is still accepted, each slice
+notes it, and the slice's next header carries bit 28. The note is cleared
+once a header that carries it has left whole, as bits 6 to 10 are, so a
+slice that is disabled in the frame of that start reports it in its first
+header after it. On a lane whose header carries bit 28, the lane frame
+before that header may end early, and its words are then a prefix of that
+frame. The bit tells you that the blanking broke the rule, not that words
+were lost. A pixel reset sets the blanking count to 64 and clears the notes,
+and *Interface* gives the cycles around the reset in which ``pix_frame``
+still counts.
 
 If your sensor can break the vertical blanking rule, note that the header
 after a cut lane frame comes earlier than counting places it. Your receiver

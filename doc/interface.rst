@@ -59,15 +59,15 @@ the lane frame before it whole, unless a row of that frame is still running
 (its ``pix_frame`` fell inside the row, which breaks the row rules), because
 the start ends that row. The block counts the cycles with ``pix_frame`` low
 since it was last high, and a frame start that is accepted after fewer than
-64 such cycles (just before the cycle of the start, in which ``pix_frame`` is
-high) may cut the lane frame before it on every lane. Each slice notes such
-a start and sets H4 bit 28 in its next header, and the note is cleared once
-a header has carried it, as for bits 6 to 10 (from release 1.4, 0 up to
-1.3.2). A slice that is disabled in the frame of that start therefore
-reports it in its first header after it. On a lane whose header carries bit
-28, the words of the lane frame before it are a prefix of that frame. The
-bit does not tell whether words were lost, only that the blanking broke the
-rule.
+64 such cycles (just before the cycle of the start, in which ``pix_frame``
+is high) may cut the lane frame before it on every lane. Each slice notes
+such a start and sets H4 bit 28 in its next header, and the note is cleared
+once a header that carries it has left whole, as for bits 6 to 10 (*Lanes*,
+from release 1.4, 0 up to 1.3.2). A slice that is disabled in the frame of
+that start therefore reports it in its first header after it. On a lane
+whose header carries bit 28, the words of the lane frame before it are a
+prefix of that frame. The bit does not tell whether words were lost, only
+that the blanking broke the rule.
 
 A cycle with ``pix_frame`` high clears the count at any time, also during a
 pixel reset, and a pixel reset sets the count to 64 in every cycle in which
@@ -137,6 +137,16 @@ nothing more until the next accepted frame start. The lane then carries the
 words written before the overflow, and the next header (H4 bit 7) reports
 it. A receiver finds that header by its sync word and CRC, as it does after
 a reset.
+
+A header that loses any of its six words carries nothing to a receiver. The
+block therefore clears the notes of H4 (bits 6 to 10 and 28) only once the
+header that carries them has left whole, with both link words of its H5
+moved, and the notes of a header cut before then wait for the next header.
+A header is cut when the next accepted frame start comes up to 5 cycles
+after its own, when a word of it finds the rate buffer full, and when a link
+reset clears the buffer before its H5 has left. When the last link word of
+a header moves within 5 ``clk_link`` cycles of a fall of ``rst_link_n``,
+before or after it, the next header may carry its notes again.
 
 Resets
 ------

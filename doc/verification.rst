@@ -124,7 +124,13 @@ test=hold          ``link_hold`` toggling every cycle, at random, held for 961
                    ``clk_pix`` cycles (at least 1,000 ``clk_link`` cycles at either
                    pair) from a frame start with every rate buffer empty, on five
                    rows of noise at 8 bpp with the zero table, every lane frame
-                   whole, and held past an overflow, with the next header found
+                   whole, and held past an overflow, with the next header found;
+                   then, each after both resets, headers cut by a link reset
+                   before their first word and after 5 of their 12 link words,
+                   by a rate buffer that a held link keeps full, and by starts 2
+                   to 5 cycles after a one-cycle frame, and the later of two
+                   headers cut after the earlier one has left, each next header
+                   carrying the cut one's notes
 test=config        packets at each legal and illegal time, illegal values, slice
                    enables
 test=bist          BIST on all 16 memories with the result in the header, frame
