@@ -469,7 +469,7 @@ class Case:
         elif state == "open":
             if address not in self.shadow and address != BIST:
                 self.status.config_refused = True
-            elif address == BUDGET and not 16 <= (value & 0x3F) <= 32:
+            elif address == BUDGET and not 16 <= (value & 0xFFFFFFFF) <= 32:
                 self.status.config_refused = True
             elif address == BIST:
                 if value & 1:
@@ -478,7 +478,7 @@ class Case:
                     self.bist_packet = self.cycle
                     self.bist_result = fault_failures(*self.fault[:2]) if self.fault else 0
             elif address == BUDGET:
-                self.shadow[BUDGET] = value & 0x3F
+                self.shadow[BUDGET] = value
             else:
                 self.shadow[address] = value & 0xFFFFFFFF
         self.drive(VALID, data)

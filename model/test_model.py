@@ -620,6 +620,17 @@ def test_generated_note_of_disabled_slice(enables):
             assert lane_marks(case, lane) == [("T", 0), ("F", 1)]
 
 
+@pytest.mark.parametrize("value,refused", [(0x54, True), (0x80000018, True), (0x0F, True), (0x21, True),
+                                           (0x10, False), (0x18, False), (0x20, False)])
+def test_generated_budget_across_32_bits(value, refused):
+    # BUDGET takes 16 to 32 across all 32 bits and refuses any other value
+    case = make_cases.Case("budget", CASE_GROUP_SIZE)
+    case.init()
+    case.packet(make_cases.BUDGET, value)
+    assert case.status.config_refused == refused
+    assert case.shadow[make_cases.BUDGET] == (make_cases.RESET_BUDGET if refused else value)
+
+
 def test_generated_note_pixel_reset():
     # A pixel reset clears the note of a disabled slice
     def pixel_reset(case):
