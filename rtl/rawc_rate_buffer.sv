@@ -163,6 +163,7 @@ module rawc_rate_buffer (
 
   for (genvar i = 0; i < 6; i++) begin : g_note
     logic [9:0] note_pointer;
+    logic [9:0] note_distance;
 
     always_ff @(posedge clk_write) begin
       if (notes_written[i]) begin
@@ -170,12 +171,18 @@ module rawc_rate_buffer (
       end
     end
 
+    // Let the note go once the sent count has reached its pointer
+    // A distance under 512 counts as reached, so that a count which skips a
+    // value through its synchronizer still lets the note go. A note written
+    // into a buffer of at most 511 words starts at a distance of 512 or more.
+    assign note_distance = sent_count_pix - note_pointer;
+
     always_ff @(posedge clk_write) begin
       if (pix_rst_any) begin
         note_flight[i] <= 1'b0;
       end else if (notes_written[i]) begin
         note_flight[i] <= 1'b1;
-      end else if (sent_count_pix == note_pointer) begin
+      end else if (!note_distance[9]) begin
         note_flight[i] <= 1'b0;
       end
     end
