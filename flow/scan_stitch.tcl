@@ -102,8 +102,8 @@ foreach chain $chains {
         puts "scan stitch: chain [llength $stitched] runs from [lindex $names 0] to [lindex $names end] instead of [lindex $order 0] to [lindex $order end]"
         set members [lmap name $names { $block findInst $name }]
     }
-    if {[string match $sync_first_stage [[lindex $members end] getName]]} {
-        error "scan stitch: every flop of a $clock chain is a synchronizer first stage"
+    if {[string match $sync_first_stage [lindex $names 0]] || [string match $sync_first_stage [lindex $names end]]} {
+        error "scan stitch: chain [llength $stitched] ($clock) still begins or ends on a synchronizer first stage, with fewer than two other flops"
     }
     lappend stitched [list $clock $members]
 }
