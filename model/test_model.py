@@ -911,7 +911,7 @@ HOLD_IMAGES = {
 }
 
 
-def words_written(image, settings, slice_index):
+def words_written(image, settings, slice_index, rows=HOLD_ROWS):
     # List the words that a slice has written by each clk_pix cycle of the frame
     # The header counts in the cycle of the frame start, and a group's bits in
     # the cycle of its last pair. The packer writes them a few cycles later,
@@ -926,7 +926,7 @@ def words_written(image, settings, slice_index):
 
     # Carry the count through the cycles without a commit
     written = []
-    for cycle in range(HOLD_ROWS * row_period):
+    for cycle in range(rows * row_period):
         written.append(commits.get(cycle, written[-1] if written else 0))
     return written
 
@@ -966,6 +966,60 @@ def test_hold_overflows_with_index_clamped(group_size):
     peak = frame_hold_peak("noise", group_size, 32, frozenset({INDEX_CLAMPED_TO_15}))
     print(f"index clamped to 15, hold of {HOLD_CYCLES} cycles, noise rows, zero table, Q=32 G={group_size}: "
           f"peak {peak:.1f} words")
+    assert peak > RATE_BUFFER_WORDS - START_MARGIN
+
+
+# A hold that starts anywhere once the lane has run dry
+# The link drains every cycle up to the hold's start, so the lane has run
+# dry in the rows before it. The rows after the first carry the sweep.
+SWEEP_ROWS = 8
+SWEEP_STEP = 11
+SWEEP_IMAGES = {
+    "noise": images.noise_rows(SWEEP_ROWS, seed=37),
+    "alternating": images.alternating_rows(SWEEP_ROWS),
+}
+
+
+def swept_hold_peak(image, settings, slice_index):
+    # Hold the link for 960 cycles from each start of the sweep
+    written = words_written(image, settings, slice_index, SWEEP_ROWS)
+    added = [written[0]] + [written[c] - written[c - 1] for c in range(1, len(written))]
+    free = []
+    level = 0.0
+    for words in added:
+        level = max(level + words - DRAIN_PER_CYCLE, 0.0)
+        free.append(level)
+    row_period = PAIRS_PER_ROW + ROW_BLANKING
+    peak = 0.0
+    for start in range(row_period, (SWEEP_ROWS - 3) * row_period, SWEEP_STEP):
+        assert min(free[:start]) == 0.0
+        level = free[start - 1]
+        for cycle in range(start, len(added)):
+            level += added[cycle]
+            peak = max(peak, level)
+            if cycle >= start + HOLD_CYCLES:
+                level = max(level - DRAIN_PER_CYCLE, 0.0)
+                if level == 0.0:
+                    break
+    return peak
+
+
+@pytest.mark.parametrize("group_size", GROUP_SIZES)
+def test_hold_anywhere_after_a_dry_lane(group_size):
+    limit = RATE_BUFFER_WORDS - START_MARGIN
+    for kind, image in SWEEP_IMAGES.items():
+        settings = Settings(group_size=group_size, budget=32, table=ZERO_TABLE)
+        peak = max(swept_hold_peak(image, settings, s) for s in range(4))
+        print(f"hold of {HOLD_CYCLES} cycles from every {SWEEP_STEP}th cycle after a dry lane, {kind} rows, "
+              f"zero table, Q=32 G={group_size}: peak {peak:.1f} words of {limit}")
+        assert peak <= limit
+
+
+def test_hold_anywhere_overflows_with_index_clamped():
+    settings = Settings(group_size=2, budget=32, table=ZERO_TABLE, wrong_rules=frozenset({INDEX_CLAMPED_TO_15}))
+    peak = max(swept_hold_peak(SWEEP_IMAGES["noise"], settings, s) for s in range(4))
+    print(f"index clamped to 15, hold from every {SWEEP_STEP}th cycle after a dry lane, noise rows, zero table, "
+          f"Q=32 G=2: peak {peak:.1f} words")
     assert peak > RATE_BUFFER_WORDS - START_MARGIN
 
 
