@@ -237,16 +237,16 @@ Lanes). ``rawc_status`` clears its sticky flags when it loads H4 and passes
 H4's notes to the slice with H5, and takes them back when a frame start cuts
 the header before H5. The packer writes them beside H5. At H5's write the
 rate buffer records, for each of the six notes, the write pointer just past
-H5, and drops the note once the synchronized sent pointer reaches it. It
+H5, and drops the note once the synchronized sent pointer has reached or
+passed it (a distance under 512 words), so that a copy which skips a step
+with its bits skewed up to the crossing's bound still lets the note go. It
 hands the notes back to the status unit, through one register on the way,
 when H5 is not written (the slice has stopped, or the buffer is full) and
 when a reset comes while a note is in flight. A pointer per note keeps
-several headers in one buffer apart. The sent pointer moves at most once in
-two ``clk_link`` cycles, which is longer than a ``clk_pix`` cycle at either
-grade, so the pixel side sees every value of it. At a link reset the
-cleared sent pointer reaches the pixel side no earlier than the pixel side's
-own copy of the reset, which takes precedence in the same cycle, so a note
-in flight is always handed back.
+several headers in one buffer apart. At a link reset the cleared sent
+pointer reaches the pixel side no earlier than the pixel side's own copy of
+the reset, which takes precedence in the same cycle, so a note in flight is
+always handed back.
 
 In BIST the start, done and fail of each read-port test cross in the
 collar. Start, done and fail each pass through a two-flop synchronizer, and
@@ -529,10 +529,10 @@ tapeout (*Floorplan*, section Spare cells).
 No chain begins or ends on a synchronizer's first stage. That node may
 settle slowly in functional use, and it must drive nothing beyond its second
 stage and the next scan input placed beside it, never the long wire to a
-``scan_out`` pin or to a flop at the far end of its chain. The stitch moves a
-first stage at either end once, trading places with the nearest flop inward
-that is not one, and the floorplan check fails a chain that still begins or
-ends on one.
+``scan_out`` pin or to a flop at the far end of its chain. The stitch moves
+a first stage at either end once, trading places with the nearest flop
+inward that is not one, and stops when a chain has too few other flops for
+that. The floorplan check fails a chain that still begins or ends on one.
 
 Modes
 -----

@@ -187,7 +187,7 @@ bits     meaning
 5        a BIST has completed since the last pixel reset
 6        a frame start was refused during BIST since the last header
 7        this slice's rate buffer overflowed since the last header
-8        first header since a pixel reset
+8        no header has left whole since a pixel reset
 9        a link reset happened since the last header
 10       a configuration packet was refused since the last header
 11       the accepted frame before this one broke the row rules (release
@@ -203,7 +203,9 @@ bits     meaning
 Bits 4:0 hold the result of the latest BIST until the next one ends. Bits 6
 to 10 and 28 are cleared once a header that carries them has left whole, and
 a header cut before then leaves them to the next one (*Interface*, section
-Lanes).
+Lanes). The last header of bits 6, 7, 9, 10 and 28 is therefore the last one
+of the lane that left whole, and bit 8 can come with a frame count other
+than 0 when the first header after a pixel reset was cut.
 
 Bits 27:16 are new in release 1.1, where every enabled slice carries the same
 value. In release 1.0 bits 31:16 are reserved and 0. The CRC in H5 covers the

@@ -32,7 +32,10 @@ layout. Rows G1 to G12 come from a reading of the 144 MHz grade's
 derivation and of the plan to sign off one layout at both grades
 (*Architecture*, section Speed grades, and *Floorplan*, section Speed grade
 timing) against the requirements, with the bench run at both pairs. Rows
-H1 and up are faults found in release 1.5's RTL and flow. No requirement was
+H1 to H3 are faults found in release 1.5's RTL and flow, and rows H4 to H7
+come from a reading of their fixes (*Codec and bitstream*, section Rate
+control, *Interface*, section Lanes, and *Architecture*, section Scan)
+against the requirements, with the reference model. No requirement was
 relaxed.
 
 A serious finding would break a requirement or lose data, and a minor one
@@ -835,8 +838,9 @@ architecture is checked in the same way and added here.
      - Both grades' sign-off reports, hold included
    * - G9
      - *Floorplan* said that a synchronized pointer is never more than one
-       step behind. The sent pointer comes from the faster clock and can
-       advance twice in one ``clk_pix`` cycle.
+       step behind. The sent pointer comes from the faster clock, and with
+       its bits skewed up to the bound its synchronized copy can skip a
+       step.
      - minor
      - The rule is that the bits of one pointer arrive within the shorter
        period of source and destination, so that the synchronized value
@@ -876,7 +880,7 @@ architecture is checked in the same way and added here.
      - An index above 15 takes the zero step, which bounds the lead over
        the budget line to 603 bits at 8 bpp (*Codec and bitstream*,
        section Rate control), and *Integration*, section Link hold,
-       derives the hold from it.
+       derives the hold from it (see H4).
      - ``test=hold`` and the model's hold test at every group size and
        budget
    * - H2
@@ -901,8 +905,49 @@ architecture is checked in the same way and added here.
        alone.
      - moderate
      - A first stage at either end trades places once with the nearest
-       flop inward that is not one, and the floorplan check fails a chain
-       that begins or ends on one. Release 1.5's chains had none at either
-       end.
+       flop inward that is not one, the stitch stops when that cannot be
+       done (see H7), and the floorplan check fails a chain that begins or
+       ends on one. Release 1.5's chains had none at either end.
      - The stitch's unit test and the floorplan check's fault
        ``first_stage_at_chain_start``
+   * - H4
+     - The 1,000-cycle hold was allowed with at most 8 words in the rate
+       buffer, which a lane merger cannot see. At 8 bpp with the zero table
+       the buffer holds more than 8 words in about half the cycles of a
+       frame, and no test started a hold anywhere but at a frame start.
+     - moderate
+     - The condition is a lane that has run dry, with ``link_valid`` low
+       while ``link_hold`` is low, and no hold since, and *Integration*
+       derives about 503 words from it.
+     - The model's hold test from every 11th cycle of eight rows after a
+       dry lane, at every group size
+   * - H5
+     - The notes compared the synchronized sent count for equality with
+       their pointer. With the pointer's bits skewed up to the crossing's
+       bound the count can skip a value, and the note would then stay in
+       flight for 1,024 words and come back at a later link reset.
+       *Floorplan* also said that the sent pointer can move twice in one
+       ``clk_pix`` cycle.
+     - minor
+     - A note is let go once the count has reached or passed its pointer
+       (a distance under 512), and *Floorplan* says that the synchronized
+       copy can skip a step.
+     - Reading of the RTL; a simulation without delays cannot skew the
+       pointer's bits
+   * - H6
+     - The H4 table still defined bits 6 to 10 and 28 against the last
+       header, and bit 8 as the first header since a pixel reset, while a
+       cut header now passes its notes on.
+     - minor
+     - *Codec and bitstream* defines them against the last header that
+       left whole, and says that bit 8 can come with a frame count other
+       than 0.
+     - Reading of *Codec and bitstream*
+   * - H7
+     - A chain with one ordinary flop between two first stages kept a
+       first stage at its start, and the stitch went on without an error,
+       leaving it to the floorplan check.
+     - minor
+     - The stitch stops when either end of a chain is still a first
+       stage.
+     - The stitch's unit test, with the floorplan check behind it

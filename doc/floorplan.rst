@@ -495,8 +495,9 @@ period, now 6.667 ns, in every mode. The bits of one Gray pointer then
 arrive at their first stages within one period of either clock, so two bits
 that change in successive source cycles cannot be sampled in the wrong order,
 and the synchronized value is always one that the pointer held. The sent
-pointer comes from the faster clock and may move twice in one ``clk_pix``
-cycle, which the fill level allows for. The paths into the first stages are
+pointer moves at most once in two ``clk_link`` cycles, but with its bits
+skewed up to the bound its synchronized copy can skip a step, which the fill
+level and the notes in flight allow for. The paths into the first stages are
 1.1 ns at most, so the bound leaves over 5 ns. The two reset ports keep the
 same bound into their synchronizers.
 

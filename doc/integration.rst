@@ -451,25 +451,32 @@ Link hold
 ---------
 
 ``link_hold`` may change in any cycle, and the block loses no word however it
-toggles (*Interface*, section Lanes). With at most 8 words in a rate buffer,
-``link_hold`` may stay high for 1,000 ``clk_link`` cycles at any budget, with
-any legal table and image, which is 8 us in the 120 MHz grade and 6.67 us in
-the 144 MHz grade. Count your lane merger's longest hold in cycles, since
-8 us at 150 MHz would overflow the buffer.
+toggles (*Interface*, section Lanes). Once a lane has run dry, showing
+``link_valid`` low in a cycle in which ``link_hold`` is low, and
+``link_hold`` has stayed low since, ``link_hold`` may stay high for 1,000
+``clk_link`` cycles at any budget, with any legal table and image, which is
+8 us in the 120 MHz grade and 6.67 us in the 144 MHz grade. Count your lane
+merger's longest hold in cycles, since 8 us at 150 MHz would overflow the
+buffer.
 
-The figure is derived at 8 bpp, the largest budget. A hold of 1,000
-``clk_link`` cycles lasts 960 ``clk_pix`` cycles, of which at least 16 are
-row blanking, so the budget line of the rows advances by at most 472 words in
-it. Rate control lets the committed bits lead that line by under 19 words
-(*Codec and bitstream*, section Rate control), and a frame start adds 6 header
-words. A slice therefore writes at most 497 words during the hold, and with
-the 8 words already there its rate buffer of 512 words holds them. After the
-hold the lead cannot grow past the same 19 words while the link drains faster
-than the line rises, so the level stays under 505 words. At 8 bpp with the least row blanking
-the buffer then drains by about 19 words per row, because the link gives 275
-words in a row time and the slice writes 256. After a full hold the lane
-therefore needs about 26 rows (114 us at 120 MHz, 95 us at 144 MHz) before
-the next one.
+The figure is derived at 8 bpp, the largest budget. When the lane runs dry,
+its rate buffer holds at most the 3 words of the last ``clk_pix`` cycles
+that the read side does not see yet. While ``link_hold`` stays low after
+that, the link drains 0.52 words a ``clk_pix`` cycle, faster than the budget
+line rises, so the buffer holds at most those words and the lead of the
+committed bits over the budget line. That lead is under 19 words, and near
+a row end the committed bits can lag the line by up to 3 words (*Codec and
+bitstream*, section Rate control). A hold of 1,000 ``clk_link`` cycles lasts
+960 ``clk_pix`` cycles, of which at least 16 are row blanking, so the budget
+line advances by at most 472 words in it, and a frame start adds 6 header
+words. The buffer therefore holds at most about 503 of its 512 words when
+the hold ends. After it the link again drains faster than the line rises
+and the lead cannot grow past the same 19 words, so the level stays under
+that figure and falls by about 19 words per row at 8 bpp with the least row
+blanking, because the
+link gives 275 words in a row time and the slice writes 256. After a full
+hold the lane therefore runs dry again after about 26 rows (114 us at 120
+MHz, 95 us at 144 MHz).
 
 A longer hold overflows the rate buffer. The slice then writes nothing more
 until the next accepted frame start, the lane carries the words written before

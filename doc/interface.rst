@@ -128,10 +128,11 @@ presents none may raise ``link_valid`` with a new word. ``link_hold`` may change
 cycle, and the block loses no word however it toggles, because the output
 stage holds every word already read from the rate buffer.
 
-The rate buffer of each slice holds 512 words, two rows at 8 bpp. With at
-most 8 words in the buffer, ``link_hold`` may stay high for 1,000
-``clk_link`` cycles (8 us in the 120 MHz grade, 6.67 us in the 144 MHz grade)
-at any budget without an overflow. When a slice must write a word
+The rate buffer of each slice holds 512 words, two rows at 8 bpp. Once a
+lane has run dry, showing ``link_valid`` low in a cycle in which
+``link_hold`` is low, and ``link_hold`` has stayed low since, ``link_hold``
+may stay high for 1,000 ``clk_link`` cycles (8 us in the 120 MHz grade,
+6.67 us in the 144 MHz grade) at any budget without an overflow. When a slice must write a word
 and its rate buffer is full, the slice sets its overflow flag and writes
 nothing more until the next accepted frame start. The lane then carries the
 words written before the overflow, and the next header (H4 bit 7) reports
