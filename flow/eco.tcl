@@ -18,7 +18,10 @@ set cells_before [logic_cells $block]
 # sign-off's maximum RC, which weighs the clock trees' vias more. Timed with
 # sign-off's extraction of the routed design, each leaf net of registers whose
 # earliest register lies more than branch_spread before its clock's latest
-# gets a balance buffer for each balance_step of the shortfall.
+# gets a balance buffer for each balance_step of the shortfall. The spare
+# flops set no latest: they carry no function, and a leaf of them that came
+# 0.12 ns after every other clk_link register once raised 534 leaves and cost
+# the north edge 0.11 ns at 144 MHz.
 read_spef $::env(ROUTE_SPEF)
 
 # Return the delay chain above a clock leaf net, or an empty string
@@ -48,16 +51,32 @@ proc chain_above {net} {
     return ""
 }
 
+# Find the registers of the north edge's port paths
+# The budgets of link_hold and the lanes hang on the mean clock arrival of
+# clk_link's registers, which the balancing raises. Their leaves are brought
+# to within port_spread of the latest register, to keep them at that mean.
+set north_registers [dict create]
+foreach cell [concat [get_fanout -from [get_ports link_hold] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports {link_data* link_valid*}] -startpoints_only -only_cells]] {
+    dict set north_registers [get_full_name $cell] 1
+}
+
 set early_leaves {}
 set chain_shifts {}
 foreach clock {clk_pix clk_link} {
     set sinks [dict get [::clock_arrival::sinks $clock] func_slow]
     set leaves [dict create]
+    set port_leaves [dict create]
     set latencies {}
     dict for {pin latency} $sinks {
         if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $latency
-        lappend latencies $latency
+        if {[dict exists $north_registers [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set port_leaves [get_full_name [get_nets -of_objects $pin]] 1
+        }
+        if {![string match spare_* [get_full_name $pin]]} {
+            lappend latencies $latency
+        }
     }
     set latest [tcl::mathfunc::max {*}$latencies]
     puts [format "eco: %s registers from %.3f to %.3f ns at slow, in sign-off's extraction" $clock \
@@ -97,8 +116,10 @@ foreach clock {clk_pix clk_link} {
             $prefix $count $stage [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 
+    puts "eco: $clock has [dict size $port_leaves] leaves of north edge port registers"
     dict for {name latencies} $leaves {
-        set short [expr {$latest - $branch_spread - [tcl::mathfunc::min {*}$latencies]}]
+        set spread [expr {[dict exists $port_leaves $name] ? $port_spread : $branch_spread}]
+        set short [expr {$latest - $spread - [tcl::mathfunc::min {*}$latencies]}]
         if {$short > 0} {
             lappend early_leaves $name [expr {int(ceil($short / $balance_step))}] [llength $latencies]
         }
@@ -183,6 +204,13 @@ foreach {name count registers} $early_leaves {
     incr balanced
 }
 puts "eco: $balanced clock leaves balanced with $balance_buffers buffers"
+
+# Read the constraints again
+# The port budgets hang on the mean clock arrival of each clock's registers,
+# which the balance buffers have moved. Timed against the old mean, the north
+# edge read 0.06 ns better here than in the finished layout, and the repairs
+# below left it short.
+follow_tree
 
 # Repair slew and capacitance with a margin for sign-off's maximum RC
 # Sign-off reads the capacitance at 1.12 times this extraction, and the

@@ -196,6 +196,10 @@ set link_delay_buffers 6
 # The balance buffers are small, because every one of them switches in each
 # clock cycle: as sg13g2_buf_8 the first 878 of them took 10.5 mW at the virus.
 set branch_spread 0.23
+# The leaves of the north edge's port registers are brought closer, to within
+# port_spread of the latest, so that they stay at the mean arrival of
+# clk_link's registers once the others are balanced.
+set port_spread 0.10
 # A delay chain whose registers all come early gets more chain buffers first,
 # as long as its latest register stays chain_headroom before its clock's
 # latest, which covers the routed repairs' movement of the spread.
