@@ -215,7 +215,12 @@ balance buffers        After routing, the clock leaves are timed with sign-off's
                        the spread to judge it. On release 1.3's routed design the slices came
                        0.07 to 0.16 ns early; five chain stages moved them, where on the layout
                        of commit e9a8cf6 600 leaf buffers had taken the clock network from 14.6
-                       to 17.1 mW.
+                       to 17.1 mW. The spare flops set no latest, because they carry no
+                       function. The leaves of the north edge's port registers (those that
+                       take ``link_hold`` or drive the lanes) are brought to within 0.10 ns of
+                       the latest, so that they stay at the mean arrival of ``clk_link``'s
+                       registers, on which the edge's budgets hang, and the stage reads the
+                       constraints again after the buffers, before its timing repairs.
 layers                 Clock nets route on Metal3 to Metal5 with the default rule.
 =====================  ===========================================================================
 

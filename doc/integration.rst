@@ -398,35 +398,37 @@ Scan
 
 Eight chains shift on the functional clocks at the 40 ns shift period with
 ``test_mode`` and ``scan_en`` high. Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``. Ignore ``scan_out`` while ``test_mode`` is low (*Interface*,
-section Ports). Time the
-chains with the shift models and ``rawc_shift.sdc`` (section Timing models
-by mode).
+``scan_out[n]``. Ignore ``scan_out`` while ``test_mode`` is low
+(*Interface*, section Ports). Time the chains with the shift models and
+``rawc_shift.sdc`` (section Timing models by mode).
 
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,060   slice 0 BIST collar to slice 0 packer
-1      clk_pix     1,061   slice 0 packer to slice 0 BIST collar
-2      clk_pix     1,061   slice 0 BIST collar to a spare flop of the shared
-                           south group (``spare_shared_south_sdfrbpq_6``)
-3      clk_pix     1,060   a spare flop of the shared south group
-                           (``spare_shared_south_sdfrbpq_7``) to slice 2 row
-                           buffer
-4      clk_pix     1,061   slice 2 row buffer to slice 3 row buffer
-5      clk_pix     1,061   slice 3 pixel input to slice 3 packer
-6      clk_link    672     slice 1 rate buffer's read side, both ends
+0      clk_pix     1,119   slice 0 BIST collar to slice 0 predictor
+1      clk_pix     1,119   slice 0 rate control to slice 1 entropy coder
+2      clk_pix     1,120   slice 1 row buffer to a spare flop of the shared
+                           south group (``spare_shared_south_sdfrbpq_1``)
+3      clk_pix     1,119   a spare flop of the shared south group
+                           (``spare_shared_south_sdfrbpq_2``) to slice 3's
+                           register of returned notes
+4      clk_pix     1,119   a spare flop of the status group
+                           (``spare_status_2_sdfrbpq_4``) to slice 2 rate
+                           control
+5      clk_pix     1,120   slice 2 rate control to slice 3 rate control
+6      clk_link    672     slice 0 rate buffer's read side to slice 2 BIST
+                           collar
 7      clk_link    673     slice 1 rate buffer's read side to a spare flop of
                            lane 3 (``spare_link_3_sdfrbpq_2``)
 =====  ==========  ======  ===================================================
 
 Every register is in a chain, those of the row count (release 1.1), of the
-51 clock gates' enables (release 1.2) and of H4 bits 11 and 28 included,
-and so are the 136 spare flops of release 1.4
-(*Floorplan*, section Spare cells). A spare flop's ``D`` is tied low, so it
-shifts like any other flop and captures 0. The chains serpentine across the
-die, so a chain between two named units passes through the shared units and
-the slices between them.
+51 clock gates' enables (release 1.2), of H4 bits 11 and 28 and of the
+status notes in flight (release 1.6) included, and so are the 136 spare
+flops of release 1.4 (*Floorplan*, section Spare cells). A spare flop's
+``D`` is tied low, so it shifts like any other flop and captures 0. The
+chains serpentine across the die, so a chain between two named units passes
+through the shared units and the slices between them.
 
 The chains are stitched by location after placement, so their order follows
 the layout. ``build/pnr/reports/scan_chains.txt`` lists each chain's flops in
