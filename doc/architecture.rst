@@ -50,7 +50,7 @@ rawc_mbist_collar      4          both        expands the controller's command f
 rawc_sram_1p           12         clk_pix     wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
 rawc_sram_2p           4          both        wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist,
                                               port A writes on clk_pix, port B reads on clk_link
-rawc_clock_gate        51         both        wrapper of sg13g2_slgcp_1 and of a register
+rawc_clock_gate        55         both        wrapper of sg13g2_slgcp_1 and of a register
                                               that scan reads its enable from; one per
                                               slice and one per idle unit (Clock gating)
 rawc_sync              several    either      two-flop synchronizer
@@ -401,8 +401,9 @@ gate                  unit                            clock       enable, the OR
                                                                   start, and an engine state other than LINK_IDLE       B registers, capture, fail
 ``u_write_gate``      ``rawc_rate_buffer``            clk_pix     the pixel-side reset, the packer's write request,     write pointer, its Gray register, macro
                                                                   the macro write of the cycle before, a Gray           write address and data, the notes in
-                                                                  register that differs from the pointer's code, and    flight and their pointers
+                                                                  register that differs from the pointer's code, and    flight
                                                                   a note in flight
+``u_note_gate``       ``rawc_rate_buffer``            clk_pix     a write of a word that carries notes (an H5)          the notes' pointers
 ``u_read_gate``       ``rawc_rate_buffer``            clk_link    the link-side reset, a synchronized write pointer     read pointer, read pipeline, read data,
                                                                   ahead of the read pointer, a read, fetch or capture   skid counts, the lane's output
                                                                   in flight, a word in the skid buffer,                 registers, sent pointer and its Gray
@@ -422,8 +423,8 @@ gate                  unit                            clock       enable, the OR
                                                                   flag
 ====================  ==============================  ==========  ====================================================  ========================================
 
-The collar, engine, rate-buffer, skid and capture gates are per slice, so
-with the four slice gates there are 51 gates in all. The skid and capture
+The collar, engine, rate-buffer, note, skid and capture gates are per slice,
+so with the four slice gates there are 55 gates in all. The skid and capture
 gates hang below the read-side gate and the slice gate. A skid entry loads
 only when the write count points at it, one cycle in eight at the full rate.
 A capture register used to take its macro's output in every cycle, but its

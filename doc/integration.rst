@@ -423,7 +423,7 @@ chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
 
 Every register is in a chain, those of the row count (release 1.1), of the
-51 clock gates' enables (release 1.2), of H4 bits 11 and 28 and of the
+clock gates' enables (release 1.2), of H4 bits 11 and 28 and of the
 status notes in flight (release 1.6) included, and so are the 136 spare
 flops of release 1.4 (*Floorplan*, section Spare cells). A spare flop's
 ``D`` is tied low, so it shifts like any other flop and captures 0. The

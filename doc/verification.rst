@@ -194,7 +194,7 @@ the mutant figures of a release. By hand it passes on the final netlist too
 Clock gates in long idles
 -------------------------
 
-Every one of the 51 clock gates of *Architecture*, section Clock gating,
+Every one of the 55 clock gates of *Architecture*, section Clock gating,
 must close once the lanes have drained and the resets have passed, and open
 again for the next frame. The longidle run keeps each idle long enough for
 that, and its resets come 700 cycles into an idle, after every gate has
@@ -205,7 +205,7 @@ of the kit's clock gate cell and prints each run of gated clock pulses. A
 pause of more than one and a half ``clk_pix`` periods ends a run. The
 script ``scripts/gate_idle`` finds the idles of 1,200 ``clk_pix`` cycles or
 more in the drive script (10 us at 8.333 ns) and cuts each at its resets. It
-fails when the run does not pass, when other than 51 gates hold the probe,
+fails when the run does not pass, when other than 55 gates hold the probe,
 or when any gate pulses in the last 256 ``clk_pix`` cycles of an idle part,
 and it prints for each part the cycle from which every gate stayed closed::
 
@@ -414,7 +414,7 @@ unit                        instances
 ``g_slice[N]/link side``    the slice's registers on ``clk_link``
 ``shared/...``              config, status, BIST controller, synchronizers (every
                             ``rawc_sync`` of the block), top glue and the shared link side
-``clock tree/...``          the root tree of each clock, and the tree below each of the 51
+``clock tree/...``          the root tree of each clock, and the tree below each of the 55
                             clock gates, the gate included
 ``physical/...``            fill, decap, tap cells and antenna diodes
 ``unattributed/...``        what none of the rules reaches, with a total line

@@ -223,7 +223,7 @@ foreach chain $stitched {
 control_tree $block scan_en scan_enable $sinks $strip 8 8
 
 # Buffer test_mode to the clock gates' test enables
-# With a gate in every idle unit, test_mode reaches 51 gates across the die.
+# With a gate in every idle unit, test_mode reaches 55 gates across the die.
 # Timing-driven placement has already strung buffers and inverters along it,
 # which are taken away once every gate hangs on the new tree.
 set sinks {}

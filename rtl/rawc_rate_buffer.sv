@@ -57,6 +57,7 @@ module rawc_rate_buffer (
   logic [9:0]  sent_count_pix;
   logic [5:0]  notes_written;
   logic [5:0]  note_flight;
+  logic        clk_note;
 
   // Read side, clk_link
   logic [9:0]  write_gray_link;
@@ -161,11 +162,22 @@ module rawc_rate_buffer (
   assign notes_written = write_accept ? wr_notes : 6'd0;
   assign notes_unsent  = (write_accept ? 6'd0 : wr_notes) | (pix_rst_any ? note_flight : 6'd0);
 
+  // Gate the note pointers apart from the write side
+  // They change once a header, while the write side runs in nearly every
+  // cycle of a frame, where its clock took 1.1 mW for the pointers at the
+  // virus.
+  rawc_clock_gate u_note_gate (
+    .clk       (clk_pix),
+    .enable    (notes_written != 6'd0),
+    .test_mode (test_mode),
+    .gclk      (clk_note)
+  );
+
   for (genvar i = 0; i < 6; i++) begin : g_note
     logic [9:0] note_pointer;
     logic [9:0] note_distance;
 
-    always_ff @(posedge clk_write) begin
+    always_ff @(posedge clk_note) begin
       if (notes_written[i]) begin
         note_pointer <= write_pointer + 10'd1;
       end
