@@ -200,7 +200,8 @@ rate-buffer branches   Each port (``A_CLK`` and ``A_BIST_CLK`` on ``clk_pix``, `
 register trees         The tree builder builds the trunk and the leaves below each chain and
                        below the ``clk_pix`` root. Leaf clusters hold at most eight sinks,
                        Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
-                       balance the gated branches against the ungated ones.
+                       balance the gated branches against the ungated ones. The long wires
+                       of the trees are then buffered.
 balance buffers        After routing, the clock leaves are timed with sign-off's extraction at the
                        slow corner, and the target is that every register lies within 0.23 ns of
                        its clock's latest. A slice's delay chain, under which hang all of its
@@ -215,8 +216,11 @@ balance buffers        After routing, the clock leaves are timed with sign-off's
                        the spread to judge it. On release 1.3's routed design the slices came
                        0.07 to 0.16 ns early; five chain stages moved them, where on the layout
                        of commit e9a8cf6 600 leaf buffers had taken the clock network from 14.6
-                       to 17.1 mW. The spare flops set no latest, because they carry no
-                       function. The leaves of the north edge's port registers (those that
+                       to 17.1 mW. Before that, a tree buffer whose edge at slow exceeds
+                       0.25 ns takes the next stronger cell. The spare flops set no latest,
+                       because they carry no function, and neither do registers more than
+                       0.10 ns after their clock's 99.5th percentile, which sign-off times
+                       as they are. The leaves of the north edge's port registers (those that
                        take ``link_hold`` or drive the lanes) are brought to within 0.10 ns of
                        the latest, so that they stay at the mean arrival of ``clk_link``'s
                        registers, on which the edge's budgets hang, and the stage reads the

@@ -181,6 +181,12 @@ puts "clock tree: [llength $structure] structure cells placed"
 # eight sinks. The skew bound keeps the tree builder from spending skew on
 # timing.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+
+# Buffer the long wires of the trees
+# A gated tree can join clusters that lie far apart. In release 1.6's first
+# layout one sg13g2_buf_16 of a BIST collar's tree drove 544 fF of wire, and
+# the leaves behind it came 0.4 ns after the rest of clk_pix.
+repair_clock_nets
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 puts "clock tree: [llength $gates] clock gates kept"
 if {[llength $gates] != [llength $slice_gates] + [llength $unit_gates]} {

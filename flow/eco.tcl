@@ -24,6 +24,38 @@ set cells_before [logic_cells $block]
 # the north edge 0.11 ns at 144 MHz.
 read_spef $::env(ROUTE_SPEF)
 
+# Free the rows of fill and open the incremental route
+# New and resized cells need room, and the fill comes back in the finish
+# stage.
+remove_fillers
+global_route -start_incremental
+
+# Strengthen overloaded clock buffers
+# The tree builder sizes each buffer from its own estimate of the wires. A
+# buffer whose edge at slow is slower than clock_slew_limit in sign-off's
+# extraction takes the next stronger cell on the same wires, before any leaf
+# is balanced against it. In release 1.6's layout one sg13g2_buf_4 of slice
+# 0's tree drove 226 fF with a 0.37 ns edge, and its leaves came 0.2 ns after
+# the rest of clk_pix, which would have taken some 450 balance buffers.
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16]
+set strengthened 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $stronger $master]} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set slew [get_property $output slew_max_rise]
+    if {$slew <= $clock_slew_limit} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell [dict get $stronger $master]
+    $inst setDoNotTouch $kept
+    puts [format "eco: %s from %s to %s, edge %.3f ns" [get_full_name $cell] $master [dict get $stronger $master] $slew]
+    incr strengthened
+}
+puts "eco: $strengthened clock buffers strengthened"
+
 # Return the delay chain above a clock leaf net, or an empty string
 # The chain's last buffer is prefix_register_delay_N, driving its net
 # prefix_register_delay_N_net.
@@ -78,9 +110,24 @@ foreach clock {clk_pix clk_link} {
             lappend latencies $latency
         }
     }
-    set latest [tcl::mathfunc::max {*}$latencies]
+    # Leave out registers that come well after nearly all of their clock
+    # A leaf behind a long wire of its tree can lie far after the rest, and
+    # balancing every other leaf up to it would take hundreds of buffers.
+    # Registers more than outlier_gap after the clock's 99.5th percentile set
+    # no latest; sign-off times them as they are.
+    set ordered [lsort -real $latencies]
+    set limit [expr {[lindex $ordered [expr {[llength $ordered] * 995 / 1000}]] + $outlier_gap}]
+    set kept {}
+    foreach value $ordered {
+        if {$value <= $limit} {
+            lappend kept $value
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$kept]
     puts [format "eco: %s registers from %.3f to %.3f ns at slow, in sign-off's extraction" $clock \
-        [tcl::mathfunc::min {*}$latencies] $latest]
+        [lindex $ordered 0] [lindex $ordered end]]
+    puts [format "eco: %s balances to %.3f ns, leaving out %d registers after %.3f ns" $clock $latest \
+        [expr {[llength $ordered] - [llength $kept]}] $limit]
 
     # Delay whole delay chains first
     # A slice's pipeline hangs on its own delay chain, and in release 1.3 each
@@ -131,16 +178,10 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 slack_table eco_start
 
-# Free the rows of fill
-# New and resized cells need room, and the fill comes back in the finish
-# stage.
-remove_fillers
-
 # Buffer any scan port left bare
 # The clock-tree stage buffers every port, so this finds none unless a
 # repair took a buffer away. A port net may also hold an antenna diode, so
 # any buffer on it counts.
-global_route -start_incremental
 set buffered 0
 foreach port [get_ports {scan_in* scan_out*}] {
     set name [get_full_name $port]

@@ -210,3 +210,10 @@ set balance_cell sg13g2_buf_2
 set balance_wide 40.0
 set balance_wide_cell sg13g2_buf_4
 set balance_step 0.12
+# A clock buffer whose edge at slow exceeds clock_slew_limit in sign-off's
+# extraction of the routed design takes the next stronger cell first. The
+# next slowest edge of the trees was 0.20 ns.
+set clock_slew_limit 0.25
+# Registers more than outlier_gap after their clock's 99.5th percentile set no
+# latest for the balancing.
+set outlier_gap 0.10
