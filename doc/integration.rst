@@ -405,20 +405,17 @@ Eight chains shift on the functional clocks at the 40 ns shift period with
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,119   slice 0 BIST collar to slice 0 predictor
-1      clk_pix     1,119   slice 0 rate control to slice 1 entropy coder
-2      clk_pix     1,120   slice 1 row buffer to a spare flop of the shared
-                           south group (``spare_shared_south_sdfrbpq_1``)
-3      clk_pix     1,119   a spare flop of the shared south group
-                           (``spare_shared_south_sdfrbpq_2``) to slice 3's
-                           register of returned notes
-4      clk_pix     1,119   a spare flop of the status group
-                           (``spare_status_2_sdfrbpq_4``) to slice 2 rate
+0      clk_pix     1,120   slice 0 BIST collar to slice 1 rate control
+1      clk_pix     1,120   slice 0 row buffer to slice 1 row buffer
+2      clk_pix     1,120   slice 1 BIST collar to the configuration registers
+3      clk_pix     1,120   the configuration registers to slice 3 BIST collar
+                           (the second stage of its fail synchronizer)
+4      clk_pix     1,120   slice 2 rate buffer's write side to slice 2 rate
                            control
-5      clk_pix     1,120   slice 2 rate control to slice 3 rate control
-6      clk_link    672     slice 0 rate buffer's read side to slice 2 BIST
-                           collar
-7      clk_link    673     slice 1 rate buffer's read side to a spare flop of
+5      clk_pix     1,120   slice 2 rate control to slice 3 packer
+6      clk_link    672     slice 1 rate buffer's read side to slice 0 rate
+                           buffer's read side
+7      clk_link    673     slice 0 BIST collar's link side to a spare flop of
                            lane 3 (``spare_link_3_sdfrbpq_2``)
 =====  ==========  ======  ===================================================
 
