@@ -208,8 +208,13 @@ proc control_tree {block port label sinks strip port_loads group_size} {
         $buffer setPlacementStatus PLACED
         lappend buffers $buffer
     }
+    # Keep the buffers and their wires from repair
+    # Repair saw a constant net and once split a group's long wire with an
+    # sg13g2_buf_2, whose 1.4 ns edge at the far gate broke the transition
+    # limit, where the group's sg13g2_buf_16 drives the whole wire in time.
     foreach buffer $buffers {
         $buffer setDoNotTouch 1
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
     }
 }
 
