@@ -67,13 +67,14 @@ command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/set
 says = "FAIL  spare group link_1: 0 spares"
 needs = ["build/pnr/6_detail_place.def"]
 
-# The west and east status groups moved 600 um apart in the placed DEF,
-# which leaves the cone cells between them short of XOR-type spares within
-# their reach. In the layout of the 144 MHz grade any two of the three
-# status groups cover the cone, so moving one alone breaks nothing.
+# Every status group moved out of the status set's way in the placed DEF:
+# the west and east groups 600 um apart and the further ones 900 um north,
+# which leaves the cone's cells short of XOR-type spares within their reach.
+# In release 1.6's layout the status set has five groups, and the further
+# ones alone still cover the cone when only the west and east groups move.
 [[fault]]
 name = "spare_group_out_of_reach"
-build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_west -600 0 status_east 600 0"
+build = "python3 tests/faults/move_spare_group build/pnr/6_detail_place.def status_west -600 0 status_east 600 0 status_0 0 900 status_1 0 900 status_2 0 900"
 command = "python3 scripts/check_floorplan build/pnr/6_detail_place.def flow/settings.tcl"
 says = "FAIL  status set: at least 12 spare xor2 or xnor2 within reach of each"
 needs = ["build/pnr/6_detail_place.def"]
