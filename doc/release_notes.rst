@@ -3,8 +3,8 @@ Release notes
 
 Every release of ``rawc`` keeps release 1.0's outline, pins, taps and
 abstract, so the block stays in your floorplan as it was from one release to
-the next. Releases 1.0, 1.2, 1.3, 1.4 and 1.5 are full layouts built from
-the RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
+the next. Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6 are full layouts built
+from the RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
 database: 1.1 into release 1.0's, and 1.3.1 and 1.3.2 into release 1.3's.
 Each release is signed off from a clean checkout with ``--release``, and its
 release record gives that run. The README lists the releases with their
@@ -18,6 +18,48 @@ of the RTL, with no patch behind them. The patches of ``eco/row_rules/`` and
 the sign-off configurations of releases 1.3.1 and 1.3.2 are therefore found
 only at those releases' tags, and you rebuild both from there
 (*Rebuilding a release*).
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of release 1.5 and is a new layout of the
+mended RTL, signed off at both grades. It keeps release 1.0's outline, pins,
+taps and abstract. For you it changes the following:
+
+* Rate control takes the zero step when the step index passes 15, where it
+  took table entry 15 before. With the reset table nothing changes, and with
+  a table whose entry 15 lies below 13 the stream differs from release
+  1.5's. The committed bits then lead the budget line by under 19 words, so
+  a 1,000-cycle ``link_hold`` no longer overflows a rate buffer with any
+  legal table. Release 1.5 overflowed it at 8 bpp with the zero table on
+  noise (*Integration*, section Link hold).
+* The long hold is allowed once a lane has run dry, with ``link_valid`` low
+  in a cycle in which ``link_hold`` is low, and ``link_hold`` has stayed low
+  since. Release 1.5 stated it for a buffer near empty, which you could not
+  see at the ports.
+* The notes of H4 (bits 6 to 10 and 28) are cleared only once the header
+  that carries them has left whole, and the notes of a header that a frame
+  start, a full rate buffer or a link reset cuts wait for the next header.
+  Release 1.5 lost them with the cut header (*Interface*, section Lanes).
+* The scan stitch keeps synchronizer first stages off both ends of every
+  chain. Release 1.5's chains had none at either end, and neither have
+  this release's.
+* The documents now say what the block does with ``scan_out`` in
+  functional use, with ``link_valid`` under a hold and in the first cycles
+  after a reset port falls, with BUDGET values across 32 bits, with bit 9
+  after both resets, and with a BIST that waits through a link reset, and
+  how cycles around a reset are counted.
+
+* The block has 55 clock gates: each rate buffer has one for the notes'
+  pointers.
+
+The notes take 1,697 more synthesized cells (38,563). The clock-tree stage
+now buffers the long wires of the trees, and the routed ECO balances the
+clock leaves without the spare flops and without the few registers far
+after the rest of their clock (*Floorplan*, section Clock structure). The
+figures come from the whole sign-off with ``--record`` of commit d062380's
+layout at both grades, and ``runs/release_1_6.rst`` gives them against
+release 1.5.
 
 Release 1.5
 -----------
