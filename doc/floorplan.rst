@@ -431,38 +431,44 @@ lane output registers to the ``link_*`` outputs         +1.13 ns       +0.67 ns 
 is unchanged (+0.100 ns at fast). Every class but the ports lies in logic
 that synthesis mapped for 8.333 ns. Synthesis at the grade's period was
 tried first, because it changes no RTL and no port behaviour, and with the
-rest of the flow unchanged it closed every class. The grade's layout, timed
-by sign-off at 144 MHz, has these classes at the bottom:
+rest of the flow unchanged it closed every class. Release 1.6's layout,
+timed at 144 MHz with sign-off's extraction at slow in func, has these
+classes at the bottom (the first and the output ports are sign-off's own
+worst items, the others the worst endpoint of each class):
 
 ===============================================  ==============  ===========================================
 path class                                       144 MHz,        what is left of the cause
                                                  grade's layout
 ===============================================  ==============  ===========================================
-``link_hold`` to the lane output registers       +0.041 ns       0.255 ns between the clock at the budget's
-                                                                 reference and at the capture register, and
-                                                                 1.42 ns of buffer tree and enable logic
-reconstruct loop (``ahead_gradient_wrap``)       +0.050 ns       compare on *a* into the wrap select
-``low_half`` of the lane output stage            +0.090 ns       the same ``link_hold`` tree
-slice clock gate enables                         +0.100 ns       busy flag and reset terms
-BIST controller state                            +0.100 ns       March element decode
-row buffer read to its capture registers         +0.380 ns       access at slow less the lead
-rate buffer read to its capture registers        +0.396 ns       access at slow less the lead
-lane output registers to the ``link_*`` outputs  +0.396 ns       port buffers at the north pins
-``pix_*`` to the first registers                 +1.489 ns       port buffers at the south pins
+slice clock gate enables                         +0.058 ns       busy flag and reset terms into the gate's
+                                                                 latch
+``link_hold`` to the lane output registers       +0.156 ns       the derate on the whole ``clk_link`` path
+                                                                 and 1.4 ns of buffer tree and enable logic
+rate buffer read to its capture registers        +0.174 ns       access at slow less the lead
+reconstruct loop (``ahead_gradient_wrap``)       +0.194 ns       compare on *a* into the wrap select
+lane output registers to the ``link_*`` outputs  +0.259 ns       port buffers at the north pins
+row buffer read to its capture registers         +0.301 ns       access at slow less the lead
+``low_half`` of the lane output stage            +0.418 ns       the same ``link_hold`` tree
+BIST controller state                            +0.609 ns       March element decode
+``pix_*`` to the first registers                 +1.066 ns       port buffers at the south pins
 ===============================================  ==============  ===========================================
 
-The north edge stays the thinnest class. Of the 0.255 ns between the clock at
-the budget's reference register and at the capture register, 0.206 ns is
-the 5% derate on the whole 2.1 ns clock path, late at the reference and
-early at the capture, which sign-off does not credit back at a port because
-the two paths share no clock pin. Only 0.049 ns is skew. Bringing the lane
-output registers to the clock's mean would therefore win 0.05 ns at most,
-and a trial of it in the routed repair stage found no register more than
-0.05 ns before the mean. A larger gain would need a shorter ``clk_link``
-latency, which the macros' lead rules out, or ``link_hold`` registered
-before it holds the lanes, which changes what the ports do. Neither is
-taken. The grade's record, *The 144 MHz grade*, gives each class before and
-after and the trials.
+Release 1.5's layout had the north edge thinnest, at +0.041 ns, and the
+loop at +0.050 ns. In release 1.6's the routed ECO keeps the lane output
+registers at the mean arrival of ``clk_link``'s registers (section Clock
+structure).
+
+In release 1.5's layout, of the 0.255 ns between the clock at the budget's
+reference register and at the capture register, 0.206 ns is the 5% derate on
+the whole 2.1 ns clock path, late at the reference and early at the capture,
+which sign-off does not credit back at a port because the two paths share no
+clock pin. Only 0.049 ns is skew. Bringing the lane output registers to the
+clock's mean would therefore win 0.05 ns at most, and a trial of it in the
+routed repair stage found no register more than 0.05 ns before the mean. A
+larger gain would need a shorter ``clk_link`` latency, which the macros'
+lead rules out, or ``link_hold`` registered before it holds the lanes, which
+changes what the ports do. Neither is taken. The grade's record, *The 144
+MHz grade*, gives each class before and after and the trials.
 
 The macros' read paths keep the lead of the early macro clock. With the
 access figures of Early macro clock and the least lead built on the grade's

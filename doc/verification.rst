@@ -494,18 +494,18 @@ logs to ``build/checks/gGRADE/STEP.log``. The target prints a verdict for
 every step and fails when any step fails. A run takes about three and a half
 minutes, most of it for the power cases.
 
-On release 1.5's final layout (3bfe3e0) both grades pass every step in
+On release 1.6's final layout (d062380) both grades pass every step in
 ``make signoff``, each against its own sign-off run:
 
 =========  =========  =========
 case       120 MHz    144 MHz
 =========  =========  =========
-virus      106.36 mW  127.63 mW
-workload   72.99 mW   87.58 mW
-idle       6.96 mW    8.35 mW
-average    67.20 mW   80.51 mW
+virus      107.44 mW  128.92 mW
+workload   73.86 mW   88.62 mW
+idle       7.91 mW    9.49 mW
+average    68.08 mW   81.56 mW
            at 96 fps  at 115 fps
-average    25.79 mW   27.17 mW
+average    26.71 mW   28.29 mW
            at 30 fps  at 30 fps
 =========  =========  =========
 

@@ -48,6 +48,13 @@ e9572a7+    sign-off        +0.016   0.000     +0.083    0.000     n/a        0 
 3bfe3e0     sign-off        +0.041   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (144 MHz; faults failed, figures recorded)
 73954df     sign-off        +0.507   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (release run, 120 MHz)
 73954df     sign-off        +0.041   0.000     +0.094    0.000     n/a        0      891,607       release_1_5.rst (release run, 144 MHz)
+3d025e6     routed, ECO     +0.105   0.000     +0.110    0.000     0          0      941,233       release_1_6.rst (144 MHz, flow's timing)
+45d8dbe     routed, ECO     -0.041   -0.151    +0.104    0.000     0          0      955,804       release_1_6.rst (144 MHz, north edge short)
+e2d4b19     sign-off        +0.515   0.000     +0.043    0.000     n/a        0      957,644       release_1_6.rst (120 MHz; power over target)
+4f74673+    routed, ECO     +0.219   0.000     +0.096    0.000     0          0      961,516       release_1_6.rst (144 MHz, 1,181 balance buffers)
+a19de64     sign-off        n/a      n/a       n/a       n/a       n/a        n/a    937,597       release_1_6.rst (120 MHz; transition failed, stopped)
+d062380     sign-off        +0.543   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (120 MHz; faults failed, figures recorded)
+d062380     sign-off        +0.058   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (144 MHz; figures recorded)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 From release 1.5 a row's setup and hold are those of the grade that it
