@@ -59,7 +59,10 @@ clock leaves without the spare flops and without the few registers far
 after the rest of their clock (*Floorplan*, section Clock structure). The
 figures come from the whole sign-off with ``--record`` of commit d062380's
 layout at both grades, and ``runs/release_1_6.rst`` gives them against
-release 1.5.
+release 1.5. The sign-off command passes at both grades, but the final
+layout's cells fill 61.6% of the free area, over the 60% of the project's
+floorplan check, and sign-off's clock skew of 0.277 ns is over the plan's
+0.25 ns, so release 1.6 is not signed off in full.
 
 Release 1.5
 -----------

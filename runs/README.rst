@@ -55,6 +55,8 @@ e2d4b19     sign-off        +0.515   0.000     +0.043    0.000     n/a        0 
 a19de64     sign-off        n/a      n/a       n/a       n/a       n/a        n/a    937,597       release_1_6.rst (120 MHz; transition failed, stopped)
 d062380     sign-off        +0.543   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (120 MHz; faults failed, figures recorded)
 d062380     sign-off        +0.058   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (144 MHz; figures recorded)
+b2f8a17     sign-off        +0.543   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (release run, 120 MHz)
+b2f8a17     sign-off        +0.058   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (release run, 144 MHz)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 From release 1.5 a row's setup and hold are those of the grade that it

@@ -253,3 +253,26 @@ Not checked
   its last pair; the RTL's rate buffers, measured in the hold run with a
   probe that was not kept, peaked at 491 or 492 words.
 
+Release run
+-----------
+
+The release run took a clean checkout of b2f8a17 beside the lock, into an
+empty build folder, and ran ``make finish`` (361 s) and ``make signoff
+SIGNOFF_FLAGS=--release`` (3,940 s). Its final DEF and netlist equal the
+working build's byte for byte, and the views, pictures and recorded figures
+came out equal to the committed ones::
+
+    SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels
+    grade checks: PASS, all 6 steps
+    SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels
+    grade checks: PASS, all 6 steps
+    PASS  drc          3 of 3 items passed, 1896 s      (the kit's extra rules)
+    FAIL  placed cells with spares 945,223 um2 fill 61.6% of the free area, the spares 23,990 um2 (1.56%), at most 60%
+    FAIL  middle band: cells fill 65.7% of 416,927 um2 (65% allowed)
+    check_floorplan: FAILED, 3 checks
+    signoff rc=2 3940 s
+
+Both grades' lock checks passed. The floorplan check stopped the target
+before scan shift, which then ran on the same checkout's final netlist and
+passed. The release is therefore not signed off in full: the cell fill and
+the clock skew stand in ``signoff/pending``.
