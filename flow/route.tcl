@@ -73,7 +73,7 @@ slack_table groute
 macro_hold groute
 # The incremental route after hold repair can reroute a net round the
 # congestion and break the transition limit on it, so a second round follows.
-for {set round 1} {$round <= 2 && ($worst_setup < 0 || $worst_hold < 0)} {incr round} {
+for {set round 1} {$round <= 3 && ($worst_setup < 0 || $worst_hold < 0)} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.05

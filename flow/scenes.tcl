@@ -37,6 +37,22 @@ proc read_stage {file {modes {func shift bist}}} {
     }
     set_mode func
     source $::platform/setRC.tcl
+    cut_resistance
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# Give the cuts the resistance of the technology LEF
+# The platform's wire values set every cut from Via1 to Via4 to 2 ohms, a
+# tenth of the LEF's 20, which sign-off's extraction uses. A clock leaf's
+# stack of cuts to each register then counted for little: on release 1.6's
+# routed design, the flow's extraction read the spread of clk_link's
+# registers 0.15 ns narrower than sign-off's. The estimates also read the
+# platform's extraction rules. set_layer_rc takes kilohms, the libraries'
+# unit.
+proc cut_resistance {} {
+    foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 # Read the constraints again, so that port budgets follow the built tree
