@@ -50,9 +50,13 @@ global_placement -timing_driven -density $place_density -random_seed 1
 
 # Regroup the constant pins by location
 # The groups above follow the names, so a tie may still serve pins far apart.
-# Each value's pins are binned in squares of 40 um, and every run of up to
-# tie_loads pins in a bin gets a tie of its own at the run's centre.
+# Each value's pins are binned in strips of 40 um from south to north and
+# taken from west to east, and every run of up to tie_loads pins that spans
+# at most tie_run um gets a tie of its own at the run's centre. Squares of 40
+# um left a part-filled tie in nearly every square: 1,724 ties for 9,365
+# pins, where 1,171 can serve them.
 set bin [expr {round(40.0 * [dbu])}]
+set run_limit [expr {round($tie_run * [dbu])}]
 set spread 0
 set count 0
 dict for {master loads} $constant_loads {
@@ -68,13 +72,22 @@ dict for {master loads} $constant_loads {
         set box [$term getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $term $x $y]
+        dict lappend bins [expr {$y / $bin}] [list $term $x $y]
     }
     set index 0
-    foreach key [lsort [dict keys $bins]] {
+    foreach key [lsort -integer [dict keys $bins]] {
         set members [lsort -integer -index 1 [dict get $bins $key]]
-        for {set first 0} {$first < [llength $members]} {incr first $tie_loads} {
-            set run [lrange $members $first [expr {$first + $tie_loads - 1}]]
+        set runs {}
+        set run {}
+        foreach member $members {
+            if {[llength $run] == $tie_loads || ([llength $run] && [lindex $member 1] - [lindex $run 0 1] > $run_limit)} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $member
+        }
+        lappend runs $run
+        foreach run $runs {
             set name "constant_[string range $master 10 end]_$index"
             set tie [odb::dbInst_create $block [$db findMaster $master] $name]
             set net [odb::dbNet_create $block ${name}_net]

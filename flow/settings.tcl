@@ -76,13 +76,18 @@ set tap_length 20.0
 set tap_heights [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
 
 # Placement
+# Repairs use no latch (sg13g2_dlh*, sg13g2_dll*), but hold repair may take
+# the delay cells sg13g2_dlygate4sd*, which give more delay for their area
+# than a chain of sg13g2_buf_1.
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfbbp_1
-    sg13g2_dfrbpq_* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 }
 set place_density 0.62
 # Each tie cell drives at most this many pins, Liberty's fanout limit.
 set tie_loads 8
+# A tie's pins lie within this many um from west to east.
+set tie_run 80.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
