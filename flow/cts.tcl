@@ -210,12 +210,11 @@ macro_hold cts
 clock_report cts
 
 # Repair setup, then hold, with more hold margin at the macros and inputs
-set hold_margin 0.05
 hold_guard 1
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_target
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 puts "clock tree: hold repair added $hold_buffers cells"
 detailed_placement

@@ -274,7 +274,7 @@ puts "eco: $buffered scan ports buffered"
 # a BIST compare in a link-side collar, whose weak inverters drive 180 fF,
 # read 0.30 ns worse.
 hold_guard 1
-repair_routed 0.5 0.05 $extraction 15 $report_dir/eco_drc.rpt
+repair_routed 0.5 $hold_target $extraction 15 $report_dir/eco_drc.rpt
 hold_guard 0
 
 # Check the routes and antennas after the repair

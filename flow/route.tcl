@@ -54,7 +54,7 @@ foreach net_name {VDD VSS} {
 estimate_parasitics -placement
 slack_table cts_modes
 hold_guard 1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_target
 detailed_placement
 check_placement
 
@@ -76,7 +76,7 @@ macro_hold groute
 for {set round 1} {$round <= 3 && ($worst_setup < 0 || $worst_hold < 0)} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_target
     detailed_placement
     global_route -start_incremental
     global_route -end_incremental

@@ -167,19 +167,26 @@ proc macro_hold {stage} {
     puts [join $lines \n]
 }
 
-# Add hold margin at the macros and the input registers, or take it away
+# Add hold margin as uncertainty, or take it away
+# Every register gets hold_margin over the constraints' uncertainty, so that
+# the repairs can aim at hold_target and pad no end that meets it: with a
+# margin of 0.05 ns in the repair itself, the routed repair of release 1.6
+# padded 1,052 such ends for crosstalk, which sign-off does not time, with
+# 1,659 buffers.
 # The macros get 0.1 ns more, because their Liberty hold is large and rests on
 # abstract models. The registers behind the input ports get 0.15 ns more,
 # because their hold is checked against a reference register far across a
 # tree of some 3 ns, whose derates sign-off reads on different parasitics.
 proc hold_guard {on} {
     set base 0.05
+    set margin [expr {$on ? $::hold_margin : 0}]
     set inputs [get_pins -of_objects [get_cells -of_objects \
         [get_fanout -from [get_ports {pix_* link_hold scan_in*}] -endpoints_only]] -filter "name == CLK"]
     foreach mode $::modes {
         set_mode $mode
-        set_clock_uncertainty -hold [expr {$base + ($on ? 0.1 : 0)}] [get_pins *u_macro/*CLK]
-        set_clock_uncertainty -hold [expr {$base + ($on ? 0.15 : 0)}] $inputs
+        set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
+        set_clock_uncertainty -hold [expr {$base + $margin + ($on ? 0.1 : 0)}] [get_pins *u_macro/*CLK]
+        set_clock_uncertainty -hold [expr {$base + $margin + ($on ? 0.15 : 0)}] $inputs
     }
     set_mode func
 }

@@ -88,6 +88,11 @@ set place_density 0.62
 set tie_loads 8
 # A tie's pins lie within this many um from west to east.
 set tie_run 80.0
+# Hold repairs work to hold_margin past the constraints' uncertainty, which
+# they add to it, and aim at hold_target, just under 0, so that they pad no
+# end that meets it for crosstalk, which sign-off does not time.
+set hold_margin 0.02
+set hold_target -0.001
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
