@@ -199,13 +199,14 @@ set clock_chain_cell sg13g2_buf_8
 set clock_root_cell sg13g2_buf_16
 set gate_delay_buffers 6
 set link_delay_buffers 6
-# Clock leaves whose earliest register lies further than branch_spread before
-# the latest, in sign-off's extraction of the routed design, get a balance
-# buffer for each balance_step of the shortfall. The routed repairs that
-# follow moved the spread by up to 0.02 ns, which leaves the plan's 0.25 ns.
-# The balance buffers are small, because every one of them switches in each
+# Registers that lie further than branch_spread before the latest, in
+# sign-off's extraction of the routed design, are raised by balance buffers,
+# as high in the tree as the registers below can all take them. The routed
+# repairs that follow, and the buffers' own delays, moved the spread by up to
+# 0.03 ns, which leaves the plan's 0.25 ns. The balance
+# buffers of leaves are small, because every one of them switches in each
 # clock cycle: as sg13g2_buf_8 the first 878 of them took 10.5 mW at the virus.
-set branch_spread 0.23
+set branch_spread 0.21
 # The leaves of the north edge's port registers are brought closer, to within
 # port_spread of the latest, so that they stay at the mean arrival of
 # clk_link's registers once the others are balanced.
@@ -220,6 +221,12 @@ set balance_cell sg13g2_buf_2
 set balance_wide 40.0
 set balance_wide_cell sg13g2_buf_4
 set balance_step 0.12
+# A buffer above the leaves, beside its net's driver, delays its subtree by
+# about trunk_step, as a delay chain's sg13g2_buf_8 stage does.
+set trunk_step 0.10
+# No register is raised by more than its launched paths' worst setup slack,
+# read on sign-off's extraction of the routed design, less setup_guard.
+set setup_guard 0.05
 # A clock buffer whose edge at slow exceeds clock_slew_limit in sign-off's
 # extraction of the routed design takes the next stronger cell first. The
 # next slowest edge of the trees was 0.20 ns.
