@@ -12,3 +12,10 @@ proc repair_routed {setup_margin hold_margin extraction design_margin drc_file} 
 proc check_routes {drc_file} {
     detailed_route -check_only -output_drc $drc_file
 }
+
+# Have the estimates read the extraction rules
+# Without a rules file the layout tool estimates wires from the platform's
+# per-layer values alone.
+proc read_estimate_rules {rules} {
+    set_extraction_rules_file $rules
+}
