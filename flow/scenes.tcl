@@ -38,7 +38,7 @@ proc read_stage {file {modes {func shift bist}}} {
     set_mode func
     source $::platform/setRC.tcl
     cut_resistance
-    set_extraction_rules_file $::platform/rcx_patterns.rules
+    read_estimate_rules $::platform/rcx_patterns.rules
 }
 
 # Give the cuts the resistance of the technology LEF
