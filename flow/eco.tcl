@@ -39,6 +39,15 @@ global_route -start_incremental
 # which would have taken some 450 balance buffers. An edge is judged at the
 # far end of the wire too: an sg13g2_inv_8 of a BIST collar's tree left its
 # edge at 0.23 ns and drove 1,583 um of wire, at whose end it took 0.39 ns.
+# The edge allowed at a pin of a tree net: clock_pin_slew_limit at a
+# register's clock pin, clock_slew_limit at the tree's own cells
+proc clock_pin_limit {pin} {
+    if {[get_property $pin is_register_clock]} {
+        return $::clock_pin_slew_limit
+    }
+    return $::clock_slew_limit
+}
+
 set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
     sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 \
     sg13g2_inv_8 sg13g2_inv_16]
@@ -47,11 +56,16 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_
     set master [get_property $cell ref_name]
     if {![dict exists $stronger $master]} continue
     set output [get_pins -of_objects $cell -filter "direction == output"]
+    set over 0
     set slew 0.0
     foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set edge [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set slew [expr {max($slew, $edge)}]
+        if {$edge > [clock_pin_limit $pin]} {
+            set over 1
+        }
     }
-    if {$slew <= $clock_slew_limit} continue
+    if {!$over} continue
     set inst [sta::sta_to_db_inst $cell]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -77,7 +91,7 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set far {}
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_limit} {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > [clock_pin_limit $pin]} {
             lappend far $pin
         }
     }
@@ -434,6 +448,21 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 puts "eco: $buffered scan ports buffered"
 
+# Repair the nets that the routes lengthened
+# The routed repair below buffers a net only where it breaks a limit in the
+# flow's extraction, and the detailed router can take a net far round the
+# crowded north edge: one ran 2,454 um between pins 644 um apart, with a
+# 0.90 ns edge here and 1.01 ns in sign-off. The same margins as before
+# routing hold such nets to 0.8 ns here, ahead of the routed repair, which
+# then times the new buffers: buffered after it instead, slice 3's
+# reconstruct loop kept +0.009 ns at 144 MHz, against +0.039 ns.
+extract_parasitics {*}$extraction -for_timing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 15
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
 # Repair on the routed database
 # The setup margin covers sign-off's maximum RC, 12% above the nominal extraction
 # here. On it one path read 0.21 ns worse than in the flow, and in release 1.2
@@ -442,6 +471,7 @@ puts "eco: $buffered scan ports buffered"
 hold_guard 1
 repair_routed 0.5 $hold_target $extraction 15 $report_dir/eco_drc.rpt
 hold_guard 0
+
 
 # Check the routes and antennas after the repair
 file delete -force $report_dir/eco_drc.rpt

@@ -231,6 +231,10 @@ set setup_guard 0.05
 # extraction of the routed design takes the next stronger cell first. The
 # next slowest edge of the trees was 0.20 ns.
 set clock_slew_limit 0.25
+# At a register's clock pin the edge at slow stays within clock_pin_slew_limit:
+# sign-off holds those pins to 150 ps at typical, which is about 0.19 ns at
+# slow, and a far register of one leaf once had 0.219 ns there.
+set clock_pin_slew_limit 0.18
 # Registers more than outlier_gap after their clock's 99.5th percentile set no
 # latest for the balancing.
 set outlier_gap 0.10
