@@ -1,34 +1,34 @@
 name,figure,value
 rawc,bench_cycles,26831
 rawc,bench_pixels_per_cycle,8
-rawc,cell_area_um2,945223
+rawc,cell_area_um2,904878
 rawc,core_area_um2,3.31887e+06
 rawc,die_area_um2,3.40062e+06
 rawc,excepted_endpoints,8637
 rawc,exceptions,25
-rawc,hold_slack_ns,0.072935
+rawc,hold_slack_ns,0.050212
 rawc,max_delays_ns,8
 rawc,period_ns,8.333
-rawc,power_mw,107.442
-rawc,setup_slack_ns,0.542526
+rawc,power_mw,105.833
+rawc,setup_slack_ns,0.533157
 rawc,synth_cells,38563
 rawc,timed_endpoints,61240
-rawc,wire_length_um,3.60149e+06
+rawc,wire_length_um,3.59057e+06
 rawc-144,bench_cycles,26832
 rawc-144,bench_pixels_per_cycle,8
-rawc-144,cell_area_um2,945223
+rawc-144,cell_area_um2,904878
 rawc-144,core_area_um2,3.31887e+06
 rawc-144,die_area_um2,3.40062e+06
 rawc-144,excepted_endpoints,8637
 rawc-144,exceptions,25
-rawc-144,hold_slack_ns,0.072935
+rawc-144,hold_slack_ns,0.050212
 rawc-144,max_delays_ns,6.667
 rawc-144,period_ns,6.944
-rawc-144,power_mw,128.932
-rawc-144,setup_slack_ns,0.05822
+rawc-144,power_mw,127.002
+rawc-144,setup_slack_ns,0.038757
 rawc-144,synth_cells,38563
 rawc-144,timed_endpoints,61240
-rawc-144,wire_length_um,3.60149e+06
+rawc-144,wire_length_um,3.59057e+06
 rawc-row-rules,bench_cycles,26831
 rawc-row-rules,bench_pixels_per_cycle,8
 rawc-row-rules,cell_area_um2,879195
