@@ -202,29 +202,39 @@ register trees         The tree builder builds the trunk and the leaves below ea
                        Liberty's fanout limit. Skew is bounded at 0.15 ns, and the trees
                        balance the gated branches against the ungated ones. The long wires
                        of the trees are then buffered.
-balance buffers        After routing, the clock leaves are timed with sign-off's extraction at the
-                       slow corner, and the target is that every register lies within 0.23 ns of
-                       its clock's latest. A slice's delay chain, under which hang all of its
-                       registers and its row buffers' capture gates, first gets sg13g2_buf_8
-                       stages between its last two buffers: as many as cover its earliest
-                       register's shortfall, while its latest register stays 0.02 ns before its
-                       clock's latest. Each stage's delay is read off the chain's own stages
-                       (0.10 ns). A leaf net whose earliest register is still short then gets
-                       one sg13g2_buf_2 (sg13g2_buf_4 where its registers span more than 40 um)
-                       for each 0.12 ns of the shortfall. The tree builder balances the gated
-                       branches coarsely, and the flow's own extraction reads too little of
-                       the spread to judge it. On release 1.3's routed design the slices came
-                       0.07 to 0.16 ns early; five chain stages moved them, where on the layout
-                       of commit e9a8cf6 600 leaf buffers had taken the clock network from 14.6
-                       to 17.1 mW. Before that, a tree buffer whose edge at slow exceeds
-                       0.25 ns takes the next stronger cell. The spare flops set no latest,
-                       because they carry no function, and neither do registers more than
-                       0.10 ns after their clock's 99.5th percentile, which sign-off times
-                       as they are. The leaves of the north edge's port registers (those that
-                       take ``link_hold`` or drive the lanes) are brought to within 0.10 ns of
-                       the latest, so that they stay at the mean arrival of ``clk_link``'s
-                       registers, on which the edge's budgets hang, and the stage reads the
-                       constraints again after the buffers, before its timing repairs.
+balance buffers        After routing, the trees are timed with sign-off's extraction at the
+                       slow corner. First, a tree buffer or inverter whose edge at slow
+                       exceeds 0.25 ns at a pin of its net, or 0.18 ns at a register's clock
+                       pin (sign-off's 150 ps at typical), takes the next stronger cell, and
+                       the loads that a net of the strongest cell still reaches with such an
+                       edge move to a copy of its driver, fed from the same net and placed
+                       halfway to them. The target is then that every register lies within
+                       0.21 ns of its clock's latest. A slice's delay chain, under which hang
+                       all of its registers and its row buffers' capture gates, first gets
+                       sg13g2_buf_8 stages between its last two buffers: as many as cover
+                       its earliest register's shortfall, while its latest register stays
+                       0.02 ns before its clock's latest (each stage 0.10 ns, read off the
+                       chain). The stage then walks each tree from the clock pin down: a net
+                       whose registers below can all take it gets buffers for its earliest
+                       register's shortfall, and what is still short goes to the nets below.
+                       A net high in the tree gets sg13g2_buf_8 stages (sg13g2_buf_16 after
+                       a 16-drive cell) beside its driver, 0.10 ns each; a net of registers
+                       alone gets one sg13g2_buf_2 (sg13g2_buf_4 where its registers span
+                       more than 40 um) at their centre for each 0.12 ns. No register is
+                       raised past the clock's latest, nor by more than its launched paths'
+                       worst setup slack at the 144 MHz pair less 0.05 ns, and nets with a
+                       macro clock pin keep their timing. The tree builder balances the
+                       gated branches coarsely and reads the routed trees from its own
+                       estimates; balancing leaf by leaf took 768 buffers on one trial
+                       routed design, and 12 to 19 nets took 14 to 33 buffers by subtrees.
+                       The spare flops set no latest, because they carry no function, and
+                       neither do registers more than 0.10 ns after their clock's 99.5th
+                       percentile, which sign-off times as they are. The leaves of the north
+                       edge's port registers (those that take ``link_hold`` or drive the
+                       lanes) are brought to within 0.10 ns of the latest, so that they stay
+                       at the mean arrival of ``clk_link``'s registers, on which the edge's
+                       budgets hang, and the stage reads the constraints again after the
+                       buffers, before its timing repairs.
 layers                 Clock nets route on Metal3 to Metal5 with the default rule.
 =====================  ===========================================================================
 
@@ -431,32 +441,36 @@ lane output registers to the ``link_*`` outputs         +1.13 ns       +0.67 ns 
 is unchanged (+0.100 ns at fast). Every class but the ports lies in logic
 that synthesis mapped for 8.333 ns. Synthesis at the grade's period was
 tried first, because it changes no RTL and no port behaviour, and with the
-rest of the flow unchanged it closed every class. Release 1.6's layout,
-timed at 144 MHz with sign-off's extraction at slow in func, has these
-classes at the bottom (the first and the output ports are sign-off's own
-worst items, the others the worst endpoint of each class):
+rest of the flow unchanged it closed every class. Release 1.7's layout has
+these classes at the bottom at 144 MHz, each the worst endpoint of the class
+in sign-off's timing at slow in func:
 
 ===============================================  ==============  ===========================================
 path class                                       144 MHz,        what is left of the cause
                                                  grade's layout
 ===============================================  ==============  ===========================================
-slice clock gate enables                         +0.058 ns       busy flag and reset terms into the gate's
-                                                                 latch
-``link_hold`` to the lane output registers       +0.156 ns       the derate on the whole ``clk_link`` path
+reconstruct loop (``rounded``)                   +0.043 ns       seven buffers on one net of high fan-out,
+                                                                 mapped for 6.944 ns
+``link_hold`` to the lane output registers       +0.070 ns       the derate on the whole ``clk_link`` path
                                                                  and 1.4 ns of buffer tree and enable logic
-rate buffer read to its capture registers        +0.174 ns       access at slow less the lead
-reconstruct loop (``ahead_gradient_wrap``)       +0.194 ns       compare on *a* into the wrap select
-lane output registers to the ``link_*`` outputs  +0.259 ns       port buffers at the north pins
-row buffer read to its capture registers         +0.301 ns       access at slow less the lead
-``low_half`` of the lane output stage            +0.418 ns       the same ``link_hold`` tree
-BIST controller state                            +0.609 ns       March element decode
-``pix_*`` to the first registers                 +1.066 ns       port buffers at the south pins
+rate-buffer read-side clock gate enables         +0.111 ns       the link reset's synchronizer across the
+                                                                 die into the gate's latch, at the gate's
+                                                                 early clock pin
+rate buffer read to its capture registers        +0.142 ns       access at slow less the lead
+row buffer read to its capture registers         +0.353 ns       access at slow less the lead
+``low_half`` of the lane output stage            +0.377 ns       the same ``link_hold`` tree
+BIST controller state                            +0.607 ns       March element decode
+``pix_*`` to the first registers                 +0.628 ns       port buffers at the south pins
+lane output registers to the ``link_*`` outputs  +0.637 ns       port buffers at the north pins
+slice clock gate enables                         +0.857 ns       busy flag and reset terms into the gate's
+                                                                 latch
 ===============================================  ==============  ===========================================
 
 Release 1.5's layout had the north edge thinnest, at +0.041 ns, and the
-loop at +0.050 ns. In release 1.6's the routed ECO keeps the lane output
-registers at the mean arrival of ``clk_link``'s registers (section Clock
-structure).
+loop at +0.050 ns, and release 1.6's the slice clock gate enables at
++0.058 ns. In release 1.7's the ECO raises no register by more than its
+paths' setup slack less 0.05 ns, and keeps the lane output registers at the
+mean arrival of ``clk_link``'s registers (section Clock structure).
 
 In release 1.5's layout, of the 0.255 ns between the clock at the budget's
 reference register and at the capture register, 0.206 ns is the 5% derate on
@@ -556,10 +570,12 @@ Two kinds of net needed more than repair to meet the limit. Synthesis drives
 every tied pin, most of them the reset pins of flops without a reset, from
 one tie cell per value, and repair had buffered the 8,867 pins of the high
 value into chains of small buffers across the die, with transitions up to
-1.7 ns in sign-off. Each tie now drives at most eight pins within a square
-of 40 um, and the tie nets are kept from repair. The test enables of the
-clock gates lie far apart, so a group of the ``test_mode`` and ``scan_en``
-trees whose loads span more than 300 um gets an sg13g2_buf_16.
+1.7 ns in sign-off. Each tie now drives a run of at most eight pins along a
+strip 40 um high, whose pins lie within 80 um from west to east, and the tie
+nets are kept from repair. The test enables of the clock gates lie far
+apart, so a group of the ``test_mode`` and ``scan_en`` trees whose loads span
+more than 300 um gets an sg13g2_buf_16. A group of the lowest level whose
+loads lie within 100 um gets an sg13g2_buf_1.
 
 Power grid
 ----------
@@ -995,16 +1011,21 @@ set with its branches and its minimum, the reach set, the input transition
 of the reach and the margin.
 
 The 52% rule sizes the outline for the design's own cells, so the floorplan
-check holds the placed cells without the spares to it. The spares come on
-top, and every band stays within its budget of 65% with them.
+check holds the placed cells without the spares to it, within 50% to 60%.
+The spares come on top, the cells with them stay within 60%, and every band
+stays within its budget of 65%. The check runs on the placed design and on
+the final layout, whose tree, hold and ECO cells come on top. On release
+1.7's layout (the build of 2e66de4):
 
-===========================  ===========  ===============
-placed cells                 area (um2)   of the free area
-===========================  ===========  ===============
-without spares               804,158      52.4%
-spares and their ties        21,087       1.4%
-with spares                  825,245      53.8%
-===========================  ===========  ===============
+===========================  ===========  ===============  ===========  ===============
+cells                        placed       of the free      final        of the free
+                             (um2)        area             (um2)        area
+===========================  ===========  ===============  ===========  ===============
+without spares               840,504      54.8%            880,706      57.4%
+spares and their ties        24,171       1.6%             24,171       1.6%
+with spares                  864,676      56.3%            904,878      59.0%
+middle band, with spares                  60.5%                         62.7%
+===========================  ===========  ===============  ===========  ===============
 
 ``make check-floorplan`` checks the spares on the placed design. It takes
 the reach of each kind from the kit's slow Liberty with the metal-only ECO

@@ -18,7 +18,7 @@ both, and each grade has its own timing models, constraints and IR map
 which the views' check proves, so your floorplan of the block stays as it
 was. Choose the grade by the clocks that your chip gives the block, and
 time it with that grade's views. The figures of this chapter are release
-1.6's, from the whole sign-off of d062380's layout at both grades with the
+1.7's, from the whole sign-off of 2e66de4's layout at both grades with the
 project's checks and power cases, unless they name another release.
 
 Release 1.4 has release 1.3.2's function with H4 bit 28, which reports a
@@ -171,8 +171,8 @@ every model to its own mode. The block's port timing in BIST mode equals its
 functional port timing on all 372 checks at both corners, so the functional
 models cover BIST with the same figures as the functional mode.
 
-The comparisons on release 1.6's final database give these figures (the
-hand-off builds of d062380's layout, the same at both grades). A port figure
+The comparisons on release 1.7's final database give these figures (the
+hand-off builds of 2e66de4's layout, the same at both grades). A port figure
 is the difference between the model's arc and the block's, as a share of
 the delays that the arc combines. An insertion figure is a share of the
 clock's latest insertion delay.
@@ -180,14 +180,16 @@ clock's latest insertion delay.
 =====  ========================  ==================  ========================================  =================
 mode   model                     checks              worst port difference                     worst insertion
 =====  ========================  ==================  ========================================  =================
-func   ``rawc_slow.lib``         372 on 186 ports    0.20% (``link_data[50]``, +6.1 ps)        0.33%
-func   ``rawc_fast.lib``         372 on 186 ports    0.43% (``link_data[58]``, +5.3 ps)        0.53%
-shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.20% (``link_data[62]``, +6.0 ps)        0.33%
-shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.43% (``link_data[62]``, +5.3 ps)        0.53%
-bist   ``rawc_slow.lib``         372 on 186 ports    0.20% (``link_data[50]``, +6.1 ps)        0.33%
-bist   ``rawc_fast.lib``         372 on 186 ports    0.43% (``link_data[58]``, +5.3 ps)        0.53%
+func   ``rawc_slow.lib``         372 on 186 ports    0.17% (``scan_out[0]``, +6.6 ps)          0.30%
+func   ``rawc_fast.lib``         372 on 186 ports    0.38% (``pix_data[7]``, +4.9 ps)          0.54%
+shift  ``rawc_shift_slow.lib``   380 on 187 ports    0.17% (``scan_out[0]``, +6.6 ps)          0.30%
+shift  ``rawc_shift_fast.lib``   380 on 187 ports    0.38% (``pix_data[7]``, +4.9 ps)          0.54%
+bist   ``rawc_slow.lib``         372 on 186 ports    0.17% (``scan_out[0]``, +6.6 ps)          0.30%
+bist   ``rawc_fast.lib``         372 on 186 ports    0.38% (``pix_data[7]``, +4.9 ps)          0.54%
 =====  ========================  ==================  ========================================  =================
 
+Release 1.6's models differed from its block by 0.20% at most at its ports
+at slow and 0.43% at fast, and by 0.33% and 0.53% in insertion delay.
 Release 1.5's models differed from its block by 0.22% at most at its ports
 at slow and 0.47% at fast, and by 0.34% and 0.63% in insertion delay.
 Release 1.4's models differed from its block by 0.15% at most at its ports
@@ -297,15 +299,15 @@ the same in both grades:
 ==========  ======================  ======================
 clock       slow, earliest/latest   fast, earliest/latest
 ==========  ======================  ======================
-clk_pix     0.48 / 2.66 ns          0.24 / 1.16 ns
-clk_link    0.32 / 2.24 ns          0.14 / 1.04 ns
+clk_pix     0.45 / 2.46 ns          0.22 / 1.09 ns
+clk_link    0.32 / 2.17 ns          0.14 / 1.02 ns
 ==========  ======================  ======================
 
-The latest ``clk_pix`` sink is 0.02 ns later at slow than in release 1.5
-(2.64 ns), and the latest ``clk_link`` sink 0.04 ns later (2.20 ns).
+The latest ``clk_pix`` sink is 0.20 ns earlier at slow than in release 1.6
+(2.66 ns), and the latest ``clk_link`` sink 0.07 ns earlier (2.24 ns).
 Balance your tree to the new figures. Sign-off gives the mean register
-latency as 2.49 ns on ``clk_pix`` and 2.04 ns on ``clk_link`` at slow, and
-its clock skew as 0.277 ns.
+latency as 2.31 ns on ``clk_pix`` and 2.04 ns on ``clk_link`` at
+slow, and its clock skew as 0.222 ns.
 
 The earliest sinks are the SRAM clock pins, on their own short branches, and
 the latest are the registers (*Floorplan*, section Clock structure). Balance
@@ -347,27 +349,29 @@ parasitics, and rest on the SRAMs' typical Liberty alone, so they are
 estimates. Each grade's cases run at its own pair of clocks.
 
 =====================================  ===========  ============  ============  ========================================
-case                                   1.5          1.6, 120 MHz  1.6, 144 MHz  what it rests on
+case                                   1.6          1.7, 120 MHz  1.7, 144 MHz  what it rests on
 =====================================  ===========  ============  ============  ========================================
-power virus (sizes the supply and the  106.36 mW    107.44 mW     128.93 mW     sign-off's ``power_mw`` on the bench
+power virus (sizes the supply and the  107.44 mW    105.83 mW      127.00 mW      sign-off's ``power_mw`` on the bench
 IR budget)                                                                      run ``test=virus``, with 19.2 mW (144
                                                                                 MHz: 23.0 mW) of rate-buffer accesses
                                                                                 added
-workload                               72.99 mW     73.86 mW      88.62 mW      ``make power-cases``, the bench run
+workload                               73.86 mW     72.55 mW      87.06 mW      ``make power-cases``, the bench run
                                                                                 ``test=workload``: a natural image at
                                                                                 6 bpp with row blanking
-idle                                   6.96 mW      7.91 mW       9.49 mW       ``make power-cases``: both clocks
+idle                                   7.91 mW      7.21 mW       8.65 mW       ``make power-cases``: both clocks
                                                                                 running, resets released, no frame,
                                                                                 ``link_hold`` low, every gate closed
-4096 x 2160 frame average, highest     67.20 mW     68.08 mW      81.56 mW      workload for 2,160 rows of 528 cycles
+4096 x 2160 frame average, highest     68.08 mW     66.83 mW      80.06 mW      workload for 2,160 rows of 528 cycles
 rate (96 fps, 115 fps at 144 MHz)                                               (9.504 ms, 7.919 ms at 144 MHz), idle
                                                                                 for the rest
-4096 x 2160 at 30 fps, frame average   25.79 mW     26.71 mW      28.29 mW      the same, over 33.3 ms
+4096 x 2160 at 30 fps, frame average   26.71 mW     25.84 mW      27.28 mW      the same, over 33.3 ms
 =====================================  ===========  ============  ============  ========================================
 
-The 1.6 figures come from the sign-off and power cases of d062380's layout
-at each grade, and the 1.5 figures, at 120 MHz, from those of 3bfe3e0's
-layout. Release 1.4's were 106.68, 73.23 and 7.22 mW, release 1.3's 106.1,
+The 1.7 figures come from the sign-off and power cases of 2e66de4's layout
+at each grade, and the 1.6 figures, at 120 MHz, from those of d062380's
+layout. Release 1.6's were 128.93, 88.62 and 9.49 mW at
+144 MHz, release 1.5's 106.36, 72.99 and 6.96 mW at 120 MHz, release 1.4's
+106.68, 73.23 and 7.22 mW, release 1.3's 106.1,
 72.5 and 7.0 mW, release 1.2's 104.9, 71.6 and 6.5 mW, and release 1.1's
 115.3, 83.1 and 24.7 mW (``runs/power.rst``). ``make power-cases`` computes
 the frame averages from the workload and idle totals when both ran at one
@@ -375,15 +379,16 @@ pair of clock periods, and it states the periods in every report. The
 workload's rows carry 66 cycles of blanking, so the frame averages slightly
 understate a frame at the least blanking.
 
-Of release 1.6's virus power, 15.13 mW is in the clock network at 120 MHz
-and 18.16 mW at 144 MHz (sign-off's ``clock_power_mw``).
+Of release 1.7's virus power, 14.15 mW is in the clock network at 120 MHz
+and 16.97 mW at 144 MHz (sign-off's ``clock_power_mw``), against release
+1.6's 15.13 and 18.16 mW.
 
 ==================================  ===================  ===================  ========================================
-drop                                1.6, 120 MHz         1.6, 144 MHz         run and basis
+drop                                1.7, 120 MHz         1.7, 144 MHz         run and basis
 ==================================  ===================  ===================  ========================================
-worst static drop, worst rail       5.16 mV (0.43%)      6.19 mV (0.52%)      sign-off of d062380 at each grade's
+worst static drop, worst rail       0.38% (4.59 mV)      0.46% (5.51 mV)      sign-off of 2e66de4 at each grade's
                                                                               virus power, six taps a rail
-worst clock-cell drop, VDD / VSS    5.16 / 4.52 mV       6.19 / 5.42 mV       clock-cell drop script on the same
+worst clock-cell drop, VDD / VSS    4.34 / 4.59 mV       5.21 / 5.51 mV       clock-cell drop script on the same
                                                                               runs' IR results
 ==================================  ===================  ===================  ========================================
 
@@ -392,7 +397,7 @@ The IR map of each grade (``build/handoff/rawc_ir_map.csv`` and
 placement and its drop on VDD and on VSS, in mV, under that grade's virus,
 and its header gives the virus power. The picture shows the worst drop per
 20 um tile on each rail at the 144 MHz grade's virus, the higher of the two,
-from the sign-off of d062380's layout.
+from the sign-off of 2e66de4's layout.
 
 .. image:: images/rawc_ir_drop_144.png
 
@@ -408,17 +413,19 @@ Eight chains shift on the functional clocks at the 40 ns shift period with
 =====  ==========  ======  ===================================================
 chain  clock       flops   first flop to last flop
 =====  ==========  ======  ===================================================
-0      clk_pix     1,120   slice 0 BIST collar to slice 1 rate control
-1      clk_pix     1,120   slice 0 row buffer to slice 1 row buffer
-2      clk_pix     1,120   slice 1 BIST collar to the configuration registers
-3      clk_pix     1,120   the configuration registers to slice 3 BIST collar
-                           (the second stage of its fail synchronizer)
-4      clk_pix     1,120   slice 2 rate buffer's write side to slice 2 rate
-                           control
+0      clk_pix     1,120   slice 0 BIST collar to slice 0 rate control
+1      clk_pix     1,120   slice 0 row buffer to a note pointer of slice 0's
+                           rate buffer
+2      clk_pix     1,120   slice 1 BIST collar to a spare flop of the south
+                           group (``spare_shared_south_sdfrbpq_1``)
+3      clk_pix     1,120   a spare flop of the south group
+                           (``spare_shared_south_sdfrbpq_2``) to slice 2
+                           packer
+4      clk_pix     1,120   slice 2 packer to slice 2 rate control
 5      clk_pix     1,120   slice 2 rate control to slice 3 packer
 6      clk_link    672     slice 1 rate buffer's read side to slice 0 rate
                            buffer's read side
-7      clk_link    673     slice 0 BIST collar's link side to a spare flop of
+7      clk_link    673     slice 3 BIST collar's link side to a spare flop of
                            lane 3 (``spare_link_3_sdfrbpq_2``)
 =====  ==========  ======  ===================================================
 

@@ -3,8 +3,8 @@ Release notes
 
 Every release of ``rawc`` keeps release 1.0's outline, pins, taps and
 abstract, so the block stays in your floorplan as it was from one release to
-the next. Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6 are full layouts built
-from the RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
+the next. Releases 1.0, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7 are full layouts
+built from the RTL. Releases 1.1, 1.3.1 and 1.3.2 each lay one change into a frozen final
 database: 1.1 into release 1.0's, and 1.3.1 and 1.3.2 into release 1.3's.
 Each release is signed off from a clean checkout with ``--release``, and its
 release record gives that run. The README lists the releases with their
@@ -18,6 +18,36 @@ of the RTL, with no patch behind them. The patches of ``eco/row_rules/`` and
 the sign-off configurations of releases 1.3.1 and 1.3.2 are therefore found
 only at those releases' tags, and you rebuild both from there
 (*Rebuilding a release*).
+
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of release 1.6's RTL, signed off at both
+grades. Its function, ports, outline, pins, taps and abstract are release
+1.6's, and so are its 38,563 synthesized cells. For you it changes the
+following:
+
+* The final layout's cells fill 59.0% of the free area with the spares and
+  62.7% of the middle band, within the plan's 60% and 65%, where release
+  1.6's filled 61.6% and 65.7%.
+* Sign-off's clock skew is 0.222 ns on each clock, within the plan's
+  0.25 ns, where release 1.6's was 0.277 ns.
+* The worst hold slack is +0.050 ns, against release 1.6's +0.073 ns: the
+  layout's hold repairs now aim at the constraints' uncertainty plus
+  0.02 ns, and no longer pad ends that meet it against crosstalk, which
+  sign-off does not time.
+* The timing views, the worst setup slacks (+0.533 / +0.039 ns
+  at 120 / 144 MHz) and the power figures follow the new layout
+  (*Integration*).
+
+The flow's estimates and extraction take the cuts' resistance of the
+technology LEF, ties serve runs of neighbours, the scan enable tree's near
+groups take the smallest buffer, hold repair may use delay cells, and the
+routed ECO gives far loads of long tree wires a copy of their driver and
+balances the clocks by whole subtrees, never past a register's setup slack
+(*Floorplan*, section Clock structure). ``runs/release_1_7.rst`` gives the
+causes of release 1.6's misses, the layout runs and the sign-off against
+release 1.6.
 
 Release 1.6
 -----------

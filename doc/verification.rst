@@ -494,20 +494,24 @@ logs to ``build/checks/gGRADE/STEP.log``. The target prints a verdict for
 every step and fails when any step fails. A run takes about three and a half
 minutes, most of it for the power cases.
 
-On release 1.6's final layout (d062380) both grades pass every step in
-``make signoff``, each against its own sign-off run:
+On release 1.7's final layout (2e66de4) both grades pass every step, each
+against its own sign-off run:
 
 =========  =========  =========
 case       120 MHz    144 MHz
 =========  =========  =========
-virus      107.44 mW  128.92 mW
-workload   73.86 mW   88.62 mW
-idle       7.91 mW    9.49 mW
-average    68.08 mW   81.56 mW
+virus      105.83 mW  126.99 mW
+workload   72.55 mW   87.06 mW
+idle       7.21 mW    8.65 mW
+average    66.83 mW   80.06 mW
            at 96 fps  at 115 fps
-average    26.71 mW   28.29 mW
+average    25.84 mW   27.28 mW
            at 30 fps  at 30 fps
 =========  =========  =========
+
+On release 1.6's final layout (d062380) they passed with a virus of 107.44
+and 128.92 mW, a workload of 73.86 and 88.62 mW and an idle of 7.91 and
+9.49 mW.
 
 The scripts were first tried on release 1.4's final layout, where both
 grades passed every step as well, with the figures below. In that trial
