@@ -449,19 +449,19 @@ in sign-off's timing at slow in func:
 path class                                       144 MHz,        what is left of the cause
                                                  grade's layout
 ===============================================  ==============  ===========================================
-reconstruct loop (``rounded``)                   +0.043 ns       seven buffers on one net of high fan-out,
+reconstruct loop (``rounded``)                   +0.039 ns       seven buffers on one net of high fan-out,
                                                                  mapped for 6.944 ns
-``link_hold`` to the lane output registers       +0.070 ns       the derate on the whole ``clk_link`` path
+``link_hold`` to the lane output registers       +0.067 ns       the derate on the whole ``clk_link`` path
                                                                  and 1.4 ns of buffer tree and enable logic
-rate-buffer read-side clock gate enables         +0.111 ns       the link reset's synchronizer across the
+rate-buffer read-side clock gate enables         +0.095 ns       the link reset's synchronizer across the
                                                                  die into the gate's latch, at the gate's
                                                                  early clock pin
 rate buffer read to its capture registers        +0.142 ns       access at slow less the lead
 row buffer read to its capture registers         +0.353 ns       access at slow less the lead
-``low_half`` of the lane output stage            +0.377 ns       the same ``link_hold`` tree
+``low_half`` of the lane output stage            +0.379 ns       the same ``link_hold`` tree
 BIST controller state                            +0.607 ns       March element decode
 ``pix_*`` to the first registers                 +0.628 ns       port buffers at the south pins
-lane output registers to the ``link_*`` outputs  +0.637 ns       port buffers at the north pins
+lane output registers to the ``link_*`` outputs  +0.641 ns       port buffers at the north pins
 slice clock gate enables                         +0.857 ns       busy flag and reset terms into the gate's
                                                                  latch
 ===============================================  ==============  ===========================================
