@@ -57,6 +57,21 @@ d062380     sign-off        +0.543   0.000     +0.073    0.000     n/a        0 
 d062380     sign-off        +0.058   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (144 MHz; figures recorded)
 b2f8a17     sign-off        +0.543   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (release run, 120 MHz)
 b2f8a17     sign-off        +0.058   0.000     +0.073    0.000     n/a        0      945,223       release_1_6.rst (release run, 144 MHz)
+cef54b4+    sign-off        +0.536   0.000     +0.088    0.000     n/a        n/a    938,197       release_1_7.rst (run B, 120 MHz; skew over)
+cef54b4+    sign-off        +0.503   0.000     +0.095    0.000     n/a        n/a    916,753       release_1_7.rst (run E, 120 MHz; skew over)
+cef54b4+    sign-off        +0.496   0.000     +0.047    0.000     n/a        n/a    904,584       release_1_7.rst (run F, 120 MHz; skew over)
+cef54b4+    sign-off        -0.094   -0.106    +0.047    0.000     n/a        n/a    905,155       release_1_7.rst (run G, 144 MHz; setup failed)
+cef54b4+    sign-off        +0.040   0.000     +0.047    0.000     n/a        n/a    905,097       release_1_7.rst (run H, 144 MHz; skew over)
+cef54b4+    sign-off        +0.081   0.000     +0.050    0.000     n/a        n/a    904,961       release_1_7.rst (run K, 144 MHz; skew over)
+9695b98     sign-off        +0.537   0.000     +0.050    0.000     n/a        0      904,818       release_1_7.rst (run L, 120 MHz; one clock pin)
+9695b98     sign-off        +0.043   0.000     +0.050    0.000     n/a        0      904,818       release_1_7.rst (run L, 144 MHz; one clock pin)
+cef54b4+    sign-off        +0.009   0.000     +0.050    0.000     n/a        n/a    904,850       release_1_7.rst (run M, 144 MHz; a net at 1.014 ns)
+2e66de4     sign-off        +0.533   0.000     +0.050    0.000     n/a        n/a    904,878       release_1_7.rst (run P, 120 MHz; timing checks)
+2e66de4     sign-off        +0.039   0.000     +0.050    0.000     n/a        n/a    904,878       release_1_7.rst (run P, 144 MHz; timing checks)
+2ba4628     sign-off        +0.533   0.000     +0.050    0.000     n/a        0      904,878       release_1_7.rst (120 MHz; figures recorded)
+2ba4628     sign-off        +0.039   0.000     +0.050    0.000     n/a        0      904,878       release_1_7.rst (144 MHz; figures recorded)
+087987e     sign-off        +0.533   0.000     +0.050    0.000     n/a        0      904,878       release_1_7.rst (release run, 120 MHz)
+087987e     sign-off        +0.039   0.000     +0.050    0.000     n/a        0      904,878       release_1_7.rst (release run, 144 MHz)
 ==========  ==============  =======  ========  ========  ========  =========  =====  ============  ============================
 
 From release 1.5 a row's setup and hold are those of the grade that it

@@ -10,22 +10,21 @@ slice row in exactly its budget of 4 to 8 bits per pixel. The block comes in
 two speed grades on one layout: 120 MHz pixel and 125 MHz link clocks, or
 144 and 150 MHz, which carries 4096 x 2160 at about 115 frames per second.
 It holds 16 SRAM macros, 55 clock gates, 38,563 synthesized standard cells
-(release 1.6) and 1,244 spare cells.
+(releases 1.6 and 1.7) and 1,294 spare cells.
 
 <img src="doc/images/rawc_routed.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.6, from the build of d062380.
+The routed layout of release 1.7, from the build of 2e66de4.
 
 ## Targets
 
 Both grades sign off the same final database, each with its own
 configuration (`signoff/rawc.toml` and `signoff/rawc-144.toml`) at its own
-clock pair (*Architecture*, section Speed grades). Release 1.6 is not
-signed off in full: the sign-off command passes at both grades, but the
-project's floorplan check of the final layout fails on the cell fill, and
-that miss stands in `signoff/pending`.
+clock pair (*Architecture*, section Speed grades). Release 1.7 is signed
+off in full at both grades: the sign-off command passes at each, and so do
+the grade checks, the project's checks of the final layout and scan shift.
 
-| target | bar, 120 MHz grade | bar, 144 MHz grade | 1.6, 120 MHz | 1.6, 144 MHz |
+| target | bar, 120 MHz grade | bar, 144 MHz grade | 1.7, 120 MHz | 1.7, 144 MHz |
 |---|---|---|---|---|
 | clock pair, `clk_pix` / `clk_link` | 8.333 / 8.0 ns | 6.944 / 6.667 ns | | |
 | throughput, `test=workload` | 8.0 pixels per cycle | 8.0 pixels per cycle | 8.0 | 8.0 |
@@ -34,47 +33,41 @@ that miss stands in `signoff/pending`.
 | RTL coverage, lines and branches | 90% | 90% | 98.1% and 97.2% | 98.1% and 97.2% |
 | synthesized cells | 60,000 at most | 60,000 at most | 38,563 | 38,563 |
 | die area (goal at RTL freeze) | 3,398,000 to 3,403,000 um2 | the same | 3,400,622.87 um2 | 3,400,622.87 um2 |
-| setup slack, every mode, slow corner | 0 or more | 0 or more | +0.543 ns | +0.058 ns |
-| hold slack, every mode, every corner | 0 or more | 0 or more | +0.073 ns | +0.073 ns |
-| static IR drop at the grade's virus power, worst rail | 1.6% | 1.6% | 0.43% (5.16 mV) | 0.52% (6.19 mV) |
-| drop at clock buffers and gates, per rail | 14.4 mV | 14.4 mV | 5.16 / 4.52 mV | 6.19 / 5.42 mV |
-| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most | 129.6 mW at most | 107.44 mW | 128.93 mW |
-| workload power, power script | 78.96 mW at most | 94.75 mW at most | 73.86 mW | 88.62 mW |
-| idle power, power script | 12.33 mW at most | 14.80 mW at most | 7.91 mW | 9.49 mW |
-| frame average | | | 68.08 mW at 96 fps, 26.71 mW at 30 fps | 81.56 mW at 115 fps, 28.29 mW at 30 fps |
-| clock skew, worst clock, sign-off | 0.25 ns or less | 0.25 ns or less | 0.277 ns, missed | 0.277 ns, missed |
-| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | the same | 2.49 / 2.04 ns, register means | the same |
+| setup slack, every mode, slow corner | 0 or more | 0 or more | +0.533 ns | +0.039 ns |
+| hold slack, every mode, every corner | 0 or more | 0 or more | +0.050 ns | +0.050 ns |
+| static IR drop at the grade's virus power, worst rail | 1.6% | 1.6% | 0.38% (4.59 mV) | 0.46% (5.51 mV) |
+| drop at clock buffers and gates, per rail | 14.4 mV | 14.4 mV | 4.34 / 4.59 mV | 5.21 / 5.51 mV |
+| virus power, sign-off `power_mw`, typical corner | 108.0 mW at most | 129.6 mW at most | 105.83 mW | 127.00 mW |
+| workload power, power script | 78.96 mW at most | 94.75 mW at most | 72.55 mW | 87.06 mW |
+| idle power, power script | 12.33 mW at most | 14.80 mW at most | 7.21 mW | 8.65 mW |
+| frame average | | | 66.83 mW at 96 fps, 25.84 mW at 30 fps | 80.06 mW at 115 fps, 27.28 mW at 30 fps |
+| clock skew, worst clock, sign-off | 0.25 ns or less | 0.25 ns or less | 0.222 ns | the same layout |
+| clock latency at slow, `clk_pix` / `clk_link` | about 2.5 ns or less | the same | 2.31 / 2.04 ns, register means | the same |
 | transitions, every net | 1.0 ns at most | 1.0 ns at most | pass | pass |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean |
 | DRC, the kit's extra rules | clean | clean | clean, 862 rules | the same GDS |
 | abstract equal to release 1.0's in size, pins and obstructions | pass | pass | pass | pass |
-| timing models against the full block | within 1% | within 1% | 0.20% slow, 0.43% fast at the ports, functional, BIST and shift (insertion 0.53%) | the same |
-| scan shift through all 8 chains, final netlist | pass | pass | pass, every register and the 136 spare flops, run apart | the same (shift runs at 40 ns in both grades) |
+| timing models against the full block | within 1% | within 1% | 0.17% slow, 0.38% fast at the ports, functional, BIST and shift (insertion 0.54%) | the same |
+| scan shift through all 8 chains, final netlist | pass | pass | pass, every register and the 152 spare flops | the same (shift runs at 40 ns in both grades) |
 | four-state reset check, RTL and netlist | pass | pass | pass | pass |
 | clock gate probe, RTL and final netlist | all gates closed in every idle | the same | pass, 55 gates | pass, 55 gates |
 | memory BIST on all 16 macros, final netlist | pass | pass | pass | pass |
 | spare reach and chains, final layout | pass | pass | pass | pass |
-| cell fill of the free area, final layout | 60% at most, 65% per band | the same | 61.6% with the spares, middle band 65.7%, missed | the same layout |
+| cell fill of the free area, final layout | 60% at most, 65% per band | the same | 59.0% with the spares (904,878 um2), middle band 62.7% | the same layout |
 
-The figures come from the whole sign-off of d062380's layout at both grades
-with `--record`, with the project's checks and power cases at each grade's
-pair and the kit's extra DRC rules on the same build. At the 120 MHz grade
-that run failed one fault, whose move of spare groups no longer broke the
-status set's reach on this layout and which now moves all five status
-groups; the 144 MHz grade's run caught it. Both failed the views, which were
-then committed. The project's floorplan check of the final layout failed on
-the cell fill, so the run stopped before scan shift, which ran apart. The
-release run on a clean checkout of b2f8a17 rebuilt the same layout byte for
-byte and ended in `SIGNOFF PASS` at both grades with `--release`, with the
-grade checks passing at both pairs; the same floorplan check failed there,
-and scan shift passed when run apart.
-`runs/release_1_6.rst` gives the faults that release 1.6 mends with their
-tests, the layout runs and the sign-off against release 1.5, and *Release
-notes* gives those of earlier releases.
+The figures come from the whole sign-off of 2e66de4's layout with
+`--record`, one run a grade, with the project's checks and power cases at
+each grade's pair and the layout's own checks and scan shift on the same
+build; the release run on a clean checkout of 087987e rebuilt the same layout
+and signed it off with `--release` at both grades, with the kit's extra DRC
+rules beside. `runs/release_1_7.rst` gives the causes of
+release 1.6's misses of the cell fill and the clock skew, the layout runs
+that mend them and the sign-off against release 1.6, and *Release notes*
+gives those of earlier releases.
 
 ## Releases
 
-To rebuild a release, check out its tag (`git checkout v1.6`), or the
+To rebuild a release, check out its tag (`git checkout v1.7`), or the
 release commit that the table names where your clone lacks the tag, into an
 empty build folder and run its targets. Since release 1.4 the main line
 carries H4 bit 11 itself, so the patches and sign-off configurations of
@@ -88,6 +81,7 @@ came from their own release runs.
 
 | release | commit | what it is | sign-off | rebuild |
 |---|---|---|---|---|
+| 1.7 | tag `v1.7`, release run on a clean checkout of 087987e | release 1.6's RTL in a new layout within the plan's cell fill and clock skew, signed off at both grades | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels`; `signoff run signoff/rawc-144.toml --release`: `SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds each grade's views first |
 | 1.6 | tag `v1.6`, release run on a clean checkout of b2f8a17 | release 1.5 with three faults mended (a 1,000-cycle hold that overflowed the rate buffer, status notes lost with a header cut before it left, and a scan stitch that moved a synchronizer first stage to a chain's start), in a new layout signed off at both grades | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels`; `signoff run signoff/rawc-144.toml --release`: `SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels`; the project's floorplan check of the final layout fails on the cell fill (`signoff/pending`) | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds each grade's views first and stops at that check, then `make scan-shift SCAN_NETLIST=build/pnr_back/final.v` |
 | 1.5 | tag `v1.5`, release run on a clean checkout of 73954df | release 1.4's RTL in one layout built at the 144 MHz grade's periods and signed off at both grades, 120 / 125 MHz and 144 / 150 MHz | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels`; `signoff run signoff/rawc-144.toml --release`: `SIGNOFF PASS rawc-144: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds each grade's views first |
 | 1.4 | tag `v1.4`, release run on a clean checkout of 141f55e | a full layout from the RTL with H4 bit 11 in the main line, H4 bit 28 for a frame start after a vertical blanking under 64 cycles, spares placed by drive reach, six-buffer slice clock chains and a bench for any clock pair | `signoff run signoff/rawc.toml --release`: `SIGNOFF PASS rawc: 32 passed; not applicable: frozen, levels` | `make finish` and `make signoff SIGNOFF_FLAGS=--release`, which builds the views first |
@@ -100,24 +94,19 @@ came from their own release runs.
 
 ## Open
 
-- The final layout's cells fill 61.6% of the free area with the spares
-  (60% at most) and 65.7% of the middle band (65% at most), so the
-  project's floorplan check of the final layout fails, while the placed
-  design fills 56.9%. The notes' flops, the clock trees' hold repair and
-  the routed ECO's repairs at the 144 MHz grade's periods added the cells
-  (`runs/release_1_6.rst`). `make signoff` stops at that check, so scan
-  shift on the final netlist runs apart (`make scan-shift
-  SCAN_NETLIST=build/pnr_back/final.v`). The row `floorplan_fill` in
-  `signoff/pending` holds the figure.
-- Sign-off's worst clock skew is 0.277 ns, over the plan's 0.25 ns. 32 BIST
-  collar registers behind a long wire of their tree are left out of the
-  routed ECO's balancing, which otherwise took up to 1,181 buffers and
-  broke the power target, and the north edge's port registers are kept at
-  the mean of `clk_link` (`signoff/pending`, row `clock_skew`).
-- The 144 MHz grade keeps +0.058 ns of setup, on slice 0's clock gate
-  enable. Much of the north edge's loss is the 5% derate on the whole
+- The 144 MHz grade keeps +0.039 ns of setup, on slice 3's
+  reconstruct loop, and +0.067 ns on `link_hold` into the lane output
+  registers. Much of the north edge's loss is the 5% derate on the whole
   `clk_link` path, which sign-off does not credit back at a port (design
   review G7, *Floorplan*, section Speed grade timing).
+- The worst hold slack is +0.050 ns, over the constraints' 0.05 ns of
+  uncertainty. The layout's hold repairs aim 0.02 ns past that uncertainty
+  and pad no end against crosstalk, which sign-off does not time, so a
+  coupled early edge could take part of that margin.
+- The routed ECO balances the clocks on sign-off's extraction of the routed
+  design, and its own repairs then move the spread: by up to 0.03 ns in the
+  layout runs, against the 0.028 ns that the released layout leaves under
+  the plan's 0.25 ns (`runs/release_1_7.rst`).
 - The kit's macro views give no minimum cycle time, so the two-port macro's
   read port at 6.667 ns rests on its datasheet's one-cycle access (G5).
 - H4 bit 11 is lost with an unsent header, is not specified after a frame
