@@ -65,7 +65,7 @@ cef54b4+    sign-off        +0.040   0.000     +0.047    0.000     n/a        n/
 cef54b4+    sign-off        +0.081   0.000     +0.050    0.000     n/a        n/a    904,961       release_1_7.rst (run K, 144 MHz; skew over)
 9695b98     sign-off        +0.537   0.000     +0.050    0.000     n/a        0      904,818       release_1_7.rst (run L, 120 MHz; one clock pin)
 9695b98     sign-off        +0.043   0.000     +0.050    0.000     n/a        0      904,818       release_1_7.rst (run L, 144 MHz; one clock pin)
-cef54b4+    sign-off        +0.009   0.000     +0.050    0.000     n/a        n/a    904,850       release_1_7.rst (run M, 144 MHz; a net at 1.014 ns)
+9695b98+    sign-off        +0.009   0.000     +0.050    0.000     n/a        n/a    904,850       release_1_7.rst (run M, 144 MHz; a net at 1.014 ns)
 2e66de4     sign-off        +0.533   0.000     +0.050    0.000     n/a        n/a    904,878       release_1_7.rst (run P, 120 MHz; timing checks)
 2e66de4     sign-off        +0.039   0.000     +0.050    0.000     n/a        n/a    904,878       release_1_7.rst (run P, 144 MHz; timing checks)
 2ba4628     sign-off        +0.533   0.000     +0.050    0.000     n/a        0      904,878       release_1_7.rst (120 MHz; figures recorded)

@@ -54,8 +54,10 @@ Layout runs
 -----------
 
 Each run is ``make finish`` from release 1.6's synthesis (the RTL is
-unchanged), on commit cef54b4 with the changes named not yet committed, and
-each adds to the run above unless it says otherwise. Sign-off figures come
+unchanged), and each adds to the run above unless it says otherwise. Runs A
+to K ran on commit cef54b4 with the changes named not yet committed; run L
+is the flow of 9695b98, runs M to O that of 9695b98 with their changes, and
+run P that of 2e66de4. Sign-off figures come
 from ``signoff run ... --only slack,electrical`` on the run's final layout.
 
 ====  ==========================================  ============  =========================================
